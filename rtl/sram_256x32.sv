@@ -1,0 +1,47 @@
+// 256 x 32 single-port SRAM with BIST port and registered read data
+
+module sram_256x32 (
+  input  logic          clk,
+  input  logic          mem_enable,
+  input  logic          write_enable,
+  input  logic          read_enable,
+  input  logic [7:0]    address,
+  input  logic [31:0]   write_data,
+  output logic [31:0]   read_data,
+  input  logic          bist_enable,
+  input  logic          bist_mem_enable,
+  input  logic          bist_write_enable,
+  input  logic          bist_read_enable,
+  input  logic [7:0]    bist_address,
+  input  logic [31:0]   bist_write_data
+);
+
+  logic [31:0] macro_dout;
+
+  // A_BIST_CLK shares the A_CLK net because the Liberty has read arcs from A_CLK only
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (mem_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_mem_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // read data register beside the macro
+  always_ff @(posedge clk) begin
+    read_data <= macro_dout;
+  end
+
+endmodule

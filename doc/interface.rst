@@ -283,7 +283,7 @@ writes. Addresses not listed read 0.
    * - 0x0F
      - `NODE_LIMIT`
      - RW
-     - 0x0800
+     - 0x0B00
      - metric growth a 1,024-bit window may reach before the node setting
        steps
    * - 0x10
@@ -332,8 +332,10 @@ Where requests meet
    * - good frame whose queue is full
      - dropped whole and counted in `DROPS`; no byte of it leaves
    * - carrier lost in the middle of a frame
-     - the partial frame is discarded without a count; frames already in the
-       queues are delivered
+     - the framer completes the frame from the bits decoded during the drain,
+       so it fails its CRC and counts in `CRC_ERRORS` if it ends within the
+       drain, and is discarded without a count if it does not; frames already
+       in the queues are delivered
    * - carrier lost right after a frame's CRC
      - the frame is decoded during the drain and delivered
    * - `bist_en` raised during reception

@@ -306,9 +306,12 @@ missing markers, so idle fill between frames never moves a correct setting. It
 sums the growth of the path metric of state 0 (taken modulo 256, as a signed
 step) over windows of 1,024 decoded bits. A window whose growth exceeds
 `NODE_LIMIT` steps to the next setting and clears the decoder's metrics; a
-window at or below it keeps the setting. With the correct setting and no noise
-the growth is zero; with a wrong one it is several units a bit. `CTRL.NODE_HOLD`
-stops the stepping.
+window at or below it keeps the setting. The quantizer puts the nominal
+levels at soft values 1 and 6, so even a clean signal costs about two a bit on
+the correct path: the reference model measures 2,050 to 2,110 a window at
+20 dB and 2,400 to 2,540 at 6 dB with the correct setting, against 3,200 to
+3,370 with a wrong one. The default limit of 2,816 (0x0B00) lies between.
+`CTRL.NODE_HOLD` stops the stepping.
 
 Decoder
 ~~~~~~~

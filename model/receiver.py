@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+"""Whole-chain reference receiver for the stimulus cases."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import framer
+import transmit
+
+# Without demod.py or viterbi.py the floating-point demodulator and the plain
+# decoder below stand in, and the first line of the output says so.
+try:
+    import demod
+except ImportError:
+    demod = None
+
+try:
+    import viterbi
+except ImportError:
+    viterbi = None
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+DRAIN_SYMBOLS = 512
+MARKER_TOL = 2
+NODE_LIMIT = 0x0B00
+
+
+# Floating-point demodulator
+
+def matched_taps(count=64, sps=8):
+    taps = transmit.rrc_pulse((np.arange(count) - (count - 1) / 2.0) / sps)
+    return taps / np.sqrt(np.sum(taps ** 2))
+
+
+class FloatDemod:
+    """Matched filter, Gardner timing on a cubic interpolator, OQPSK Costas loop.
+
+    Both loops run once a symbol. The I rail is read half a symbol ahead of Q,
+    so the pair handed on is aligned the way the specification's alignment
+    rule gives it. The lock detector averages the fourth-power phase metric.
+    """
+
+    carrier_gain = (0.03, 0.0003)
+    timing_gain = (0.004, 0.00002)
+    level_step = 1.0 / 128
+    lock_step = 1.0 / 256
+    lock_on = 0.2
+    lock_off = 0.12
+    restart = 512
+
+    def __init__(self):
+        self.taps = matched_taps()
+
+    def run(self, i_code, q_code):
+        x = np.asarray(i_code, dtype=float) + 1j * np.asarray(q_code, dtype=float)
+        y = np.convolve(x, self.taps)
+        level = np.sqrt(np.mean(np.abs(y[:4000]) ** 2) / 2.0) or 1.0
+        phase = 0.0
+        freq = 0.0
+        integral = 0.0
+        lock_level = 0.0
+        locked = False
+        unlocked = 0
+        tau = 64.0
+        i_prev = 0.0
+        q_prev = 0.0
+        soft = []
+        lock = []
+        while tau + 8 < len(y) - 3:
+            rotate = np.exp(-1j * phase)
+            z_mid = self.interpolate(y, tau - 4) * rotate
+            z_on = self.interpolate(y, tau) * rotate
+            z_late = self.interpolate(y, tau + 4) * rotate
+            i_on = z_on.real
+            q_on = z_late.imag
+
+            # timing
+            error = (z_mid.real * (i_prev - i_on) + z_on.imag * (q_prev - q_on)) / (level * level)
+            error = min(2.0, max(-2.0, error))
+            integral += self.timing_gain[1] * error
+            tau += 8.0 + 8.0 * (self.timing_gain[0] * error + integral)
+
+            # carrier
+            error = (np.sign(i_on) * q_on - np.sign(q_on) * i_on) / level
+            error = min(2.0, max(-2.0, error))
+            freq += self.carrier_gain[1] * error
+            phase += freq + self.carrier_gain[0] * error
+
+            # level and lock
+            level += self.level_step * (0.5 * (abs(i_on) + abs(q_on)) - level)
+            z = complex(i_on, q_on)
+            metric = -(z ** 4).real / max(abs(z) ** 4, 1e-9)
+            lock_level += self.lock_step * (metric - lock_level)
+            if lock_level > self.lock_on:
+                locked = True
+                unlocked = 0
+            elif lock_level < self.lock_off:
+                locked = False
+            if not locked:
+                unlocked += 1
+
+            # Restart both loop integrators as the search entry does, because
+            # they wander off on noise while the carrier is away.
+            if unlocked == self.restart:
+                freq = 0.0
+                integral = 0.0
+
+            step = level / 3.5
+            soft.append((self.quantize(i_on, step), self.quantize(q_on, step)))
+            lock.append(locked)
+            i_prev = i_on
+            q_prev = q_on
+        return soft, lock
+
+    @staticmethod
+    def quantize(value, step):
+        return int(min(7, max(0, np.floor(4.0 - value / step))))
+
+    @staticmethod
+    def interpolate(y, t):
+        n = int(np.floor(t))
+        mu = t - n
+        a, b, c, d = y[n - 1], y[n], y[n + 1], y[n + 2]
+        return (b + mu * (0.5 * (c - a)
+                + mu * (a - 2.5 * b + 2 * c - 0.5 * d
+                + mu * 0.5 * (d - a + 3 * (b - c)))))
+
+
+# Plain Viterbi decoder
+
+class PlainDecoder:
+    """Integer-metric Viterbi with the node rule and block traceback of the chip.
+
+    Metrics are not normalized here, so the growth of state 0 is exact.
+    """
+
+    def __init__(self, node_limit=NODE_LIMIT, node_hold=False):
+        self.node_limit = node_limit
+        self.node_hold = node_hold
+        states = np.arange(64)
+        self.sources = np.stack([(states << 1) & 63, ((states << 1) & 63) | 1])
+        bit = states >> 5
+        register = (bit[None, :] << 6) | self.sources
+        self.code1 = self.parity(register & 0o171)
+        self.code2 = self.parity(register & 0o133)
+        self.metrics = np.zeros(64, dtype=np.int64)
+        self.node_setting = 0
+        self.last_q = 0
+        self.window_start = 0
+        self.window_count = 0
+        self.windows = []
+        self.words = []
+
+    @staticmethod
+    def parity(values):
+        values = values.copy()
+        result = np.zeros_like(values)
+        while values.any():
+            result ^= values & 1
+            values >>= 1
+        return result
+
+    def symbol(self, soft_i, soft_q):
+        first = self.last_q if self.node_setting & 2 else soft_i
+        second = soft_i if self.node_setting & 2 else soft_q
+        if self.node_setting & 1:
+            second = 7 - second
+        self.last_q = soft_q
+
+        # add, compare, select
+        cost = np.where(self.code1, 7 - first, first) + np.where(self.code2, 7 - second, second)
+        candidates = self.metrics[self.sources] + cost
+        decision = candidates[1] < candidates[0]
+        self.metrics = np.where(decision, candidates[1], candidates[0])
+        self.words.append(decision)
+
+        # node window
+        self.window_count += 1
+        if self.window_count == 1024:
+            growth = int(self.metrics[0] - self.window_start)
+            if growth > self.node_limit and not self.node_hold:
+                self.node_setting = (self.node_setting + 1) % 4
+                self.metrics[:] = 0
+            self.windows.append((growth, self.node_setting))
+            self.window_count = 0
+            self.window_start = int(self.metrics[0])
+        return self.traceback()
+
+    def traceback(self):
+        # Every full bank of 64 steps releases the bank before it.
+        if len(self.words) % 64 or len(self.words) < 128:
+            return []
+        state = 0
+        bits = []
+        for step in range(len(self.words) - 1, len(self.words) - 129, -1):
+            if step < len(self.words) - 64:
+                bits.append(state >> 5)
+            state = ((state << 1) & 63) | int(self.words[step][state])
+        self.words = self.words[-64:]
+        return bits[::-1]
+
+
+# Receiver state and frame layer
+
+class Backend:
+    """Decoder, framer, queues and counters behind the demodulator."""
+
+    def __init__(self, marker_tol, node_limit, ready, plain=False):
+        self.plain = plain or viterbi is None
+        self.marker_tol = marker_tol
+        self.node_limit = node_limit
+        self.ready = ready
+        self.queues = framer.Queues()
+        self.frames = []
+        self.frames_ok = 0
+        self.crc_errors = 0
+        self.drops = 0
+        self.windows = []
+        self.decoder = None
+        self.sync = None
+
+    def start(self):
+        if not self.plain:
+            self.decoder = viterbi.Decoder(node_limit=self.node_limit)
+        else:
+            self.decoder = PlainDecoder(node_limit=self.node_limit)
+        self.sync = framer.FrameSync(self.marker_tol)
+
+    def clear(self):
+        if self.sync is not None:
+            self.crc_errors += self.sync.crc_errors
+            self.windows += self.decoder.windows
+        self.decoder = None
+        self.sync = None
+
+    def symbol(self, pair):
+        for bit in self.decoder.symbol(*pair):
+            self.sync.push(bit)
+            while self.sync.released:
+                channel, data = self.sync.released.pop(0)
+                if self.queues.offer(channel, data):
+                    self.frames_ok += 1
+                    if self.ready:
+                        self.frames.extend(self.queues.drain())
+                else:
+                    self.drops += 1
+
+    def result(self, states, symbols):
+        self.clear()
+        self.frames.extend(self.queues.drain())
+        return {
+            "frames": self.frames,
+            "frames_ok": self.frames_ok,
+            "crc_errors": self.crc_errors,
+            "drops": self.drops,
+            "windows": self.windows,
+            "states": states,
+            "symbols": symbols,
+        }
+
+
+class Receiver:
+    """rx_ctrl around the units: search bursts, locked and drain.
+
+    A symbol time is taken as 8 ADC samples, which is exact when adc_clk runs
+    at 3.5 clk periods.
+    """
+
+    def __init__(self, marker_tol=MARKER_TOL, node_limit=NODE_LIMIT, ready=True,
+                 search_on=0x20, search_off=0x60, sweep=0x0510, use_float=False, plain=False):
+        self.use_float = use_float or demod is None
+        self.plain = plain or viterbi is None
+        self.marker_tol = marker_tol
+        self.node_limit = node_limit
+        self.ready = ready
+        self.search_on = search_on
+        self.search_off = search_off
+        self.sweep_step = sweep & 0xFF
+        self.sweep_bins = max(1, (sweep >> 8) & 0xF)
+        self.parts = {
+            "demod": "FloatDemod (floating point, no search bursts)" if self.use_float else "demod.Demod",
+            "decoder": "PlainDecoder (plain Viterbi)" if self.plain else "viterbi.Decoder",
+            "framer": "framer.FrameSync and framer.Queues",
+        }
+
+    def run(self, i_code, q_code):
+        if self.use_float:
+            return self.run_float(i_code, q_code)
+        unit = demod.Demod()
+        backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain)
+        samples = list(zip(np.asarray(i_code).tolist(), np.asarray(q_code).tolist()))
+        state = "search"
+        states = [(0, state)]
+        burst = 0
+        drain = 0
+        done = 0
+        locked = False
+        for first in range(0, len(samples), 8):
+            chunk = samples[first:first + 8]
+            count = len(chunk)
+
+            # search bursts in units of 64 symbol times
+            active = True
+            sweep_now = False
+            if state == "search":
+                period = 64 * (self.search_on + self.search_off)
+                position = burst % period
+                active = position < 64 * self.search_on
+                sweep_now = position == 0
+                burst += 1
+            unit.run(chunk, burst_active=[active] * count, search_mode=[state == "search"] * count,
+                     sweep_next=[sweep_now] + [False] * (count - 1),
+                     sweep_step=self.sweep_step, sweep_bins=self.sweep_bins)
+
+            # symbols of this symbol time
+            while done < len(unit.soft):
+                pair = unit.soft[done]
+                locked = unit.lock_trace[done]
+                done += 1
+                if state != "search":
+                    backend.symbol(pair)
+
+            # receiver state
+            if state == "search" and locked:
+                state = "locked"
+                backend.start()
+                states.append((first, state))
+            elif state == "locked" and not locked:
+                state = "drain"
+                drain = DRAIN_SYMBOLS
+                states.append((first, state))
+            elif state == "drain":
+                drain -= 1
+                if locked:
+                    state = "locked"
+                    states.append((first, state))
+                elif drain == 0:
+                    state = "search"
+                    burst = 0
+                    backend.clear()
+                    states.append((first, state))
+        return backend.result(states, len(unit.soft))
+
+    def run_float(self, i_code, q_code):
+        soft, lock = FloatDemod().run(i_code, q_code)
+        backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain)
+        state = "search"
+        states = [(0, state)]
+        drain = 0
+        for index, (pair, locked) in enumerate(zip(soft, lock)):
+            if state == "search" and locked:
+                state = "locked"
+                backend.start()
+                states.append((8 * index, state))
+            elif state == "locked" and not locked:
+                state = "drain"
+                drain = DRAIN_SYMBOLS
+                states.append((8 * index, state))
+            elif state == "drain":
+                drain -= 1
+                if locked:
+                    state = "locked"
+                    states.append((8 * index, state))
+                elif drain == 0:
+                    state = "search"
+                    backend.clear()
+                    states.append((8 * index, state))
+            if state != "search":
+                backend.symbol(pair)
+        return backend.result(states, len(soft))
+
+
+# Case files
+
+def read_hex(path):
+    values = []
+    with open(path) as source:
+        for line in source:
+            line = line.split("//")[0].strip()
+            if line:
+                values.append(int(line, 16))
+    return values
+
+
+def read_case(name, folder=CASE_DIR):
+    directory = os.path.join(folder, name)
+    words = np.array(read_hex(os.path.join(directory, "adc.hex")), dtype=np.int64)
+    i_code = ((words >> 12) & 0xFFF) - (((words >> 12) & 0x800) << 1)
+    q_code = (words & 0xFFF) - ((words & 0x800) << 1)
+    frames = []
+    for value in read_hex(os.path.join(directory, "expect.hex")):
+        channel = value >> 10
+        if value & 0x200:
+            frames.append((channel, bytearray()))
+        frames[-1][1].append(value & 0xFF)
+    frames = [(channel, bytes(data)) for channel, data in frames]
+    meta = read_hex(os.path.join(directory, "meta.hex"))
+    return i_code, q_code, frames, meta
+
+
+def compare(result, expected, meta, samples):
+    """List of differences between the receiver's output and the case files."""
+    problems = []
+    if len(meta) != 16:
+        problems.append("meta.hex has %d lines" % len(meta))
+        return problems
+    if meta[0] != samples:
+        problems.append("meta line 0 says %d samples, adc.hex holds %d" % (meta[0], samples))
+    bits = sum(32 + 16 + 8 * len(data) + 16 for _, data in expected[:-1])
+    if meta[6] != bits:
+        problems.append("meta line 6 says %d channel bits, expect.hex gives %d" % (meta[6], bits))
+    if meta[1] != len(expected):
+        problems.append("meta line 1 says %d frames, expect.hex holds %d" % (meta[1], len(expected)))
+    for channel in range(4):
+        sent = [data for c, data in expected if c == channel]
+        got = [data for c, data in result["frames"] if c == channel]
+        if sent != got:
+            missing = sum(1 for data in sent if data not in got)
+            extra = sum(1 for data in got if data not in sent)
+            problems.append("channel %d: %d frames expected, %d delivered, %d missing, %d unexpected" % (
+                channel, len(sent), len(got), missing, extra))
+    for line, key in ((2, "frames_ok"), (3, "crc_errors"), (4, "drops")):
+        if meta[line] != result[key]:
+            problems.append("%s is %d, meta line %d says %d" % (key.upper(), result[key], line, meta[line]))
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the reference receiver on stimulus cases.")
+    parser.add_argument("names", nargs="*", help="cases (all folders in tests/cases by default)")
+    parser.add_argument("--cases", default=CASE_DIR, help="folder that holds the case folders")
+    parser.add_argument("--windows", action="store_true", help="print the node windows")
+    parser.add_argument("--float", action="store_true", help="use the floating-point demodulator")
+    parser.add_argument("--plain", action="store_true", help="use the plain Viterbi decoder")
+    parser.add_argument("--node-limit", type=lambda text: int(text, 0), default=NODE_LIMIT, help="NODE_LIMIT")
+    parser.add_argument("--search-off", type=int, default=0x60, help="SEARCH_OFF in units of 64 symbol times")
+    args = parser.parse_args()
+    names = args.names or sorted(n for n in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, n)))
+    receiver = Receiver(node_limit=args.node_limit, search_off=args.search_off, use_float=args.float, plain=args.plain)
+    print("units: " + ", ".join(receiver.parts.values()))
+    failed = 0
+    for name in names:
+        try:
+            i_code, q_code, expected, meta = read_case(name, args.cases)
+        except (OSError, ValueError) as error:
+            print("%-9s FAIL cannot read case: %s" % (name, error))
+            failed += 1
+            continue
+        result = receiver.run(i_code, q_code)
+        problems = compare(result, expected, meta, len(i_code))
+        print("%-9s %s  %3d/%3d frames  FRAMES_OK %d  CRC_ERRORS %d  DROPS %d  states %s" % (
+            name, "FAIL" if problems else "pass", len(result["frames"]), len(expected),
+            result["frames_ok"], result["crc_errors"], result["drops"],
+            " ".join("%s@%d" % (s, i) for i, s in result["states"])))
+        if args.windows:
+            print("          node windows (growth, setting): %s" % result["windows"])
+        for problem in problems:
+            print("          " + problem)
+        failed += bool(problems)
+    print("%d passed, %d failed" % (len(names) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -182,8 +182,9 @@ the one at which the host samples it: bit 15 leaves on edge 16 and bit 0 on
 edge 31. `spi_miso` is low outside the data bits. The read value is taken
 from the register once the command byte has crossed into the `clk` domain and
 is held until `spi_cs_n` rises. A transfer is carried out only if `spi_cs_n`
-stays low to its last edge; a write cut short changes nothing. One transfer
-needs at least 40 ns of `spi_cs_n` high before the next.
+stays low to its last edge; a write cut short changes nothing. The first
+rising edge of `spi_sclk` must come at least 50 ns after `spi_cs_n` falls, and
+`spi_cs_n` must stay high for at least 40 ns between transfers.
 
 Registers
 ---------

@@ -374,7 +374,7 @@ Receiver states and search
      - What runs
      - Leaves when
    * - search
-     - FIFO read side, NCO and mixer, one multiplier a rail on the 14 central
+     - FIFO read side, NCO and mixer, one multiplier a rail on the 12 central
        taps, interpolator, loops and AGC, in bursts of `SEARCH_ON` x 64 symbol
        times followed by `SEARCH_OFF` x 64 symbol times with the demodulator
        gated; each burst starts at the next frequency bin of the sweep
@@ -398,7 +398,13 @@ from lock alone, so frames already released are delivered during search. A
 burst counter restarts on entry to search, so the first burst begins at once.
 
 Default burst timing is 32 on and 96 off (in units of 64 symbols), a duty of
-one quarter. `SEARCH_OFF` = 0 searches without a pause.
+one quarter. `SEARCH_OFF` = 0 searches without a pause. The FIFO read side
+keeps running during a pause and discards the samples, so a pause never
+overflows the FIFO and each burst starts on fresh samples.
+
+The reduced filter uses 12 taps and not 14 because four samples can arrive
+in 13 cycles when the FIFO's synchronizers add a cycle of jitter, and one
+multiplier must finish an output before the next group is complete.
 
 Memories and BIST
 -----------------

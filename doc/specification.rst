@@ -359,8 +359,17 @@ dropped and `DROPS` counts it. A queue's frame becomes visible to the byte
 port only when its last word is written.
 
 `byte_port` serves the channels round-robin, one whole frame at a time,
-starting after the channel it served last. It sends only data bytes; the
-first carries `bp_sof` and the last `bp_eof`.
+starting after the channel it served last (channel 0 first after a reset or
+clear). It sends only data bytes; the first carries `bp_sof` and the last
+`bp_eof`.
+
+The length word holds the 16-bit header in bits 15:0. Queue room is freed a
+word at a time as the host takes the bytes, so a short frame that follows a
+long one on the same channel is not dropped while the long one drains. A good
+frame that ends while the previous copy is still running is dropped and
+counted; at 5 Msym/s a copy (about 350 cycles) always ends long before the
+next frame. The Muriqui-CRX framer description gives the state details and a
+byte-port timing diagram.
 
 Receiver states and search
 --------------------------

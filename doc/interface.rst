@@ -264,7 +264,8 @@ writes. Addresses not listed read 0.
      - `NODE_GROWTH`
      - RO
      - 0x0000
-     - metric growth of the last node window, saturating at 0xFFFF
+     - metric growth of the last node window (0 to 14,434; a negative sum
+       reads as 0)
    * - 0x0C
      - `SEARCH_ON`
      - RW

@@ -332,8 +332,11 @@ decodes the 64 steps of the bank before, which leave through a 64-bit LIFO in
 their original order. A step is two cycles (a read into the register next to
 the macro, then the select of the decision bit and the new address), so a
 block of 128 steps takes 256 cycles against the 512 or more that filling a
-bank takes. A decoded bit leaves the decoder 192 to 256 symbols after its
-symbol arrives.
+bank takes. Three banks are busy at any time (written, merged, decoded), and
+the fourth gives the traceback a whole block of slack. A decoded bit leaves
+the decoder 64 to 127 symbols plus about 330 cycles after its symbol arrives
+(76 to 137 symbols at 5 Msym/s). A pair may follow the previous one after 8
+cycles at the earliest.
 
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +400,7 @@ Receiver states and search
      - the count ends: to search (the lock detector asserting again returns
        to locked)
 
-A decoded bit leaves the traceback up to 256 symbols after its symbol, so
+A decoded bit leaves the traceback up to 137 symbols after its symbol, so
 the drain keeps the decoder, framer and buffers clocked long enough to finish
 a frame whose last symbols arrived just before the carrier was lost. On entry
 to search `rx_ctrl` clears the decoder, traceback, framer and buffer pointers

@@ -1,0 +1,171 @@
+// Receiver state machine. The receiver searches in bursts until the
+// demodulator reports carrier lock, runs everything while locked, and after
+// a loss of lock keeps the decoder and framer running for 512 symbols and any
+// copy still in progress. Every entry to search clears the decoder and framer
+// for 16 cycles with their gates open, then closes the gates.
+
+module rx_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        soft_reset,
+  input  logic        bist_hold,
+  input  logic        carrier_lock,
+  input  logic        soft_valid,
+  input  logic        copy_busy,
+  input  logic        bp_active,
+  input  logic [15:0] search_on,
+  input  logic [15:0] search_off,
+  output logic [1:0]  rx_state,
+  output logic        search_mode,
+  output logic        burst_active,
+  output logic        sweep_next,
+  output logic        clear_demod,
+  output logic        clear_decoder,
+  output logic        clear_frm,
+  output logic        clear_queue,
+  output logic        enable_decoder,
+  output logic        enable_frm,
+  output logic        enable_queue
+);
+
+  localparam logic [1:0] STATE_SEARCH = 2'd0;
+  localparam logic [1:0] STATE_LOCKED = 2'd1;
+  localparam logic [1:0] STATE_DRAIN  = 2'd2;
+
+  // Search bursts are timed in clk cycles, since no symbols arrive while the
+  // demodulator is gated. One unit is 64 symbol times of 28 cycles.
+  localparam logic [10:0] UNIT_LAST = 11'd1791;
+
+  logic        hold;
+  logic [1:0]  state;
+  logic        search_start;
+  logic [4:0]  entry_count;
+  logic [9:0]  drain_count;
+  logic        drain_counted;
+  logic [10:0] unit_cycle;
+  logic [15:0] unit_count;
+  logic [15:0] unit_next;
+  logic        unit_end;
+  logic        burst_on;
+  logic        entry_clear;
+  logic        clocks_on;
+
+  assign hold = soft_reset || bist_hold;
+
+  // receiver state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= STATE_SEARCH;
+      search_start  <= 1'b1;
+      drain_count   <= '0;
+      drain_counted <= 1'b0;
+    end else begin
+      search_start <= 1'b0;
+      if (hold) begin
+        state        <= STATE_SEARCH;
+        search_start <= 1'b1;
+      end else if (state == STATE_SEARCH) begin
+        if (carrier_lock) begin
+          state <= STATE_LOCKED;
+        end
+      end else if (state == STATE_LOCKED) begin
+        if (!carrier_lock) begin
+          state         <= STATE_DRAIN;
+          drain_count   <= '0;
+          drain_counted <= 1'b0;
+        end
+      end else begin
+        if (soft_valid && !drain_counted) begin
+          drain_count <= drain_count + 10'd1;
+          if (drain_count == 10'd511) begin
+            drain_counted <= 1'b1;
+          end
+        end
+        if (carrier_lock) begin
+          state <= STATE_LOCKED;
+        end else if (drain_counted && !copy_busy) begin
+          state        <= STATE_SEARCH;
+          search_start <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // search entry clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_count <= 5'd16;
+    end else if (search_start) begin
+      entry_count <= 5'd16;
+    end else if (entry_count != 5'd0) begin
+      entry_count <= entry_count - 5'd1;
+    end
+  end
+
+  // burst timer
+  assign unit_end  = (unit_cycle == UNIT_LAST);
+  assign unit_next = unit_count + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_cycle <= '0;
+      unit_count <= '0;
+      burst_on   <= 1'b0;
+      sweep_next <= 1'b0;
+    end else begin
+      sweep_next <= 1'b0;
+      if (search_start) begin
+        unit_cycle <= '0;
+        unit_count <= '0;
+        burst_on   <= 1'b1;
+        sweep_next <= 1'b1;
+      end else if (state == STATE_SEARCH) begin
+        unit_cycle <= unit_end ? 11'd0 : unit_cycle + 11'd1;
+        if (unit_end) begin
+          unit_count <= unit_next;
+          if (burst_on && (unit_next >= search_on)) begin
+            unit_count <= '0;
+            burst_on   <= (search_off == 16'd0);
+            sweep_next <= (search_off == 16'd0);
+          end
+          if (!burst_on && (unit_next >= search_off)) begin
+            unit_count <= '0;
+            burst_on   <= 1'b1;
+            sweep_next <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // clears and gate enables
+  assign entry_clear = search_start || (entry_count != 5'd0);
+  assign clocks_on   = (state != STATE_SEARCH) || entry_clear || hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_demod    <= 1'b0;
+      clear_decoder  <= 1'b1;
+      clear_frm      <= 1'b1;
+      clear_queue    <= 1'b0;
+      enable_decoder <= 1'b1;
+      enable_frm     <= 1'b1;
+      enable_queue   <= 1'b1;
+      search_mode    <= 1'b1;
+      burst_active   <= 1'b0;
+    end else begin
+      clear_demod    <= hold;
+      clear_decoder  <= hold || entry_clear;
+      clear_frm      <= hold || entry_clear;
+      clear_queue    <= hold;
+      enable_decoder <= clocks_on;
+      enable_frm     <= clocks_on;
+      enable_queue   <= clocks_on || bp_active || copy_busy;
+      search_mode    <= (state == STATE_SEARCH);
+      burst_active   <= (state != STATE_SEARCH) || burst_on;
+    end
+  end
+
+  assign rx_state = state;
+
+endmodule

@@ -1,7 +1,7 @@
 // Muriqui-CRX chip: pad ring around crx_core
 
 module muriqui_crx #(
-  parameter int MF_MULTS = 6
+  parameter int MF_MULTS = 5
 ) (
   input  logic [11:0] adc_i,
   input  logic [11:0] adc_q,

@@ -386,7 +386,7 @@ Receiver states and search
      - What runs
      - Leaves when
    * - search
-     - FIFO read side, NCO and mixer, one multiplier a rail on the 12 central
+     - FIFO read side, NCO and mixer, one multiplier a rail on the 14 central
        taps, interpolator, loops and AGC, in bursts of `SEARCH_ON` x 64 symbol
        times followed by `SEARCH_OFF` x 64 symbol times with the demodulator
        gated; each burst starts at the next frequency bin of the sweep
@@ -414,9 +414,10 @@ one quarter. `SEARCH_OFF` = 0 searches without a pause. The FIFO read side
 keeps running during a pause and discards the samples, so a pause never
 overflows the FIFO and each burst starts on fresh samples.
 
-The reduced filter uses 12 taps and not 14 because four samples can arrive
-in 13 cycles when the FIFO's synchronizers add a cycle of jitter, and one
-multiplier must finish an output before the next group is complete.
+The reduced filter needs 14 cycles on its one multiplier, and four samples
+can arrive in 13 cycles when the FIFO's synchronizers add a cycle of jitter.
+The filter therefore takes each group of four samples through a staging
+register that holds it until the multiplier is free, so no output is lost.
 
 Memories and BIST
 -----------------

@@ -155,10 +155,10 @@ round(3.5 - 3.5 x) clipped to 0 to 7, where x is the transmitted level
      - 1,755 to 2,128
      - 2,691 to 2,829
 
-Note that a noiseless wrong setting grows by less than the reset value of
-`NODE_LIMIT` (2,048), so it would never step, and that a correct setting at the
-highest noise can exceed it. The figures depend on the demodulator's soft
-scaling, so the limit must be set from the demodulator's own levels.
+These figures come from a quantizer with nominal levels at 0 and 7. The
+demodulator puts them at 1 and 6, which adds about two a bit on every path,
+so the reset value of `NODE_LIMIT` (2,816) is set from the demodulator's own
+levels in the specification, section Node synchronization.
 
 ACS schedule
 ------------

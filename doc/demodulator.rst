@@ -279,14 +279,17 @@ The interpolations alternate between mid-symbol and on-time. At every on-time
 pair the Gardner detector and the loop filter work on both rails::
 
    p = mid ((last - on) >>> 1)              for each rail
-   integral = sat24(integral + (pI >>> 6) + (pQ >>> 6))
+   integral = sat16(integral + (pI >>> 6) + (pQ >>> 6))
    control  = clamp((integral >>> 8) + (pI >>> 7) + (pQ >>> 7), -16384, 16384)
    w = 65536 + control
 
 The detector slope is about 110,500 per symbol of timing error at the target
 level, which gives Kp = 0.013, Ki = 1.0e-4 per symbol, a damping of 0.65 and
 a loop bandwidth BnT of 0.005. A symbol clock 500 ppm off needs a control of
-33. The step is written five cycles after the on-time interpolant leaves the
+33. The integral saturates at 16 bits, which still allows a control of 128.
+A wider integral let the clipped symbols after a carrier gap drive it to a
+rate error of nearly 5%, from which the loop never returned. The step is
+written five cycles after the on-time interpolant leaves the
 interpolator (the limit is seven), before the next filter output arrives.
 
 Carrier loop

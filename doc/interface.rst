@@ -151,7 +151,9 @@ may hold `bp_ready` low for any time; frames then wait in the queues, and a
 new frame that does not fit in its queue is dropped and counted.
 
 `bp_valid` is low during the chip reset, the soft reset and `bist_en`, and
-after any of them ends the queues are empty.
+after any of them ends the queues are empty. A soft reset or `bist_en` lowers
+`bp_valid` on the first phase-1 edge after it reaches the byte port, within
+seven `clk` cycles.
 
 SPI
 ---

@@ -45,6 +45,7 @@ INTERVAL_ONE = 1 << 16
 TIMING_KP_SHIFT = 7
 TIMING_KI_SHIFT = 6
 TIMING_LIMIT = 1 << 14
+TIMING_INTEGRAL_BITS = 16
 
 # Carrier loop
 CARRIER_KP_SHIFT = 12
@@ -199,7 +200,7 @@ class Demod:
         product_i = self.mid_i * diff_i
         product_q = self.mid_q * diff_q
         integral_step = (product_i >> TIMING_KI_SHIFT) + (product_q >> TIMING_KI_SHIFT)
-        self.timing_integral = sat(self.timing_integral + integral_step, 24)
+        self.timing_integral = sat(self.timing_integral + integral_step, TIMING_INTEGRAL_BITS)
         proportional = (product_i >> TIMING_KP_SHIFT) + (product_q >> TIMING_KP_SHIFT)
         control = (self.timing_integral >> 8) + proportional
         control = max(-TIMING_LIMIT, min(TIMING_LIMIT, control))

@@ -110,7 +110,9 @@ module byte_port (
     end
   end
 
-  // The registers below change only on the edge entering phase 1.
+  // The registers below change only on the edge entering phase 1. They also
+  // test step themselves, because bist_en opens the gate on every edge and
+  // the port must still move its outputs on the phase only.
   clock_gate u_step_gate (
     .clk         (clk),
     .enable      (step | clear),
@@ -126,13 +128,13 @@ module byte_port (
       read_pending <= 1'b0;
       next_valid <= 1'b0;
       bp_valid <= 1'b0;
-    end else if (clear) begin
+    end else if (step && clear) begin
       state <= IDLE;
       last_channel <= 2'd3;
       read_pending <= 1'b0;
       next_valid <= 1'b0;
       bp_valid <= 1'b0;
-    end else begin
+    end else if (step) begin
       case (state)
         IDLE: begin
           read_pending <= start;
@@ -186,7 +188,7 @@ module byte_port (
       bp_chan <= '0;
       bp_sof <= 1'b0;
       bp_eof <= 1'b0;
-    end else begin
+    end else if (step) begin
       case (state)
         IDLE: begin
           read_channel <= pick;

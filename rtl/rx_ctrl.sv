@@ -142,12 +142,15 @@ module rx_ctrl (
   assign entry_clear = search_start || (entry_count != 5'd0);
   assign clocks_on   = (state != STATE_SEARCH) || entry_clear || hold;
 
+  // Every clear is held high during the chip reset, so the unit clock gates
+  // stay open. A register behind a closed gate would otherwise miss its reset
+  // value in simulation, where the core reset can start low and never fall.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_demod    <= 1'b0;
+      clear_demod    <= 1'b1;
       clear_decoder  <= 1'b1;
       clear_frm      <= 1'b1;
-      clear_queue    <= 1'b0;
+      clear_queue    <= 1'b1;
       enable_decoder <= 1'b1;
       enable_frm     <= 1'b1;
       enable_queue   <= 1'b1;

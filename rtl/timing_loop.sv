@@ -32,6 +32,12 @@ module timing_loop (
   localparam int           KI_SHIFT     = 6;
   localparam logic signed [17:0] LIMIT  = 18'sd16384;
 
+  // The integral is held to +-32,767 (a control of +-128), four times what a
+  // symbol clock 500 ppm off needs. A wider range lets the clipped samples at
+  // the return of a carrier park it at a rate the loop never pulls back from.
+  localparam logic signed [19:0] INTEGRAL_MAX = 20'sd32767;
+  localparam logic signed [19:0] INTEGRAL_MIN = -20'sd32768;
+
   logic clk_counter;
   logic clk_detector;
 
@@ -59,8 +65,8 @@ module timing_loop (
   logic signed [17:0] scaled_i;
   logic signed [17:0] scaled_q;
   logic signed [18:0] integral_step;
-  logic signed [23:0] integral;
-  logic signed [24:0] integral_next;
+  logic signed [15:0] integral;
+  logic signed [19:0] integral_next;
   logic signed [17:0] proportional;
   logic signed [17:0] control;
 
@@ -138,10 +144,10 @@ module timing_loop (
   // carries the factor 2^KI_SHIFT, so the loop filter needs no full product.
   assign scaled_i      = high_i + (low_i >>> KI_SHIFT);
   assign scaled_q      = high_q + (low_q >>> KI_SHIFT);
-  assign integral_next = 25'(integral) + 25'(integral_step);
+  assign integral_next = 20'(integral) + 20'(integral_step);
 
   always_comb begin
-    control = 18'((integral >>> 8) + 24'(proportional));
+    control = 18'(integral >>> 8) + proportional;
     if (control > LIMIT) begin
       control = LIMIT;
     end else if (control < -LIMIT) begin
@@ -238,12 +244,12 @@ module timing_loop (
       end
 
       if (detector_3) begin
-        if (integral_next > 25'sd8388607) begin
-          integral <= 24'sd8388607;
-        end else if (integral_next < -25'sd8388608) begin
-          integral <= -24'sd8388608;
+        if (integral_next > INTEGRAL_MAX) begin
+          integral <= 16'(INTEGRAL_MAX);
+        end else if (integral_next < INTEGRAL_MIN) begin
+          integral <= 16'(INTEGRAL_MIN);
         end else begin
-          integral <= integral_next[23:0];
+          integral <= integral_next[15:0];
         end
       end
     end

@@ -54,8 +54,11 @@ module vc_queues (
   assign read_select = {3'b000, read_request} << read_channel;
 
   // Only one of the two can be set, because the copy leaves the byte port's phase free.
-  always_comb begin
-    assert (!(copy_write && read_request));
+  // The check waits for the reset, because the flops start at random.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(copy_write && read_request));
+    end
   end
 
   // copy handshake

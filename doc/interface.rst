@@ -230,13 +230,14 @@ writes. Addresses not listed read 0.
      - `IRQ_MASK`
      - RW
      - 0x0000
-     - enables for the flags; `stat_irq` is high while any flag and its
+     - bits 5:0 enable the flags; `stat_irq` is high while any flag and its
        enable are both set
    * - 0x05
      - `FRAMES_OK`
      - RO
      - 0x0000
-     - frames released to a queue, modulo 65,536
+     - frames released to a queue (a dropped frame is not counted), modulo
+       65,536
    * - 0x06
      - `CRC_ERRORS`
      - RO
@@ -256,12 +257,14 @@ writes. Addresses not listed read 0.
      - `CARRIER_FREQ`
      - RO
      - 0x0000
-     - upper 16 bits of the NCO frequency word, two's complement
+     - bits 31:16 of the NCO frequency word in use, loop integrator and
+       proportional term included, two's complement, 610 Hz a unit
    * - 0x0A
      - `LOCK_LEVEL`
      - RO
      - 0x0000
-     - lock detector average
+     - lock detector average, two's complement; lock is declared at 800
+       and lost below 512
    * - 0x0B
      - `NODE_GROWTH`
      - RO
@@ -340,6 +343,9 @@ Where requests meet
        so it fails its CRC and counts in `CRC_ERRORS` if it ends within the
        drain, and is discarded without a count if it does not; frames already
        in the queues are delivered
+   * - carrier lost (noise only at the ADC)
+     - `stat_lock` falls within 200 symbol times, and the receiver enters the
+       drain
    * - carrier lost right after a frame's CRC
      - the frame is decoded during the drain and delivered
    * - `bist_en` raised during reception

@@ -1,0 +1,32 @@
+# Muriqui-CRX build
+
+SHELL := /bin/bash
+CONFIG := signoff/muriqui_crx.toml
+PYTHON ?= python3
+
+.PHONY: all ci test cases bench early check-floorplan signoff clean
+
+all: place
+
+# stimulus from the reference model
+cases:
+	$(PYTHON) model/cases.py
+
+# lock, design rules, the bench and its mutants on the RTL
+test:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test -j 8
+
+include flow/flow.mk
+include scripts/scripts.mk
+
+# constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py
+
+ci: test place early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff

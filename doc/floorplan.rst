@@ -1,0 +1,352 @@
+Muriqui-CRX floorplan, power grid and clocks
+=============================================
+
+Muriqui-CRX is one flat core inside a ring of 80 pads. The core holds about
+55,000 placed cells and the ten SRAM macros, which sit in two stacks that
+follow the data flow: the four survivor banks in the south-west corner under
+the decoder, and the two frame buffers and four channel queues in a column
+near the east edge, between the framer and the byte-port pads. A power ring
+and mesh on the two top metals feed the core from the twelve core supply
+pads. This page derives the sizes and says how the flow builds them. The
+flow lives in `flow/` and runs with `make synth`, `make floorplan` and
+`make place`.
+
+Die and core
+------------
+
+The die is square and takes the larger of two sizes: the pad ring, and a
+core that the scan-inserted netlist fills to 52%.
+
+The pad ring has 20 pads of 80 um a side. Every pad gets at least a 1 um
+I/O filler on both sides, because some supply pads of the kit break its
+rules where they abut another pad. With the 180 um corner cells and 140 um
+between the die edge and the pads for the 70 um bond pads and the seal ring,
+the ring alone needs a die of 2 x 140 + 2 x 180 + 20 x 80 + 21 x 1 =
+2,261 um.
+
+The core size comes from the synthesized netlist. `flow/floorplan.tcl`
+removes the buffers that ABC inserted (the flow removes them anyway before
+placement), sums the area of the remaining cells and the macros, and adds
+the growth of every flop into its scan twin (`sg13g2_sdfrbpq_1`, 63.50 um2,
+against 48.99 um2 for `sg13g2_dfrbpq_1`). Tie cells count once for every
+load, since the floorplan step gives each load a tie cell of its own. On the
+netlist of run 005:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells without the ABC buffers
+     - 705,847
+   * - scan growth, 6,312 flops x 14.52 um2
+     - 91,620
+   * - 4 x `RM_IHPSG13_1P_64x64_c2_bm_bist` (784.48 x 64.36 um)
+     - 201,956
+   * - 6 x `RM_IHPSG13_1P_256x32_c2_bm_bist` (416.64 x 118.78 um)
+     - 296,932
+   * - total
+     - 1,296,355
+   * - core at 52%
+     - 2,492,990
+
+That is a core of 1,578.9 um square. Between the pads and the core we keep
+40 um for the core ring (two 10 um rings, 3 um apart, 6 um from the core) and
+its connections to the pads, so the rule asks for a die of
+1,578.9 + 2 x (140 + 180 + 40) = 2,298.9 um. This is larger than the pad
+ring, so utilization sets the die, and the pads spread out to a pitch of
+about 83 um.
+
+The core is then put on the cell grid. Its lower left corner sits on a
+0.48 um site and a 3.78 um row boundary counted from the die origin (360.00,
+362.88), so that every cell pin falls on the routing tracks, and its size is
+a whole number of sites and rows. The die grows in steps of 2 um, which keep
+the pads on their 1 um sites and the clk pad centred, until the core is at
+most 52% full. For run 005 this gave a die of 2,304 um and a core of
+1,584.00 x 1,576.26 um at 51.9%. The floorplan check recomputes the figure
+from the floorplan database after scan replacement.
+
+Pad ring
+--------
+
+`flow/pads.tcl` places the pads found by name (`u_pad_<port>`,
+`u_pad_<port>_<bit>` and `u_pad_<side>_<kind><n>`) in the order below, which
+follows the pin table of the interface specification. On the west and east
+sides the order runs from south to north, and on the north and south sides
+from west to east. Slots count from 0 at the start of a side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads in order
+   * - west
+     - `adc_i[0]` to `adc_i[11]`, `adc_clk`, `agc[4]`, `agc[3]`
+   * - north
+     - `agc[2]`, `agc[1]`, `agc[0]`, `adc_q[11]` to `adc_q[0]`
+   * - east
+     - `bp_ready`, `bp_valid`, `bp_sof`, `bp_eof`, `bp_chan[0]`, `bp_chan[1]`,
+       `bp_data[0]` to `bp_data[3]`, `bp_strobe`, `bp_data[4]` to `bp_data[7]`
+   * - south
+     - `spi_miso`, `spi_mosi`, `spi_cs_n`, `spi_sclk`, `rst_n`, `test_mode`,
+       `scan_en`, `clk`, `bist_en`, `stat_lock`, `stat_sync`, `stat_irq`,
+       `stat_ovf`, `stat_bist_done`, `stat_bist_fail`
+
+The supply pads take slots 3, 6, 10, 13 and 16 of every side: core, I/O,
+core, I/O, core. The core kind that a side has twice takes slots 3 and 16,
+so north and south read VDD, VSS, VDD and east and west VSS, VDD, VSS. The
+ADC buses turn the north-west corner, where the sample FIFO sits, and
+`agc[4:0]` runs around that corner in order. `clk` takes slot 9 of the
+south side, half a pitch west of its middle, next to the core supply pad of
+slot 10. `bp_strobe` sits among the data bits of the byte port, so its pad
+and board traces match theirs.
+
+Each pad gets a bond pad outside it. The flow places the ports on the bond
+pads' TopMetal2, which must carry only the grid, so `flow/pads.tcl` moves
+every signal port to TopMetal1 of the same bond pad.
+
+Macros
+------
+
+Every macro has all its signal pins on one long edge (Metal2, in the lower
+0.26 um of the macro in R0), and its supply pins run upright on Metal4. The
+macros therefore go in pairs that face each other: the lower macro of a pair
+is flipped (MX) so that its pins face up, the upper one stays in R0 with its
+pins facing down, and the channel between them holds the read-data
+registers of both, which the wrappers place next to each macro. Two pairs
+meet back to back, where no pin needs room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width
+     - Contents
+   * - between the pin edges of a pair
+     - 80 um, rounded up to whole rows (83.06 um)
+     - read-data registers, tie cells for the byte masks, address and
+       data buffers, no blockage
+   * - between the backs of two pairs
+     - 40 um, rounded up to whole rows (41.48 um)
+     - hard placement blockage, routes only
+   * - around every macro
+     - 10 um
+     - no rows (`cut_rows`), free for pin escape
+
+An 80 um channel has 190 horizontal tracks on each of Metal3 and Metal5.
+A survivor pair puts 2 x 340 signal pins on it over 784 um, but most of them
+leave straight to a register or a tie cell in front of the pin. Only the
+shared nets run along the channel: the 64 write-data bits, the addresses and
+enables of both banks and the BIST controls, about 100 nets by the wrapper
+ports, which is a quarter of the horizontal tracks. Global routing of the
+placed chip (run 005) found no overflow, with Metal2 and Metal3 about a
+fifth used. We first blocked the channels to 40% density, but
+the detailed placer treats such a blockage as hard, so the channels stay
+open and the macro pins pull the registers in (run 001). The 40 um between
+the backs is the smallest macro spacing we allow. Ten SRAMs stacked with
+40 um channels have been seen to fail global routing in this kit, while
+80 um passed.
+
+The survivor banks stand on the bottom edge of the core, 20 um in from its
+west edge, `u_surv0` at the bottom. The rows left west of them keep the
+Metal1 rails of the bottom rows off the macros (run 004). The decoder's ACS
+units are placed above them and the traceback beside them. The buffers and queues form one column of three
+pairs, `u_fbuf0` and `u_fbuf1` at the bottom, centred on the east side. A
+50 um strip between the column and the core edge stays free for the
+byte-port logic and the routes from the east pads, which would otherwise
+meet 1,050 um of macro wall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um), run 005
+   * - `u_surv0`, `u_surv1`, `u_surv2`, `u_surv3`
+     - MX, R0, MX, R0
+     - x 380.58; y 362.88, 510.30, 616.14, 763.56
+   * - `u_fbuf0`, `u_fbuf1`, `u_vcq0`, `u_vcq1`, `u_vcq2`, `u_vcq3`
+     - MX, R0, MX, R0, MX, R0
+     - x 1,477.38; y 635.04, 835.38, 997.92, 1,198.26, 1,360.80, 1,561.14
+
+`place_macro` moves each macro by less than one site to align its pins with
+the tracks, which is why x is 380.58 and not the 380.16 that the script
+asks for.
+
+Power grid
+----------
+
+The core ring runs on TopMetal1 (vertical sides) and TopMetal2 (horizontal
+sides), 10 um wide, 3 um apart and 6 um from the core, with VDD outside. It
+joins only the twelve core supply pads, so that every amp enters where the
+bond wires are. pdngen's own pad connection finds no supply pin on the pad
+edge that faces the core (the pins lie 2 to 40 um inside it), so
+`flow/pad_straps.tcl` draws a 60 um strap from each supply pad to its ring
+(run 004). A VDD strap runs on TopMetal2 from the pad's TopMetal2 pin. A VSS
+strap must cross the VDD ring, so it takes the top metal that the ring does
+not use on that side, with TopVia2 arrays where it changes layer. Inside the
+core the grid is a mesh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails on the cell rows
+     - 0.44
+     - 3.78
+   * - TopMetal1
+     - vertical straps
+     - 2.2
+     - 75.6
+   * - TopMetal2
+     - horizontal straps
+     - 5.0
+     - 75.6
+   * - Metal5
+     - horizontal straps over each macro, joined to its Metal4 supply pins
+       and to TopMetal1
+     - 2.4
+     - 20.0
+
+The rails join the TopMetal1 straps through via stacks at every crossing.
+TopMetal2 carries nothing but this grid. TopMetal1 also carries signals, so
+its straps take only 2 x 2.2 um of every 75.6 um (about 8% of its tracks).
+
+The strap pitch follows from the drop budget. The limit at the workload's
+power is 1.6% of 1.2 V, 19.2 mV, and the Muriqui-CRX budgets (section IR
+drop) estimate the peak at 60 to 100 mW. We size for 100 mW, 83 mA, which
+over the 2.50 mm2 core is 33 mA/mm2. Three parts add up:
+
+- A Metal1 rail (0.307 ohm/um) carries the current of one row pitch,
+  0.125 uA/um, and is fed from both ends by straps 75.6 um apart. Its drop
+  is i R L^2 / 8 = 0.03 mV. The rails could take straps ten times further
+  apart, so the pitch is set by the macros instead: at 75.6 um every
+  survivor bank is crossed by ten straps and every 256 x 32 macro by five.
+- The mesh behaves as a sheet of 0.021 x 75.6 / 2.2 = 0.72 ohm/sq upright
+  and 0.0145 x 75.6 / 5 = 0.22 ohm/sq across. Even with all current taken
+  across the core in the better direction only, a sheet fed from two sides
+  drops I R / 8 = 83 mA x 0.22 / 8 = 2.3 mV at its middle.
+- The ring carries a side's current to its pads. East and west have one VDD
+  pad each, in the middle, so half of a side's share, 10.4 mA, flows along
+  800 um of 10 um TopMetal1 (1.7 ohm), which drops at most about 8.7 mV at
+  the corner for VDD. North and south have two VDD pads and drop less.
+
+Together this is about 11 mV, under the 19.2 mV limit, at the top of the
+estimated power. These figures are estimates until the workload's power and
+sign-off's IR analysis exist.
+
+Electromigration binds at the pads, as the budgets page shows: a pad's
+26 mA at 1.25 times peak needs 2.9 um of TopMetal1 or 6 TopVia2 cuts at 60%
+of the LEF limit, and the 60 um straps and 10 um rings have several times
+that. The straps' own current density has not been analysed yet.
+
+Clocks
+------
+
+`clk` enters at the south pad of slot 9. The root clock gates of the
+decoder (`u_gate_acs`, `u_gate_tb`), the framer (`u_gate_frm`) and the
+queues (`u_gate_queue`) hang off a short trunk from that pad, and the tree
+builder makes the branches below them. The insertion delay from the pad
+must stay under 3.5 ns at the slow corner, and the trunk runs at double
+width and spacing on Metal4 and above. Both are work of the clock-tree stage,
+which follows placement.
+
+`adc_clk` enters on the west side next to its bus and `spi_sclk` on the
+south side. In `shift` and `capture` the clock muxes `u_adc_clk_mux` and
+`u_spi_clk_mux` put `clk` on both domains. `bp_strobe` is `clk` divided by
+four in `u_clk_div4`, and it leaves through its own pad on the east side.
+
+Constraints
+-----------
+
+The SDC files in `constraints/` are arranged by clock and interface and read
+by mode. Every port is a pad, so every budget counts from its clock's edge at
+the pin, without a reference pin inside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - Clocks
+     - Mode pins
+   * - `func`
+     - `func.sdc`
+     - `clk` 7.142 ns, `adc_clk` 25 ns, `spi_sclk` 100 ns, `bp_strobe`
+       (`clk` / 4 on its port)
+     - `test_mode`, `scan_en`, `bist_en` at 0
+   * - `bist`
+     - `bist.sdc`
+     - as `func`
+     - `bist_en` at 1, the others at 0
+   * - `shift`
+     - `shift.sdc`
+     - `clk` 50 ns
+     - `test_mode` and `scan_en` at 1, `bist_en` at 0
+   * - `capture`
+     - `capture.sdc`
+     - `clk` 50 ns
+     - `test_mode` at 1, `bist_en` at 0, `scan_en` timed as an input
+   * - flow
+     - `flow.sdc`
+     - as `func`
+     - `test_mode` at 0, `scan_en` and `bist_en` free
+
+`clocks.sdc` holds the functional clocks, margins and crossings,
+`board.sdc` the board's drivers and loads, `ports.sdc` the functional port
+budgets, and `scan.sdc` and `tester.sdc` the test clock and the tester's
+budgets. Each exception has its reason written above it. In short:
+
+- Byte port: outputs 12 ns before the strobe and `bp_ready` 12 ns after it,
+  with multicycles of 3 (setup) and 2 (hold) between `clk` and `bp_strobe`,
+  because the outputs change on the edge that enters phase 1 and `bp_ready`
+  is sampled on the edge that enters phase 3.
+- `stat_*` and `agc[4:0]`: 12 ns against `clk` with a multicycle of 4
+  (setup) and 3 (hold), because they change only on the edge that enters
+  phase 1 and hold for four cycles.
+- `rst_n`: 12 ns against `clk`, then a maximum delay of 12 ns plus one
+  `clk` period into the reset synchronizers with clock latency ignored, and
+  no hold check.
+- `spi_cs_n` into the `clk` domain: 45 ns plus one `clk` period.
+- Crossings between `clk` and `adc_clk` or `spi_sclk`: one `clk` period with
+  clock latency ignored, and no hold check.
+- `A_BIST_EN` of every macro: one `clk` period, since the SRAM Liberty has no
+  arc on that pin.
+- Clock muxes: the test clock's arc is disabled in the functional modes,
+  because OpenSTA's clock network does not follow the constant on
+  `test_mode`.
+- Output pads: 5 pF each, with limits of 6 pF and 4 ns on the ports (8 ns
+  for the 4 mA pads of `stat_*` and `agc`, which edge in 5.4 ns), since the
+  pad Liberty's own limits (2.1 pF, 1.2 ns) lie below any board load.
+
+Scan
+----
+
+`flow/scan.tcl` runs `scan_replace` right after the floorplan, before the
+power grid is built (it is known to crash on a database with a grid). Every flop
+becomes `sg13g2_sdfrbpq_1`. Synthesis keeps every flop a size-1 reset flop
+(`sg13g2_dfrbpq_1`) by `DONT_USE_CELLS`, so each has exactly this twin, and
+the repair steps may not size scan flops up either. The chains are stitched
+after placement, which is not yet part of the flow.
+
+Checks and figures
+------------------
+
+`scripts/check_floorplan.py` (`make check-floorplan`) holds the floorplan and
+placed databases and the flow settings to this page: utilization against the
+52% rule, no cell inside a macro halo or a hard blockage, macro spacing and
+grid, every macro's pin edge facing its partner's across at least 60 um,
+every port on the side of the pin table with 3 core and 2 I/O supply pads a
+side and `clk` in the middle of the south side, signals no higher than
+TopMetal1 in the settings and the database, and every flop a
+`sg13g2_sdfrbpq_1`. The runs and their figures are in `runs/`.
+
+The check passed on the reference placement of run 005f: 54,740 standard
+cells and the ten macros on a 2,304 um die, a worst setup slack of
++0.208 ns in `func` and `bist` at the slow corner with ideal clocks, and no
+overflow in a trial global route. The clock tree, routing, the grid's drop
+and its current density have not been run yet.

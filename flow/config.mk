@@ -1,0 +1,80 @@
+# Muriqui-CRX on ORFS, ihp-sg13g2
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = muriqui_crx
+export DESIGN_NICKNAME = muriqui_crx
+
+export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# kit views
+# Every view comes from the kit, so that the flow and sign-off read the same
+# LEF and Liberty. The platform's own copies are older releases. Only the
+# bond pad is the platform's, since the kit has no abstract of one.
+export LOAD_ADDITIONAL_FILES = 0
+export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF   = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef) \
+                         $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds) \
+                   $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+                   $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+
+# corners
+# The SRAMs' fast view is characterised at -55 C, the nearest to the cells' -40 C.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+                        $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+                        $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export TYP_LIB_FILES  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+                        $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Pads are never logic, and every flop stays a size-1 reset flop, so that
+# scan_replace has exactly one twin, sg13g2_sdfrbpq_1, for each of them.
+export DONT_USE_CELLS = sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
+                        sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
+                        sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA \
+                        sg13g2_IOPadAnalog sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss \
+                        sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+                        sg13g2_sdfbbp_1
+
+export SDC_FILE  = $(PROJECT_DIR)/constraints/flow.sdc
+export NUM_CORES = 8
+
+# synthesis
+export VERILOG_FILES         ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND    = slang
+export ABC_AREA              = 1
+# The flow SDC takes its period from a sourced file, where the platform's
+# search for it does not look, so ABC gets the period here.
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# floorplan
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pads.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan.tcl
+export MAKE_TRACKS         = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pad_straps.tcl
+export REMOVE_ABC_BUFFERS  = 1
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY     = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_RESIZE_TCL                    = $(PROJECT_DIR)/flow/resize_pre.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_pre.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_post.tcl

@@ -1,0 +1,12 @@
+run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,drc,design_area_um2,die_um,note
+001,001-flow-bring-up,stand-in core,place,,,,,1.0% gpl tiles,not run,603337,2260,stand-in logic not pipelined; timing not judged
+002,002-first-placement,MF_MULTS 6,place,-8.051,-5831.584,-8.051,-0.606,2.2% gpl tiles,not run,1346436,2306,no repair after placement
+003a,003-post-place-repair,MF_MULTS 6,place,-1.334,-18.545,-1.334,0.010,,not run,1359173,2310,stock repair; 60-cell rebuffer chain; 29 sdfrbpq_2
+003b,003-post-place-repair,MF_MULTS 6,place,-1.018,-46.389,-1.018,0.011,,not run,1372280,2318,every adjacent rebuffer removed
+003c,003-post-place-repair,MF_MULTS 6,place,-0.936,-4.622,-0.936,-0.018,,not run,1375127,2318,rebuffer runs of eight or more removed
+005a,005-integrated-placement,MF_MULTS 5,place,-0.167,-2.418,-0.167,-0.003,,not run,1341197,2306,wirelength-driven placement
+005b,005-integrated-placement,MF_MULTS 5,place,-0.128,-0.128,-0.128,-0.004,0 grt,not run,1338458,2306,pad straps; survivors 20 um off the west edge
+005c,005-integrated-placement,MF_MULTS 5,place,-0.667,-11.201,-0.667,0.017,0 grt,not run,1339964,2306,wirelength-driven placement
+005d,005-integrated-placement,MF_MULTS 5,place,0.256,0.000,0.256,0.003,,not run,1334887,2306,timing-driven placement on the netlist and floorplan of 005c
+005e,005-integrated-placement,MF_MULTS 5 (a26cd51),place,0.239,0.000,0.239,0.007,0 grt,not run,1332372,2304,timing-driven placement; test_mode net unbuffered
+005f,005-integrated-placement,MF_MULTS 5 (a26cd51),place,0.208,0.000,0.208,0.013,0 grt,not run,1332390,2304,test_mode net buffered; reference placement

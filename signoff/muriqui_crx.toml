@@ -1,0 +1,122 @@
+include = "signoff/muriqui_crx.limits.toml"
+design = "design.json"
+
+# The flat chip with ten SRAMs takes several times a block's run.
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/muriqui_crx/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.gds"
+
+# modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# corners, each with the pads' Liberty at its own core supply
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# output pads at the board's load
+[[timing.macro_pin]]
+name = ["u_pad_agc_*/pad", "u_pad_bp_data_*/pad", "u_pad_bp_valid/pad", "u_pad_bp_chan_*/pad",
+        "u_pad_bp_sof/pad", "u_pad_bp_eof/pad", "u_pad_bp_strobe/pad", "u_pad_spi_miso/pad",
+        "u_pad_stat_*/pad"]
+reason = "Every output drives the board's 5 pF, beyond the pad Liberty's limits of 2.1 pF and 1.2 ns but inside its delay tables of 1 to 15 pF; the SDC holds the ports to 6 pF and to 4 ns, or 8 ns for the 4 mA pads of stat_* and agc."
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fe_fifo.write_gray", "u_core.u_fe_fifo.read_gray", "u_core.u_fe_fifo.write_binary",
+        "u_core.u_fe_fifo.read_binary", "u_core.u_fe_fifo.overflow_toggle"]
+reason = "Gray-coded pointers of the sample FIFO and its overflow toggle, one sync_2ff a bit; the top bit of each Gray pointer equals the binary count's, and synthesis keeps only the binary register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fe_fifo.entry"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle"]
+reason = "SPI request toggles into the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
+reason = "SPI command held until the clk side has seen its toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.read_word"]
+reason = "read word loaded once the command has crossed and held until spi_cs_n rises, long before the SPI side shifts it out"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "bist_en"]
+reason = "outside pins; spi_cs_n gates SPI requests after a chip reset, bist_en holds the datapath"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "bist"]
+reason = "The SPI shift logic has no synchronizer because spi_sclk runs only during a transfer. It is cleared while rst_n is low or spi_cs_n is high and released by the fall of spi_cs_n, which is timed as recovery against spi_sclk."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, released through the clk and adc_clk reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode drives every asynchronous reset straight from the pin, bypassing the synchronizers"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "The flow swaps every flop for sg13g2_sdfrbpq_1 and stitches the chains from adc_i[7:0] to bp_data[7:0] after placement. Functional mode holds scan_en and test_mode low."
+
+# Drop is fed only at the twelve core supply pads, one point on each pad's
+# strap to the core ring. The points follow the die size: they are generated
+# by flow/power_sources.tcl (make power-sources) from the placed database of
+# a 2,306 um die and must be generated again when the die changes.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 311.25, 1195.00], ["TopMetal2", 1694.00, 312.69], ["TopMetal2", 612.00, 312.69], ["TopMetal2", 1694.00, 1993.21], ["TopMetal2", 612.00, 1993.21], ["TopMetal2", 1994.71, 1195.00]]
+sources.VSS = [["TopMetal2", 327.00, 1694.00], ["TopMetal2", 327.00, 612.00], ["TopMetal1", 1195.00, 328.44], ["TopMetal1", 1195.00, 1977.46], ["TopMetal2", 1978.96, 1694.00], ["TopMetal2", 1978.96, 612.00]]

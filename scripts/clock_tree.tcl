@@ -1,0 +1,210 @@
+# Clock insertion delay, skew and trunk from the clk pad at the slow corner
+
+proc fail {text} {
+  puts "CLOCK TREE FAIL: $text"
+  exit 1
+}
+
+set odb build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.odb
+if {[info exists ::env(CLOCK_ODB)]} {
+  set odb $::env(CLOCK_ODB)
+}
+if {![file exists $odb]} {
+  fail "cannot run, $odb not found"
+}
+
+# slow corner views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_db $odb
+read_sdc constraints/func.sdc
+
+# clock network from the pad
+# Buffers and inverters are followed from the pad. The trunk ends at the
+# root clock gates, and the walk goes on below them only to count the tree.
+set block [ord::get_db_block]
+set pad_net [[$block findBTerm clk] getNet]
+set queue [list [list $pad_net 1 ""]]
+set parent [dict create]
+set root_gates {}
+set tree_cells 0
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net on_trunk from
+  set queue [lrange $queue 1 end]
+  if {[dict exists $parent [$net getName]]} {
+    continue
+  }
+  dict set parent [$net getName] $from
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {$on_trunk} {
+        lappend root_gates [list [$inst getName] [$net getName]]
+      }
+      set follow_on_trunk 0
+    } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
+      incr tree_cells
+      set follow_on_trunk $on_trunk
+    } elseif {[string match "PAD*" [[$inst getMaster] getType]]} {
+      set follow_on_trunk $on_trunk
+    } else {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] $follow_on_trunk [$net getName]]
+      }
+    }
+  }
+}
+if {$tree_cells == 0} {
+  fail "no clock tree, no buffer or inverter below the clk pad in $odb"
+}
+
+# The trunk is every net on the way from the pad to a root clock gate.
+set trunk {}
+foreach gate $root_gates {
+  set chain {}
+  for {set name [lindex $gate 1]} {$name ne "" && $name ni $trunk} {set name [dict get $parent $name]} {
+    lappend chain $name
+  }
+  lappend trunk {*}[lreverse $chain]
+}
+
+# parasitics
+if {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    fail "cannot run, $::env(CLOCK_SPEF) not found"
+  }
+  read_spef $::env(CLOCK_SPEF)
+  puts "parasitics: $::env(CLOCK_SPEF)"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+# insertion delay
+# The later of the two clock edges is taken at every pin, which also covers
+# registers on the falling edge and behind an inverting stage.
+set register_pins [all_registers -clock clk -clock_pins]
+set macro_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach name {A_CLK A_BIST_CLK} {
+    lappend macro_pins [get_pins -of_objects $cell -filter "name == $name"]
+  }
+}
+if {[llength $register_pins] == 0 || [llength $macro_pins] == 0} {
+  fail "cannot run, [llength $register_pins] register and [llength $macro_pins] macro clock pins found"
+}
+set arrivals {}
+foreach pin [concat $register_pins $macro_pins] {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall] || max($rise, $fall) > 1e6} {
+    fail "cannot run, no clock arrival at [get_full_name $pin] (rise '$rise', fall '$fall')"
+  }
+  lappend arrivals [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+}
+set arrivals [lsort -real -index 0 -decreasing $arrivals]
+puts "latest clock pins"
+foreach entry [lrange $arrivals 0 4] {
+  puts [format "  %6.3f ns  %s" {*}$entry]
+}
+lassign [lindex $arrivals 0] insertion latest_pin
+
+# skew over the registers
+set register_arrivals [lsort -real -index 0 -decreasing [lmap pin $register_pins {
+  list [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}] [get_full_name $pin]
+}]]
+lassign [lindex $register_arrivals 0] register_latest
+lassign [lindex $register_arrivals end] register_earliest earliest_pin
+set skew [expr {$register_latest - $register_earliest}]
+puts [format "earliest register: %.3f ns at %s" $register_earliest $earliest_pin]
+
+# trunk
+set tech [ord::get_db_tech]
+set trunk_misses 0
+puts "trunk: [llength $trunk] nets from the clk pad to [llength $root_gates] root clock gates"
+foreach name $trunk {
+  set net [$block findNet $name]
+  puts "  $name: [$net getITermCount] pins"
+  if {[$net getWire] eq "NULL"} {
+    puts "    not routed"
+    continue
+  }
+
+  # wire length per layer
+  set lengths [dict create]
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+    }
+    if {($opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA)
+        && [llength $previous] == 3 && [$decoder getLayer] ne "NULL"} {
+      lset previous 2 [[$decoder getLayer] getName]
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    set point [lrange [$decoder getPoint] 0 1]
+    if {$layer ne "NULL" && [llength $previous] == 3 && [lindex $previous 2] eq [$layer getName]} {
+      set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      dict incr lengths [$layer getName] $length
+    }
+    if {$layer ne "NULL"} {
+      set previous [list {*}$point [$layer getName]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  set units [$block getDbUnitsPerMicron]
+  puts "    routed: [join [lmap {layer length} $lengths { format "%s %.1f um" $layer [expr {double($length) / $units}] }] {, }]"
+
+  # Every layer from Metal4 up that the net uses needs double width and
+  # spacing. Wire below Metal4 is reported only, since the pins need it.
+  set rule [$net getNonDefaultRule]
+  foreach layer_name [dict keys $lengths] {
+    set layer [$tech findLayer $layer_name]
+    if {[$layer getRoutingLevel] < [[$tech findLayer Metal4] getRoutingLevel]} {
+      continue
+    }
+    set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+    if {$layer_rule eq "NULL"} {
+      puts "    $layer_name: default width and spacing"
+      incr trunk_misses
+      continue
+    }
+    set width_ratio [expr {double([$layer_rule getWidth]) / [$layer getWidth]}]
+    set spacing_ratio [expr {double([$layer_rule getSpacing]) / [$layer getSpacing]}]
+    puts [format "    %s: rule %s, width %.2fx, spacing %.2fx" $layer_name [$rule getName] $width_ratio $spacing_ratio]
+    if {$width_ratio < 2.0 || $spacing_ratio < 2.0} {
+      incr trunk_misses
+    }
+  }
+}
+puts "root clock gates: [join [lsort [lmap gate $root_gates { lindex $gate 0 }]] {, }]"
+
+# verdict
+set limit 3.5
+set summary [format "max insertion %.3f ns (limit %.1f) at %s, register skew %.3f ns over %d registers and %d macro pins, %d tree cells" \
+  $insertion $limit $latest_pin $skew [llength $register_pins] [llength $macro_pins] $tree_cells]
+if {$trunk_misses > 0} {
+  fail "$summary, $trunk_misses trunk layers below double width and spacing"
+}
+if {$insertion > $limit} {
+  fail $summary
+}
+puts "CLOCK TREE PASS: $summary"

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Four-state reset simulation of muriqui_crx in Icarus
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "XCHECK FAIL: $*"
+  exit 1
+}
+
+# Icarus 13 does not elaborate the RTL (output variables on the pads' inout
+# ports, an enum assignment in mbist), so the netlist is simulated instead.
+netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/1_2_yosys.v}
+work=build/scr/xcheck
+kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
+
+command -v iverilog > /dev/null || fail "cannot run, iverilog not found"
+command -v vvp > /dev/null || fail "cannot run, vvp not found"
+[ -f "$netlist" ] || fail "cannot run, netlist $netlist not found"
+[ -d "$kit" ] || fail "cannot run, PDK_ROOT does not hold ihp-sg13g2"
+mkdir -p "$work"
+
+# compile
+iverilog -g2012 -DFUNCTIONAL -s reset_xcheck_tb -o "$work/xcheck.vvp" \
+  tb/xcheck/reset_xcheck_tb.sv "$netlist" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  > "$work/compile.log" 2>&1 || fail "cannot run, compile errors in $work/compile.log"
+
+# simulate
+timeout 1200 vvp -n "$work/xcheck.vvp" > "$work/sim.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "cannot run, simulation timed out (log $work/sim.log)"
+[ $status -eq 0 ] || fail "cannot run, vvp exited with $status (log $work/sim.log)"
+
+# verdict
+grep '^unknown ' "$work/sim.log"
+summary=$(grep '^xcheck checked ' "$work/sim.log") || fail "cannot run, no summary line in $work/sim.log"
+pattern='^xcheck checked ([0-9]+) cycles, unknown in ([0-9]+), outputs ([0-9]+) of 26, strobe edges ([0-9]+)$'
+[[ "$summary" =~ $pattern ]] || fail "cannot run, unparsed line: $summary"
+cycles=${BASH_REMATCH[1]}
+unknown=${BASH_REMATCH[2]}
+outputs=${BASH_REMATCH[3]}
+strobes=${BASH_REMATCH[4]}
+[ "$cycles" -gt 0 ] || fail "cannot run, no cycle checked"
+
+# bp_strobe is clk divided by four, so a live core clock gives a quarter of the cycles.
+[ "$strobes" -ge $((cycles / 4 - 1)) ] || fail "core clock not running after reset, $strobes bp_strobe edges in $cycles cycles"
+
+if [ "$outputs" -eq 0 ]; then
+  echo "XCHECK PASS: 0 of 26 control outputs unknown over $cycles cycles after reset ($netlist)"
+else
+  fail "$outputs of 26 control outputs unknown in $unknown of $cycles cycles after reset ($netlist)"
+fi

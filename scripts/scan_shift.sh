@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Scan shift simulation through every chain of the final netlist
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "SCAN SHIFT FAIL: $*"
+  exit 1
+}
+
+netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.v}
+chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
+work=build/scr/scan
+kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
+
+[ -f "$chains" ] || fail "no scan chains, $chains not found"
+
+# chain lengths
+# One line a chain: index, length, first flop, last flop.
+declare -A lengths
+while read -r line; do
+  [[ -z "$line" || "$line" == \#* ]] && continue
+  read -r index length first last extra <<< "${line//,/ }"
+  [[ "$index" =~ ^[0-7]$ && "$length" =~ ^[1-9][0-9]*$ && -n "$last" && -z "$extra" ]] \
+    || fail "cannot run, unparsed line in $chains: $line"
+  [ -z "${lengths[$index]:-}" ] || fail "cannot run, chain $index listed twice in $chains"
+  lengths[$index]=$length
+done < "$chains"
+[ ${#lengths[@]} -eq 8 ] || fail "no scan chains, $chains lists ${#lengths[@]} of 8"
+plusargs=()
+for index in "${!lengths[@]}"; do
+  plusargs+=("+length$index=${lengths[$index]}")
+done
+
+# tools and netlist
+command -v iverilog > /dev/null || fail "cannot run, iverilog not found"
+command -v vvp > /dev/null || fail "cannot run, vvp not found"
+[ -f "$netlist" ] || fail "cannot run, netlist $netlist not found"
+[ -d "$kit" ] || fail "cannot run, PDK_ROOT does not hold ihp-sg13g2"
+mkdir -p "$work"
+
+# compile
+iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan.vvp" \
+  tb/scan/scan_shift_tb.sv "$netlist" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  > "$work/compile.log" 2>&1 || fail "cannot run, compile errors in $work/compile.log"
+
+# shift
+timeout 1800 vvp -n "$work/scan.vvp" "${plusargs[@]}" > "$work/sim.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "cannot run, simulation timed out (log $work/sim.log)"
+[ $status -eq 0 ] || fail "cannot run, vvp exited with $status (log $work/sim.log)"
+
+# verdict
+grep '^scan chain ' "$work/sim.log"
+summary=$(grep '^scan checked ' "$work/sim.log") || fail "cannot run, no summary line in $work/sim.log"
+pattern='^scan checked 8 chains over ([0-9]+) shifts, failing ([0-9]+)$'
+[[ "$summary" =~ $pattern ]] || fail "cannot run, unparsed line: $summary"
+shifts=${BASH_REMATCH[1]}
+failing=${BASH_REMATCH[2]}
+[ "$(grep -c '^scan chain [0-7] length [0-9]* checked [0-9]* mismatches [0-9]* first -\?[0-9]*$' "$work/sim.log")" -eq 8 ] \
+  || fail "cannot run, the simulation did not report all 8 chains"
+
+if [ "$failing" -eq 0 ]; then
+  echo "SCAN SHIFT PASS: 8 of 8 chains flushed over $shifts shifts ($netlist)"
+else
+  fail "$failing of 8 chains lost or changed bits over $shifts shifts ($netlist)"
+fi

@@ -12,24 +12,10 @@ fail() {
 # ports, an enum assignment in mbist), so the netlist is simulated instead.
 netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/1_2_yosys.v}
 work=build/scr/xcheck
-kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
-
-command -v iverilog > /dev/null || fail "cannot run, iverilog not found"
-command -v vvp > /dev/null || fail "cannot run, vvp not found"
-[ -f "$netlist" ] || fail "cannot run, netlist $netlist not found"
-[ -d "$kit" ] || fail "cannot run, PDK_ROOT does not hold ihp-sg13g2"
-mkdir -p "$work"
+source scripts/netlist_sim.sh
 
 # compile
-iverilog -g2012 -DFUNCTIONAL -s reset_xcheck_tb -o "$work/xcheck.vvp" \
-  tb/xcheck/reset_xcheck_tb.sv "$netlist" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  > "$work/compile.log" 2>&1 || fail "cannot run, compile errors in $work/compile.log"
+compile_netlist reset_xcheck_tb tb/xcheck/reset_xcheck_tb.sv "$netlist" "$work/xcheck.vvp"
 
 # simulate
 timeout 1200 vvp -n "$work/xcheck.vvp" > "$work/sim.log" 2>&1

@@ -11,7 +11,7 @@ fail() {
 netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.v}
 chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
 work=build/scr/scan
-kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
+source scripts/netlist_sim.sh
 
 [ -f "$chains" ] || fail "no scan chains, $chains not found"
 
@@ -32,23 +32,8 @@ for index in "${!lengths[@]}"; do
   plusargs+=("+length$index=${lengths[$index]}")
 done
 
-# tools and netlist
-command -v iverilog > /dev/null || fail "cannot run, iverilog not found"
-command -v vvp > /dev/null || fail "cannot run, vvp not found"
-[ -f "$netlist" ] || fail "cannot run, netlist $netlist not found"
-[ -d "$kit" ] || fail "cannot run, PDK_ROOT does not hold ihp-sg13g2"
-mkdir -p "$work"
-
 # compile
-iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan.vvp" \
-  tb/scan/scan_shift_tb.sv "$netlist" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  > "$work/compile.log" 2>&1 || fail "cannot run, compile errors in $work/compile.log"
+compile_netlist scan_shift_tb tb/scan/scan_shift_tb.sv "$netlist" "$work/scan.vvp"
 
 # shift
 timeout 1800 vvp -n "$work/scan.vvp" "${plusargs[@]}" > "$work/sim.log" 2>&1

@@ -485,21 +485,45 @@ not at all in search.
      - 613
 
 The columns for full load and search give registers times duty, in
-registers clocked every cycle. The estimated ratio is 613 / 2,611 = 23%,
-above the 15% limit. The demodulator bursts contribute 9%. The registers
-that are clocked in every state (`regfile`, `rx_ctrl`, `mbist`, the FIFO and
-the synchronizers) contribute 15% on their own, so no burst duty can bring
-the ratio under the limit, and without pauses (`SEARCH_OFF` = 0) it rises
-to 50%. Three changes in the RTL would bring it to 16.5%:
+registers clocked every cycle. On the first integrated RTL the ratio was
+613 / 2,611 = 23%, above the 15% limit. The demodulator bursts contributed
+9%, and the registers clocked in every state (`regfile`, `rx_ctrl`,
+`mbist`, the FIFO and the synchronizers) 15% on their own, so no burst duty
+could bring the ratio under the limit.
 
-* a clock gate on `mbist` opened by the BIST hold (34 registers)
-* clock gates on the stored `regfile` registers (configuration, counters and
-  the read word, about 135 bits), opened on a write, an event or a read
-* one clock gate per FIFO entry in the `adc_clk` domain, so each entry is
-  clocked once in eight samples
+The RTL was then changed on this estimate. Every register that needs no
+clock in search now sits behind a gate of its own: one gate per FIFO entry
+on `adc_clk`, the FIFO read pointer and output word, the configuration
+registers, counters, read word, flags and status pins of `regfile`, the
+counters of `rx_ctrl`, and `mbist`. The rows change as follows, the rest
+stay as above.
 
-With these changes and a burst duty of one fifth (`SEARCH_OFF` = 128) the
-count comes to 14.6%.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Search before
+     - Search after
+   * - `fe_fifo` write side
+     - 67
+     - 19
+   * - `fe_fifo` read side, synchronizers, `clk_div4`
+     - 53
+     - 30
+   * - `regfile`
+     - 163
+     - 12
+   * - `rx_ctrl`
+     - 54
+     - 23
+   * - `mbist`
+     - 34
+     - 1
+
+The estimate is now 323 / 2,322 = 13.9%, or 14.4% with each of the 18 new
+gate clocks counted as a register. Without pauses (`SEARCH_OFF` = 0) it
+would be 44%, and with `SEARCH_OFF` = 128 it is 11.9%. The margin under the
+limit is thin, so the measurement decides.
 
 The ratio assumes empty queues. A queue that still holds a frame keeps the
 queue and byte-port gates open, which adds 12% of full load, so the search

@@ -80,7 +80,10 @@ Resets
 While a unit is in reset no port behind it accepts a transfer: `bp_valid` is
 low, ADC samples read from the FIFO are discarded, and SPI accesses are
 ignored until the rule below releases them. The soft reset and the BIST hold
-open every clock gate, so that the synchronous clears reach every register.
+open the clock gates of every unit they clear, so that the synchronous clears
+reach every register. The gates of the register file, the memory BIST and the
+FIFO write side open on their own writes, events and loads, and `bist_en`
+opens every gate through its test enable.
 
 The core synchronizer also holds the phase counter, so `bp_strobe` stays low
 during reset and starts at phase 0 on the first edge after release.

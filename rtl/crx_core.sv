@@ -196,6 +196,7 @@ module crx_core #(
   regfile u_regfile (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .test_enable     (test_enable),
     .phase           (phase),
     .spi_cs_n        (spi_cs_n),
     .request_address (request_address),
@@ -240,6 +241,7 @@ module crx_core #(
   rx_ctrl u_rx_ctrl (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .test_enable    (test_enable),
     .soft_reset     (soft_reset),
     .bist_hold      (bist_hold),
     .carrier_lock   (carrier_lock),
@@ -291,17 +293,18 @@ module crx_core #(
 
   // datapath
   fe_fifo u_fe_fifo (
-    .adc_clk   (adc_clk_core),
-    .adc_rst_n (rst_adc_n),
-    .adc_i     (adc_i),
-    .adc_q     (adc_q),
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .clear     (clear_demod),
-    .smp_valid (smp_valid),
-    .smp_i     (smp_i),
-    .smp_q     (smp_q),
-    .overflow  (fifo_overflow)
+    .adc_clk     (adc_clk_core),
+    .adc_rst_n   (rst_adc_n),
+    .adc_i       (adc_i),
+    .adc_q       (adc_q),
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .clear       (clear_demod),
+    .test_enable (test_enable),
+    .smp_valid   (smp_valid),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .overflow    (fifo_overflow)
   );
 
   demod #(
@@ -396,6 +399,7 @@ module crx_core #(
   mbist u_mbist (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .test_enable       (test_enable),
     .bist_run          (bist_hold),
     .bist_enable       (mbist_enable),
     .bist_mem_enable   (mbist_mem_enable),

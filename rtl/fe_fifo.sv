@@ -3,6 +3,8 @@
 // in Gray code through one sync_2ff a bit, and the read side pops as soon as
 // the synchronized write pointer shows data. A write into a full FIFO is
 // dropped and toggles a flag that the read side turns into an overflow pulse.
+// Each entry has its own clock gate, opened only when it is written, and the
+// read pointer and output sample are clocked only on a pop.
 
 module fe_fifo (
   input  logic        adc_clk,
@@ -12,13 +14,14 @@ module fe_fifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        test_enable,
   output logic        smp_valid,
   output logic [11:0] smp_i,
   output logic [11:0] smp_q,
   output logic        overflow
 );
 
-  logic [23:0] entry [8];
+  logic [7:0][23:0] entry;
 
   // write side
   logic [23:0] sample;
@@ -29,6 +32,8 @@ module fe_fifo (
   logic [3:0]  read_gray_synced;
   logic        full;
   logic        overflow_toggle;
+  logic [7:0]  entry_write;
+  logic [7:0]  clk_entry;
 
   // read side
   logic [3:0]  read_binary;
@@ -39,6 +44,7 @@ module fe_fifo (
   logic        overflow_seen;
   logic        pop;
   logic        popped;
+  logic        clk_pop;
 
   // input register
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
@@ -70,9 +76,21 @@ module fe_fifo (
     end
   end
 
-  always_ff @(posedge adc_clk) begin
-    if (sample_loaded && !full) begin
-      entry[write_binary[2:0]] <= sample;
+  // entries
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    assign entry_write[index] = sample_loaded && !full && (write_binary[2:0] == 3'(index));
+
+    clock_gate u_gate_entry (
+      .clk         (adc_clk),
+      .enable      (entry_write[index]),
+      .test_enable (test_enable),
+      .gclk        (clk_entry[index])
+    );
+
+    always_ff @(posedge clk_entry[index]) begin
+      if (entry_write[index]) begin
+        entry[index] <= sample;
+      end
     end
   end
 
@@ -107,12 +125,8 @@ module fe_fifo (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_binary   <= '0;
-      read_gray     <= '0;
       popped        <= 1'b0;
       smp_valid     <= 1'b0;
-      smp_i         <= '0;
-      smp_q         <= '0;
       overflow_seen <= 1'b0;
       overflow      <= 1'b0;
     end else begin
@@ -120,12 +134,30 @@ module fe_fifo (
       smp_valid     <= pop && !clear;
       overflow_seen <= overflow_synced;
       overflow      <= overflow_synced ^ overflow_seen;
-      if (pop) begin
-        read_binary <= read_binary_next;
-        read_gray   <= read_binary_next ^ (read_binary_next >> 1);
-        smp_i       <= entry[read_binary[2:0]][23:12];
-        smp_q       <= entry[read_binary[2:0]][11:0];
-      end
+    end
+  end
+
+  // The read pointer and the output sample are clocked only on a pop. The
+  // clear, set during the chip reset, also opens their gate, so that a
+  // simulation whose core reset never falls still loads the reset values.
+  clock_gate u_gate_pop (
+    .clk         (clk),
+    .enable      (pop || clear),
+    .test_enable (test_enable),
+    .gclk        (clk_pop)
+  );
+
+  always_ff @(posedge clk_pop or negedge rst_n) begin
+    if (!rst_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+      smp_i       <= '0;
+      smp_q       <= '0;
+    end else if (pop) begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+      smp_i       <= entry[read_binary[2:0]][23:12];
+      smp_q       <= entry[read_binary[2:0]][11:0];
     end
   end
 

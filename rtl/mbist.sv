@@ -1,12 +1,13 @@
 // March C- over the ten macros, one after another, through their BIST ports
 // with a solid background. Each macro's BIST enable rises and falls with an
 // idle cycle on both sides, and each read is compared two cycles later, when
-// its word is in the wrapper's read register. A fail bit is kept for each
-// macro until the next run.
+// its word is in the wrapper's read register. The compare is registered beside
+// each macro, and a fail bit is kept for each macro until the next run.
 
 module mbist (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic            bist_run,
   output logic [9:0]      bist_enable,
   output logic [9:0]      bist_mem_enable,
@@ -49,7 +50,31 @@ module mbist (
   logic       compare_ready;
   logic       expect_issued;
   logic       expect_ready;
-  logic       read_error;
+  logic [9:0] mismatch;
+  logic       reset_done;
+  logic       clocks_on;
+  logic       clk_bist;
+
+  // After a run the gate stays open until the last compare has reached the
+  // fail bits and the sequencer is back in idle. It is also open until the
+  // first edge after the chip reset, so that a simulation whose core reset
+  // starts low and never falls still loads the reset values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  assign clocks_on = bist_run || (step != STEP_IDLE) || compare_issued || compare_ready || (|mismatch) || !reset_done;
+
+  clock_gate u_gate_bist (
+    .clk         (clk),
+    .enable      (clocks_on),
+    .test_enable (test_enable),
+    .gclk        (clk_bist)
+  );
 
   // element decode
   assign address_last = (macro < 4'(SURV_MACROS)) ? 8'd63 : 8'd255;
@@ -62,7 +87,7 @@ module mbist (
   assign element_done = descending ? (address == 8'd0) : (address == address_last);
 
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bist or negedge rst_n) begin
     if (!rst_n) begin
       step    <= STEP_IDLE;
       macro   <= '0;
@@ -108,13 +133,15 @@ module mbist (
             step <= STEP_IDLE;
           end else if (macro == 4'(MACROS - 1)) begin
             step <= STEP_DONE;
-            done <= 1'b1;
           end else begin
             step  <= STEP_ENTER;
             macro <= macro + 4'd1;
           end
         end
+        // Done rises one cycle after the last compare, together with its
+        // fail bit.
         default: begin
+          done <= 1'b1;
           if (!bist_run) begin
             step <= STEP_IDLE;
           end
@@ -137,7 +164,7 @@ module mbist (
   assign bist_data         = write_value;
 
   // read compare, two cycles after the read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bist or negedge rst_n) begin
     if (!rst_n) begin
       compare_issued <= 1'b0;
       compare_ready  <= 1'b0;
@@ -151,27 +178,28 @@ module mbist (
     end
   end
 
-  always_comb begin
-    read_error = 1'b0;
-    for (int index = 0; index < SURV_MACROS; index++) begin
-      if (macro == 4'(index)) begin
-        read_error = expect_ready ? !(&surv_read_data[index]) : (|surv_read_data[index]);
+  // per-macro compare
+  always_ff @(posedge clk_bist or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= '0;
+    end else begin
+      for (int index = 0; index < SURV_MACROS; index++) begin
+        mismatch[index] <= compare_ready && (macro == 4'(index)) && (expect_ready ? !(&surv_read_data[index]) : (|surv_read_data[index]));
       end
-    end
-    for (int index = 0; index < MACROS - SURV_MACROS; index++) begin
-      if (macro == 4'(index + SURV_MACROS)) begin
-        read_error = expect_ready ? !(&ram_read_data[index]) : (|ram_read_data[index]);
+      for (int index = 0; index < MACROS - SURV_MACROS; index++) begin
+        mismatch[index + SURV_MACROS] <= compare_ready && (macro == 4'(index + SURV_MACROS)) && (expect_ready ? !(&ram_read_data[index]) : (|ram_read_data[index]));
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fail bits
+  always_ff @(posedge clk_bist or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if ((step == STEP_IDLE) && bist_run) begin
       fail <= '0;
-    end else if (compare_ready && read_error) begin
-      fail[macro] <= 1'b1;
+    end else begin
+      fail <= fail | mismatch;
     end
   end
 

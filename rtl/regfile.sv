@@ -2,10 +2,13 @@
 // toggles and are carried out once their synchronized edge is seen, with
 // address and data taken from the SPI holding registers, which are stable by
 // then. The status pins and agc[4:0] are loaded on the edge entering phase 1.
+// The stored registers are clocked only on a write, a read, an event or that
+// phase, through their own clock gates.
 
 module regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [1:0]  phase,
   input  logic        spi_cs_n,
   input  logic [6:0]  request_address,
@@ -86,6 +89,16 @@ module regfile (
   logic        bist_done_seen;
   logic [15:0] status;
   logic [15:0] register_value;
+  logic        config_enable;
+  logic        flags_enable;
+  logic        count_enable;
+  logic        read_enable;
+  logic        status_enable;
+  logic        clk_config;
+  logic        clk_flags;
+  logic        clk_count;
+  logic        clk_read;
+  logic        clk_status;
 
   // SPI crossings
   sync_2ff u_cs_sync (
@@ -128,8 +141,21 @@ module regfile (
     end
   end
 
+  // Every gate below is also open until spi_ready is set, which covers the
+  // chip reset. A simulation whose core reset starts low and never falls then
+  // still loads the reset values behind closed gates.
+
   // writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign config_enable = write_request || !spi_ready;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       soft_reset <= 1'b0;
       node_hold  <= 1'b0;
@@ -181,8 +207,17 @@ module regfile (
 
   assign irq_cleared = (write_request && (request_address == ADDR_IRQ_FLAGS)) ? request_data[5:0] : 6'd0;
 
+  assign flags_enable = (|irq_events) || write_request || (bist_done != bist_done_seen) || !spi_ready;
+
+  clock_gate u_gate_flags (
+    .clk         (clk),
+    .enable      (flags_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_flags)
+  );
+
   // a new event wins over a clear in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       irq_flags      <= '0;
       lock_seen      <= 1'b0;
@@ -195,7 +230,16 @@ module regfile (
   end
 
   // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_enable = frame_ok || crc_error || frame_drop || !spi_ready;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       frames_ok  <= '0;
       crc_errors <= '0;
@@ -247,7 +291,16 @@ module regfile (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_enable = read_request || !spi_ready;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       read_word <= '0;
     end else if (read_request) begin
@@ -256,7 +309,16 @@ module regfile (
   end
 
   // status pins, launched on the edge entering phase 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign status_enable = (phase == 2'd0) || !spi_ready;
+
+  clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_status)
+  );
+
+  always_ff @(posedge clk_status or negedge rst_n) begin
     if (!rst_n) begin
       stat_lock      <= 1'b0;
       stat_sync      <= 1'b0;

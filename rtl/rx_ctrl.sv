@@ -7,6 +7,7 @@
 module rx_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        soft_reset,
   input  logic        bist_hold,
   input  logic        carrier_lock,
@@ -49,16 +50,19 @@ module rx_ctrl (
   logic        burst_on;
   logic        entry_clear;
   logic        clocks_on;
+  logic        drain_enable;
+  logic        unit_enable;
+  logic        clk_entry;
+  logic        clk_drain;
+  logic        clk_unit;
 
   assign hold = soft_reset || bist_hold;
 
   // receiver state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= STATE_SEARCH;
-      search_start  <= 1'b1;
-      drain_count   <= '0;
-      drain_counted <= 1'b0;
+      state        <= STATE_SEARCH;
+      search_start <= 1'b1;
     end else begin
       search_start <= 1'b0;
       if (hold) begin
@@ -70,17 +74,9 @@ module rx_ctrl (
         end
       end else if (state == STATE_LOCKED) begin
         if (!carrier_lock) begin
-          state         <= STATE_DRAIN;
-          drain_count   <= '0;
-          drain_counted <= 1'b0;
+          state <= STATE_DRAIN;
         end
       end else begin
-        if (soft_valid && !drain_counted) begin
-          drain_count <= drain_count + 10'd1;
-          if (drain_count == 10'd511) begin
-            drain_counted <= 1'b1;
-          end
-        end
         if (carrier_lock) begin
           state <= STATE_LOCKED;
         end else if (drain_counted && !copy_busy) begin
@@ -91,8 +87,49 @@ module rx_ctrl (
     end
   end
 
+  // The drain counter is clocked only in the drain and on the loss of lock
+  // that starts it, since it idles through search and a steady lock. Its gate
+  // also opens with search_start, which is set during the chip reset, so that
+  // a simulation whose core reset never falls still loads the reset value.
+  assign drain_enable = (state == STATE_DRAIN) || ((state == STATE_LOCKED) && !carrier_lock) || search_start;
+
+  clock_gate u_gate_drain (
+    .clk         (clk),
+    .enable      (drain_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_drain)
+  );
+
+  always_ff @(posedge clk_drain or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count   <= '0;
+      drain_counted <= 1'b0;
+    end else if (!hold) begin
+      if (state == STATE_LOCKED) begin
+        if (!carrier_lock) begin
+          drain_count   <= '0;
+          drain_counted <= 1'b0;
+        end
+      end else if (state == STATE_DRAIN) begin
+        if (soft_valid && !drain_counted) begin
+          drain_count <= drain_count + 10'd1;
+          if (drain_count == 10'd511) begin
+            drain_counted <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // search entry clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (entry_clear),
+    .test_enable (test_enable),
+    .gclk        (clk_entry)
+  );
+
+  always_ff @(posedge clk_entry or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= 5'd16;
     end else if (search_start) begin
@@ -109,30 +146,54 @@ module rx_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_cycle <= '0;
-      unit_count <= '0;
-      burst_on   <= 1'b0;
       sweep_next <= 1'b0;
     end else begin
       sweep_next <= 1'b0;
       if (search_start) begin
         unit_cycle <= '0;
-        unit_count <= '0;
-        burst_on   <= 1'b1;
         sweep_next <= 1'b1;
       end else if (state == STATE_SEARCH) begin
         unit_cycle <= unit_end ? 11'd0 : unit_cycle + 11'd1;
         if (unit_end) begin
-          unit_count <= unit_next;
           if (burst_on && (unit_next >= search_on)) begin
-            unit_count <= '0;
-            burst_on   <= (search_off == 16'd0);
             sweep_next <= (search_off == 16'd0);
           end
           if (!burst_on && (unit_next >= search_off)) begin
-            unit_count <= '0;
-            burst_on   <= 1'b1;
             sweep_next <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // The unit count and burst phase change only at the end of a unit, once in
+  // 1,792 cycles, so they get their own gate.
+  assign unit_enable = search_start || ((state == STATE_SEARCH) && unit_end);
+
+  clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gclk        (clk_unit)
+  );
+
+  always_ff @(posedge clk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_count <= '0;
+      burst_on   <= 1'b0;
+    end else begin
+      if (search_start) begin
+        unit_count <= '0;
+        burst_on   <= 1'b1;
+      end else if ((state == STATE_SEARCH) && unit_end) begin
+        unit_count <= unit_next;
+        if (burst_on && (unit_next >= search_on)) begin
+          unit_count <= '0;
+          burst_on   <= (search_off == 16'd0);
+        end
+        if (!burst_on && (unit_next >= search_off)) begin
+          unit_count <= '0;
+          burst_on   <= 1'b1;
         end
       end
     end
@@ -145,22 +206,32 @@ module rx_ctrl (
   // Every clear is held high during the chip reset, so the unit clock gates
   // stay open. A register behind a closed gate would otherwise miss its reset
   // value in simulation, where the core reset can start low and never fall.
+  // Each group has its own clear register, kept apart by the keep attribute
+  // so that synthesis does not merge the equal ones and each can be placed
+  // beside its group.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_demod    <= 1'b1;
-      clear_decoder  <= 1'b1;
-      clear_frm      <= 1'b1;
-      clear_queue    <= 1'b1;
+      clear_demod   <= 1'b1;
+      clear_decoder <= 1'b1;
+      clear_frm     <= 1'b1;
+      clear_queue   <= 1'b1;
+    end else begin
+      clear_demod   <= hold;
+      clear_decoder <= hold || entry_clear;
+      clear_frm     <= hold || entry_clear;
+      clear_queue   <= hold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       enable_decoder <= 1'b1;
       enable_frm     <= 1'b1;
       enable_queue   <= 1'b1;
       search_mode    <= 1'b1;
       burst_active   <= 1'b0;
     end else begin
-      clear_demod    <= hold;
-      clear_decoder  <= hold || entry_clear;
-      clear_frm      <= hold || entry_clear;
-      clear_queue    <= hold;
       enable_decoder <= clocks_on;
       enable_frm     <= clocks_on;
       enable_queue   <= clocks_on || bp_active || copy_busy;

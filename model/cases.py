@@ -10,6 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel
+import receiver
 import transmit
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -25,6 +26,10 @@ TAIL_FILL = 800
 # less than the gap. A longer gap would return the carrier in the search pause
 # of 6,144 symbol times, which is longer than the fill we send after it.
 CARRIER_GAP = 1500
+
+# In the testbench's resets run the chip takes its first sample of traffic after
+# a soft reset that ends while the case plays. This is the first sample it takes.
+TRAFFIC_FIRST_SAMPLE = 93
 
 # Carrier off after a CRC starts this many symbols after the last CRC symbol.
 # The last CRC bit still shapes the next six code symbols and the pulses reach
@@ -249,8 +254,14 @@ def build(case):
     meta[6] = sum(channel_bits(r) for r in expected[:-1])
     for line, symbol in enumerate(case.events):
         meta[7 + line] = sample(symbol)
+    # Node windows of the model receiver on these very samples, up to its first return to search
+    first = TRAFFIC_FIRST_SAMPLE if case.name == "traffic" else 0
+    model = receiver.Receiver().run(i_code[first:], q_code[first:])
+    model["growth_trace"] = [(sample + first, growth) for sample, growth in model["growth_trace"]]
+    model["growth_end"] += first
     return {
         "case": case,
+        "model": model,
         "bits": bits,
         "i": i_code,
         "q": q_code,
@@ -280,6 +291,12 @@ def write(result, directory):
         out.write(BANNER + "\n")
         for value in result["meta"]:
             out.write("%08x\n" % value)
+    trace = result["model"]["growth_trace"]
+    with open(os.path.join(directory, "growth.hex"), "w") as out:
+        out.write(BANNER + "\n")
+        out.write("%06x%04x\n" % (result["model"]["growth_end"], len(trace)))
+        for sample, growth in trace:
+            out.write("%06x%04x\n" % (sample, growth))
 
 
 def main():
@@ -295,9 +312,10 @@ def main():
         result = build(known[name]())
         write(result, os.path.join(args.out, name))
         stats = result["stats"]
-        print("%-9s %8d samples %6d symbols %3d frames %6d bytes  noise sigma %6.1f  clipped %d" % (
+        print("%-9s %8d samples %6d symbols %3d frames %6d bytes  noise sigma %6.1f  clipped %d  %d node windows" % (
             name, len(result["i"]), len(result["bits"]), len(result["expected"]),
-            sum(len(r["data"]) for r in result["expected"]), stats["sigma"], stats["clipped"]))
+            sum(len(r["data"]) for r in result["expected"]), stats["sigma"], stats["clipped"],
+            len(result["model"]["growth_trace"])))
 
 
 if __name__ == "__main__":

@@ -206,6 +206,26 @@ class PlainDecoder:
         return bits[::-1]
 
 
+# Demodulator as the chip drives it
+
+# The chip's filter leaves search mode with the fourth group of four samples
+# after the one whose symbol raised carrier_lock. We read this off the RTL, and
+# it must follow any change of the chip's path from the lock to the filter.
+FULL_FILTER_GROUPS = 4
+
+
+class ChipDemod(demod.Demod if demod is not None else object):
+    """demod.Demod that also notes the sample group of every symbol."""
+
+    def reset(self):
+        super().reset()
+        self.symbol_groups = []
+
+    def symbol(self, y_i, y_q):
+        super().symbol(y_i, y_q)
+        self.symbol_groups.append(self.event_group)
+
+
 # Receiver state and frame layer
 
 class Backend:
@@ -292,15 +312,19 @@ class Receiver:
     def run(self, i_code, q_code):
         if self.use_float:
             return self.run_float(i_code, q_code)
-        unit = demod.Demod()
+        unit = ChipDemod()
         backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain)
         samples = list(zip(np.asarray(i_code).tolist(), np.asarray(q_code).tolist()))
+        accepted = 0
+        full_from = None
         state = "search"
         states = [(0, state)]
         burst = 0
         drain = 0
         done = 0
         locked = False
+        trace = []
+        trace_end = len(samples)
         for first in range(0, len(samples), 8):
             chunk = samples[first:first + 8]
             count = len(chunk)
@@ -314,17 +338,25 @@ class Receiver:
                 active = position < 64 * self.search_on
                 sweep_now = position == 0
                 burst += 1
-            unit.run(chunk, burst_active=[active] * count, search_mode=[state == "search"] * count,
+            search = [full_from is None or (accepted + j) // 4 < full_from for j in range(count)]
+            unit.run(chunk, burst_active=[active] * count, search_mode=search,
                      sweep_next=[sweep_now] + [False] * (count - 1),
                      sweep_step=self.sweep_step, sweep_bins=self.sweep_bins)
+            if active:
+                accepted += count
 
             # symbols of this symbol time
             while done < len(unit.soft):
                 pair = unit.soft[done]
                 locked = unit.lock_trace[done]
+                if locked and state == "search" and full_from is None:
+                    full_from = unit.symbol_groups[done] + FULL_FILTER_GROUPS
                 done += 1
                 if state != "search":
+                    closed = len(backend.decoder.windows)
                     backend.symbol(pair)
+                    if len(backend.decoder.windows) > closed and trace_end == len(samples):
+                        trace.append((first + count, backend.decoder.windows[-1][0]))
 
             # receiver state
             if state == "search" and locked:
@@ -343,9 +375,14 @@ class Receiver:
                 elif drain == 0:
                     state = "search"
                     burst = 0
+                    full_from = None
                     backend.clear()
                     states.append((first, state))
-        return backend.result(states, len(unit.soft))
+                    trace_end = min(trace_end, first + count)
+        result = backend.result(states, len(unit.soft))
+        result["growth_trace"] = trace
+        result["growth_end"] = trace_end
+        return result
 
     def run_float(self, i_code, q_code):
         soft, lock = FloatDemod().run(i_code, q_code)

@@ -126,6 +126,9 @@ module muriqui_crx_tb;
   endfunction
 
   task automatic finish_bench();
+    if (growth_used) begin
+      growth_finish();
+    end
     $display("run %s ends at %0.3f ms", test_name, $realtime / 1.0e6);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -257,7 +260,33 @@ module muriqui_crx_tb;
       fail($sformatf("%s: expect.hex holds %0d frames, meta.hex says %0d", folder, frame_count, meta[1][31:0]));
       finish_bench();
     end
-    note($sformatf("case %s: %0d samples, %0d frames, %0d bytes", name, sample_count, frame_count, byte_count));
+    // Node windows of the model
+    if (!file_present({folder, "/growth.hex"})) begin
+      fail($sformatf("case file %s/growth.hex missing", folder));
+      finish_bench();
+    end
+    for (int line = 0; line < MAX_WINDOWS + 1; line++) begin
+      growth_mem[line] = 41'h100_0000_0000;
+    end
+    $readmemh({folder, "/growth.hex"}, growth_mem);
+    window_total = 0;
+    while (window_total < MAX_WINDOWS && !growth_mem[window_total + 1][40]) begin
+      window_total++;
+    end
+    growth_stop = int'(growth_mem[0][39:16]);
+    if (growth_mem[0][40] || int'(growth_mem[0][15:0]) != window_total || growth_stop > sample_count) begin
+      fail($sformatf("%s/growth.hex holds %0d windows, its first line says %0d before sample %0d",
+                     folder, window_total, growth_mem[0][15:0], growth_stop));
+      finish_bench();
+    end
+    for (int window = 1; window < window_total; window++) begin
+      if (window_sample(window) <= window_sample(window - 1) || window_sample(window) >= growth_stop) begin
+        fail($sformatf("%s/growth.hex window %0d out of order", folder, window));
+        finish_bench();
+      end
+    end
+    note($sformatf("case %s: %0d samples, %0d frames, %0d bytes, %0d node windows", name, sample_count, frame_count,
+                   byte_count, window_total));
   endtask
 
   function automatic int meta_value(int line);
@@ -361,6 +390,117 @@ module muriqui_crx_tb;
 
   task automatic stream_stop();
     stream_play = 1'b0;
+  endtask
+
+  // Node growth trace
+  // The model gives the growth of every node window (1,024 symbols, about 205 us) for the
+  // samples the chip takes from reset. NODE_GROWTH is polled about ten times a window, and
+  // every new value must be the next window of the model. A window that repeats the value
+  // before it cannot be seen and is passed over.
+  localparam int MAX_WINDOWS = 255;
+  localparam int GROWTH_POLL_SAMPLES = 800;
+  localparam int GROWTH_LATE_SAMPLES = 400;
+
+  logic [40:0] growth_mem [MAX_WINDOWS + 1];
+  int window_total = 0;
+  int window_next = 0;
+  int growth_stop = 0;
+  int growth_position = 0;
+  logic [15:0] growth_seen = 16'h0000;
+  bit growth_active = 1'b0;
+  bit growth_used = 1'b0;
+  bit growth_failed = 1'b0;
+
+  function automatic int window_sample(int window);
+    return int'(growth_mem[window + 1][39:16]);
+  endfunction
+
+  function automatic logic [15:0] window_growth(int window);
+    return growth_mem[window + 1][15:0];
+  endfunction
+
+  function automatic void growth_fail(string message);
+    fail(message);
+    growth_failed = 1'b1;
+    growth_active = 1'b0;
+  endfunction
+
+  // Windows that close before the sample are passed over while they repeat the value seen.
+  function automatic void growth_skip_repeats(int sample);
+    while (window_next < window_total && window_sample(window_next) + GROWTH_LATE_SAMPLES < sample
+           && window_growth(window_next) == growth_seen) begin
+      window_next++;
+    end
+  endfunction
+
+  function automatic void growth_match(logic [15:0] value, int position);
+    int next;
+    if (value != growth_seen) begin
+      next = window_next;
+      while (next < window_total && window_growth(next) == growth_seen) begin
+        next++;
+      end
+      if (next == window_total || window_growth(next) != value) begin
+        growth_fail($sformatf("NODE_GROWTH reads %0d at sample %0d, the model's window %0d gives %0d", value, position,
+                              next, next < window_total ? int'(window_growth(next)) : -1));
+        return;
+      end
+      window_next = next + 1;
+      growth_seen = value;
+    end
+
+    growth_skip_repeats(position);
+    if (window_next < window_total && window_sample(window_next) + GROWTH_LATE_SAMPLES < position) begin
+      growth_fail($sformatf("NODE_GROWTH still reads %0d at sample %0d, the model's window %0d closed at sample %0d with %0d",
+                            growth_seen, position, window_next, window_sample(window_next), window_growth(window_next)));
+    end
+  endfunction
+
+  task automatic growth_poll();
+    logic [15:0] value;
+    int position;
+    window_next = 0;
+    growth_seen = 16'h0000;
+    growth_position = stream_pos;
+    growth_active = 1'b1;
+    growth_used = 1'b1;
+    while (growth_active) begin
+      #(real'(GROWTH_POLL_SAMPLES) * adc_period_ns);
+      position = stream_pos;
+      if (!growth_active || !stream_play || position + GROWTH_LATE_SAMPLES >= growth_stop) begin
+        break;
+      end
+      spi_read(REG_NODE_GROWTH, value);
+      if (growth_active) begin
+        growth_match(value, position);
+        growth_position = position;
+      end
+    end
+    growth_active = 1'b0;
+  endtask
+
+  // The poll must have followed the trace to the last poll before its end.
+  function automatic void growth_finish();
+    int last;
+    last = (stream_pos < growth_stop ? stream_pos : growth_stop) - GROWTH_LATE_SAMPLES - 2 * GROWTH_POLL_SAMPLES;
+    growth_skip_repeats(last);
+    note($sformatf("node growth trace: %0d of %0d windows seen", window_next, window_total));
+    if (!growth_failed && growth_position < last) begin
+      growth_fail($sformatf("node growth trace followed only to sample %0d of %0d", growth_position, last));
+    end else if (!growth_failed && window_next < window_total && window_sample(window_next) < last) begin
+      growth_fail($sformatf("the model's window %0d (growth %0d, sample %0d) not seen by the end of the trace",
+                            window_next, window_growth(window_next), window_sample(window_next)));
+    end
+    growth_used = 1'b0;
+  endfunction
+
+  // A reset clears NODE_GROWTH, so the poll ends before one and the trace is judged up to there.
+  task automatic growth_halt();
+    growth_active = 1'b0;
+    if (stream_pos < growth_stop) begin
+      growth_stop = stream_pos;
+    end
+    growth_finish();
   endtask
 
   task automatic wait_sample(int index);
@@ -635,8 +775,18 @@ module muriqui_crx_tb;
   end
 
   // SPI host, mode 0
+  // The growth poll shares the host with the run, so transfers take turns in the order they were asked for.
+  int spi_ticket_next = 0;
+  int spi_ticket_served = 0;
+
   task automatic spi_transfer(input int edges, input logic [63:0] mosi_bits, input int release_edge,
                               output logic [63:0] miso_bits, output logic miso_after);
+    int ticket;
+    ticket = spi_ticket_next;
+    spi_ticket_next++;
+    while (spi_ticket_served != ticket) begin
+      @(spi_ticket_served);
+    end
     miso_bits = 64'h0;
     spi_mosi = mosi_bits[63];
     spi_cs_n = 1'b0;
@@ -659,6 +809,7 @@ module muriqui_crx_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(SPI_GAP_NS);
+    spi_ticket_served++;
   endtask
 
   task automatic spi_write(logic [6:0] address, logic [15:0] value);
@@ -818,7 +969,7 @@ module muriqui_crx_tb;
   // Start of every run
   // spi_cs_n starts low so that the fall of rst_n is an edge on the SPI clear, because an event
   // simulator applies an asynchronous clear only on an edge and the chip starts from random values.
-  task automatic power_up();
+  task automatic power_up(bit play = 1'b0);
     rst_n = 1'b1;
     #(2.3);
     rst_n = 1'b0;
@@ -829,7 +980,23 @@ module muriqui_crx_tb;
     #(0.4 * period_ns);
     rst_n = 1'b1;
     checks_armed = 1'b1;
+
+    // The adc_clk reset synchronizer lets the FIFO's input register take its first sample at
+    // the third adc_clk edge after rst_n rises. The case starts there, so that the chip
+    // demodulates exactly the samples that the model does and the growth trace holds.
+    if (play) begin
+      repeat (2) @(posedge adc_clk);
+      stream_start();
+    end
     wait_after_reset();
+  endtask
+
+  // Runs that play their case from reset check the node growth trace alongside.
+  task automatic play_case();
+    power_up(1'b1);
+    fork
+      growth_poll();
+    join_none
   endtask
 
   // Runs
@@ -843,8 +1010,7 @@ module muriqui_crx_tb;
     ready_policy = READY_HIGH;
     check_lock_at_sof = 1'b1;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
-    stream_start();
+    play_case();
 
     step = "first access";
     expect_register(REG_ID, CHIP_ID);
@@ -878,8 +1044,7 @@ module muriqui_crx_tb;
     scoreboard_restart();
     ready_policy = READY_HALF;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
-    stream_start();
+    play_case();
 
     for (int segment = 0; segment < 4; segment++) begin
       step = $sformatf("phase segment %0d", segment);
@@ -1102,9 +1267,16 @@ module muriqui_crx_tb;
     end
     soft_reset_on();
     expect_register(REG_STATUS, 16'h0000, 16'h0F0F);
-    soft_reset_off();
+    // The case plays through the release, so that the chip starts on a known sample of it. The
+    // release is placed two cycles late, where the FIFO read side pops a sample in the last cycle
+    // of the clear, and that sample must be discarded with the others.
     scoreboard_restart();
     stream_start();
+    #(2.0 * period_ns);
+    soft_reset_off();
+    fork
+      growth_poll();
+    join_none
     ready_policy = READY_HIGH;
     wait_frames(1, 1'b0);
     ready_policy = READY_SLOW;
@@ -1114,6 +1286,7 @@ module muriqui_crx_tb;
     wait_frames(RESET_FRAMES, 1'b1);
     ready_policy = READY_LOW;
     spi_read(REG_FRAMES_OK, count_before);
+    growth_halt();
     soft_reset_on();
     note($sformatf("soft reset lands with %0d frames out, inside a frame %0b", frames_delivered, in_frame));
     ready_policy = READY_HIGH;
@@ -1201,9 +1374,8 @@ module muriqui_crx_tb;
     scoreboard_restart();
     ready_policy = READY_HALF;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
+    play_case();
     spi_write(REG_IRQ_MASK, 16'h0002);
-    stream_start();
 
     // The first rejected frame raises its flag
     step = "first rejected frame";
@@ -1238,8 +1410,7 @@ module muriqui_crx_tb;
     scoreboard_restart();
     ready_policy = READY_LOW;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
-    stream_start();
+    play_case();
 
     // Queue fills while the host holds bp_ready low
     step = "held ready";
@@ -1272,8 +1443,7 @@ module muriqui_crx_tb;
     scoreboard_restart();
     ready_policy = READY_HALF;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
-    stream_start();
+    play_case();
 
     // Carrier lost in mid-frame
     step = "carrier off in a frame";
@@ -1322,13 +1492,17 @@ module muriqui_crx_tb;
     check_counters(meta_value(2), meta_value(3), meta_value(4));
   endtask
 
-  task automatic run_noisy(string name, real offset_hz);
+  // A search without pauses must still lock in its first burst. The write lands long before the
+  // first 64 symbol times of the search end.
+  task automatic run_noisy(string name, real offset_hz, bit no_pause);
     load_case(name);
     scoreboard_restart();
     ready_policy = READY_HALF;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
-    stream_start();
+    play_case();
+    if (no_pause) begin
+      spi_write(REG_SEARCH_OFF, 16'h0000);
+    end
     step = "frames";
     wait_frames(frames_wanted() / 2, 1'b0);
     check_carrier(offset_hz);
@@ -1348,8 +1522,7 @@ module muriqui_crx_tb;
     scoreboard_restart();
     ready_policy = READY_HALF;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
-    power_up();
-    stream_start();
+    play_case();
 
     // Node setting through twelve windows of fill
     gap_start = meta_value(7);
@@ -1500,8 +1673,8 @@ module muriqui_crx_tb;
       "errors": run_errors();
       "overflow": run_overflow();
       "relock": run_relock();
-      "noise": run_noisy("noise", -3000.0);
-      "offset": run_noisy("offset", 4000.0);
+      "noise": run_noisy("noise", -3000.0, 1'b0);
+      "offset": run_noisy("offset", 4000.0, 1'b1);
       "idle_gap": run_idle_gap();
       "bist": run_bist();
       default: fail($sformatf("unknown run %s", test_name));

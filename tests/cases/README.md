@@ -37,6 +37,7 @@ fill underneath, so the bit stream and the encoder state run on.
 | `adc.hex` | one ADC sample a line, 6 hex digits `{I[11:0], Q[11:0]}` |
 | `expect.hex` | one delivered data byte a line, 3 hex digits `{chan[1:0], sof, eof, data[7:0]}` |
 | `meta.hex` | 8 hex digits a line, fixed positions below |
+| `growth.hex` | 10 hex digits a line, `{sample[23:0], value[15:0]}`, described below |
 
 Line numbers count data lines only, so the comment line at the top of each file
 is not line 0. Sample n of `adc.hex` is the one captured at rising edge n of
@@ -55,6 +56,24 @@ is not line 0. Sample n of `adc.hex` is the one captured at rising edge n of
 
 A sample index of a symbol (lines 5 and 7 to 15) is the ADC sample at which the
 I pulse of that symbol peaks. Carrier switching happens at exactly that sample.
+
+`growth.hex` is the node growth trace: the metric growth of every 1,024-bit node
+window that the model receiver closes, which the chip reports in `NODE_GROWTH`.
+Line 0 holds the number of windows in its low 16 bits and, in the sample field,
+the sample at which the trace ends. That is the model's first return to search,
+or the end of the case. Each following line holds one window, with the case
+sample at the end of the symbol time in which it closed and the growth that
+`NODE_GROWTH` then shows (a negative sum as 0).
+
+The trace holds only while the chip demodulates exactly the samples the model
+does. The testbench starts a case so that the first sample the chip takes after
+`rst_n` is sample 0. In `traffic` the trace is for the `resets` run, where the
+case plays through the release of a soft reset and the chip's first sample is
+sample 93 (`TRAFFIC_FIRST_SAMPLE` in `model/cases.py`). That number was read off
+the RTL and must be found again if the soft reset path of the chip or the SPI
+timing of the testbench changes. The `offset` run sets `SEARCH_OFF` to 0, which
+changes nothing before the first burst ends, so its trace is made with the
+default like all others.
 
 ## Cases
 
@@ -146,3 +165,16 @@ of passed and failed cases. The first line of its output names the units it
 used. `--node-limit` and `--search-off` set the registers of the same names,
 and `--float` and `--plain` swap in the floating-point demodulator and the
 plain Viterbi decoder of `model/receiver.py`.
+
+The model follows the chip bit for bit from reset up to its first return to
+search. It leaves the filter's search mode where the chip does, with the fourth
+group of four samples after the group whose symbol raised the carrier lock
+(`FULL_FILTER_GROUPS` in `model/receiver.py`). When we switched at the next
+symbol time instead, a few soft decisions changed and every node window
+differed from the chip by a few units. After a return to search the model's
+bursts no longer line up with the chip's. In `phases` the model
+misses one frame of channel 3 after a carrier gap and reports the case as
+failed, while the chip delivers all twelve frames.
+
+`model/cases.py` runs the model receiver on every case it writes to get the
+node growth trace, which takes about half a minute for all cases.

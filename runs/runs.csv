@@ -10,4 +10,4 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 005d,005-integrated-placement,MF_MULTS 5,place,0.256,0.000,0.256,0.003,,not run,1334887,2306,timing-driven placement on the netlist and floorplan of 005c
 005e,005-integrated-placement,MF_MULTS 5 (a26cd51),place,0.239,0.000,0.239,0.007,0 grt,not run,1332372,2304,timing-driven placement; test_mode net unbuffered
 005f,005-integrated-placement,MF_MULTS 5 (a26cd51),place,0.208,0.000,0.208,0.013,0 grt,not run,1332390,2304,test_mode net buffered; reference placement
-007,007-placement-after-rtl-fixes,MF_MULTS 5 (commit 2e42422),place,0.009,0.000,0.009,0.001,,not run,1336467,2306,clean checkout as CI; demodulator adders now worst
+008,008-placement-after-rtl-fixes,MF_MULTS 5 (commit 2e42422),place,0.009,0.000,0.009,0.001,,not run,1336467,2306,clean checkout as CI; demodulator adders now worst

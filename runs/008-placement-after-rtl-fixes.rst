@@ -1,4 +1,4 @@
-007: placement after the clear, BIST and idle-power changes
+008: placement after the clear, BIST and idle-power changes
 ============================================================
 
 Run 005f left the merged datapath clear as its worst path, driving the whole

@@ -10,7 +10,7 @@ chip is flat: 80 pads around one core with ten SRAM macros, at 140 MHz.
 
 ![Placed chip](runs/placed.png)
 
-The picture shows the placed chip of run 007: pad ring, the four survivor
+The picture shows the placed chip of run 008: pad ring, the four survivor
 banks in the south-west, the six 256 x 32 buffers and queues along the east
 edge, and the standard cells between them.
 
@@ -24,14 +24,14 @@ yet is listed in `signoff/pending` or `tb/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, slow corner, `func` and `bist`, placed | WNS >= -0.36 ns (5% of 7.142 ns) before routing | +0.009 ns in both, TNS 0 (ideal clocks) | run 007, `make place-timing` |
-| hold, slow corner, placed | >= 0 | +0.001 ns (ideal clocks) | run 007 |
+| setup, slow corner, `func` and `bist`, placed | WNS >= -0.36 ns (5% of 7.142 ns) before routing | +0.009 ns in both, TNS 0 (ideal clocks) | run 008, `make place-timing` |
+| hold, slow corner, placed | >= 0 | +0.001 ns (ideal clocks) | run 008 |
 | sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | bench run `test=workload` |
 | bench runs on the RTL | all pass, under 40 s together | 11 of 11 pass; 37 to 62 s of CPU together, depending on load (over on a busy machine) | `make test` |
 | mutants | 85% of 30, 70% of 20 in control logic | 25 of 30 (83%, open), 19 of 20 | `make test`, tb/pending |
 | control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | `make xcheck` |
 | cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 48,440 logic cells at `MF_MULTS` = 5 | runs/mf_mults.rst |
-| die and utilization | square, larger of pad ring and 52% | 2,306 um, 52.0% (the pad ring alone needs 2,261 um) | run 007, doc/floorplan.rst |
+| die and utilization | square, larger of pad ring and 52% | 2,306 um, 52.0% (the pad ring alone needs 2,261 um) | run 008, doc/floorplan.rst |
 | clock insertion delay | <= 3.5 ns from the pad | not measured (no tree yet) | |
 | static IR drop | <= 2% at 1.25 x peak (1.6% at the workload) | not measured | |
 | supply electromigration | < 60% of LEF DC limit at 1.25 x peak | not measured | |

@@ -247,13 +247,51 @@ that. The straps' own current density has not been analysed yet.
 Clocks
 ------
 
-`clk` enters at the south pad of slot 9. The root clock gates of the
-decoder (`u_gate_acs`, `u_gate_tb`), the framer (`u_gate_frm`) and the
-queues (`u_gate_queue`) hang off a short trunk from that pad, and the tree
-builder makes the branches below them. The insertion delay from the pad
-must stay under 3.5 ns at the slow corner, and the trunk runs at double
-width and spacing on Metal4 and above. Both are work of the clock-tree stage,
-which follows placement.
+`clk` enters at the south pad of slot 9. Five root clock gates hang off
+it: the decoder's (`u_gate_acs`, `u_gate_tb`), the framer's (`u_gate_frm`),
+the queues' (`u_gate_queue`) and the demodulator's (`u_demod.u_gate_unit`).
+Below them 33 leaf gates stop single units, and 312 registers (registers,
+SPI handshake, reset synchronizers, BIST) take `clk` directly. The insertion
+delay from the pad must stay under 3.5 ns at the slow corner, and the trunk
+from the pad to the root gates runs at double width and spacing on Metal4
+and above.
+
+The clock-tree stage (`make cts`) runs three steps on the placed database:
+
+- `flow/cts_pre.tcl` stitches the scan chains (see Scan) and then prepares
+  the clock drivers. The tree builder roots every tree at the middle of its
+  sinks, while the placer leaves a clock gate near its enable logic, so a
+  gate drove a long wire to its tree's root. `sg13g2_slgcp_1` is the only
+  gate in the kit, and at the slow corner it took 0.69 ns on such a wire,
+  plus a slow edge into the next buffer. Every gate is therefore moved to
+  the middle of its loads (leaf gates first), and a `sg13g2_buf_16` is put
+  behind each root gate, which feeds two trees (its macros and leaf gates,
+  and its registers), and behind the clk pad.
+- The tree builder runs with sink clusters of at most 8 (IHP's fanout
+  limit binds the tree too), 200 um between buffers, and `sg13g2_buf_4`,
+  `_8` and `_16`.
+- `flow/cts_post.tcl` splits the loads of any tree buffer with more than
+  eight under new buffers (the builder hung sixteen on the root of some
+  small gated trees), reads the SDC again with clocks propagated, repairs
+  setup and hold, and gives the trunk the rule `clock_trunk`: double width
+  and spacing on Metal4 to TopMetal1.
+
+The trunk is therefore no cluster at the pad. It runs from the pad buffer
+through the tree builder's buffers to the five root gates, each at the
+middle of its branch. We tried the cluster first, with a buffer behind each
+gate, and the long run from the cluster to each branch cost more than the
+trunk buffers do (run 006). The insertion delay of the tree is 3.47 ns at
+the slow corner before routing and 3.34 ns routed (run 007), with the 5%
+late derate and the board driver's edge into the port included, and the
+registers' clocks spread over 2.0 ns. The router kept the whole trunk on
+Metal2 and Metal3 in run 007, so the rule on Metal4 and above has not yet
+taken effect; the trunk still needs a layer range of its own.
+
+With both corners loaded, OpenSTA gives the forwarded `bp_strobe` the slow
+corner's latency in fast-corner hold checks, and the flow SDC never times
+test mode. The byte port's hold at the fast corner and the tester's inputs
+in `shift` are therefore repaired after global routing, one mode and corner
+a session, by `flow/hold.tcl` (see Routing).
 
 `adc_clk` enters on the west side next to its bus and `spi_sclk` on the
 south side. In `shift` and `capture` the clock muxes `u_adc_clk_mux` and
@@ -330,8 +368,133 @@ Scan
 power grid is built (it is known to crash on a database with a grid). Every flop
 becomes `sg13g2_sdfrbpq_1`. Synthesis keeps every flop a size-1 reset flop
 (`sg13g2_dfrbpq_1`) by `DONT_USE_CELLS`, so each has exactly this twin, and
-the repair steps may not size scan flops up either. The chains are stitched
-after placement, which is not yet part of the flow.
+the repair steps may not size scan flops up either.
+
+The chains are stitched by `scripts/scan_stitch.tcl` at the start of the
+clock-tree stage, on the placed database. Chain k runs from the pad of
+`adc_i[k]` on the west side to the pad of `bp_data[k]` on the east side. Each
+flop's `SCE` takes the `scan_en` pad net, and the repair after the stitch
+builds its buffer tree. Synthesis folds the RTL's constant `scan_out` into
+the logic in front of the `bp_data` pads, so no tie cell is left to replace.
+Instead, the driver of each of those pads moves to input A0 of a new
+`sg13g2_mux2_1` (`scan_out_mux_k`), whose A1 takes the chain's last flop and
+whose select is `test_mode`.
+
+In test mode the flops of the `adc_clk` and `spi_sclk` domains run on `clk`
+through the clock muxes, on branches of their own. A scan data pin is timed
+even while `scan_en` is low, so the first flop of a chain must sit on the
+clock that the functional modes give its scan input, `adc_clk`. Otherwise
+the scan input is timed from `adc_i` (11 ns after `adc_clk`) into a `clk`
+flop within one `clk` period, which failed by 5.6 ns in the first stitch.
+The chains are therefore built like this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Head
+     - Then
+   * - 0
+     - the 48 `spi_sclk` flops (`adc_clk` to `spi_sclk` leaves 25 ns)
+     - lockup latch, `clk` flops of the southern band
+   * - 1 to 7
+     - 33 or 34 of the 235 `adc_clk` flops, from south to north
+     - lockup latch, `clk` flops of the band
+
+The `clk` flops fill the chains in eight bands from south to north, so that
+every chain has 789 flops. Within the head and within the band the flops
+are taken in 40 um columns from west to east, up one column and down the
+next. Every chain therefore changes clock branch exactly once, at a
+`sg13g2_dllrq_1` lockup latch (`scan_lockup_k`, `RESET_B` tied high) that
+is clocked by the launching branch and open while that clock is low. The
+`clk` branch may then be late by up to half a shift period without a hold
+miss. A flop named `stage1` (the first stage of `sync_2ff` or
+`reset_sync`) is never the last of a chain; the stitch moves it forward.
+The stitch writes `build/flow/scan_chains.txt` (index, length, first and
+last flop, and the lockup latches as comments) for the scan shift
+simulation.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1. The placed chip used about a fifth of
+Metal2 and Metal3 and under 4% of the layers above (run 005), so the global
+router keeps 65% of Metal2 and 50% of Metal3 in reserve and 15% of the
+layers above (`flow/route_pre.tcl`). Long wires then move up, and Metal2
+keeps room for pin access, which is what slows the detailed router at this
+size. The placer still reads the floorplan's flat 30%, so that placement
+stays as it was. On the tree of run 006f this left no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity left after the reserve
+     - Used
+   * - Metal2
+     - 273,218
+     - 35.2%
+   * - Metal3
+     - 479,337
+     - 29.4%
+   * - Metal4
+     - 676,103
+     - 10.9%
+   * - Metal5
+     - 874,358
+     - 5.1%
+   * - TopMetal1
+     - 77,559
+     - 1.7%
+
+The routing stage (`make grt`, `make route`) runs the flow's global route
+with its repair and antenna repair, then `flow/hold.tcl` in four sessions
+(`func` and `shift`, each at the fast and the slow corner, with that mode's
+own SDC). A pass puts a `sg13g2_dlygate4sd3_1` at the pad of every port
+that misses hold, at most four rounds, because `repair_timing` never
+buffers between a pad and its port:
+
+- the byte port at the fast corner, where the flow's two-corner session
+  reads -4.2 ns against the forwarded strobe and cannot repair it, while
+  the fast corner alone has -0.3 ns;
+- the tester's inputs in `shift`, which arrive with no delay while the
+  `adc_clk` and `spi_sclk` flops run on `clk` behind their muxes, about
+  2 ns after the port (`adc_i`, `adc_q`, `rst_n`, `spi_cs_n`, `spi_mosi`,
+  `bp_ready`).
+
+A cell sits at its pad, so that it never drives a long wire into a pad:
+the first try put it at the driver, and the slow edge into the pad cost
+the byte port 3.2 ns of setup at the slow corner. Plain fill cells
+(`sg13g2_fill_1` to `_8`, no decap cells, which can break M1.b) go in
+after detailed routing, because the antenna repair at its end cannot place
+its diodes among fill cells.
+
+`make eco` then runs `flow/eco.tcl` on the routed database, one check,
+mode and corner a session (setup in `func` at slow, hold in `func` at fast
+and in `shift` at both corners), with parasitics extracted from the
+routed wires. A pass with a miss removes the fill cells, repairs, moves
+only new and resized cells, routes the nets that it touched again and
+puts the fill cells back. A pass with nothing to repair copies the
+database. Its result is the flow's `5_route.odb`.
+
+GDS
+---
+
+`make gds` runs the flow's final report and stream, and then finishes the
+GDS in its top cell:
+
+- the kit's seal ring (`sealring.py`) on the die edge;
+- Activ fill (`flow/activ_fill.py`): 4 um squares on a 5 um pitch
+  wherever no cell lies within 1.5 um, inside the seal ring, which is the
+  pad ring, the core ring and the macro halos. The core rows are full of
+  cells and fill cells, and no device layer may cover a cell. On the routed
+  chip of run 007 this gave 37.7% Activ over the die (minimum 35%). On a
+  stream of the tree alone the kit's own 3.4 um pattern reached 34.6%;
+- the kit's metal fill (`filler.py -rd no_activ`), Metal1 to TopMetal2.
+
+GatPoly stays at 10.8% of the die against the kit's minimum of 15%
+(GFil.g), since the only free area is outside the cells. That needs more
+poly under the rows, which only decap cells would bring.
 
 Checks and figures
 ------------------
@@ -348,5 +511,6 @@ TopMetal1 in the settings and the database, and every flop a
 The check passed on the reference placement of run 005f: 54,740 standard
 cells and the ten macros on a 2,304 um die, a worst setup slack of
 +0.208 ns in `func` and `bist` at the slow corner with ideal clocks, and no
-overflow in a trial global route. The clock tree, routing, the grid's drop
-and its current density have not been run yet.
+overflow in a trial global route. The clock tree and routing are recorded
+in runs 006 and 007. The grid's drop and its current density have not been
+run yet.

@@ -78,3 +78,30 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_RESIZE_TCL                    = $(PROJECT_DIR)/flow/resize_pre.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(PROJECT_DIR)/flow/repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_post.tcl
+# clock tree
+# The stage starts by stitching the scan chains on the placed database.
+# Sink clusters stay within IHP's fanout limit of 8, which binds the tree
+# as well. The tree gets no rule of its own from the builder, because
+# repair_timing after it is known to stop on such nets (ODB-0445); the
+# trunk gets its rule once the repair is done.
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/cts_pre.tcl
+export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                      -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                      -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export CRX_FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+# routing
+# Layer adjustments for the router live in its own hook, since the placer
+# reads the floorplan's values too. The platform's fill list has decap
+# cells, which can break M1.b, so only plain fill is used. It goes in after
+# detailed routing, because the antenna repair there cannot place its
+# diodes among fill cells (DPL-0036).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# finishing
+# Sign-off computes the static drop, fed at the supply pads. The flow's own
+# analysis would feed the grid over its top straps, so it is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

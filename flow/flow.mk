@@ -30,7 +30,7 @@ place: $(PLACED_ODB)
 $(FLOW_WORK)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(SUM_INPUTS) > $@.new
-	@awk '/^# (synthesis|floorplan|placement)$$/ { section = $$2 } !section || section == "$(SECTION)"' \
+	@awk '/^# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { section = $$2 } !section || section == "$(SECTION)"' \
 	  flow/config.mk | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
@@ -88,3 +88,102 @@ place-picture: runs/placed.png
 runs/placed.png: $(PLACED_ODB) flow/picture.py
 	echo 'read_db $(PLACED_ODB); write_def $(FLOW_WORK)/3_place.def' | openroad -no_init -no_splash -exit > /dev/null
 	$(PYTHON_EXE) flow/picture.py $(FLOW_WORK)/3_place.def $@ --size 800
+
+# Stages after placement: clock tree, routing, ECO, GDS
+#
+# The clock tree stage stitches the scan chains first, so a change of the
+# stitch script restarts at the tree.
+CTS_ODB   = $(ORFS_RESULTS)/4_cts.odb
+GRT_ODB   = $(ORFS_RESULTS)/5_1_grt.odb
+ROUTE_ODB = $(ORFS_RESULTS)/5_3_fillcell.odb
+ECO_ODB   = $(ORFS_RESULTS)/5_route.odb
+FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
+
+CTS_INPUTS = $(PLACED_ODB) flow/cts_pre.tcl scripts/scan_stitch.tcl flow/cts_post.tcl $(FLOW_SDC)
+GRT_INPUTS = $(CTS_ODB) flow/route_pre.tcl flow/hold.tcl
+
+.PHONY: cts grt route eco gds route-picture
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
+gds: $(FINAL_GDS)
+
+$(FLOW_WORK)/clock.sum: SUM_INPUTS = $(CTS_INPUTS)
+$(FLOW_WORK)/clock.sum: $(PLACED_ODB)
+$(FLOW_WORK)/routing.sum: SUM_INPUTS = $(GRT_INPUTS)
+$(FLOW_WORK)/routing.sum: $(CTS_ODB)
+
+$(CTS_ODB): $(FLOW_WORK)/clock.sum
+	$(ORFS) do-cts
+
+# Global route with the flow's repair, then the port hold passes of
+# flow/hold.tcl, one mode and corner each. The last pass writes the 5_1_grt
+# that the detailed router reads.
+HOLD_PASSES = func:fast shift:fast shift:slow func:slow
+
+$(GRT_ODB): $(FLOW_WORK)/routing.sum
+	$(ORFS) do-5_1_grt
+	mv $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_RESULTS)/5_1_1_grt_repair.odb
+	input=$(ORFS_RESULTS)/5_1_1_grt_repair.odb; \
+	for pass in $(HOLD_PASSES); do \
+	  output=$(ORFS_RESULTS)/5_1_2_hold_$${pass/:/_}.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl RUN_LOG_NAME_STEM=5_1_2_hold_$${pass/:/_} \
+	    HOLD_MODE=$${pass%:*} HOLD_CORNER=$${pass#*:} HOLD_INPUT=$(abspath $$input) HOLD_OUTPUT=$(abspath $$output) || exit 1; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
+
+# Detailed route and fill cells from the global route
+$(ROUTE_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database, one check, mode and corner a pass, each in
+# two sessions (flow/eco.tcl). Its result is the flow's 5_route, which the
+# GDS stage reads.
+ECO_PASSES = setup:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow
+
+$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl flow/route_pre.tcl
+	input=$(ROUTE_ODB); \
+	for pass in $(ECO_PASSES); do \
+	  name=$${pass//:/_}; \
+	  IFS=: read check mode corner <<< "$$pass"; \
+	  output=$(abspath $(ORFS_RESULTS))/5_4_eco_$$name.odb; \
+	  rm -f $$output; \
+	  for step in check repair; do \
+	    [ -f $$output ] && break; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
+	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$$output \
+	      ECO_SPEF=$(abspath $(ORFS_RESULTS))/5_4_eco_$$name.spef || exit 1; \
+	  done; \
+	  input=$$output; \
+	done; \
+	cp $$input $@
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
+
+# GDS: final report and stream, then the kit's seal ring, our Activ fill
+# outside the cells (flow/activ_fill.py) and the kit's metal fill. Fill is
+# drawn in the GDS only, so the database and its extraction never see it.
+# The kit's Activ and GatPoly fill is left out (-rd no_activ), since it is
+# known to run for more than 27 minutes and 14 GB on a 3 mm die.
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
+
+$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/activ_fill.py
+$(FLOW_WORK)/finishing.sum: $(ECO_ODB)
+
+$(FINAL_GDS): $(FLOW_WORK)/finishing.sum
+	$(ORFS) do-finish do-gds
+	die=$$(awk '/^DIEAREA/ { print $$7 / 1000; exit }' $(ORFS_RESULTS)/6_final.def); \
+	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(ORFS_RESULTS)/6_1_merged.gds -rd output=$(ORFS_RESULTS)/6_2_sealed.gds
+	$(PYTHON_EXE) flow/activ_fill.py $(ORFS_RESULTS)/6_2_sealed.gds $(ORFS_RESULTS)/6_3_activ.gds
+	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ \
+	  $(ORFS_RESULTS)/6_3_activ.gds
+
+# small picture of the routed chip for runs/
+route-picture: runs/routed.png
+
+runs/routed.png: $(FINAL_GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(ORFS_RESULTS)/6_final.def $@ --size 800

@@ -11,3 +11,7 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 005e,005-integrated-placement,MF_MULTS 5 (a26cd51),place,0.239,0.000,0.239,0.007,0 grt,not run,1332372,2304,timing-driven placement; test_mode net unbuffered
 005f,005-integrated-placement,MF_MULTS 5 (a26cd51),place,0.208,0.000,0.208,0.013,0 grt,not run,1332390,2304,test_mode net buffered; reference placement
 008,008-placement-after-rtl-fixes,MF_MULTS 5 (commit 2e42422),place,0.009,0.000,0.009,0.001,,not run,1336467,2306,clean checkout as CI; demodulator adders now worst
+006b,006-clock-tree-and-scan,MF_MULTS 5 (a26cd51),cts,-0.024,-0.024,,-0.320,,not run,,2304,scan heads on adc_clk; tree under the placed gates; insertion 4.04 ns
+006f,006-clock-tree-and-scan,MF_MULTS 5 (a26cd51),cts,-0.059,-0.103,-0.059,-0.575,,not run,1423448,2304,gates at the middle of their loads; insertion 3.47 ns; shift hold -1.771
+007a,007-first-route,MF_MULTS 5 (a26cd51),grt,-0.119,-0.478,-0.119,0.032,0 grt,not run,1432667,2304,port hold passes; shift hold -0.130
+007b,007-first-route,MF_MULTS 5 (a26cd51),route,-1.124,-4.537,-1.124,-0.184,0 grt,0 router; deck not run,1434218,2304,routed and streamed without ECO; 285 antenna diodes; insertion 3.34 ns

@@ -1,0 +1,84 @@
+# Port hold after global routing, one mode and corner a session
+# With both corners loaded, OpenSTA gives the forwarded bp_strobe the slow
+# corner's latency in fast-corner checks, so the flow's repair read -4.2 ns
+# on the byte port, where the fast corner alone has -0.3 ns, and could not
+# repair it. The flow SDC also never times test mode, where the tester's
+# inputs come with no delay and the adc_clk and spi_sclk domains run on clk
+# behind their muxes, 2 ns after the port. repair_timing never buffers
+# between a pad and its port. Each pass reads one corner and one mode's own
+# SDC, as sign-off does, and puts a delay cell at the pad of every port that
+# misses hold, one more each round.
+
+set corner $::env(HOLD_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(HOLD_INPUT)
+read_sdc $::env(PROJECT_DIR)/constraints/$::env(HOLD_MODE).sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+source $::env(PROJECT_DIR)/flow/route_pre.tcl
+global_route
+estimate_parasitics -global_routing
+puts [format "hold %s %s before: setup %.3f ns, hold %.3f ns (total %.3f ns)" $::env(HOLD_MODE) $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+for {set round 0} {$round < 4} {incr round} {
+  set late {}
+  foreach port [concat [all_outputs] [all_inputs -no_clocks]] {
+    # A port held by case analysis reads a slack of exactly 0.
+    set slack [get_property $port slack_min]
+    if {[string is double -strict $slack] && $slack != 0.0 && $slack < $::env(HOLD_SLACK_MARGIN)} {
+      lappend late [get_full_name $port]
+    }
+  }
+  if {![llength $late]} break
+  puts "hold: delay cells at the pads of [join $late {, }]"
+  global_route -start_incremental
+  foreach name $late {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "pad" && [[$iterm getInst] isPad]} {
+        set pad [$iterm getInst]
+      }
+    }
+    set cell_name port_hold_${corner}_${round}_[regsub -all {\W} $name _]
+    set delay [odb::dbInst_create $block $delay_master $cell_name]
+    set net [odb::dbNet_create $block ${cell_name}_net]
+
+    # The cell sits at the pad, so that it drives only the pad or the wire
+    # that the pad drove, and never a long wire into the pad.
+    set core_pin [expr {[$pad findITerm c2p] ne "NULL" ? [$pad findITerm c2p] : [$pad findITerm p2c]}]
+    set pad_net [$core_pin getNet]
+    if {[$core_pin isInputSignal]} {
+      foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      [$delay findITerm A] connect $net
+      [$delay findITerm X] connect $pad_net
+    } else {
+      $core_pin disconnect
+      $core_pin connect $net
+      [$delay findITerm A] connect $net
+      [$delay findITerm X] connect $pad_net
+    }
+    lassign [$core_pin getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+puts [format "hold %s %s after: setup %.3f ns, hold %.3f ns (total %.3f ns)" $::env(HOLD_MODE) $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $::env(HOLD_OUTPUT)

@@ -93,8 +93,9 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 set_propagated_clock [all_clocks]
 
 # insertion delay
-# The later of the two clock edges is taken at every pin, which also covers
-# registers on the falling edge and behind an inverting stage.
+# The rising edge is taken at every pin. A falling arrival carries the half
+# period of the clock's own fall and is no insertion delay; the tree has no
+# inverting stage, so a rising arrival always comes from the rising edge.
 set register_pins [all_registers -clock clk -clock_pins]
 set macro_pins {}
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
@@ -108,11 +109,10 @@ if {[llength $register_pins] == 0 || [llength $macro_pins] == 0} {
 set arrivals {}
 foreach pin [concat $register_pins $macro_pins] {
   set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  if {![string is double -strict $rise] || ![string is double -strict $fall] || max($rise, $fall) > 1e6} {
-    fail "cannot run, no clock arrival at [get_full_name $pin] (rise '$rise', fall '$fall')"
+  if {![string is double -strict $rise] || $rise > 1e6} {
+    fail "cannot run, no clock arrival at [get_full_name $pin] (rise '$rise')"
   }
-  lappend arrivals [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+  lappend arrivals [list $rise [get_full_name $pin]]
 }
 set arrivals [lsort -real -index 0 -decreasing $arrivals]
 puts "latest clock pins"
@@ -123,7 +123,7 @@ lassign [lindex $arrivals 0] insertion latest_pin
 
 # skew over the registers
 set register_arrivals [lsort -real -index 0 -decreasing [lmap pin $register_pins {
-  list [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}] [get_full_name $pin]
+  list [get_property $pin arrival_max_rise] [get_full_name $pin]
 }]]
 lassign [lindex $register_arrivals 0] register_latest
 lassign [lindex $register_arrivals end] register_earliest earliest_pin
@@ -173,8 +173,24 @@ foreach name $trunk {
   set units [$block getDbUnitsPerMicron]
   puts "    routed: [join [lmap {layer length} $lengths { format "%s %.1f um" $layer [expr {double($length) / $units}] }] {, }]"
 
+  # The trunk runs on Metal4 and above. Pin access needs some wire below,
+  # so up to a tenth of the net's length may lie there.
+  set metal4 [[$tech findLayer Metal4] getRoutingLevel]
+  set total 0
+  set low 0
+  dict for {layer_name length} $lengths {
+    incr total $length
+    if {[[$tech findLayer $layer_name] getRoutingLevel] < $metal4} {
+      incr low $length
+    }
+  }
+  if {$total > 0 && $low > 0.1 * $total} {
+    puts [format "    %.0f%% of the wire below Metal4" [expr {100.0 * $low / $total}]]
+    incr trunk_misses
+  }
+
   # Every layer from Metal4 up that the net uses needs double width and
-  # spacing. Wire below Metal4 is reported only, since the pins need it.
+  # spacing.
   set rule [$net getNonDefaultRule]
   foreach layer_name [dict keys $lengths] {
     set layer [$tech findLayer $layer_name]
@@ -202,7 +218,7 @@ set limit 3.5
 set summary [format "max insertion %.3f ns (limit %.1f) at %s, register skew %.3f ns over %d registers and %d macro pins, %d tree cells" \
   $insertion $limit $latest_pin $skew [llength $register_pins] [llength $macro_pins] $tree_cells]
 if {$trunk_misses > 0} {
-  fail "$summary, $trunk_misses trunk layers below double width and spacing"
+  fail "$summary, $trunk_misses trunk nets or layers below Metal4 or below double width and spacing"
 }
 if {$insertion > $limit} {
   fail $summary

@@ -120,3 +120,9 @@ reason = "The flow swaps every flop for sg13g2_sdfrbpq_1 and stitches the chains
 mode = "func"
 sources.VDD = [["TopMetal2", 311.25, 1195.00], ["TopMetal2", 1694.00, 312.69], ["TopMetal2", 612.00, 312.69], ["TopMetal2", 1694.00, 1993.21], ["TopMetal2", 612.00, 1993.21], ["TopMetal2", 1994.71, 1195.00]]
 sources.VSS = [["TopMetal2", 327.00, 1694.00], ["TopMetal2", 327.00, 612.00], ["TopMetal1", 1195.00, 328.44], ["TopMetal1", 1195.00, 1977.46], ["TopMetal2", 1978.96, 1694.00], ["TopMetal2", 1978.96, 612.00]]
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "One sg13g2_dllrq_1 a chain, where the chain changes clock branch, holds the shifted bit for half a cycle so that shift has no hold race between the branches."

@@ -291,6 +291,9 @@ A wider integral let the clipped symbols after a carrier gap drive it to a
 rate error of nearly 5%, from which the loop never returned. The step is
 written five cycles after the on-time interpolant leaves the
 interpolator (the limit is seven), before the next filter output arrives.
+When the on-time interpolant is the second one of a filter output, the step
+lands in the cycle just before the next gain-stage output, so that case has
+no cycle to spare (6 times in 45,493 outputs of the workload).
 
 Carrier loop
 ------------

@@ -15,3 +15,4 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 006f,006-clock-tree-and-scan,MF_MULTS 5 (a26cd51),cts,-0.059,-0.103,-0.059,-0.575,,not run,1423448,2304,gates at the middle of their loads; insertion 3.47 ns; shift hold -1.771
 007a,007-first-route,MF_MULTS 5 (a26cd51),grt,-0.119,-0.478,-0.119,0.032,0 grt,not run,1432667,2304,port hold passes; shift hold -0.130
 007b,007-first-route,MF_MULTS 5 (a26cd51),route,-1.124,-4.537,-1.124,-0.184,0 grt,0 router; deck not run,1434218,2304,routed and streamed without ECO; 285 antenna diodes; insertion 3.34 ns
+009,009-demodulator-pipeline-trial,MF_MULTS 5 (2e42422 with a trial change),place,0.032,0.000,0.032,0.048,,not run,1353227,2306,filter and Farrow look-ahead stages; not merged

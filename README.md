@@ -18,9 +18,14 @@ edge, and the standard cells between them.
 
 The design is **not signed off**. This state is the trial netlist: the full
 RTL with all ten macros, the top-level bench, the specification, and the
-whole chip placed on its floorplan at 140 MHz. Clock tree, routing, GDS and
-the whole `signoff run` are the next stage, and every item that is not met
-yet is listed in `signoff/pending` or `tb/pending`.
+whole chip placed on its floorplan at 140 MHz (commit 2e42422, run 008).
+A first pass of the back end (scan stitching, clock tree, route, GDS) has
+run once on the earlier placement of run 005f (runs 006 and 007) and is not
+closed: routed setup -1.124 ns at the slow corner, hold -0.184 ns at the
+fast corner, the clock trunk still on Metal2 and Metal3. The whole
+`signoff run`, DRC, LVS, IR, EM, gate-level simulation and the idle-power
+and scan-shift figures have not been run. Open items of the RTL checks
+stand in `tb/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,12 +37,13 @@ yet is listed in `signoff/pending` or `tb/pending`.
 | control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | `make xcheck` |
 | cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 48,440 logic cells at `MF_MULTS` = 5 | runs/mf_mults.rst |
 | die and utilization | square, larger of pad ring and 52% | 2,306 um, 52.0% (the pad ring alone needs 2,261 um) | run 008, doc/floorplan.rst |
-| clock insertion delay | <= 3.5 ns from the pad | not measured (no tree yet) | |
+| clock insertion delay | <= 3.5 ns from the pad | 3.113 ns, skew 1.639 ns; trunk not on Metal4 (FAIL) | run 007b, `make clock-tree` |
+| routed timing, `func`, slow and fast | setup and hold >= 0 | setup -1.124 ns, hold -0.184 ns (fast), not closed | run 007b |
 | static IR drop | <= 2% at 1.25 x peak (1.6% at the workload) | not measured | |
 | supply electromigration | < 60% of LEF DC limit at 1.25 x peak | not measured | |
 | idle power in carrier search | <= 15% of full load | estimate 13.9% from register counts, not measured | doc/budgets.rst |
 | memory BIST on the final netlist | passes | passes on RTL (`test=bist`); netlist not yet | |
-| scan | 8 chains, balanced within one flop | flops replaced by `sg13g2_sdfrbpq_1`; chains not stitched yet | |
+| scan | 8 chains, balanced within one flop | 8 chains of 789 flops, one lockup latch each (run 006); shift simulation not run, the 007b netlist has net and instance names that clash | runs/006, `make scan-shift` |
 
 The chip is one flat level, so no separate flat-timing script is needed.
 
@@ -46,6 +52,8 @@ The chip is one flat level, so no separate flat-timing script is needed.
     make test            # lock, design rules and the bench on the RTL (signoff)
     make synth floorplan place
     make place-timing    # slow-corner timing of the placed chip, one report a mode
+    make cts grt route eco gds   # back end, first pass (see runs/006 and 007)
+    make xcheck clock-tree em idle-power scan-shift   # the project's own checks
     make early           # constraints and taps on the placed database (signoff --early)
     make check-floorplan # floorplan and scan targets against the placed database
     make cases           # regenerate tests/cases from the reference model

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/muriqui_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci test cases bench early check-floorplan signoff clean
+.PHONY: all ci test cases early check-floorplan clean
 
 all: place
 

@@ -21,3 +21,14 @@ compile_netlist() {
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$work/compile.log" 2>&1 || fail "cannot run, compile errors in $work/compile.log"
 }
+
+# simulate_netlist SECONDS VVP LOG [PLUSARGS...]; a time-out or a crash cannot run
+simulate_netlist() {
+  local seconds=$1 vvp=$2 log=$3
+  shift 3
+
+  timeout "$seconds" vvp -n "$vvp" "$@" > "$log" 2>&1
+  local status=$?
+  [ $status -eq 124 ] && fail "cannot run, simulation timed out (log $log)"
+  [ $status -eq 0 ] || fail "cannot run, vvp exited with $status (log $log)"
+}

@@ -18,10 +18,7 @@ source scripts/netlist_sim.sh
 compile_netlist reset_xcheck_tb tb/xcheck/reset_xcheck_tb.sv "$netlist" "$work/xcheck.vvp"
 
 # simulate
-timeout 1200 vvp -n "$work/xcheck.vvp" > "$work/sim.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "cannot run, simulation timed out (log $work/sim.log)"
-[ $status -eq 0 ] || fail "cannot run, vvp exited with $status (log $work/sim.log)"
+simulate_netlist 1200 "$work/xcheck.vvp" "$work/sim.log"
 
 # verdict
 grep '^unknown ' "$work/sim.log"

@@ -36,10 +36,7 @@ done
 compile_netlist scan_shift_tb tb/scan/scan_shift_tb.sv "$netlist" "$work/scan.vvp"
 
 # shift
-timeout 1800 vvp -n "$work/scan.vvp" "${plusargs[@]}" > "$work/sim.log" 2>&1
-status=$?
-[ $status -eq 124 ] && fail "cannot run, simulation timed out (log $work/sim.log)"
-[ $status -eq 0 ] || fail "cannot run, vvp exited with $status (log $work/sim.log)"
+simulate_netlist 1800 "$work/scan.vvp" "$work/sim.log" "${plusargs[@]}"
 
 # verdict
 grep '^scan chain ' "$work/sim.log"

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/muriqui_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci test cases early check-floorplan clean
+.PHONY: all ci test cases early check-floorplan signoff clean
 
 all: place
 
@@ -27,6 +27,15 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py
 
 ci: test place early check-floorplan
+
+# Sign-off of the chip
+# Our own scripts run even when the command fails, and either failure
+# fails the target.
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

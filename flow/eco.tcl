@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 source $::env(PROJECT_DIR)/flow/route_pre.tcl
 global_route -start_incremental
 if {$check eq "setup"} {
+  repair_design -verbose
   repair_timing -setup -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $margin -verbose

@@ -139,14 +139,19 @@ $(ROUTE_ODB): $(GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database, one check, mode and corner a pass, each in
-# two sessions (flow/eco.tcl). Its result is the flow's 5_route, which the
-# GDS stage reads.
-ECO_PASSES = setup:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow
+# two sessions (flow/eco.tcl). A pass at one corner cannot see the other's
+# slack, so setup at the slow corner is checked again after the hold passes.
+# Its result is the flow's 5_route, which the GDS stage reads.
+ECO_PASSES = setup:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow setup:func:slow
 
-$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl flow/route_pre.tcl
-	input=$(ROUTE_ODB); \
+$(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/route_pre.tcl
+$(FLOW_WORK)/eco.sum: $(ROUTE_ODB)
+
+$(ECO_ODB): $(FLOW_WORK)/eco.sum
+	input=$(ROUTE_ODB); index=0; \
 	for pass in $(ECO_PASSES); do \
-	  name=$${pass//:/_}; \
+	  index=$$((index + 1)); \
+	  name=$${index}_$${pass//:/_}; \
 	  IFS=: read check mode corner <<< "$$pass"; \
 	  output=$(abspath $(ORFS_RESULTS))/5_4_eco_$$name.odb; \
 	  rm -f $$output; \

@@ -12,9 +12,9 @@ all: place
 cases:
 	$(PYTHON) model/cases.py
 
-# lock, design rules, the bench and its mutants on the RTL
+# lock, design rules, the bench, its coverage and mutants on the RTL
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test -j 8
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j 8
 
 include flow/flow.mk
 include scripts/scripts.mk

@@ -1551,6 +1551,51 @@ module muriqui_crx_tb;
     check_counters(meta_value(2), meta_value(3), meta_value(4));
   endtask
 
+  // With no carrier the gain climbs through every burst and holds while the demodulator
+  // is gated. A read takes 3.3 us and a burst or pause of one unit 12.8 us, so every pause
+  // gives at least three equal reads in a row, and ten equal reads mean a missed burst.
+  localparam int PAUSE_READS = 24;
+  localparam int PAUSE_HOLD_MAX = 8;
+
+  task automatic check_search_pauses();
+    logic [15:0] gain;
+    logic [15:0] gain_before;
+    logic [15:0] search_on;
+    logic [15:0] search_off;
+    int held;
+    int pauses;
+
+    step = "search pauses";
+    spi_read(REG_SEARCH_ON, search_on);
+    spi_read(REG_SEARCH_OFF, search_off);
+    spi_write(REG_SEARCH_ON, 16'h0001);
+    spi_write(REG_SEARCH_OFF, 16'h0001);
+    spi_read(REG_AGC_GAIN, gain_before);
+    held = 0;
+    pauses = 0;
+    for (int read = 1; read < PAUSE_READS; read++) begin
+      spi_read(REG_AGC_GAIN, gain);
+      if (gain == gain_before) begin
+        held++;
+        if (held == 2) begin
+          pauses++;
+        end
+        if (held == PAUSE_HOLD_MAX + 1) begin
+          fail($sformatf("AGC_GAIN holds at 0x%04h for %0d reads with one-unit bursts", gain, held + 1));
+        end
+      end else begin
+        held = 0;
+      end
+      gain_before = gain;
+    end
+    note($sformatf("%0d search pauses seen in %0d reads of AGC_GAIN", pauses, PAUSE_READS));
+    if (pauses < 2) begin
+      fail($sformatf("%0d search pauses seen in %0d reads of AGC_GAIN, expected at least 2", pauses, PAUSE_READS));
+    end
+    spi_write(REG_SEARCH_ON, search_on);
+    spi_write(REG_SEARCH_OFF, search_off);
+  endtask
+
   task automatic run_bist();
     int bist_wait;
 
@@ -1562,6 +1607,7 @@ module muriqui_crx_tb;
     ready_policy = READY_HIGH;
     watchdog_ns = 3.0 * BIST_LIMIT_NS;
     power_up();
+    check_search_pauses();
 
     // March C- with no carrier at the ADC
     step = "bist";

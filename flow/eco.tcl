@@ -95,6 +95,14 @@ foreach inst $changed {
     }
   }
 }
+# The trunk nets, with their double-width rule, are routed again as well.
+# Left in place, one of them lost two pins when the router tore it up next
+# to new cells (DRT-0206, checkConnectivity, run 010).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set nets [$net getName] $net
+  }
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

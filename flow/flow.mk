@@ -153,13 +153,13 @@ $(ECO_ODB): $(FLOW_WORK)/eco.sum
 	  index=$$((index + 1)); \
 	  name=$${index}_$${pass//:/_}; \
 	  IFS=: read check mode corner <<< "$$pass"; \
-	  output=$(abspath $(ORFS_RESULTS))/5_4_eco_$$name.odb; \
+	  output=$(ORFS_RESULTS)/5_4_eco_$$name.odb; \
 	  rm -f $$output; \
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
 	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
-	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$$output \
+	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) \
 	      ECO_SPEF=$(abspath $(ORFS_RESULTS))/5_4_eco_$$name.spef || exit 1; \
 	  done; \
 	  input=$$output; \

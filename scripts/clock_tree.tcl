@@ -22,10 +22,61 @@ read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_db $odb
 read_sdc constraints/func.sdc
 
+# utilization against the die rule
+# The die is square and the larger of the pad ring and a core 52% full of
+# the scan-inserted netlist, with 360 um a side for the seal ring, pads and
+# core ring, plus up to a row and a die step for the cell grid. The tree and
+# the repairs only add cells, so a die sized by the rule leaves the final
+# core at least 51% full.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $units}]
+set die_height [expr {double([$die dy]) / $units}]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match CORE* [$master getType]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set cell_area [expr {$cell_area + $area}]
+        break
+      }
+    }
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set pad_ring_die [expr {2 * (140.0 + 180.0) + 20 * 80.0 + 21 * 1.0}]
+set sized_by_rule [expr {$die_width > $pad_ring_die + 2.0}]
+set margin [expr {max([$core xMin] - [$die xMin], [$die xMax] - [$core xMax],
+                      [$core yMin] - [$die yMin], [$die yMax] - [$core yMax]) / double($units)}]
+set die_summary [format "utilization %.1f%% of a %.0f um2 core (%.0f um2 cells, %.0f um2 macros), die %.0f x %.0f um %s, core margin up to %.2f um" \
+  $utilization $core_area $cell_area $macro_area $die_width $die_height \
+  [expr {$sized_by_rule ? "from the 52% rule" : "from the pad ring"}] $margin]
+puts $die_summary
+set die_misses {}
+if {abs($die_width - $die_height) > 0.001} {
+  lappend die_misses "die not square"
+}
+if {$die_width < $pad_ring_die - 0.001} {
+  lappend die_misses [format "die below the pad ring's %.0f um" $pad_ring_die]
+}
+if {$sized_by_rule && $utilization < 51.0} {
+  lappend die_misses "core under 51% full on a die larger than the pad ring needs"
+}
+if {$sized_by_rule && $margin > 360.0 + 3.78 + 2.0} {
+  lappend die_misses "core margin over 366 um on a die larger than the pad ring needs"
+}
+
 # clock network from the pad
 # Buffers and inverters are followed from the pad. The trunk ends at the
 # root clock gates, and the walk goes on below them only to count the tree.
-set block [ord::get_db_block]
 set pad_net [[$block findBTerm clk] getNet]
 set queue [list [list $pad_net 1 ""]]
 set parent [dict create]
@@ -66,6 +117,9 @@ while {[llength $queue] > 0} {
 }
 if {$tree_cells == 0} {
   fail "no clock tree, no buffer or inverter below the clk pad in $odb"
+}
+if {[llength $root_gates] == 0} {
+  fail "cannot run, no root clock gate below the clk pad in $odb"
 }
 
 # The trunk is every net on the way from the pad to a root clock gate.
@@ -137,8 +191,21 @@ puts "trunk: [llength $trunk] nets from the clk pad to [llength $root_gates] roo
 foreach name $trunk {
   set net [$block findNet $name]
   puts "  $name: [$net getITermCount] pins"
+
+  # The port's own net ends on the pad cell's bond pad and has no wire.
+  set pad_only [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ni {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD COVER}} {
+      set pad_only 0
+    }
+  }
+  if {$pad_only} {
+    puts "    port to pad, no wire"
+    continue
+  }
   if {[$net getWire] eq "NULL"} {
     puts "    not routed"
+    incr trunk_misses
     continue
   }
 
@@ -217,10 +284,14 @@ puts "root clock gates: [join [lsort [lmap gate $root_gates { lindex $gate 0 }]]
 set limit 3.5
 set summary [format "max insertion %.3f ns (limit %.1f) at %s, register skew %.3f ns over %d registers and %d macro pins, %d tree cells" \
   $insertion $limit $latest_pin $skew [llength $register_pins] [llength $macro_pins] $tree_cells]
+set misses $die_misses
 if {$trunk_misses > 0} {
-  fail "$summary, $trunk_misses trunk nets or layers below Metal4 or below double width and spacing"
+  lappend misses "$trunk_misses trunk nets or layers unrouted, below Metal4 or below double width and spacing"
 }
 if {$insertion > $limit} {
-  fail $summary
+  lappend misses "insertion over the limit"
 }
-puts "CLOCK TREE PASS: $summary"
+if {[llength $misses] > 0} {
+  fail "$summary, $die_summary, [join $misses {, }]"
+}
+puts "CLOCK TREE PASS: $summary, $die_summary"

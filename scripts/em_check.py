@@ -87,11 +87,12 @@ foreach name $::env(EM_NETS) {
         }
     }
 
-    # pins of macros and pads, which the solver takes as part of the grid
+    # Pins of cells, macros and pads, which the solver takes as part of the
+    # grid. A cell's supply pin reaches up to 1.4 um into the cell from its
+    # rail, where the solver puts nodes of its own.
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master getType] eq "CORE"} continue
         set orient [$inst getOrient]
         set placed [$inst getBBox]
         lassign [turn $orient 0 0 [$master getWidth] [$master getHeight]] x0 y0
@@ -222,7 +223,7 @@ def segment_width(boxes, bins, start, end):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("ir", nargs="?", default="build/signoff/muriqui_crx/ir", type=pathlib.Path)
+    parser.add_argument("ir", nargs="?", default="build/signoff/full/ir", type=pathlib.Path)
     parser.add_argument("--odb", default="build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.odb", type=pathlib.Path)
     parser.add_argument("--lef", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent"))

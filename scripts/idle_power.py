@@ -2,6 +2,8 @@
 """Idle power: standard-cell power in carrier search over the sustained workload."""
 
 import argparse
+import hashlib
+import json
 import os
 import pathlib
 import re
@@ -11,16 +13,16 @@ import sys
 
 LIMIT_PCT = 15.0
 MIN_ANNOTATED_PCT = 95.0
-FINAL_ODB = "build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.odb"
-SCOPE = "idle_power_window/bench/dut"
+RESULTS = "build/flow/results/ihp-sg13g2/muriqui_crx/base"
+SIGNOFF = "build/signoff/full"
 PERIOD_NS = 7.142
+WINDOW_US = 20.0
+SEARCH_ON_US = 32 * 64 * 28 * PERIOD_NS / 1000.0
+SEARCH_OFF_US = 96 * 64 * 28 * PERIOD_NS / 1000.0
+WINDOWS = ("start", "burst", "pause")
+SCOPE = "idle_power_window/dut"
 
-WRITE_TCL = """
-read_db $::env(IDLE_ODB)
-write_verilog -remove_cells {bondpad_70x70} $::env(IDLE_NETLIST)
-"""
-
-# Typical corner, as for the power figure of sign-off
+# Typical corner, SDC loads and drivers, and signoff's parasitics, as for its own power figure
 POWER_TCL = """
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -29,12 +31,23 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 read_db $::env(IDLE_ODB)
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {$::env(IDLE_SPEF) eq ""} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(IDLE_SPEF)
+}
 set_propagated_clock [all_clocks]
 read_saif -scope $::env(IDLE_SCOPE) $::env(IDLE_SAIF)
 report_activity_annotation
 report_power -digits 6
+"""
+
+EXTRACT_TCL = """
+read_db $::env(IDLE_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $::env(IDLE_SPEF)
 """
 
 
@@ -57,20 +70,33 @@ def run(command, log, timeout, environment=None):
     return log.read_text()
 
 
-def openroad(script, log, environment):
-    script_file = log.with_suffix(".tcl")
-    script_file.write_text(script)
-    return run(["openroad", "-no_init", "-threads", "2", "-exit", str(script_file)], log, 1800, environment)
+def sustained_power(report_path, odb):
+    """Standard-cell power of signoff's sustained window from its report.json."""
+    try:
+        report = json.loads(report_path.read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot run, {report_path} unreadable: {error}")
+    power = report.get("checks", {}).get("power")
+    if not isinstance(power, dict):
+        fail(f"cannot run, {report_path} has no power check")
+    if power.get("status") != "pass":
+        fail(f"cannot run, signoff's power check did not pass ({power.get('status')}) in {report_path}")
+    figures = report.get("figures", {})
+    values = {}
+    for key in ("power_mw", "macro_power_mw", "pad_power_mw"):
+        value = figures.get(key)
+        if not isinstance(value, (int, float)):
+            fail(f"cannot run, {report_path} has no figure {key}")
+        values[key] = float(value)
 
-
-def window(text, log):
-    found = re.findall(r"^IDLE WINDOW ([0-9.]+) ([0-9.]+)$", text, re.M)
-    if len(found) != 1:
-        fail(f"cannot run, no activity window in {log}")
-    start, stop = (float(value) for value in found[0])
-    if stop <= start:
-        fail(f"cannot run, empty activity window {start} to {stop} ns in {log}")
-    return start, stop
+    # The figure must come from the database that is simulated here.
+    recorded = report.get("inputs", {}).get(str(odb))
+    if recorded is not None and recorded != hashlib.sha256(odb.read_bytes()).hexdigest():
+        fail(f"cannot run, {report_path} was made from another {odb}")
+    if recorded is None and report_path.stat().st_mtime < odb.stat().st_mtime:
+        fail(f"cannot run, {report_path} is older than {odb}")
+    cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
+    return cells, values, power.get("status")
 
 
 def trim(saif, start_ns, stop_ns):
@@ -78,6 +104,8 @@ def trim(saif, start_ns, stop_ns):
     # Verilator counts toggles and T1 from $dumpvars on, but gives DURATION
     # and T0 from time zero, which would dilute every activity by the time
     # before the window. DURATION becomes the window and T0 the rest of it.
+    # It also counts one toggle on every net that is high when the dump
+    # starts, which is dropped where the net stays high all through.
     text = saif.read_text()
     unit = re.search(r"\(TIMESCALE 1(ps|ns)\)", text)
     if not unit or not re.search(r"\(DURATION \d+\)", text):
@@ -88,12 +116,18 @@ def trim(saif, start_ns, stop_ns):
 
     def rest(match):
         high, z_time, x_time = int(match.group(2)), int(match.group(3)), int(match.group(4))
+        toggles = int(match.group(6))
         low = duration - high - z_time - x_time
         if low < 0:
             fail(f"cannot run, {saif} has a net high for longer than the window")
-        return f"(T0 {low}) (T1 {high}) (TZ {z_time}) (TX {x_time})"
+        if low == 0 and z_time == 0 and x_time == 0 and toggles == 1:
+            toggles = 0
+        return f"(T0 {low}) (T1 {high}) (TZ {z_time}) (TX {x_time}) (TB {match.group(5)}) (TC {toggles})"
 
-    text = re.sub(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)", rest, text)
+    pattern = r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)"
+    text, count = re.subn(pattern, rest, text)
+    if count == 0:
+        fail(f"cannot run, {saif} has no net times")
     saif.write_text(text)
 
 
@@ -117,65 +151,74 @@ def standard_cell_mw(report, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", default=FINAL_ODB, type=pathlib.Path)
+    parser.add_argument("--odb", default=f"{RESULTS}/6_final.odb", type=pathlib.Path)
+    parser.add_argument("--report", default=f"{SIGNOFF}/report.json", type=pathlib.Path)
+    parser.add_argument("--spef", type=pathlib.Path,
+                        help="extracted parasitics at the typical corner (default: signoff's own)")
+    parser.add_argument("--estimate", action="store_true",
+                        help="placement parasitics and no signoff figure; prints the search power only")
     parser.add_argument("--work", default="build/scr/idle", type=pathlib.Path)
     arguments = parser.parse_args()
 
     kit = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref"
-    for path in (arguments.odb, kit, pathlib.Path("tb/muriqui_crx_tb.sv"), pathlib.Path("tests/cases")):
+    for path in (arguments.odb, kit):
         if not path.exists():
             fail(f"cannot run, {path} not found")
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
-    source = "final netlist" if str(arguments.odb) == FINAL_ODB else f"estimate from the netlist of {arguments.odb.name}"
 
-    # netlist of the database
+    # denominator and parasitics from signoff's run
+    # Without signoff's SPEF the database is extracted with the kit's rules,
+    # as signoff extracts it.
+    spef = ""
+    if not arguments.estimate:
+        if not arguments.report.exists():
+            fail(f"cannot run, {arguments.report} not found")
+        sustained, figures, status = sustained_power(arguments.report, arguments.odb)
+        print(f"sustained: standard cells {sustained:.3f} mW (power_mw {figures['power_mw']:.3f}, "
+              f"macros {figures['macro_power_mw']:.3f}, pads {figures['pad_power_mw']:.3f}, "
+              f"power check {status}) from {arguments.report}")
+        if sustained <= 0:
+            fail("cannot run, no standard-cell power in the sustained window")
+        spef_path = arguments.spef or next(iter(sorted(arguments.report.parent.glob("**/*typ*.spef"))), None)
+        if arguments.spef and not arguments.spef.exists():
+            fail(f"cannot run, {arguments.spef} not found")
+        if spef_path is None:
+            print(f"note: no typical-corner SPEF beside {arguments.report}, the database is extracted here")
+        else:
+            spef = str(spef_path)
+            print(f"parasitics: {spef}")
+
+    # build
     # The database is copied first, so that the netlist and the power run
     # read the same one even if the flow writes it again meanwhile.
     database = work / "design.odb"
     shutil.copyfile(arguments.odb, database)
-    netlist = work / "netlist.v"
-    openroad(WRITE_TCL, work / "write.log", {"IDLE_ODB": str(database), "IDLE_NETLIST": str(netlist)})
+    build = work / "build"
+    run(["scripts/gate_build.sh", str(build), "idle_power_window", str(database), "scripts/idle_power_window.sv"],
+        work / "build.log", 4200, {"TRACE": "saif"})
+    binary = build / "obj" / "sim"
+    if not arguments.estimate and not spef:
+        spef = str(work / "extracted.spef")
+        script = work / "extract.tcl"
+        script.write_text(EXTRACT_TCL)
+        run(["openroad", "-no_init", "-threads", "2", "-exit", str(script)], work / "extract.log", 1800,
+            {"IDLE_ODB": str(database), "IDLE_SPEF": spef})
+        if not pathlib.Path(spef).exists():
+            fail(f"cannot run, no SPEF from the extraction (log {work / 'extract.log'})")
 
-    # cell models
-    # The kit's own Verilog models make a gate-level Verilator build several
-    # times larger, so the standard cells are modelled from their Liberty
-    # functions. The clock gate has none there and has its own model.
-    cells = work / "cells.v"
-    library = kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func -ignore_miss_dir {library}; write_verilog -noattr {cells}"],
-        work / "cells.log", 600)
-
-    # bench on the netlist with SAIF tracing
-    # Verilator 5.046 stops with an internal error in V3Localize when it
-    # traces this bench, unless its gate optimization is off (-fno-gate).
-    # The pads' inout pins on top-level inputs need -Wno-ASSIGNIN, and the
-    # netlist's generated names start with an underscore.
-    binary = work / "obj" / "idle_sim"
-    models = [cells, pathlib.Path("scripts/idle_clock_gate.v"), kit / "sg13g2_io/verilog/sg13g2_io.v",
-              kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-              kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-              kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-fno-gate",
-         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-DFUNCTIONAL", "-j", "2",
-         "--top-module", "idle_power_window", "-Mdir", str(work / "obj"), "-o", "idle_sim",
-         "scripts/idle_power_window.sv", "tb/muriqui_crx_tb.sv", str(netlist), *map(str, models)],
-        work / "build.log", 5400)
-
-    # both windows at once, one SAIF each
-    # The traced gate-level run is slow (about 0.8 us of simulated time a
-    # second on the placed netlist), so the sustained window gets hours.
-    limits = {"search": 1800, "sustained": 18000}
-    logs = {name: work / f"{name}.log" for name in limits}
-    saifs = {name: work / f"{name}.saif" for name in logs}
+    # three windows side by side, one SAIF each
+    logs = {name: work / f"{name}.log" for name in WINDOWS}
+    saifs = {name: work / f"{name}.saif" for name in WINDOWS}
     runs = {}
-    for name in logs:
+    for name in WINDOWS:
         with open(logs[name], "w") as stream:
-            runs[name] = subprocess.Popen([str(binary), "+test=workload", f"+window={name}", f"+saif={saifs[name]}",
-                                           f"+period_ns={PERIOD_NS}"], stdout=stream, stderr=subprocess.STDOUT)
+            runs[name] = subprocess.Popen([str(binary), f"+window={name}", f"+saif={saifs[name]}",
+                                           f"+window_us={WINDOW_US}", f"+period_ns={PERIOD_NS}"],
+                                          stdout=stream, stderr=subprocess.STDOUT)
     for name, process in runs.items():
         try:
-            status = process.wait(timeout=limits[name])
+            status = process.wait(timeout=1800)
         except subprocess.TimeoutExpired:
             for other in runs.values():
                 other.kill()
@@ -183,42 +226,48 @@ def main():
         if status != 0:
             fail(f"cannot run, the {name} simulation exited with {status} (log {logs[name]})")
 
-    # The search run stops at lock. The sustained run must pass the bench, and
-    # its window must open where the bench's own figure says.
-    text = logs["sustained"].read_text()
-    if not re.search(r"^BENCH PASS$", text, re.M):
-        fail(f"cannot run, the workload does not pass on the netlist (log {logs['sustained']})")
-    figure = re.findall(r"^FIGURE sustained_start_ns (\d+)$", text, re.M)
-    if len(figure) != 1:
-        fail(f"cannot run, no FIGURE sustained_start_ns in {logs['sustained']}")
-    windows = {name: window(logs[name].read_text(), logs[name]) for name in logs}
-    if abs(windows["sustained"][0] - float(figure[0])) > 1.0:
-        fail(f"cannot run, the sustained window opens at {windows['sustained'][0]:.0f} ns "
-             f"and the bench's sustained_start_ns is {figure[0]}")
-
     # power of each window
-    figures = {}
-    for name in logs:
-        start, stop = windows[name]
+    search = {}
+    for name in WINDOWS:
+        text = logs[name].read_text()
+        if re.search(r"^IDLE LOCKED", text, re.M):
+            fail(f"the receiver locked on noise in the {name} run (log {logs[name]})")
+        found = re.findall(rf"^IDLE WINDOW {name} ([0-9.]+) ([0-9.]+) release ([0-9.]+) lock 0$", text, re.M)
+        if len(found) != 1:
+            fail(f"cannot run, no activity window in {logs[name]}")
+        start, stop, release = (float(value) for value in found[0])
         if not saifs[name].exists():
             fail(f"cannot run, {saifs[name]} was not written")
         trim(saifs[name], start, stop)
         log = work / f"{name}_power.log"
-        report = openroad(POWER_TCL, log, {"IDLE_ODB": str(database), "IDLE_SAIF": str(saifs[name]),
-                                           "IDLE_SCOPE": SCOPE})
+        script = work / "power.tcl"
+        script.write_text(POWER_TCL)
+        report = run(["openroad", "-no_init", "-threads", "1", "-exit", str(script)], log, 1800,
+                     {"IDLE_ODB": str(database), "IDLE_SAIF": str(saifs[name]), "IDLE_SCOPE": SCOPE,
+                      "IDLE_SPEF": spef})
         cells, groups, annotated = standard_cell_mw(report, log)
-        figures[name] = cells
-        print(f"{name}: {start:.0f} to {stop:.0f} ns, standard cells {cells:.3f} mW "
-              f"(total {groups['Total']:.3f}, macros {groups['Macro']:.3f}, pads {groups['Pad']:.3f}), "
-              f"{annotated:.1f}% of pins annotated")
+        search[name] = cells
+        print(f"{name}: {(start - release) / 1000:.1f} to {(stop - release) / 1000:.1f} us after reset, "
+              f"standard cells {cells:.3f} mW (total {groups['Total']:.3f}, clock {groups['Clock']:.3f}, "
+              f"macros {groups['Macro']:.3f}, pads {groups['Pad']:.3f}), {annotated:.1f}% of pins annotated")
         if annotated < MIN_ANNOTATED_PCT:
             fail(f"cannot run, only {annotated:.1f}% of pins have activity from {saifs[name]}")
 
-    # verdict
-    if figures["sustained"] <= 0:
-        fail("cannot run, no standard-cell power in the sustained window")
-    ratio = 100.0 * figures["search"] / figures["sustained"]
-    summary = f"idle {ratio:.1f}% of full load (limit {LIMIT_PCT:.0f}%), {source}"
+    # duty
+    # A burst is its start window and steady burst power for the rest of it.
+    period = SEARCH_ON_US + SEARCH_OFF_US
+    idle = (search["start"] * WINDOW_US + search["burst"] * (SEARCH_ON_US - WINDOW_US)
+            + search["pause"] * SEARCH_OFF_US) / period
+    by_duty = (search["burst"] * SEARCH_ON_US + search["pause"] * SEARCH_OFF_US) / period
+    print(f"search: {idle:.3f} mW over a burst period of {period:.1f} us "
+          f"({by_duty:.3f} mW from the burst and pause windows alone)")
+
+    if arguments.estimate:
+        print(f"IDLE POWER ESTIMATE: search {idle:.3f} mW, placement parasitics, no sustained figure "
+              f"({arguments.odb}); not a sign-off result")
+        sys.exit(3)
+    ratio = 100.0 * idle / sustained
+    summary = f"idle {ratio:.1f}% of full load (limit {LIMIT_PCT:.0f}%), {idle:.3f} of {sustained:.3f} mW ({arguments.odb})"
     if ratio > LIMIT_PCT:
         fail(summary)
     print(f"IDLE POWER PASS: {summary}")

@@ -11,7 +11,7 @@ fail() {
 # Icarus 13 does not elaborate the RTL (output variables on the pads' inout
 # ports, an enum assignment in mbist), so the netlist is simulated instead.
 netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/1_2_yosys.v}
-work=build/scr/xcheck
+work=${XCHECK_WORK:-build/scr/xcheck}
 source scripts/netlist_sim.sh
 
 # compile

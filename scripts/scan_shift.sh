@@ -8,12 +8,13 @@ fail() {
   exit 1
 }
 
-netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.v}
+# A database (4_cts.odb or later) serves as well as a netlist.
+design=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.v}
 chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
-work=build/scr/scan
-source scripts/netlist_sim.sh
+work=${SCAN_WORK:-build/scr/scan}
 
-[ -f "$chains" ] || fail "no scan chains, $chains not found"
+[ -f "$chains" ] || fail "cannot run, $chains not found"
+[ -f "$design" ] || fail "cannot run, $design not found"
 
 # chain lengths
 # One line a chain: index, length, first flop, last flop.
@@ -26,17 +27,22 @@ while read -r line; do
   [ -z "${lengths[$index]:-}" ] || fail "cannot run, chain $index listed twice in $chains"
   lengths[$index]=$length
 done < "$chains"
-[ ${#lengths[@]} -eq 8 ] || fail "no scan chains, $chains lists ${#lengths[@]} of 8"
+[ ${#lengths[@]} -eq 8 ] || fail "cannot run, $chains lists ${#lengths[@]} of 8 chains"
 plusargs=()
 for index in "${!lengths[@]}"; do
   plusargs+=("+length$index=${lengths[$index]}")
 done
 
-# compile
-compile_netlist scan_shift_tb tb/scan/scan_shift_tb.sv "$netlist" "$work/scan.vvp"
+# build
+# Verilator settles the clock tree before any flop samples, which Icarus
+# with the kit's zero-delay models does not, so bits were lost behind it.
+scripts/gate_build.sh "$work" scan_shift_tb "$design" tb/scan/scan_shift_tb.sv || fail "cannot run, no gate-level build"
 
 # shift
-simulate_netlist 1800 "$work/scan.vvp" "$work/sim.log" "${plusargs[@]}"
+timeout 1800 "$work/obj/sim" "${plusargs[@]}" > "$work/sim.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "cannot run, simulation timed out (log $work/sim.log)"
+[ $status -eq 0 ] || fail "cannot run, simulation exited with $status (log $work/sim.log)"
 
 # verdict
 grep '^scan chain ' "$work/sim.log"
@@ -49,7 +55,7 @@ failing=${BASH_REMATCH[2]}
   || fail "cannot run, the simulation did not report all 8 chains"
 
 if [ "$failing" -eq 0 ]; then
-  echo "SCAN SHIFT PASS: 8 of 8 chains flushed over $shifts shifts ($netlist)"
+  echo "SCAN SHIFT PASS: 8 of 8 chains flushed over $shifts shifts ($design)"
 else
-  fail "$failing of 8 chains lost or changed bits over $shifts shifts ($netlist)"
+  fail "$failing of 8 chains lost or changed bits over $shifts shifts ($design)"
 fi

@@ -1,23 +1,47 @@
 # Own sign-off scripts, for what signoff run does not measure
 
-.PHONY: xcheck clock-tree em idle-power scan-shift
+SIGNOFF_FULL = build/signoff/full
+FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
+FINAL_V      = $(ORFS_RESULTS)/6_final.v
+
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist own-signoff
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
 	scripts/reset_xcheck.sh
 
-# insertion delay, skew and trunk on the final database
+# insertion delay, skew, trunk and utilization on the final database, with
+# signoff's slow-corner parasitics when it has written them
 clock-tree:
-	openroad -no_init -threads 2 -exit scripts/clock_tree.tcl
+	spef=$$(find $(SIGNOFF_FULL) -name '*slow*.spef' 2> /dev/null | sort | head -1); \
+	env CLOCK_ODB=$(FINAL_ODB) $${spef:+CLOCK_SPEF=$$spef} \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/clock_tree.tcl
 
 # supply current density from signoff's ir folder
 em:
-	$(PYTHON) scripts/em_check.py
+	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB)
 
-# search against sustained workload power on the final database
+# search against signoff's sustained workload power
 idle-power:
-	$(PYTHON) scripts/idle_power.py
+	$(PYTHON) scripts/idle_power.py --odb $(FINAL_ODB) --report $(SIGNOFF_FULL)/report.json
 
 # every chain flushed on the final netlist
 scan-shift:
-	scripts/scan_shift.sh
+	scripts/scan_shift.sh $(FINAL_V)
+
+# the testbench's memory BIST run on the final netlist
+bist-netlist:
+	scripts/bist_netlist.sh $(FINAL_V)
+
+# All six run, one after another, and every verdict is printed before the
+# target fails on any of them.
+OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist
+
+own-signoff:
+	@failed=; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "OWN SIGNOFF PASS: $(OWN_CHECKS)"

@@ -1,4 +1,4 @@
-// Clock gate cell for the activity simulation, whose Liberty view has no function
+// Clock gate cell for gate-level simulation, since its Liberty view has no function
 
 module sg13g2_slgcp_1 (
   input  CLK,

@@ -1,0 +1,136 @@
+Own sign-off scripts
+====================
+
+`signoff run` does not trace scan chains, simulate four-state resets, judge
+current density or measure the receiver in carrier search. We check these
+with six scripts of our own, which `make signoff` runs after the sign-off run
+(`make own-signoff`). Every script ends with one line that starts with its
+name and PASS or FAIL, and exits non-zero on a failure. A script that cannot
+run (a missing tool, file or report section, a line it cannot parse, a crash
+or a time-out) prints `cannot run` in that line and fails as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Passes when
+   * - `xcheck`
+     - `scripts/reset_xcheck.sh`
+     - synthesized netlist (`1_2_yosys.v`)
+     - no control output is unknown after reset
+   * - `clock-tree`
+     - `scripts/clock_tree.tcl`
+     - `6_final.odb`, sign-off's slow-corner SPEF when present
+     - insertion delay from the `clk` pad of at most 3.5 ns, the trunk on
+       Metal4 and above at double width and spacing, and a die that follows
+       the die rule
+   * - `em`
+     - `scripts/em_check.py`
+     - `6_final.odb` and sign-off's `ir` folder
+     - every supply segment, via and pad connection under 60% of the
+       technology LEF's DC limit at 1.25 times the workload current
+   * - `idle-power`
+     - `scripts/idle_power.py`
+     - `6_final.odb` and sign-off's `report.json` and typical-corner SPEF
+     - standard-cell power in carrier search of at most 15% of that of the
+       sustained workload
+   * - `scan-shift`
+     - `scripts/scan_shift.sh`
+     - `6_final.v` and the flow's `scan_chains.txt`
+     - all eight chains shift a random stream through unchanged
+   * - `bist-netlist`
+     - `scripts/bist_netlist.sh`
+     - `6_final.v`
+     - the testbench's `bist` run passes
+
+Every script takes another netlist or database as its argument, which is how
+we try them on earlier stages of the flow.
+
+Gate-level simulation
+---------------------
+
+The reset check runs in Icarus, because only a four-state simulator shows an
+unknown output. The other simulations are built by Verilator through
+`scripts/gate_build.sh`, with the standard cells modelled from their Liberty
+functions as in sign-off's own gate simulation, the kit's models for pads and
+SRAMs, and `scripts/sg13g2_slgcp_1.v` for the clock gate, whose Liberty view
+has no function. When a database is given, the netlist is written from a copy
+of it without fill, decap and bond pad cells.
+
+Verilator settles the clock tree before any flop samples. With the kit's
+zero-delay cell models in Icarus, a flop's new output can reach a flop whose
+clock comes later through the tree in the same time step. On the netlist of
+a `4_cts.odb`, Icarus saw all eight chains lose bits where Verilator flushed
+them cleanly. The testbench itself does not compile in Icarus 13, which has
+no unpacked array parameters, so the BIST run needs Verilator anyway.
+
+The traced build for the idle power stops in Verilator 5.046 with an
+internal error (`AstVarRef not under function` in V3Localize). On the placed
+netlist `-fno-gate` avoided it. From the clock tree stage on, the model
+functions must also be split only every 200,000 statements
+(`--output-split-cfuncs 200000`). At 2,000 the error stays, and with no split
+at all the C++ build is far too slow for the script's time budget. The
+error depends on how Verilator splits the model, so a later netlist can
+bring it back, and the script then stops with `cannot run`.
+
+Idle power
+----------
+
+Full load is sign-off's own power figure for the sustained window of the
+workload run (`power_mw` less `macro_power_mw` and `pad_power_mw` in
+`report.json`). The script refuses a report whose power check did not pass,
+or that was made from another `6_final.odb`. The search figure comes from
+our own bench (`scripts/idle_power_window.sv`), which resets the chip as the
+testbench does and then feeds it the testbench's ADC noise, so the receiver
+stays in search with the default burst timing. Its gate-level run writes a
+SAIF file over a 20 us window, and OpenROAD turns the file into power at the
+typical corner with the SDC's loads and sign-off's extracted parasitics, as
+the power check does. If sign-off has left no typical-corner SPEF, the script
+extracts the database itself with the kit's rules.
+
+Verilator starts its toggle count at `$dumpvars` but its time at zero, so
+the script gives each SAIF file the window's own duration. It also drops the
+one toggle that Verilator counts on every net that is high when the dump
+starts, where the net then stays high.
+
+Search alternates a burst of 32 units with a pause of 96, where a unit is 64
+symbol times (12.8 us). We measure three windows of the first burst after
+reset and the pause behind it: one from 1 to 21 us into the burst, one in
+the middle of the burst and one from two units into the pause. The search
+power is the average over a burst period, with the start window standing for
+the first 20 us of the burst, the middle window for the rest of it and the
+pause window for the whole pause. The script also prints the plain duty
+average of the middle and pause windows, so a start transient that matters
+shows as a difference between the two figures. The demodulator's gate
+closes as the pause begins, so we expect no transient there, but the first
+two units of the pause are not measured.
+
+Clock tree and die
+------------------
+
+The insertion delay is the latest rising clock arrival at a register or SRAM
+clock pin at the slow corner, with the pad and the board driver's edge
+included. The register skew is printed but not judged. Every trunk net from
+the pad to a root clock gate must be routed, with at most a tenth of its
+wire below Metal4, and at double width and spacing on Metal4 and above. The
+port's own net, which ends on the pad cell and its bond pad, has no wire and
+is passed over.
+
+The die rule is checked exactly on the floorplan by the floorplan check. On
+the final database the tree and the repairs have added cells, so the script
+only holds the die to what the rule allows there: square, at least the pad
+ring, and for a die larger than the pad ring needs, a core at least 51% full
+with at most 366 um between core and die edge (360 um for the seal ring,
+pads and core ring, plus a row and a die step).
+
+Electromigration
+----------------
+
+`em_check.py` reads the segment currents that sign-off's IR check writes
+(`ir/NET.current.csv`, in amperes) and matches every row to a wire or via of
+the supply nets in the database. Wire limits are taken per micron of width.
+For a cut layer the LEF value is read per square micron of cut area, which
+is the stricter reading on every IHP cut layer. The per-cut figure is
+printed beside it. A current row that matches no shape stops the check.

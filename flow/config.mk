@@ -101,6 +101,9 @@ export CRX_FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # finishing
+# Grid stripes that run over a pad strap of the other supply are cut back
+# before the final database is written.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/grid_trim.tcl
 # Sign-off computes the static drop, fed at the supply pads. The flow's own
 # analysis would feed the grid over its top straps, so it is left out.
 export PWR_NETS_VOLTAGES =

@@ -141,8 +141,12 @@ $(ROUTE_ODB): $(GRT_ODB)
 # ECO on the routed database, one check, mode and corner a pass, each in
 # two sessions (flow/eco.tcl). A pass at one corner cannot see the other's
 # slack, so setup at the slow corner is checked again after the hold passes.
-# Its result is the flow's 5_route, which the GDS stage reads.
-ECO_PASSES = setup:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow setup:func:slow
+# The design pass mends slew at the typical corner, where the SRAMs' input
+# limit is tightest, and the skew pass delays the clock of port registers
+# that are clocked early. Its result is the flow's 5_route, which the GDS
+# stage reads.
+ECO_PASSES = setup:func:slow design:func:typ skew:func:slow hold:func:slow hold:func:fast hold:shift:fast \
+             hold:shift:slow setup:func:slow
 
 $(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/route_pre.tcl
 $(FLOW_WORK)/eco.sum: $(ROUTE_ODB)
@@ -175,7 +179,7 @@ $(ECO_ODB): $(FLOW_WORK)/eco.sum
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
-$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/activ_fill.py
+$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/grid_trim.tcl flow/activ_fill.py
 $(FLOW_WORK)/finishing.sum: $(ECO_ODB)
 
 $(FINAL_GDS): $(FLOW_WORK)/finishing.sum

@@ -59,8 +59,8 @@ reason = "Every output drives the board's 5 pF, beyond the pad Liberty's limits 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_fe_fifo.write_gray", "u_core.u_fe_fifo.read_gray", "u_core.u_fe_fifo.write_binary",
-        "u_core.u_fe_fifo.read_binary", "u_core.u_fe_fifo.overflow_toggle"]
-reason = "Gray-coded pointers of the sample FIFO and its overflow toggle, one sync_2ff a bit; the top bit of each Gray pointer equals the binary count's, and synthesis keeps only the binary register"
+        "u_core.u_fe_fifo.overflow_toggle"]
+reason = "Gray-coded pointers of the sample FIFO and its overflow toggle, one sync_2ff a bit; the top bit of the write pointer's Gray code equals the binary count's, and synthesis keeps only the binary register"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,14 +78,21 @@ from = ["u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
 reason = "SPI command held until the clk side has seen its toggle"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_core.u_regfile.read_word"]
-reason = "read word loaded once the command has crossed and held until spi_cs_n rises, long before the SPI side shifts it out"
+reason = "The read word is loaded once the command has crossed into clk, about eight spi_sclk periods before the SPI side shifts out its first bit (edge 7 against edge 16), and then held until spi_cs_n rises; no select or enable marks it, because the SPI side counts its own edges."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n", "bist_en"]
-reason = "outside pins; spi_cs_n gates SPI requests after a chip reset, bist_en holds the datapath"
+from = ["spi_cs_n"]
+reason = "outside pin; its synchronized level gates SPI requests after a chip reset"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["capture"]
+reason = "The SPI frame clear is rst_n and, outside test mode, spi_cs_n. In capture test_mode is held at 1, which masks spi_cs_n at that gate, so the SPI flops are cleared by rst_n alone."
 
 [[crossing]]
 scheme = "other"

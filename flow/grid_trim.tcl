@@ -1,0 +1,103 @@
+# Grid stripes clear of the pad straps
+# A core stripe that pdngen extends to the ring can run over a pad strap of
+# the other supply on the same layer. On the south side a VDD stripe on
+# TopMetal1 crossed the VSS strap there, a short that sign-off's routing
+# check found (run 010). The stripe is cut back to start 5 um past the strap,
+# and its vias on the part removed go with it. It stays joined to its net
+# through the TopMetal2 stripes that cross it.
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set clearance [expr {5 * $units}]
+
+proc overlaps {a b gap} {
+  expr {[$a xMin] < [$b xMax] + $gap && [$b xMin] < [$a xMax] + $gap &&
+        [$a yMin] < [$b yMax] + $gap && [$b yMin] < [$a yMax] + $gap}
+}
+
+# wires of each supply net, by layer
+set shapes {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend shapes [list $net $swire $box]
+      }
+    }
+  }
+}
+
+# Cuts are found first and made after, so that no wire is read once it
+# has been replaced.
+set cuts [dict create]
+foreach stripe $shapes {
+  lassign $stripe net swire box
+  set layer [$box getTechLayer]
+  set vertical [expr {[$box getDY] > [$box getDX]}]
+  foreach other $shapes {
+    lassign $other other_net other_swire strap
+    if {$other_net eq $net || [$strap getTechLayer] ne $layer} continue
+    if {![overlaps $box $strap 0]} continue
+
+    # only a narrow stripe whose end runs over a wider strap is cut
+    set width [expr {min([$box getDX], [$box getDY])}]
+    set strap_width [expr {min([$strap getDX], [$strap getDY])}]
+    if {$width >= $strap_width} continue
+    if {[dict exists $cuts $box]} {
+      lassign [dict get $cuts $box] - - - kept removed
+      lassign $kept x1 y1 x2 y2
+    } else {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      set removed {}
+    }
+    if {$vertical && [$strap yMax] < $y2 && [$strap yMin] <= $y1} {
+      set cut [list $x1 $y1 $x2 [expr {[$strap yMax] + $clearance}]]
+      set y1 [lindex $cut 3]
+    } elseif {$vertical && [$strap yMin] > $y1 && [$strap yMax] >= $y2} {
+      set cut [list $x1 [expr {[$strap yMin] - $clearance}] $x2 $y2]
+      set y2 [lindex $cut 1]
+    } elseif {!$vertical && [$strap xMax] < $x2 && [$strap xMin] <= $x1} {
+      set cut [list $x1 $y1 [expr {[$strap xMax] + $clearance}] $y2]
+      set x1 [lindex $cut 2]
+    } elseif {!$vertical && [$strap xMin] > $x1 && [$strap xMax] >= $x2} {
+      set cut [list [expr {[$strap xMin] - $clearance}] $y1 $x2 $y2]
+      set x2 [lindex $cut 0]
+    } else {
+      error "grid_trim: [$net getName] stripe crosses the [$other_net getName] strap in its middle on [$layer getName] ([$box xMin] [$box yMin] [$box xMax] [$box yMax] against [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax])"
+    }
+
+    lappend removed $cut
+    dict set cuts $box [list $net $swire $layer [list $x1 $y1 $x2 $y2] $removed]
+    puts [format "grid_trim: %s stripe on %s runs over the %s strap at %.2f %.2f um" [$net getName] \
+      [$layer getName] [$other_net getName] [expr {double([$strap xMin]) / $units}] \
+      [expr {double([$strap yMin]) / $units}]]
+  }
+}
+
+set trimmed 0
+dict for {box cut_data} $cuts {
+  lassign $cut_data net swire layer kept removed
+  lassign $kept x1 y1 x2 y2
+
+  # vias of the net inside the parts removed
+  foreach cut $removed {
+    lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+    foreach via_swire [$net getSWires] {
+      foreach via [$via_swire getWires] {
+        if {[$via isVia] && [$via xMin] < $cut_x2 && [$via xMax] > $cut_x1 &&
+            [$via yMin] < $cut_y2 && [$via yMax] > $cut_y1} {
+          odb::dbSBox_destroy $via
+        }
+      }
+    }
+  }
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $type
+  puts [format "grid_trim: %s stripe on %s now %.2f %.2f %.2f %.2f um" [$net getName] [$layer getName] \
+    [expr {double($x1) / $units}] [expr {double($y1) / $units}] [expr {double($x2) / $units}] \
+    [expr {double($y2) / $units}]]
+  incr trimmed
+}
+puts "grid_trim: $trimmed stripes cut"

@@ -80,13 +80,15 @@ dict for {box cut_data} $cuts {
   lassign $cut_data net swire layer kept removed
   lassign $kept x1 y1 x2 y2
 
-  # vias of the net inside the parts removed
+  # vias to the stripe's layer inside the parts removed
   foreach cut $removed {
     lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
     foreach via_swire [$net getSWires] {
       foreach via [$via_swire getWires] {
-        if {[$via isVia] && [$via xMin] < $cut_x2 && [$via xMax] > $cut_x1 &&
-            [$via yMin] < $cut_y2 && [$via yMax] > $cut_y1} {
+        if {![$via isVia] || [$via xMin] >= $cut_x2 || [$via xMax] <= $cut_x1 ||
+            [$via yMin] >= $cut_y2 || [$via yMax] <= $cut_y1} continue
+        set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+        if {[$definition getTopLayer] eq $layer || [$definition getBottomLayer] eq $layer} {
           odb::dbSBox_destroy $via
         }
       }
@@ -101,3 +103,92 @@ dict for {box cut_data} $cuts {
   incr trimmed
 }
 puts "grid_trim: $trimmed stripes cut"
+
+# Straps with a slit
+# The pad straps are 54 to 60 um wide, and the kit wants a slit in any
+# metal wider than 30 um (Slt.c). Each strap becomes two halves with a 4 um
+# gap along its length, and the vias in the gap are removed. A strap on the
+# west or east side is shorter than it is wide, so its direction comes from
+# the die edge it starts at.
+set gap [expr {4 * $units}]
+set slit_width [expr {30 * $units}]
+set slits 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+  set wide {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && min([$box getDX], [$box getDY]) > $slit_width} {
+        lappend wide [list $swire $box]
+      }
+    }
+  }
+  foreach item $wide {
+    lassign $item swire box
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+
+    # A strap runs from its pad's die edge inwards, and the slit runs with it.
+    set die [$block getDieArea]
+    set to_side [expr {min(($x1 + $x2) / 2 - [$die xMin], [$die xMax] - ($x1 + $x2) / 2)}]
+    set to_end [expr {min(($y1 + $y2) / 2 - [$die yMin], [$die yMax] - ($y1 + $y2) / 2)}]
+    if {$to_end < $to_side} {
+      set middle [expr {($x1 + $x2) / 2}]
+      set halves [list [list $x1 $y1 [expr {$middle - $gap / 2}] $y2] [list [expr {$middle + $gap / 2}] $y1 $x2 $y2]]
+      set slit [list [expr {$middle - $gap / 2 - $units / 2}] $y1 [expr {$middle + $gap / 2 + $units / 2}] $y2]
+    } else {
+      set middle [expr {($y1 + $y2) / 2}]
+      set halves [list [list $x1 $y1 $x2 [expr {$middle - $gap / 2}]] [list $x1 [expr {$middle + $gap / 2}] $x2 $y2]]
+      set slit [list $x1 [expr {$middle - $gap / 2 - $units / 2}] $x2 [expr {$middle + $gap / 2 + $units / 2}]]
+    }
+    lassign $slit slit_x1 slit_y1 slit_x2 slit_y2
+    foreach via_swire [$net getSWires] {
+      foreach via [$via_swire getWires] {
+        if {![$via isVia] || [$via xMin] >= $slit_x2 || [$via xMax] <= $slit_x1 ||
+            [$via yMin] >= $slit_y2 || [$via yMax] <= $slit_y1} continue
+        set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+        if {[$definition getTopLayer] eq $layer || [$definition getBottomLayer] eq $layer} {
+          odb::dbSBox_destroy $via
+        }
+      }
+    }
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    foreach half $halves {
+      odb::dbSBox_create $swire $layer {*}$half $type
+    }
+    incr slits
+  }
+}
+puts "grid_trim: $slits straps slit"
+
+# TopVia2 arrays that overlap
+# Where a core stripe on TopMetal2 meets the ring under a pad strap, pdngen's
+# via array and the strap's own array lie over each other with their cuts
+# 0.6 um apart (TV2.a, TV2.b). The strap's array is kept.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+  set strap_vias {}
+  set grid_vias {}
+  foreach swire [$net getSWires] {
+    foreach via [$swire getWires] {
+      if {![$via isVia]} continue
+      if {[$via getTechVia] ne "NULL"} {
+        lappend strap_vias $via
+      } elseif {[[[$via getBlockVia] getTopLayer] getName] eq "TopMetal2"} {
+        lappend grid_vias $via
+      }
+    }
+  }
+  foreach via $grid_vias {
+    foreach strap_via $strap_vias {
+      if {[overlaps $via $strap_via 0]} {
+        odb::dbSBox_destroy $via
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "grid_trim: $removed grid vias under strap vias removed"

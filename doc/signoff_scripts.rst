@@ -131,6 +131,13 @@ Electromigration
 `em_check.py` reads the segment currents that sign-off's IR check writes
 (`ir/NET.current.csv`, in amperes) and matches every row to a wire or via of
 the supply nets in the database. Wire limits are taken per micron of width.
-For a cut layer the LEF value is read per square micron of cut area, which
-is the stricter reading on every IHP cut layer. The per-cut figure is
-printed beside it. A current row that matches no shape stops the check.
+For a cut layer the LEF value is read per cut, as the kit's process
+specification gives it (SG13G2 Process Specification, Maximum Current
+Densities: 0.4 mA a via on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on
+TopVia2). Read per square micron of cut area instead, the 0.4 mA of Via1
+would allow 0.014 mA a cut. The per-area figure is printed beside the
+verdict. A current row that matches no shape stops the check.
+
+On run 011 the worst item was a Metal1 rail segment of 0.26 um width near a
+core supply pad, 0.117 mA, at 0.935 of the 60% share. Every via stayed
+under 0.24 of it.

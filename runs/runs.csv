@@ -16,3 +16,5 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 007a,007-first-route,MF_MULTS 5 (a26cd51),grt,-0.119,-0.478,-0.119,0.032,0 grt,not run,1432667,2304,port hold passes; shift hold -0.130
 007b,007-first-route,MF_MULTS 5 (a26cd51),route,-1.124,-4.537,-1.124,-0.184,0 grt,0 router; deck not run,1434218,2304,routed and streamed without ECO; 285 antenna diodes; insertion 3.34 ns
 009,009-demodulator-pipeline-trial,MF_MULTS 5 (2e42422 with a trial change),place,0.032,0.000,0.032,0.048,,not run,1353227,2306,filter and Farrow look-ahead stages; not merged
+010,010-first-full-pass,MF_MULTS 5 (2e42422),signoff,-0.339,-0.446,-0.339,0.018,0 grt,167,1443922,2306,first GDS and whole signoff run; ECO timed at nominal capacitance; VDD-VSS short at pad straps
+011,011-eco-and-second-sign-off,MF_MULTS 5 (2e42422),signoff,0.070,0.000,0.070,-0.249,0 grt,25,1444940,2306,ECO at signoff's capacitance; grid trimmed and straps slit; hold miss in capture from the skew pass; metal density open

@@ -242,9 +242,10 @@ def main():
 
     # LEF limits
     # For a routing layer the LEF gives mA per um of width. For a cut layer the
-    # LEF syntax gives mA per um2 of cut area, while a per-cut reading is also
-    # in use. The per-area reading is the stricter on every IHP cut layer, so it
-    # binds, and the per-cut figure is printed beside it.
+    # kit's value is the one its process specification gives per via (Via1 to
+    # Via4 0.4 mA, TopVia1 1.4 mA, TopVia2 10 mA, section Maximum Current
+    # Densities), so it is read per cut. The per-area reading is printed
+    # beside it.
     limits = read_limits(arguments.lef)
     if not limits:
         fail(f"cannot run, no DCCURRENTDENSITY in {arguments.lef}")
@@ -257,7 +258,7 @@ def main():
 
     # currents
     items = []
-    per_cut_worst = 0.0
+    per_area_worst = 0.0
     unmatched = []
     for path, net in zip(files, nets):
         wire_bins = {key: index(boxes, PIN_REACH_UM) for key, boxes in wires.items() if key[0] == net}
@@ -307,10 +308,10 @@ def main():
                 continue
             per_cut_ma = amperes * 1e3 / cuts
             density = limits[cut_layer][1]
-            items.append((per_cut_ma * WORKLOAD_FACTOR / (LIMIT_SHARE * density * cut_area),
+            items.append((per_cut_ma * WORKLOAD_FACTOR / (LIMIT_SHARE * density),
                           f"{net} {cut_layer} via at ({(box[0] + box[2]) / 2:g}, {(box[1] + box[3]) / 2:g}) "
                           f"{amperes * 1e3:.3g} mA over {cuts} cuts"))
-            per_cut_worst = max(per_cut_worst, per_cut_ma * WORKLOAD_FACTOR / (LIMIT_SHARE * density))
+            per_area_worst = max(per_area_worst, per_cut_ma * WORKLOAD_FACTOR / (LIMIT_SHARE * density * cut_area))
 
     if unmatched:
         fail(f"cannot run, {len(unmatched)} current rows match no shape of the database, first {', '.join(unmatched[:3])}")
@@ -322,7 +323,7 @@ def main():
     for ratio, text in items[:arguments.worst]:
         print(f"{ratio:7.3f}  {text}")
     over = sum(1 for ratio, _ in items if ratio > 1.0)
-    print(f"note: cut limits read per um2 of cut area; read per cut, the worst via ratio is {per_cut_worst:.3f}")
+    print(f"note: cut limits read per cut; read per um2 of cut area, the worst via ratio would be {per_area_worst:.3f}")
     worst = items[0][0]
     summary = (f"worst ratio {worst:.3f} of {LIMIT_SHARE:.0%} of the LEF DC limit at {WORKLOAD_FACTOR} times "
                f"the workload current, {over} of {len(items)} items over ({', '.join(nets)})")

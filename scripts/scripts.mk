@@ -4,7 +4,7 @@ SIGNOFF_FULL = build/signoff/full
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist own-signoff
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist own-signoff worst-paths
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
@@ -45,3 +45,7 @@ own-signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "OWN SIGNOFF PASS: $(OWN_CHECKS)"
+
+# worst setup and hold path of each mode and corner, for the run records
+worst-paths:
+	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_FULL)/timing

@@ -293,8 +293,9 @@ Static drop scales with current, so at the workload's own power the limit is
 1.6% belongs to the core grid between the supply pads and the cells. For an
 estimated peak of 60 to 100 mW (50 to 83 mA) the grid from the six VDD pads
 to the worst cell may therefore have an effective resistance of at most
-0.38 to 0.23 ohm. This range is an estimate until the workload's power is
-measured.
+0.38 to 0.23 ohm. The sustained window of the workload drew 56.3 mW at the
+typical corner in run 011, and the static drop was 0.33% (4.0 mV) on VDD,
+fed at the six VDD pads.
 
 Electromigration
 ----------------
@@ -339,10 +340,14 @@ workload. The LEF gives these values:
      - 0.0144 mA
      - 0.0087 mA
 
-The LEF defines a cut-layer value as current per square micron of cut area,
-and we size vias with that reading. If the values are meant per cut, the vias
-allow 28 times (Via1 to Via4), 5.7 times (TopVia1) and 1.2 times (TopVia2)
-more current. The electromigration script must state which reading it uses.
+LEF syntax reads a cut-layer value as current per square micron of cut
+area, but the kit's process specification gives the same numbers per via
+(SG13G2 Process Specification, Maximum Current Densities: 0.4 mA a via on
+Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on TopVia2). The LEF's values are
+therefore read per cut, which allows 28 times (Via1 to Via4), 5.7 times
+(TopVia1) and 1.2 times (TopVia2) the per-area figures in the table. On the
+routed chip of run 011 the worst item came to 0.935 of the 60% share, a
+Metal1 rail segment near a core supply pad, and the worst via to 0.24 of it.
 
 For an estimated peak of 60 to 100 mW at 1.2 V the core draws 50 to 83 mA,
 or 62.5 to 104 mA at 1.25 times peak. Shared evenly, each of the six VDD
@@ -532,6 +537,9 @@ window of the idle measurement must start after the last frame has left.
 The count leaves out the switching of the multipliers, the ACS and the
 buses, which is large at full load and small in search, and the clock tree.
 The measured ratio should therefore come out lower than this estimate. All
-figures in this section are estimates from register counts and will be
-replaced by the idle-power script's measurement on the final netlist, which
-has not been run yet.
+figures above are estimates from register counts. The idle-power script
+measured the final netlist of run 011 at 15.6% of full load: 24.4 mW of
+standard-cell power in a burst and 2.85 mW in a pause, against 52.84 mW in
+the sustained window. The clock tree alone takes 9.4 mW in a burst, which
+the register count leaves out. With the same burst and pause power, a pause
+of 128 units would give 13.6%.

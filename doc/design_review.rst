@@ -95,8 +95,8 @@ Plan
      - The delay lines, NCO, mixer, interpolator, loops and AGC are clocked
        by their own sample or symbol strobes. Search also runs in bursts
        (see S3).
-     - idle-power script on the final netlist, not yet run. Estimate in
-       Muriqui-CRX budgets, Idle power in search
+     - idle-power script on the final netlist: 15.6% in run 011, still
+       over the limit (Muriqui-CRX budgets, Idle power in search)
    * - R8
      - Without exceptions the byte-port outputs failed by about 5 ns and
        `bp_ready` by about 9 ns. A four-cycle multicycle path on `rst_n`

@@ -184,8 +184,11 @@ edge that faces the core (the pins lie 2 to 40 um inside it), so
 `flow/pad_straps.tcl` draws a 60 um strap from each supply pad to its ring
 (run 004). A VDD strap runs on TopMetal2 from the pad's TopMetal2 pin. A VSS
 strap must cross the VDD ring, so it takes the top metal that the ring does
-not use on that side, with TopVia2 arrays where it changes layer. Inside the
-core the grid is a mesh:
+not use on that side, with TopVia2 arrays where it changes layer. Before the
+final database is written, `flow/grid_trim.tcl` splits each strap into two
+halves with a 4 um slit, because the kit wants a slit in metal wider than
+30 um, and cuts back the core stripes that pdngen ran over a strap of the
+other supply (run 011). Inside the core the grid is a mesh:
 
 .. list-table::
    :header-rows: 1

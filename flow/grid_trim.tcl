@@ -10,9 +10,22 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set clearance [expr {5 * $units}]
 
-proc overlaps {a b gap} {
-  expr {[$a xMin] < [$b xMax] + $gap && [$b xMin] < [$a xMax] + $gap &&
-        [$a yMin] < [$b yMax] + $gap && [$b yMin] < [$a yMax] + $gap}
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+# vias of a net to one layer inside a rectangle
+proc remove_vias {net layer rect} {
+  lassign $rect x1 y1 x2 y2
+  foreach swire [$net getSWires] {
+    foreach via [$swire getWires] {
+      if {![$via isVia] || [$via xMin] >= $x2 || [$via xMax] <= $x1 || [$via yMin] >= $y2 || [$via yMax] <= $y1} continue
+      set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+      if {[$definition getTopLayer] eq $layer || [$definition getBottomLayer] eq $layer} {
+        odb::dbSBox_destroy $via
+      }
+    }
+  }
 }
 
 # wires of each supply net, by layer
@@ -38,7 +51,7 @@ foreach stripe $shapes {
   foreach other $shapes {
     lassign $other other_net other_swire strap
     if {$other_net eq $net || [$strap getTechLayer] ne $layer} continue
-    if {![overlaps $box $strap 0]} continue
+    if {![overlaps $box $strap]} continue
 
     # only a narrow stripe whose end runs over a wider strap is cut
     set width [expr {min([$box getDX], [$box getDY])}]
@@ -80,19 +93,8 @@ dict for {box cut_data} $cuts {
   lassign $cut_data net swire layer kept removed
   lassign $kept x1 y1 x2 y2
 
-  # vias to the stripe's layer inside the parts removed
   foreach cut $removed {
-    lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
-    foreach via_swire [$net getSWires] {
-      foreach via [$via_swire getWires] {
-        if {![$via isVia] || [$via xMin] >= $cut_x2 || [$via xMax] <= $cut_x1 ||
-            [$via yMin] >= $cut_y2 || [$via yMax] <= $cut_y1} continue
-        set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
-        if {[$definition getTopLayer] eq $layer || [$definition getBottomLayer] eq $layer} {
-          odb::dbSBox_destroy $via
-        }
-      }
-    }
+    remove_vias $net $layer $cut
   }
   set type [$box getWireShapeType]
   odb::dbSBox_destroy $box
@@ -112,6 +114,7 @@ puts "grid_trim: $trimmed stripes cut"
 # the die edge it starts at.
 set gap [expr {4 * $units}]
 set slit_width [expr {30 * $units}]
+set die [$block getDieArea]
 set slits 0
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
@@ -129,7 +132,6 @@ foreach net [$block getNets] {
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
 
     # A strap runs from its pad's die edge inwards, and the slit runs with it.
-    set die [$block getDieArea]
     set to_side [expr {min(($x1 + $x2) / 2 - [$die xMin], [$die xMax] - ($x1 + $x2) / 2)}]
     set to_end [expr {min(($y1 + $y2) / 2 - [$die yMin], [$die yMax] - ($y1 + $y2) / 2)}]
     if {$to_end < $to_side} {
@@ -141,17 +143,7 @@ foreach net [$block getNets] {
       set halves [list [list $x1 $y1 $x2 [expr {$middle - $gap / 2}]] [list $x1 [expr {$middle + $gap / 2}] $x2 $y2]]
       set slit [list $x1 [expr {$middle - $gap / 2 - $units / 2}] $x2 [expr {$middle + $gap / 2 + $units / 2}]]
     }
-    lassign $slit slit_x1 slit_y1 slit_x2 slit_y2
-    foreach via_swire [$net getSWires] {
-      foreach via [$via_swire getWires] {
-        if {![$via isVia] || [$via xMin] >= $slit_x2 || [$via xMax] <= $slit_x1 ||
-            [$via yMin] >= $slit_y2 || [$via yMax] <= $slit_y1} continue
-        set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
-        if {[$definition getTopLayer] eq $layer || [$definition getBottomLayer] eq $layer} {
-          odb::dbSBox_destroy $via
-        }
-      }
-    }
+    remove_vias $net $layer $slit
     set type [$box getWireShapeType]
     odb::dbSBox_destroy $box
     foreach half $halves {
@@ -183,7 +175,7 @@ foreach net [$block getNets] {
   }
   foreach via $grid_vias {
     foreach strap_via $strap_vias {
-      if {[overlaps $via $strap_via 0]} {
+      if {[overlaps $via $strap_via]} {
         odb::dbSBox_destroy $via
         incr removed
         break

@@ -19,7 +19,7 @@ chip of run 008.
 
 The design is **not signed off**. The whole chip has been taken to a GDS
 with seal ring and fill, and the whole `signoff run` has run on it in every
-mode at every corner (run 011, `build/signoff/full`, recorded in
+mode at every corner (run 011, flow of commit 5c7b261, recorded in
 `runs/signoff.csv`). Every check has a first figure. What still fails is
 listed in `signoff/pending` with its figure and cause, and
 the run record of run 011 says what was changed on the way.

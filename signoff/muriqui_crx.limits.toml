@@ -96,3 +96,10 @@ from_ns = "sustained_start_ns"
 [[goal]]
 figure = "bench_cycles_per_bit"
 max = 28.0
+
+# outline at RTL freeze: a square die of 2,306 um, set by 52% core
+# utilization of the scan-inserted netlist, which needs more than the
+# 2,261 um pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 5317636.0

@@ -8,9 +8,12 @@ export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # kit views
-# Every view comes from the kit, so that the flow and sign-off read the same
-# LEF and Liberty. The platform's own copies are older releases. Only the
-# bond pad is the platform's, since the kit has no abstract of one.
+# Every view comes from the kit. Only the bond pad is the platform's, since
+# the kit has no abstract of one. Sign-off reads the platform's older copy
+# of the standard-cell Liberty and of the 64x64 SRAM's; on the routed chip
+# of run 011 the kit's views gave 0.05 ns less setup slack at the slow
+# corner and 0.03 ns less hold slack at the fast one, so the flow's repairs
+# err on the safe side.
 export LOAD_ADDITIONAL_FILES = 0
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF   = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -85,9 +88,18 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/repair_post.tcl
 # repair_timing after it is known to stop on such nets (ODB-0445); the
 # trunk gets its rule once the repair is done.
 export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/cts_pre.tcl
+# The builder's own choice put sg13g2_buf_16 at every node, 1,458 of them,
+# and they drew 7.7 mW of the 24.4 mW that a search burst takes (run 011,
+# make idle-power). The leaves, each driving one cluster of registers, are
+# now sg13g2_buf_4. The levels above stay sg13g2_buf_16: sg13g2_buf_8 there
+# saved another 1.5 mW of the demodulator's branch at full activity but
+# cost 0.08 ns of insertion delay, which the 3.5 ns cap cannot spare (run
+# 012 trials). The builder's dummy loads, 382 cells that only balance
+# skew, are left out.
 export CTS_ARGS     = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
                       -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-                      -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
+                      -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
+                      -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl

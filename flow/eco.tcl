@@ -27,37 +27,131 @@ proc report_slack {label} {
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
-set margin [dict get [list setup 0.0 hold $::env(HOLD_SLACK_MARGIN) design 0.0 skew 0.0] $check]
-set path_delay [dict get {setup max hold min design max skew max} $check]
-
-# Registers on port paths of clk, with their clock arrival
-# rst_n and spi_cs_n are asynchronous inputs with synchronizers of their own,
-# so their first stages are left out.
-proc port_registers {} {
-  set registers [dict create]
-  foreach {direction ports} [list -to [all_outputs] -from [all_inputs -no_clocks]] {
-    foreach port $ports {
-      if {[get_full_name $port] in {rst_n spi_cs_n}} continue
-      foreach path [find_timing_paths $direction $port -path_delay max -group_path_count 8 \
-                      -endpoint_path_count 8 -unique_paths_to_endpoint] {
-        set end [expr {$direction eq "-to" ? "startpoint" : "endpoint"}]
-        set clock [get_property $path ${end}_clock]
-        if {$clock eq "" || [get_full_name $clock] ne "clk"} continue
-        set pin [get_pins -quiet [file dirname [get_full_name [get_property $path $end]]]/CLK]
-        if {$pin ne ""} {
-          dict set registers [get_full_name $pin] [get_property $pin arrival_max_rise]
-        }
-      }
-    }
-  }
-  return $registers
+# setup and hold passes: the slack to reach and the paths to read
+if {$check in {setup hold}} {
+  set margin [dict get [list setup 0.0 hold $::env(HOLD_SLACK_MARGIN)] $check]
+  set path_delay [dict get {setup max hold min} $check]
 }
+
+source $::env(PROJECT_DIR)/flow/port_clock.tcl
 
 # The fanout count crashes OpenSTA here (CheckFanouts, signal 11), so only
 # slew and capacitance decide whether the pass repairs.
+# Nets on a port face the board, which the ECO cannot change, so they are
+# left out.
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [dict size [electrical_violators]]
 }
+
+# repair_design finds its misses from the SPEF but sizes its repair on a
+# Steiner tree with the platform's wire RC. Run 011: net _065464_ is routed
+# over 662 um around a macro (Steiner tree 245 um), 155 fF extracted against
+# 46 fF estimated, so the repair saw 1.36 ns where the SPEF and sign-off read
+# 3.10 ns, and left it. What repair_design leaves is mended here, each step
+# judged by the SPEF: a resized driver keeps its net's extracted wires.
+
+# Pins over a limit in the timer's view, as a dict pin -> {limit value}.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net eq "" || [llength [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms]]} continue
+      dict set found $pin [list $limit $value]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "mend: unparsed line: $line"
+    }
+  }
+  return $found
+}
+
+# The next drive strength of the same function, or "" at the top.
+proc next_size {cell} {
+  if {![regexp {^(.*_)(\d+)$} $cell -> base size]} { return "" }
+  set best ""
+  foreach lib_cell [get_lib_cells ${base}*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $base](\\d+)\$" $name -> other]} continue
+    if {$other <= $size || $name in $::env(DONT_USE_CELLS)} continue
+    if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $name] }
+  }
+  return [lindex $best 1]
+}
+
+proc mend_electrical {rounds buffer_cell} {
+  set block [ord::get_db_block]
+  # Nets keep their SPEF; only nets named to estimate_parasitic_net are estimated.
+  est::set_parasitics_src placement
+  for {set round 0} {$round < $rounds} {incr round} {
+    set violators [electrical_violators]
+    # driver pin -> list of violating pins on its net
+    set nets [dict create]
+    foreach pin [dict keys $violators] {
+      set p [get_pins -quiet $pin]
+      if {$p eq ""} continue ;# a port: the board's
+      set inst [$block findInst [get_full_name [get_cells -of_objects $p]]]
+      set net [get_nets -quiet -of_objects $p]
+      if {$net eq ""} continue
+      set driver ""
+      foreach q [get_pins -quiet -of_objects $net -filter "direction==output"] { set driver $q }
+      if {$driver eq ""} continue
+      set dinst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      # A net on a port faces the board: its load is the board's.
+      if {[$block findNet [get_full_name $net]] ne "NULL" && [llength [[$block findNet [get_full_name $net]] getBTerms]]} continue
+      dict lappend nets [get_full_name $driver] $pin
+    }
+    set resized 0
+    set buffered 0
+    dict for {driver pins} $nets {
+      set dinst [$block findInst [file dirname $driver]]
+      set master [[$dinst getMaster] getName]
+      set bigger [expr {[[$dinst getMaster] isPad] || [[$dinst getMaster] isBlock] ? "" : [next_size $master]}]
+      if {$bigger ne ""} {
+        replace_cell [get_cells [file dirname $driver]] $bigger
+        puts "mend: $driver $master -> $bigger ([join $pins {, }])"
+        incr resized
+      } else {
+        # No larger driver. Over at the driver: a buffer next to it takes
+        # every load. Over only at loads, which the wire's resistance slows:
+        # a buffer among them takes those loads.
+        set loads {}
+        foreach pin $pins { if {$pin ne $driver} { lappend loads $pin } }
+        set places $loads
+        if {$driver in $pins} {
+          set loads [lmap q [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] { get_full_name $q }]
+          set places [list $driver]
+        }
+        set xs {}
+        set ys {}
+        foreach pin $places {
+          set iterm [$block findITerm $pin]
+          lassign [$iterm getAvgXY] ok x y
+          lappend xs $x
+          lappend ys $y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+        # insert_buffer needs names of its own (without them it stops, signal 11).
+        set made [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] -location [list $x $y] \
+                    -buffer_name electrical_${round}_$buffered -net_name electrical_${round}_${buffered}_net]
+        # insert_buffer leaves the driver's net with its extracted wires and
+        # the new net with none, so both are estimated until the next extraction.
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver]]
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins [get_full_name $made]/X]]
+        puts "mend: $driver ($master, no larger size): [get_full_name $made] $buffer_cell at ($x, $y) for [join $loads {, }]"
+        incr buffered
+      }
+    }
+    puts "mend round $round: [dict size $violators] pins over, $resized drivers resized, $buffered buffers"
+    if {$resized + $buffered == 0} break
+  }
+  return [dict size [electrical_violators]]
+}
+
 
 # The extraction reaches the timer only through the SPEF: timed straight
 # after extract_parasitics, the routed chip read +1.10 ns of setup at the
@@ -76,13 +170,19 @@ if {$::env(ECO_STEP) eq "check"} {
   read_spef $::env(ECO_SPEF)
   report_slack before
   if {$check eq "skew"} {
+    # Early port registers move to the mean arrival of all registers of
+    # clk, as sign-off measures them; 0.3 ns leaves room under its 0.5 ns.
+    set mean [clk_mean_arrival]
     set registers [port_registers]
+    set misses 0
+    dict for {pin arrival} $registers {
+      if {$arrival < $mean - 0.3} {
+        incr misses
+      }
+    }
     set arrivals [dict values $registers]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set misses [expr {$latest - $earliest > 0.4}]
-    puts [format "eco before: %d port registers of clk, clock arrivals %.3f to %.3f ns" \
-      [dict size $registers] $earliest $latest]
+    puts [format "eco before: %d port registers of clk, clock arrivals %.3f to %.3f ns, mean of all clk registers %.3f ns, %d early by over 0.3 ns" \
+      [dict size $registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $misses]
   } elseif {$check eq "design"} {
     set misses [electrical_misses]
     puts "eco before: $::env(ECO_MODE) $corner, $misses slew and capacitance misses"
@@ -99,6 +199,8 @@ if {$::env(ECO_STEP) eq "check"} {
 }
 
 read_spef $::env(ECO_SPEF)
+# A net that a repair changes is estimated again; the others keep the SPEF.
+est::set_parasitics_src placement
 
 # Fillers make way for the new and resized cells and come back at the end.
 # Every other cell stays where it is.
@@ -112,37 +214,13 @@ foreach inst [$block getInsts] {
 source $::env(PROJECT_DIR)/flow/route_pre.tcl
 global_route -start_incremental
 if {$check eq "skew"} {
-  # Port registers whose clock comes early get a buffer of their own, and
-  # delay cells ahead of it until they are within 0.2 ns of the latest one.
-  # The buffer keeps the clock edge sharp at the registers.
-  set registers [port_registers]
-  set latest [tcl::mathfunc::max {*}[dict values $registers]]
-  set groups [dict create]
-  dict for {pin arrival} $registers {
-    if {$arrival < $latest - 0.2} {
-      dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
-    }
-  }
-  set index 0
-  dict for {net pins} $groups {
-    set name port_skew_$index
-    # insert_buffer appends a number to the names it is given.
-    set drive [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -buffer_name ${name}_drive \
-                 -net_name ${name}_drive_net]
-    for {set step 0} {$step < 8} {incr step} {
-      set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
-      if {$arrival >= $latest - 0.2} break
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [get_full_name $drive]/A] \
-        -buffer_name ${name}_delay$step -net_name ${name}_delay${step}_net
-    }
-    puts [format "eco: %s, %d registers on %s, %d delay cells, arrival %.3f ns" $name [llength $pins] $net $step \
-      [get_property [get_pins [lindex $pins 0]] arrival_max_rise]]
-    incr index
-  }
+  balance_port_clocks port_skew 0.2
 } elseif {$check eq "design"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  puts "eco: [mend_electrical 3 sg13g2_buf_4] slew and capacitance misses left before routing"
 } elseif {$check eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  puts "eco: [mend_electrical 3 sg13g2_buf_4] slew and capacitance misses left before routing"
   repair_timing -setup -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $margin -verbose

@@ -1,4 +1,11 @@
-# Die and core from the netlist
+# Die and core
+# The outline was frozen with the RTL (commit 2e42422): a square die of
+# 2,306 um, the size that the 52% rule below gave for the scan-inserted
+# netlist of that commit, and the die-area goal of the limits. The rule is
+# still computed from the netlist in hand and printed beside the frozen
+# outline, so that a later netlist that outgrows the outline shows here and
+# in the floorplan check, but it no longer moves the die.
+set frozen_die 2306
 
 # ABC buffers go first, so that the area is that of the cells that will be placed
 remove_buffers
@@ -50,18 +57,22 @@ set rule_die [expr {$core_needed + 2 * $core_margin}]
 # Core on the site and row grid from the die origin, so that cell pins fall
 # on the routing tracks. The die grows in even microns, which keep the pads
 # on their 1 um sites and the clk pad centred, until the rule is met.
+# The frozen outline is such a size.
 set site_width 0.48
 set row_height 3.78
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die [expr {2 * int(ceil(max($ring_die, $rule_die) / 2.0))}]
+set rule_grid_die [expr {2 * int(ceil(max($ring_die, $rule_die) / 2.0))}]
 while 1 {
-  set core_width [expr {floor(($die - 2 * $core_x) / $site_width) * $site_width}]
-  set core_height [expr {floor(($die - 2 * $core_y) / $row_height) * $row_height}]
-  set used [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
-  if {$used <= $utilization} break
-  incr die 2
+  set core_width [expr {floor(($rule_grid_die - 2 * $core_x) / $site_width) * $site_width}]
+  set core_height [expr {floor(($rule_grid_die - 2 * $core_y) / $row_height) * $row_height}]
+  if {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height) <= $utilization} break
+  incr rule_grid_die 2
 }
+set die $frozen_die
+set core_width [expr {floor(($die - 2 * $core_x) / $site_width) * $site_width}]
+set core_height [expr {floor(($die - 2 * $core_y) / $row_height) * $row_height}]
+set used [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 
 set ::env(DIE_AREA) "0 0 $die $die"
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
@@ -70,4 +81,5 @@ puts [format "floorplan: %.0f um2 of cells, %d flops adding %.0f um2 of scan, %.
   $cell_area $flops $scan_growth $macro_area]
 puts [format "floorplan: core side %.1f um at %.0f%%, die %.1f um from the rule and %.1f um from the pad ring" \
   $core_needed [expr {$utilization * 100}] $rule_die $ring_die]
-puts [format "floorplan: die %d um, core %s, utilization %.1f%%" $die $::env(CORE_AREA) [expr {100.0 * $used}]]
+puts [format "floorplan: the rule's die on the grid %d um; frozen die %d um, core %s, utilization %.1f%% against %.0f%%" \
+  $rule_grid_die $die $::env(CORE_AREA) [expr {100.0 * $used}] [expr {$utilization * 100}]]

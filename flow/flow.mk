@@ -99,7 +99,7 @@ ROUTE_ODB = $(ORFS_RESULTS)/5_3_fillcell.odb
 ECO_ODB   = $(ORFS_RESULTS)/5_route.odb
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
-CTS_INPUTS = $(PLACED_ODB) flow/cts_pre.tcl scripts/scan_stitch.tcl flow/cts_post.tcl $(FLOW_SDC)
+CTS_INPUTS = $(PLACED_ODB) flow/cts_pre.tcl scripts/scan_stitch.tcl flow/cts_post.tcl flow/port_clock.tcl $(FLOW_SDC)
 GRT_INPUTS = $(CTS_ODB) flow/route_pre.tcl flow/hold.tcl
 
 .PHONY: cts grt route eco gds route-picture
@@ -141,14 +141,17 @@ $(ROUTE_ODB): $(GRT_ODB)
 # ECO on the routed database, one check, mode and corner a pass, each in
 # two sessions (flow/eco.tcl). A pass at one corner cannot see the other's
 # slack, so setup at the slow corner is checked again after the hold passes.
-# The design pass mends slew at the typical corner, where the SRAMs' input
-# limit is tightest, and the skew pass delays the clock of port registers
-# that are clocked early. Its result is the flow's 5_route, which the GDS
-# stage reads.
-ECO_PASSES = setup:func:slow design:func:typ skew:func:slow hold:func:slow hold:func:fast hold:shift:fast \
-             hold:shift:slow setup:func:slow
+# The skew pass delays the clock of port registers that are clocked early,
+# to the mean arrival of clk (flow/port_clock.tcl). Hold is repaired in
+# every mode that times a path of its own: capture is the only one that
+# times scan_en. The design passes come last, at the slow corner and at the
+# typical one, where the SRAMs' input limit is tightest, so that no later
+# pass leaves a slew or capacitance miss behind. Their result is the flow's
+# 5_route, which the GDS stage reads.
+ECO_PASSES = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
+             hold:capture:fast hold:capture:slow setup:func:slow design:func:slow design:func:typ
 
-$(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/route_pre.tcl
+$(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/port_clock.tcl flow/route_pre.tcl
 $(FLOW_WORK)/eco.sum: $(ROUTE_ODB)
 
 $(ECO_ODB): $(FLOW_WORK)/eco.sum

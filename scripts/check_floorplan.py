@@ -11,7 +11,8 @@ import tempfile
 
 RESULTS = "build/flow/results/ihp-sg13g2/muriqui_crx/base"
 UTILIZATION = 0.52
-PAD_RING_DIE = 2 * (140.0 + 180.0) + 20 * 80.0 + 21 * 1.0
+# outline frozen with the RTL at commit 2e42422
+FROZEN_DIE = 2306.0
 HALO = 10.0
 MACRO_SPACING = 40.0
 PIN_CHANNEL = 60.0
@@ -181,12 +182,14 @@ def main():
     utilization = (cells + macros_area) / core_area
     die_side = die[2] - die[0]
     square = abs(die_side - (die[3] - die[1])) < 1e-3
-    sized_by_rule = die_side > PAD_RING_DIE + 2.0
-    low = UTILIZATION - 0.01 if sized_by_rule else 0.0
-    check("utilization", square and low <= utilization <= UTILIZATION + 0.005,
+    # The outline is frozen; the rule's utilization of the netlist in hand
+    # is reported against 52% and may not exceed it by more than the row
+    # and site rounding of the core.
+    check("outline", square and abs(die_side - FROZEN_DIE) < 1e-3,
+          f"die {die_side:.0f} x {die[3] - die[1]:.0f} um against the frozen {FROZEN_DIE:.0f} um square")
+    check("utilization", utilization <= UTILIZATION + 0.005,
           f"{100 * utilization:.1f}% of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core "
-          f"({cells:.0f} um2 cells, {macros_area:.0f} um2 macros), die {die_side:.0f} um "
-          f"{'from the 52% rule' if sized_by_rule else 'from the pad ring'}")
+          f"({cells:.0f} um2 cells, {macros_area:.0f} um2 macros) against {100 * UTILIZATION:.0f}%")
 
     placed = dump(args.placed)
     insts = placed["insts"]

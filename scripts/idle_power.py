@@ -22,10 +22,13 @@ SEARCH_OFF_US = 96 * 64 * 28 * PERIOD_NS / 1000.0
 WINDOWS = ("start", "burst", "pause")
 SCOPE = "idle_power_window/dut"
 
-# Typical corner, SDC loads and drivers, and signoff's parasitics, as for its own power figure
+# Typical corner, SDC loads and drivers, and signoff's parasitics, as for its own power figure.
+# The standard cells' Liberty is the one that signoff reads for its full-load
+# figure, the flow platform's copy, so that both sides of the ratio use one
+# library (the kit's newer copy gave 1.8% more at full load, run 011).
 POWER_TCL = """
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -41,6 +44,47 @@ set_propagated_clock [all_clocks]
 read_saif -scope $::env(IDLE_SCOPE) $::env(IDLE_SAIF)
 report_activity_annotation
 report_power -digits 6
+"""
+
+# Burst power by instance, and each clock cell's and register's place in
+# the tree of clk: the trunk, or the branch of the first gate below it and
+# of the nearest gate above it.
+BREAKDOWN_TCL = POWER_TCL.replace("report_activity_annotation\nreport_power -digits 6\n", "") + r"""
+proc plain {name} { return [string map [list \\ {}] $name] }
+set block [ord::get_db_block]
+set labels [dict create]
+set queue [list [list [[[$block findInst u_pad_clk] findITerm p2c] getNet] trunk trunk]]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net branch nearest
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [plain [$inst getName]]
+    if {[dict exists $labels $name]} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      dict set labels $name [list clock $branch $nearest]
+      set gate [string map {u_core. {} .u_cell {}} $name]
+      lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$branch eq "trunk" ? $gate : $branch}] $gate]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set out [$inst findITerm X]
+      if {$out eq "NULL"} { set out [$inst findITerm Y] }
+      dict set labels $name [list clock $branch $nearest]
+      if {[$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $branch $nearest] }
+    } else {
+      dict set labels $name [list sink $branch $nearest]
+    }
+  }
+}
+set out [open $::env(IDLE_BREAKDOWN) w]
+foreach inst [get_cells *] {
+  set name [plain [get_full_name $inst]]
+  set label [expr {[dict exists $labels $name] ? [dict get $labels $name] : {logic - -}}]
+  puts $out [join [list $name [get_property $inst ref_name] [lindex [sta::instance_power $inst [sta::cmd_scene]] 3] {*}$label] \t]
+}
+close $out
 """
 
 EXTRACT_TCL = """
@@ -149,6 +193,55 @@ def standard_cell_mw(report, log):
     return groups["Total"] - groups["Macro"] - groups["Pad"], groups, 100.0 * annotated / max(1, annotated + missing)
 
 
+def print_breakdown(path):
+    """Burst power by part of the clock tree of clk and by unit."""
+    if not path.exists():
+        fail(f"cannot run, {path} was not written")
+    parts = {}
+    units = {}
+    nearest_parts = {}
+    total = 0.0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"cannot run, unparsed line {number} of {path}: {line}")
+        name, master, power, kind, branch, nearest = fields
+        try:
+            watts = float(power)
+        except ValueError:
+            fail(f"cannot run, unparsed power on line {number} of {path}: {line}")
+        if master.startswith("sg13g2_IOPad") or master.startswith("RM_IHPSG13"):
+            continue
+        total += watts
+        if kind == "clock":
+            key = "clock tree: trunk" if branch == "trunk" else f"clock tree: branch of {branch}"
+        elif kind == "sink":
+            key = "registers: " + ("trunk" if branch == "trunk" else f"branch of {branch}")
+        else:
+            key = "logic and other clocks"
+        parts[key] = parts.get(key, 0.0) + watts
+        if kind == "clock":
+            nearest_parts[nearest] = nearest_parts.get(nearest, 0.0) + watts
+        if kind != "logic":
+            unit = ".".join(name.split(".")[:2]) if name.startswith("u_core.") else "clock tree cells"
+            if kind == "clock":
+                unit = "clock tree cells"
+            units[unit] = units.get(unit, 0.0) + watts
+    if total <= 0:
+        fail(f"cannot run, no standard-cell power in {path}")
+    print(f"burst breakdown: {1e3 * total:.3f} mW of standard cells")
+    for key, watts in sorted(parts.items(), key=lambda item: -item[1]):
+        if watts * 1e3 >= 0.05:
+            print(f"  {key:60s} {1e3 * watts:7.3f} mW")
+    print("burst clock cells by the nearest gate above them:")
+    for key, watts in sorted(nearest_parts.items(), key=lambda item: -item[1])[:12]:
+        print(f"  {key:60s} {1e3 * watts:7.3f} mW")
+    print("burst registers and clock cells by unit (combinational cells carry no unit name after synthesis):")
+    for key, watts in sorted(units.items(), key=lambda item: -item[1]):
+        if watts * 1e3 >= 0.05:
+            print(f"  {key:60s} {1e3 * watts:7.3f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=f"{RESULTS}/6_final.odb", type=pathlib.Path)
@@ -253,6 +346,15 @@ def main():
         if annotated < MIN_ANNOTATED_PCT:
             fail(f"cannot run, only {annotated:.1f}% of pins have activity from {saifs[name]}")
 
+    # where the burst's power goes
+    breakdown = work / "burst_breakdown.tsv"
+    script = work / "breakdown.tcl"
+    script.write_text(BREAKDOWN_TCL)
+    run(["openroad", "-no_init", "-threads", "1", "-exit", str(script)], work / "breakdown.log", 1800,
+        {"IDLE_ODB": str(database), "IDLE_SAIF": str(saifs["burst"]), "IDLE_SCOPE": SCOPE,
+         "IDLE_SPEF": spef, "IDLE_BREAKDOWN": str(breakdown)})
+    print_breakdown(breakdown)
+
     # duty
     # A burst is its start window and steady burst power for the rest of it.
     period = SEARCH_ON_US + SEARCH_OFF_US
@@ -267,6 +369,10 @@ def main():
               f"({arguments.odb}); not a sign-off result")
         sys.exit(3)
     ratio = 100.0 * idle / sustained
+    longer = (search["start"] * WINDOW_US + search["burst"] * (SEARCH_ON_US - WINDOW_US)
+              + search["pause"] * SEARCH_OFF_US * 128 / 96) / (SEARCH_ON_US + SEARCH_OFF_US * 128 / 96)
+    print(f"for comparison, not the specification's timing: a pause of 128 units would give "
+          f"{100.0 * longer / sustained:.1f}% ({longer:.3f} mW)")
     summary = f"idle {ratio:.1f}% of full load (limit {LIMIT_PCT:.0f}%), {idle:.3f} of {sustained:.3f} mW ({arguments.odb})"
     if ratio > LIMIT_PCT:
         fail(summary)

@@ -18,6 +18,7 @@ test:
 
 include flow/flow.mk
 include scripts/scripts.mk
+include flow/views.mk
 
 # constraints and taps on the placed database
 early: place

@@ -4,7 +4,7 @@ SIGNOFF_FULL = build/signoff/full
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist own-signoff worst-paths
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist own-signoff worst-paths rail-report
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
@@ -49,3 +49,9 @@ own-signoff:
 # worst setup and hold path of each mode and corner, for the run records
 worst-paths:
 	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_FULL)/timing
+
+# per-rail figures, drop maps and the resonance estimate (doc/power.rst), e.g. make rail-report RUN=012
+rail-report:
+	mkdir -p build/scr
+	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB) --worst 10000000 > build/scr/em_all.txt
+	$(PYTHON) scripts/rail_report.py $(SIGNOFF_FULL) --odb $(FINAL_ODB) --em build/scr/em_all.txt --run $(RUN) --corners

@@ -66,6 +66,14 @@ most 52% full. For run 005 this gave a die of 2,304 um and a core of
 1,584.00 x 1,576.26 um at 51.9%. The floorplan check recomputes the figure
 from the floorplan database after scan replacement.
 
+The outline was frozen with the RTL (commit 2e42422): the rule gave a die of
+2,306 um for the scan-inserted netlist of that commit, and this is the
+die-area goal of the limits (5,317,636 um2). `flow/floorplan.tcl` now keeps
+that die and core whatever the netlist, and prints the rule's die beside it;
+the floorplan check holds the die to the frozen outline and reports the
+rule's utilization of the netlist in hand against 52%. In run 012 the rule
+again gave 2,306 um, and the core of 1,585.92 x 1,580.04 um is 52.0% full.
+
 Pad ring
 --------
 
@@ -252,43 +260,106 @@ Clocks
 
 `clk` enters at the south pad of slot 9. Five root clock gates hang off
 it: the decoder's (`u_gate_acs`, `u_gate_tb`), the framer's (`u_gate_frm`),
-the queues' (`u_gate_queue`) and the demodulator's (`u_demod.u_gate_unit`).
-Below them 33 leaf gates stop single units, and 312 registers (registers,
-SPI handshake, reset synchronizers, BIST) take `clk` directly. The insertion
+the queues' (`u_gate_queue`) and the demodulator's (`u_demod.u_gate_unit`),
+besides the small gates of the register file, the receiver control, the
+BIST and the FIFO's read side. Below them leaf gates stop single units (the
+filter multipliers' among them), and 312 registers (registers, SPI
+handshake, reset synchronizers, BIST) take `clk` directly. The insertion
 delay from the pad must stay under 3.5 ns at the slow corner, and the trunk
-from the pad to the root gates runs at double width and spacing on Metal4
-and above.
+from the pad to the first gates runs at double width and spacing on Metal4
+and above. The requirements put the gates of the decoder, the framer and
+most filter multipliers near the clock root, so that their whole branches
+stop while the chip searches.
 
 The clock-tree stage (`make cts`) runs three steps on the placed database:
 
-- `flow/cts_pre.tcl` stitches the scan chains (see Scan) and then prepares
-  the clock drivers. The tree builder roots every tree at the middle of its
-  sinks, while the placer leaves a clock gate near its enable logic, so a
-  gate drove a long wire to its tree's root. `sg13g2_slgcp_1` is the only
-  gate in the kit, and at the slow corner it took 0.69 ns on such a wire,
-  plus a slow edge into the next buffer. Every gate is therefore moved to
-  the middle of its loads (leaf gates first), and a `sg13g2_buf_16` is put
-  behind each root gate, which feeds two trees (its macros and leaf gates,
-  and its registers), and behind the clk pad.
-- The tree builder runs with sink clusters of at most 8 (IHP's fanout
-  limit binds the tree too), 200 um between buffers, and `sg13g2_buf_4`,
-  `_8` and `_16`.
-- `flow/cts_post.tcl` splits the loads of any tree buffer with more than
-  eight under new buffers (the builder hung sixteen on the root of some
-  small gated trees), reads the SDC again with clocks propagated, repairs
-  setup and hold, and gives the trunk the rule `clock_trunk`: double width
-  and spacing on Metal4 to TopMetal1.
+- `flow/cts_pre.tcl` stitches the scan chains (see Scan) and builds the
+  clock root. The root is the middle of the core, where every branch is at
+  most half the core long. Every clock gate, root and leaf, moves there.
+  `sg13g2_slgcp_1`, the only gate in the kit, took 0.69 ns on a long wire
+  at the slow corner (run 006), so a `sg13g2_buf_16` next to each gate
+  takes its output. That buffer drives the gates below it, beside it at the
+  root, and a chain of `sg13g2_buf_16` repeaters at most 600 um apart that
+  carries the clock to the middle of the gate's own registers and macros.
+  The clk pad's buffer at the core edge starts the trunk, a chain of the
+  same kind to the root, and the registers that take `clk` directly get a
+  chain of their own from there.
+- The tree builder then builds each branch from the end of its chain, with
+  sink clusters of at most 8 (IHP's fanout limit binds the tree too),
+  200 um between buffers, `sg13g2_buf_4` at the leaves, `sg13g2_buf_16`
+  above them and no dummy loads.
+- `flow/cts_post.tcl` removes what the builder put at the root: it treated
+  every net there as a tree of its own, rooted at the middle of its sinks,
+  which lay halfway to the first repeater, and drove long wires both ways
+  two levels deep. The root buffers drive their gates and first repeaters
+  directly instead, at most eight each. It then splits the loads of any
+  tree buffer with more than eight, reads the SDC again with clocks
+  propagated, brings the port registers of `clk` to the mean arrival of all
+  registers of `clk` (`flow/port_clock.tcl`, see below), repairs setup and
+  hold, and gives the trunk and the chains the rule `clock_trunk`: double
+  width and spacing on Metal4 to TopMetal1.
 
-The trunk is therefore no cluster at the pad. It runs from the pad buffer
-through the tree builder's buffers to the five root gates, each at the
-middle of its branch. We tried the cluster first, with a buffer behind each
-gate, and the long run from the cluster to each branch cost more than the
-trunk buffers do (run 006). The insertion delay of the tree is 3.47 ns at
-the slow corner before routing and 3.34 ns routed (run 007), with the 5%
-late derate and the board driver's edge into the port included, and the
-registers' clocks spread over 2.0 ns. The router kept the whole trunk on
-Metal2 and Metal3 in run 007, so the rule on Metal4 and above has not yet
-taken effect; the trunk still needs a layer range of its own.
+Before run 012 every gate sat at the middle of its loads and the trunk ran
+across the core to the root gates, all tree buffers `sg13g2_buf_16`.
+A search burst then drew 24.4 mW of standard-cell power, of which the tree
+of the demodulator's branch took 7.7 mW and the trunk 1.4 mW (run 011, `make
+idle-power`, which now prints this breakdown). The trials of run 012 on
+the placed database of run 011, timed with placement parasitics and
+Metal4's resistance for clock wires, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion
+     - Mean arrival
+     - Clock cells at full activity
+   * - gates at their loads, all `sg13g2_buf_16` (runs 006 to 011)
+     - 3.431 ns
+     - 2.959 ns
+     - 30.5 mW
+   * - gates at the root, `_buf_4` leaves, `_buf_8` above them
+     - 3.578 ns
+     - 3.127 ns
+     - 25.4 mW
+   * - the same, `_buf_16` above the leaves
+     - 3.496 ns
+     - 3.104 ns
+     - 27.9 mW
+   * - gates at the root, builder's levels at the root removed, `_buf_4`
+       leaves, `_buf_8` above (trial)
+     - 3.291 ns
+     - 2.843 ns
+     - 25.1 mW
+   * - run 012: as the row above with `_buf_16` above the leaves, no dummy
+       loads, port registers balanced, after the stage's repair
+     - 3.193 ns
+     - 2.824 ns
+     - 27.0 mW
+
+`sg13g2_buf_8` above the leaves saves about 1.5 mW more of the
+demodulator's branch at full activity but costs 0.08 ns of insertion,
+which the cap cannot spare, since hold cells and ECO moves still come.
+The root gates alone do not save power: the trunk to the gates at their
+loads drew only 1.4 mW in a burst. What the branch gates save is the whole
+of a stopped branch, which the earlier tree also stopped; the buffer sizes
+are what cut the branches that run.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off measures the clock of every register on a port path of `clk` (25:
+the byte port's outputs and the register file's status and AGC outputs)
+against the mean arrival of all registers of `clk`, at most 0.5 ns apart.
+`flow/port_clock.tcl` finds them from the functional mode's timing paths
+and gives those that arrive more than 0.2 ns early a `sg13g2_buf_4` of
+their own and delay cells ahead of it. In run 012 the tree put them 2.04
+to 2.97 ns against a mean of 2.97 ns; the register file's status and AGC
+registers got one delay cell each group and came within 0.14 ns of the mean.
+The ECO's skew pass does the same on the routed chip with extracted
+parasitics. Run 011's skew pass had aimed at the latest port register
+instead, 3.5 ns, which put the register file's registers 1.05 ns after the
+mean and the insertion at 3.974 ns.
 
 With both corners loaded, OpenSTA gives the forwarded `bp_strobe` the slow
 corner's latency in fast-corner hold checks, and the flow SDC never times

@@ -146,8 +146,12 @@ estimate_parasitics -placement
 # Port registers of clk that the tree clocks early are brought to the mean
 # arrival of all registers of clk, as sign-off measures them, before the
 # repair times the paths around them (flow/port_clock.tcl).
+# The flow's SDC leaves the test enables free; the port registers are those
+# of the functional mode, as sign-off counts them.
 source $::env(PROJECT_DIR)/flow/port_clock.tcl
+set_case_analysis 0 [get_ports {scan_en bist_en}]
 balance_port_clocks port_tree 0.2
+unset_case_analysis [get_ports {scan_en bist_en}]
 estimate_parasitics -placement
 
 repair_timing_helper

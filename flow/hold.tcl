@@ -81,4 +81,5 @@ puts [format "hold %s %s after: setup %.3f ns, hold %.3f ns (total %.3f ns)" $::
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_checks -path_delay min -group_path_count 5 -format end
 
+clock_pad_guides
 write_db $::env(HOLD_OUTPUT)

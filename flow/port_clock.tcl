@@ -14,6 +14,9 @@ proc port_registers {} {
   foreach {direction ports} [list -to [all_outputs] -from [all_inputs -no_clocks]] {
     foreach port $ports {
       if {[get_full_name $port] in {rst_n spi_cs_n}} continue
+      # A port held by case analysis reads a slack of exactly 0, and the
+      # timer's paths from it crashed OpenSTA (signal 11, run 012).
+      if {[get_property $port slack_max] eq "0.000000" || [get_property $port slack_max] == 0.0} continue
       foreach path [find_timing_paths $direction $port -path_delay max -group_path_count 8 \
                       -endpoint_path_count 8 -unique_paths_to_endpoint] {
         set end [expr {$direction eq "-to" ? "startpoint" : "endpoint"}]

@@ -27,7 +27,7 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py
 
-ci: test place early check-floorplan
+ci: test gate-probes place early check-floorplan
 
 # Sign-off of the chip
 # Our own scripts run even when the command fails, and either failure

@@ -270,7 +270,8 @@ writes. Addresses not listed read 0.
      - RO
      - 0x0000
      - metric growth of the last node window (0 to 14,434; a negative sum
-       reads as 0)
+       reads as 0; 0 from the entry to search, which clears the decoder,
+       until a window closes after the next lock)
    * - 0x0C
      - `SEARCH_ON`
      - RW

@@ -3,7 +3,7 @@ Own sign-off scripts
 
 `signoff run` does not trace scan chains, simulate four-state resets, judge
 current density or measure the receiver in carrier search. We check these
-with six scripts of our own, which `make signoff` runs after the sign-off run
+with scripts of our own, which `make signoff` runs after the sign-off run
 (`make own-signoff`). Every script ends with one line that starts with its
 name and PASS or FAIL, and exits non-zero on a failure. A script that cannot
 run (a missing tool, file or report section, a line it cannot parse, a crash
@@ -44,6 +44,17 @@ or a time-out) prints `cannot run` in that line and fails as well.
      - `scripts/bist_netlist.sh`
      - `6_final.v`
      - the testbench's `bist` run passes
+   * - `gate-probes`
+     - `scripts/gate_probes.sh`
+     - the RTL and `tb/probes/gate_probe.sv`
+     - the testbench's `bist`, `workload` and `relock` runs pass with a probe
+       on every clock gate: no gated clock rises without `clk` or `adc_clk`,
+       and the demodulator's clock stands still in a search pause
+   * - `check-floorplan`
+     - `scripts/check_floorplan.py`
+     - `2_floorplan.odb` and `3_place.odb`
+     - the frozen outline, the rule's utilization, keep-outs, pins and scan
+       chains, as in continuous integration
 
 Every script takes another netlist or database as its argument, which is how
 we try them on earlier stages of the flow.
@@ -103,7 +114,16 @@ power is the average over a burst period, with the start window standing for
 the first 20 us of the burst, the middle window for the rest of it and the
 pause window for the whole pause. The script also prints the plain duty
 average of the middle and pause windows, so a start transient that matters
-shows as a difference between the two figures. The demodulator's gate
+shows as a difference between the two figures. The specification defines
+idle power this way, as the average over whole bursts and pauses in a run
+with no carrier (section Receiver states and search). The script also
+breaks the middle window of the burst down by part of the clock tree of
+`clk` (the trunk, and the branch of each first gate below it), by the
+nearest gate above each clock cell, and by unit for registers and clock
+cells, and prints for comparison what a pause of 128 units would give.
+Its standard cells are timed with the Liberty that sign-off reads for its
+full-load figure, the flow platform's copy, so that both sides of the ratio
+come from one library. The demodulator's gate
 closes as the pause begins, so we expect no transient there, but the first
 two units of the pause are not measured.
 

@@ -316,6 +316,17 @@ the correct path: the reference model measures 2,050 to 2,110 a window at
 3,370 with a wrong one. The default limit of 2,816 (0x0B00) lies between.
 `CTRL.NODE_HOLD` stops the stepping.
 
+After a relock. The entry to search clears the decoder, which restarts the
+node setting at 0 and the window count, so the first window after a lock
+counts 1,024 decoded bits from the lock and is judged like every other: no
+window is passed over while the loops and the gain settle. At 6 dB, the
+weakest signal the receiver is specified for, the reference model measures
+2,045 to 2,533 in the first window that keeps its setting after a relock
+(18 relocks, carrier gaps of 1,500 symbol times), at least 283 below the
+default limit, and 2,980 to 3,366 in a window with a wrong setting, which
+steps. A lock that starts with a wrong setting therefore costs up to three
+windows (3,072 symbols) before the frames decode.
+
 Decoder
 ~~~~~~~
 
@@ -409,13 +420,44 @@ a frame whose last symbols arrived just before the carrier was lost. On entry
 to search `rx_ctrl` clears the decoder, traceback, framer and buffer pointers
 for 16 cycles with their gates open, then closes the gates. Queues and byte
 port keep running whenever a queue holds a frame or `bp_valid` is high, never
-from lock alone, so frames already released are delivered during search. A
-burst counter restarts on entry to search, so the first burst begins at once.
+from lock alone, so frames already released are delivered during search.
+
+First burst. A burst counter restarts on entry to search, so the first burst
+begins at once, whatever led to the entry:
+
+- After the chip reset, the soft reset or the BIST hold the demodulator starts
+  from its cleared state, with the sweep at bin 0 and the filter on its 14
+  central taps, from the first sample that the FIFO hands over.
+- After the drain the demodulator is neither cleared nor gated. The drain
+  ends with the 512th symbol that the demodulator delivers after the lock
+  detector dropped (once no copy is in progress), the state changes two
+  cycles after that symbol, and the first burst follows without a pause: the
+  samples in flight, the timing loop and the gain are kept. The entry moves
+  the sweep to the next bin before the next symbol, which restarts the
+  carrier loop's integral and the lock average. The NCO advances by the
+  bin's frequency from the first sample that reaches the demodulator four
+  cycles or more after the state change, and the filter returns to its 14
+  central taps with the first group of four samples whose last sample
+  reaches it two cycles or more after the state change.
+
+From the entry on, bursts and pauses are counted in `clk` cycles, 1,792 a
+unit, and each later burst starts at the next bin. The node setting and the
+node window restart with the decoder, which the entry clears.
 
 Default burst timing is 32 on and 96 off (in units of 64 symbols), a duty of
 one quarter. `SEARCH_OFF` = 0 searches without a pause. The FIFO read side
 keeps running during a pause and discards the samples, so a pause never
 overflows the FIFO and each burst starts on fresh samples.
+
+Idle power, which the requirements hold to 15% of full load, is the
+standard-cell power averaged over whole search cycles, each one burst and
+one pause, in a run with no carrier at the ADC (noise only) at the default
+burst timing. Full load is the standard-cell power of the sustained
+workload. Since the chip does the same work in every burst and in every
+pause, the average is measured from three windows of such a run, on the
+final netlist with its extracted parasitics: the start of a burst, its
+middle and a pause, each weighted by the time it stands for (32 units of
+burst and 96 of pause at the default timing; `make idle-power`).
 
 The reduced filter needs 14 cycles on its one multiplier, and four samples
 can arrive in 13 cycles when the FIFO's synchronizers add a cycle of jitter.

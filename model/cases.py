@@ -254,7 +254,7 @@ def build(case):
     meta[6] = sum(channel_bits(r) for r in expected[:-1])
     for line, symbol in enumerate(case.events):
         meta[7 + line] = sample(symbol)
-    # Node windows of the model receiver on these very samples, up to its first return to search
+    # Node windows of the model receiver on these very samples, through every return to search
     first = TRAFFIC_FIRST_SAMPLE if case.name == "traffic" else 0
     model = receiver.Receiver().run(i_code[first:], q_code[first:])
     model["growth_trace"] = [(sample + first, growth) for sample, growth in model["growth_trace"]]

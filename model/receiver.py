@@ -207,23 +207,98 @@ class PlainDecoder:
 
 
 # Demodulator as the chip drives it
+#
+# The receiver states, the filter mode and the sweep after a return to search
+# follow the chip's cycles, and these are fixed by the bench's clocks: adc_clk
+# runs at exactly 3.5 clk periods, so the FIFO hands sample n to the
+# demodulator in cycle ceil(3.5 n) plus a constant, and a symbol leaves the
+# demodulator a fixed number of cycles after the last sample of its group.
+# The numbers below were read off the RTL. They must follow any change of the
+# chip's path from the FIFO to the receiver state or back to the filter and
+# the NCO.
 
-# The chip's filter leaves search mode with the fourth group of four samples
-# after the one whose symbol raised carrier_lock. We read this off the RTL, and
-# it must follow any change of the chip's path from the lock to the filter.
+# The filter leaves search mode with the fourth group of four samples after
+# the group whose symbol raised carrier_lock.
 FULL_FILTER_GROUPS = 4
+
+# soft_valid of a symbol comes 36 cycles, plus one for the first and two for
+# the second interpolation of its filter output, after the FIFO handed over
+# the last sample of its group.
+SYMBOL_LATENCY = 36
+
+# After the last symbol of the drain the filter returns to search mode with
+# the third group after that symbol's group, and the NCO takes the new sweep
+# frequency for the phase step of every sample handed over five or more cycles
+# after that symbol's soft_valid.
+ENTRY_SEARCH_GROUPS = 3
+ENTRY_FREQUENCY_CYCLES = 5
+
+# A search unit of 64 symbol times is 1,792 cycles. After a return to search
+# the burst timer starts so that the first burst takes every sample handed
+# over from ENTRY_FREQUENCY_CYCLES - 1 cycles after the last drain symbol.
+# Every case of the bench relocks in the first burst after a return to
+# search; the pause and the bursts after it were compared with the RTL on a
+# run of relock_margin.py (seed 202), not on a case.
+UNIT_CYCLES = 1792
+
+
+def handover_cycle(sample):
+    """Cycle in which the FIFO hands over a sample, up to a constant."""
+    return (7 * sample + 1) // 2
 
 
 class ChipDemod(demod.Demod if demod is not None else object):
-    """demod.Demod that also notes the sample group of every symbol."""
+    """demod.Demod that also notes, for every symbol, its sample group, its
+    cycle and the lock detector terms that the sweep at a return to search
+    leaves in flight."""
 
     def reset(self):
         super().reset()
         self.symbol_groups = []
+        self.symbol_cycles = []
+        self.interpolation = 0
+        self.cross_last = 0
+        self.lock_terms = []
+
+    def filter_event(self, search):
+        self.interpolation = 0
+        super().filter_event(search)
+
+    def interpolate(self, mu):
+        self.interpolation += 1
+        return super().interpolate(mu)
 
     def symbol(self, y_i, y_q):
         super().symbol(y_i, y_q)
-        self.symbol_groups.append(self.event_group)
+        group = self.event_group
+        self.symbol_groups.append(group)
+        self.symbol_cycles.append(handover_cycle(4 * group + 3) + SYMBOL_LATENCY + self.interpolation)
+        rail_i = y_i >> 3
+        rail_q = y_q >> 3
+        self.lock_terms.append((rail_i * rail_q, self.cross_last))
+        self.cross_last = demod.sat((rail_i * rail_q) >> 5, 11)
+
+    def entry_sweep(self, step, bins):
+        """The sweep of a return to search, which comes while the last
+        symbol is in the lock detector's pipeline. It clears the loop at once
+        and reaches the NCO later (see load_sweep). The frequency word of the
+        last symbol is replaced by the sweep's before it is due; the words of
+        earlier symbols are loaded at their groups as before. The sweep makes
+        the RTL skip one stage of the symbol in flight, so the lock average
+        restarts from the square of the cross term of the symbol before, less
+        the product of the rails of the last symbol, as one step of the
+        average, and not from 0."""
+        product, cross_before = self.lock_terms[-1]
+        frequency = self.freq_active
+        pending = self.freq_queue[:-1]
+        self.sweep(step, bins)
+        self.freq_active = frequency
+        self.freq_queue = pending
+        level = max(-4096, min(4095, cross_before * cross_before - product))
+        self.lock_average = level >> demod.LOCK_SHIFT
+
+    def load_sweep(self):
+        self.freq_active = self.sweep_value
 
 
 # Receiver state and frame layer
@@ -315,73 +390,89 @@ class Receiver:
         unit = ChipDemod()
         backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain)
         samples = list(zip(np.asarray(i_code).tolist(), np.asarray(q_code).tolist()))
-        accepted = 0
-        full_from = None
+        on_cycles = UNIT_CYCLES * self.search_on
+        period_cycles = UNIT_CYCLES * (self.search_on + self.search_off)
         state = "search"
         states = [(0, state)]
-        burst = 0
-        drain = 0
-        done = 0
-        locked = False
         trace = []
-        trace_end = len(samples)
-        for first in range(0, len(samples), 8):
-            chunk = samples[first:first + 8]
-            count = len(chunk)
-
-            # search bursts in units of 64 symbol times
+        # filter mode of each sample group, as (first group, search) changes
+        modes = [(0, True)]
+        accepted = 0
+        done = 0
+        drain = 0
+        # Search from reset runs in bursts counted from sample 0, 64 symbol
+        # times of 8 samples a unit. After a return to search the bursts are
+        # counted in cycles from the entry (entry_cycle).
+        entry_cycle = None
+        frequency_cycle = None
+        burst_seen = 0
+        for index, sample in enumerate(samples):
+            cycle = handover_cycle(index)
             active = True
             sweep_now = False
-            if state == "search":
+            if state == "search" and entry_cycle is None:
                 period = 64 * (self.search_on + self.search_off)
-                position = burst % period
+                position = (index // 8) % period
                 active = position < 64 * self.search_on
-                sweep_now = position == 0
-                burst += 1
-            search = [full_from is None or (accepted + j) // 4 < full_from for j in range(count)]
-            unit.run(chunk, burst_active=[active] * count, search_mode=search,
-                     sweep_next=[sweep_now] + [False] * (count - 1),
+                sweep_now = position == 0 and index % 8 == 0
+            elif state == "search" and cycle >= entry_cycle:
+                burst = (cycle - entry_cycle) // period_cycles
+                active = (cycle - entry_cycle) % period_cycles < on_cycles
+                sweep_now = burst != burst_seen
+                burst_seen = burst
+            if frequency_cycle is not None and cycle >= frequency_cycle:
+                unit.load_sweep()
+                frequency_cycle = None
+            search = True
+            for group, flag in modes:
+                if group <= accepted // 4:
+                    search = flag
+            unit.run([sample], burst_active=[active], search_mode=[search], sweep_next=[sweep_now],
                      sweep_step=self.sweep_step, sweep_bins=self.sweep_bins)
             if active:
-                accepted += count
+                accepted += 1
 
-            # symbols of this symbol time
+            # symbols of this sample, in the order they leave the demodulator
             while done < len(unit.soft):
                 pair = unit.soft[done]
                 locked = unit.lock_trace[done]
-                if locked and state == "search" and full_from is None:
-                    full_from = unit.symbol_groups[done] + FULL_FILTER_GROUPS
-                done += 1
                 if state != "search":
                     closed = len(backend.decoder.windows)
                     backend.symbol(pair)
-                    if len(backend.decoder.windows) > closed and trace_end == len(samples):
-                        trace.append((first + count, backend.decoder.windows[-1][0]))
-
-            # receiver state
-            if state == "search" and locked:
-                state = "locked"
-                backend.start()
-                states.append((first, state))
-            elif state == "locked" and not locked:
-                state = "drain"
-                drain = DRAIN_SYMBOLS
-                states.append((first, state))
-            elif state == "drain":
-                drain -= 1
-                if locked:
-                    state = "locked"
-                    states.append((first, state))
-                elif drain == 0:
-                    state = "search"
-                    burst = 0
-                    full_from = None
-                    backend.clear()
-                    states.append((first, state))
-                    trace_end = min(trace_end, first + count)
+                    if len(backend.decoder.windows) > closed:
+                        trace.append((index + 1, backend.decoder.windows[-1][0]))
+                if state == "search":
+                    if locked:
+                        state = "locked"
+                        backend.start()
+                        modes = [m for m in modes if m[0] <= unit.symbol_groups[done]]
+                        modes.append((unit.symbol_groups[done] + FULL_FILTER_GROUPS, False))
+                        states.append((index, state))
+                elif state == "locked":
+                    if not locked:
+                        state = "drain"
+                        drain = 0
+                        states.append((index, state))
+                else:
+                    drain += 1
+                    if drain == DRAIN_SYMBOLS:
+                        # the entry clear of the decoder shows as a growth of 0
+                        state = "search"
+                        backend.clear()
+                        trace.append((index + 1, 0))
+                        states.append((index, state))
+                        entry_cycle = unit.symbol_cycles[done] + ENTRY_FREQUENCY_CYCLES - 1
+                        burst_seen = 0
+                        frequency_cycle = unit.symbol_cycles[done] + ENTRY_FREQUENCY_CYCLES
+                        modes.append((unit.symbol_groups[done] + ENTRY_SEARCH_GROUPS, True))
+                        unit.entry_sweep(self.sweep_step, self.sweep_bins)
+                    elif locked:
+                        state = "locked"
+                        states.append((index, state))
+                done += 1
         result = backend.result(states, len(unit.soft))
         result["growth_trace"] = trace
-        result["growth_end"] = trace_end
+        result["growth_end"] = len(samples)
         return result
 
     def run_float(self, i_code, q_code):

@@ -4,7 +4,7 @@ SIGNOFF_FULL = build/signoff/full
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist own-signoff worst-paths rail-report
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
@@ -33,9 +33,14 @@ scan-shift:
 bist-netlist:
 	scripts/bist_netlist.sh $(FINAL_V)
 
-# All six run, one after another, and every verdict is printed before the
+# the bench on the RTL with a probe on every clock gate, which sign-off's
+# bench may not have since it reaches inside the design
+gate-probes:
+	scripts/gate_probes.sh
+
+# All run, one after another, and every verdict is printed before the
 # target fails on any of them.
-OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist
+OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
 
 own-signoff:
 	@failed=; \

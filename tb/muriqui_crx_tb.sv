@@ -129,6 +129,7 @@ module muriqui_crx_tb;
     if (growth_used) begin
       growth_finish();
     end
+    note($sformatf("%0d clock gate cells probed", gate_probes));
     $display("run %s ends at %0.3f ms", test_name, $realtime / 1.0e6);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -149,6 +150,24 @@ module muriqui_crx_tb;
     end else if (errors == MAX_ERRORS + 1) begin
       $display("BENCH FAIL: stopped after %0d failed checks in run %s", MAX_ERRORS, test_name);
       $finish;
+    end
+  endfunction
+
+  // Clock gate probes. tb/probes/gate_probe.sv binds a probe to every gate cell, which reports
+  // here. Sign-off's bench may not reach inside the design, so only the project's own check
+  // (make gate-probes, scripts/gate_probes.sh) compiles that file; in sign-off's runs, and in
+  // the gate-level ones where every cell is logic in one flat module, no probe is bound and the
+  // checks on the gated clocks are left out with a note.
+  int gate_probes = 0;
+  int demod_clock_edges = 0;
+  int demod_gates_seen = 0;
+  int gate_faults = 0;
+
+  function automatic void gate_fault(string path);
+    gate_faults++;
+    if (gate_faults <= 4) begin
+      fail($sformatf("clock gate %s: output rises %0.3f ns after clk and %0.3f ns after adc_clk rose", path,
+                     $realtime - clk_rise_ns, $realtime - adc_rise_ns));
     end
   endfunction
 
@@ -396,7 +415,8 @@ module muriqui_crx_tb;
   // The model gives the growth of every node window (1,024 symbols, about 205 us) for the
   // samples the chip takes from reset. NODE_GROWTH is polled about ten times a window, and
   // every new value must be the next window of the model. A window that repeats the value
-  // before it cannot be seen and is passed over.
+  // before it cannot be seen and is passed over. A return to search clears the decoder, and
+  // the model lists the 0 that NODE_GROWTH then reads as a window of its own.
   localparam int MAX_WINDOWS = 255;
   localparam int GROWTH_POLL_SAMPLES = 800;
   localparam int GROWTH_LATE_SAMPLES = 400;
@@ -1457,11 +1477,13 @@ module muriqui_crx_tb;
     end
     spi_read(REG_LOCK_LEVEL, level_off);
 
-    // Soft reset while searching
+    // Soft reset while searching. The model does not follow the chip through it, so the node
+    // growth trace ends here, after the return to search that the carrier gap caused.
     step = "soft reset in search";
     if (status[3:2] != 2'd0) begin
       note($sformatf("receiver state %0d, not search, at the soft reset", status[3:2]));
     end
+    growth_halt();
     soft_reset_on();
     expect_register(REG_STATUS, 16'h0000, 16'h0F0F);
     soft_reset_off();
@@ -1564,21 +1586,43 @@ module muriqui_crx_tb;
     logic [15:0] search_off;
     int held;
     int pauses;
+    int burst_edges;
+    int edges_after [PAUSE_READS];
 
     step = "search pauses";
     spi_read(REG_SEARCH_ON, search_on);
     spi_read(REG_SEARCH_OFF, search_off);
     spi_write(REG_SEARCH_ON, 16'h0001);
     spi_write(REG_SEARCH_OFF, 16'h0001);
+    if (gate_probes == 0) begin
+      note("no clock gate cell to probe, as in a flattened netlist: the demodulator clock is not checked in the pauses");
+    end else if (demod_gates_seen != 1) begin
+      fail($sformatf("%0d of %0d clock gate probes found the demodulator's gate u_demod.u_gate_unit, expected 1",
+                     demod_gates_seen, gate_probes));
+    end
     spi_read(REG_AGC_GAIN, gain_before);
+    edges_after[0] = demod_clock_edges;
     held = 0;
     pauses = 0;
+    burst_edges = 0;
     for (int read = 1; read < PAUSE_READS; read++) begin
       spi_read(REG_AGC_GAIN, gain);
+      edges_after[read] = demod_clock_edges;
+      if (gain != gain_before) begin
+        burst_edges += edges_after[read] - edges_after[read - 1];
+      end
       if (gain == gain_before) begin
         held++;
+        // Three equal reads: no burst ran from the value taken by the first read to the value
+        // taken by the third, about 0.8 us after the third read starts. The demodulator clock
+        // therefore stands still through the second read, once the 63 cycles after the burst are
+        // over, which end long before the first read does.
         if (held == 2) begin
           pauses++;
+          if (edges_after[read - 1] != edges_after[read - 2]) begin
+            fail($sformatf("demodulator clock runs %0d cycles during a read in a search pause",
+                           edges_after[read - 1] - edges_after[read - 2]));
+          end
         end
         if (held == PAUSE_HOLD_MAX + 1) begin
           fail($sformatf("AGC_GAIN holds at 0x%04h for %0d reads with one-unit bursts", gain, held + 1));
@@ -1588,7 +1632,11 @@ module muriqui_crx_tb;
       end
       gain_before = gain;
     end
-    note($sformatf("%0d search pauses seen in %0d reads of AGC_GAIN", pauses, PAUSE_READS));
+    note($sformatf("%0d search pauses seen in %0d reads of AGC_GAIN, demodulator clock %0d cycles over the reads that moved it",
+                   pauses, PAUSE_READS, burst_edges));
+    if (gate_probes > 0 && burst_edges == 0) begin
+      fail("the probe of the demodulator clock counts no cycle while AGC_GAIN moves");
+    end
     if (pauses < 2) begin
       fail($sformatf("%0d search pauses seen in %0d reads of AGC_GAIN, expected at least 2", pauses, PAUSE_READS));
     end
@@ -1646,12 +1694,19 @@ module muriqui_crx_tb;
     wait_cycles(400);
   endtask
 
-  // Clocks, with edges placed from absolute times so adc_clk stays exactly 3.5 clk periods
+  // Clocks, with edges placed from absolute times so adc_clk stays exactly 3.5 clk periods.
+  // The time of each rising edge is noted before the edge, for the clock gate probes.
+  real clk_rise_ns = -1.0;
+  real adc_rise_ns = -1.0;
+
   task automatic clock_core();
     longint unsigned half = 0;
     forever begin
       half++;
       wait_until(real'(half) * period_ns / 2.0);
+      if (!clk) begin
+        clk_rise_ns = $realtime;
+      end
       clk = ~clk;
     end
   endtask
@@ -1669,6 +1724,7 @@ module muriqui_crx_tb;
     forever begin
       rise_ns = ADC_PHASE_NS + real'(period_count) * adc_period_ns;
       wait_until(rise_ns);
+      adc_rise_ns = $realtime;
       adc_clk = 1'b1;
       wait_until(rise_ns + ADC_LAUNCH_NS);
       drive_sample();

@@ -60,10 +60,11 @@ I pulse of that symbol peaks. Carrier switching happens at exactly that sample.
 `growth.hex` is the node growth trace: the metric growth of every 1,024-bit node
 window that the model receiver closes, which the chip reports in `NODE_GROWTH`.
 Line 0 holds the number of windows in its low 16 bits and, in the sample field,
-the sample at which the trace ends. That is the model's first return to search,
-or the end of the case. Each following line holds one window, with the case
-sample at the end of the symbol time in which it closed and the growth that
-`NODE_GROWTH` then shows (a negative sum as 0).
+the sample at which the trace ends, the end of the case. Each following line
+holds one window, with the case sample after which it closed and the growth
+that `NODE_GROWTH` then shows (a negative sum as 0). A return to search clears
+the decoder and sets `NODE_GROWTH` to 0; the trace holds that 0 as a line of
+its own, at the sample after the last symbol of the drain.
 
 The trace holds only while the chip demodulates exactly the samples the model
 does. The testbench starts a case so that the first sample the chip takes after
@@ -166,15 +167,18 @@ used. `--node-limit` and `--search-off` set the registers of the same names,
 and `--float` and `--plain` swap in the floating-point demodulator and the
 plain Viterbi decoder of `model/receiver.py`.
 
-The model follows the chip bit for bit from reset up to its first return to
-search. It leaves the filter's search mode where the chip does, with the fourth
-group of four samples after the group whose symbol raised the carrier lock
-(`FULL_FILTER_GROUPS` in `model/receiver.py`). When we switched at the next
-symbol time instead, a few soft decisions changed and every node window
-differed from the chip by a few units. After a return to search the model's
-bursts no longer line up with the chip's. In `phases` the model
-misses one frame of channel 3 after a carrier gap and reports the case as
-failed, while the chip delivers all twelve frames.
+The model follows the chip bit for bit from reset through every loss of lock,
+drain, return to search and relock. It leaves the filter's search mode where
+the chip does, with the fourth group of four samples after the group whose
+symbol raised the carrier lock (`FULL_FILTER_GROUPS` in `model/receiver.py`).
+When we switched at the next symbol time instead, a few soft decisions changed
+and every node window differed from the chip by a few units. A return to
+search follows the first-burst rule of the specification on the chip's cycles
+(`SYMBOL_LATENCY`, `ENTRY_SEARCH_GROUPS` and `ENTRY_FREQUENCY_CYCLES`), which
+were read off the RTL and must be found again if the chip's path from the FIFO
+to the receiver state, or from the sweep to the filter and the NCO, changes.
+With a model that returned the filter to search mode one group early, the
+`phases` run fails at the first window after the first relock.
 
 `model/cases.py` runs the model receiver on every case it writes to get the
 node growth trace, which takes about half a minute for all cases.

@@ -44,7 +44,7 @@ for {set round 0} {$round < 4} {incr round} {
         set pad [$iterm getInst]
       }
     }
-    set cell_name port_hold_${corner}_${round}_[regsub -all {\W} $name _]
+    set cell_name port_hold_$::env(HOLD_MODE)_${corner}_${round}_[regsub -all {\W} $name _]
     set delay [odb::dbInst_create $block $delay_master $cell_name]
     set net [odb::dbNet_create $block ${cell_name}_net]
 

@@ -175,14 +175,17 @@ $(ECO_ODB): $(FLOW_WORK)/eco.sum
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(ORFS_RESULTS)/5_route.sdc
 
 # GDS: final report and stream, then the kit's seal ring, our Activ fill
-# outside the cells (flow/activ_fill.py) and the kit's metal fill. Fill is
-# drawn in the GDS only, so the database and its extraction never see it.
-# The kit's Activ and GatPoly fill is left out (-rd no_activ), since it is
-# known to run for more than 27 minutes and 14 GB on a 3 mm die.
+# outside the cells (flow/activ_fill.py), our metal fill of Metal1 to Metal5
+# (flow/metal_fill.py) and the kit's fill of TopMetal1 and TopMetal2. Fill
+# is drawn in the GDS only, so the database and its extraction never see
+# it. The kit's Activ and GatPoly fill is left out (-rd no_activ), since it
+# is known to run for more than 27 minutes and 14 GB on a 3 mm die, and its
+# metal fill (-rd no_metal), which keeps 1.5 to 2 um from every wire and
+# left Metal2 to Metal5 under 25% in some 800 um windows (run 011).
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
-$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/grid_trim.tcl flow/activ_fill.py
+$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/grid_trim.tcl flow/activ_fill.py flow/metal_fill.py
 $(FLOW_WORK)/finishing.sum: $(ECO_ODB)
 
 $(FINAL_GDS): $(FLOW_WORK)/finishing.sum
@@ -191,8 +194,9 @@ $(FINAL_GDS): $(FLOW_WORK)/finishing.sum
 	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd input=$(ORFS_RESULTS)/6_1_merged.gds -rd output=$(ORFS_RESULTS)/6_2_sealed.gds
 	$(PYTHON_EXE) flow/activ_fill.py $(ORFS_RESULTS)/6_2_sealed.gds $(ORFS_RESULTS)/6_3_activ.gds
-	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ \
-	  $(ORFS_RESULTS)/6_3_activ.gds
+	$(PYTHON_EXE) flow/metal_fill.py --threads 4 $(ORFS_RESULTS)/6_3_activ.gds $(ORFS_RESULTS)/6_4_metal.gds
+	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
+	  $(ORFS_RESULTS)/6_4_metal.gds
 
 # small picture of the routed chip for runs/
 route-picture: runs/routed.png

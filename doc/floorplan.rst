@@ -564,11 +564,51 @@ GDS in its top cell:
   cells and fill cells, and no device layer may cover a cell. On the routed
   chip of run 007 this gave 37.7% Activ over the die (minimum 35%). On a
   stream of the tree alone the kit's own 3.4 um pattern reached 34.6%;
-- the kit's metal fill (`filler.py -rd no_activ`), Metal1 to TopMetal2.
+- our metal fill (`flow/metal_fill.py`) on Metal1 to Metal5, and the
+  kit's fill on TopMetal1 and TopMetal2 (`filler.py -rd no_activ
+  -rd no_metal`).
 
-GatPoly stays at 10.8% of the die against the kit's minimum of 15%
-(GFil.g), since the only free area is outside the cells. That needs more
-poly under the rows, which only decap cells would bring.
+`flow/activ_fill.py` also draws GatPoly fill outside the cells, which took
+GatPoly from 10.8% to 15.0% of the die in run 010 (GFil.g minimum 15%).
+
+Metal fill
+~~~~~~~~~~
+
+The kit's metal filler places 1 um and 4 um squares with 2 um between
+them, and among the routed cells it finds little room: in run 011 Metal2 to
+Metal5 stayed under the 25% that every 800 um window must reach (MFil.h),
+down to 13.4% on Metal2 over the core. `flow/metal_fill.py` fills with the
+layout rules' own distances (SG13G2 Layout Rules, section 5.18):
+rectangles of 1 to 2 um (MFil.a1, MFil.a2), 0.42 um apart (MFil.b) and
+0.42 um from the layer's metal (MFil.c), 1 um from TRANS (MFil.d), on the
+MetalN:filler datatype and connected to nothing. On Metal4 and Metal5,
+which carry the long wires, fill keeps 1 um from the metal instead (see
+below). Fill stays inside the seal ring and off the nofill, slit,
+NoMetFiller and IND layers, and keeps out of the SRAM, pad and bond pad
+outlines on the layers that they draw. KLayout's fill_region places 2 x 2,
+1 x 2, 2 x 1 and 1 x 1 um rectangles into the remaining room, largest
+first. Each 100 um block of the die whose metal covers less than 40% takes
+as many, spread evenly, as bring it to 40%, so that every window reaches
+the minimum and no layer passes the global maximum of 60% (Mn.k). The
+script then checks its output and stops if a fill shape touches or comes
+within its distance of a wire, breaks MFil.a1, MFil.a2 or MFil.b, lies off
+the 5 nm grid, or if a window or the die falls outside its density range.
+The check was seen to fail on a fill square laid across a Metal2 wire.
+
+On the stream of run 011 (`6_3_activ.gds`) it took 11.5 minutes and gave
+worst 800 um windows of 40.1% on Metal1, 29.7% on Metal2, 31.7% on Metal3,
+33.3% on Metal4 and 39.0% on Metal5, with 36.7% of Metal2 over the die.
+With 0.42 um on every layer, the kit's density deck and its Metal1,
+Metal(n) and Metal(n):filler tables found nothing in the filled copy.
+
+The fill is drawn in the GDS alone, and sign-off extracts parasitics from
+the database, so the timing it signs does not include the fill. By
+estimate, floating fill at 0.42 um adds 0.025 to 0.045 fF per um of wire
+where it lies alongside, which on the 894 um Metal4 net `bp_ready_core` of
+the worst setup path in run 011 (+0.070 ns at the slow corner) would be 90
+to 160 ps. Hence the 1 um on Metal4 and Metal5, where the side coupling to
+fill falls to under half of that; the worst windows there stay above 33%.
+The estimate at 1 um was not extracted.
 
 Checks and figures
 ------------------

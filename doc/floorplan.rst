@@ -539,9 +539,10 @@ buffers between a pad and its port:
 A cell sits at its pad, so that it never drives a long wire into a pad:
 the first try put it at the driver, and the slow edge into the pad cost
 the byte port 3.2 ns of setup at the slow corner. Plain fill cells
-(`sg13g2_fill_1` to `_8`, no decap cells, which can break M1.b) go in
-after detailed routing, because the antenna repair at its end cannot place
-its diodes among fill cells.
+(`sg13g2_fill_1` to `_8`) go in after detailed routing, because the
+antenna repair at its end cannot place its diodes among fill cells. The
+finishing stage then places the fill again with decap cells first (see
+Decoupling cells).
 
 `make eco` then runs `flow/eco.tcl` on the routed database, one check,
 mode and corner a session (setup in `func` at slow, hold in `func` at fast
@@ -570,6 +571,23 @@ GDS in its top cell:
 
 `flow/activ_fill.py` also draws GatPoly fill outside the cells, which took
 GatPoly from 10.8% to 15.0% of the die in run 010 (GFil.g minimum 15%).
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+Before run 012 the chip had no decoupling cells, since the kit's decap
+cells were thought to break M1.b next to other cells. They do not: every
+cell of the kit keeps its Metal1 at least 0.105 um from its left and right
+edges and the decap cells 0.13 um, and on run 011's routed chip the kit's
+Metal1 deck found no violation with 67,514 decap cells in the free sites,
+and sign-off's LVS passed with them (a trial on run 011's database). Fill
+goes in after the router, which never sees it, so `flow/decap.tcl` keeps a
+decap cell only where no routed signal Metal1 comes within 0.18 um of its
+own Metal1. The finishing stage (`flow/finish_pre.tcl`) removes the plain
+fill of the ECO passes and places `sg13g2_decap_8`, then `sg13g2_decap_4`,
+then the plain fill in what is left. On run 011's database this gave
+2,981 pF between VDD and VSS, where the chip had about 685 pF of its own
+(integration notes, section Supplies).
 
 Metal fill
 ~~~~~~~~~~

@@ -115,7 +115,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # finishing
 # Grid stripes that run over a pad strap of the other supply are cut back
 # before the final database is written.
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/grid_trim.tcl
+# The rows' fill is then placed again with decap cells first (flow/decap.tcl):
+# checked against the routed Metal1, they did not break M1.b after all, and
+# the plain fill of the routing stage above stays only for the ECO passes.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/finish_pre.tcl
 # Sign-off computes the static drop, fed at the supply pads. The flow's own
 # analysis would feed the grid over its top straps, so it is left out.
 export PWR_NETS_VOLTAGES =

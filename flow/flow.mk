@@ -185,7 +185,8 @@ $(ECO_ODB): $(FLOW_WORK)/eco.sum
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
-$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/grid_trim.tcl flow/activ_fill.py flow/metal_fill.py
+$(FLOW_WORK)/finishing.sum: SUM_INPUTS = $(ECO_ODB) flow/finish_pre.tcl flow/grid_trim.tcl flow/decap.tcl \
+                                        flow/activ_fill.py flow/metal_fill.py
 $(FLOW_WORK)/finishing.sum: $(ECO_ODB)
 
 $(FINAL_GDS): $(FLOW_WORK)/finishing.sum

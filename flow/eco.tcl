@@ -199,8 +199,6 @@ if {$::env(ECO_STEP) eq "check"} {
 }
 
 read_spef $::env(ECO_SPEF)
-# A net that a repair changes is estimated again; the others keep the SPEF.
-est::set_parasitics_src placement
 
 # Fillers make way for the new and resized cells and come back at the end.
 # Every other cell stays where it is.
@@ -219,9 +217,12 @@ if {$check eq "skew"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   puts "eco: [mend_electrical 3 sg13g2_buf_4] slew and capacitance misses left before routing"
 } elseif {$check eq "setup"} {
+  # The mend comes last: with the placement estimate as the timer's source
+  # for changed nets, repair_timing stopped in the incremental global route
+  # (GRT-0703, no segment at a pin position, run 012).
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  puts "eco: [mend_electrical 3 sg13g2_buf_4] slew and capacitance misses left before routing"
   repair_timing -setup -repair_tns 100 -verbose
+  puts "eco: [mend_electrical 3 sg13g2_buf_4] slew and capacitance misses left before routing"
 } else {
   repair_timing -hold -hold_margin $margin -verbose
 }

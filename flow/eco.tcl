@@ -81,6 +81,70 @@ proc next_size {cell} {
   return [lindex $best 1]
 }
 
+# Clock pins of registers and macros whose slew is over the limit, as a
+# dict pin -> slew. Sign-off holds clock pins to 150 ps at the typical
+# corner; run 012 left one at 204 ps, where a leaf buffer drove a long wire.
+proc clock_pin_slews {limit} {
+  set over [dict create]
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach name {A_CLK A_BIST_CLK} {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name == $name"]
+    }
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "eco: no slew at [get_full_name $pin]"
+    }
+    if {$slew > $limit} {
+      dict set over [get_full_name $pin] $slew
+    }
+  }
+  return $over
+}
+
+# Each clock buffer that drives a register clock pin of clock_pin_slews goes
+# one size up. Where it is already the largest, the slew comes from the
+# wire to a far register, which then gets a sg13g2_buf_8 of its own next to
+# it. SRAM clock pins are reported only: sign-off judges the registers'.
+proc mend_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set resized 0
+  set buffered 0
+  set done {}
+  dict for {pin slew} [clock_pin_slews $limit] {
+    if {[string match */A_CLK $pin] || [string match */A_BIST_CLK $pin]} {
+      puts [format "mend: SRAM clock pin %s at %.3f ns, not judged by sign-off, left" $pin $slew]
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+    if {$driver eq ""} {
+      error "eco: no driver of the clock pin $pin"
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set bigger [next_size $master]
+    if {$bigger ne "" && $name ni $done} {
+      lappend done $name
+      replace_cell $cell $bigger
+      puts [format "mend: clock pin %s at %.3f ns, %s %s -> %s" $pin $slew $name $master $bigger]
+      incr resized
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set made [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clock_slew_$buffered -net_name clock_slew_${buffered}_net]
+    puts [format "mend: clock pin %s at %.3f ns, %s (%s) has no larger size: %s next to it" \
+      $pin $slew $name $master [get_full_name $made]]
+    incr buffered
+  }
+  return [expr {$resized + $buffered}]
+}
+
 proc mend_electrical {rounds buffer_cell} {
   set block [ord::get_db_block]
   # Nets keep their SPEF; only nets named to estimate_parasitic_net are estimated.
@@ -169,7 +233,14 @@ if {$::env(ECO_STEP) eq "check"} {
   write_spef $::env(ECO_SPEF)
   read_spef $::env(ECO_SPEF)
   report_slack before
-  if {$check eq "skew"} {
+  if {$check eq "clockslew"} {
+    set over [clock_pin_slews 0.140]
+    set misses [dict size $over]
+    puts "eco before: $::env(ECO_MODE) $corner, $misses clock pins over 0.140 ns"
+    dict for {pin slew} $over {
+      puts [format "  %s %.3f ns" $pin $slew]
+    }
+  } elseif {$check eq "skew"} {
     # Early port registers move to the mean arrival of all registers of
     # clk, as sign-off measures them; 0.3 ns leaves room under its 0.5 ns.
     set mean [clk_mean_arrival]
@@ -211,7 +282,9 @@ foreach inst [$block getInsts] {
 
 source $::env(PROJECT_DIR)/flow/route_pre.tcl
 global_route -start_incremental
-if {$check eq "skew"} {
+if {$check eq "clockslew"} {
+  puts "eco: [mend_clock_slew 0.140] clock buffers resized or added"
+} elseif {$check eq "skew"} {
   balance_port_clocks port_skew 0.2
 } elseif {$check eq "design"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose

@@ -146,10 +146,14 @@ $(ROUTE_ODB): $(GRT_ODB)
 # every mode that times a path of its own: capture is the only one that
 # times scan_en. The design passes come last, at the slow corner and at the
 # typical one, where the SRAMs' input limit is tightest, so that no later
-# pass leaves a slew or capacitance miss behind. Their result is the flow's
-# 5_route, which the GDS stage reads.
+# pass leaves a slew or capacitance miss behind. The last three take up what
+# the design passes left in run 012: clock pins over 140 ps at the typical
+# corner (sign-off allows 150 ps), then setup and hold once more at the
+# corners that bind them. Their result is the flow's 5_route, which the GDS
+# stage reads.
 ECO_PASSES = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
-             hold:capture:fast hold:capture:slow setup:func:slow design:func:slow design:func:typ
+             hold:capture:fast hold:capture:slow setup:func:slow design:func:slow design:func:typ \
+             clockslew:func:typ setup:func:slow hold:func:fast
 
 $(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/port_clock.tcl flow/route_pre.tcl
 $(FLOW_WORK)/eco.sum: $(ROUTE_ODB)

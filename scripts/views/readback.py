@@ -244,10 +244,14 @@ def check_netlists_and_spef(arguments, view, record):
         cells = re.search(r"^\s*(\d+)\s+cells\s*$", handle.read(), re.M)
     if not cells:
         raise Failure(f"cannot read the cell count in {statistics}")
-    if int(cells.group(1)) != instances:
-        raise Failure(f"{pg}: {cells.group(1)} cells against {instances} in {netlist}")
+    # The decap cells, which have only supply pins, are in this netlist alone.
+    with open(pg) as handle:
+        decaps = len(re.findall(r"^\s*sg13g2_decap_\d+\s", handle.read(), re.M))
+    if int(cells.group(1)) != instances + decaps:
+        raise Failure(f"{pg}: {cells.group(1)} cells against {instances} in {netlist} and {decaps} decap cells")
     record("yosys hierarchy -check", pg,
-           f"{cells.group(1)} cells, as many as the plain netlist, every supply pin a port of its cell's LEF")
+           f"{cells.group(1)} cells, those of the plain netlist and {decaps} decap cells, "
+           f"every supply pin a port of its cell's LEF")
 
 
 def check_sdc(arguments, view, record):

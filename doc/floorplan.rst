@@ -337,6 +337,12 @@ Metal4's resistance for clock wires, gave:
      - 2.824 ns
      - 27.0 mW
 
+Routed and extracted (run 012, sign-off's slow-corner parasitics, `make
+clock-tree`), the insertion came to 3.601 ns at the ACS decision registers,
+0.1 ns over the cap: behind the decoder's two gates, a leaf `sg13g2_buf_4`
+took 0.474 ns on a slow edge from a long wire. The placement estimate had
+read 3.193 ns. The port registers met the 0.5 ns at every corner.
+
 `sg13g2_buf_8` above the leaves saves about 1.5 mW more of the
 demodulator's branch at full activity but costs 0.08 ns of insertion,
 which the cap cannot spare, since hold cells and ECO moves still come.

@@ -89,10 +89,14 @@ in a burst, so the core current steps by about 18 mA at every burst edge
 On-chip capacitance
 ~~~~~~~~~~~~~~~~~~~
 
-The chip has no decoupling cells. The flow fills the rows with plain fill
-cells, `sg13g2_fill_1` to `sg13g2_fill_8`, because the kit's decoupling
-cells can break the Metal1 rule M1.b (`flow/config.mk`), and the kit's
-netlist of the fill cells holds no transistor. The capacitance between
+Since run 012 the rows hold 69,050 decoupling cells (57,963
+`sg13g2_decap_8` and 11,087 `sg13g2_decap_4`, 3,048 pF), placed by the
+finishing stage before the plain fill (`flow/decap.tcl`); with them the
+on-chip capacitance is about 3,747 pF and the supply resonance about
+64 MHz, below the clock (estimate, `doc/power_run012.rst`). The estimate
+below is that of run 011, before the decoupling cells, when the rows held
+plain fill only and the kit's netlist of the fill cells holds no
+transistor. The capacitance between
 `VDD` and `VSS` is therefore what the circuits and the grid bring. We
 estimate it as Larsson does (Resonance and Damping in CMOS Circuits with
 On-Chip Decoupling Capacitance, P. Larsson, IEEE Transactions on Circuits
@@ -504,23 +508,24 @@ for each macro, `u_surv0` to `u_surv3`, `u_fbuf0`, `u_fbuf1`, `u_vcq0` to
 `stat_irq` when `IRQ_MASK` bit 5 is set. Done and the fail flags stay until
 the next run starts. Lowering `bist_en` returns the datapath to search with
 the memory contents undefined. The bench's `bist` run passed on the final
-netlist of run 011 (`make bist-netlist`).
+netlist of run 012 (`make bist-netlist`).
 
 Open items
 ----------
 
-From `signoff/pending` (run 011), each with its figure:
+From `signoff/pending` (run 012), each with its figure:
 
-- Hold in `capture`: -0.249 ns at the fast corner from `scan_en` to
-  `u_regfile.stat_lock` and its neighbours, after the ECO's skew pass.
-- Slew and capacitance: 69 pins over 2.507 ns at the slow corner, 6 SRAM
-  BIST pins over 0.476 ns at the typical corner, 5 pins over 300 fF.
-- Port skew of `clk`: 1.05 ns at the slow corner against 0.5 ns, and an
-  insertion delay of 3.974 ns against 3.5 ns (`make clock-tree`).
-- Metal density: Metal2 to Metal5 under 25% in 25 windows of 800 um over the
-  core.
+- Recovery of `rst_n` into 16 SPI registers: -0.273 ns at the slow corner.
+  The board releases `rst_n` as the interface specification says; the
+  miss is in the chip's own reset tree.
+- Output hold of `bp_chan[0]`: -0.0045 ns at the fast corner.
+- One register clock pin at 204 ps at the typical corner against 150 ps.
+- Two SRAM data pins 0.001 ns over their slew limit and one hold cell at
+  304 fF in `capture`.
+- Clock insertion 3.601 ns against 3.5 ns, and two short nets at the clock
+  root partly below Metal4 (`make clock-tree`).
 - Mutants: 25 of 30 caught (83%, bar 85%).
-- Idle power in carrier search: 15.6% of full load against 15%.
+- Idle power in carrier search: 16.3% of full load against 15%.
 
 From the verification plan (`doc/verification.rst`, Not covered): the bench
 does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,
@@ -528,8 +533,9 @@ does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,
 and does not aim at the two timed collisions of the interface
 specification.
 
-From this page: the chip has no decoupling cells, and the resonance
-estimate above puts the supply resonance near the clock with little
-damping; the supply noise has not been simulated. The power-up order of
+From this page: before run 012 the chip had no decoupling cells, and the
+resonance estimate above put the supply resonance near the clock with
+little damping; with run 012's decap cells the estimate moves it to about
+64 MHz (`doc/power_run012.rst`). The supply noise has not been simulated. The power-up order of
 `VDD` and `IOVDD` has not been analysed; the kit documents read here give
 no rule for it.

@@ -18,3 +18,4 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 009,009-demodulator-pipeline-trial,MF_MULTS 5 (2e42422 with a trial change),place,0.032,0.000,0.032,0.048,,not run,1353227,2306,filter and Farrow look-ahead stages; not merged
 010,010-first-full-pass,MF_MULTS 5 (2e42422),signoff,-0.339,-0.446,-0.339,0.018,0 grt,167,1443922,2306,first GDS and whole signoff run; ECO timed at nominal capacitance; VDD-VSS short at pad straps
 011,011-eco-and-second-sign-off,MF_MULTS 5 (2e42422),signoff,0.070,0.000,0.070,-0.249,0 grt,25,1444940,2306,ECO at signoff's capacitance; grid trimmed and straps slit; hold miss in capture from the skew pass; metal density open
+012,012-clock-root-and-closure,MF_MULTS 5 (2e42422),signoff,-0.273,-2.685,-0.273,-0.005,0 grt,0,1426429,2306,gates at the clock root with repeater chains; buf_4 leaves; port registers at the mean; ECO mends slew by the SPEF; own metal fill and decap cells; recovery and clock-slew misses left

@@ -608,6 +608,10 @@ def main():
     parser.add_argument("--work", default="build/scr/rails", type=pathlib.Path)
     parser.add_argument("--corners", action="store_true", help="also the workload power at the slow and fast corners")
     arguments = parser.parse_args()
+    # Absolute paths, since the power sessions run with the work folder as
+    # their directory.
+    for name in ("signoff", "odb", "em", "figures", "work"):
+        setattr(arguments, name, getattr(arguments, name).resolve())
 
     signoff = arguments.signoff
     kit = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref"

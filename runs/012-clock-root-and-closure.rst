@@ -5,8 +5,9 @@ This run took the frozen RTL (commit 2e42422) from synthesis to sign-off
 again with the fixes that run 011's misses called for. Synthesis reran
 because a comment in the common part of `flow/config.mk` changed; the
 netlist's area and the die rule came out as before (711,435 um2 of cells,
-the rule's die 2,306 um). The flow is that of the commits from 5ff5800 to
-the one that records this run.
+the rule's die 2,306 um). The flow is that of commit a472e46, whose ECO
+has eleven passes; the commits after it add three ECO passes (section Added
+ECO passes).
 
 Clock tree
 ----------
@@ -196,8 +197,8 @@ global route (GRT-0703), so the mend of slew and capacitance now follows
 Sign-off of run 012
 -------------------
 
-The whole `signoff run` (commit 27c368f to 78ff65e's flow with ECO passes 1
-to 11, `build/signoff/full`, 45 minutes on 10 jobs, `--record`) ended in
+The whole `signoff run` (flow of commit a472e46, `build/signoff/full`, 45
+minutes on 10 jobs, `--record`) ended in
 SIGNOFF FAIL with 24 checks passed. DRC, the port skew of `clk` and hold in
 `capture` now pass; what failed under their pending rows was that the rows
 had nothing left to hold.

@@ -20,7 +20,7 @@ edge, and the standard cells, decap cells and fill between them.
 The design is **not signed off**. Run 012 took the frozen RTL from
 synthesis to a GDS with seal ring, our own metal fill and decap cells, and
 ran the whole `signoff run` on it in every mode at every corner (flow of
-commit 78ff65e with the ECO's first eleven passes, recorded in
+commit a472e46, whose ECO has eleven passes, recorded in
 `runs/signoff.csv` and `runs/012-clock-root-and-closure.rst`). It ended in
 SIGNOFF FAIL with 24 checks passed: DRC, LVS, routing, the port skew of
 `clk`, hold in `capture`, IR drop and power pass, and setup, slew and clock

@@ -89,11 +89,11 @@ in a burst, so the core current steps by about 18 mA at every burst edge
 On-chip capacitance
 ~~~~~~~~~~~~~~~~~~~
 
-Since run 012 the rows hold 69,050 decoupling cells (57,963
-`sg13g2_decap_8` and 11,087 `sg13g2_decap_4`, 3,048 pF), placed by the
+Since run 012 the rows hold decoupling cells (69,043 in run 013, about
+3,048 pF), placed by the
 finishing stage before the plain fill (`flow/decap.tcl`); with them the
 on-chip capacitance is about 3,747 pF and the supply resonance about
-64 MHz, below the clock (estimate, `doc/power_run012.rst`). The estimate
+64 MHz, below the clock (estimate, `doc/power_run013.rst`). The estimate
 below is that of run 011, before the decoupling cells, when the rows held
 plain fill only and the kit's netlist of the fill cells holds no
 transistor. The capacitance between
@@ -508,24 +508,19 @@ for each macro, `u_surv0` to `u_surv3`, `u_fbuf0`, `u_fbuf1`, `u_vcq0` to
 `stat_irq` when `IRQ_MASK` bit 5 is set. Done and the fail flags stay until
 the next run starts. Lowering `bist_en` returns the datapath to search with
 the memory contents undefined. The bench's `bist` run passed on the final
-netlist of run 012 (`make bist-netlist`).
+netlist of run 013 (`make bist-netlist`).
 
 Open items
 ----------
 
-From `signoff/pending` (run 012), each with its figure:
+From `signoff/pending` (run 013), each with its figure:
 
-- Recovery of `rst_n` into 16 SPI registers: -0.273 ns at the slow corner.
-  The board releases `rst_n` as the interface specification says; the
-  miss is in the chip's own reset tree.
-- Output hold of `bp_chan[0]`: -0.0045 ns at the fast corner.
-- One register clock pin at 204 ps at the typical corner against 150 ps.
-- Two SRAM data pins 0.001 ns over their slew limit and one hold cell at
-  304 fF in `capture`.
-- Clock insertion 3.601 ns against 3.5 ns, and two short nets at the clock
+- Output hold of `bp_chan[0]`: -0.0065 ns at the fast corner.
+- One hold cell at 304 fF in `capture` against 300 fF.
+- Clock insertion 3.599 ns against 3.5 ns, and two short nets at the clock
   root partly below Metal4 (`make clock-tree`).
 - Mutants: 25 of 30 caught (83%, bar 85%).
-- Idle power in carrier search: 16.3% of full load against 15%.
+- Idle power in carrier search: 16.4% of full load against 15%.
 
 From the verification plan (`doc/verification.rst`, Not covered): the bench
 does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,
@@ -536,6 +531,6 @@ specification.
 From this page: before run 012 the chip had no decoupling cells, and the
 resonance estimate above put the supply resonance near the clock with
 little damping; with run 012's decap cells the estimate moves it to about
-64 MHz (`doc/power_run012.rst`). The supply noise has not been simulated. The power-up order of
+64 MHz (`doc/power_run013.rst`). The supply noise has not been simulated. The power-up order of
 `VDD` and `IOVDD` has not been analysed; the kit documents read here give
 no rule for it.

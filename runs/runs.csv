@@ -19,3 +19,4 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 010,010-first-full-pass,MF_MULTS 5 (2e42422),signoff,-0.339,-0.446,-0.339,0.018,0 grt,167,1443922,2306,first GDS and whole signoff run; ECO timed at nominal capacitance; VDD-VSS short at pad straps
 011,011-eco-and-second-sign-off,MF_MULTS 5 (2e42422),signoff,0.070,0.000,0.070,-0.249,0 grt,25,1444940,2306,ECO at signoff's capacitance; grid trimmed and straps slit; hold miss in capture from the skew pass; metal density open
 012,012-clock-root-and-closure,MF_MULTS 5 (2e42422),signoff,-0.273,-2.685,-0.273,-0.005,0 grt,0,1426429,2306,gates at the clock root with repeater chains; buf_4 leaves; port registers at the mean; ECO mends slew by the SPEF; own metal fill and decap cells; recovery and clock-slew misses left
+013,013-added-eco-passes,MF_MULTS 5 (2e42422),signoff,0.107,0.000,0.107,-0.007,0 grt,0,1426492,2306,three ECO passes after the design passes (clock slew, setup, hold); recovery and clock-pin slew mended; output hold of bp_chan[0] and one 304 fF pin left; insertion 3.599 ns; idle 16.4%

@@ -10,7 +10,7 @@ chip is flat: 80 pads around one core with ten SRAM macros, at 140 MHz.
 
 ![Routed chip](runs/routed.png)
 
-The picture shows the routed chip of run 012: pad ring, the four survivor
+The picture shows the routed chip of run 013: pad ring, the four survivor
 banks in the south-west, the six 256 x 32 buffers and queues along the east
 edge, and the standard cells, decap cells and fill between them.
 `runs/placed.png` is the placed chip of run 008.
@@ -18,30 +18,32 @@ edge, and the standard cells, decap cells and fill between them.
 ## Status
 
 The design is **not signed off**. Run 012 took the frozen RTL from
-synthesis to a GDS with seal ring, our own metal fill and decap cells, and
-ran the whole `signoff run` on it in every mode at every corner (flow of
-commit a472e46, whose ECO has eleven passes, recorded in
-`runs/signoff.csv` and `runs/012-clock-root-and-closure.rst`). It ended in
-SIGNOFF FAIL with 24 checks passed: DRC, LVS, routing, the port skew of
-`clk`, hold in `capture`, IR drop and power pass, and setup, slew and clock
-slew keep the small misses listed in `signoff/pending`. The flow of the
-latest commit adds three ECO passes that mend the recovery and clock-slew
-misses in their own view; its GDS and sign-off have not been run.
+synthesis to a GDS with seal ring, our own metal fill and decap cells
+(flow of commit a472e46), and run 013 added three ECO passes to it (flow of
+commit 9259874) and ran the whole `signoff run` again in every mode at
+every corner (recorded in `runs/signoff.csv`,
+`runs/012-clock-root-and-closure.rst` and `runs/013-added-eco-passes.rst`).
+DRC, LVS, routing, antenna, setup (+0.107 ns), the clocks (port skew and
+clock-pin slew), IR drop and power pass. With the pending rows of run 013,
+what remains is open, not failed:
 
-Open, with figures and causes in `signoff/pending`:
-
-- recovery of `rst_n` into 16 SPI registers, -0.273 ns at the slow corner;
-- output hold of `bp_chan[0]`, -0.0045 ns at the fast corner;
-- one register clock pin at 204 ps at the typical corner (limit 150 ps);
-- two SRAM data pins 0.001 ns over their slew limit, one hold cell 4 fF
-  over 300 fF in `capture`;
+- output hold of `bp_chan[0]`, -0.0065 ns at the fast corner;
+- one hold cell at 304 fF in `capture` against 300 fF;
 - mutants 25 of 30 against 26; two of the survivors are caught by our own
   clock gate probes, which the sign-off bench may not hold;
-- clock insertion 3.601 ns against 3.5 ns, and two short root nets partly
-  below Metal4 (our clock-tree check);
-- idle power 16.3% of full load against 15%, which needs a longer default
-  pause or more of the demodulator gated in search, both changes of the
-  frozen RTL and the specification.
+
+and two of our own scripts fail (listed in `signoff/pending` too):
+
+- clock insertion 3.599 ns against 3.5 ns, and two short nets at the clock
+  root partly below Metal4 (`make clock-tree`);
+- idle power 16.4% of full load against 15%, which needs a longer
+  default pause and more of the demodulator gated in search, both changes
+  of the frozen RTL and of the specification.
+
+The whole run of run 013 read the pending rows of run 012 and therefore
+ended in SIGNOFF FAIL on three rows that had nothing left to hold; the
+rerun of those three checks with the rewritten rows is
+`build/signoff/pending_check` (clocks PASS, slack and electrical OPEN).
 
 ### RTL freeze
 
@@ -56,36 +58,37 @@ made; the idle-power miss is the one that calls for one.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, `func` and `bist`, every corner, extracted | >= 0 | -0.273 ns at the slow corner (recovery of `rst_n`, 16 endpoints), open | run 012, `signoff run` (slack) |
-| hold, every mode and corner, extracted | >= 0 | -0.0045 ns at the fast corner (output `bp_chan[0]`), open; `capture` and `shift` met | run 012 (slack) |
-| slew and capacitance | Liberty's limits | 2 SRAM data pins at 0.596 ns against 0.5952 ns, 1 pin at 304 fF in `capture`, open (run 011: 69, 5 and 6) | run 012 (electrical) |
-| clock-pin slew at the typical corner | <= 150 ps | 204 ps at one register, open | run 012 (clocks) |
-| port registers of `clk` near the mean arrival | within 0.5 ns | met at every corner | run 012 (clocks) |
-| clock insertion delay | <= 3.5 ns from the pad | 3.601 ns at the ACS decision registers, open; trunk and chains on Metal4 and Metal5 at double width and spacing, the pad net `clk_core` included, but two short root nets | run 012, `make clock-tree` |
-| sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 012 (goals) |
-| die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 012 (goals) |
-| bench on the RTL | all pass | 16 of 16 | run 012 (bench) |
-| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 012 (gatesim) |
-| coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | run 012 (coverage), in CI |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 012 (mutants), signoff/pending |
-| equivalence, final against synthesized, and RTL | proved | passed | run 012 (equiv, rtl) |
-| clock-domain crossings | every crossing listed | 16 of 16 | run 012 (crossings) |
-| static IR drop | <= 1.6% at the workload's power | 0.31% (3.7 mV) | run 012 (ir) |
-| supply electromigration | < 60% of the LEF's DC limit at 1.25 x peak | worst 0.722 of the 60% share | run 012, `make em` |
-| workload power | figure | 50.75 mW (47.30 mW standard cells, clock 15.3 mW) at the typical corner, sustained window | run 012 (power) |
-| idle power in carrier search | <= 15% of full load | 16.3% (7.733 of 47.298 mW): 22.37 mW in a burst, 2.85 mW in a pause, open | run 012, `make idle-power` |
-| DRC | none | none (run 011: 25 metal density markers) | run 012 (drc) |
-| LVS | matches | matches, 22 of 22, with 69,050 decap cells | run 012 (lvs) |
-| memory BIST on the final netlist | passes | passes (bench run `test=bist` on `6_final.v`) | run 012, `make bist-netlist` |
-| scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 012, `make scan-shift` |
-| control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 012, `make xcheck` |
-| clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 012 session, `make gate-probes` |
-| cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,194 logic cells at `MF_MULTS` = 5 | run 012 (size), runs/mf_mults.rst |
-| floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 012, `make check-floorplan` |
+| setup, every mode and corner, extracted | >= 0 | met: +0.107 ns at the slow corner (run 012: -0.273 ns) | run 013, `signoff run` (slack) |
+| hold, every mode and corner, extracted | >= 0 | -0.0065 ns at the fast corner (output `bp_chan[0]`), open; `capture` and `shift` met | run 013 (slack) |
+| slew and capacitance | Liberty's limits | 1 pin at 304 fF in `capture`, open; no slew over (run 011: 69 pins, 5 over 300 fF, 6 SRAM BIST pins) | run 013 (electrical) |
+| clock-pin slew at the typical corner | <= 150 ps | 99 ps | run 013 (clocks) |
+| port registers of `clk` near the mean arrival | within 0.5 ns | met at every corner (run 011: 1.05 ns) | run 013 (clocks) |
+| clock insertion delay | <= 3.5 ns from the pad | 3.599 ns at the ACS decision registers, open (run 011: 3.974 ns); trunk and chains on Metal4 and Metal5 at double width and spacing, the pad net `clk_core` included, but two short root nets | run 013, `make clock-tree` |
+| sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 013 (goals) |
+| die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 013 (goals) |
+| bench on the RTL | all pass | 16 of 16 | run 013 (bench) |
+| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 013 (gatesim) |
+| coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | run 013 (coverage), in CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 013 (mutants), signoff/pending |
+| equivalence, final against synthesized, and RTL | proved | passed | run 013 (equiv, rtl) |
+| clock-domain crossings | every crossing listed | 16 of 16 | run 013 (crossings) |
+| static IR drop | <= 1.6% at the workload's power | 0.31% (3.7 mV) | run 013 (ir) |
+| supply electromigration | < 60% of the LEF's DC limit at 1.25 x peak | worst 0.722 of the 60% share | run 013, `make em` |
+| workload power | figure | 50.74 mW (47.28 mW standard cells, clock 15.29 mW) at the typical corner, sustained window (run 011: 56.29 mW) | run 013 (power) |
+| idle power in carrier search | <= 15% of full load | 16.4% (7.733 of 47.286 mW): 22.37 mW in a burst, 2.85 mW in a pause, open (run 011: 15.6% with the kit's Liberty in the burst) | run 013, `make idle-power` |
+| DRC | none | none (run 011: 25 metal density markers) | run 013 (drc) |
+| LVS | matches | matches, 22 of 22, with 69,043 decap cells | run 013 (lvs) |
+| memory BIST on the final netlist | passes | passes (bench run `test=bist` on `6_final.v`) | run 013, `make bist-netlist` |
+| scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 013, `make scan-shift` |
+| control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 013, `make xcheck` |
+| clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 013, `make gate-probes` |
+| hand-off views | each read back by its tool | all read back (`runs/013-views-readback.txt`) | run 013, `make views` |
+| cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,194 logic cells at `MF_MULTS` = 5 | run 013 (size), runs/mf_mults.rst |
+| floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 013, `make check-floorplan` |
 
 The chip is one flat level, so no separate flat-timing script is needed.
 The worst setup and hold path of each mode and corner stand in
-`runs/012-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
+`runs/013-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
 holds the run's main figures as `signoff run --record` wrote them. Figures
 that rest on SRAM power come from its typical-only power tables in every
 corner, and are estimates.
@@ -137,8 +140,8 @@ scripts are described in Own sign-off scripts.
   derived budgets.
 - `doc/verification.rst`: the bench's runs, coverage and mutants.
 - `doc/power.rst`: power per rail, static drop maps, electromigration and
-  idle power, with the workloads behind them; `doc/power_run012.rst` holds
-  run 012's tables (`make rail-report`).
+  idle power, with the workloads behind them; `doc/power_run013.rst` holds
+  run 013's tables (`make rail-report`).
 - `doc/integration.rst`: supplies, decoupling and the resonance estimate,
   clocks, resets, host timing, test access and what is open.
 - `doc/pinout.rst`: the 80 pads for the board, generated from the final

@@ -109,6 +109,9 @@ foreach gate $gates {
 
 # The trunk: the pad's buffer at the core edge, a chain to the root, and
 # there the root gates and the chain of the registers that take clk directly.
+# The chain's repeaters stop short of the root, where chain_loads puts the
+# root buffer. In run 013 the chain's last repeater stood at the root too,
+# 20 um before the root buffer, and added 0.13 ns to every clock pin.
 set pad_net [$pad getNet]
 lassign [$pad getAvgXY] found pad_x pad_y
 set edge_y [[$block getCoreArea] yMin]
@@ -122,12 +125,12 @@ foreach iterm [$pad_net getITerms] {
 set distance [expr {hypot($root_x - $pad_x, $root_y - $edge_y) / $dbu}]
 set hops [expr {max(1, int(ceil($distance / $chain_step)))}]
 set trunk $drive
-for {set hop 1} {$hop <= $hops} {incr hop} {
+for {set hop 1} {$hop < $hops} {incr hop} {
   set x [expr {$pad_x + ($root_x - $pad_x) * $hop / double($hops)}]
   set y [expr {$edge_y + ($root_y - $edge_y) * $hop / double($hops)}]
   set trunk [new_buffer $block $trunk u_pad_clk_trunk$hop $x $y]
 }
-incr buffers [expr {$hops + 1}]
+incr buffers $hops
 foreach iterm [$drive getITerms] {
   if {[$iterm isInputSignal] && ![string match u_pad_clk_trunk* [[$iterm getInst] getName]]} {
     $iterm disconnect

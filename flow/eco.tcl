@@ -34,6 +34,7 @@ if {$check in {setup hold}} {
 }
 
 source $::env(PROJECT_DIR)/flow/port_clock.tcl
+source $::env(PROJECT_DIR)/flow/port_hold.tcl
 
 # The fanout count crashes OpenSTA here (CheckFanouts, signal 11), so only
 # slew and capacitance decide whether the pass repairs.
@@ -81,18 +82,14 @@ proc next_size {cell} {
   return [lindex $best 1]
 }
 
-# Clock pins of registers and macros whose slew is over the limit, as a
-# dict pin -> slew. Sign-off holds clock pins to 150 ps at the typical
-# corner; run 012 left one at 204 ps, where a leaf buffer drove a long wire.
+# Register clock pins whose slew is over the limit, as a dict pin -> slew.
+# Sign-off holds register clock pins to 150 ps at the typical corner; run
+# 012 left one at 204 ps, where a leaf buffer drove a long wire. SRAM clock
+# pins are not counted: sign-off does not judge them and the mend leaves
+# them, so with only those over, the pass would repair and route for nothing.
 proc clock_pin_slews {limit} {
   set over [dict create]
-  set pins [all_registers -clock_pins]
-  foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
-    foreach name {A_CLK A_BIST_CLK} {
-      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name == $name"]
-    }
-  }
-  foreach pin $pins {
+  foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
       error "eco: no slew at [get_full_name $pin]"
@@ -104,20 +101,18 @@ proc clock_pin_slews {limit} {
   return $over
 }
 
-# Each clock buffer that drives a register clock pin of clock_pin_slews goes
-# one size up. Where it is already the largest, the slew comes from the
-# wire to a far register, which then gets a sg13g2_buf_8 of its own next to
-# it. SRAM clock pins are reported only: sign-off judges the registers'.
+# Each clock buffer that drives a clock pin of clock_pin_slews goes one size
+# up. Where it is already the largest, the slew comes from the wire to a far
+# register, which then gets a sg13g2_buf_8 of its own next to it. Where one
+# buffer drives several slow pins, the first pin resizes it and each of the
+# others gets a sg13g2_buf_8 as well, since the new size is not timed
+# before the pass routes again.
 proc mend_clock_slew {limit} {
   set block [ord::get_db_block]
   set resized 0
   set buffered 0
   set done {}
   dict for {pin slew} [clock_pin_slews $limit] {
-    if {[string match */A_CLK $pin] || [string match */A_BIST_CLK $pin]} {
-      puts [format "mend: SRAM clock pin %s at %.3f ns, not judged by sign-off, left" $pin $slew]
-      continue
-    }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
     if {$driver eq ""} {
       error "eco: no driver of the clock pin $pin"
@@ -298,6 +293,15 @@ if {$check eq "clockslew"} {
   puts "eco: [mend_electrical 3 sg13g2_buf_4] slew and capacitance misses left before routing"
 } else {
   repair_timing -hold -hold_margin $margin -verbose
+  # Run 013 left bp_chan[0] at -0.0065 ns of output hold, at a register
+  # that drives its pad, where repair_timing puts no cell.
+  set late [late_hold_ports $margin]
+  foreach name $late {
+    pad_delay_cell $block $name port_hold_[file rootname [file tail $::env(ECO_OUTPUT)]]_[regsub -all {\W} $name _]
+  }
+  if {[llength $late]} {
+    puts "eco: delay cells at the pads of [join $late {, }]"
+  }
 }
 
 set changed {}

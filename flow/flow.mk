@@ -100,7 +100,7 @@ ECO_ODB   = $(ORFS_RESULTS)/5_route.odb
 FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
 
 CTS_INPUTS = $(PLACED_ODB) flow/cts_pre.tcl scripts/scan_stitch.tcl flow/cts_post.tcl flow/port_clock.tcl $(FLOW_SDC)
-GRT_INPUTS = $(CTS_ODB) flow/route_pre.tcl flow/hold.tcl
+GRT_INPUTS = $(CTS_ODB) flow/route_pre.tcl flow/hold.tcl flow/port_hold.tcl
 
 .PHONY: cts grt route eco gds route-picture
 cts: $(CTS_ODB)
@@ -144,18 +144,22 @@ $(ROUTE_ODB): $(GRT_ODB)
 # The skew pass delays the clock of port registers that are clocked early,
 # to the mean arrival of clk (flow/port_clock.tcl). Hold is repaired in
 # every mode that times a path of its own: capture is the only one that
-# times scan_en. The design passes come last, at the slow corner and at the
+# times scan_en. A hold pass also puts a delay cell at the pad of a port
+# that still misses (flow/port_hold.tcl). The design passes come last, at the slow corner and at the
 # typical one, where the SRAMs' input limit is tightest, so that no later
-# pass leaves a slew or capacitance miss behind. The last three take up what
+# pass leaves a slew or capacitance miss behind. Functional mode holds
+# scan_en by case analysis, so its design passes never see the nets behind
+# scan_en, where run 013 left a hold cell at 304 fF; one design pass in
+# capture sees them. The last three take up what
 # the design passes left in run 012: clock pins over 140 ps at the typical
 # corner (sign-off allows 150 ps), then setup and hold once more at the
 # corners that bind them. Their result is the flow's 5_route, which the GDS
 # stage reads.
 ECO_PASSES = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
              hold:capture:fast hold:capture:slow setup:func:slow design:func:slow design:func:typ \
-             clockslew:func:typ setup:func:slow hold:func:fast
+             design:capture:slow clockslew:func:typ setup:func:slow hold:func:fast
 
-$(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/port_clock.tcl flow/route_pre.tcl
+$(FLOW_WORK)/eco.sum: SUM_INPUTS = $(ROUTE_ODB) flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl
 $(FLOW_WORK)/eco.sum: $(ROUTE_ODB)
 
 $(ECO_ODB): $(FLOW_WORK)/eco.sum

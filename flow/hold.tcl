@@ -24,52 +24,15 @@ estimate_parasitics -global_routing
 puts [format "hold %s %s before: setup %.3f ns, hold %.3f ns (total %.3f ns)" $::env(HOLD_MODE) $corner \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
+source $::env(PROJECT_DIR)/flow/port_hold.tcl
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 for {set round 0} {$round < 4} {incr round} {
-  set late {}
-  foreach port [concat [all_outputs] [all_inputs -no_clocks]] {
-    # A port held by case analysis reads a slack of exactly 0.
-    set slack [get_property $port slack_min]
-    if {[string is double -strict $slack] && $slack != 0.0 && $slack < $::env(HOLD_SLACK_MARGIN)} {
-      lappend late [get_full_name $port]
-    }
-  }
+  set late [late_hold_ports $::env(HOLD_SLACK_MARGIN)]
   if {![llength $late]} break
   puts "hold: delay cells at the pads of [join $late {, }]"
   global_route -start_incremental
   foreach name $late {
-    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "pad" && [[$iterm getInst] isPad]} {
-        set pad [$iterm getInst]
-      }
-    }
-    set cell_name port_hold_$::env(HOLD_MODE)_${corner}_${round}_[regsub -all {\W} $name _]
-    set delay [odb::dbInst_create $block $delay_master $cell_name]
-    set net [odb::dbNet_create $block ${cell_name}_net]
-
-    # The cell sits at the pad, so that it drives only the pad or the wire
-    # that the pad drove, and never a long wire into the pad.
-    set core_pin [expr {[$pad findITerm c2p] ne "NULL" ? [$pad findITerm c2p] : [$pad findITerm p2c]}]
-    set pad_net [$core_pin getNet]
-    if {[$core_pin isInputSignal]} {
-      foreach iterm [$pad_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-      [$delay findITerm A] connect $net
-      [$delay findITerm X] connect $pad_net
-    } else {
-      $core_pin disconnect
-      $core_pin connect $net
-      [$delay findITerm A] connect $net
-      [$delay findITerm X] connect $pad_net
-    }
-    lassign [$core_pin getAvgXY] found x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+    pad_delay_cell $block $name port_hold_$::env(HOLD_MODE)_${corner}_${round}_[regsub -all {\W} $name _]
   }
   global_connect
   detailed_placement

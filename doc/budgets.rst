@@ -394,7 +394,9 @@ activity, which is the number of registers a unit clocks times the share of
 140 MHz. Full load is the locked receiver at 5 Msym/s. Search runs in bursts
 of 32 on and 96 off (in units of 64 symbol times), so the demodulator clock
 runs a quarter of the time, and the decoder, framer, queues and byte port
-are gated off.
+are gated off. This estimate was made at that first default; the default
+pause is now 160 units, a duty of one sixth (Muriqui-CRX specification,
+Receiver states and search).
 
 The register counts are flip-flop bits counted with Yosys in the present
 RTL, grouped by the clock gate that drives them. The duty of each gate is

@@ -167,8 +167,11 @@ Specification
      - serious
      - Search runs in bursts of `SEARCH_ON` followed by `SEARCH_OFF` with
        the demodulator gated, one quarter duty by default (Muriqui-CRX
-       specification, Receiver states and search).
-     - idle-power script, not yet run. The estimate in Muriqui-CRX
+       specification, Receiver states and search). The idle-power script
+       later gave 16.4% at that duty with the clock tree rebuilt (run
+       013), and the default pause went from 96 to 160 units, a duty of
+       one sixth.
+     - idle-power script (`make idle-power`). The estimate in Muriqui-CRX
        budgets, Idle power in search, is still 23%, because of registers
        that are clocked in every state
    * - S4

@@ -251,7 +251,7 @@ writes. Addresses not listed read 0.
    * - 0x08
      - `AGC_GAIN`
      - RO
-     - 0x0000
+     - 0x8800
      - present digital gain
    * - 0x09
      - `CARRIER_FREQ`
@@ -280,7 +280,7 @@ writes. Addresses not listed read 0.
    * - 0x0D
      - `SEARCH_OFF`
      - RW
-     - 0x0060
+     - 0x00A0
      - pause between bursts in units of 64 symbol times; 0 for none
    * - 0x0E
      - `SWEEP`

@@ -120,7 +120,8 @@ with no carrier (section Receiver states and search). The script also
 breaks the middle window of the burst down by part of the clock tree of
 `clk` (the trunk, and the branch of each first gate below it), by the
 nearest gate above each clock cell, and by unit for registers and clock
-cells, and prints for comparison what a pause of 128 units would give.
+cells. It weights the windows by the default burst timing, 32 units of burst
+and 160 of pause.
 Its standard cells are timed with the Liberty that sign-off reads for its
 full-load figure, the flow platform's copy, so that both sides of the ratio
 come from one library. The demodulator's gate

@@ -444,10 +444,29 @@ From the entry on, bursts and pauses are counted in `clk` cycles, 1,792 a
 unit, and each later burst starts at the next bin. The node setting and the
 node window restart with the decoder, which the entry clears.
 
-Default burst timing is 32 on and 96 off (in units of 64 symbols), a duty of
-one quarter. `SEARCH_OFF` = 0 searches without a pause. The FIFO read side
-keeps running during a pause and discards the samples, so a pause never
-overflows the FIFO and each burst starts on fresh samples.
+Default burst timing is 32 on and 160 off (in units of 64 symbol times), a
+duty of one sixth: a burst of 0.410 ms, a pause of 2.048 ms and a search cycle
+of 192 units, 2.458 ms at 140 MHz. `SEARCH_OFF` = 0 searches without a pause.
+The FIFO read side keeps running during a pause and discards the samples, so a
+pause never overflows the FIFO and each burst starts on fresh samples.
+
+Acquisition time. Each burst takes the next bin of the sweep, so with the
+default five bins a carrier in one bin is visited by one burst in every five
+search cycles, 960 units or 12.288 ms apart. After the chip reset, the soft
+reset or the BIST hold the sweep starts at bin 0, and the bin in place k of
+the sweep order (k = 0 to 4) is reached k x 192 units after the entry, 9.830 ms
+after it for the last one. A carrier that appears during search just too
+late to lock in the burst of its bin waits for that bin's next burst, which
+starts at most 12.288 ms later. It must then lock within that burst, which
+bounds the lock time at 0.410 ms. The loops lock within about 200 symbol times
+(0.04 ms) for any offset up to 5 kHz (Muriqui-CRX demodulator description,
+Carrier loop), and in the model run of the nine stimulus cases (`python3
+model/receiver.py`) the lock came 375 to 1,399 samples (0.009 to 0.035 ms)
+after the first burst began. The worst-case acquisition time at the default
+timing is therefore 12.288 ms plus the lock time, about 12.3 ms, and at most
+12.698 ms when that burst locks. At the weakest signal a burst can miss a
+carrier in its bin (Muriqui-CRX verification, Relock at the weakest signal),
+and each miss adds up to another 12.288 ms.
 
 Idle power, which the requirements hold to 15% of full load, is the
 standard-cell power averaged over whole search cycles, each one burst and
@@ -457,7 +476,7 @@ workload. Since the chip does the same work in every burst and in every
 pause, the average is measured from three windows of such a run, on the
 final netlist with its extracted parasitics: the start of a burst, its
 middle and a pause, each weighted by the time it stands for (32 units of
-burst and 96 of pause at the default timing; `make idle-power`).
+burst and 160 of pause at the default timing; `make idle-power`).
 
 The reduced filter needs 14 cycles on its one multiplier, and four samples
 can arrive in 13 cycles when the FIFO's synchronizers add a cycle of jitter.

@@ -24,7 +24,7 @@ TAIL_FILL = 800
 # Every carrier gap ends inside the first search burst that follows it with the
 # default SEARCH_ON and SEARCH_OFF, as long as lock loss and the drain take
 # less than the gap. A longer gap would return the carrier in the search pause
-# of 6,144 symbol times, which is longer than the fill we send after it.
+# of 10,240 symbol times, which is longer than the fill we send after it.
 CARRIER_GAP = 1500
 
 # In the testbench's resets run the chip takes its first sample of traffic after

@@ -368,7 +368,7 @@ class Receiver:
     """
 
     def __init__(self, marker_tol=MARKER_TOL, node_limit=NODE_LIMIT, ready=True,
-                 search_on=0x20, search_off=0x60, sweep=0x0510, use_float=False, plain=False):
+                 search_on=0x20, search_off=0xA0, sweep=0x0510, use_float=False, plain=False):
         self.use_float = use_float or demod is None
         self.plain = plain or viterbi is None
         self.marker_tol = marker_tol
@@ -567,7 +567,7 @@ def main():
     parser.add_argument("--float", action="store_true", help="use the floating-point demodulator")
     parser.add_argument("--plain", action="store_true", help="use the plain Viterbi decoder")
     parser.add_argument("--node-limit", type=lambda text: int(text, 0), default=NODE_LIMIT, help="NODE_LIMIT")
-    parser.add_argument("--search-off", type=int, default=0x60, help="SEARCH_OFF in units of 64 symbol times")
+    parser.add_argument("--search-off", type=int, default=0xA0, help="SEARCH_OFF in units of 64 symbol times")
     args = parser.parse_args()
     names = args.names or sorted(n for n in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, n)))
     receiver = Receiver(node_limit=args.node_limit, search_off=args.search_off, use_float=args.float, plain=args.plain)

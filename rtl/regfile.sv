@@ -161,7 +161,7 @@ module regfile (
       node_hold  <= 1'b0;
       irq_mask   <= '0;
       search_on  <= 16'h0020;
-      search_off <= 16'h0060;
+      search_off <= 16'h00A0;
       sweep_step <= 8'h10;
       sweep_bins <= 4'h5;
       node_limit <= 16'h0B00;

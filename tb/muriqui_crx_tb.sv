@@ -900,7 +900,7 @@ module muriqui_crx_tb;
     expect_register(REG_DROPS, 16'h0000);
     expect_register(REG_NODE_GROWTH, 16'h0000);
     expect_register(REG_SEARCH_ON, 16'h0020);
-    expect_register(REG_SEARCH_OFF, 16'h0060);
+    expect_register(REG_SEARCH_OFF, 16'h00A0);
     expect_register(REG_SWEEP, 16'h0510);
     expect_register(REG_NODE_LIMIT, NODE_LIMIT_RESET);
     expect_register(REG_MARKER_TOL, 16'h0002);
@@ -1573,7 +1573,122 @@ module muriqui_crx_tb;
     check_counters(meta_value(2), meta_value(3), meta_value(4));
   endtask
 
-  // With no carrier the gain climbs through every burst and holds while the demodulator
+  // Default search timing from the reset, seen at the pins with no carrier. The specification
+  // starts the first burst at once after the reset and counts bursts and pauses in units of
+  // 1,792 clk cycles from there, so the first burst ends 32 units and the second starts 192
+  // units after rst_n rises. With noise only the gain climbs from 0x8800, settles near 0xE000
+  // to 0xE200 within the first burst and keeps moving by a few steps from read to read, and it
+  // holds while the demodulator is gated. AGC_GAIN is read back to back (3.3 us, about a quarter unit, a read)
+  // until it has held for six reads; the last change then lies between the start of the read
+  // before the one that first saw the last value and the end of that read. Through the pause
+  // it is read once a unit, and back to back again from two units before the second burst is
+  // due, and the first change lies between the two reads around it in the same way. A burst
+  // edge comes before the gain change that shows it, by the time a sample takes to reach the
+  // gain, at most SAMPLE_TO_GAIN_NS, so each bracket is widened by that much on its early side.
+  // The check fails unless each due time falls within its bracket, about 0.6 unit wide.
+  localparam int SEARCH_ON_RESET = 32;
+  localparam int SEARCH_OFF_RESET = 160;
+  localparam int UNIT_CYCLES = 1792;
+  localparam int TIMING_HOLD_READS = 6;
+  localparam real SAMPLE_TO_GAIN_NS = 1000.0;
+
+  task automatic check_search_timing();
+    logic [15:0] gain;
+    logic [15:0] gain_before;
+    real unit_ns;
+    real end_due_ns;
+    real start_due_ns;
+    real read_start_ns;
+    real before_start_ns;
+    real poll_ns;
+    real end_low_ns;
+    real end_high_ns;
+    real start_low_ns;
+    real start_high_ns;
+    int held;
+    int held_most;
+    int reads;
+    bit moved;
+
+    step = "default search timing";
+    unit_ns = real'(UNIT_CYCLES) * period_ns;
+    end_due_ns = release_ns + real'(SEARCH_ON_RESET) * unit_ns;
+    start_due_ns = end_due_ns + real'(SEARCH_OFF_RESET) * unit_ns;
+
+    // end of the first burst
+    before_start_ns = $realtime;
+    spi_read(REG_AGC_GAIN, gain_before);
+    end_low_ns = release_ns;
+    end_high_ns = $realtime;
+    held = 0;
+    held_most = 0;
+    reads = 1;
+    moved = 1'b0;
+    while (held < TIMING_HOLD_READS && $realtime < release_ns + 2.0 * real'(SEARCH_ON_RESET) * unit_ns) begin
+      read_start_ns = $realtime;
+      spi_read(REG_AGC_GAIN, gain);
+      reads++;
+      if (gain != gain_before) begin
+        moved = 1'b1;
+        held_most = held > held_most ? held : held_most;
+        held = 0;
+        end_low_ns = before_start_ns;
+        end_high_ns = $realtime;
+      end else begin
+        held++;
+      end
+      gain_before = gain;
+      before_start_ns = read_start_ns;
+    end
+    if (!moved) begin
+      fail($sformatf("AGC_GAIN holds at 0x%04h through %0d reads from the reset, no burst seen", gain_before, reads));
+      return;
+    end
+    if (held < TIMING_HOLD_READS) begin
+      fail($sformatf("AGC_GAIN still moves %0d units after the reset, the first burst does not end", 2 * SEARCH_ON_RESET));
+      return;
+    end
+
+    // start of the second burst
+    moved = 1'b0;
+    while (!moved && $realtime < start_due_ns + 2.0 * unit_ns) begin
+      poll_ns = $realtime;
+      spi_read(REG_AGC_GAIN, gain);
+      if (gain != gain_before) begin
+        moved = 1'b1;
+        start_low_ns = before_start_ns;
+        start_high_ns = $realtime;
+      end else if (poll_ns + unit_ns < start_due_ns - 2.0 * unit_ns) begin
+        wait_until(poll_ns + unit_ns);
+      end
+      before_start_ns = poll_ns;
+    end
+    note($sformatf("default search timing: first burst ends %0.2f to %0.2f units after the reset release, %0d due; %0d reads, longest run of one value before the end %0d reads",
+                   (end_low_ns - SAMPLE_TO_GAIN_NS - release_ns) / unit_ns, (end_high_ns - release_ns) / unit_ns,
+                   SEARCH_ON_RESET, reads, held_most + 1));
+    if (end_due_ns < end_low_ns - SAMPLE_TO_GAIN_NS || end_due_ns > end_high_ns) begin
+      fail($sformatf("first search burst after the reset ends %0.2f to %0.2f units after rst_n rises, %0d expected",
+                     (end_low_ns - SAMPLE_TO_GAIN_NS - release_ns) / unit_ns, (end_high_ns - release_ns) / unit_ns,
+                     SEARCH_ON_RESET));
+    end
+    if (!moved) begin
+      fail($sformatf("AGC_GAIN holds at 0x%04h for %0.1f units after the first burst, no second burst by %0d units after the reset",
+                     gain_before, ($realtime - end_high_ns) / unit_ns, SEARCH_ON_RESET + SEARCH_OFF_RESET + 2));
+      return;
+    end
+    note($sformatf("default search timing: second burst starts %0.2f to %0.2f units after the reset release, %0d due; pause %0.2f to %0.2f units",
+                   (start_low_ns - SAMPLE_TO_GAIN_NS - release_ns) / unit_ns, (start_high_ns - release_ns) / unit_ns,
+                   SEARCH_ON_RESET + SEARCH_OFF_RESET,
+                   (start_low_ns - SAMPLE_TO_GAIN_NS - end_high_ns) / unit_ns,
+                   (start_high_ns - end_low_ns + SAMPLE_TO_GAIN_NS) / unit_ns));
+    if (start_due_ns < start_low_ns - SAMPLE_TO_GAIN_NS || start_due_ns > start_high_ns) begin
+      fail($sformatf("second search burst starts %0.2f to %0.2f units after rst_n rises, %0d expected (a pause of %0d)",
+                     (start_low_ns - SAMPLE_TO_GAIN_NS - release_ns) / unit_ns, (start_high_ns - release_ns) / unit_ns,
+                     SEARCH_ON_RESET + SEARCH_OFF_RESET, SEARCH_OFF_RESET));
+    end
+  endtask
+
+  // With no carrier the gain moves through every burst and holds while the demodulator
   // is gated. A read takes 3.3 us and a burst or pause of one unit 12.8 us, so every pause
   // gives at least three equal reads in a row, and ten equal reads mean a missed burst.
   localparam int PAUSE_READS = 24;
@@ -1653,8 +1768,9 @@ module muriqui_crx_tb;
     end
     scoreboard_restart();
     ready_policy = READY_HIGH;
-    watchdog_ns = 3.0 * BIST_LIMIT_NS;
+    watchdog_ns = real'(SEARCH_ON_RESET + SEARCH_OFF_RESET + 8) * real'(UNIT_CYCLES) * period_ns + 3.0 * BIST_LIMIT_NS;
     power_up();
+    check_search_timing();
     check_search_pauses();
 
     // March C- with no carrier at the ADC

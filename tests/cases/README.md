@@ -155,7 +155,7 @@ default `SEARCH_ON` and `SEARCH_OFF` the receiver enters search after lock loss
 and the 512-symbol drain. As long as lock loss takes less than about 980
 symbols, its first burst of 2,048 symbol times is still running when the
 carrier returns. A gap of 3,000 symbols would return the carrier during the
-search pause of 6,144 symbol times, which is longer than the fill that follows.
+search pause of 10,240 symbol times, which is longer than the fill that follows.
 
 ## Reference receiver
 

@@ -60,7 +60,7 @@ proc electrical_violators {} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
       set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-      if {$net eq "" || [llength [[[ord::get_db_block] findNet [get_full_name $net]] getBTerms]]} continue
+      if {$net eq "" || [llength [[sta::sta_to_db_net $net] getBTerms]]} continue
       dict set found $pin [list $limit $value]
     } elseif {[regexp {VIOLATED} $line]} {
       error "mend: unparsed line: $line"
@@ -151,25 +151,26 @@ proc mend_electrical {rounds buffer_cell} {
     foreach pin [dict keys $violators] {
       set p [get_pins -quiet $pin]
       if {$p eq ""} continue ;# a port: the board's
-      set inst [$block findInst [get_full_name [get_cells -of_objects $p]]]
       set net [get_nets -quiet -of_objects $p]
       if {$net eq ""} continue
       set driver ""
       foreach q [get_pins -quiet -of_objects $net -filter "direction==output"] { set driver $q }
       if {$driver eq ""} continue
-      set dinst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
       # A net on a port faces the board: its load is the board's.
-      if {[$block findNet [get_full_name $net]] ne "NULL" && [llength [[$block findNet [get_full_name $net]] getBTerms]]} continue
+      if {[llength [[sta::sta_to_db_net $net] getBTerms]]} continue
       dict lappend nets [get_full_name $driver] $pin
     }
     set resized 0
     set buffered 0
     dict for {driver pins} $nets {
-      set dinst [$block findInst [file dirname $driver]]
+      # Names are looked up through the timer: the database's own lookup
+      # takes no escaped brackets, and found no driver in run 014.
+      set driver_cell [get_cells -of_objects [get_pins $driver]]
+      set dinst [sta::sta_to_db_inst $driver_cell]
       set master [[$dinst getMaster] getName]
       set bigger [expr {[[$dinst getMaster] isPad] || [[$dinst getMaster] isBlock] ? "" : [next_size $master]}]
       if {$bigger ne ""} {
-        replace_cell [get_cells [file dirname $driver]] $bigger
+        replace_cell $driver_cell $bigger
         puts "mend: $driver $master -> $bigger ([join $pins {, }])"
         incr resized
       } else {
@@ -186,7 +187,7 @@ proc mend_electrical {rounds buffer_cell} {
         set xs {}
         set ys {}
         foreach pin $places {
-          set iterm [$block findITerm $pin]
+          set iterm [sta::sta_to_db_pin [get_pins $pin]]
           lassign [$iterm getAvgXY] ok x y
           lappend xs $x
           lappend ys $y

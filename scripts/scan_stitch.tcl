@@ -118,9 +118,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [list $head [serpentine $band $column_width]]
 }
 
-# A synchronizer's first stage never ends a chain.
+# A synchronizer's first stage never ends a chain or a chain's head. The
+# last flop of a head feeds the lockup latch, which is no scan flop and so
+# takes it whatever scan_en is; in run 014 that gave u_adc_reset.stage1 a
+# second load. The nearest other flop moves to the end instead.
 proc is_first_stage {flop} {
   return [regexp {\.stage1\$} [[lindex $flop 0] getName]]
+}
+
+proc end_off_first_stage {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_first_stage [lindex $flops $index]]} {
+      return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    }
+  }
+  utl::error FLW 43 "a scan chain part of synchronizer first stages only"
 }
 
 set tech_db [ord::get_db]
@@ -133,11 +145,8 @@ set test_mode [pad_net $block u_pad_test_mode p2c]
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $chains $chain] head band
-  set order [concat $head $band]
-  while {[is_first_stage [lindex $order end]]} {
-    set last [lindex $order end]
-    set order [linsert [lrange $order 0 end-1] end-1 $last]
-  }
+  set head [end_off_first_stage $head]
+  set order [end_off_first_stage [concat $head $band]]
 
   # scan input from the adc_i pad, scan enable from the scan_en pad
   set previous [pad_net $block u_pad_adc_i_$chain p2c]

@@ -283,7 +283,10 @@ The clock-tree stage (`make cts`) runs three steps on the placed database:
   carries the clock to the middle of the gate's own registers and macros.
   The clk pad's buffer at the core edge starts the trunk, a chain of the
   same kind to the root, and the registers that take `clk` directly get a
-  chain of their own from there.
+  chain of their own from there. The trunk's repeaters stop short of the
+  root, whose buffer ends the chain: up to run 013 the last repeater stood
+  at the root as well, 20 um before the root buffer, which added a stage of
+  0.13 ns to every clock pin and a net too short to leave Metal3.
 - The tree builder then builds each branch from the end of its chain, with
   sink clusters of at most 8 (IHP's fanout limit binds the tree too),
   200 um between buffers, `sg13g2_buf_4` at the leaves, `sg13g2_buf_16`
@@ -342,6 +345,17 @@ clock-tree`), the insertion came to 3.601 ns at the ACS decision registers,
 0.1 ns over the cap: behind the decoder's two gates, a leaf `sg13g2_buf_4`
 took 0.474 ns on a slow edge from a long wire. The placement estimate had
 read 3.193 ns. The port registers met the 0.5 ns at every corner.
+
+That wire belonged to the tree buffer above the ACS decision registers,
+which sit in the channel between two survivor macro rows while the buffer
+stood in the channel above: the router took the net around the end of the
+macro row, 1,338 um of wire where the bounding box's half perimeter is
+507 um (run 013). In run 014 the trunk's repeater at the root was gone
+and the new placement kept the decision registers clear of such a detour;
+the insertion came to 3.154 ns at the register file's status registers,
+which the port clock balance delays to the mean (`make clock-tree`). The
+tree builder does not see the macros, so a detour of this kind can come
+back with another placement.
 
 `sg13g2_buf_8` above the leaves saves about 1.5 mW more of the
 demodulator's branch at full activity but costs 0.08 ns of insertion,
@@ -551,12 +565,18 @@ finishing stage then places the fill again with decap cells first (see
 Decoupling cells).
 
 `make eco` then runs `flow/eco.tcl` on the routed database, one check,
-mode and corner a session (setup in `func` at slow, hold in `func` at fast
-and in `shift` at both corners), with parasitics extracted from the
-routed wires. A pass with a miss removes the fill cells, repairs, moves
-only new and resized cells, routes the nets that it touched again and
-puts the fill cells back. A pass with nothing to repair copies the
-database. Its result is the flow's `5_route.odb`.
+mode and corner a session, with parasitics extracted from the routed wires
+(the list of passes and their order is `ECO_PASSES` in `flow/flow.mk`). A
+pass with a miss removes the fill cells, repairs, moves only new and
+resized cells, routes the nets that it touched again and puts the fill
+cells back. A pass with nothing to repair copies the database. Its result
+is the flow's `5_route.odb`. The hold passes end, like `flow/hold.tcl`,
+with a delay cell at the pad of every port still under the margin
+(`flow/port_hold.tcl`), since routing and the ECO's own moves can take a
+port that met at the routing stage below it (run 013 left `bp_chan[0]` at
+-0.0065 ns). Functional mode holds `scan_en` low by case analysis, so the
+nets behind it are judged for slew and capacitance only by one design pass
+in `capture` (run 013 left a hold cell there driving 304 fF).
 
 GDS
 ---

@@ -81,19 +81,21 @@ straps. Every supply pad must be bonded.
 
 The current of each core pad lies between 0.57 and 1.37 times the mean of
 its rail, at most 10.2 mA at the workload (`doc/power.rst`, section Static
-drop). In carrier search the standard cells draw 2.85 mW in a pause and 24.4 mW
-in a burst, so the core current steps by about 18 mA at every burst edge
-(after 409.6 us and 1,228.8 us with the default burst timing), and by about
-24 mA more when the receiver locks and the decoder and framer start.
+drop). In carrier search the standard cells draw 3.1 mW in a pause and 22.8 mW
+in a burst (run 014), so the core current steps by about 16 mA at every burst
+edge (after 409.6 us of burst and 2,048 us of pause with the default burst
+timing), and by about 24 mA more when the receiver locks and the decoder and
+framer start.
 
 On-chip capacitance
 ~~~~~~~~~~~~~~~~~~~
 
-Since run 012 the rows hold decoupling cells (69,043 in run 013, about
-3,048 pF), placed by the
+Since run 012 the rows hold decoupling cells (68,980 in run 014, about
+3,045 pF), placed by the
 finishing stage before the plain fill (`flow/decap.tcl`); with them the
 on-chip capacitance is about 3,747 pF and the supply resonance about
-64 MHz, below the clock (estimate, `doc/power_run013.rst`). The estimate
+64 MHz, below the clock, with a damping factor of 0.15 (estimate,
+`doc/power_run014.rst`). The estimate
 below is that of run 011, before the decoupling cells, when the rows held
 plain fill only and the kit's netlist of the fill cells holds no
 transistor. The capacitance between
@@ -483,10 +485,10 @@ tester holds it high except to test the clear; `adc_clk` and `spi_sclk` are
 not used. Every tester input is timed from 0 to 20 ns after the rising
 `clk` edge and every output is expected from 0 to 20 ns before it. All
 eight chains were flushed on the final netlist of run 011 (`make
-scan-shift`, 1,598 shifts). Open: hold of `scan_en` in `capture` misses by
-0.249 ns at the fast corner (to `u_regfile.stat_lock` and three neighbours);
-until it is repaired the tester changes `scan_en` at least 0.3 ns after the
-capture edge. No test pattern set has been generated or simulated.
+scan-shift`, 1,598 shifts), and again on that of run 014. Hold of `scan_en`
+in `capture` is met at both corners since run 012 (run 014: every mode and
+corner met in sign-off's slack check). No test pattern set has been
+generated or simulated.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -508,19 +510,29 @@ for each macro, `u_surv0` to `u_surv3`, `u_fbuf0`, `u_fbuf1`, `u_vcq0` to
 `stat_irq` when `IRQ_MASK` bit 5 is set. Done and the fail flags stay until
 the next run starts. Lowering `bist_en` returns the datapath to search with
 the memory contents undefined. The bench's `bist` run passed on the final
-netlist of run 013 (`make bist-netlist`).
+netlist of run 014 (`make bist-netlist`).
 
 Open items
 ----------
 
-From `signoff/pending` (run 013), each with its figure:
+From `signoff/pending` (run 014), each with its figure:
 
-- Output hold of `bp_chan[0]`: -0.0065 ns at the fast corner.
-- One hold cell at 304 fF in `capture` against 300 fF.
-- Clock insertion 3.599 ns against 3.5 ns, and two short nets at the clock
-  root partly below Metal4 (`make clock-tree`).
+- Clock-domain crossings: the scan stitch let the first stage of the
+  `adc_clk` reset synchronizer feed a lockup latch. The stitch is fixed and
+  awaits a run. The latch drives only a scan input, which the functional
+  modes do not select, so the reset still passes both stages; the latch is
+  an extra load on the first stage, which takes a little of its settling
+  time.
 - Mutants: 25 of 30 caught (83%, bar 85%).
-- Idle power in carrier search: 16.4% of full load against 15%.
+- The clock trunk: two short nets at the clock root have 35% and 17% of
+  their wire below Metal4 (`make clock-tree`). The insertion delay meets its
+  cap at 3.154 ns.
+- Electromigration: two Metal1 segments inside a cell's supply pin at 1.069
+  of the 60% share (`make em`); the grid, vias and pad connections are
+  under it.
+
+The chip is not signed off, and no `make signoff` has been run from a clean
+checkout of the present revision.
 
 From the verification plan (`doc/verification.rst`, Not covered): the bench
 does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,
@@ -531,6 +543,6 @@ specification.
 From this page: before run 012 the chip had no decoupling cells, and the
 resonance estimate above put the supply resonance near the clock with
 little damping; with run 012's decap cells the estimate moves it to about
-64 MHz (`doc/power_run013.rst`). The supply noise has not been simulated. The power-up order of
+64 MHz (`doc/power_run014.rst`). The supply noise has not been simulated. The power-up order of
 `VDD` and `IOVDD` has not been analysed; the kit documents read here give
 no rule for it.

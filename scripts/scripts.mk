@@ -56,7 +56,10 @@ worst-paths:
 	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_FULL)/timing
 
 # per-rail figures, drop maps and the resonance estimate (doc/power.rst), e.g. make rail-report RUN=012
+# The EM list is wanted whatever the verdict: a miss still ends with its worst
+# ratio, a check that cannot run does not.
 rail-report:
 	mkdir -p build/scr
-	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB) --worst 10000000 > build/scr/em_all.txt
+	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB) --worst 10000000 > build/scr/em_all.txt \
+	  || grep -q '^EM FAIL: worst ratio' build/scr/em_all.txt
 	$(PYTHON) scripts/rail_report.py $(SIGNOFF_FULL) --odb $(FINAL_ODB) --em build/scr/em_all.txt --run $(RUN) --corners

@@ -10,85 +10,90 @@ chip is flat: 80 pads around one core with ten SRAM macros, at 140 MHz.
 
 ![Routed chip](runs/routed.png)
 
-The picture shows the routed chip of run 013: pad ring, the four survivor
+The picture shows the routed chip of run 014: pad ring, the four survivor
 banks in the south-west, the six 256 x 32 buffers and queues along the east
 edge, and the standard cells, decap cells and fill between them.
 `runs/placed.png` is the placed chip of run 008.
 
 ## Status
 
-The design is **not signed off**. Run 012 took the frozen RTL from
-synthesis to a GDS with seal ring, our own metal fill and decap cells
-(flow of commit a472e46), and run 013 added three ECO passes to it (flow of
-commit 9259874) and ran the whole `signoff run` again in every mode at
-every corner (recorded in `runs/signoff.csv`,
-`runs/012-clock-root-and-closure.rst` and `runs/013-added-eco-passes.rst`).
-DRC, LVS, routing, antenna, setup (+0.107 ns), the clocks (port skew and
-clock-pin slew), IR drop and power pass. With the pending rows of run 013,
-what remains is open, not failed:
+The design is **not signed off**, and release 1.0 has not been made. Run
+014 took the RTL of commit 28e6130 (the longer default search pause) from
+synthesis to a GDS with seal ring, our own metal fill and decap cells, with
+the flow of commits ff8d2e1 and 93178bc, and ran the whole `signoff run
+--record` in every mode at every corner (`runs/signoff.csv`,
+`runs/014-longer-pause-and-trunk.rst`). It ended in SIGNOFF FAIL: 27 checks
+pass, DRC, LVS, setup (+0.196 ns), hold (+0.050 ns), slew and capacitance,
+the clocks, IR drop and power among them; crossings failed and mutants are
+open:
 
-- output hold of `bp_chan[0]`, -0.0065 ns at the fast corner;
-- one hold cell at 304 fF in `capture` against 300 fF;
+- crossings: the scan stitch let a reset synchronizer's first stage feed a
+  lockup latch (`u_adc_reset.stage1`, chain 1). The stitch is fixed at the
+  cause in commit cc0a84c, which has not been through the flow yet, so the
+  row is listed in `signoff/pending`;
 - mutants 25 of 30 against 26; two of the survivors are caught by our own
-  clock gate probes, which the sign-off bench may not hold;
+  clock gate probes, which the sign-off bench may not hold, and three change
+  nothing at the pins (listed).
 
-and two of our own scripts fail (listed in `signoff/pending` too):
+Two of our own scripts fail, also listed in `signoff/pending`:
 
-- clock insertion 3.599 ns against 3.5 ns, and two short nets at the clock
-  root partly below Metal4 (`make clock-tree`);
-- idle power 16.4% of full load against 15%, which needs a longer
-  default pause and more of the demodulator gated in search, both changes
-  of the frozen RTL and of the specification.
+- `make clock-tree`: the insertion delay now meets its cap (3.154 ns), but
+  the two nets from the root buffers to the root gates have 35% and 17% of
+  their wire below Metal4, against a tenth;
+- `make em`: two Metal1 segments inside a flop's supply pin beside the
+  macro `u_fbuf0` at 1.069 of the 60% share; every grid stripe, via and pad
+  connection is under it.
 
-The whole run of run 013 read the pending rows of run 012 and therefore
-ended in SIGNOFF FAIL on three rows that had nothing left to hold; the
-rerun of those three checks with the rewritten rows is
-`build/signoff/pending_check` (clocks PASS, slack and electrical OPEN).
+Idle power now passes at 13.5% of full load. No `make signoff` has been run
+from a clean checkout of this revision.
 
 ### RTL freeze
 
-The RTL is frozen at commit 2e42422 (`rtl/`, `design.json`), with
+The RTL was frozen at commit 2e42422 (`rtl/`, `design.json`), with
 `MF_MULTS` = 5, and so is the outline: a square die of 2,306 um, the
 die-area goal of the limits. The scan-inserted netlist has 803,200 um2 of
 standard cells (711,435 um2 before scan and 91,765 um2 for 6,322 scan
-flops) and 498,888 um2 of SRAMs, 52.0% of the core. No RTL change was
-made; the idle-power miss is the one that calls for one.
+flops) and 498,888 um2 of SRAMs, 52.0% of the core. One RTL change was made
+after the freeze, with the idle-power report of run 013 as its reason: the
+reset value of `SEARCH_OFF` went from 96 to 160 units (commit 28e6130,
+with its bench check and specification).
 
 ### Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode and corner, extracted | >= 0 | met: +0.107 ns at the slow corner (run 012: -0.273 ns) | run 013, `signoff run` (slack) |
-| hold, every mode and corner, extracted | >= 0 | -0.0065 ns at the fast corner (output `bp_chan[0]`), open; `capture` and `shift` met | run 013 (slack) |
-| slew and capacitance | Liberty's limits | 1 pin at 304 fF in `capture`, open; no slew over (run 011: 69 pins, 5 over 300 fF, 6 SRAM BIST pins) | run 013 (electrical) |
-| clock-pin slew at the typical corner | <= 150 ps | 99 ps | run 013 (clocks) |
-| port registers of `clk` near the mean arrival | within 0.5 ns | met at every corner (run 011: 1.05 ns) | run 013 (clocks) |
-| clock insertion delay | <= 3.5 ns from the pad | 3.599 ns at the ACS decision registers, open (run 011: 3.974 ns); trunk and chains on Metal4 and Metal5 at double width and spacing, the pad net `clk_core` included, but two short root nets | run 013, `make clock-tree` |
-| sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 013 (goals) |
-| die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 013 (goals) |
-| bench on the RTL | all pass | 16 of 16 | run 013 (bench) |
-| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 013 (gatesim) |
-| coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | run 013 (coverage), in CI |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 013 (mutants), signoff/pending |
-| equivalence, final against synthesized, and RTL | proved | passed | run 013 (equiv, rtl) |
-| clock-domain crossings | every crossing listed | 16 of 16 | run 013 (crossings) |
-| static IR drop | <= 1.6% at the workload's power | 0.31% (3.7 mV) | run 013 (ir) |
-| supply electromigration | < 60% of the LEF's DC limit at 1.25 x peak | worst 0.722 of the 60% share | run 013, `make em` |
-| workload power | figure | 50.74 mW (47.28 mW standard cells, clock 15.29 mW) at the typical corner, sustained window (run 011: 56.29 mW) | run 013 (power) |
-| idle power in carrier search | <= 15% of full load | 16.4% (7.733 of 47.286 mW): 22.37 mW in a burst, 2.85 mW in a pause, open (run 011: 15.6% with the kit's Liberty in the burst) | run 013, `make idle-power` |
-| DRC | none | none (run 011: 25 metal density markers) | run 013 (drc) |
-| LVS | matches | matches, 22 of 22, with 69,043 decap cells | run 013 (lvs) |
-| memory BIST on the final netlist | passes | passes (bench run `test=bist` on `6_final.v`) | run 013, `make bist-netlist` |
-| scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 013, `make scan-shift` |
-| control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 013, `make xcheck` |
-| clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 013, `make gate-probes` |
-| hand-off views | each read back by its tool | all read back (`runs/013-views-readback.txt`) | run 013, `make views` |
-| cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,194 logic cells at `MF_MULTS` = 5 | run 013 (size), runs/mf_mults.rst |
-| floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 013, `make check-floorplan` |
+| setup, every mode and corner, extracted | >= 0 | met: +0.196 ns at the slow corner (run 013: +0.107 ns) | run 014, `signoff run` (slack) |
+| hold, every mode and corner, extracted | >= 0 | met: +0.050 ns; output `bp_chan[0]` +0.087 ns at the fast corner (run 013: -0.0065 ns) | run 014 (slack) |
+| slew and capacitance | Liberty's limits | met, 37 of 37 items (run 013: 1 pin at 304 fF in `capture`) | run 014 (electrical) |
+| clock-pin slew at the typical corner | <= 150 ps | 99.5 ps | run 014 (clocks) |
+| port registers of `clk` near the mean arrival | within 0.5 ns | 0.397 ns at the slow corner, met at every corner | run 014 (clocks) |
+| clock insertion delay | <= 3.5 ns from the pad | 3.154 ns (run 013: 3.599 ns) | run 014, `make clock-tree` |
+| clock trunk | Metal4 and above, double width and spacing | double width and spacing on every trunk net; two root nets with 35% and 17% of their wire below Metal4 against a tenth, open | run 014, `make clock-tree` |
+| sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 014 (goals) |
+| die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 014 (goals) |
+| bench on the RTL | all pass | 16 of 16 | run 014 (bench) |
+| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 014 (gatesim) |
+| coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | run 014 (coverage), in CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 014 (mutants), signoff/pending |
+| equivalence, final against synthesized, and RTL | proved | passed | run 014 (equiv, rtl) |
+| clock-domain crossings | every crossing listed and checked | 15 of 16, `rst_n` into `u_adc_reset` fails (scan lockup latch), open | run 014 (crossings), signoff/pending |
+| static IR drop | <= 1.6% at the workload's power | 0.39% (4.66 mV) | run 014 (ir) |
+| supply electromigration | < 60% of the LEF's DC limit at 1.25 x peak | two Metal1 segments in a cell's supply pin at 1.069 of the 60% share, open; grid stripes, vias and pad connections under it (run 013: 0.722) | run 014, `make em` |
+| workload power | figure | 50.95 mW (47.49 mW standard cells, clock 15.52 mW) at the typical corner, sustained window | run 014 (power) |
+| idle power in carrier search | <= 15% of full load | 13.5% (6.399 of 47.492 mW): 22.78 mW in a burst, 3.12 mW in a pause, 32 and 160 units (run 013: 16.4% at 96 units) | run 014, `make idle-power` |
+| DRC | none | none | run 014 (drc) |
+| LVS | matches | matches, 22 of 22, with the decap cells | run 014 (lvs) |
+| memory BIST on the final netlist | passes | passes (bench run `test=bist` on `6_final.v`) | run 014, `make bist-netlist` |
+| scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 014, `make scan-shift` |
+| control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 014, `make xcheck` |
+| clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 014, `make gate-probes` |
+| hand-off views | each read back by its tool | all read back (`runs/014-views-readback.txt`) | run 014, `make views` |
+| cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,227 logic cells at `MF_MULTS` = 5 | run 014 (size), runs/mf_mults.rst |
+| floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 014, `make check-floorplan` |
 
 The chip is one flat level, so no separate flat-timing script is needed.
 The worst setup and hold path of each mode and corner stand in
-`runs/013-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
+`runs/014-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
 holds the run's main figures as `signoff run --record` wrote them. Figures
 that rest on SRAM power come from its typical-only power tables in every
 corner, and are estimates.
@@ -111,11 +116,12 @@ corner, and are estimates.
     make ci              # what continuous integration runs
 
 Continuous integration runs `.ci/run`, which calls `make ci`. The whole
-`make signoff` takes about four hours on 15 cores: 25 minutes to placement,
-10 for the tree, 15 for global routing, 27 for detailed routing, about 95
-minutes for the ECO passes, 25 for the GDS with our metal fill and 45 for
-the sign-off run (run 012). Our own
-scripts are described in Own sign-off scripts.
+`make signoff` takes about three and a half hours on 15 cores. In run 014:
+11 minutes to placement, 7 for the tree, 12 for global routing with its
+hold passes, 28 for detailed routing, 66 for the fifteen ECO passes,
+21 for the GDS with our metal fill and 48 for the sign-off run; our own
+scripts then take about 20 minutes more. Our own scripts are described in
+`doc/signoff_scripts.rst`.
 
 ## Tools
 
@@ -140,8 +146,8 @@ scripts are described in Own sign-off scripts.
   derived budgets.
 - `doc/verification.rst`: the bench's runs, coverage and mutants.
 - `doc/power.rst`: power per rail, static drop maps, electromigration and
-  idle power, with the workloads behind them; `doc/power_run013.rst` holds
-  run 013's tables (`make rail-report`).
+  idle power, with the workloads behind them; `doc/power_run014.rst` holds
+  run 014's tables (`make rail-report`).
 - `doc/integration.rst`: supplies, decoupling and the resonance estimate,
   clocks, resets, host timing, test access and what is open.
 - `doc/pinout.rst`: the 80 pads for the board, generated from the final

@@ -162,8 +162,14 @@ flow prevents it from coming back.
 in 0.26 um), inside the supply pin of a flop (`u_fbuf0.read_data[23]`) at
 the row boundary y = 774.9 um beside the macro `u_fbuf0`. The next item is at
 0.725, and every grid stripe, via and pad connection is below the share.
-Run 013 passed at 0.722 with its own placement. Why the solver carries that
-current through a cell's pin finger was not analysed.
+Run 013 passed at 0.722 with its own placement. In the ir check's current
+list the path leaves the `VDD` rail at (1846.01, 774.9) um, runs up into a
+node inside the flop's supply pin, down into one inside the pin of the tie
+cell below, and back to the rail at 1846.475 um, so the script takes the
+pin's 0.26 um as the width. In the database the rail there is one
+continuous 0.44 um Metal1 shape from 1,175.52 to 1,974.92 um, and 0.133 mA
+is far more than the two cells draw. Why the model sends the rail's current
+through the pins was not found, so the miss stays listed.
 
 `make idle-power` passed: 13.5% of full load (6.399 of 47.492 mW; run 013:
 16.4%). A burst draws 22.78 mW (the demodulator's registers 8.07 mW and its

@@ -145,15 +145,15 @@ $(ROUTE_ODB): $(GRT_ODB)
 # to the mean arrival of clk (flow/port_clock.tcl). Hold is repaired in
 # every mode that times a path of its own: capture is the only one that
 # times scan_en. A hold pass also puts a delay cell at the pad of a port
-# that still misses (flow/port_hold.tcl). The design passes come last, at the slow corner and at the
-# typical one, where the SRAMs' input limit is tightest, so that no later
-# pass leaves a slew or capacitance miss behind. Functional mode holds
-# scan_en by case analysis, so its design passes never see the nets behind
-# scan_en, where run 013 left a hold cell at 304 fF; one design pass in
-# capture sees them. The last three take up what
-# the design passes left in run 012: clock pins over 140 ps at the typical
-# corner (sign-off allows 150 ps), then setup and hold once more at the
-# corners that bind them. Their result is the flow's 5_route, which the GDS
+# that still misses (flow/port_hold.tcl). The design passes come last, at
+# the slow corner and at the typical one, where the SRAMs' input limit is
+# tightest, so that no later pass leaves a slew or capacitance miss behind.
+# Functional mode holds scan_en by case analysis, so its design passes
+# never see the nets behind scan_en, where run 013 left a hold cell at
+# 304 fF; one design pass in capture sees them. The last three take up
+# what the design passes left in run 012: clock pins over 140 ps at the
+# typical corner (sign-off allows 150 ps), then setup and hold once more at
+# the corners that bind them. Their result is the flow's 5_route, which the GDS
 # stage reads.
 ECO_PASSES = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
              hold:capture:fast hold:capture:slow setup:func:slow design:func:slow design:func:typ \

@@ -34,6 +34,8 @@ proc pad_delay_cell {block name cell_name} {
 
   set core_pin [expr {[$pad findITerm c2p] ne "NULL" ? [$pad findITerm c2p] : [$pad findITerm p2c]}]
   set pad_net [$core_pin getNet]
+  # The driver of the pad's core net moves to the new net, ahead of the cell:
+  # the core's driver for an output pad, the pad itself for an input pad.
   if {[$core_pin isInputSignal]} {
     foreach iterm [$pad_net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -41,14 +43,12 @@ proc pad_delay_cell {block name cell_name} {
         $iterm connect $net
       }
     }
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $pad_net
   } else {
     $core_pin disconnect
     $core_pin connect $net
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $pad_net
   }
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $pad_net
   lassign [$core_pin getAvgXY] found x y
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED

@@ -18,6 +18,7 @@ BIN_UM = 20.0
 SNAP_UM = 0.002
 PIN_REACH_UM = 1.0
 VIA_REACH_UM = 5.0
+DETOUR_STEPS = 4
 
 # Every box of each supply net, with the cut count and cut area of each via
 SHAPES_TCL = r"""
@@ -221,6 +222,82 @@ def segment_width(boxes, bins, start, end):
     return min(reach) if reach else None
 
 
+def axis_of(box):
+    """0 when the box runs along x, 1 when it runs along y."""
+    return 0 if box[2] - box[0] >= box[3] - box[1] else 1
+
+
+def rail_detour(boxes, bins, links, layer, start, end, width):
+    """The rail that carries a segment the solver routes through pin nodes.
+
+    The solver does not always join two nodes of a rail by a segment of the
+    rail. Between the rail's nodes at the two edges of a cell's supply pin it
+    can route the rail current off the rail into a node inside the pin stub
+    of the cell above, across to a node inside the pin stub of the cell
+    below, and back to the rail. A pin stub that leaves the rail on one side
+    only is a dead end: in the metal, that current flows along the rail
+    between the two rail nodes. Such a chain is recognised when both of its
+    ends lie inside one rail shape that is wider than the segment's own
+    metal, and every node between them lies off that rail, ties only two
+    segments of the same layer together and has no via. The rail is then
+    returned, and the chain is judged at the rail's width. A node inside a
+    stub that ends the chain, or has more segments or a via, is a place where
+    current enters or leaves the stub, so the narrow width stays.
+    """
+    candidates = [n for n in near(bins, start)
+                  if inside(start, boxes[n], PIN_REACH_UM) and inside(end, boxes[n], PIN_REACH_UM)]
+    for n in sorted(candidates, key=lambda n: -(boxes[n][3] - boxes[n][1] if axis_of(boxes[n]) == 0
+                                                  else boxes[n][2] - boxes[n][0])):
+        rail = boxes[n]
+        along = axis_of(rail)
+        if rail[3 - along] - rail[1 - along] <= width:
+            continue
+        ends = []
+        for node, came in ((start, end), (end, start)):
+            for _ in range(DETOUR_STEPS):
+                if inside(node, rail):
+                    break
+                others = links.get((layer, node), [])
+                if len(others) != 2 or any(other[0] != layer for other in others):
+                    break
+                following = [other[1] for other in others if other[1] != came]
+                if len(following) != 1:
+                    break
+                node, came = following[0], node
+            ends.append(node if inside(node, rail) else None)
+        if None in ends or abs(ends[0][along] - ends[1][along]) < SNAP_UM:
+            continue
+        return rail
+    return None
+
+
+def cut_current(rows, bins, layer, rail, start, end):
+    """Sum of the model currents that cross the rail's cut at a segment's middle.
+
+    Every segment of the layer that lies within the pin reach of the rail and
+    spans the cut is counted with its full magnitude, so opposite currents do
+    not cancel and the sum is not below the current in the metal at the cut.
+    """
+    along = axis_of(rail)
+    middle = [(start[0] + end[0]) / 2, (start[1] + end[1]) / 2]
+    found = set()
+    for edge in (rail[1 - along] - PIN_REACH_UM, rail[3 - along] + PIN_REACH_UM):
+        point = list(middle)
+        point[1 - along] = edge
+        found.update(near(bins, point))
+    total = 0.0
+    for n in sorted(found):
+        row_layer, one, other, amperes = rows[n]
+        if row_layer != layer:
+            continue
+        low, high = sorted((one[along], other[along]))
+        if not low < middle[along] < high:
+            continue
+        if all(inside(point, rail, PIN_REACH_UM) for point in (one, other)):
+            total += amperes
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ir", nargs="?", default="build/signoff/full/ir", type=pathlib.Path)
@@ -264,6 +341,10 @@ def main():
         wire_bins = {key: index(boxes, PIN_REACH_UM) for key, boxes in wires.items() if key[0] == net}
         via_bins = {key: index(entries, VIA_REACH_UM) for key, entries in vias.items() if key[0] == net}
         via_current = collections.defaultdict(float)
+
+        # all rows first, with the segments and vias that meet at each node
+        rows = []
+        links = collections.defaultdict(list)
         with open(path, newline="") as stream:
             reader = csv.reader(stream)
             if next(reader, None) != HEADER:
@@ -276,30 +357,48 @@ def main():
                     assert len(row) == 7
                 except (ValueError, IndexError, AssertionError):
                     fail(f"cannot run, unparsed line {number} of {path}: {','.join(row)}")
-                if row[0] == row[3]:
-                    key = (net, row[0])
-                    if row[0] not in limits or key not in wires:
-                        unmatched.append(f"{path.name}:{number}")
-                        continue
-                    width = segment_width(wires[key], wire_bins[key], start, end)
-                    if not width:
-                        unmatched.append(f"{path.name}:{number}")
-                        continue
-                    limit_ma = limits[row[0]][1] * width
-                    items.append((amperes * 1e3 * WORKLOAD_FACTOR / (LIMIT_SHARE * limit_ma),
-                                  f"{net} {row[0]} segment ({start[0]:g}, {start[1]:g})-({end[0]:g}, {end[1]:g}) "
-                                  f"{amperes * 1e3:.3g} mA in {width:g} um"))
-                    continue
-                # The solver puts each layer's nodes on its own grid, so the
-                # ends of a via row can lie a few um from the via itself.
-                key = (net, tuple(sorted((row[0], row[3]))))
-                candidates = [(distance(point, vias[key][n][0]), n) for point in (start, end)
-                              for n in near(via_bins.get(key, {}), point)]
-                found = min(candidates, default=(math.inf, None))
-                if found[0] > VIA_REACH_UM:
+                rows.append((number, row, start, end, amperes))
+                links[(row[0], start)].append((row[3], end))
+                links[(row[3], end)].append((row[0], start))
+        segments = [(row[0], start, end, amperes) for number, row, start, end, amperes in rows if row[0] == row[3]]
+        segment_bins = collections.defaultdict(list)
+        for n, (_, start, end, _) in enumerate(segments):
+            box = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
+            for i in range(int(box[0] // BIN_UM), int(box[2] // BIN_UM) + 1):
+                for j in range(int(box[1] // BIN_UM), int(box[3] // BIN_UM) + 1):
+                    segment_bins[(i, j)].append(n)
+
+        for number, row, start, end, amperes in rows:
+            if row[0] == row[3]:
+                key = (net, row[0])
+                if row[0] not in limits or key not in wires:
                     unmatched.append(f"{path.name}:{number}")
                     continue
-                via_current[(key, found[1])] += amperes
+                width = segment_width(wires[key], wire_bins[key], start, end)
+                if not width:
+                    unmatched.append(f"{path.name}:{number}")
+                    continue
+                note = ""
+                rail = rail_detour(wires[key], wire_bins[key], links, row[0], start, end, width)
+                if rail:
+                    width = rail[3 - axis_of(rail)] - rail[1 - axis_of(rail)]
+                    amperes = cut_current(segments, segment_bins, row[0], rail, start, end)
+                    note = " (rail cut across a pin-node detour)"
+                limit_ma = limits[row[0]][1] * width
+                items.append((amperes * 1e3 * WORKLOAD_FACTOR / (LIMIT_SHARE * limit_ma),
+                              f"{net} {row[0]} segment ({start[0]:g}, {start[1]:g})-({end[0]:g}, {end[1]:g}) "
+                              f"{amperes * 1e3:.3g} mA in {width:g} um{note}"))
+                continue
+            # The solver puts each layer's nodes on its own grid, so the
+            # ends of a via row can lie a few um from the via itself.
+            key = (net, tuple(sorted((row[0], row[3]))))
+            candidates = [(distance(point, vias[key][n][0]), n) for point in (start, end)
+                          for n in near(via_bins.get(key, {}), point)]
+            found = min(candidates, default=(math.inf, None))
+            if found[0] > VIA_REACH_UM:
+                unmatched.append(f"{path.name}:{number}")
+                continue
+            via_current[(key, found[1])] += amperes
 
         for (key, n), amperes in via_current.items():
             box, cut_layer, cuts, cut_area = vias[key][n]

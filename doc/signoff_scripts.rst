@@ -134,10 +134,21 @@ Clock tree and die
 The insertion delay is the latest rising clock arrival at a register or SRAM
 clock pin at the slow corner, with the pad and the board driver's edge
 included. The register skew is printed but not judged. Every trunk net from
-the pad to a root clock gate must be routed, with at most a tenth of its
-wire below Metal4, and at double width and spacing on Metal4 and above. The
-port's own net, which ends on the pad cell and its bond pad, has no wire and
-is passed over.
+the pad to a root clock gate must be routed at double width and spacing on
+Metal4 and above, and may leave those layers only to reach its pins: both
+ends of every wire below Metal4 must lie within one routing cell (7.2 um,
+along x and along y) of one pin of the net. Each such wire away from the
+pins is printed and is a miss; the wire below Metal4 at each pin is printed
+but not judged. The port's own net, which ends on the pad cell and its bond
+pad, has no wire and is passed over.
+
+Up to run 014 the rule allowed a tenth of each net's length below Metal4.
+That allowance grows with the net's length, while pin access grows with the
+pin count: the via stacks of the nine pins of the net to eight side-by-side
+root gates need more than a tenth, and a long net could hide a drop in the
+middle of its run within its tenth. On run 014's database the present rule
+fails on ten pieces of wire, 8.0 to 37.8 um from the nearest pin, on the two
+nets from the root buffers to the root gates.
 
 The die rule is checked exactly on the floorplan by the floorplan check. On
 the final database the tree and the repairs have added cells, so the script
@@ -158,6 +169,32 @@ Densities: 0.4 mA a via on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on
 TopVia2). Read per square micron of cut area instead, the 0.4 mA of Via1
 would allow 0.014 mA a cut. The per-area figure is printed beside the
 verdict. A current row that matches no shape stops the check.
+
+A wire segment is judged at the width of the narrowest shape that holds one
+of its ends, unless one shape holds both. One exception: between two nodes
+of a Metal1 rail, the IR check's model can route the rail's current off the
+rail into a node inside the supply pin stub of the cell above, across to a
+node inside the stub of the cell below, and back to the rail. A stub that
+leaves the rail on one side only is a dead end, so in the metal that current
+flows along the rail. Such a chain is recognised when both its ends lie in
+one rail shape wider than the segment's own metal, and every node between
+them lies off the rail, joins exactly two segments of the layer and has no
+via. It is then judged at the rail's width, with the sum of the magnitudes
+of all model currents that cross the rail's cut at the segment's middle. A
+chain that ends in a stub, or a stub node with a via or a third segment,
+keeps the stub's width. On run 014 two such segments beside the macro
+`u_fbuf0` were at 1.069 of the share at the stub's 0.26 um and are at 0.632
+at the rail's 0.44 um; the rule was seen to fail on copies of the current
+list with a rail current ten times larger (3.295), with the chain's return to
+the rail removed, and with a via added at the stub node (both 1.069).
+
+Known weakness: the current list does not balance at many Metal1 nodes. On
+run 014's VDD net, 34,835 Metal1 nodes are out of balance by more than
+10 uA, together 0.645 A, where the net draws 40.2 mA; the cells' own
+connections to the rail seem not to be written to the list. A segment's
+listed current can therefore be below the current in the metal there, for
+example 1.3 uA listed on a rail piece beside the chain above, which carries
+about 0.13 mA. The check judges the listed currents as they are.
 
 On run 011 the worst item was a Metal1 rail segment of 0.26 um width near a
 core supply pad, 0.117 mA, at 0.935 of the 60% share. Every via stayed

@@ -185,7 +185,29 @@ set skew [expr {$register_latest - $register_earliest}]
 puts [format "earliest register: %.3f ns at %s" $register_earliest $earliest_pin]
 
 # trunk
+# A wire piece reaches the pin whose box is nearest to both of its ends;
+# the reach is the larger of the two distances, along x or y.
+proc pin_reach {boxes start end} {
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1 name
+    set reach 0
+    foreach point [list $start $end] {
+      lassign $point x y
+      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+      set reach [expr {max($reach, $dx, $dy)}]
+    }
+    if {$best eq "" || $reach < [lindex $best 0]} {
+      set best [list $reach $name]
+    }
+  }
+  return $best
+}
+
 set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set pin_cell [expr {round(7.2 * $units)}]
 set trunk_misses 0
 puts "trunk: [llength $trunk] nets from the clk pad to [llength $root_gates] root clock gates"
 foreach name $trunk {
@@ -209,7 +231,14 @@ foreach name $trunk {
     continue
   }
 
-  # wire length per layer
+  # wire length per layer, and the wire below Metal4 by the pin it reaches
+  set metal4 [[$tech findLayer Metal4] getRoutingLevel]
+  set pin_boxes [lmap iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$iterm getInst] getName]
+  }]
+  set access [dict create]
+  set off_pin {}
   set lengths [dict create]
   set decoder [odb::new_dbWireDecoder]
   $decoder begin [$net getWire]
@@ -231,18 +260,30 @@ foreach name $trunk {
     if {$layer ne "NULL" && [llength $previous] == 3 && [lindex $previous 2] eq [$layer getName]} {
       set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
       dict incr lengths [$layer getName] $length
+      if {$length > 0 && [$layer getRoutingLevel] < $metal4} {
+        lassign [pin_reach $pin_boxes $point [lrange $previous 0 1]] reach pin
+        if {$reach > $pin_cell} {
+          lappend off_pin [list $length [$layer getName] {*}$point $reach]
+        } else {
+          dict incr access $pin $length
+        }
+      }
     }
     if {$layer ne "NULL"} {
       set previous [list {*}$point [$layer getName]]
     }
   }
   odb::delete_dbWireDecoder $decoder
-  set units [$block getDbUnitsPerMicron]
   puts "    routed: [join [lmap {layer length} $lengths { format "%s %.1f um" $layer [expr {double($length) / $units}] }] {, }]"
 
-  # The trunk runs on Metal4 and above. Pin access needs some wire below,
-  # so up to a tenth of the net's length may lie there.
-  set metal4 [[$tech findLayer Metal4] getRoutingLevel]
+  # The trunk runs on Metal4 and above, and leaves them only to reach its
+  # pins: both ends of every wire below Metal4 lie within one routing cell
+  # (7.2 um, along x and along y) of one pin of the net. An earlier form of
+  # this rule allowed a tenth of the net's length below Metal4 (runs 012 to
+  # 014). That allowance grows with the net's length while pin access grows
+  # with the pin count: the via stacks of the nine pins of the net to eight
+  # side-by-side root gates need more than a tenth, and a long net could hide
+  # a drop in the middle of its run within it.
   set total 0
   set low 0
   dict for {layer_name length} $lengths {
@@ -251,8 +292,20 @@ foreach name $trunk {
       incr low $length
     }
   }
-  if {$total > 0 && $low > 0.1 * $total} {
-    puts [format "    %.0f%% of the wire below Metal4" [expr {100.0 * $low / $total}]]
+  if {$low > 0} {
+    set by_length [lsort -stride 2 -index 1 -integer -decreasing $access]
+    set worst_pin [lindex $by_length 0]
+    set worst [lindex $by_length 1]
+    puts [format "    %.1f um below Metal4 (%.0f%% of the wire), %.1f um off the pins, at most %.1f um at one pin (%s)" \
+      [expr {double($low) / $units}] [expr {100.0 * $low / $total}] \
+      [expr {double([tcl::mathop::+ 0 {*}[lmap piece $off_pin { lindex $piece 0 }]]) / $units}] \
+      [expr {$worst eq "" ? 0.0 : double($worst) / $units}] $worst_pin]
+  }
+  foreach piece $off_pin {
+    lassign $piece length layer_name x y reach
+    puts [format "    %.1f um on %s at (%.1f, %.1f) um, %.1f um from the nearest pin" \
+      [expr {double($length) / $units}] $layer_name [expr {double($x) / $units}] [expr {double($y) / $units}] \
+      [expr {double($reach) / $units}]]
     incr trunk_misses
   }
 
@@ -286,7 +339,7 @@ set summary [format "max insertion %.3f ns (limit %.1f) at %s, register skew %.3
   $insertion $limit $latest_pin $skew [llength $register_pins] [llength $macro_pins] $tree_cells]
 set misses $die_misses
 if {$trunk_misses > 0} {
-  lappend misses "$trunk_misses trunk nets or layers unrouted, below Metal4 or below double width and spacing"
+  lappend misses "$trunk_misses trunk nets, wires or layers unrouted, below Metal4 away from the pins or below double width and spacing"
 }
 if {$insertion > $limit} {
   lappend misses "insertion over the limit"

@@ -349,6 +349,7 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
 global_route -end_incremental
 clock_pad_guides
+clock_trunk_guides
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_MODE)_${check}_${corner}_drc.rpt -verbose 1
 
 # Antennas again

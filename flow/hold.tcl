@@ -45,4 +45,5 @@ puts [format "hold %s %s after: setup %.3f ns, hold %.3f ns (total %.3f ns)" $::
 report_checks -path_delay min -group_path_count 5 -format end
 
 clock_pad_guides
+clock_trunk_guides
 write_db $::env(HOLD_OUTPUT)

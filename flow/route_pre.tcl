@@ -61,3 +61,90 @@ proc clock_pad_guides {} {
   }
   puts "clock pad guides: [$net getName] on Metal4 from the pad to [[$load getInst] getName]"
 }
+
+# The trunk from the clock pad to the root clock gates on Metal4 and above
+# The requirements put the trunk at double width and spacing on Metal4 and
+# above. With the clock layer range alone, the nets from the root buffers to
+# the root gates still ran on Metal2 and Metal3 between neighbouring gates'
+# pins, up to 13 um from the nearest pin, and u_pad_clk_chain0_net dropped to
+# them for 20 um in the middle of its run (run 014; 35% and 17% of their
+# wire). After each global route the trunk's guides are therefore replaced:
+# Metal4 and Metal5 over the routing cells of the net's pins' bounding box,
+# and Metal1 to Metal3 only in the routing cells under each pin. A trial on
+# run 014's routed database that allowed Metal1 to Metal3 in the cells
+# within 2 um of each pin removed the drops away from the pins, but the
+# cells of side-by-side gates then joined, and the router linked
+# neighbouring gates on Metal2 and Metal3 again.
+# The trunk is found as the clock tree script finds it: from the pad's core
+# net through buffers and inverters, every net on the way to a root gate.
+# The walk is written again here rather than shared, so that the check does
+# not share code with the flow it judges. The pad's own net keeps the guides
+# of clock_pad_guides.
+proc clock_trunk_nets {net} {
+  set trunk {}
+  set feeds_gate 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set feeds_gate 1
+    } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set below [clock_trunk_nets [$output getNet]]
+          if {[llength $below]} {
+            set feeds_gate 1
+            lappend trunk {*}$below
+          }
+        }
+      }
+    }
+  }
+  if {$feeds_gate} {
+    lappend trunk $net
+  }
+  return $trunk
+}
+
+proc clock_trunk_guides {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set pad_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+  set nets [lsearch -all -inline -not -exact [clock_trunk_nets $pad_net] $pad_net]
+  if {![llength $nets]} {
+    error "clock_trunk_guides: no net from [$pad_net getName] reaches a root clock gate"
+  }
+  # routing cells of 7.2 um, as the global router's guides show
+  set cell 7200
+  foreach net $nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 0 }]]
+    set y0 [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 2 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 3 }]]
+    set span [list [expr {($x0 / $cell) * $cell}] [expr {($y0 / $cell) * $cell}] \
+      [expr {($x1 / $cell + 1) * $cell}] [expr {($y1 / $cell + 1) * $cell}]]
+    $net clearGuides
+    foreach {layer via} {Metal4 Metal5 Metal5 Metal4} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect {*}$span] 0
+    }
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      set access [list [expr {($px0 / $cell) * $cell}] [expr {($py0 / $cell) * $cell}] \
+        [expr {($px1 / $cell + 1) * $cell}] [expr {($py1 / $cell + 1) * $cell}]]
+      foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+          [odb::new_Rect {*}$access] 0
+      }
+    }
+  }
+  puts "clock trunk guides: [join [lmap net $nets { $net getName }] {, }] on Metal4 and Metal5"
+}

@@ -77,9 +77,7 @@ proc clock_pad_guides {} {
 # neighbouring gates on Metal2 and Metal3 again.
 # The trunk is found as the clock tree script finds it: from the pad's core
 # net through buffers and inverters, every net on the way to a root gate.
-# The walk is written again here rather than shared, so that the check does
-# not share code with the flow it judges. The pad's own net keeps the guides
-# of clock_pad_guides.
+# The pad's own net keeps the guides of clock_pad_guides.
 proc clock_trunk_nets {net} {
   set trunk {}
   set feeds_gate 0

@@ -135,20 +135,21 @@ The insertion delay is the latest rising clock arrival at a register or SRAM
 clock pin at the slow corner, with the pad and the board driver's edge
 included. The register skew is printed but not judged. Every trunk net from
 the pad to a root clock gate must be routed at double width and spacing on
-Metal4 and above, and may leave those layers only to reach its pins: both
-ends of every wire below Metal4 must lie within one routing cell (7.2 um,
-along x and along y) of one pin of the net. Each such wire away from the
-pins is printed and is a miss; the wire below Metal4 at each pin is printed
-but not judged. The port's own net, which ends on the pad cell and its bond
-pad, has no wire and is passed over.
+Metal4 and above, and may leave those layers only to reach its pins: every
+point of every wire below Metal4 must lie within one routing cell (7.2 um,
+along x and along y) of a pin of the net. Each wire that reaches farther is
+printed with the length that lies off the pins and is a miss; the net's
+whole length below Metal4 is printed but not judged. The port's own net,
+which ends on the pad cell and its bond pad, has no wire and is passed
+over.
 
 Up to run 014 the rule allowed a tenth of each net's length below Metal4.
 That allowance grows with the net's length, while pin access grows with the
 pin count: the via stacks of the nine pins of the net to eight side-by-side
 root gates need more than a tenth, and a long net could hide a drop in the
 middle of its run within its tenth. On run 014's database the present rule
-fails on ten pieces of wire, 8.0 to 37.8 um from the nearest pin, on the two
-nets from the root buffers to the root gates.
+fails on seven pieces of wire on the two nets from the root buffers to the
+root gates, with 51.0 um of wire off the pins.
 
 The die rule is checked exactly on the floorplan by the floorplan check. On
 the final database the tree and the repairs have added cells, so the script

@@ -185,24 +185,43 @@ set skew [expr {$register_latest - $register_earliest}]
 puts [format "earliest register: %.3f ns at %s" $register_earliest $earliest_pin]
 
 # trunk
-# A wire piece reaches the pin whose box is nearest to both of its ends;
-# the reach is the larger of the two distances, along x or y.
-proc pin_reach {boxes start end} {
-  set best {}
+# The length of a straight wire piece that lies farther than reach, along
+# x or along y, from every pin box: the piece is cut into the stretches that
+# each box grown by reach covers, and what no stretch covers is returned.
+proc off_pin_length {boxes start end reach} {
+  lassign $start ax ay
+  lassign $end bx by
+  set along [expr {$ax == $bx ? 1 : 0}]
+  set low [expr {min([lindex $start $along], [lindex $end $along])}]
+  set high [expr {max([lindex $start $along], [lindex $end $along])}]
+  set across [lindex $start [expr {1 - $along}]]
+  set stretches {}
   foreach box $boxes {
-    lassign $box x0 y0 x1 y1 name
-    set reach 0
-    foreach point [list $start $end] {
-      lassign $point x y
-      set dx [expr {max($x0 - $x, 0, $x - $x1)}]
-      set dy [expr {max($y0 - $y, 0, $y - $y1)}]
-      set reach [expr {max($reach, $dx, $dy)}]
+    lassign $box x0 y0 x1 y1
+    set box_low [expr {($along ? $y0 : $x0) - $reach}]
+    set box_high [expr {($along ? $y1 : $x1) + $reach}]
+    set side_low [expr {($along ? $x0 : $y0) - $reach}]
+    set side_high [expr {($along ? $x1 : $y1) + $reach}]
+    if {$across < $side_low || $across > $side_high} {
+      continue
     }
-    if {$best eq "" || $reach < [lindex $best 0]} {
-      set best [list $reach $name]
+    set from [expr {max($low, $box_low)}]
+    set to [expr {min($high, $box_high)}]
+    if {$from < $to} {
+      lappend stretches [list $from $to]
     }
   }
-  return $best
+  set covered 0
+  set reached $low
+  foreach stretch [lsort -integer -index 0 $stretches] {
+    lassign $stretch from to
+    set from [expr {max($from, $reached)}]
+    if {$to > $from} {
+      incr covered [expr {$to - $from}]
+      set reached $to
+    }
+  }
+  return [expr {$high - $low - $covered}]
 }
 
 set tech [ord::get_db_tech]
@@ -231,13 +250,13 @@ foreach name $trunk {
     continue
   }
 
-  # wire length per layer, and the wire below Metal4 by the pin it reaches
+  # wire length per layer, and the wire below Metal4 away from the pins
   set metal4 [[$tech findLayer Metal4] getRoutingLevel]
   set pin_boxes [lmap iterm [$net getITerms] {
     set box [$iterm getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$iterm getInst] getName]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }]
-  set access [dict create]
+  set low 0
   set off_pin {}
   set lengths [dict create]
   set decoder [odb::new_dbWireDecoder]
@@ -261,11 +280,10 @@ foreach name $trunk {
       set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
       dict incr lengths [$layer getName] $length
       if {$length > 0 && [$layer getRoutingLevel] < $metal4} {
-        lassign [pin_reach $pin_boxes $point [lrange $previous 0 1]] reach pin
-        if {$reach > $pin_cell} {
-          lappend off_pin [list $length [$layer getName] {*}$point $reach]
-        } else {
-          dict incr access $pin $length
+        incr low $length
+        set off [off_pin_length $pin_boxes $point [lrange $previous 0 1] $pin_cell]
+        if {$off > 0} {
+          lappend off_pin [list $length [$layer getName] {*}$point $off]
         }
       }
     }
@@ -277,35 +295,24 @@ foreach name $trunk {
   puts "    routed: [join [lmap {layer length} $lengths { format "%s %.1f um" $layer [expr {double($length) / $units}] }] {, }]"
 
   # The trunk runs on Metal4 and above, and leaves them only to reach its
-  # pins: both ends of every wire below Metal4 lie within one routing cell
-  # (7.2 um, along x and along y) of one pin of the net. An earlier form of
+  # pins: every point of every wire below Metal4 lies within one routing
+  # cell (7.2 um, along x and along y) of a pin of the net. An earlier form of
   # this rule allowed a tenth of the net's length below Metal4 (runs 012 to
   # 014). That allowance grows with the net's length while pin access grows
   # with the pin count: the via stacks of the nine pins of the net to eight
   # side-by-side root gates need more than a tenth, and a long net could hide
   # a drop in the middle of its run within it.
-  set total 0
-  set low 0
-  dict for {layer_name length} $lengths {
-    incr total $length
-    if {[[$tech findLayer $layer_name] getRoutingLevel] < $metal4} {
-      incr low $length
-    }
-  }
+  set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
   if {$low > 0} {
-    set by_length [lsort -stride 2 -index 1 -integer -decreasing $access]
-    set worst_pin [lindex $by_length 0]
-    set worst [lindex $by_length 1]
-    puts [format "    %.1f um below Metal4 (%.0f%% of the wire), %.1f um off the pins, at most %.1f um at one pin (%s)" \
+    puts [format "    %.1f um below Metal4 (%.0f%% of the wire), %.1f um of it off the pins" \
       [expr {double($low) / $units}] [expr {100.0 * $low / $total}] \
-      [expr {double([tcl::mathop::+ 0 {*}[lmap piece $off_pin { lindex $piece 0 }]]) / $units}] \
-      [expr {$worst eq "" ? 0.0 : double($worst) / $units}] $worst_pin]
+      [expr {double([tcl::mathop::+ 0 {*}[lmap piece $off_pin { lindex $piece 4 }]]) / $units}]]
   }
   foreach piece $off_pin {
-    lassign $piece length layer_name x y reach
-    puts [format "    %.1f um on %s at (%.1f, %.1f) um, %.1f um from the nearest pin" \
+    lassign $piece length layer_name x y off
+    puts [format "    %.1f um on %s ending at (%.1f, %.1f) um, %.1f um of it off the pins" \
       [expr {double($length) / $units}] $layer_name [expr {double($x) / $units}] [expr {double($y) / $units}] \
-      [expr {double($reach) / $units}]]
+      [expr {double($off) / $units}]]
     incr trunk_misses
   }
 

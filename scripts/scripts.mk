@@ -4,7 +4,7 @@ SIGNOFF_FULL = build/signoff/full
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report port-margins
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
@@ -63,3 +63,15 @@ rail-report:
 	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB) --worst 10000000 > build/scr/em_all.txt \
 	  || grep -q '^EM FAIL: worst ratio' build/scr/em_all.txt
 	$(PYTHON) scripts/rail_report.py $(SIGNOFF_FULL) --odb $(FINAL_ODB) --em build/scr/em_all.txt --run $(RUN) --corners
+
+# setup margin at the slow corner and hold margin at the fast corner of every
+# functional port, with signoff's parasitics, one timer session per corner;
+# both corners run before the target fails on either (doc/integration.rst)
+port-margins:
+	@status=0; \
+	for corner in slow fast; do \
+	  env MARGINS_CORNER=$$corner MARGINS_ODB=$(FINAL_ODB) MARGINS_PARASITICS=$(SIGNOFF_FULL)/parasitics \
+	    MARGINS_TSV=build/margins/port_margins_$$corner.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/port_margins.tcl || status=1; \
+	done; \
+	exit $$status

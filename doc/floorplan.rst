@@ -357,6 +357,20 @@ which the port clock balance delays to the mean (`make clock-tree`). The
 tree builder does not see the macros, so a detour of this kind can come
 back with another placement.
 
+The trunk's layers are held by the router's guides. The router takes one
+layer range for all clock nets, Metal4 to TopMetal1, and still routed the
+two nets from the root buffers to the root gates partly on Metal2 and
+Metal3: between the pins of gates that stand side by side at the root, and
+on `u_pad_clk_chain0_net` for 20 to 47 um away from any pin (run 014).
+After each global route `flow/route_pre.tcl` therefore replaces the guides
+of every trunk net from the pad's buffer to the root gates: Metal4 and
+Metal5 over the routing cells of the net's pins' bounding box, and Metal1
+to Metal3 only in the routing cells under each pin. The clk pad's own net
+keeps guides of its own, since the pad's pin leaves the pad cell on Metal3
+only. In run 015 every wire of the trunk below Metal4 lies within a routing
+cell of a pin (`make clock-tree`); the net to eight side-by-side gates
+still has 29% of its wire there, all of it pin access.
+
 `sg13g2_buf_8` above the leaves saves about 1.5 mW more of the
 demodulator's branch at full activity but costs 0.08 ns of insertion,
 which the cap cannot spare, since hold cells and ECO moves still come.

@@ -82,7 +82,7 @@ straps. Every supply pad must be bonded.
 The current of each core pad lies between 0.57 and 1.37 times the mean of
 its rail, at most 10.2 mA at the workload (`doc/power.rst`, section Static
 drop). In carrier search the standard cells draw 3.1 mW in a pause and 22.8 mW
-in a burst (run 014), so the core current steps by about 16 mA at every burst
+in a burst (run 015), so the core current steps by about 16 mA at every burst
 edge (after 409.6 us of burst and 2,048 us of pause with the default burst
 timing), and by about 24 mA more when the receiver locks and the decoder and
 framer start.
@@ -90,12 +90,12 @@ framer start.
 On-chip capacitance
 ~~~~~~~~~~~~~~~~~~~
 
-Since run 012 the rows hold decoupling cells (68,980 in run 014, about
-3,045 pF), placed by the
+Since run 012 the rows hold decoupling cells (68,980 in run 015, about
+3,046 pF), placed by the
 finishing stage before the plain fill (`flow/decap.tcl`); with them the
 on-chip capacitance is about 3,747 pF and the supply resonance about
 64 MHz, below the clock, with a damping factor of 0.15 (estimate,
-`doc/power_run014.rst`). The estimate
+`doc/power_run015.rst`). The estimate
 below is that of run 011, before the decoupling cells, when the rows held
 plain fill only and the kit's netlist of the fill cells holds no
 transistor. The capacitance between
@@ -344,17 +344,20 @@ must keep:
   `rtl/fe_fifo.sv`; it has not been simulated. A host that starts the
   clocks in the other order clears `IRQ_FLAGS` after reset.
 - `rst_n` meets its sign-off budget when it reaches the pin within 12 ns
-  of a `clk` edge; it has no hold requirement, since the synchronizers take
-  the release.
+  of a `clk` edge (run 015: +1.00 ns of recovery margin at the slow corner);
+  it has no hold requirement, since the synchronizers take the release.
 
 Host timing
 -----------
 
 All times are at the pins, with the board's 5 pF on every output, as
 `constraints/ports.sdc` and `constraints/board.sdc` give them and sign-off
-checks them (run 011, `signoff run`, slack of each port path). The run 011
-margins come from the worst path of each port at the slow corner for setup
-and the fast corner for hold.
+checks them. The margins are run 015's: `make port-margins` times the
+functional constraints on the final database with sign-off's parasitics and
+Liberty, one session per corner, and gives the worst path of each port or
+bus at the slow corner for setup and at the fast corner for hold
+(`scripts/port_margins.tcl`). They agree with sign-off's own slacks where
+both report a path (run 015: `bp_ready` setup +0.124 ns).
 
 Byte port
 ~~~~~~~~~
@@ -371,19 +374,17 @@ that strobe, to act on it at the next rising strobe.
 
    * - Signal
      - Budget for the host
-     - Run 011 margin
+     - Run 015 margin
    * - `bp_data`, `bp_valid`, `bp_chan`, `bp_sof`, `bp_eof` (outputs, 16 mA
        pads)
      - the host needs them at most 12 ns before the rising strobe (its
        setup and board skew), and for at least 0 ns after it (its hold)
-     - setup +5.62 ns (`bp_chan[1]`); hold +0.018 ns (`bp_chan[0]`) as
-       sign-off checks it, against the strobe edge of the `clk` edge that
-       launches the data
+     - setup +5.63 ns (`bp_sof`); hold +0.140 ns (`bp_chan[1]` and
+       `bp_sof`) as sign-off checks it, against the strobe edge of the
+       `clk` edge that launches the data
    * - `bp_ready` (input)
      - valid from 0 to 12 ns after each rising strobe at the pin
-     - setup +0.070 ns, the worst setup path of the chip; hold at least
-       +0.13 ns (the worst hold path to the sampling flip-flop starts inside
-       the chip)
+     - setup +0.124 ns, the worst setup path of the chip; hold +2.78 ns
    * - `bp_strobe`
      - forwarded clock, 35 MHz, 16 mA pad; edges within 4 ns into 5 pF
      -
@@ -413,21 +414,22 @@ and the chip samples it on the rising edge and launches each bit of
 
    * - Signal
      - Budget for the host (against `spi_sclk` at the pin)
-     - Run 011 margin
+     - Run 015 margin
    * - `spi_mosi` (input)
      - valid from 0 to 45 ns after a rising edge, sampled at the next
        rising edge
-     - setup +52.2 ns, hold +0.35 ns; the chip itself needs `spi_mosi`
+     - setup +51.3 ns, hold +0.61 ns; the chip itself needs `spi_mosi`
        from about 3 ns before the rising edge to the edge
    * - `spi_cs_n` (input)
      - 0 to 45 ns after a rising edge; falls at least 50 ns before the
        first rising edge and stays high at least 40 ns between transfers
        (interface specification)
-     - recovery of the SPI logic +50.2 ns, removal +1.0 ns
+     - into the `clk` synchronizer, against its maximum delay, +3.03 ns;
+       removal of the SPI logic +0.98 ns
    * - `spi_miso` (output, 16 mA pad)
      - the host needs it at most 45 ns before its sampling edge and for
        0 ns after it
-     - setup +48.6 ns, hold +1.84 ns: the bit changes about 1.8 to 6.4 ns
+     - setup +48.5 ns, hold +1.87 ns: the bit changes about 1.9 to 6.5 ns
        after the launching rising edge
 
 A mode-0 host that changes `spi_mosi` on the falling edge at 10 MHz gives
@@ -440,10 +442,13 @@ Other ports
 ~~~~~~~~~~~
 
 The ADC bus, `adc_i` and `adc_q`, must be valid from 2 to 11 ns after the
-rising `adc_clk` edge at the pins (run 011: setup +10.5 ns, hold +2.36 ns).
+rising `adc_clk` edge at the pins (run 015: setup +10.57 ns on `adc_q`,
+hold +2.44 ns; the worst setup of `adc_i`, +9.98 ns, ends on a scan data
+pin that functional mode does not use).
 `stat_*` and `agc[4:0]` change only on the `clk` edge one cycle after a
 rising strobe and hold for four cycles; the board samples them at most
-12 ns before its edge (run 011: setup +4.9 ns, hold +3.7 ns). They leave
+12 ns before its edge (run 015: setup +5.70 ns on `agc[2]`, hold +3.36 ns
+on `stat_lock`). They leave
 through 4 mA pads, whose edges into 5 pF take up to 8 ns. `test_mode`,
 `scan_en` and `bist_en` are static in the functional modes.
 
@@ -485,8 +490,8 @@ tester holds it high except to test the clear; `adc_clk` and `spi_sclk` are
 not used. Every tester input is timed from 0 to 20 ns after the rising
 `clk` edge and every output is expected from 0 to 20 ns before it. All
 eight chains were flushed on the final netlist of run 011 (`make
-scan-shift`, 1,598 shifts), and again on that of run 014. Hold of `scan_en`
-in `capture` is met at both corners since run 012 (run 014: every mode and
+scan-shift`, 1,598 shifts), and again on that of run 015. Hold of `scan_en`
+in `capture` is met at both corners since run 012 (run 015: every mode and
 corner met in sign-off's slack check). No test pattern set has been
 generated or simulated.
 
@@ -510,29 +515,23 @@ for each macro, `u_surv0` to `u_surv3`, `u_fbuf0`, `u_fbuf1`, `u_vcq0` to
 `stat_irq` when `IRQ_MASK` bit 5 is set. Done and the fail flags stay until
 the next run starts. Lowering `bist_en` returns the datapath to search with
 the memory contents undefined. The bench's `bist` run passed on the final
-netlist of run 014 (`make bist-netlist`).
+netlist of run 015 (`make bist-netlist`).
 
 Open items
 ----------
 
-From `signoff/pending` (run 014), each with its figure:
+From `signoff/pending` (run 015), with its figure:
 
-- Clock-domain crossings: the scan stitch let the first stage of the
-  `adc_clk` reset synchronizer feed a lockup latch. The stitch is fixed and
-  awaits a run. The latch drives only a scan input, which the functional
-  modes do not select, so the reset still passes both stages; the latch is
-  an extra load on the first stage, which takes a little of its settling
-  time.
-- Mutants: 25 of 30 caught (83%, bar 85%).
-- The clock trunk: two short nets at the clock root have 35% and 17% of
-  their wire below Metal4 (`make clock-tree`). The insertion delay meets its
-  cap at 3.154 ns.
-- Electromigration: two Metal1 segments inside a cell's supply pin at 1.069
-  of the 60% share (`make em`); the grid, vias and pad connections are
-  under it.
+- Mutants: 25 of 30 caught (83%, bar 85%; runs 012 to 015). Two survivors
+  are caught only by our own clock gate probes, three change nothing at the
+  pins (verification document, section Mutation check).
 
-The chip is not signed off, and no `make signoff` has been run from a clean
-checkout of the present revision.
+Every other sign-off check and every one of our own scripts passed on run
+015. The scan stitch no longer lets a synchronizer's first stage feed a
+lockup latch, and crossings passes on every item. The chip is not signed
+off, and release 1.0 has not been made: a `make signoff` from a clean
+checkout on the commit that holds run 015's recorded figures is still to
+be run (README, Status).
 
 From the verification plan (`doc/verification.rst`, Not covered): the bench
 does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,
@@ -543,6 +542,6 @@ specification.
 From this page: before run 012 the chip had no decoupling cells, and the
 resonance estimate above put the supply resonance near the clock with
 little damping; with run 012's decap cells the estimate moves it to about
-64 MHz (`doc/power_run014.rst`). The supply noise has not been simulated. The power-up order of
+64 MHz (`doc/power_run015.rst`). The supply noise has not been simulated. The power-up order of
 `VDD` and `IOVDD` has not been analysed; the kit documents read here give
 no rule for it.

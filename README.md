@@ -10,42 +10,50 @@ chip is flat: 80 pads around one core with ten SRAM macros, at 140 MHz.
 
 ![Routed chip](runs/routed.png)
 
-The picture shows the routed chip of run 014: pad ring, the four survivor
+The picture shows the routed chip of run 015: pad ring, the four survivor
 banks in the south-west, the six 256 x 32 buffers and queues along the east
 edge, and the standard cells, decap cells and fill between them.
 `runs/placed.png` is the placed chip of run 008.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Run
-014 took the RTL of commit 28e6130 (the longer default search pause) from
-synthesis to a GDS with seal ring, our own metal fill and decap cells, with
-the flow of commits ff8d2e1 and 93178bc, and ran the whole `signoff run
---record` in every mode at every corner (`runs/signoff.csv`,
-`runs/014-longer-pause-and-trunk.rst`). It ended in SIGNOFF FAIL: 27 checks
-pass, DRC, LVS, setup (+0.196 ns), hold (+0.050 ns), slew and capacitance,
-the clocks, IR drop and power among them; crossings failed and mutants are
-open:
+The design is **not signed off**: one sign-off check, the mutants, stays
+open and listed after four runs. Release 1.0 has not been made: the
+`make signoff` from a clean checkout described below ran on a commit whose
+`runs/signoff.csv` still held run 014's figures, so its record check
+failed, and it has not yet been run on the commit that holds run 015's.
 
-- crossings: the scan stitch let a reset synchronizer's first stage feed a
-  lockup latch (`u_adc_reset.stage1`, chain 1). The stitch is fixed at the
-  cause in commit cc0a84c, which has not been through the flow yet, so the
-  row is listed in `signoff/pending`;
-- mutants 25 of 30 against 26; two of the survivors are caught by our own
-  clock gate probes, which the sign-off bench may not hold, and three change
-  nothing at the pins (listed).
+Run 015 took run 014's placed database (RTL of commit 28e6130) from the
+clock-tree stage to a GDS with seal ring, our own metal fill and decap
+cells, with the flow of commits cc0a84c and 16d5634, and ran the whole
+`signoff run --record` in every mode at every corner (`runs/signoff.csv`,
+`runs/015-trunk-guides-and-stitch.rst`). 27 checks pass, DRC, LVS, setup
+(+0.124 ns), hold (+0.062 ns), slew and capacitance, crossings, the clocks,
+IR drop and power among them. Crossings printed a failure only because its
+pending row had nothing left to hold; the row is gone. What stays open:
 
-Two of our own scripts fail, also listed in `signoff/pending`:
+- mutants 25 of 30 against 26 (runs 012 to 015); two of the survivors are
+  caught by our own clock gate probes, which the sign-off bench may not
+  hold, and three change nothing at the pins (listed in `signoff/pending`).
 
-- `make clock-tree`: the insertion delay now meets its cap (3.154 ns), but
-  the two nets from the root buffers to the root gates have 35% and 17% of
-  their wire below Metal4, against a tenth;
-- `make em`: two Metal1 segments inside a flop's supply pin beside the
-  macro `u_fbuf0` at 1.069 of the 60% share; every grid stripe, via and pad
-  connection is under it.
+Every one of our own scripts passes on run 015, run one by one: the clock
+tree with 3.169 ns of insertion and no trunk wire below Metal4 away from
+the pins, electromigration at 0.624 of the 60% share, and idle power at
+13.4% of full load. The clock-tree and electromigration scripts were
+sharpened in this run; their rules and the reasons are in the document
+Own sign-off scripts (`doc/signoff_scripts.rst`).
 
-Idle power now passes at 13.5% of full load. No `make signoff` has been run
-from a clean checkout of this revision.
+A clean clone of commit 4314cfc built the chip from an empty build folder
+to the GDS with `make signoff`; its stage logs match run 015's line for line
+where they were compared. Its sign-off step was stopped, since that commit's
+`signoff/pending` still held the crossings row, and the clone was moved to
+commit e6376aa, whose flow inputs are the same bytes; `make signoff` there
+rebuilt no stage and ran the whole sign-off and our own scripts. Sign-off
+gave 28 checks passed, the mutants open, and `record` failed on one figure:
+`excepted_endpoints` 1,102 against the 1,098 of run 014 in that commit's
+`runs/signoff.csv` (run 015's figures were committed after it). Our own scripts there gave
+OWN SIGNOFF PASS on all eight, and `make signoff` exited with the sign-off
+run's failure.
 
 ### RTL freeze
 
@@ -62,38 +70,38 @@ with its bench check and specification).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode and corner, extracted | >= 0 | met: +0.196 ns at the slow corner (run 013: +0.107 ns) | run 014, `signoff run` (slack) |
-| hold, every mode and corner, extracted | >= 0 | met: +0.050 ns; output `bp_chan[0]` +0.087 ns at the fast corner (run 013: -0.0065 ns) | run 014 (slack) |
-| slew and capacitance | Liberty's limits | met, 37 of 37 items (run 013: 1 pin at 304 fF in `capture`) | run 014 (electrical) |
-| clock-pin slew at the typical corner | <= 150 ps | 99.5 ps | run 014 (clocks) |
-| port registers of `clk` near the mean arrival | within 0.5 ns | 0.397 ns at the slow corner, met at every corner | run 014 (clocks) |
-| clock insertion delay | <= 3.5 ns from the pad | 3.154 ns (run 013: 3.599 ns) | run 014, `make clock-tree` |
-| clock trunk | Metal4 and above, double width and spacing | double width and spacing on every trunk net; two root nets with 35% and 17% of their wire below Metal4 against a tenth, open | run 014, `make clock-tree` |
-| sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 014 (goals) |
-| die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 014 (goals) |
-| bench on the RTL | all pass | 16 of 16 | run 014 (bench) |
-| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 014 (gatesim) |
-| coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | run 014 (coverage), in CI |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 014 (mutants), signoff/pending |
-| equivalence, final against synthesized, and RTL | proved | passed | run 014 (equiv, rtl) |
-| clock-domain crossings | every crossing listed and checked | 15 of 16, `rst_n` into `u_adc_reset` fails (scan lockup latch), open | run 014 (crossings), signoff/pending |
-| static IR drop | <= 1.6% at the workload's power | 0.39% (4.66 mV) | run 014 (ir) |
-| supply electromigration | < 60% of the LEF's DC limit at 1.25 x peak | two Metal1 segments in a cell's supply pin at 1.069 of the 60% share, open; grid stripes, vias and pad connections under it (run 013: 0.722) | run 014, `make em` |
-| workload power | figure | 50.95 mW (47.49 mW standard cells, clock 15.52 mW) at the typical corner, sustained window | run 014 (power) |
-| idle power in carrier search | <= 15% of full load | 13.5% (6.399 of 47.492 mW): 22.78 mW in a burst, 3.12 mW in a pause, 32 and 160 units (run 013: 16.4% at 96 units) | run 014, `make idle-power` |
-| DRC | none | none | run 014 (drc) |
-| LVS | matches | matches, 22 of 22, with the decap cells | run 014 (lvs) |
-| memory BIST on the final netlist | passes | passes (bench run `test=bist` on `6_final.v`) | run 014, `make bist-netlist` |
-| scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 014, `make scan-shift` |
-| control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 014, `make xcheck` |
-| clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 014, `make gate-probes` |
-| hand-off views | each read back by its tool | all read back (`runs/014-views-readback.txt`) | run 014, `make views` |
-| cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,227 logic cells at `MF_MULTS` = 5 | run 014 (size), runs/mf_mults.rst |
-| floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 014, `make check-floorplan` |
+| setup, every mode and corner, extracted | >= 0 | met: +0.124 ns at the slow corner, input `bp_ready` (run 014: +0.196 ns) | run 015, `signoff run` (slack) |
+| hold, every mode and corner, extracted | >= 0 | met: +0.062 ns at the fast corner; ports at least +0.140 ns (`bp_chan[1]`, `bp_sof`) | run 015 (slack), `make port-margins` |
+| slew and capacitance | Liberty's limits | met, 37 of 37 items | run 015 (electrical) |
+| clock-pin slew at the typical corner | <= 150 ps | 98.0 ps | run 015 (clocks) |
+| port registers of `clk` near the mean arrival | within 0.5 ns | 0.417 ns at the slow corner, met at every corner | run 015 (clocks) |
+| clock insertion delay | <= 3.5 ns from the pad | 3.169 ns | run 015, `make clock-tree` |
+| clock trunk | Metal4 and above, double width and spacing | double width and spacing on every trunk net; wire below Metal4 only within a routing cell of the pins (run 014: up to 38 um away) | run 015, `make clock-tree` |
+| sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 015 (goals) |
+| die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 015 (goals) |
+| bench on the RTL | all pass | 16 of 16 | run 015 (bench) |
+| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 015 (gatesim) |
+| coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | run 015 (coverage), in CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 015 (mutants), signoff/pending |
+| equivalence, final against synthesized, and RTL | proved | passed | run 015 (equiv, rtl) |
+| clock-domain crossings | every crossing listed and checked | every item passes (run 014: `rst_n` into a scan lockup latch) | run 015 (crossings) |
+| static IR drop | <= 1.6% at the workload's power | 0.39% (4.67 mV) | run 015 (ir) |
+| supply electromigration | < 60% of the LEF's DC limit at 1.25 x peak | 0.624 of the 60% share, a Metal1 rail beside `u_fbuf0` (run 014: 1.069 judged at a cell pin's width) | run 015, `make em` |
+| workload power | figure | 50.94 mW (47.48 mW standard cells, clock 15.50 mW) at the typical corner, sustained window | run 015 (power) |
+| idle power in carrier search | <= 15% of full load | 13.4% (6.385 of 47.480 mW): 22.76 mW in a burst, 3.11 mW in a pause, 32 and 160 units (run 014: 13.5%) | run 015, `make idle-power` |
+| DRC | none | none | run 015 (drc) |
+| LVS | matches | matches, 22 of 22, with the decap cells | run 015 (lvs) |
+| memory BIST on the final netlist | passes | passes (bench run `test=bist` on `6_final.v`) | run 015, `make bist-netlist` |
+| scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 015, `make scan-shift` |
+| control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 015, `make xcheck` |
+| clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 015, `make gate-probes` |
+| hand-off views | each read back by its tool | all read back (`runs/015-views-readback.txt`) | run 015, `make views` |
+| cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,227 logic cells at `MF_MULTS` = 5 | run 015 (size), runs/mf_mults.rst |
+| floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 015, `make check-floorplan` |
 
 The chip is one flat level, so no separate flat-timing script is needed.
 The worst setup and hold path of each mode and corner stand in
-`runs/014-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
+`runs/015-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
 holds the run's main figures as `signoff run --record` wrote them. Figures
 that rest on SRAM power come from its typical-only power tables in every
 corner, and are estimates.
@@ -110,18 +118,20 @@ corner, and are estimates.
     make views           # hand-off views in build/views: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, each read back
     make pinout          # doc/pinout.rst from the final database
     make rail-report RUN=nnn   # figures of doc/power.rst from the sign-off run
+    make port-margins    # setup and hold margin of every functional port (doc/integration.rst)
     make early           # constraints and taps on the placed database (signoff --early)
     make check-floorplan # floorplan and scan targets against the placed database
     make cases           # regenerate tests/cases from the reference model
     make ci              # what continuous integration runs
 
 Continuous integration runs `.ci/run`, which calls `make ci`. The whole
-`make signoff` takes about three and a half hours on 15 cores. In run 014:
-11 minutes to placement, 7 for the tree, 12 for global routing with its
-hold passes, 28 for detailed routing, 66 for the fifteen ECO passes,
-21 for the GDS with our metal fill and 48 for the sign-off run; our own
-scripts then take about 20 minutes more. Our own scripts are described in
-`doc/signoff_scripts.rst`.
+`make signoff` takes about four hours on 15 cores. In run 015: 6 minutes
+for the tree, 16 for global routing with its hold passes, 27 for detailed
+routing, 73 for the fifteen ECO passes, 26 for the GDS with our metal fill
+and 53 for the sign-off run on 10 jobs; our own scripts then take about
+25 minutes more. A clean clone built the chip from synthesis to the GDS in
+2 hours 54 minutes beside run 015, at a lower priority. Our own scripts
+are described in `doc/signoff_scripts.rst`.
 
 ## Tools
 
@@ -146,8 +156,8 @@ scripts then take about 20 minutes more. Our own scripts are described in
   derived budgets.
 - `doc/verification.rst`: the bench's runs, coverage and mutants.
 - `doc/power.rst`: power per rail, static drop maps, electromigration and
-  idle power, with the workloads behind them; `doc/power_run014.rst` holds
-  run 014's tables (`make rail-report`).
+  idle power, with the workloads behind them; `doc/power_run015.rst` holds
+  run 015's tables (`make rail-report`).
 - `doc/integration.rst`: supplies, decoupling and the resonance estimate,
   clocks, resets, host timing, test access and what is open.
 - `doc/pinout.rst`: the 80 pads for the board, generated from the final

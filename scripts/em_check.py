@@ -19,6 +19,8 @@ SNAP_UM = 0.002
 PIN_REACH_UM = 1.0
 VIA_REACH_UM = 5.0
 DETOUR_STEPS = 4
+# the note on an item judged at the rail across a pin-node detour
+DETOUR_NOTE = "rail cut across a pin-node detour"
 
 # Every box of each supply net, with the cut count and cut area of each via
 SHAPES_TCL = r"""
@@ -383,7 +385,7 @@ def main():
                 if rail:
                     width = rail[3 - axis_of(rail)] - rail[1 - axis_of(rail)]
                     amperes = cut_current(segments, segment_bins, row[0], rail, start, end)
-                    note = " (rail cut across a pin-node detour)"
+                    note = f" ({DETOUR_NOTE})"
                 limit_ma = limits[row[0]][1] * width
                 items.append((amperes * 1e3 * WORKLOAD_FACTOR / (LIMIT_SHARE * limit_ma),
                               f"{net} {row[0]} segment ({start[0]:g}, {start[1]:g})-({end[0]:g}, {end[1]:g}) "

@@ -570,7 +570,7 @@ def em_summary(path, lef, core):
         cannot(f"no verdict line of em_check in {path}")
     pattern = re.compile(r"^\s*([0-9.]+)\s+(VDD|VSS) (\S+) (segment|via) (?:at )?\(([-0-9.e]+), ([-0-9.e]+)\)"
                          r"(?:-\([-0-9.e]+, [-0-9.e]+\))? ([0-9.e+-]+) mA (?:in ([0-9.e+-]+) um|over (\d+) cuts)"
-                         r"(?: \(rail cut across a pin-node detour\))?$")
+                         rf"(?: \({re.escape(em_check.DETOUR_NOTE)}\))?$")
     worst = {}
     rows = 0
     for line in text.splitlines():

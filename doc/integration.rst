@@ -357,7 +357,10 @@ functional constraints on the final database with sign-off's parasitics and
 Liberty, one session per corner, and gives the worst path of each port or
 bus at the slow corner for setup and at the fast corner for hold
 (`scripts/port_margins.tcl`). They agree with sign-off's own slacks where
-both report a path (run 015: `bp_ready` setup +0.124 ns).
+both report a path (run 015: `bp_ready` setup +0.124 ns). A port with a
+negative margin fails the script: on a copy of the constraints with
+`bp_ready`'s budget 0.5 ns longer it printed a miss of -0.376 ns for
+`bp_ready` and PORT MARGINS FAIL, on run 015's database.
 
 Byte port
 ~~~~~~~~~

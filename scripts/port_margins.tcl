@@ -16,9 +16,10 @@
 # clock definition is a clock, a port under case analysis is static. A
 # signal port that is none of these fails, as does a port with a delay and
 # no timed path for the corner's check, unless a false path for that check
-# names the port. Bus bits are grouped into one row per bus, with the worst
-# bit named. The table is written only when every port passes; each miss
-# is printed on a line of its own.
+# names the port, and so does a timed port with a negative margin. Bus bits
+# are grouped into one row per bus, with the worst bit named. The table is
+# written only when every port passes; each miss is printed on a line of its
+# own.
 
 proc fail {text} {
   puts "PORT MARGINS FAIL: $text"
@@ -414,6 +415,9 @@ foreach bus [lsort [dict keys $ports]] {
         continue
       }
       incr timed
+      if {[lindex $path 0] < 0} {
+        lappend misses "$name has a negative $check margin, [ns [lindex $path 0]] ns to [lindex $path 3]"
+      }
       if {$worst eq {} || [lindex $path 0] < [lindex $worst 0]} {
         set worst [linsert $path 1 $name]
       }
@@ -443,7 +447,7 @@ if {[llength $misses]} {
   foreach miss $misses {
     puts "PORT MARGINS MISS: $miss"
   }
-  fail "[llength $misses] ports or sections without a $check figure at $corner_name"
+  fail "[llength $misses] misses in the $check table at $corner_name"
 }
 
 # table

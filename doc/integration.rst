@@ -532,9 +532,9 @@ From `signoff/pending` (run 015), with its figure:
 Every other sign-off check and every one of our own scripts passed on run
 015. The scan stitch no longer lets a synchronizer's first stage feed a
 lockup latch, and crossings passes on every item. The chip is not signed
-off, and release 1.0 has not been made: a `make signoff` from a clean
-checkout on the commit that holds run 015's recorded figures is still to
-be run (README, Status).
+off. Release 1.0 is commit 0c89ed5: its `make signoff` from a clean
+checkout built run 015's chip again and gave the same figures, with the
+mutants open (README, Status).
 
 From the verification plan (`doc/verification.rst`, Not covered): the bench
 does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,

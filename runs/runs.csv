@@ -19,6 +19,7 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 010,010-first-full-pass,MF_MULTS 5 (2e42422),signoff,-0.339,-0.446,-0.339,0.018,0 grt,167,1443922,2306,first GDS and whole signoff run; ECO timed at nominal capacitance; VDD-VSS short at pad straps
 011,011-eco-and-second-sign-off,MF_MULTS 5 (2e42422),signoff,0.070,0.000,0.070,-0.249,0 grt,25,1444940,2306,ECO at signoff's capacitance; grid trimmed and straps slit; hold miss in capture from the skew pass; metal density open
 012,012-clock-root-and-closure,MF_MULTS 5 (2e42422),signoff,-0.273,-2.685,-0.273,-0.005,0 grt,0,1426429,2306,gates at the clock root with repeater chains; buf_4 leaves; port registers at the mean; ECO mends slew by the SPEF; own metal fill and decap cells; recovery and clock-slew misses left
-013,013-added-eco-passes,MF_MULTS 5 (2e42422),signoff,0.107,0.000,0.107,-0.007,0 grt,0,1426492,2306,three ECO passes after the design passes (clock slew, setup, hold); recovery and clock-pin slew mended; output hold of bp_chan[0] and one 304 fF pin left; insertion 3.599 ns; idle 16.4%
+013,013-added-eco-passes,MF_MULTS 5 (2e42422),signoff,0.107,0.000,0.107,-0.007,0 grt,0,1426492,2306,"three ECO passes after the design passes (clock slew, setup, hold); recovery and clock-pin slew mended; output hold of bp_chan[0] and one 304 fF pin left; insertion 3.599 ns; idle 16.4%"
 014,014-longer-pause-and-trunk,MF_MULTS 5 (28e6130),signoff,0.196,0.000,0.196,0.050,0 grt,0,1426897,2306,default search pause 160 units; trunk repeater at the root removed; port hold in the ECO; idle 13.5%; insertion 3.154 ns; crossings fail on a scan lockup latch after a synchronizer first stage (stitch fixed after the run); EM 1.069 in a cell pin
 015,015-trunk-guides-and-stitch,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 grt,0,1426689,2306,scan stitch keeps synchronizer first stages off a chain head; trunk guides keep the root nets on Metal4 and Metal5 away from the pins; crossings pass; insertion 3.169 ns; EM 0.624 judged at the rail; idle 13.4%; only the mutants open
+release-1.0,release-1.0,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 grt,0,1426689,2306,make signoff from a clean checkout of commit 0c89ed5 with an empty build folder; run 015's chip again: record passes on all 18 figures and the views read back as run 015's; only the mutants open

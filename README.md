@@ -17,43 +17,50 @@ edge, and the standard cells, decap cells and fill between them.
 
 ## Status
 
-The design is **not signed off**: one sign-off check, the mutants, stays
-open and listed after four runs. Release 1.0 has not been made: the
-`make signoff` from a clean checkout described below ran on a commit whose
-`runs/signoff.csv` still held run 014's figures, so its record check
-failed, and it has not yet been run on the commit that holds run 015's.
+Release 1.0 is commit 0c89ed5. The chip is **not signed off**: one
+sign-off check, the mutants, stays open and listed after five runs, the
+release run among them.
+
+The release run: a clean clone of commit 0c89ed5, with an empty build
+folder, ran `make signoff` on 2026-12-21 (`runs/release-1.0.rst`). It
+built the chip from synthesis to the GDS with seal ring and fill in
+3 hours 52 minutes, ran the whole `signoff run` in 92 minutes and
+then our own scripts. Sign-off gave `SIGNOFF OPEN muriqui_crx (not signed off): 29 passed;
+open: mutants`, `record` passing on all 18 figures against run 015's.
+Our own scripts then gave `OWN SIGNOFF PASS` on all eight (xcheck,
+clock-tree, em, idle-power, scan-shift, bist-netlist, gate-probes,
+check-floorplan) in 39 minutes. `make signoff` exited with status 0: the
+sign-off command ends with success on an open verdict, so the exit status
+alone does not mean signed off. The whole run took 6 hours 3 minutes. Every figure in this README comes from
+that chip. Its flow inputs are the bytes of run 015, and it is run 015's
+chip again: the same synthesized netlist (by checksum), the same 84 cells
+new or resized in the ECO's first pass, the hand-off views' read-back
+equal to run 015's line for line (instance and cell counts, pins, Liberty
+arcs and each corner's worst slacks), and the
+sign-off figures equal to run 015's recorded ones (`runs/signoff.csv`,
+compared by the `record` check). The figures below therefore name run 015,
+whose records hold the paths, tables and pictures. `make views` in the
+same clone built every hand-off view and read each back.
+
+What stays open:
+
+- mutants 25 of 30 against 26 (runs 012 to 015 and the release run); two
+  of the survivors are caught by our own clock gate probes, which the
+  sign-off bench may not hold, and three change nothing at the pins
+  (listed in `signoff/pending`).
 
 Run 015 took run 014's placed database (RTL of commit 28e6130) from the
 clock-tree stage to a GDS with seal ring, our own metal fill and decap
 cells, with the flow of commits cc0a84c and 16d5634, and ran the whole
 `signoff run --record` in every mode at every corner (`runs/signoff.csv`,
-`runs/015-trunk-guides-and-stitch.rst`). 27 checks pass, DRC, LVS, setup
-(+0.124 ns), hold (+0.062 ns), slew and capacitance, crossings, the clocks,
-IR drop and power among them. Crossings printed a failure only because its
-pending row had nothing left to hold; the row is gone. What stays open:
-
-- mutants 25 of 30 against 26 (runs 012 to 015); two of the survivors are
-  caught by our own clock gate probes, which the sign-off bench may not
-  hold, and three change nothing at the pins (listed in `signoff/pending`).
-
-Every one of our own scripts passes on run 015, run one by one: the clock
-tree with 3.169 ns of insertion and no trunk wire below Metal4 away from
-the pins, electromigration at 0.624 of the 60% share, and idle power at
-13.4% of full load. The clock-tree and electromigration scripts were
-sharpened in this run; their rules and the reasons are in the document
-Own sign-off scripts (`doc/signoff_scripts.rst`).
-
-A clean clone of commit 4314cfc built the chip from an empty build folder
-to the GDS with `make signoff`; its stage logs match run 015's line for line
-where they were compared. Its sign-off step was stopped, since that commit's
-`signoff/pending` still held the crossings row, and the clone was moved to
-commit e6376aa, whose flow inputs are the same bytes; `make signoff` there
-rebuilt no stage and ran the whole sign-off and our own scripts. Sign-off
-gave 28 checks passed, the mutants open, and `record` failed on one figure:
-`excepted_endpoints` 1,102 against the 1,098 of run 014 in that commit's
-`runs/signoff.csv` (run 015's figures were committed after it). Our own scripts there gave
-OWN SIGNOFF PASS on all eight, and `make signoff` exited with the sign-off
-run's failure.
+`runs/015-trunk-guides-and-stitch.rst`). Every check but the mutants
+passes there, DRC, LVS, setup (+0.124 ns), hold (+0.062 ns), slew and
+capacitance, crossings, the clocks, IR drop and power among them. Every
+one of our own scripts passes on run 015: the clock tree with 3.169 ns of
+insertion and no trunk wire below Metal4 away from the pins,
+electromigration at 0.624 of the 60% share, and idle power at 13.4% of
+full load. Their rules and the reasons are in the document Own sign-off
+scripts (`doc/signoff_scripts.rst`).
 
 ### RTL freeze
 
@@ -95,16 +102,45 @@ with its bench check and specification).
 | scan | 8 chains, balanced within one flop, flushed on the final netlist | 791, 791 and six of 790 flops; all eight flushed on `6_final.v` | run 015, `make scan-shift` |
 | control outputs known after reset (Icarus, four-state) | none unknown | 0 of 26 unknown, synthesized netlist | run 015, `make xcheck` |
 | clock gates on the RTL (own probes) | no gated clock without its clock; demodulator stopped in a pause | 56 gates probed in `bist`, `workload` and `relock`, all pass | run 015, `make gate-probes` |
-| hand-off views | each read back by its tool | all read back (`runs/015-views-readback.txt`) | run 015, `make views` |
+| hand-off views | each read back by its tool | all read back (`runs/015-views-readback.txt`); the release run's read-back is the same, line for line | run 015 and the release run, `make views` |
 | cells against the estimate | about 32,000, `MF_MULTS` 5 to 8 | 49,227 logic cells at `MF_MULTS` = 5 | run 015 (size), runs/mf_mults.rst |
 | floorplan | frozen outline, rule's utilization against 52% | 2,306 um, 52.0% | run 015, `make check-floorplan` |
 
 The chip is one flat level, so no separate flat-timing script is needed.
 The worst setup and hold path of each mode and corner stand in
 `runs/015-worst-paths.tsv` (`make worst-paths`), and `runs/signoff.csv`
-holds the run's main figures as `signoff run --record` wrote them. Figures
-that rest on SRAM power come from its typical-only power tables in every
-corner, and are estimates.
+holds the run's main figures as `signoff run --record` wrote them.
+
+## Hand-off views
+
+`make views` builds the views from the final database into `build/views`
+(never committed) and reads each back once with the tool that consumes it
+(`build/views/readback.txt`, written by `scripts/views/readback.py`). In
+the release run it built them from a clean checkout in 6 minutes 31
+seconds, and its read-back equals run 015's (`runs/015-views-readback.txt`)
+line for line:
+
+| View | File | Read back by | What it showed |
+|---|---|---|---|
+| GDS with seal ring and fill, as sign-off read it | `muriqui_crx.gds` | KLayout | top cell `muriqui_crx`, 2306.000 x 2306.000 um, 57 layers drawn, 318 cells, 80 bond pad openings on TopMetal2 |
+| LEF abstract, bond pads as pins | `muriqui_crx.lef` | OpenROAD `read_lef` | 64 pins, equal to the ports of the netlist with supply pins (the 60 signal ports and `VDD`, `VSS`, `IOVDD`, `IOVSS`), 80 pin shapes on TopMetal2, 11,815 obstructions, none over a pin |
+| Liberty model, slow, typical and fast, one corner a session, from an SDC without `set_driving_cell` | `lib/muriqui_crx.CORNER.lib` | OpenSTA `read_liberty` | `clk` to `bp_data[0]` at 5 pF: 5.925, 3.572 and 2.408 ns; two warnings each: `bp_strobe`'s timing groups relate to `bp_strobe` itself, the forwarded clock, and OpenSTA drops them |
+| netlist without supply pins | `muriqui_crx.v` | OpenSTA `link_design` | 59,799 instances, 60 ports; the bond pad, which has no Liberty view, is a black box |
+| netlist with supply pins | `muriqui_crx.pg.v` | Yosys `hierarchy -check` | 128,779 cells, those of the plain netlist and 68,980 decap cells; every supply pin a port of its cell's LEF |
+| SPEF, slow, typical and fast | `spef/muriqui_crx.CORNER.spef` | OpenSTA `read_spef` | 60 drivers unannotated (pad nets without wires); `func` worst setup and hold: slow +0.072 and +0.209 ns, typical +2.749 and +0.098 ns, fast +4.179 and +0.029 ns; capacitance 1.12, 1.00 and 0.88 times the typical |
+| SDC of `func`, `bist`, `shift` and `capture`, as the views were timed | `sdc/muriqui_crx.MODE.sdc` | OpenSTA `read_sdc` | `func` and `bist`: clocks `adc_clk`, `bp_strobe`, `clk`, `spi_sclk`, and ten warnings for `set_max_delay` to the SRAMs' `A_BIST_EN`, which has no timing arc in their Liberty; `shift` and `capture`: clock `clk` |
+
+The read-back's slacks come from the timer reading the views as they
+stand, with the kit's Liberty; they are not sign-off figures, which stand in
+the Targets table.
+
+SRAM views: no corner's SRAM view is typical-only. The kit gives both
+macros Liberty at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+corner, each with its own timing and power tables; the fast view is at
+-55 C, colder than the -40 C of the cells and pads. SRAM power figures are
+still estimates, since the power analysis weighs the macros' states by
+signal probabilities rather than the simulated accesses (document Power,
+section SRAM model).
 
 ## Building
 
@@ -125,12 +161,15 @@ corner, and are estimates.
     make ci              # what continuous integration runs
 
 Continuous integration runs `.ci/run`, which calls `make ci`. The whole
-`make signoff` takes about four hours on 15 cores. In run 015: 6 minutes
-for the tree, 16 for global routing with its hold passes, 27 for detailed
-routing, 73 for the fifteen ECO passes, 26 for the GDS with our metal fill
-and 53 for the sign-off run on 10 jobs; our own scripts then take about
-25 minutes more. A clean clone built the chip from synthesis to the GDS in
-2 hours 54 minutes beside run 015, at a lower priority. Our own scripts
+`make signoff` takes four to six hours on 15 cores, depending on the
+machine. In run 015: 6 minutes for the tree, 16 for global routing with
+its hold passes, 27 for detailed routing, 73 for the fifteen ECO passes,
+26 for the GDS with our metal fill and 53 for the sign-off run on 10 jobs;
+our own scripts then take about 25 minutes more. The release run, on a
+machine of 2.0 GHz cores, took 3 hours 52 minutes from synthesis to the
+GDS (detailed routing 49 minutes, the ECO 111), 92 minutes for the
+sign-off run on 8 jobs and 39 minutes for our own scripts: 6 hours
+3 minutes in all. Our own scripts
 are described in `doc/signoff_scripts.rst`.
 
 ## Tools

@@ -6,7 +6,8 @@ empty folder, and `make signoff` ran there on 2026-12-21 from 11:20 UTC:
 synthesis to the GDS with the flow on 8 threads, the whole `signoff run`
 (`build/signoff/full`, 8 jobs) and then our own scripts. Nothing was
 carried over from an earlier run. The flow's inputs in this commit are the
-bytes of run 015, and the release run gave run 015's chip again.
+bytes of run 015, and the release run reproduced run 015 wherever the two
+were compared (below).
 
 Stage times
 -----------
@@ -38,8 +39,8 @@ against 27, the fifteen ECO passes 111 against 73.
    * - our own scripts
      - 17:23; `make signoff` exited with status 0, 6 hours 3 minutes in all
 
-Same chip as run 015
---------------------
+Compared with run 015
+---------------------
 
 - The synthesized netlist `1_2_yosys.v` has the checksum of run 015's
   (MD5 b21a62a6c86d2557e1c7a25793cdb585).
@@ -49,8 +50,8 @@ Same chip as run 015
   `runs/015-views-readback.txt` line for line: 59,799 instances, 128,779
   cells with the decap cells in the netlist with supply pins, the same
   Liberty arcs and the same worst slacks at each corner.
-- The sign-off figures below equal run 015's in `runs/signoff.csv`, which
-  the `record` check compared.
+- The sign-off figures below agree with run 015's in `runs/signoff.csv`,
+  as the `record` check compared them.
 
 Checksums of the release's hand-off files, as built in the clone (MD5):
 
@@ -119,7 +120,8 @@ Our own scripts
 ---------------
 
 `make own-signoff`, run by `make signoff` after the sign-off run, from
-16:44 to 17:23, as printed:
+16:44 to 17:23, as printed but with paths cut to file names, the floorplan
+check's item lines left out and long lines wrapped:
 
 .. code-block:: text
 
@@ -135,7 +137,10 @@ Our own scripts
    FLOORPLAN CHECK PASS
    OWN SIGNOFF PASS: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
 
-These are run 015's figures. `make signoff` exited with status 0: the
+Insertion, electromigration, idle power, the 0 of 26 unknown outputs,
+the eight flushed chains and the 56 probed gates equal run 015's (its
+record and the README's table); register skew and the BIST end time were
+not compared with run 015. `make signoff` exited with status 0: the
 sign-off command ends with success on an open verdict, and our own scripts
 passed, so the exit status alone does not mean that the chip is signed off.
 The chip is not signed off: the mutants stay open (`signoff/pending`).

@@ -22,25 +22,21 @@ sign-off check, the mutants, stays open and listed after five runs, the
 release run among them.
 
 The release run: a clean clone of commit 0c89ed5, with an empty build
-folder, ran `make signoff` on 2026-12-21 (`runs/release-1.0.rst`). It
-built the chip from synthesis to the GDS with seal ring and fill in
-3 hours 52 minutes, ran the whole `signoff run` in 92 minutes and
-then our own scripts. Sign-off gave `SIGNOFF OPEN muriqui_crx (not signed off): 29 passed;
-open: mutants`, `record` passing on all 18 figures against run 015's.
-Our own scripts then gave `OWN SIGNOFF PASS` on all eight (xcheck,
-clock-tree, em, idle-power, scan-shift, bist-netlist, gate-probes,
-check-floorplan) in 39 minutes. `make signoff` exited with status 0: the
-sign-off command ends with success on an open verdict, so the exit status
-alone does not mean signed off. The whole run took 6 hours 3 minutes. Every figure in this README comes from
-that chip. Its flow inputs are the bytes of run 015, and it is run 015's
-chip again: the same synthesized netlist (by checksum), the same 84 cells
-new or resized in the ECO's first pass, the hand-off views' read-back
-equal to run 015's line for line (instance and cell counts, pins, Liberty
-arcs and each corner's worst slacks), and the
-sign-off figures equal to run 015's recorded ones (`runs/signoff.csv`,
-compared by the `record` check). The figures below therefore name run 015,
-whose records hold the paths, tables and pictures. `make views` in the
-same clone built every hand-off view and read each back.
+folder, ran `make signoff` on 2026-12-21 in 6 hours 3 minutes
+(`runs/release-1.0.rst`; stage times under Building). Sign-off gave
+`SIGNOFF OPEN muriqui_crx (not signed off): 29 passed; open: mutants`,
+with `record` passing on all 18 figures against run 015's, and our own
+scripts gave `OWN SIGNOFF PASS` on all eight. `make signoff` exited with
+status 0: the sign-off command ends with success on an open verdict, so
+the exit status alone does not mean signed off.
+
+The figures in this README were made on run 015's database. The release
+run's flow inputs are the bytes of run 015, and it reproduced run 015
+wherever the two were compared: the synthesized netlist by checksum, the
+84 cells new or resized in the ECO's first pass, the hand-off views'
+read-back line for line, the sign-off figures as the `record` check
+compared them, and our own scripts' figures that run 015's record gives
+(insertion 3.169 ns, electromigration 0.624, idle power 13.4%).
 
 What stays open:
 
@@ -169,8 +165,8 @@ our own scripts then take about 25 minutes more. The release run, on a
 machine of 2.0 GHz cores, took 3 hours 52 minutes from synthesis to the
 GDS (detailed routing 49 minutes, the ECO 111), 92 minutes for the
 sign-off run on 8 jobs and 39 minutes for our own scripts: 6 hours
-3 minutes in all. Our own scripts
-are described in `doc/signoff_scripts.rst`.
+3 minutes in all. Our own scripts are described in
+`doc/signoff_scripts.rst`.
 
 ## Tools
 

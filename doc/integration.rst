@@ -80,8 +80,8 @@ straps. Every supply pad must be bonded.
      - grows with the board's load on the outputs
 
 The current of each core pad lies between 0.57 and 1.37 times the mean of
-its rail, at most 10.2 mA at the workload (`doc/power.rst`, section Static
-drop). In carrier search the standard cells draw 3.1 mW in a pause and 22.8 mW
+its rail, at most 10.2 mA at the workload (run 011, Supply figures of run
+011, section Static drop). In carrier search the standard cells draw 3.1 mW in a pause and 22.8 mW
 in a burst (run 015), so the core current steps by about 16 mA at every burst
 edge (after 409.6 us of burst and 2,048 us of pause with the default burst
 timing), and by about 24 mA more when the receiver locks and the decoder and
@@ -94,8 +94,9 @@ Since run 012 the rows hold decoupling cells (68,980 in run 015, about
 3,046 pF), placed by the
 finishing stage before the plain fill (`flow/decap.tcl`); with them the
 on-chip capacitance is about 3,747 pF and the supply resonance about
-64 MHz, below the clock, with a damping factor of 0.15 (estimate,
-`doc/power_run015.rst`). The estimate
+64 MHz, below the clock, with a damping factor of 0.15 (estimate of run 015,
+Muriqui-CRX power and supply figures, section On-chip capacitance and supply
+resonance). The estimate
 below is that of run 011, before the decoupling cells, when the rows held
 plain fill only and the kit's netlist of the fill cells holds no
 transistor. The capacitance between
@@ -545,6 +546,7 @@ specification.
 From this page: before run 012 the chip had no decoupling cells, and the
 resonance estimate above put the supply resonance near the clock with
 little damping; with run 012's decap cells the estimate moves it to about
-64 MHz (`doc/power_run015.rst`). The supply noise has not been simulated. The power-up order of
+64 MHz (Muriqui-CRX power and supply figures, section On-chip capacitance
+and supply resonance). The supply noise has not been simulated. The power-up order of
 `VDD` and `IOVDD` has not been analysed; the kit documents read here give
 no rule for it.

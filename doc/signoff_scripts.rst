@@ -200,3 +200,60 @@ about 0.13 mA. The check judges the listed currents as they are.
 On run 011 the worst item was a Metal1 rail segment of 0.26 um width near a
 core supply pad, 0.117 mA, at 0.935 of the 60% share. Every via stayed
 under 0.24 of it.
+
+Layout checksum
+---------------
+
+A GDS file holds the time at which it was written, in its header and in the
+record of every cell, so its MD5 changes with every write of the same
+layout. `make gds-digest` runs `scripts/gds_digest.py` with `$PYTHON_EXE`,
+whose Python has KLayout's module, on the final GDS and prints a digest of
+the layout alone: an MD5 over the database unit and every cell by name,
+with the shapes of each layer and the instances of each cell written as
+text and sorted. Neither the write times nor the order of the records in
+the file enters it. The target is not one of `make own-signoff`'s checks.
+
+With `AGAINST=other.gds` the script also compares the two files by an XOR
+of every layer that either of them holds, on the whole hierarchy of the top
+cell in KLayout's deep mode. It fails with each layer that differs and the
+number of polygons in its XOR. The XOR sees geometry only, so when the
+layers agree and the digests do not (a text, a property or the cell
+structure differs), the script says so in a note and passes. A missing or
+unreadable file, or one without exactly one top cell, fails with `cannot
+run`. The digest rests on KLayout's text form of each shape, so digests are
+compared only when made with the same KLayout version (0.30.12 here).
+
+On the release's `6_final.gds` (163 MB, 318 cells, 1.13 million shapes and
+1.97 million instances), with `make gds-digest` or the script with the same
+arguments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+     - Time
+   * - the GDS alone
+     - digest 67cffc129c456478c626767401e63d22
+     - 30 s, 0.7 GB
+   * - `AGAINST=` the same GDS
+     - PASS, 57 layers equal by XOR
+     - 367 s alone, 453 s beside two other comparisons, 0.8 GB
+   * - `AGAINST=` a copy written again by KLayout, MD5
+       f11512f1b1184b2230521778f8248af6 against
+       d5a38b390306e135abbfa8db7ab0f0b6
+     - the same digest, PASS
+     - 418 s
+   * - `AGAINST=` a copy with one Metal1 rail path of the top cell moved by
+       1 um
+     - digest 55fefbcf609ea67d382b6c80dd03c83a, FAIL on layer 8/0 with
+       2 polygons in the XOR
+     - 454 s
+   * - a missing file, a copy cut to its first 50 MB, a text file
+     - FAIL, `cannot run`
+     - under 1 s
+
+The XOR runs in one thread and takes 6 to 14 s for each of the larger
+layers, Metal1 to Metal3 being the slowest. On small layouts made for the
+purpose, a shape on a layer that only one file holds failed on that layer,
+and an added text passed with the note.

@@ -183,5 +183,5 @@ The stages ran as `make gds` on this checkout, followed by the `signoff
 run` and our own scripts one by one, not as one `make signoff` from a clean
 checkout. The scan stitch fix of commit cc0a84c has not been through the
 flow. The worst paths of each mode and corner are in
-`runs/014-worst-paths.tsv`, and `doc/power_run014.rst` holds the rail
+`runs/014-worst-paths.tsv`, and `runs/014-power.rst` holds the rail
 figures (`make rail-report RUN=014`).

@@ -195,5 +195,5 @@ check-floorplan), with the same figures as above. The views were built in the cl
 5 minutes), and their read-back matches this run's line for line.
 
 The worst paths of each mode and corner are in `runs/015-worst-paths.tsv`,
-and `doc/power_run015.rst` holds the rail figures (`make rail-report
+and `runs/015-power.rst` holds the rail figures (`make rail-report
 RUN=015`).

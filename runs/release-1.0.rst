@@ -64,6 +64,14 @@ Checksums of the release's hand-off files, as built in the clone (MD5):
    e368bffe26ab11a53c2b25db9440a494  muriqui_crx.typ_1p20V_25C.lib
    46531a10491d706ff2870b86bc39409d  muriqui_crx.fast_1p32V_m40C.lib
 
+The MD5 of a GDS changes with its write time, which the file holds in its
+header and in every cell's record, so a rebuild of the same layout gives
+another MD5. The layout digest leaves the times out. For the release's
+`6_final.gds` it is 67cffc129c456478c626767401e63d22, made afterwards by
+`make gds-digest` (`scripts/gds_digest.py`, KLayout 0.30.12) on the GDS of
+this run. The same GDS written again by KLayout, with MD5
+f11512f1b1184b2230521778f8248af6, gives the same digest.
+
 Sign-off
 --------
 

@@ -4,7 +4,8 @@ SIGNOFF_FULL = build/signoff/full
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report port-margins
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report port-margins \
+  gds-digest
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
@@ -55,14 +56,16 @@ own-signoff:
 worst-paths:
 	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_FULL)/timing
 
-# per-rail figures, drop maps and the resonance estimate (doc/power.rst), e.g. make rail-report RUN=012
+# per-rail figures, drop maps and the resonance estimate of a run, written to
+# runs/NNN-power.rst, e.g. make rail-report RUN=015
 # The EM list is wanted whatever the verdict: a miss still ends with its worst
 # ratio, a check that cannot run does not.
 rail-report:
 	mkdir -p build/scr
 	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB) --worst 10000000 > build/scr/em_all.txt \
 	  || grep -q '^EM FAIL: worst ratio' build/scr/em_all.txt
-	$(PYTHON) scripts/rail_report.py $(SIGNOFF_FULL) --odb $(FINAL_ODB) --em build/scr/em_all.txt --run $(RUN) --corners
+	$(PYTHON) scripts/rail_report.py $(SIGNOFF_FULL) --odb $(FINAL_ODB) --em build/scr/em_all.txt --run $(RUN) --corners \
+	  --out runs/$(RUN)-power.rst
 
 # setup margin at the slow corner and hold margin at the fast corner of every
 # functional port, with signoff's parasitics, one timer session per corner;
@@ -75,3 +78,8 @@ port-margins:
 	    openroad -no_init -no_splash -threads 2 -exit scripts/port_margins.tcl || status=1; \
 	done; \
 	exit $$status
+
+# layout checksum of the final GDS without its write time; with
+# AGAINST=other.gds both files are also compared by XOR of every layer
+gds-digest:
+	$(PYTHON_EXE) scripts/gds_digest.py $(ORFS_RESULTS)/6_final.gds $(AGAINST)

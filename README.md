@@ -149,7 +149,8 @@ section SRAM model).
     make gate-probes     # the bench on the RTL with a probe on every clock gate (own check)
     make views           # hand-off views in build/views: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, each read back
     make pinout          # doc/pinout.rst from the final database
-    make rail-report RUN=nnn   # figures of doc/power.rst from the sign-off run
+    make rail-report RUN=nnn   # runs/nnn-power.rst: supply figures of a run from its sign-off folder
+    make gds-digest      # checksum of the final GDS without its write time; AGAINST=other.gds adds an XOR of every layer
     make port-margins    # setup and hold margin of every functional port (doc/integration.rst)
     make early           # constraints and taps on the placed database (signoff --early)
     make check-floorplan # floorplan and scan targets against the placed database
@@ -191,8 +192,8 @@ sign-off run on 8 jobs and 39 minutes for our own scripts: 6 hours
   derived budgets.
 - `doc/verification.rst`: the bench's runs, coverage and mutants.
 - `doc/power.rst`: power per rail, static drop maps, electromigration and
-  idle power, with the workloads behind them; `doc/power_run015.rst` holds
-  run 015's tables (`make rail-report`).
+  idle power, with the workloads behind them; `runs/015-power.rst` holds
+  run 015's full tables (`make rail-report`).
 - `doc/integration.rst`: supplies, decoupling and the resonance estimate,
   clocks, resets, host timing, test access and what is open.
 - `doc/pinout.rst`: the 80 pads for the board, generated from the final

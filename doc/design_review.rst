@@ -204,3 +204,209 @@ Specification
        it has seen the synchronized `spi_cs_n` high (Muriqui-CRX
        specification, SPI after reset).
      - bench runs `resets` and `spi`
+
+Re-acquisition rule
+-------------------
+
+The rule that the first burst after the drain searches the bin that last
+locked (Muriqui-CRX verification, Relock at the weakest signal, and run 016)
+and the plan for its ECO on the routed chip of release 1.0 were reviewed
+against the requirements before any RTL change. The E cases are the faults
+found. Where the fix is marked as chosen on the model, the RTL patch and its
+bench runs are still to be made, so the covering test is the one planned for
+the ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the first proposal, `phases` (20 dB) loses one of its twelve
+       frames. The first node window after the second relock reads 2,776
+       with a wrong node setting, under `NODE_LIMIT` (2,816), so the wrong
+       setting is kept for a window. The AGC has raised its gain on the noise
+       of the carrier gap, the first few hundred soft decisions saturate, and
+       the first window reads low with any setting. Today's rule passes
+       `relock` by 9 counts for the same reason.
+     - serious
+     - Chosen on the model: the first window after each decoder clear is
+       judged against `NODE_LIMIT` less a thirty-second of it (2,728 at the
+       default). With it the nine stimulus cases deliver every frame they
+       deliver today (run 016).
+     - bench runs `phases` and `relock` on the patched RTL; not yet run
+   * - E2
+     - The plan gave the first window as about 500 low whatever the setting.
+       Later windows with the right setting would then read above the limit
+       at 6 dB, which the frames delivered contradict.
+     - minor
+     - Measured on the model by window, setting and signal level (run 016,
+       today's rule, seeds 201 to 208). At 20 dB the first window after a
+       relock read 1,459 to 2,013 with the right setting and 2,773 to 3,228
+       with a wrong one, later windows 2,051 to 2,122 and 3,240 to 3,360. The
+       first window is low with either setting, by different amounts, so
+       the limit of E1 is set between the two first-window ranges: with the
+       chosen rule the highest right reading at 6 dB was 2,644 and the
+       lowest wrong one at 20 dB 2,762, 84 and 34 counts from 2,728.
+     - `python3 model/relock_margin.py --by-setting`
+   * - E3
+     - Nothing limits how often the first proposal stays in one bin. A lock
+       that keeps ending within a few hundred symbols (the gain transient of
+       E1, or a false lock after a long search on noise) could hold the
+       sweep in that bin and keep the demodulator running without pauses.
+     - serious
+     - Chosen on the model: after a lock that closed no node window, the
+       entry stays only if the entry before it did not stay after such a
+       lock, so at most two entries in a row reload a bin after short
+       locks. It never refused a stay in the model runs and costs one
+       register.
+     - a bench run with a short false lock in one bin and the carrier in
+       another; not yet written
+   * - E4
+     - Taking the stay from `entry_count == 16` rests on the entry counter's
+       behaviour after the chip reset and on the carrier loop's clear; a
+       change in either could pin the sweep to one bin.
+     - serious
+     - The stay is set by the drain-to-search transition alone, in a
+       register of `rx_ctrl` that no reset or hold sets. The soft reset and
+       the BIST hold clear `sweep_index` with the carrier loop.
+     - bench run `bist` (sweep order after the reset); runs after the soft
+       reset and the BIST hold on the patched RTL, not yet written
+   * - E5
+     - A `SWEEP` write that lowers the bin count below the bin that locked
+       makes the first proposal search a bin that is no longer in the sweep.
+     - minor
+     - The entry stays only if the remembered bin is below the bin count,
+       else it takes the next bin as today. A step change while locked
+       reloads the bin index, so the frequency follows the new step; the
+       specification must say so.
+     - a bench run that writes `SWEEP` while locked; not yet written
+   * - E6
+     - The first burst after the entry might start anywhere on the unit grid
+       and be shorter than `SEARCH_ON`.
+     - minor
+     - No change: `rx_ctrl` restarts the unit count at every entry
+       (`search_start` clears `unit_cycle`), so the first burst is whole;
+       `SEARCH_ON` is 1 or more.
+     - bench runs `bist` and `search`
+   * - E7
+     - A carrier that moved to another bin is reached one search cycle later
+       when the first burst stays.
+     - minor
+     - Measured on the model (run 016). The rule gains for carriers at the
+       bin edges and for one that moves one step up in a gap, and loses
+       for one that moves one step down at 6 dB (59 against 74 frames of 96)
+       and for one at -21 kHz at 12 dB (50 against 57), where the bin that
+       locked still locks briefly on the gain transient. Listed as known
+       weaknesses.
+     - `python3 model/reacquire.py` with the moved carriers of run 016
+   * - E8
+     - The relock figure had no stated start, end or treatment of relocks
+       that took several bursts.
+     - minor
+     - Defined (run 016): from the sample at which the carrier returns to
+       the rise of the lock that lasts to the next gap, relocks over several
+       bursts included, returns without a lasting lock counted apart. The
+       model prints it as one `RELOCK` line that the bench can print too.
+     - `python3 model/reacquire.py`
+   * - E9
+     - Copying whole changed cones gives a patch of about 260 cells for a
+       four-bit multiplexer and a small decode, and the copied logic is
+       neither sized nor placed as the flow would.
+     - serious
+     - Seen in the trial ECO of the first proposal (run 017): setup slack
+       of -3.83 ns on the changed registers after the edit, -1.70 ns after
+       the first timing repair. The ECO must rewire the loads of the old
+       signal to the new one at the cut and keep the routed arithmetic.
+     - the ECO's setup passes and sign-off slack; not yet run
+   * - E10
+     - Matching nets by random simulation can take a wrong net as equal.
+     - serious
+     - Sign-off's equivalence check proves the final netlist against the
+       synthesized patched RTL, and its `rtl` check against the patched RTL
+       itself; the script must also simulate the patched routed netlist
+       against the patched RTL before any edit is written.
+     - `signoff run` equiv and rtl on the ECO configuration; the
+       simulation is not yet written
+   * - E11
+     - An equivalence check against a synthesized netlist alone would pass
+       a synthesis fault.
+     - minor
+     - The ECO configuration names the patched RTL as the design, so the
+       `rtl` check compares the final netlist with it as well.
+     - `signoff run` rtl on the ECO configuration
+   * - E12
+     - Fill cells occupy the free sites of the routed chip, and the timing
+       passes may resize or move released cells, which the frozen check
+       would flag.
+     - serious
+     - The ECO removes the fill cells, places the new cells with every
+       other cell locked and fills again, as the flow's own ECO passes do.
+       The frozen check's exception list is written from the cells the ECO
+       swept. The flow's timing passes leave the cells they resize unlocked,
+       so those may move; the frozen check will show whether they did.
+     - `signoff run` frozen on the ECO configuration; not yet run
+   * - E13
+     - Wires of nets that lose a sink are left with dangling segments.
+     - minor
+     - The ECO routes again every net whose pins changed, including the nets
+       that lost a sink, not only the nets of new cells.
+     - `signoff run` routing and drc on the ECO; not yet run
+   * - E14
+     - A new pin between hardened partitions would change their views.
+     - minor
+     - Not applicable: the chip is flat.
+     -
+   * - E15
+     - The path from the stay decision through the offset arithmetic into
+       the loop integral is a single-cycle path at 140 MHz.
+     - serious
+     - Seen in the trial (E9). With the stay known a cycle ahead and the
+       existing arithmetic kept, only the multiplexer is added to a path
+       that met timing in release 1.0.
+     - the ECO's setup passes; not yet run
+   * - E16
+     - New registers need a clock leaf, a scan chain place and the chain
+       lengths the scan checks read.
+     - serious
+     - The ECO joins each new flop to the nearest leaf of its clock branch
+       and puts it in the shortest chain on that leaf ahead of a flop that
+       is not a synchronizer stage, and writes the chain list with the new
+       lengths. Tried on a trial patch with two new flops (run 017).
+     - `make scan-shift` and `signoff run` clocks on the ECO; not yet run
+   * - E17
+     - The tests of the plan run only on the frozen RTL, where the rule is
+       absent.
+     - serious
+     - The ECO's bench patch adds the runs of E3 to E5 and a weak-signal run
+       that prints the relock figure, and the ECO's sign-off runs the whole
+       bench on the patched RTL and on the ECO's netlist.
+     - `signoff run` bench and gatesim on the ECO configuration; not yet
+       written
+   * - E18
+     - The specification and the interface specification still describe
+       today's rule.
+     - minor
+     - The specification states the rule, its history register, the node
+       window limit and the acquisition bound when the ECO lands; the text
+       is drafted in run 016.
+     - review of the specification with the ECO
+   * - E19
+     - If a frame copy stalls on a full queue, the drain does not end and
+       search never resumes.
+     - minor
+     - No change; this predates the rule. The bound of the specification
+       counts from the entry to search.
+     - not covered
+   * - E20
+     - The frozen check compares with a rebuild of release 1.0, which is
+       meaningful only if the rebuild is exact.
+     - minor
+     - The release's layout digest, which leaves out write times, is
+       recorded (`make gds-digest`), and `record` compares the rebuild's
+       figures with the release's.
+     - `make gds-digest`, `signoff run` record

@@ -266,9 +266,10 @@ class Demod:
                 self.mid_q = y_q
             self.on_time_next = not self.on_time_next
 
-    def sweep(self, step, bins):
+    def sweep(self, step, bins, stay=False):
+        # A stay in a bin beyond a lowered SWEEP count moves on as a plain sweep does
         bins = max(1, bins)
-        if self.sweep_started:
+        if self.sweep_started and not (stay and self.sweep_index < bins):
             self.sweep_index = self.sweep_index + 1 if self.sweep_index + 1 < bins else 0
         self.sweep_started = True
         self.sweep_value = sweep_offset(self.sweep_index, step)

@@ -140,9 +140,11 @@ class PlainDecoder:
     Metrics are not normalized here, so the growth of state 0 is exact.
     """
 
-    def __init__(self, node_limit=NODE_LIMIT, node_hold=False):
+    def __init__(self, node_limit=NODE_LIMIT, node_hold=False, first_window="judge"):
         self.node_limit = node_limit
         self.node_hold = node_hold
+        self.first_window = first_window
+        self.settling = first_window == "settle"
         states = np.arange(64)
         self.sources = np.stack([(states << 1) & 63, ((states << 1) & 63) | 1])
         bit = states >> 5
@@ -182,9 +184,18 @@ class PlainDecoder:
 
         # node window
         self.window_count += 1
+        if self.settling and self.window_count == 512:
+            self.settling = False
+            self.window_count = 0
+            self.window_start = int(self.metrics[0])
         if self.window_count == 1024:
             growth = int(self.metrics[0] - self.window_start)
-            if growth > self.node_limit and not self.node_hold:
+            first = not self.windows
+            limit = self.node_limit
+            if first and self.first_window in ("lower16", "lower32"):
+                limit -= limit >> (4 if self.first_window == "lower16" else 5)
+            judged = not (first and self.first_window == "skip")
+            if growth > limit and judged and not self.node_hold:
                 self.node_setting = (self.node_setting + 1) % 4
                 self.metrics[:] = 0
             self.windows.append((growth, self.node_setting))
@@ -241,6 +252,30 @@ ENTRY_FREQUENCY_CYCLES = 5
 # run of relock_margin.py (seed 202), not on a case.
 UNIT_CYCLES = 1792
 
+# Sweep at a return to search from the drain. "next" moves to the next bin and
+# restarts the carrier loop's integral at its offset, "stay" reloads the bin
+# that last locked, and "stay-keep" stays in that bin and keeps the integral
+# as the drain left it. The chip reset, the soft reset and the BIST hold
+# always start the sweep at bin 0. cases.build makes its own Receiver, so a
+# script that wants another rule there sets REACQUIRE.
+REACQUIRE_RULES = ("next", "stay", "stay-keep")
+REACQUIRE = "next"
+
+# Limits on staying, 0 for none. A lock is short if the decoder took fewer
+# than STAY_AFTER symbols in lock and drain since its last clear (1,024: the
+# lock closed no node window). With STAY_LIMIT at 0 an entry after a short lock
+# never stays. With STAY_LIMIT at n an entry after a short lock stays only if
+# fewer than n entries in a row before it chose to stay after short locks, and
+# with STAY_AFTER at 0 every lock counts as short. A remembered bin that is not
+# below the SWEEP bin count is never stayed in.
+STAY_LIMIT = 0
+STAY_AFTER = 0
+
+# Node rule for the first window after a decoder clear, one of
+# viterbi.FIRST_WINDOW_RULES ("judge" is the chip's).
+NODE_FIRST = "judge"
+NODE_FIRST_RULES = ("judge", "skip", "lower16", "lower32", "settle")
+
 
 def handover_cycle(sample):
     """Cycle in which the FIFO hands over a sample, up to a constant."""
@@ -259,6 +294,7 @@ class ChipDemod(demod.Demod if demod is not None else object):
         self.interpolation = 0
         self.cross_last = 0
         self.lock_terms = []
+        self.stayed = False
 
     def filter_event(self, search):
         self.interpolation = 0
@@ -278,7 +314,7 @@ class ChipDemod(demod.Demod if demod is not None else object):
         self.lock_terms.append((rail_i * rail_q, self.cross_last))
         self.cross_last = demod.sat((rail_i * rail_q) >> 5, 11)
 
-    def entry_sweep(self, step, bins):
+    def entry_sweep(self, step, bins, rule="next"):
         """The sweep of a return to search, which comes while the last
         symbol is in the lock detector's pipeline. It clears the loop at once
         and reaches the NCO later (see load_sweep). The frequency word of the
@@ -287,18 +323,26 @@ class ChipDemod(demod.Demod if demod is not None else object):
         the RTL skip one stage of the symbol in flight, so the lock average
         restarts from the square of the cross term of the symbol before, less
         the product of the rails of the last symbol, as one step of the
-        average, and not from 0."""
+        average, and not from 0. With the rule "stay-keep" the NCO gets the
+        bin's offset plus the kept integral, which is what the carrier loop
+        holds in base."""
         product, cross_before = self.lock_terms[-1]
         frequency = self.freq_active
         pending = self.freq_queue[:-1]
-        self.sweep(step, bins)
+        integral = self.carrier_integral
+        index = self.sweep_index
+        self.sweep(step, bins, stay=rule != "next")
+        self.stayed = rule != "next" and self.sweep_index == index
+        if rule == "stay-keep" and self.stayed:
+            self.carrier_integral = integral
+        self.entry_frequency = demod.to_signed(self.sweep_value + self.carrier_integral, 32)
         self.freq_active = frequency
         self.freq_queue = pending
         level = max(-4096, min(4095, cross_before * cross_before - product))
         self.lock_average = level >> demod.LOCK_SHIFT
 
     def load_sweep(self):
-        self.freq_active = self.sweep_value
+        self.freq_active = self.entry_frequency
 
 
 # Receiver state and frame layer
@@ -306,10 +350,12 @@ class ChipDemod(demod.Demod if demod is not None else object):
 class Backend:
     """Decoder, framer, queues and counters behind the demodulator."""
 
-    def __init__(self, marker_tol, node_limit, ready, plain=False):
+    def __init__(self, marker_tol, node_limit, ready, plain=False, node_first="judge"):
         self.plain = plain or viterbi is None
         self.marker_tol = marker_tol
         self.node_limit = node_limit
+        self.node_first = node_first
+        self.decoded = 0
         self.ready = ready
         self.queues = framer.Queues()
         self.frames = []
@@ -322,9 +368,9 @@ class Backend:
 
     def start(self):
         if not self.plain:
-            self.decoder = viterbi.Decoder(node_limit=self.node_limit)
+            self.decoder = viterbi.Decoder(node_limit=self.node_limit, first_window=self.node_first)
         else:
-            self.decoder = PlainDecoder(node_limit=self.node_limit)
+            self.decoder = PlainDecoder(node_limit=self.node_limit, first_window=self.node_first)
         self.sync = framer.FrameSync(self.marker_tol)
 
     def clear(self):
@@ -333,8 +379,10 @@ class Backend:
             self.windows += self.decoder.windows
         self.decoder = None
         self.sync = None
+        self.decoded = 0
 
     def symbol(self, pair):
+        self.decoded += 1
         for bit in self.decoder.symbol(*pair):
             self.sync.push(bit)
             while self.sync.released:
@@ -368,7 +416,8 @@ class Receiver:
     """
 
     def __init__(self, marker_tol=MARKER_TOL, node_limit=NODE_LIMIT, ready=True,
-                 search_on=0x20, search_off=0xA0, sweep=0x0510, use_float=False, plain=False):
+                 search_on=0x20, search_off=0xA0, sweep=0x0510, use_float=False, plain=False,
+                 reacquire=None, stay_limit=None, stay_after=None, node_first=None):
         self.use_float = use_float or demod is None
         self.plain = plain or viterbi is None
         self.marker_tol = marker_tol
@@ -378,6 +427,14 @@ class Receiver:
         self.search_off = search_off
         self.sweep_step = sweep & 0xFF
         self.sweep_bins = max(1, (sweep >> 8) & 0xF)
+        self.reacquire = reacquire or REACQUIRE
+        if self.reacquire not in REACQUIRE_RULES:
+            raise ValueError("unknown re-acquisition rule %s" % self.reacquire)
+        self.stay_limit = STAY_LIMIT if stay_limit is None else stay_limit
+        self.stay_after = STAY_AFTER if stay_after is None else stay_after
+        self.node_first = node_first or NODE_FIRST
+        if self.node_first not in NODE_FIRST_RULES:
+            raise ValueError("unknown first-window rule %s" % self.node_first)
         self.parts = {
             "demod": "FloatDemod (floating point, no search bursts)" if self.use_float else "demod.Demod",
             "decoder": "PlainDecoder (plain Viterbi)" if self.plain else "viterbi.Decoder",
@@ -388,13 +445,15 @@ class Receiver:
         if self.use_float:
             return self.run_float(i_code, q_code)
         unit = ChipDemod()
-        backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain)
+        backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain, self.node_first)
         samples = list(zip(np.asarray(i_code).tolist(), np.asarray(q_code).tolist()))
         on_cycles = UNIT_CYCLES * self.search_on
         period_cycles = UNIT_CYCLES * (self.search_on + self.search_off)
         state = "search"
         states = [(0, state)]
         trace = []
+        bursts = []
+        entries = []
         # filter mode of each sample group, as (first group, search) changes
         modes = [(0, True)]
         accepted = 0
@@ -406,6 +465,7 @@ class Receiver:
         entry_cycle = None
         frequency_cycle = None
         burst_seen = 0
+        stays = 0
         for index, sample in enumerate(samples):
             cycle = handover_cycle(index)
             active = True
@@ -429,6 +489,8 @@ class Receiver:
                     search = flag
             unit.run([sample], burst_active=[active], search_mode=[search], sweep_next=[sweep_now],
                      sweep_step=self.sweep_step, sweep_bins=self.sweep_bins)
+            if sweep_now:
+                bursts.append((index, unit.sweep_index))
             if active:
                 accepted += 1
 
@@ -458,6 +520,12 @@ class Receiver:
                     if drain == DRAIN_SYMBOLS:
                         # the entry clear of the decoder shows as a growth of 0
                         state = "search"
+                        short = not self.stay_after or backend.decoded < self.stay_after
+                        rule = self.reacquire
+                        if self.stay_limit and short and stays >= self.stay_limit:
+                            rule = "next"
+                        if self.stay_after and not self.stay_limit and short:
+                            rule = "next"
                         backend.clear()
                         trace.append((index + 1, 0))
                         states.append((index, state))
@@ -465,7 +533,10 @@ class Receiver:
                         burst_seen = 0
                         frequency_cycle = unit.symbol_cycles[done] + ENTRY_FREQUENCY_CYCLES
                         modes.append((unit.symbol_groups[done] + ENTRY_SEARCH_GROUPS, True))
-                        unit.entry_sweep(self.sweep_step, self.sweep_bins)
+                        unit.entry_sweep(self.sweep_step, self.sweep_bins, rule)
+                        stays = stays + 1 if rule != "next" and short else 0
+                        entries.append((index, rule != self.reacquire, unit.stayed))
+                        bursts.append((index, unit.sweep_index))
                     elif locked:
                         state = "locked"
                         states.append((index, state))
@@ -473,11 +544,13 @@ class Receiver:
         result = backend.result(states, len(unit.soft))
         result["growth_trace"] = trace
         result["growth_end"] = len(samples)
+        result["bursts"] = bursts
+        result["entries"] = entries
         return result
 
     def run_float(self, i_code, q_code):
         soft, lock = FloatDemod().run(i_code, q_code)
-        backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain)
+        backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain, self.node_first)
         state = "search"
         states = [(0, state)]
         drain = 0
@@ -568,10 +641,25 @@ def main():
     parser.add_argument("--plain", action="store_true", help="use the plain Viterbi decoder")
     parser.add_argument("--node-limit", type=lambda text: int(text, 0), default=NODE_LIMIT, help="NODE_LIMIT")
     parser.add_argument("--search-off", type=int, default=0xA0, help="SEARCH_OFF in units of 64 symbol times")
+    parser.add_argument("--reacquire", choices=REACQUIRE_RULES, default=REACQUIRE,
+                        help="sweep at a return to search from the drain")
+    parser.add_argument("--stay-limit", type=int, default=STAY_LIMIT, help="STAY_LIMIT, stays in a row after short locks")
+    parser.add_argument("--stay-after", type=int, default=STAY_AFTER, help="STAY_AFTER, symbols that make a lock long")
+    parser.add_argument("--node-first", choices=NODE_FIRST_RULES, default=NODE_FIRST,
+                        help="node rule for the first window after a decoder clear")
     args = parser.parse_args()
+    if args.float and args.reacquire != "next":
+        parser.error("the floating-point demodulator has no sweep, so --reacquire needs the fixed-point one")
     names = args.names or sorted(n for n in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, n)))
-    receiver = Receiver(node_limit=args.node_limit, search_off=args.search_off, use_float=args.float, plain=args.plain)
+    receiver = Receiver(node_limit=args.node_limit, search_off=args.search_off, use_float=args.float, plain=args.plain,
+                        reacquire=args.reacquire, stay_limit=args.stay_limit, stay_after=args.stay_after,
+                        node_first=args.node_first)
     print("units: " + ", ".join(receiver.parts.values()))
+    if args.reacquire != REACQUIRE or args.stay_limit != STAY_LIMIT or args.stay_after != STAY_AFTER:
+        print("re-acquisition rule: %s, stay limit %d, stay after %d symbols" % (
+            args.reacquire, args.stay_limit, args.stay_after))
+    if args.node_first != NODE_FIRST:
+        print("first node window: %s" % args.node_first)
     failed = 0
     for name in names:
         try:

@@ -8,6 +8,16 @@ BANK_WORDS = 64
 BANKS = 4
 DEFAULT_NODE_LIMIT = 0x0B00
 
+# Node rule for the first window after a clear. "judge" is the chip's rule.
+# "skip" never steps on that window, "lower16" and "lower32" judge it against
+# the limit less a sixteenth or a thirty-second, and "settle" sums nothing for
+# the first SETTLE_SYMBOLS symbols and then starts a full window. After a
+# carrier gap the AGC gain has risen on the noise floor, so the soft decisions
+# saturate for the first few hundred symbols of a lock and the first window
+# reads low for the right and the wrong settings alike.
+FIRST_WINDOW_RULES = ("judge", "skip", "lower16", "lower32", "settle")
+SETTLE_SYMBOLS = 512
+
 
 def parity(value):
     return bin(value).count("1") & 1
@@ -48,9 +58,14 @@ def signed8(value):
 class Decoder:
     """Soft symbols in, decoded bits out, in the order the RTL emits them."""
 
-    def __init__(self, node_limit=DEFAULT_NODE_LIMIT, node_hold=False):
+    def __init__(self, node_limit=DEFAULT_NODE_LIMIT, node_hold=False, first_window="judge"):
+        if first_window not in FIRST_WINDOW_RULES:
+            raise ValueError("unknown first-window rule %s" % first_window)
         self.node_limit = node_limit
         self.node_hold = node_hold
+        self.first_window = first_window
+        self.first = True
+        self.settling = first_window == "settle"
         self.metrics = [0] * STATES
         self.node_setting = 0
         self.last_q = 0
@@ -74,18 +89,33 @@ class Decoder:
         return first, second
 
     def close_window(self, step):
+        if self.settling:
+            self.window_count += 1
+            if self.window_count == SETTLE_SYMBOLS:
+                self.settling = False
+                self.window_count = 0
+            return
         self.window_sum += step
         self.window_count += 1
         if self.window_count < WINDOW_BITS:
             return
         # A window sums to between -98 and 14 x 1,024 + 98, so only the low end is limited
         self.node_growth = max(self.window_sum, 0)
-        if self.window_sum > self.node_limit and not self.node_hold:
+        limit = self.node_limit
+        judged = True
+        if self.first and self.first_window == "lower16":
+            limit -= limit >> 4
+        if self.first and self.first_window == "lower32":
+            limit -= limit >> 5
+        if self.first and self.first_window == "skip":
+            judged = False
+        if self.window_sum > limit and judged and not self.node_hold:
             self.node_setting = (self.node_setting + 1) % 4
             self.metrics = [0] * STATES
         self.windows.append((self.node_growth, self.node_setting))
         self.window_sum = 0
         self.window_count = 0
+        self.first = False
 
     # Add, compare, select
 

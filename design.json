@@ -60,7 +60,8 @@
       "+test=noise",
       "+test=offset",
       "+test=idle_gap",
-      "+test=bist"
+      "+test=bist",
+      "+test=search"
     ]
   },
   "spec": "doc/specification.rst",

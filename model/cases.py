@@ -10,6 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel
+import demod
 import receiver
 import transmit
 
@@ -20,6 +21,12 @@ UNUSED = 0xFFFFFFFF
 EVENT_LINES = 9
 LEAD_FILL = 4000
 TAIL_FILL = 800
+
+# Cases whose carrier loop settles where node setting 0 holds need only the lock and the
+# traceback before their first frame, so they start with less fill to keep the runs short.
+# The last frame of a case that the run plays to its end is followed by a short tail.
+SHORT_LEAD = 800
+SHORT_TAIL = 300
 
 # Every carrier gap ends inside the first search burst that follows it with the
 # default SEARCH_ON and SEARCH_OFF, as long as lock loss and the drain take
@@ -51,6 +58,8 @@ class Case:
         self.off = []
         self.phase_steps = []
         self.events = []
+        self.search = None
+        self.gain_trace = False
 
     def data(self, length):
         return self.rng.integers(0, 256, length, dtype=np.uint8).tobytes()
@@ -100,21 +109,21 @@ def phases():
 
 def traffic():
     case = Case("traffic", 103, 20.0, 1000.0, 30.0)
-    case.fill(LEAD_FILL)
-    lengths = [int(n) for n in case.rng.integers(1, 65, 60)]
+    case.fill(SHORT_LEAD)
+    lengths = [int(n) for n in case.rng.integers(1, 65, 30)]
     lengths[3] = 1
     lengths[17] = 2
-    lengths[41] = 1
-    lengths[52] = 2
-    gaps = [int(n) for n in case.rng.integers(0, 41, 60)]
-    for index in (0, 9, 25, 26, 44):
+    lengths[23] = 1
+    lengths[27] = 2
+    gaps = [int(n) for n in case.rng.integers(0, 41, 30)]
+    for index in (0, 9, 25, 26, 28):
         gaps[index] = 0
-    for index in range(60):
+    starts = []
+    for index in range(30):
         if index:
             case.fill(gaps[index])
-        record = case.frame(int(case.rng.integers(0, 4)) if index >= 4 else index, lengths[index])
-        if index in (20, 40):
-            case.events.append(record["start"])
+        starts.append(case.frame(int(case.rng.integers(0, 4)) if index >= 4 else index, lengths[index])["start"])
+    case.events += [starts[20], starts[25], starts[5]]
     case.fill(TAIL_FILL)
     return case
 
@@ -130,8 +139,8 @@ def errors():
         (0, 64, "good", None),
         (1, 32, "bad_header", transmit.header_word(1, 32, reserved=0x8)),
         (2, 1, "good", None),
-        (3, 1020, "good", None),
-        (0, 200, "bad_crc", None),
+        (3, 120, "good", None),
+        (0, 48, "bad_crc", None),
         (1, 24, "bad_header", transmit.header_word(1, 1024)),
         (2, 56, "good", None),
         (3, 16, "bad_header", transmit.header_word(3, 16, reserved=0x1)),
@@ -149,24 +158,35 @@ def errors():
 
 def overflow():
     case = Case("overflow", 105, 20.0, 2000.0, 0.0)
-    case.fill(LEAD_FILL)
-    for _ in range(8):
+    case.fill(SHORT_LEAD)
+    for _ in range(5):
         case.frame(2, 200)
-    case.fill(TAIL_FILL)
+    # Five frames of 51 queue words leave one word, so any frame after them is dropped.
+    for _ in range(3):
+        case.frame(2, 4)
+    case.fill(SHORT_TAIL)
     return case
+
+
+# The relock run places a soft reset in the first carrier gap, after which the chip starts
+# again from bin 0, and the model does not follow it. The fill after that gap leaves room for
+# the relock and for node steps.
+RELOCK_LEAD = 3600
 
 
 def relock():
     case = Case("relock", 106, 20.0, 1500.0, 45.0)
-    case.fill(LEAD_FILL)
+    case.fill(SHORT_LEAD)
     for channel_number in (0, 1, 2):
         case.frame(channel_number, 100)
-    lost = case.frame(3, 1020)
-    first = (lost["start"] + lost["end"]) // 2
+    # The carrier goes off early in a 300-byte frame, whose other 2,000 bits outlast the lock
+    # loss and the drain, so the framer never completes it.
+    lost = case.frame(3, 300)
+    first = lost["start"] + 400
     last = first + CARRIER_GAP
     case.carrier_off(first, last)
     case.events += [first, last]
-    case.fill(last - case.stream.length + LEAD_FILL)
+    case.fill(last - case.stream.length + RELOCK_LEAD)
     for channel_number in (1, 2, 3):
         case.frame(channel_number, 100)
     kept = case.frame(0, 120)
@@ -174,16 +194,21 @@ def relock():
     last = first + CARRIER_GAP
     case.carrier_off(first, last)
     case.events += [first, last]
-    case.fill(last - case.stream.length + LEAD_FILL)
-    case.frame(2, 100)
-    case.fill(TAIL_FILL)
+    case.fill(last - case.stream.length + SHORT_TAIL)
     return case
+
+
+# At 6 dB the first burst finds the carrier after a time that depends on the noise. With this
+# lead the model locks after 144 symbol times, before the first frame, and loses the lock for
+# a while within the drain, so the run also takes the way from the drain back to locked.
+NOISE_LEAD = 1200
 
 
 def noise():
     case = Case("noise", 107, 6.0, -3000.0, 0.0, ppm=500.0)
-    case.fill(LEAD_FILL)
-    for index in range(10):
+    case.gain_trace = True
+    case.fill(NOISE_LEAD)
+    for index in range(4):
         case.frame(index % 4, 100)
     case.fill(TAIL_FILL)
     return case
@@ -191,30 +216,112 @@ def noise():
 
 def offset():
     case = Case("offset", 108, 12.0, 4000.0, 0.0, ppm=-500.0)
-    case.fill(LEAD_FILL)
-    for index in range(10):
+    case.gain_trace = True
+    case.fill(SHORT_LEAD)
+    for index in range(4):
         case.frame((index + 1) % 4, 100)
     case.fill(TAIL_FILL)
     return case
 
 
+# After the gap, one-byte frames (72 channel bits) follow each other every 127 symbols, one less
+# than two survivor banks, so the last header bit of each lies one place earlier in its bank than
+# the one before and the 64 frames take every place of a bank once.
+SWEEP_FRAMES = 64
+SWEEP_PERIOD = 127
+
+
 def idle_gap():
-    case = Case("idle_gap", 109, 20.0, 1000.0, 75.0)
-    case.fill(LEAD_FILL)
+    case = Case("idle_gap", 109, 20.0, 1000.0, 0.0)
+    case.fill(SHORT_LEAD)
     case.frame(1, 100)
     case.frame(3, 100)
     case.events.append(case.stream.length)
-    case.fill(12000)
+    case.fill(6000)
     case.events.append(case.stream.length)
     case.frame(0, 100)
+    for index in range(SWEEP_FRAMES):
+        case.fill(SWEEP_PERIOD - 72)
+        record = case.frame(index % 4, 1)
+        if index < 2:
+            case.events.append(record["start"])
     case.fill(TAIL_FILL)
     return case
 
 
-CASES = [workload, phases, traffic, errors, overflow, relock, noise, offset, idle_gap]
+# The search run writes SEARCH_ON, SEARCH_OFF and SWEEP right after the reset, within the
+# first unit, so the chip searches as if they were its reset values. Bins 128 units (78 kHz)
+# apart keep every reading in a pause nearer to its own bin than to the next.
+SEARCH_ON = 3
+SEARCH_OFF = 2
+SEARCH_SWEEP = 0x0580
+SEARCH_BIN = 4
+UNIT_SYMBOLS = 64
+
+
+def search():
+    bins = (SEARCH_SWEEP >> 8) & 0xF
+    period = UNIT_SYMBOLS * (SEARCH_ON + SEARCH_OFF)
+    frequency = demod.sweep_offset(SEARCH_BIN, SEARCH_SWEEP & 0xFF) / 2.0 ** 32 * channel.SAMPLE_RATE
+    case = Case("search", 112, 20.0, frequency + 600.0, 65.0)
+    case.search = {"on": SEARCH_ON, "off": SEARCH_OFF, "sweep": SEARCH_SWEEP, "bin": SEARCH_BIN}
+
+    # The carrier is away for the first burst in its bin and returns four symbols into the pause
+    # after it, so the sweep wraps past the last bin before it comes back to the carrier. A
+    # symbol's sample is the peak of its pulse, which comes a pulse delay after the symbol starts.
+    first = SEARCH_BIN * period - transmit.pulse_delay() // transmit.SAMPLES_PER_SYMBOL
+    last = first + UNIT_SYMBOLS * SEARCH_ON + 4
+    case.carrier_off(first, last)
+    case.events += [first, last]
+    # No frame: the run ends once the receiver has locked, since the model does not follow the
+    # chip through a search pause (Muriqui-CRX verification, Not covered).
+    second_visit = (bins + SEARCH_BIN) * period
+    case.fill(second_visit + UNIT_SYMBOLS * SEARCH_ON + 200)
+    return case
+
+
+CASES = [workload, phases, traffic, errors, overflow, relock, noise, offset, idle_gap, search]
+
+# Re-acquisition rules of the model receiver, as receiver settings. A is the
+# chip's. F is release 1.1's: the entry from the drain stays in the bin that
+# last locked, at most once in a row after locks that closed no node window,
+# and the first node window after a decoder clear is judged against
+# NODE_LIMIT less a thirty-second.
+RULES = {
+    "A": {},
+    "F": {"REACQUIRE": "stay", "STAY_AFTER": 1024, "STAY_LIMIT": 1, "NODE_FIRST": "lower32"},
+}
 
 
 # Rendering
+
+class GainRecorder(receiver.ChipDemod):
+    """The model's demodulator, kept after the run for the gain and cycle of every symbol."""
+
+    def reset(self):
+        super().reset()
+        GainRecorder.latest = self
+
+
+def run_model(case, i_code, q_code, first):
+    settings = {}
+    if case.search is not None:
+        settings = {"search_on": case.search["on"], "search_off": case.search["off"], "sweep": case.search["sweep"]}
+    # Receiver builds its demodulator from receiver.ChipDemod, so the recorder stands in for it
+    # during this one run.
+    plain = receiver.ChipDemod
+    receiver.ChipDemod = GainRecorder
+    try:
+        model = receiver.Receiver(**settings).run(i_code, q_code)
+    finally:
+        receiver.ChipDemod = plain
+    unit = GainRecorder.latest
+    # A symbol leaves the demodulator in a cycle that the model gives up to a constant, and
+    # sample n reaches the FIFO 3.5 n cycles after sample 0, so 2 / 7 of that cycle is the
+    # sample playing at the ADC then, up to a constant of a few samples.
+    gains = [(2 * cycle // 7 + first, values[4]) for cycle, values in zip(unit.symbol_cycles, unit.trace)]
+    return model, gains
+
 
 def carrier_on(case, record):
     for first, last in case.off:
@@ -250,13 +357,13 @@ def build(case):
     meta[2] = len(expected)
     meta[3] = len(rejected)
     meta[4] = 0
-    meta[5] = sample(case.stream.frames[0]["start"])
+    meta[5] = sample(case.stream.frames[0]["start"]) if case.stream.frames else UNUSED
     meta[6] = sum(channel_bits(r) for r in expected[:-1])
     for line, symbol in enumerate(case.events):
         meta[7 + line] = sample(symbol)
     # Node windows of the model receiver on these very samples, through every return to search
     first = TRAFFIC_FIRST_SAMPLE if case.name == "traffic" else 0
-    model = receiver.Receiver().run(i_code[first:], q_code[first:])
+    model, gains = run_model(case, i_code[first:], q_code[first:], first)
     model["growth_trace"] = [(sample + first, growth) for sample, growth in model["growth_trace"]]
     model["growth_end"] += first
     return {
@@ -269,18 +376,19 @@ def build(case):
         "expected": expected,
         "meta": meta,
         "sample": sample,
+        "gains": gains,
     }
 
 
-def write(result, directory):
+def write(result, directory, banner=BANNER):
     os.makedirs(directory, exist_ok=True)
     words = ((result["i"] & 0xFFF) << 12) | (result["q"] & 0xFFF)
     with open(os.path.join(directory, "adc.hex"), "w") as out:
-        out.write(BANNER + "\n")
+        out.write(banner + "\n")
         out.write("\n".join("%06x" % w for w in words.tolist()))
         out.write("\n")
     with open(os.path.join(directory, "expect.hex"), "w") as out:
-        out.write(BANNER + "\n")
+        out.write(banner + "\n")
         for record in result["expected"]:
             data = record["data"]
             for index, byte in enumerate(data):
@@ -288,29 +396,46 @@ def write(result, directory):
                 eof = 1 if index == len(data) - 1 else 0
                 out.write("%03x\n" % ((record["channel"] << 10) | (sof << 9) | (eof << 8) | byte))
     with open(os.path.join(directory, "meta.hex"), "w") as out:
-        out.write(BANNER + "\n")
+        out.write(banner + "\n")
         for value in result["meta"]:
             out.write("%08x\n" % value)
     trace = result["model"]["growth_trace"]
     with open(os.path.join(directory, "growth.hex"), "w") as out:
-        out.write(BANNER + "\n")
+        out.write(banner + "\n")
         out.write("%06x%04x\n" % (result["model"]["growth_end"], len(trace)))
         for sample, growth in trace:
             out.write("%06x%04x\n" % (sample, growth))
+    search = result["case"].search
+    if search is not None:
+        with open(os.path.join(directory, "search.hex"), "w") as out:
+            out.write(banner + "\n")
+            out.write("%04x%02x%02x\n" % (search["sweep"], search["on"], search["off"]))
+            out.write("%08x\n" % search["bin"])
+    if result["case"].gain_trace:
+        with open(os.path.join(directory, "gain.hex"), "w") as out:
+            out.write(banner + "\n")
+            out.write("%06x%04x\n" % (0, len(result["gains"])))
+            for sample, gain in result["gains"]:
+                out.write("%06x%04x\n" % (sample, gain))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     parser.add_argument("--out", default=CASE_DIR, help="folder that receives one folder a case")
+    parser.add_argument("--rule", choices=sorted(RULES), default="A",
+                        help="re-acquisition rule of the model receiver (A, the chip's, by default)")
     args = parser.parse_args()
     known = {f.__name__: f for f in CASES}
     unknown = [n for n in args.names if n not in known]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
+    for setting, value in RULES[args.rule].items():
+        setattr(receiver, setting, value)
+    banner = BANNER if args.rule == "A" else BANNER.replace("cases.py", "cases.py --rule " + args.rule)
     for name in args.names or list(known):
         result = build(known[name]())
-        write(result, os.path.join(args.out, name))
+        write(result, os.path.join(args.out, name), banner)
         stats = result["stats"]
         print("%-9s %8d samples %6d symbols %3d frames %6d bytes  noise sigma %6.1f  clipped %d  %d node windows" % (
             name, len(result["i"]), len(result["bits"]), len(result["expected"]),

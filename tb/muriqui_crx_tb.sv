@@ -205,7 +205,7 @@ module muriqui_crx_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(string name);
+  task automatic load_case(string name, bit frames_needed = 1'b1);
     string folder;
     int length;
 
@@ -275,7 +275,7 @@ module muriqui_crx_tb;
       end
       frame_wanted[frame] = 1'b1;
     end
-    if (frame_count != meta_value(1) || frame_count == 0) begin
+    if (frame_count != meta_value(1) || (frame_count == 0 && frames_needed)) begin
       fail($sformatf("%s: expect.hex holds %0d frames, meta.hex says %0d", folder, frame_count, meta[1][31:0]));
       finish_bench();
     end
@@ -343,7 +343,7 @@ module muriqui_crx_tb;
     in_frame = 1'b0;
     last_channel = -1;
     frames_delivered = 0;
-    first_frame_end = meta_value(5) + SYMBOL_SAMPLES * channel_bits(0);
+    first_frame_end = frame_count > 0 ? meta_value(5) + SYMBOL_SAMPLES * channel_bits(0) : MAX_SAMPLES;
   endfunction
 
   function automatic int frames_wanted();
@@ -389,6 +389,9 @@ module muriqui_crx_tb;
 
   function automatic void drive_sample();
     if (stream_play && stream_pos < sample_count) begin
+      if (stream_pos == 0) begin
+        stream_zero_ns = adc_rise_ns;
+      end
       adc_i = adc_mem[stream_pos][23:12];
       adc_q = adc_mem[stream_pos][11:0];
       stream_pos++;
@@ -401,7 +404,17 @@ module muriqui_crx_tb;
     end
   endfunction
 
+  real stream_start_ns = 0.0;
+
+  // Rising edge of adc_clk before the one that captures sample 0 of the case
+  real stream_zero_ns = 0.0;
+
+  function automatic real capture_ns(int sample);
+    return stream_zero_ns + real'(sample + 1) * adc_period_ns;
+  endfunction
+
   task automatic stream_start();
+    stream_start_ns = $realtime;
     stream_pos = 0;
     stream_done = 1'b0;
     stream_play = 1'b1;
@@ -439,16 +452,22 @@ module muriqui_crx_tb;
     return growth_mem[window + 1][15:0];
   endfunction
 
+  // A window that the next one replaces within a poll interval may never be read.
+  function automatic bit window_short(int window);
+    return window + 1 < window_total && window_sample(window + 1) - window_sample(window) < GROWTH_POLL_SAMPLES;
+  endfunction
+
   function automatic void growth_fail(string message);
     fail(message);
     growth_failed = 1'b1;
     growth_active = 1'b0;
   endfunction
 
-  // Windows that close before the sample are passed over while they repeat the value seen.
+  // Windows that close before the sample are passed over while they repeat the value seen or are
+  // replaced within a poll interval.
   function automatic void growth_skip_repeats(int sample);
     while (window_next < window_total && window_sample(window_next) + GROWTH_LATE_SAMPLES < sample
-           && window_growth(window_next) == growth_seen) begin
+           && (window_growth(window_next) == growth_seen || window_short(window_next))) begin
       window_next++;
     end
   endfunction
@@ -457,7 +476,8 @@ module muriqui_crx_tb;
     int next;
     if (value != growth_seen) begin
       next = window_next;
-      while (next < window_total && window_growth(next) == growth_seen) begin
+      while (next < window_total && window_growth(next) != value
+             && (window_growth(next) == growth_seen || window_short(next))) begin
         next++;
       end
       if (next == window_total || window_growth(next) != value) begin
@@ -522,6 +542,105 @@ module muriqui_crx_tb;
     end
     growth_finish();
   endtask
+
+  // Gain trace
+  // gain.hex gives the model's gain after every symbol, with the sample that plays at the ADC when
+  // the symbol leaves the demodulator, up to a few samples. AGC_GAIN is read every
+  // GAIN_POLL_SAMPLES, and the value must be the gain of a symbol that leaves from GAIN_EARLY
+  // samples before to GAIN_LATE after the sample noted at edge 9 of the read. agc, noted at the
+  // same edge, must be bits 15:11 of such a gain.
+  localparam int MAX_GAINS = 1 << 14;
+  localparam int GAIN_POLL_SAMPLES = 2000;
+  localparam int GAIN_EARLY = 24;
+  localparam int GAIN_LATE = 0;
+
+  logic [40:0] gain_mem [MAX_GAINS + 1];
+  int gain_total = 0;
+  int gain_reads = 0;
+  int gain_offset_least = 0;
+  int gain_offset_most = 0;
+
+  function automatic int gain_sample(int entry);
+    return int'(gain_mem[entry + 1][39:16]);
+  endfunction
+
+  task automatic load_gain_trace(string name);
+    string path;
+    path = {case_dir, "/", name, "/gain.hex"};
+    if (!file_present(path)) begin
+      fail($sformatf("case file %s missing", path));
+      finish_bench();
+    end
+    for (int line = 0; line < MAX_GAINS + 1; line++) begin
+      gain_mem[line] = 41'h100_0000_0000;
+    end
+    $readmemh(path, gain_mem);
+    gain_total = 0;
+    while (gain_total < MAX_GAINS && !gain_mem[gain_total + 1][40]) begin
+      gain_total++;
+    end
+    if (gain_mem[0][40] || int'(gain_mem[0][15:0]) != gain_total || gain_total == 0) begin
+      fail($sformatf("%s holds %0d gains, its first line says %0d", path, gain_total, gain_mem[0][15:0]));
+      finish_bench();
+    end
+    for (int entry = 1; entry < gain_total; entry++) begin
+      if (gain_sample(entry) < gain_sample(entry - 1)) begin
+        fail($sformatf("%s entry %0d out of order", path, entry));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic gain_poll();
+    logic [15:0] gain;
+    logic [4:0] code;
+    int position;
+    int first;
+    int offset;
+    bit found;
+    bit code_found;
+    first = 0;
+    gain_reads = 0;
+    forever begin
+      #(real'(GAIN_POLL_SAMPLES) * adc_period_ns);
+      if (!stream_play || stream_pos + GAIN_POLL_SAMPLES >= sample_count) begin
+        break;
+      end
+      spi_read(REG_AGC_GAIN, gain);
+      position = spi_capture_sample;
+      code = spi_capture_agc;
+      while (first < gain_total && gain_sample(first) < position - GAIN_EARLY) begin
+        first++;
+      end
+      found = 1'b0;
+      code_found = 1'b0;
+      for (int entry = first; entry < gain_total && gain_sample(entry) <= position + GAIN_LATE; entry++) begin
+        if (!found && gain_mem[entry + 1][15:0] == gain) begin
+          found = 1'b1;
+          offset = gain_sample(entry) - position;
+        end
+        code_found = code_found || gain_mem[entry + 1][15:11] == code;
+      end
+      if (!found) begin
+        fail($sformatf("AGC_GAIN reads 0x%04h at sample %0d, no symbol of the model near it has that gain", gain, position));
+      end else begin
+        gain_offset_least = gain_reads == 0 || offset < gain_offset_least ? offset : gain_offset_least;
+        gain_offset_most = gain_reads == 0 || offset > gain_offset_most ? offset : gain_offset_most;
+        gain_reads++;
+      end
+      if (!code_found) begin
+        fail($sformatf("agc reads %0d at sample %0d, no symbol of the model near it has that code", code, position));
+      end
+    end
+  endtask
+
+  function automatic void gain_finish(int reads_needed);
+    note($sformatf("gain trace: %0d reads of AGC_GAIN matched the model, %0d to %0d samples from the symbol",
+                   gain_reads, gain_offset_least, gain_offset_most));
+    if (gain_reads < reads_needed) begin
+      fail($sformatf("gain trace followed for %0d reads, %0d needed", gain_reads, reads_needed));
+    end
+  endfunction
 
   task automatic wait_sample(int index);
     while (stream_pos < index && stream_play && !stream_done) begin
@@ -799,6 +918,11 @@ module muriqui_crx_tb;
   int spi_ticket_next = 0;
   int spi_ticket_served = 0;
 
+  // A read takes its value once the command byte has crossed into the clk domain, a few cycles
+  // after edge 8, so the sample playing and the agc pins are noted at edge 9.
+  int spi_capture_sample = 0;
+  logic [4:0] spi_capture_agc = 5'd0;
+
   task automatic spi_transfer(input int edges, input logic [63:0] mosi_bits, input int release_edge,
                               output logic [63:0] miso_bits, output logic miso_after);
     int ticket;
@@ -812,6 +936,10 @@ module muriqui_crx_tb;
     spi_cs_n = 1'b0;
     #(SPI_HALF_NS);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      if (edge_number == 9) begin
+        spi_capture_sample = stream_pos;
+        spi_capture_agc = agc;
+      end
       miso_bits[64 - edge_number] = spi_miso;
       spi_sclk = 1'b1;
       #(SPI_HALF_NS);
@@ -1056,6 +1184,9 @@ module muriqui_crx_tb;
     end
   endtask
 
+  // The segments start with 1,300 symbols of fill, of which the relock takes about 850.
+  localparam int PHASE_STATUS_SYMBOLS = 1200;
+
   task automatic run_phases();
     logic [15:0] status;
     int gap_start;
@@ -1068,7 +1199,7 @@ module muriqui_crx_tb;
 
     for (int segment = 0; segment < 4; segment++) begin
       step = $sformatf("phase segment %0d", segment);
-      wait_sample(meta_value(7 + segment) + 3500 * SYMBOL_SAMPLES);
+      wait_sample(meta_value(7 + segment) + PHASE_STATUS_SYMBOLS * SYMBOL_SAMPLES);
       spi_read(REG_STATUS, status);
       note($sformatf("segment %0d: STATUS 0x%04h before its frames", segment, status));
       if (segment < 3) begin
@@ -1376,9 +1507,11 @@ module muriqui_crx_tb;
     wait_frames(1, 1'b0);
     ready_policy = READY_SLOW;
 
-    // Carrier off after a few frames, then everything released must be out
+    // Carrier off at the marker of a later frame, so that no frame is cut, then everything
+    // released must be out
     step = "after the last reset";
     wait_frames(RESET_FRAMES, 1'b0);
+    wait_sample(meta_value(9));
     stream_stop();
     ready_policy = READY_HALF;
     wait_symbols(LATENCY_SYMBOLS + 100);
@@ -1422,6 +1555,8 @@ module muriqui_crx_tb;
     end
   endtask
 
+  localparam int FIFO_OVERFLOW_EDGES = 64;
+
   task automatic run_overflow();
     int dropped;
 
@@ -1437,7 +1572,7 @@ module muriqui_crx_tb;
     wait_sample(sample_count);
     expect_register(REG_STATUS, 16'h0400, 16'h0F00);
     check_counters(meta_value(2) - dropped, meta_value(3), dropped);
-    expect_register(REG_IRQ_FLAGS, 16'h0004, 16'h0004);
+    expect_register(REG_IRQ_FLAGS, 16'h0004, 16'h0014);
     if (!stat_ovf) begin
       fail("stat_ovf low after queue drops");
     end
@@ -1447,11 +1582,37 @@ module muriqui_crx_tb;
     ready_policy = READY_HALF;
     drain_case();
     expect_register(REG_STATUS, 16'h0000, 16'h0F00);
-    spi_write(REG_IRQ_FLAGS, 16'h0014);
+    spi_write(REG_IRQ_FLAGS, 16'h0004);
     wait_cycles(8);
+    expect_register(REG_IRQ_FLAGS, 16'h0000, 16'h0014);
     if (stat_ovf) begin
-      fail("stat_ovf high after the drop and overflow flags were cleared");
+      fail("stat_ovf high after the drop flag was cleared");
     end
+
+    // FIFO overflow: adc_clk at 100 MHz outruns the read side, which takes a sample every other
+    // clk cycle at most, so the FIFO fills and drops writes. The dropped samples would part the
+    // chip from the model, so the node growth trace ends first.
+    step = "FIFO overflow";
+    growth_halt();
+    stream_stop();
+    spi_write(REG_IRQ_MASK, 16'h0010);
+    if (stat_irq) begin
+      fail("stat_irq high before the FIFO overflows");
+    end
+    adc_fast_edges = FIFO_OVERFLOW_EDGES;
+    wait (adc_fast_edges == 0);
+    wait_cycles(8);
+    expect_register(REG_IRQ_FLAGS, 16'h0010, 16'h0014);
+    if (!stat_ovf || !stat_irq) begin
+      fail($sformatf("stat_ovf %0b stat_irq %0b after the FIFO overflowed", stat_ovf, stat_irq));
+    end
+    spi_write(REG_IRQ_FLAGS, 16'h0010);
+    wait_cycles(8);
+    expect_register(REG_IRQ_FLAGS, 16'h0000, 16'h0014);
+    if (stat_ovf || stat_irq) begin
+      fail($sformatf("stat_ovf %0b stat_irq %0b after the FIFO overflow flag was cleared", stat_ovf, stat_irq));
+    end
+    spi_write(REG_IRQ_MASK, 16'h0000);
   endtask
 
   task automatic run_relock();
@@ -1507,7 +1668,7 @@ module muriqui_crx_tb;
     end
     step = "carrier off after a CRC";
     wait_sample(meta_value(10));
-    check_frames_done(0, frame_count - 2, "before the carrier returned");
+    check_frames_done(0, frame_count - 1, "before the carrier returned");
     expect_register(REG_IRQ_FLAGS, 16'h0008, 16'h0008);
 
     drain_case();
@@ -1518,10 +1679,14 @@ module muriqui_crx_tb;
   // first 64 symbol times of the search end.
   task automatic run_noisy(string name, real offset_hz, bit no_pause);
     load_case(name);
+    load_gain_trace(name);
     scoreboard_restart();
     ready_policy = READY_HALF;
     watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
     play_case();
+    fork
+      gain_poll();
+    join_none
     if (no_pause) begin
       spi_write(REG_SEARCH_OFF, 16'h0000);
     end
@@ -1530,6 +1695,7 @@ module muriqui_crx_tb;
     check_carrier(offset_hz);
     drain_case();
     check_counters(meta_value(2), meta_value(3), meta_value(4));
+    gain_finish(sample_count / GAIN_POLL_SAMPLES / 2);
   endtask
 
   task automatic run_idle_gap();
@@ -1569,8 +1735,76 @@ module muriqui_crx_tb;
       end
     end
 
+    check_latency_sweep();
     drain_case();
     check_counters(meta_value(2), meta_value(3), meta_value(4));
+  endtask
+
+  // Decoder latency
+  // The one-byte frames at the end of idle_gap come 127 symbols apart, so the last header bit of
+  // each lies one place earlier in its survivor bank than the one before, and stat_sync rises
+  // once a frame when that bit has left the decoder. No pair reaches the decoder before the
+  // sample 36 after its I peak (Q peaks 4 samples later and the filter reaches 32 past a peak),
+  // and the decoder adds 2,124 to 3,825 cycles. The upper bound allows 8 symbol times for the
+  // rest of the demodulator.
+  localparam int SWEEP_FRAMES = 64;
+  localparam int BANK_SYMBOLS = 64;
+  localparam int HEADER_END_SYMBOLS = 47;
+  localparam int FILTER_REACH_SAMPLES = 36;
+  localparam int BIT_LATENCY_LEAST = 2124;
+  localparam int BIT_LATENCY_MOST = 3825;
+  localparam int DEMOD_ALLOWANCE = 8 * 28;
+  localparam int SWEEP_SPREAD_LEAST = 1650;
+
+  real sync_rises [$];
+  bit sync_rises_armed = 1'b0;
+
+  always @(posedge stat_sync) begin
+    if (sync_rises_armed && rst_n) begin
+      sync_rises.push_back($realtime);
+    end
+  end
+
+  task automatic check_latency_sweep();
+    int first;
+    int period;
+    int header_end;
+    real delay;
+    real least;
+    real most;
+
+    step = "decoder latency";
+    first = meta_value(9);
+    period = meta_value(10) - first;
+    if (period % SYMBOL_SAMPLES != 0 || (period / SYMBOL_SAMPLES) % BANK_SYMBOLS != BANK_SYMBOLS - 1) begin
+      fail($sformatf("latency sweep frames %0d samples apart, not one place of a bank less than whole banks", period));
+      return;
+    end
+    wait_sample(first);
+    sync_rises.delete();
+    sync_rises_armed = 1'b1;
+    wait_sample(first + (SWEEP_FRAMES + 1) * period);
+    sync_rises_armed = 1'b0;
+    if (sync_rises.size() != SWEEP_FRAMES) begin
+      fail($sformatf("stat_sync rises %0d times for the %0d frames of the latency sweep", sync_rises.size(), SWEEP_FRAMES));
+      return;
+    end
+
+    for (int frame = 0; frame < SWEEP_FRAMES; frame++) begin
+      header_end = first + frame * period + HEADER_END_SYMBOLS * SYMBOL_SAMPLES;
+      delay = (sync_rises[frame] - capture_ns(header_end + FILTER_REACH_SAMPLES)) / period_ns;
+      if (delay < real'(BIT_LATENCY_LEAST) || delay > real'(BIT_LATENCY_MOST + DEMOD_ALLOWANCE)) begin
+        fail($sformatf("stat_sync rises %0.1f cycles after header %0d can reach the decoder, %0d to %0d allowed",
+                       delay, frame, BIT_LATENCY_LEAST, BIT_LATENCY_MOST + DEMOD_ALLOWANCE));
+      end
+      least = frame == 0 || delay < least ? delay : least;
+      most = frame == 0 || delay > most ? delay : most;
+    end
+    note($sformatf("decoder latency: stat_sync %0.1f to %0.1f cycles after the %0d headers can reach the decoder",
+                   least, most, SWEEP_FRAMES));
+    if (most - least < real'(SWEEP_SPREAD_LEAST)) begin
+      fail($sformatf("latency sweep spreads over %0.1f cycles, so its headers missed an end of the bank", most - least));
+    end
   endtask
 
   // Default search timing from the reset, seen at the pins with no carrier. The specification
@@ -1759,6 +1993,85 @@ module muriqui_crx_tb;
     spi_write(REG_SEARCH_OFF, search_off);
   endtask
 
+  // Sweep order with no carrier. With bursts of one unit and no pause the sweep moves to the next
+  // bin every 12.8 us, and CARRIER_FREQ, read every 3.3 us, stays within a few tens of units of the
+  // bin's offset (the loop's proportional term on noise). With a step of 255 each reading is
+  // nearest to its own bin, so every bin of 15 is seen in the order 0, +step, -step, ... -7 step
+  // and back to 0. SWEEP with 0 bins must then stay in bin 0.
+  localparam logic [15:0] SWEEP_WIDE = 16'h0FFF;
+  localparam logic [15:0] SWEEP_ZERO = 16'h00FF;
+  localparam int SWEEP_WIDE_UNITS = 17;
+  localparam int SWEEP_ZERO_UNITS = 4;
+
+  task automatic check_sweep_order();
+    logic [15:0] search_on;
+    logic [15:0] search_off;
+    logic [15:0] sweep;
+    logic [15:0] word;
+    real unit_ns;
+    real end_ns;
+    int bin;
+    int previous;
+    int wraps;
+    int reads;
+    int deviation;
+    int deviation_most;
+    logic [14:0] seen;
+
+    step = "sweep of 15 bins";
+    unit_ns = real'(UNIT_CYCLES) * period_ns;
+    spi_read(REG_SEARCH_ON, search_on);
+    spi_read(REG_SEARCH_OFF, search_off);
+    spi_read(REG_SWEEP, sweep);
+    spi_write(REG_SEARCH_ON, 16'h0001);
+    spi_write(REG_SEARCH_OFF, 16'h0000);
+    spi_write(REG_SWEEP, SWEEP_WIDE);
+    #(2.0 * unit_ns);
+    end_ns = $realtime + real'(SWEEP_WIDE_UNITS) * unit_ns;
+    previous = -1;
+    wraps = 0;
+    reads = 0;
+    deviation_most = 0;
+    seen = '0;
+    while ($realtime < end_ns) begin
+      spi_read(REG_CARRIER_FREQ, word);
+      reads++;
+      bin = nearest_bin(word, int'(SWEEP_WIDE[7:0]), int'(SWEEP_WIDE[11:8]));
+      if (bin < 0) begin
+        fail($sformatf("CARRIER_FREQ %0d is not within half a step of any of the 15 bins", $signed(word)));
+        continue;
+      end
+      deviation = int'($signed(word)) - bin_offset(bin, int'(SWEEP_WIDE[7:0]));
+      deviation = deviation < 0 ? -deviation : deviation;
+      deviation_most = deviation > deviation_most ? deviation : deviation_most;
+      if (previous >= 0 && bin != previous && bin != (previous + 1) % int'(SWEEP_WIDE[11:8])) begin
+        fail($sformatf("CARRIER_FREQ %0d shows bin %0d after bin %0d", $signed(word), bin, previous));
+      end
+      wraps += int'(previous == int'(SWEEP_WIDE[11:8]) - 1 && bin == 0);
+      seen[bin] = 1'b1;
+      previous = bin;
+    end
+    note($sformatf("sweep of 15 bins: %0d reads, bins seen 0x%04h, %0d wraps to bin 0, CARRIER_FREQ at most %0d from its bin",
+                   reads, seen, wraps, deviation_most));
+    if (seen != '1 || wraps == 0) begin
+      fail($sformatf("sweep of 15 bins shows bins 0x%04h and %0d wraps to bin 0 in %0d units", seen, wraps, SWEEP_WIDE_UNITS));
+    end
+
+    step = "sweep of 0 bins";
+    spi_write(REG_SWEEP, SWEEP_ZERO);
+    #(2.0 * unit_ns);
+    end_ns = $realtime + real'(SWEEP_ZERO_UNITS) * unit_ns;
+    while ($realtime < end_ns) begin
+      spi_read(REG_CARRIER_FREQ, word);
+      if (nearest_bin(word, int'(SWEEP_ZERO[7:0]), 1) != 0) begin
+        fail($sformatf("CARRIER_FREQ %0d with SWEEP 0x%04h, which must stay in bin 0", $signed(word), SWEEP_ZERO));
+      end
+    end
+    spi_write(REG_SWEEP, sweep);
+    spi_write(REG_SEARCH_ON, search_on);
+    spi_write(REG_SEARCH_OFF, search_off);
+  endtask
+
   task automatic run_bist();
     int bist_wait;
 
@@ -1768,10 +2081,12 @@ module muriqui_crx_tb;
     end
     scoreboard_restart();
     ready_policy = READY_HIGH;
-    watchdog_ns = real'(SEARCH_ON_RESET + SEARCH_OFF_RESET + 8) * real'(UNIT_CYCLES) * period_ns + 3.0 * BIST_LIMIT_NS;
+    watchdog_ns = real'(SEARCH_ON_RESET + SEARCH_OFF_RESET + SWEEP_WIDE_UNITS + SWEEP_ZERO_UNITS + 16) * real'(UNIT_CYCLES) * period_ns
+                  + 3.0 * BIST_LIMIT_NS;
     power_up();
     check_search_timing();
     check_search_pauses();
+    check_sweep_order();
 
     // March C- with no carrier at the ADC
     step = "bist";
@@ -1810,6 +2125,194 @@ module muriqui_crx_tb;
     wait_cycles(400);
   endtask
 
+  // Search through the sweep
+  // search.hex gives the settings that the run writes right after the reset (SWEEP, SEARCH_ON and
+  // SEARCH_OFF) and the bin that holds the carrier. The carrier is away during the first burst in
+  // that bin, so the search wraps past the last bin and finds it a whole sweep later. The
+  // demodulator is gated in a pause, so CARRIER_FREQ and AGC_GAIN hold there and show the last
+  // word and gain of the burst before. A pause reading must lie nearer to the bin of its burst, in
+  // the order 0, +step, -step, +2 step, -2 step and so on, than to any other bin.
+  localparam real LOCK_LATE_UNITS = 0.05;
+
+  logic [32:0] search_mem [2];
+  real lock_rise_ns = -1.0;
+
+  always @(posedge stat_lock) begin
+    if (checks_armed && rst_n && lock_rise_ns < 0.0) begin
+      lock_rise_ns = $realtime;
+    end
+  end
+
+  function automatic int bin_offset(int index, int sweep_step);
+    if (index == 0) begin
+      return 0;
+    end
+    return index % 2 == 1 ? sweep_step * ((index + 1) / 2) : -sweep_step * (index / 2);
+  endfunction
+
+  // Bin of a CARRIER_FREQ reading: the nearest in the sweep order, or -1 when none lies within half a step
+  function automatic int nearest_bin(logic [15:0] word, int sweep_step, int sweep_bins);
+    int distance;
+    for (int index = 0; index < sweep_bins; index++) begin
+      distance = int'($signed(word)) - bin_offset(index, sweep_step);
+      if (2 * (distance < 0 ? -distance : distance) < sweep_step) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic load_search_plan(string name);
+    string path;
+    path = {case_dir, "/", name, "/search.hex"};
+    if (!file_present(path)) begin
+      fail($sformatf("case file %s missing", path));
+      finish_bench();
+    end
+    search_mem[0] = 33'h1_0000_0000;
+    search_mem[1] = 33'h1_0000_0000;
+    $readmemh(path, search_mem);
+    if (search_mem[0][32] || search_mem[1][32] || search_mem[0][23:16] == 8'h00 || search_mem[0][27:24] == 4'h0
+        || search_mem[0][15:8] == 8'h00 || search_mem[1][31:0] >= 32'(search_mem[0][27:24])) begin
+      fail($sformatf("%s reads 0x%08h 0x%08h", path, search_mem[0][31:0], search_mem[1][31:0]));
+      finish_bench();
+    end
+  endtask
+
+  task automatic run_search();
+    logic [15:0] sweep;
+    logic [15:0] frequency;
+    logic [15:0] frequency_again;
+    logic [15:0] gain;
+    logic [15:0] gain_again;
+    logic [15:0] status;
+    logic [4:0] code;
+    int search_on;
+    int search_off;
+    int sweep_step;
+    int sweep_bins;
+    int carrier_bin;
+    int period;
+    int bin;
+    int deviation;
+    int deviation_most;
+    int pauses;
+    int lock_burst;
+    real unit_ns;
+    real pause_end_ns;
+    real return_ns;
+    real burst_ns;
+    real lock_units;
+
+    load_case("search", 1'b0);
+    load_search_plan("search");
+    sweep = search_mem[0][31:16];
+    search_on = int'(search_mem[0][15:8]);
+    search_off = int'(search_mem[0][7:0]);
+    sweep_step = int'(sweep[7:0]);
+    sweep_bins = int'(sweep[11:8]);
+    carrier_bin = int'(search_mem[1][31:0]);
+    period = search_on + search_off;
+    unit_ns = real'(UNIT_CYCLES) * period_ns;
+    scoreboard_restart();
+    ready_policy = READY_HALF;
+    lock_rise_ns = -1.0;
+    watchdog_ns = (sample_count + 1000 * SYMBOL_SAMPLES) * adc_period_ns;
+    play_case();
+
+    // The settings must be in place before the first unit ends, so that the chip searches as if
+    // they were its reset values.
+    step = "search settings";
+    spi_write(REG_SEARCH_ON, 16'(search_on));
+    spi_write(REG_SEARCH_OFF, 16'(search_off));
+    spi_write(REG_SWEEP, sweep);
+    if ($realtime > release_ns + unit_ns) begin
+      fail($sformatf("search settings written %0.2f units after the reset, after the first unit ended",
+                     ($realtime - release_ns) / unit_ns));
+    end
+
+    // The burst in which the carrier must lock: the first in its bin that starts after it returns
+    return_ns = stream_start_ns + real'(meta_value(8)) * adc_period_ns;
+    lock_burst = int'($ceil((return_ns - release_ns) / unit_ns / real'(period)));
+    while (lock_burst % sweep_bins != carrier_bin) begin
+      lock_burst++;
+    end
+    burst_ns = release_ns + real'(lock_burst * period) * unit_ns;
+
+    // The pause after each burst before that one
+    deviation_most = 0;
+    pauses = 0;
+    for (int pause = 0; pause < lock_burst; pause++) begin
+      step = $sformatf("search pause %0d", pause);
+      bin = pause % sweep_bins;
+      pause_end_ns = release_ns + real'((pause + 1) * period) * unit_ns;
+      wait_until(release_ns + (real'(pause * period + search_on) + 0.25) * unit_ns);
+      spi_read(REG_CARRIER_FREQ, frequency);
+      spi_read(REG_AGC_GAIN, gain);
+      code = spi_capture_agc;
+      spi_read(REG_STATUS, status);
+      spi_read(REG_CARRIER_FREQ, frequency_again);
+      spi_read(REG_AGC_GAIN, gain_again);
+      if ($realtime > pause_end_ns) begin
+        fail($sformatf("the reads of pause %0d end %0.2f units after the pause", pause, ($realtime - pause_end_ns) / unit_ns));
+      end
+      if (frequency_again != frequency || gain_again != gain) begin
+        fail($sformatf("CARRIER_FREQ %0d then %0d, AGC_GAIN 0x%04h then 0x%04h in the pause after burst %0d",
+                       $signed(frequency), $signed(frequency_again), gain, gain_again, pause));
+      end
+      deviation = int'($signed(frequency)) - bin_offset(bin, sweep_step);
+      deviation = deviation < 0 ? -deviation : deviation;
+      deviation_most = deviation > deviation_most ? deviation : deviation_most;
+      if (nearest_bin(frequency, sweep_step, sweep_bins) != bin) begin
+        fail($sformatf("CARRIER_FREQ %0d after burst %0d is not nearest to bin %0d at %0d (step %0d, %0d bins)",
+                       $signed(frequency), pause, bin, bin_offset(bin, sweep_step), sweep_step, sweep_bins));
+      end
+      if (code != gain[15:11]) begin
+        fail($sformatf("agc reads %0d in the pause after burst %0d, AGC_GAIN 0x%04h gives %0d", code, pause, gain, gain[15:11]));
+      end
+      if (status[0] || status[3:2] != 2'd0 || lock_rise_ns >= 0.0) begin
+        fail($sformatf("STATUS 0x%04h, stat_lock risen %0b in the pause after burst %0d, expected search without lock",
+                       status, lock_rise_ns >= 0.0, pause));
+      end
+      pauses++;
+    end
+    note($sformatf("%0d search pauses read, CARRIER_FREQ at most %0d from its bin (step %0d)", pauses, deviation_most,
+                   sweep_step));
+
+    // Lock within that burst, no later than the bound of the specification: as many search cycles
+    // as there are bins, and one burst.
+    step = "lock";
+    wait_until(burst_ns + (real'(search_on) + LOCK_LATE_UNITS) * unit_ns);
+    if (lock_rise_ns < 0.0) begin
+      fail($sformatf("stat_lock still low at the end of burst %0d (bin %0d), the first in the carrier's bin after it returns",
+                     lock_burst, carrier_bin));
+    end else begin
+      lock_units = (lock_rise_ns - burst_ns) / unit_ns;
+      note($sformatf("stat_lock rises %0.3f units into burst %0d (bin %0d), %0.3f ms after the carrier returns", lock_units,
+                     lock_burst, carrier_bin, (lock_rise_ns - return_ns) / 1.0e6));
+      if (lock_units < 0.0 || lock_units > real'(search_on) + LOCK_LATE_UNITS) begin
+        fail($sformatf("stat_lock rises %0.3f units from the start of burst %0d, the first in bin %0d after the carrier returns",
+                       lock_units, lock_burst, carrier_bin));
+      end
+      if (lock_rise_ns - return_ns > real'(sweep_bins * period + search_on) * unit_ns) begin
+        fail($sformatf("lock %0.3f ms after the carrier returns, more than %0d search cycles and a burst",
+                       (lock_rise_ns - return_ns) / 1.0e6, sweep_bins));
+      end
+    end
+
+    // Locked in the carrier's bin
+    step = "locked";
+    expect_register(REG_STATUS, 16'h0005, 16'h000D);
+    for (int read = 0; read < 4; read++) begin
+      spi_read(REG_CARRIER_FREQ, frequency);
+      if (nearest_bin(frequency, sweep_step, sweep_bins) != carrier_bin) begin
+        fail($sformatf("CARRIER_FREQ %0d while locked, not nearest to bin %0d at %0d", $signed(frequency), carrier_bin,
+                       bin_offset(carrier_bin, sweep_step)));
+      end
+    end
+    check_counters(0, 0, 0);
+  endtask
+
   // Clocks, with edges placed from absolute times so adc_clk stays exactly 3.5 clk periods.
   // The time of each rising edge is noted before the edge, for the clock gate probes.
   real clk_rise_ns = -1.0;
@@ -1833,11 +2336,28 @@ module muriqui_crx_tb;
     end
   endtask
 
-  // Each ADC sample goes out 5 ns after the rising edge before the one that captures it.
+  // Each ADC sample goes out 5 ns after the rising edge before the one that captures it. A run
+  // can ask for a burst of edges at ADC_FAST_NS, faster than the FIFO's read side takes samples,
+  // after which the clock returns to its grid.
+  localparam real ADC_FAST_NS = 10.0;
+  int adc_fast_edges = 0;
+
   task automatic clock_adc();
     longint unsigned period_count = 0;
     real rise_ns;
     forever begin
+      if (adc_fast_edges > 0) begin
+        #(ADC_FAST_NS / 2.0);
+        adc_rise_ns = $realtime;
+        adc_clk = 1'b1;
+        #(ADC_FAST_NS / 4.0);
+        drive_sample();
+        #(ADC_FAST_NS / 4.0);
+        adc_clk = 1'b0;
+        adc_fast_edges--;
+        period_count = longint'($ceil(($realtime - ADC_PHASE_NS) / adc_period_ns));
+        continue;
+      end
       rise_ns = ADC_PHASE_NS + real'(period_count) * adc_period_ns;
       wait_until(rise_ns);
       adc_rise_ns = $realtime;
@@ -1895,6 +2415,7 @@ module muriqui_crx_tb;
       "offset": run_noisy("offset", 4000.0, 1'b1);
       "idle_gap": run_idle_gap();
       "bist": run_bist();
+      "search": run_search();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

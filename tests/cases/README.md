@@ -38,6 +38,8 @@ fill underneath, so the bit stream and the encoder state run on.
 | `expect.hex` | one delivered data byte a line, 3 hex digits `{chan[1:0], sof, eof, data[7:0]}` |
 | `meta.hex` | 8 hex digits a line, fixed positions below |
 | `growth.hex` | 10 hex digits a line, `{sample[23:0], value[15:0]}`, described below |
+| `gain.hex` | 10 hex digits a line, `{sample[23:0], gain[15:0]}`, in `noise` and `offset` only |
+| `search.hex` | 8 hex digits a line, in `search` only |
 
 Line numbers count data lines only, so the comment line at the top of each file
 is not line 0. Sample n of `adc.hex` is the one captured at rising edge n of
@@ -50,7 +52,7 @@ is not line 0. Sample n of `adc.hex` is the one captured at rising edge n of
 | 2 | expected `FRAMES_OK` |
 | 3 | expected `CRC_ERRORS` (CRC and header errors) |
 | 4 | expected `DROPS` with `bp_ready` always high |
-| 5 | sample index at which the first frame's marker begins |
+| 5 | sample index at which the first frame's marker begins, `ffffffff` in a case without frames |
 | 6 | channel bits (marker to CRC) of all frames in `expect.hex` except the last |
 | 7 to 15 | case events as sample indices, `ffffffff` where unused |
 
@@ -65,6 +67,16 @@ holds one window, with the case sample after which it closed and the growth
 that `NODE_GROWTH` then shows (a negative sum as 0). A return to search clears
 the decoder and sets `NODE_GROWTH` to 0; the trace holds that 0 as a line of
 its own, at the sample after the last symbol of the drain.
+
+`gain.hex` is the gain trace: the model's `AGC_GAIN` after every symbol. Line 0
+holds the number of symbols in its low 16 bits. Each following line holds one
+symbol, with the sample that plays at the ADC when the symbol leaves the
+demodulator (2 / 7 of the model's cycle for it, which is right up to a constant of
+a few samples) and the gain after it. `agc[4:0]` is bits 15:11 of the gain.
+
+`search.hex` holds the settings that the `search` run writes right after the
+reset, as `{SWEEP[15:0], SEARCH_ON[7:0], SEARCH_OFF[7:0]}` on line 0, and the
+index of the bin that holds the carrier on line 1.
 
 The trace holds only while the chip demodulates exactly the samples the model
 does. The testbench starts a case so that the first sample the chip takes after
@@ -81,38 +93,51 @@ default like all others.
 | Case | Es/N0 | Carrier offset | Phase | Symbol clock | Content |
 | --- | --- | --- | --- | --- | --- |
 | `workload` | 20 dB | +2 kHz | 20 deg | 0 | 4,000 symbols of fill, five back-to-back 1,020-byte frames on channels 0, 1, 2, 3, 0, then 800 symbols of fill |
-| `phases` | 20 dB | 0 | 10, 100, 190, 280 deg | 0 | four segments of 4,000 symbols of fill, three frames of 20 to 60 bytes with fill gaps of 0 to 40 symbols, and 800 symbols of fill, with 1,500 symbols of carrier off between segments |
-| `traffic` | 20 dB | +1 kHz | 30 deg | 0 | 4,000 symbols of fill, then 60 frames of 1 to 64 bytes on all channels with fill gaps of 0 to 40 symbols, then 800 symbols of fill |
-| `errors` | 20 dB | -1 kHz | 60 deg | 0 | 4,000 symbols of fill, 13 frames (good, bad CRC, bad header, 1 byte, 1,020 bytes), 800 symbols of fill |
-| `overflow` | 20 dB | +2 kHz | 0 | 0 | 4,000 symbols of fill, eight back-to-back 200-byte frames on channel 2, 800 symbols of fill |
-| `relock` | 20 dB | +1.5 kHz | 45 deg | 0 | frames, carrier lost in mid-frame, frames, carrier lost after a CRC, one more frame |
-| `noise` | 6 dB | -3 kHz | 0 | +500 ppm | 4,000 symbols of fill, ten back-to-back 100-byte frames, 800 symbols of fill |
-| `offset` | 12 dB | +4 kHz | 0 | -500 ppm | as `noise` |
-| `idle_gap` | 20 dB | +1 kHz | 75 deg | 0 | 4,000 symbols of fill, two 100-byte frames, 12,000 symbols of fill, one 100-byte frame, 800 symbols of fill |
+| `phases` | 20 dB | 0 | 10, 100, 190, 280 deg | 0 | four segments of 1,300 symbols of fill, three frames of 20 to 60 bytes with fill gaps of 0 to 40 symbols, and 100 symbols of fill, with 1,500 symbols of carrier off between segments |
+| `traffic` | 20 dB | +1 kHz | 30 deg | 0 | 800 symbols of fill, then 30 frames of 1 to 64 bytes on all channels with fill gaps of 0 to 40 symbols, then 800 symbols of fill |
+| `errors` | 20 dB | -1 kHz | 60 deg | 0 | 4,000 symbols of fill, 13 frames (good, bad CRC, bad header, 1 byte), 800 symbols of fill |
+| `overflow` | 20 dB | +2 kHz | 0 | 0 | 800 symbols of fill, five back-to-back 200-byte frames and three 4-byte frames on channel 2, 300 symbols of fill |
+| `relock` | 20 dB | +1.5 kHz | 45 deg | 0 | frames, carrier lost early in a 300-byte frame, frames, carrier lost after a CRC, 300 symbols of fill |
+| `noise` | 6 dB | -3 kHz | 0 | +500 ppm | 1,200 symbols of fill, four back-to-back 100-byte frames, 800 symbols of fill |
+| `offset` | 12 dB | +4 kHz | 0 | -500 ppm | 800 symbols of fill, four back-to-back 100-byte frames, 800 symbols of fill |
+| `idle_gap` | 20 dB | +1 kHz | 0 | 0 | 800 symbols of fill, two 100-byte frames, 6,000 symbols of fill, one 100-byte frame, 800 symbols of fill |
+| `search` | 20 dB | -155.65 kHz | 65 deg | 0 | 3,272 symbols of fill, with the carrier off from the start of the fifth search burst to 4 symbols into the pause after it (no frame) |
 
 A positive symbol clock offset means the transmitter's symbol clock is fast
-against the ADC, so a symbol lasts 8 / (1 + ppm 1e-6) samples. Over the
-13,440 symbols of `noise` and `offset` the symbols drift by about 6.7 symbols
-against the ADC, which is about 13 wraps of the interpolator's half-symbol
-interval.
+against the ADC, so a symbol lasts 8 / (1 + ppm 1e-6) samples. Over the 5,456
+symbols of `noise` and the 5,056 of `offset` the symbols drift by about 2.7 and
+2.5 symbols against the ADC, which is about 5 wraps of the interpolator's
+half-symbol interval in each.
 
 With `bp_ready` always high no case drops a frame. In `overflow` the testbench
 holds `bp_ready` low instead. A queued 200-byte frame takes 51 words, so five
-frames fit in the 256-word queue of channel 2 and the last three are dropped.
+frames fill 255 words of the 256-word queue of channel 2, and the three 4-byte
+frames after them, of two words each, are dropped.
+
+Several cases start with 800 symbols of fill instead of 4,000 (`SHORT_LEAD`),
+which keeps the testbench runs short. That is enough where the carrier loop
+settles at a phase at which node setting 0 holds, since the lock and the
+traceback then take a few hundred symbols. In `errors` the decoder must step
+the node setting first, which takes up to three windows of 1,024 symbols, so
+it keeps 4,000, and so does `workload`, whose stimulus sets the power figure of
+the sign-off. The lengths of `phases`, `relock` and `noise`
+were chosen so that the model delivers every frame: these cases pass through a
+return to search or lock at 6 dB, where the outcome depends on the noise draw.
 
 ### Size
 
 | Case | Samples | Symbols | Frames expected | Data bytes expected |
 | --- | --- | --- | --- | --- |
 | `workload` | 367,497 | 45,920 | 5 | 5,100 |
-| `phases` | 230,673 | 28,817 | 12 | 527 |
-| `traffic` | 180,929 | 22,599 | 60 | 1,612 |
-| `errors` | 151,369 | 18,904 | 7 | 1,299 |
-| `overflow` | 145,033 | 18,112 | 8 | 1,600 |
-| `relock` | 216,137 | 27,000 | 8 | 820 |
-| `noise` | 107,569 | 13,440 | 10 | 1,000 |
-| `offset` | 107,676 | 13,440 | 10 | 1,000 |
-| `idle_gap` | 155,273 | 19,392 | 3 | 300 |
+| `phases` | 121,873 | 15,217 | 12 | 527 |
+| `traffic` | 79,169 | 9,879 | 30 | 747 |
+| `errors` | 84,041 | 10,488 | 7 | 399 |
+| `overflow` | 77,801 | 9,708 | 8 | 1,012 |
+| `relock` | 114,729 | 14,324 | 7 | 720 |
+| `noise` | 43,729 | 5,456 | 4 | 400 |
+| `offset` | 40,571 | 5,056 | 4 | 400 |
+| `idle_gap` | 81,673 | 10,192 | 3 | 300 |
+| `search` | 26,313 | 3,272 | 0 | 0 |
 
 ## Events on lines 7 to 15
 
@@ -120,13 +145,14 @@ frames fit in the 256-word queue of channel 2 and the last three are dropped.
 | --- | --- |
 | `workload` | unused |
 | `phases` | 7 to 10 first sample of segments 0 to 3 (carrier on, with the new phase), 11 to 13 first sample of the carrier-off gaps after segments 0 to 2 |
-| `traffic` | 7 marker of frame 20, 8 marker of frame 40 (counting from 0), points for resets in mid-traffic |
+| `traffic` | 7 marker of frame 20, 8 marker of frame 25, 9 marker of frame 5 (counting from 0), points for resets in mid-traffic and for the end of the carrier in `resets` |
 | `errors` | 7 to 12 marker of each rejected frame, in order: bad CRC, length field 1,020, reserved bit 13 set, bad CRC, length field 1,023, reserved bit 10 set |
 | `overflow` | unused |
 | `relock` | 7 carrier off in mid-frame, 8 carrier on, 9 carrier off after a CRC, 10 carrier on |
 | `noise` | unused |
 | `offset` | unused |
-| `idle_gap` | 7 start of the 12,000-symbol fill, 8 marker of the last frame |
+| `idle_gap` | 7 start of the 6,000-symbol fill, 8 marker of the last frame |
+| `search` | 7 carrier off, at the start of the fifth search burst, 8 carrier on |
 
 ## Notes on single cases
 
@@ -138,17 +164,25 @@ The gaps between frames alternate between none and 24 symbols of fill, so a
 frame after a header error must be found again by search. Line 3 counts two
 CRC errors and four header errors.
 
-In `relock` the carrier goes off in the middle of the fourth frame (1,020
-bytes, channel 3) for 1,500 symbols, and that frame is neither delivered nor
-counted. We use a maximum frame here so that the rest of it (about 4,100 bits)
-outlasts lock loss and the 512-symbol drain. A shorter frame could end during
-the drain, and the framer would then finish it from decoded noise and count a
-CRC error. After the carrier returns, 4,000 symbols of fill come before the
-next frames. The second carrier loss starts 16 symbols after the last CRC
-symbol of a 120-byte frame on channel 0. The last CRC bit still shapes the next
-six code symbols and the pulse reaches a few symbols further, so an earlier cut
-would erase part of the frame itself. That frame must be delivered during the
-drain.
+In `relock` the carrier goes off 400 symbols into the fourth frame (300 bytes,
+channel 3) for 1,500 symbols, and that frame is neither delivered nor counted.
+The rest of the frame (about 2,060 bits) outlasts lock loss and the 512-symbol
+drain. A frame that ended during the drain would be finished from decoded noise
+and counted as a CRC error. After the carrier returns, 3,600 symbols of fill
+come before the next frames, room for the relock and node steps after the soft
+reset that the testbench places in this gap. The second carrier loss starts 16
+symbols after the last CRC symbol of a 120-byte frame on channel 0. The last CRC
+bit still shapes the next six code symbols and the pulse reaches a few symbols
+further, so an earlier cut would erase part of the frame itself. That frame
+must be delivered during the drain, and the case ends 300 symbols after the
+carrier returns.
+
+`search` is played with `SWEEP` 0x0580 (five bins, 128 units or 78.1 kHz
+apart), `SEARCH_ON` 3 and `SEARCH_OFF` 2, so a search cycle is five units
+(320 symbols). The carrier sits 600 Hz above bin 4 (-2 steps, -156.25 kHz).
+It is off during the first burst in that bin (the fifth burst) and returns 4
+symbols into the pause after it, so the sweep wraps past the last bin and comes
+back to bin 4 in the tenth burst. The case has no frame.
 
 Every carrier gap (in `phases` and `relock`) lasts 1,500 symbols. With the
 default `SEARCH_ON` and `SEARCH_OFF` the receiver enters search after lock loss
@@ -161,7 +195,9 @@ search pause of 10,240 symbol times, which is longer than the fill that follows.
 
 `python3 model/receiver.py [cases]` runs the whole-chain model on the case
 files as the testbench reads them and compares its output with `expect.hex` and
-lines 0 to 6 of `meta.hex`. It prints one line a case and closes with a count
+lines 0 to 6 of `meta.hex`. It plays `search` at the default search settings,
+not those of `search.hex`, so its line for that case says nothing about the
+search. It prints one line a case and closes with a count
 of passed and failed cases. The first line of its output names the units it
 used. `--node-limit` and `--search-off` set the registers of the same names,
 and `--float` and `--plain` swap in the floating-point demodulator and the
@@ -181,4 +217,6 @@ With a model that returned the filter to search mode one group early, the
 `phases` run fails at the first window after the first relock.
 
 `model/cases.py` runs the model receiver on every case it writes to get the
-node growth trace, which takes about half a minute for all cases.
+node growth trace and, for `noise` and `offset`, the gain trace, which takes
+about 40 s for all cases. It plays `search` with the settings of its
+`search.hex`.

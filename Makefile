@@ -19,6 +19,7 @@ test:
 include flow/flow.mk
 include scripts/scripts.mk
 include flow/views.mk
+include eco/eco.mk
 
 # constraints and taps on the placed database
 early: place

@@ -1,0 +1,321 @@
+# Functional ECO on the routed database
+
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(PROJECT_DIR)/flow/route_pre.tcl
+global_route -start_incremental
+
+# netlist edits from eco/cone_patch.py
+source $::env(ECO_EDITS)
+global_connect
+
+# Every pin of a new cell must be on a net; the timer only warns of a name it
+# cannot find.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
+
+# Sweep
+# The old cones are walked back from the nets that lost a sink. A gate goes
+# when no output of it drives anything, and its input nets are looked at
+# next. Registers, clock gates, macros and pads are never swept.
+set swept {}
+set work $eco_cut_nets
+while {[llength $work]} {
+  set name [lindex $work 0]
+  set work [lrange $work 1 end]
+  set net [get_nets -quiet $name]
+  if {$net eq ""} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] || [llength [get_ports -quiet -of_objects $net]]} continue
+  if {$driver eq ""} {
+    delete_net $net
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[regexp {^sg13g2_(s?df|dl[lh]|s?lgcp|sighold|IOPad)|^RM_} [get_property $cell ref_name]]} {
+    continue
+  }
+  set busy 0
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    set other [get_nets -quiet -of_objects $output]
+    if {$other ne "" && [llength [get_pins -quiet -of_objects $other -filter "direction==input"]]} {
+      set busy 1
+    }
+  }
+  if {$busy} continue
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    set input [get_nets -quiet -of_objects $pin]
+    if {$input ne ""} {
+      lappend inputs [get_full_name $input]
+    }
+  }
+  lappend swept "[get_full_name $cell] [get_property $cell ref_name]"
+  foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+    set other [get_nets -quiet -of_objects $output]
+    if {$other ne ""} {
+      disconnect_pin $other $output
+      delete_net $other
+    }
+  }
+  delete_instance $cell
+  lappend work {*}$inputs
+}
+puts "eco: [llength $swept] cells swept"
+set report [open $::env(ECO_SWEPT) w]
+puts $report [join $swept \n]
+close $report
+
+# Placement of the new cells
+# Each new cell starts at the mean place of the placed cells it connects to
+# over nets of up to 16 pins, so that clock, reset and scan enable nets do not
+# pull it; a cell that connects only to other new cells waits for them. Every cell of
+# the release is then locked, so that the legalizer moves only new cells.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set pending $added
+for {set round 0} {$round < 50 && [llength $pending]} {incr round} {
+  set left {}
+  foreach inst $pending {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      lappend left $inst
+      continue
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+  }
+  set pending $left
+}
+if {[llength $pending]} {
+  error "eco: [llength $pending] new cells have no placed neighbour"
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "eco: [llength $added] cells added"
+
+# New flops
+# Each new flop takes the leaf net of its clock branch whose driver is
+# nearest, and goes into the scan chain just ahead of the nearest flop on
+# that leaf, whose scan enable it shares. The chain it joins grows by one.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] ox oy
+  return [expr {abs($x - $ox) + abs($y - $oy)}]
+}
+
+# The chain of a flop, from its first flop, walking back along the scan path.
+proc chain_of {inst chain_heads} {
+  set head $inst
+  set net [[$inst findITerm SCD] getNet]
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$master eq "sg13g2_sdfrbpq_1"} {
+      set head $cell
+      set net [[$cell findITerm SCD] getNet]
+    } elseif {$master eq "sg13g2_dllrq_1"} {
+      set net [[$cell findITerm D] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {![dict exists $chain_heads [$head getName]]} {
+    error "eco: [$inst getName] is on a chain whose first flop [$head getName] is not listed"
+  }
+  return [dict get $chain_heads [$head getName]]
+}
+
+set chain_heads [dict create]
+set chain_lengths [dict create]
+set chain_lines {}
+set chains_in [open $::env(ECO_CHAINS_IN)]
+foreach line [split [read $chains_in] \n] {
+  if {[regexp {^(\d+), (\d+), (\S+), (\S+)$} $line -> index length first last]} {
+    dict set chain_heads $first $index
+    dict set chain_lengths $index $length
+  }
+  lappend chain_lines $line
+}
+close $chains_in
+set grown [dict create]
+
+foreach name $eco_new_flops {
+  set flop [sta::sta_to_db_inst [get_cells $name]]
+  set leaves {}
+  foreach leaf [dict get $eco_clock_leaves $name] {
+    set net [sta::sta_to_db_net [get_nets $leaf]]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "eco: clock leaf $leaf has no driver"
+    }
+    lappend leaves [list [distance $flop [$driver getInst]] $net]
+  }
+
+  # The clock comes from the nearest leaf. The scan neighbour is taken among
+  # the flops of every leaf of the branch, leaving out synchronizer stages and
+  # the first flops of chains: of the 40 nearest, the one on the shortest
+  # chain, so that the chains stay balanced.
+  set leaf [lindex [lsort -integer -index 0 $leaves] 0 1]
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $leaf
+  set candidates {}
+  foreach entry $leaves {
+    foreach iterm [[lindex $entry 1] getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $flop || [[$other getMaster] getName] ne "sg13g2_sdfrbpq_1" || [$other getName] in $eco_new_flops} continue
+      if {[string match *sync* [$other getName]] || [dict exists $chain_heads [$other getName]]} continue
+      lappend candidates [list [distance $flop $other] $other]
+    }
+  }
+  if {![llength $candidates]} {
+    error "eco: no scan flop on the clock branch of $name"
+  }
+  set neighbour ""
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 39] {
+    set other [lindex $candidate 1]
+    set index [chain_of $other $chain_heads]
+    set length [expr {[dict get $chain_lengths $index] + ([dict exists $grown $index] ? [dict get $grown $index] : 0)}]
+    if {$neighbour eq "" || $length < $best_length} {
+      set neighbour $other
+      set best_length $length
+    }
+  }
+  [$flop findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  set scan_in [[$neighbour findITerm SCD] getNet]
+  [$neighbour findITerm SCD] disconnect
+  [$flop findITerm SCD] connect $scan_in
+  [$neighbour findITerm SCD] connect [[$flop findITerm Q] getNet]
+
+  set index [chain_of $flop $chain_heads]
+  dict incr grown $index
+  puts "eco: new flop $name on clock leaf [$leaf getName], scan chain $index ahead of [$neighbour getName]"
+}
+
+set chains_out [open $::env(ECO_CHAINS_OUT) w]
+puts $chains_out "# Generated by eco/apply.tcl from $::env(ECO_CHAINS_IN) with the new flops of the ECO"
+foreach line $chain_lines {
+  if {[regexp {^(\d+), (\d+), (.*)$} $line -> index length rest]} {
+    if {[dict exists $grown $index]} {
+      set length [expr {$length + [dict get $grown $index]}]
+    }
+    puts $chains_out "$index, $length, $rest"
+  } elseif {$line ne "" && ![string match "# Generated*" $line]} {
+    puts $chains_out $line
+  }
+}
+close $chains_out
+foreach name $eco_new_flops {
+  set flop [sta::sta_to_db_inst [get_cells $name]]
+  foreach iterm [$flop getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "eco: $name/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
+
+# Routing
+# The wires of every net on a new cell and of every net that lost a sink are
+# routed again, and the trunk nets with their double-width rule as well, as
+# in the flow's ECO passes.
+set nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach name $eco_cut_nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    set net [sta::sta_to_db_net $net]
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental
+clock_pad_guides
+clock_trunk_guides
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_apply_drc.rpt -verbose 1
+
+# Antennas again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_apply_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_OUTPUT)

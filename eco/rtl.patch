@@ -1,0 +1,288 @@
+Release 1.1: the re-acquisition rule of run 016 (final rule), for eco/eco.mk to apply to a copy of rtl/.
+Its first-window node limit misses setup by 3.41 ns in the trial edit of run 017 and must come from a register of its own.
+
+diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
+--- a/rtl/carrier_loop.sv	2026-12-21 23:03:21.308237391 +0000
++++ b/rtl/carrier_loop.sv	2026-12-21 23:03:40.660567909 +0000
+@@ -17,6 +17,7 @@
+   input  logic signed [11:0] symbol_q,
+   input  logic [1:0]  symbol_group,
+   input  logic        sweep_next,
++  input  logic        sweep_back,
+   input  logic [7:0]  sweep_step,
+   input  logic [3:0]  sweep_bins,
+   output logic [31:0] freq_pending,
+@@ -48,6 +49,8 @@
+   logic [3:0]  sweep_index;
+   logic [3:0]  bins_used;
+   logic [3:0]  index_next;
++  logic [3:0]  index_back;
++  logic        sweep_stay;
+   logic [2:0]  multiple;
+   logic [10:0] offset_size;
+   logic [31:0] sweep_next_value;
+@@ -84,7 +87,7 @@
+   // clock gates
+   clock_gate u_gate_loop (
+     .clk         (clk),
+-    .enable      (symbol_valid | loop_1 | sweep_next | clear),
++    .enable      (symbol_valid | loop_1 | sweep_next | clear | sweep_back),
+     .test_enable (test_enable),
+     .gclk        (clk_loop)
+   );
+@@ -120,6 +123,12 @@
+   assign offset_size      = multiple * sweep_step;
+   assign sweep_next_value = index_next[0] ? {5'd0, offset_size, 16'd0} : -{5'd0, offset_size, 16'd0};
+ 
++  // A stay after the drain steps the index back one bin in sweep order, so that
++  // the entry's sweep_next comes forward to the bin that locked. We keep the
++  // select off the offset path into base, which has no slack for it.
++  assign index_back = (sweep_index == 4'd0) ? bins_used - 4'd1 : sweep_index - 4'd1;
++  assign sweep_stay = sweep_back & sweep_started & (sweep_index < bins_used);
++
+   // Costas detector and loop filter
+   // base holds the sweep offset plus the loop integral
+   assign base_next = base + (32'(phase_error) <<< KI_SHIFT);
+@@ -159,6 +168,10 @@
+         freq_pending <= base_next + (32'(phase_error) <<< KP_SHIFT);
+         freq_due     <= error_group + 2'd3;
+       end
++
++      if (sweep_stay) begin
++        sweep_index <= index_back;
++      end
+     end
+   end
+ 
+diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
+--- a/rtl/crx_core.sv	2026-12-21 23:03:21.308369417 +0000
++++ b/rtl/crx_core.sv	2026-12-21 23:03:40.678412032 +0000
+@@ -103,6 +103,7 @@
+   logic        search_mode;
+   logic        burst_active;
+   logic        sweep_next;
++  logic        sweep_back;
+   logic        clear_demod;
+   logic        clear_decoder;
+   logic        clear_frm;
+@@ -139,6 +140,7 @@
+   logic        bit_value;
+   logic [1:0]  node_setting;
+   logic [15:0] node_growth;
++  logic        window_closed;
+   logic        frame_ok;
+   logic        crc_error;
+   logic        frame_drop;
+@@ -248,12 +250,14 @@
+     .soft_valid     (soft_valid),
+     .copy_busy      (copy_busy),
+     .bp_active      (bp_active),
++    .window_closed  (window_closed),
+     .search_on      (search_on),
+     .search_off     (search_off),
+     .rx_state       (rx_state),
+     .search_mode    (search_mode),
+     .burst_active   (burst_active),
+     .sweep_next     (sweep_next),
++    .sweep_back     (sweep_back),
+     .clear_demod    (clear_demod),
+     .clear_decoder  (clear_decoder),
+     .clear_frm      (clear_frm),
+@@ -320,6 +324,7 @@
+     .search_mode  (search_mode),
+     .burst_active (burst_active),
+     .sweep_next   (sweep_next),
++    .sweep_back   (sweep_back),
+     .sweep_step   (sweep_step),
+     .sweep_bins   (sweep_bins),
+     .soft_valid   (soft_valid),
+@@ -347,6 +352,7 @@
+     .bit_value         (bit_value),
+     .node_setting      (node_setting),
+     .node_growth       (node_growth),
++    .window_closed     (window_closed),
+     .surv_mem_enable   (surv_mem_enable),
+     .surv_write_enable (surv_write_enable),
+     .surv_read_enable  (surv_read_enable),
+diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
+--- a/rtl/decoder.sv	2026-12-21 23:03:21.308411078 +0000
++++ b/rtl/decoder.sv	2026-12-21 23:03:24.814393287 +0000
+@@ -15,6 +15,7 @@
+   output logic             bit_value,
+   output logic [1:0]       node_setting,
+   output logic [15:0]      node_growth,
++  output logic             window_closed,
+   output logic [3:0]       surv_mem_enable,
+   output logic [3:0]       surv_write_enable,
+   output logic [3:0]       surv_read_enable,
+@@ -48,7 +49,8 @@
+     .soft_b       (soft_b),
+     .metric_clear (metric_clear),
+     .node_setting (node_setting),
+-    .node_growth  (node_growth)
++    .node_growth  (node_growth),
++    .window_closed (window_closed)
+   );
+ 
+   viterbi_acs u_viterbi_acs (
+diff -ru a/rtl/demod.sv b/rtl/demod.sv
+--- a/rtl/demod.sv	2026-12-21 23:03:21.308441713 +0000
++++ b/rtl/demod.sv	2026-12-21 23:03:40.661061346 +0000
+@@ -19,6 +19,7 @@
+   input  logic        search_mode,
+   input  logic        burst_active,
+   input  logic        sweep_next,
++  input  logic        sweep_back,
+   input  logic [7:0]  sweep_step,
+   input  logic [3:0]  sweep_bins,
+   output logic        soft_valid,
+@@ -200,6 +201,7 @@
+     .symbol_q     (symbol_q),
+     .symbol_group (symbol_group),
+     .sweep_next   (sweep_next),
++    .sweep_back   (sweep_back),
+     .sweep_step   (sweep_step),
+     .sweep_bins   (sweep_bins),
+     .freq_pending (freq_pending),
+diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
+--- a/rtl/node_sync.sv	2026-12-21 23:03:21.308915361 +0000
++++ b/rtl/node_sync.sv	2026-12-21 23:03:29.582399955 +0000
+@@ -4,7 +4,9 @@
+ // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
+ // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
+ // and a window whose sum exceeds node_limit steps the setting and restarts the
+-// decoder's metrics.
++// decoder's metrics. The first window after a clear is judged against
++// node_limit less a thirty-second, because the gain transient after a relock
++// lowers the growth of a wrong setting as well.
+ 
+ module node_sync (
+   input  logic        clk,
+@@ -22,7 +24,8 @@
+   output logic [2:0]  soft_b,
+   output logic        metric_clear,
+   output logic [1:0]  node_setting,
+-  output logic [15:0] node_growth
++  output logic [15:0] node_growth,
++  output logic        window_closed
+ );
+ 
+   logic [2:0]  last_q;
+@@ -30,7 +33,9 @@
+   logic [2:0]  second;
+   logic [9:0]  window_count;
+   logic        window_done;
++  logic        first_window;
+   logic [15:0] window_sum;
++  logic [15:0] window_limit;
+   logic [15:0] step_extended;
+   logic        exceeded;
+   logic [15:0] growth;
+@@ -67,12 +72,17 @@
+       window_count <= '0;
+       window_sum   <= '0;
+       window_done  <= 1'b0;
++      first_window <= 1'b1;
+     end else if (clear) begin
+       window_count <= '0;
+       window_sum   <= '0;
+       window_done  <= 1'b0;
++      first_window <= 1'b1;
+     end else begin
+       window_done <= step_valid & (&window_count);
++      if (window_done) begin
++        first_window <= 1'b0;
++      end
+       if (step_valid) begin
+         window_count <= window_count + 10'd1;
+         window_sum   <= window_sum + step_extended;
+@@ -83,8 +93,10 @@
+   end
+ 
+   // Setting decision
+-  assign exceeded = ~window_sum[15] & (window_sum > node_limit);
++  assign window_limit = first_window ? node_limit - (node_limit >> 5) : node_limit;
++  assign exceeded = ~window_sum[15] & (window_sum > window_limit);
+   assign growth   = window_sum[15] ? 16'd0 : window_sum;
++  assign window_closed = ~first_window;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+diff -ru a/rtl/rx_ctrl.sv b/rtl/rx_ctrl.sv
+--- a/rtl/rx_ctrl.sv	2026-12-21 23:03:21.309015075 +0000
++++ b/rtl/rx_ctrl.sv	2026-12-21 23:03:33.502398235 +0000
+@@ -2,7 +2,9 @@
+ // demodulator reports carrier lock, runs everything while locked, and after
+ // a loss of lock keeps the decoder and framer running for 512 symbols and any
+ // copy still in progress. Every entry to search clears the decoder and framer
+-// for 16 cycles with their gates open, then closes the gates.
++// for 16 cycles with their gates open, then closes the gates. An entry from the
++// drain searches the bin that last locked again, unless that lock closed no
++// node window and the entry before it already stayed after such a lock.
+ 
+ module rx_ctrl (
+   input  logic        clk,
+@@ -14,12 +16,14 @@
+   input  logic        soft_valid,
+   input  logic        copy_busy,
+   input  logic        bp_active,
++  input  logic        window_closed,
+   input  logic [15:0] search_on,
+   input  logic [15:0] search_off,
+   output logic [1:0]  rx_state,
+   output logic        search_mode,
+   output logic        burst_active,
+   output logic        sweep_next,
++  output logic        sweep_back,
+   output logic        clear_demod,
+   output logic        clear_decoder,
+   output logic        clear_frm,
+@@ -40,6 +44,8 @@
+   logic        hold;
+   logic [1:0]  state;
+   logic        search_start;
++  logic        drain_entry;
++  logic        short_stay;
+   logic [4:0]  entry_count;
+   logic [9:0]  drain_count;
+   logic        drain_counted;
+@@ -63,8 +69,10 @@
+     if (!rst_n) begin
+       state        <= STATE_SEARCH;
+       search_start <= 1'b1;
++      drain_entry  <= 1'b0;
+     end else begin
+       search_start <= 1'b0;
++      drain_entry  <= 1'b0;
+       if (hold) begin
+         state        <= STATE_SEARCH;
+         search_start <= 1'b1;
+@@ -82,11 +90,28 @@
+         end else if (drain_counted && !copy_busy) begin
+           state        <= STATE_SEARCH;
+           search_start <= 1'b1;
++          drain_entry  <= 1'b1;
+         end
+       end
+     end
+   end
+ 
++  // Stay after the drain
++  // The carrier loop steps its sweep index back one bin in the cycle before the
++  // entry's sweep_next, which then loads the same bin again. The decoder is
++  // cleared a cycle later, so window_closed still describes the lock that ended.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      short_stay <= 1'b0;
++    end else if (hold) begin
++      short_stay <= 1'b0;
++    end else if (drain_entry) begin
++      short_stay <= !window_closed && !short_stay;
++    end
++  end
++
++  assign sweep_back = drain_entry && (window_closed || !short_stay);
++
+   // The drain counter is clocked only in the drain and on the loss of lock
+   // that starts it, since it idles through search and a steady lock. Its gate
+   // also opens with search_start, which is set during the chip reset, so that

@@ -40,10 +40,44 @@ compared them, and our own scripts' figures that run 015's record gives
 
 What stays open:
 
-- mutants 25 of 30 against 26 (runs 012 to 015 and the release run); two
-  of the survivors are caught by our own clock gate probes, which the
-  sign-off bench may not hold, and three change nothing at the pins
-  (listed in `signoff/pending`).
+- mutants 25 of 30 against 26 (runs 012 to 015 and the release run). The
+  row in `signoff/pending` is a `tool:` row: the command's proofs for four
+  survivors end without a verdict within their CPU limits. Our clock gate
+  probes (`make gate-probes`) catch the demodulator gate held open in a
+  pause, and three survivors change nothing at the pins; the traceback gate
+  on the inverted clock moves bytes by a strobe period and is a real
+  survivor that no check of ours catches.
+
+Release 1.1 is in progress and **not released**; nothing of it is signed
+off. What has landed since release 1.0, on the same chip:
+
+- Tests on the frozen RTL (document Verification, sections Runs and Not
+  covered): a `search` run with the carrier late in the sweep, where the
+  search passes nine bursts and pauses, wraps past the last bin and locks
+  within the specification's bound; the sweep order at `CARRIER_FREQ` with
+  15 bins and with 0 bins; `AGC_GAIN` and `agc[4:0]` against the model; the
+  FIFO overflow flag; a decoder latency sweep that catches a traceback
+  mutant the shorter cases had lost. Timed quietly in the same minutes, the
+  twelve runs take 51.9 s of processor time against 75.6 s for the eleven
+  before, still over the 40 s the sign-off tool asks for (run 018).
+- A re-acquisition rule for the return to search from the drain, decided on
+  the model (run 016: 59 to 82 frames of 96 at the weakest signal on the
+  seeds that chose it, 48 to 94 on fresh seeds) and reviewed (document
+  Design review, section Re-acquisition rule). Its RTL patch is
+  `eco/rtl.patch`, beside the frozen `rtl/`. On the patched RTL, with cases
+  written by the model under the rule, 11 of the 12 bench runs passed and
+  followed the model; `phases` failed, as the model did, on a shortened
+  case that the bench no longer uses, and the committed `phases` case has
+  not been run on the patched RTL. The patch has not been through the
+  sign-off bench of its own configuration.
+- ECO scripts (`eco/`, run 017). A trial patch of the first proposal was
+  taken through the edit and the flow's fifteen ECO passes and left -2.67 ns
+  of setup slack, because it copied the whole offset arithmetic. The
+  adopted rule's patch keeps that arithmetic: its edit adds 191 cells and
+  three flops and routes clean, but its first-window node limit misses
+  setup by 3.41 ns and must come from a register of its own.
+- One power page for the hand-off (`doc/power.rst`), the mutants row restated,
+  and a layout digest that leaves out the GDS write time (`make gds-digest`).
 
 Run 015 took run 014's placed database (RTL of commit 28e6130) from the
 clock-tree stage to a GDS with seal ring, our own metal fill and decap
@@ -82,10 +116,10 @@ with its bench check and specification).
 | clock trunk | Metal4 and above, double width and spacing | double width and spacing on every trunk net; wire below Metal4 only within a routing cell of the pins (run 014: up to 38 um away) | run 015, `make clock-tree` |
 | sustained throughput (`bench_cycles_per_bit`) | <= 28.00 clk cycles a bit | 28.00 | run 015 (goals) |
 | die area | <= 5,317,636 um2 | 5,317,636 um2 (2,306 um square) | run 015 (goals) |
-| bench on the RTL | all pass | 16 of 16 | run 015 (bench) |
-| gate simulation, synthesized and final netlists | all pass | 22 of 22 | run 015 (gatesim) |
-| coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | run 015 (coverage), in CI |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | run 015 (mutants), signoff/pending |
+| bench on the RTL | all pass | 17 of 17 items, the twelve runs of this bench (run 015: 16 of 16 with eleven runs) | run 018 (bench) |
+| gate simulation, synthesized and final netlists | all pass | 24 of 24 on release 1.0's netlists (run 015: 22 of 22) | run 018 (gatesim) |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.6% of branches (run 015: 98.7% and 98.1%) | run 018 (coverage), in CI |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20, the same survivors as run 015 | run 018 (mutants), signoff/pending |
 | equivalence, final against synthesized, and RTL | proved | passed | run 015 (equiv, rtl) |
 | clock-domain crossings | every crossing listed and checked | every item passes (run 014: `rst_n` into a scan lockup latch) | run 015 (crossings) |
 | static IR drop | <= 1.6% at the workload's power | 0.39% (4.67 mV) | run 015 (ir) |

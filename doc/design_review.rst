@@ -365,10 +365,13 @@ the ECO's bench.
      - The path from the stay decision through the offset arithmetic into
        the loop integral is a single-cycle path at 140 MHz.
      - serious
-     - Seen in the trial (E9). With the stay known a cycle ahead and the
-       existing arithmetic kept, only the multiplexer is added to a path
-       that met timing in release 1.0.
-     - the ECO's setup passes; not yet run
+     - Seen in the trial (E9). The patch makes the stay a cycle ahead by
+       setting `sweep_index` back one bin, so the arithmetic is kept, and the
+       register file keeps the first-window node limit beside `NODE_LIMIT`,
+       so no subtraction stands before the window compare. The sweep then
+       meets timing; the compare missed by 2.23 ns after the edit, through
+       unsized new cells, before any repair pass (run 017).
+     - the ECO's setup passes; not yet run on this patch
    * - E16
      - New registers need a clock leaf, a scan chain place and the chain
        lengths the scan checks read.

@@ -1,9 +1,9 @@
 Release 1.1: the re-acquisition rule of run 016 (final rule), for eco/eco.mk to apply to a copy of rtl/.
-Its first-window node limit misses setup by 3.41 ns in the trial edit of run 017 and must come from a register of its own.
+The first-window node limit is kept by the register file beside NODE_LIMIT, so that no subtraction stands before the window compare (run 017).
 
 diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
---- a/rtl/carrier_loop.sv	2026-12-21 23:03:21.308237391 +0000
-+++ b/rtl/carrier_loop.sv	2026-12-21 23:03:40.660567909 +0000
+--- a/rtl/carrier_loop.sv	2026-12-22 00:58:16.722437163 +0000
++++ b/rtl/carrier_loop.sv	2026-12-22 00:58:16.730141410 +0000
 @@ -17,6 +17,7 @@
    input  logic signed [11:0] symbol_q,
    input  logic [1:0]  symbol_group,
@@ -55,9 +55,15 @@ diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    end
  
 diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
---- a/rtl/crx_core.sv	2026-12-21 23:03:21.308369417 +0000
-+++ b/rtl/crx_core.sv	2026-12-21 23:03:40.678412032 +0000
-@@ -103,6 +103,7 @@
+--- a/rtl/crx_core.sv	2026-12-22 00:58:16.722800309 +0000
++++ b/rtl/crx_core.sv	2026-12-22 00:58:16.728564656 +0000
+@@ -98,11 +98,13 @@
+   logic [7:0]  sweep_step;
+   logic [3:0]  sweep_bins;
+   logic [15:0] node_limit;
++  logic [15:0] node_limit_first;
+   logic [2:0]  marker_tol;
+   logic [1:0]  rx_state;
    logic        search_mode;
    logic        burst_active;
    logic        sweep_next;
@@ -65,7 +71,7 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
    logic        clear_demod;
    logic        clear_decoder;
    logic        clear_frm;
-@@ -139,6 +140,7 @@
+@@ -139,6 +141,7 @@
    logic        bit_value;
    logic [1:0]  node_setting;
    logic [15:0] node_growth;
@@ -73,7 +79,15 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
    logic        frame_ok;
    logic        crc_error;
    logic        frame_drop;
-@@ -248,12 +250,14 @@
+@@ -227,6 +230,7 @@
+     .sweep_step      (sweep_step),
+     .sweep_bins      (sweep_bins),
+     .node_limit      (node_limit),
++    .node_limit_first (node_limit_first),
+     .marker_tol      (marker_tol),
+     .stat_lock       (stat_lock),
+     .stat_sync       (stat_sync),
+@@ -248,12 +252,14 @@
      .soft_valid     (soft_valid),
      .copy_busy      (copy_busy),
      .bp_active      (bp_active),
@@ -88,7 +102,7 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
      .clear_demod    (clear_demod),
      .clear_decoder  (clear_decoder),
      .clear_frm      (clear_frm),
-@@ -320,6 +324,7 @@
+@@ -320,6 +326,7 @@
      .search_mode  (search_mode),
      .burst_active (burst_active),
      .sweep_next   (sweep_next),
@@ -96,7 +110,12 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
      .sweep_step   (sweep_step),
      .sweep_bins   (sweep_bins),
      .soft_valid   (soft_valid),
-@@ -347,6 +352,7 @@
+@@ -343,10 +350,12 @@
+     .soft_q            (soft_q),
+     .node_hold         (node_hold),
+     .node_limit        (node_limit),
++    .node_limit_first  (node_limit_first),
+     .bit_valid         (bit_valid),
      .bit_value         (bit_value),
      .node_setting      (node_setting),
      .node_growth       (node_growth),
@@ -105,9 +124,14 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
      .surv_write_enable (surv_write_enable),
      .surv_read_enable  (surv_read_enable),
 diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
---- a/rtl/decoder.sv	2026-12-21 23:03:21.308411078 +0000
-+++ b/rtl/decoder.sv	2026-12-21 23:03:24.814393287 +0000
-@@ -15,6 +15,7 @@
+--- a/rtl/decoder.sv	2026-12-22 00:58:16.722976936 +0000
++++ b/rtl/decoder.sv	2026-12-22 00:58:16.728831856 +0000
+@@ -11,10 +11,12 @@
+   input  logic [2:0]       soft_q,
+   input  logic             node_hold,
+   input  logic [15:0]      node_limit,
++  input  logic [15:0]      node_limit_first,
+   output logic             bit_valid,
    output logic             bit_value,
    output logic [1:0]       node_setting,
    output logic [15:0]      node_growth,
@@ -115,7 +139,15 @@ diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
    output logic [3:0]       surv_mem_enable,
    output logic [3:0]       surv_write_enable,
    output logic [3:0]       surv_read_enable,
-@@ -48,7 +49,8 @@
+@@ -41,6 +43,7 @@
+     .soft_q       (soft_q),
+     .node_hold    (node_hold),
+     .node_limit   (node_limit),
++    .node_limit_first (node_limit_first),
+     .step_valid   (step_valid),
+     .metric_step  (metric_step),
+     .pair_valid   (pair_valid),
+@@ -48,7 +51,8 @@
      .soft_b       (soft_b),
      .metric_clear (metric_clear),
      .node_setting (node_setting),
@@ -126,8 +158,8 @@ diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
  
    viterbi_acs u_viterbi_acs (
 diff -ru a/rtl/demod.sv b/rtl/demod.sv
---- a/rtl/demod.sv	2026-12-21 23:03:21.308441713 +0000
-+++ b/rtl/demod.sv	2026-12-21 23:03:40.661061346 +0000
+--- a/rtl/demod.sv	2026-12-22 00:58:16.723119750 +0000
++++ b/rtl/demod.sv	2026-12-22 00:58:16.728874096 +0000
 @@ -19,6 +19,7 @@
    input  logic        search_mode,
    input  logic        burst_active,
@@ -145,20 +177,29 @@ diff -ru a/rtl/demod.sv b/rtl/demod.sv
      .sweep_bins   (sweep_bins),
      .freq_pending (freq_pending),
 diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
---- a/rtl/node_sync.sv	2026-12-21 23:03:21.308915361 +0000
-+++ b/rtl/node_sync.sv	2026-12-21 23:03:29.582399955 +0000
-@@ -4,7 +4,9 @@
+--- a/rtl/node_sync.sv	2026-12-22 00:58:16.724099304 +0000
++++ b/rtl/node_sync.sv	2026-12-22 00:58:16.728945242 +0000
+@@ -4,7 +4,10 @@
  // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
  // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
  // and a window whose sum exceeds node_limit steps the setting and restarts the
 -// decoder's metrics.
 +// decoder's metrics. The first window after a clear is judged against
 +// node_limit less a thirty-second, because the gain transient after a relock
-+// lowers the growth of a wrong setting as well.
++// lowers the growth of a wrong setting as well. The register file keeps that
++// limit beside node_limit, so that no subtraction stands before the compare.
  
  module node_sync (
    input  logic        clk,
-@@ -22,7 +24,8 @@
+@@ -15,6 +18,7 @@
+   input  logic [2:0]  soft_q,
+   input  logic        node_hold,
+   input  logic [15:0] node_limit,
++  input  logic [15:0] node_limit_first,
+   input  logic        step_valid,
+   input  logic [7:0]  metric_step,
+   output logic        pair_valid,
+@@ -22,7 +26,8 @@
    output logic [2:0]  soft_b,
    output logic        metric_clear,
    output logic [1:0]  node_setting,
@@ -168,7 +209,7 @@ diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
  );
  
    logic [2:0]  last_q;
-@@ -30,7 +33,9 @@
+@@ -30,7 +35,9 @@
    logic [2:0]  second;
    logic [9:0]  window_count;
    logic        window_done;
@@ -178,7 +219,7 @@ diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
    logic [15:0] step_extended;
    logic        exceeded;
    logic [15:0] growth;
-@@ -67,12 +72,17 @@
+@@ -67,12 +74,17 @@
        window_count <= '0;
        window_sum   <= '0;
        window_done  <= 1'b0;
@@ -196,21 +237,48 @@ diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
        if (step_valid) begin
          window_count <= window_count + 10'd1;
          window_sum   <= window_sum + step_extended;
-@@ -83,8 +93,10 @@
+@@ -83,8 +95,10 @@
    end
  
    // Setting decision
 -  assign exceeded = ~window_sum[15] & (window_sum > node_limit);
-+  assign window_limit = first_window ? node_limit - (node_limit >> 5) : node_limit;
++  assign window_limit = first_window ? node_limit_first : node_limit;
 +  assign exceeded = ~window_sum[15] & (window_sum > window_limit);
    assign growth   = window_sum[15] ? 16'd0 : window_sum;
 +  assign window_closed = ~first_window;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
+diff -ru a/rtl/regfile.sv b/rtl/regfile.sv
+--- a/rtl/regfile.sv	2026-12-22 00:58:16.724186057 +0000
++++ b/rtl/regfile.sv	2026-12-22 00:58:16.729593000 +0000
+@@ -39,6 +39,7 @@
+   output logic [7:0]  sweep_step,
+   output logic [3:0]  sweep_bins,
+   output logic [15:0] node_limit,
++  output logic [15:0] node_limit_first,
+   output logic [2:0]  marker_tol,
+   output logic        stat_lock,
+   output logic        stat_sync,
+@@ -165,6 +166,7 @@
+       sweep_step <= 8'h10;
+       sweep_bins <= 4'h5;
+       node_limit <= 16'h0B00;
++      node_limit_first <= 16'h0AA8;
+       marker_tol <= 3'd2;
+     end else if (write_request) begin
+       case (request_address)
+@@ -187,6 +189,7 @@
+         end
+         ADDR_NODE_LIMIT: begin
+           node_limit <= request_data;
++          node_limit_first <= request_data - (request_data >> 5);
+         end
+         ADDR_MARKER_TOL: begin
+           marker_tol <= request_data[2:0];
 diff -ru a/rtl/rx_ctrl.sv b/rtl/rx_ctrl.sv
---- a/rtl/rx_ctrl.sv	2026-12-21 23:03:21.309015075 +0000
-+++ b/rtl/rx_ctrl.sv	2026-12-21 23:03:33.502398235 +0000
+--- a/rtl/rx_ctrl.sv	2026-12-22 00:58:16.724334682 +0000
++++ b/rtl/rx_ctrl.sv	2026-12-22 00:58:16.729544222 +0000
 @@ -2,7 +2,9 @@
  // demodulator reports carrier lock, runs everything while locked, and after
  // a loss of lock keeps the decoder and framer running for 512 symbols and any

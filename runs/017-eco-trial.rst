@@ -102,10 +102,10 @@ machine, so its routing and timing were not seen.
 The adopted rule
 ----------------
 
-`eco/rtl.patch` now holds the adopted rule (run 016, final rule): the
-registers `first_window` in `node_sync`, `drain_entry` and `short_stay` in
-`rx_ctrl`, and the stay made a cycle ahead by setting `sweep_index` back by
-one bin. Its edit was made in a scratch folder on release 1.0's database
+The first version of the adopted rule's patch (run 016, final rule) added
+the registers `first_window` in `node_sync`, `drain_entry` and `short_stay`
+in `rx_ctrl`, and made the stay a cycle ahead by setting `sweep_index` back
+by one bin. Its edit was made in a scratch folder on release 1.0's database
 with the scripts as committed here, and timed by the check step of
 `flow/eco.tcl` (extraction, slow corner, `func`):
 
@@ -148,11 +148,40 @@ about 30 copied gates, into the window compare::
     u_core.u_decoder.u_node_sync.node_setting[1]$_DFFE_PN0P_/D  12.108
 
 `NODE_LIMIT` changes only on a register write, but no timing exception is
-taken for that. The limit must come from a register of its own, loaded from
-`NODE_LIMIT`, so that only a multiplexer stands before the compare. The
-chain choice was changed after this edit to look at every leaf of the
-branch and to take the shortest chain among the 40 nearest flops; that
-version has not run.
+taken for that. The patch was therefore changed: the register file now keeps
+the first-window limit beside `NODE_LIMIT` (16 flops, reset to 0x0AA8 and
+written with `NODE_LIMIT`, less its thirty-second), so that only a
+multiplexer stands before the compare. With cases written by the model
+under the rule (`python3 model/cases.py --rule F --out DIR`), all twelve
+bench runs passed on that patched RTL, `phases` on its committed case among
+them (sign-off bench step, run from a scratch configuration). Its edit, made
+and timed as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - changed sinks and new flops
+     - the same 8 sinks; 19 new flops (16 of the limit, `first_window`,
+       `drain_entry`, `short_stay`)
+   * - self-checks
+     - equal at all 21,256 and 21,313 sinks
+   * - patch
+     - 265 cells added (19 of them flops), 13 swept, 543 nets routed again;
+       detailed route and antennas clean
+   * - setup at the slow corner after the edit, before any repair
+     - -2.234 ns, total -5.316 ns, the same three endpoints
+
+The worst path now starts at the new `first_window` flop, a size-1 scan flop
+whose output drives 28 pins with a slew of 1.9 ns (4.04 ns at its output),
+and ends through size-1 gates with slews of 1.1 ns at `node_setting[1]`
+(11.09 ns against 8.86 ns). It is the drive of unsized new cells, which the
+flow's repair passes size and buffer; they were not run on this edit. The
+chain choice of that version (the shortest chain among the 40 nearest flops
+of the branch) left the chains at 800, 799, 792 and five of 790 flops, since
+the register file's flops lie on chains 0 and 1: the scan chains are not
+balanced within one flop, which the floorplan target asks for.
 
 `eco/frozen_except.py`, which writes the frozen table of the ECO's
 sign-off from the swept cells, was seen to stop on a line it cannot parse,

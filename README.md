@@ -65,17 +65,19 @@ off. What has landed since release 1.0, on the same chip:
   seeds that chose it, 48 to 94 on fresh seeds) and reviewed (document
   Design review, section Re-acquisition rule). Its RTL patch is
   `eco/rtl.patch`, beside the frozen `rtl/`. On the patched RTL, with cases
-  written by the model under the rule, 11 of the 12 bench runs passed and
-  followed the model; `phases` failed, as the model did, on a shortened
-  case that the bench no longer uses, and the committed `phases` case has
-  not been run on the patched RTL. The patch has not been through the
-  sign-off bench of its own configuration.
+  written by the model under the rule (`model/cases.py --rule F`), all
+  twelve bench runs passed, through the sign-off bench step run from a
+  scratch configuration; the patch has not been through coverage, mutants
+  or gate simulation, nor through the ECO's own sign-off.
 - ECO scripts (`eco/`, run 017). A trial patch of the first proposal was
   taken through the edit and the flow's fifteen ECO passes and left -2.67 ns
   of setup slack, because it copied the whole offset arithmetic. The
-  adopted rule's patch keeps that arithmetic: its edit adds 191 cells and
-  three flops and routes clean, but its first-window node limit misses
-  setup by 3.41 ns and must come from a register of its own.
+  adopted rule's patch keeps that arithmetic and keeps its first-window
+  node limit in a register: its edit adds 265 cells (19 of them flops),
+  passes its self-checks and routes clean, and misses setup by 2.23 ns
+  before any repair pass, through unsized new cells; the repair passes, the
+  GDS and the ECO's sign-off have not been run on it, and its new flops
+  leave the scan chains unbalanced (800 against 790 flops).
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

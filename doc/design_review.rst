@@ -326,12 +326,14 @@ the ECO's bench.
    * - E10
      - Matching nets by random simulation can take a wrong net as equal.
      - serious
-     - Sign-off's equivalence check proves the final netlist against the
-       synthesized patched RTL, and its `rtl` check against the patched RTL
-       itself; the script must also simulate the patched routed netlist
-       against the patched RTL before any edit is written.
-     - `signoff run` equiv and rtl on the ECO configuration; the
-       simulation is not yet written
+     - Seen in the trial (run 017): sign-off's equivalence check failed at
+       `base[31]` where uniform random patterns had matched. The script now
+       simulates the edited routed netlist against the patched netlist
+       before it writes the edits, with patterns biased to mostly 0 and
+       mostly 1 as well, which shows that failure; a formal check of the
+       edits before they are written is still to be added. Sign-off's
+       equivalence and `rtl` checks prove the result.
+     - `signoff run` equiv and rtl on the ECO configuration
    * - E11
      - An equivalence check against a synthesized netlist alone would pass
        a synthesis fault.

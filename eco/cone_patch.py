@@ -3,7 +3,7 @@
 
 We compare the synthesized netlist of the released RTL with that of the
 patched RTL, sink by sink: every input pin of a register, latch, clock gate,
-macro or pad, and every output port. Every net is simulated over 8,192
+macro or pad, and every output port. Every net is simulated over 32,768
 random settings of the registers and inputs, and a sink whose values differ
 is changed. The changed cones of the patched netlist are then written as a
 Tcl script of plain netlist edits for the routed database: a gate is copied
@@ -15,7 +15,9 @@ any difference stops it; sign-off's equivalence check proves the result.
 
 import argparse
 import collections
+import functools
 import hashlib
+import operator
 import random
 import re
 import sys
@@ -207,7 +209,7 @@ class Netlist:
             yield ("port", port, None), port
 
 
-PATTERNS = 8192
+PATTERNS = 32768
 CONSTANT = "constant 0"
 HOLD = {}
 MASK = (1 << PATTERNS) - 1
@@ -306,7 +308,21 @@ class Values:
 
 
 def random_bits(seed):
-    return random.Random(hashlib.sha1(seed.encode()).digest()).getrandbits(PATTERNS)
+    """A leaf's values: a quarter of the patterns uniform, a quarter mostly 0,
+    a quarter mostly 1 and a quarter almost always 0. Uniform values alone
+    hardly ever make a long carry or a zero test come true; a copy with
+    uniform patterns only took a wrong net as equal in run 017."""
+    source = random.Random(hashlib.sha1(seed.encode()).digest())
+    quarter = PATTERNS // 4
+
+    def word(count, kind):
+        return functools.reduce(kind, (source.getrandbits(quarter) for index in range(count)))
+
+    uniform = source.getrandbits(quarter)
+    sparse = word(4, operator.and_)
+    dense = word(4, operator.or_)
+    sparser = word(6, operator.and_)
+    return uniform | (sparse << quarter) | (dense << 2 * quarter) | (sparser << 3 * quarter)
 
 
 def evaluate(function, inputs):
@@ -368,7 +384,7 @@ def cut_bits(netlist, old_name, new_name):
 def busy(value):
     """Enough ones and zeros to trust a match; rarer nets are copied."""
     ones = bin(value).count("1")
-    return 64 <= ones <= PATTERNS - 64
+    return 256 <= ones <= PATTERNS - 256
 
 
 def tcl_net(name):

@@ -187,6 +187,37 @@ balanced within one flop, which the floorplan target asks for.
 sign-off from the swept cells, was seen to stop on a line it cannot parse,
 a missing file and an empty list.
 
+Sign-off of the first trial
+---------------------------
+
+The first trial's result went through the GDS steps in `build/eco/flow`
+(final report, stream, seal ring, Activ and metal fill, the kit's top-metal
+fill: 29.5 min, no error), and then through part of the ECO's own sign-off,
+`signoff run signoff/muriqui_crx_eco.toml --only frozen,equiv,structure`::
+
+    PASS  structure    7 of 7 items passed, 31 s
+    FAIL  frozen       5 of 6 items passed, 104 s
+            fail placement: 1 changes: place15246 (was 1071.84 910.98 MX, is 1071.36 910.98 MX)
+            note: placement: frozen.except allows 246 changes
+    FAIL  equiv        5 of 6 items passed, 120 s
+            fail registers: 1 of 6325 registers' next states differ from the synthesised netlist: u_core.u_demod.u_carrier_loop.base[31]
+
+Ports, pins, pin order and outline held. The one cell that moved is a
+buffer that one of the flow's timing passes resized and legalized again
+(design review, E12): the ECO's frozen table must also list the cells those
+passes move, or the passes must lock them.
+
+The equivalence failure is a fault of the edit. Simulated with uniform
+random values, the ECO's final netlist read as the patched netlist at every
+sink; with a quarter of the patterns uniform and the rest mostly 0, mostly 1
+or almost always 0, it differed at `base[31]`. The edit had taken a routed
+net as equal to a patched one on uniform values that never set the rare
+case in which they differ (design review, E10). `eco/cone_patch.py` now
+simulates 32,768 patterns of that mix; on the same trial patch it takes two
+other nets and copies 263 cells instead of 261, and its self-check passes.
+That edit was not made again, so the fix is not proved: a formal check of
+the edits before they are written is still missing.
+
 Not run or not seen
 -------------------
 

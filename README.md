@@ -70,8 +70,13 @@ off. What has landed since release 1.0, on the same chip:
   scratch configuration; the patch has not been through coverage, mutants
   or gate simulation, nor through the ECO's own sign-off.
 - ECO scripts (`eco/`, run 017). A trial patch of the first proposal was
-  taken through the edit and the flow's fifteen ECO passes and left -2.67 ns
-  of setup slack, because it copied the whole offset arithmetic. The
+  taken through the edit, the flow's fifteen ECO passes and the GDS steps
+  and left -2.67 ns of setup slack, because it copied the whole offset
+  arithmetic. Part of its sign-off ran: sign-off's equivalence check found
+  one register whose next state the edit had got wrong in a rare case that
+  the script's simulation missed (the script's patterns are now biased as
+  well, which shows it), and the frozen check one buffer that a timing pass
+  moved. The
   adopted rule's patch keeps that arithmetic and keeps its first-window
   node limit in a register: its edit adds 265 cells (19 of them flops),
   passes its self-checks and routes clean, and misses setup by 2.23 ns

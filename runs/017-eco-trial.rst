@@ -172,12 +172,19 @@ and timed as above:
        detailed route and antennas clean
    * - setup at the slow corner after the edit, before any repair
      - -2.234 ns, total -5.316 ns, the same three endpoints
+   * - after one setup pass of `flow/eco.tcl` (36 cells new or resized, 214
+       nets routed again)
+     - -0.358 ns, total -2.447 ns: `node_setting[1]` -0.36 ns,
+       `metric_clear` -0.27 ns, and `low_a[11]` and `low_a[15]` of the NCO
+       mixer at -0.23 ns, paths that release 1.0 met
 
 The worst path now starts at the new `first_window` flop, a size-1 scan flop
 whose output drives 28 pins with a slew of 1.9 ns (4.04 ns at its output),
 and ends through size-1 gates with slews of 1.1 ns at `node_setting[1]`
 (11.09 ns against 8.86 ns). It is the drive of unsized new cells, which the
-flow's repair passes size and buffer; they were not run on this edit. The
+flow's repair passes size and buffer. One setup pass brought the chip to
+-0.358 ns; the other fourteen passes, the GDS and the sign-off were not run
+on this edit. The
 chain choice of that version (the shortest chain among the 40 nearest flops
 of the branch) left the chains at 800, 799, 792 and five of 790 flops, since
 the register file's flops lie on chains 0 and 1: the scan chains are not

@@ -24,5 +24,5 @@ run,record,netlist,stage,wns_func_ns,tns_func_ns,wns_bist_ns,hold_ns,overflow,dr
 015,015-trunk-guides-and-stitch,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 grt,0,1426689,2306,scan stitch keeps synchronizer first stages off a chain head; trunk guides keep the root nets on Metal4 and Metal5 away from the pins; crossings pass; insertion 3.169 ns; EM 0.624 judged at the rail; idle 13.4%; only the mutants open
 release-1.0,release-1.0,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 grt,0,1426689,2306,make signoff from a clean checkout of commit 0c89ed5 with an empty build folder; run 015's chip again: record passes on all 18 figures and the views read back as run 015's; only the mutants open
 016,016-reacquisition-rule,model only,model,,,,,,,,,"re-acquisition rule chosen on the model: first burst after the drain in the bin that last locked, first-window node limit, stay limit, bin check; 59 to 82 of 96 frames on seeds 201-208, 48 to 94 on 217-224; not in the RTL"
-017,017-eco-trial,release 1.0 + trial patches (rule B; rule F),eco,-3.833,-99.688,,,,not run,,2306,"functional ECO scripts on release 1.0's 6_final.odb; rule B: 261 cells added, 246 swept, -3.83 ns after the edit (copied offset arithmetic); rule F: 191 added, 13 swept, 3 new flops, -3.41 ns on the node-window limit; with that limit in a register 265 added (19 flops), -2.23 ns before repair; no sign-off"
+017,017-eco-trial,release 1.0 + trial patches (rule B; rule F),eco,-3.833,-99.688,,,,not run,,2306,"functional ECO scripts on release 1.0's 6_final.odb; rule B: 261 cells added, 246 swept, -3.83 ns after the edit (copied offset arithmetic); rule F: 191 added, 13 swept, 3 new flops, -3.41 ns on the node-window limit; with that limit in a register 265 added (19 flops), -2.23 ns before repair, -0.358 ns after one setup pass; partial sign-off of the rule B trial: equiv fails at base[31], frozen on one moved buffer"
 018,018-search-and-gain-tests,MF_MULTS 5 (28e6130),bench,,,,,,,,,"twelve runs: search past the last bin, sweep order, AGC gain trace, FIFO overflow, decoder latency sweep; bench, coverage and gatesim pass; mutants 25 of 30 as before; 51.9 s of processor time quiet, against 75.6 s"

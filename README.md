@@ -80,9 +80,10 @@ off. What has landed since release 1.0, on the same chip:
   adopted rule's patch keeps that arithmetic and keeps its first-window
   node limit in a register: its edit adds 265 cells (19 of them flops),
   passes its self-checks and routes clean, and misses setup by 2.23 ns
-  before any repair pass, through unsized new cells; the repair passes, the
-  GDS and the ECO's sign-off have not been run on it, and its new flops
-  leave the scan chains unbalanced (800 against 790 flops).
+  before any repair, through unsized new cells, and by 0.36 ns after the
+  first of the flow's fifteen ECO passes; the other passes, the GDS and the
+  ECO's sign-off have not been run on it, and its new flops leave the scan
+  chains unbalanced (800 against 790 flops).
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

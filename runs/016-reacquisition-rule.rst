@@ -833,12 +833,12 @@ Not checked
   lengthen the transient. No other floor was run.
 - The stay limit never acted in a run of rule F. The bin check was seen only
   on `demod.Demod` directly.
-- The case files and `model/cases.py` in the work tree differ from the last
-  commit while this was run, so the case checks used the committed ones,
-  written to a folder outside the repository. The `phases` case of the work
-  tree (a lead of 1,300 symbol times) passes under A and delivers 6 of 12
-  frames under B and under F with `lower16`, `lower32` or `settle`. Its lead
-  was sized for rule A.
+- The case checks used the cases of release 1.0, written to a folder
+  outside the repository, since the bench's cases were being shortened at
+  the time (run 018). A `phases` case shortened to a lead of 1,300 symbol
+  times passes under A and delivers 6 of 12 frames under B and under F with
+  `lower16`, `lower32` or `settle`; its lead had been sized for rule A, and
+  the bench kept the committed case (run 018).
 - Only the weak-signal stimulus and its variants were run, at the default
   burst timing. C was not run again.
 

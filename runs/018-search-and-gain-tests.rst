@@ -1,5 +1,5 @@
 018: bench runs for the search, the gain and the FIFO overflow
-=============================================================
+==============================================================
 
 Release 1.0's bench never took the search past a pause, never locked in a
 bin other than the first and never read `agc[4:0]`, `AGC_GAIN` or the FIFO

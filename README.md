@@ -40,7 +40,8 @@ compared them, and our own scripts' figures that run 015's record gives
 
 What stays open:
 
-- mutants 25 of 30 against 26 (runs 012 to 015 and the release run). The
+- mutants 25 of 30 against 26 (runs 012 to 015, the release run and run
+  018 with the new bench). The
   row in `signoff/pending` is a `tool:` row: the command's proofs for four
   survivors end without a verdict within their CPU limits. Our clock gate
   probes (`make gate-probes`) catch the demodulator gate held open in a
@@ -76,8 +77,7 @@ off. What has landed since release 1.0, on the same chip:
   one register whose next state the edit had got wrong in a rare case that
   the script's simulation missed (the script's patterns are now biased as
   well, which shows it), and the frozen check one buffer that a timing pass
-  moved. The
-  adopted rule's patch keeps that arithmetic and keeps its first-window
+  moved. The adopted rule's patch keeps that arithmetic and keeps its first-window
   node limit in a register: its edit adds 265 cells (19 of them flops),
   passes its self-checks and routes clean, and misses setup by 2.23 ns
   before any repair, through unsized new cells, and by 0.36 ns after the

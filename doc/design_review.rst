@@ -379,9 +379,11 @@ the ECO's bench.
        lengths the scan checks read.
      - serious
      - The ECO joins each new flop to the nearest leaf of its clock branch
-       and puts it in the shortest chain on that leaf ahead of a flop that
-       is not a synchronizer stage, and writes the chain list with the new
-       lengths. Tried on a trial patch with two new flops (run 017).
+       and puts it ahead of the nearest flop of the same clock root on the
+       shortest chain, leaving out synchronizer stages and the first flops
+       of chains, and writes the chain list with the new lengths. On the
+       adopted patch's 19 new flops the chains came to five of 793 and
+       three of 792 flops (run 017).
      - `make scan-shift` and `signoff run` clocks on the ECO; not yet run
    * - E17
      - The tests of the plan run only on the frozen RTL, where the rule is

@@ -161,45 +161,76 @@ proc distance {inst other} {
   return [expr {abs($x - $ox) + abs($y - $oy)}]
 }
 
-# The chain of a flop, from its first flop, walking back along the scan path.
-proc chain_of {inst chain_heads} {
-  set head $inst
-  set net [[$inst findITerm SCD] getNet]
+# Clock root of a flop: the cell that starts its clock branch, found through
+# clock gates, buffers and inverters, as the scan stitch finds it.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
   while 1 {
     set driver [driver_of $net]
-    if {$driver eq "NULL"} break
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {$master eq "sg13g2_sdfrbpq_1"} {
-      set head $cell
-      set net [[$cell findITerm SCD] getNet]
-    } elseif {$master eq "sg13g2_dllrq_1"} {
-      set net [[$cell findITerm D] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
       set net [[$cell findITerm A] getNet]
     } else {
-      break
+      return [$cell getName]
     }
   }
-  if {![dict exists $chain_heads [$head getName]]} {
-    error "eco: [$inst getName] is on a chain whose first flop [$head getName] is not listed"
-  }
-  return [dict get $chain_heads [$head getName]]
 }
 
 set chain_heads [dict create]
+set chain_tails [dict create]
 set chain_lengths [dict create]
 set chain_lines {}
 set chains_in [open $::env(ECO_CHAINS_IN)]
 foreach line [split [read $chains_in] \n] {
   if {[regexp {^(\d+), (\d+), (\S+), (\S+)$} $line -> index length first last]} {
     dict set chain_heads $first $index
+    dict set chain_tails $index $last
     dict set chain_lengths $index $length
   }
   lappend chain_lines $line
 }
 close $chains_in
 set grown [dict create]
+
+# the flops of each chain, walked back from its last flop
+set members [dict create]
+dict for {index last} $chain_tails {
+  set inst [$block findInst $last]
+  if {$inst eq "NULL"} {
+    error "eco: last flop $last of chain $index not found"
+  }
+  while 1 {
+    dict lappend members $index $inst
+    set net [[$inst findITerm SCD] getNet]
+    set next ""
+    while {$next eq ""} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {$master eq "sg13g2_sdfrbpq_1"} {
+        set next $cell
+      } elseif {$master eq "sg13g2_dllrq_1"} {
+        set net [[$cell findITerm D] getNet]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set net [[$cell findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$next eq ""} break
+    set inst $next
+  }
+  if {[llength [dict get $members $index]] != [dict get $chain_lengths $index]} {
+    error "eco: chain $index walks back over [llength [dict get $members $index]] flops, $::env(ECO_CHAINS_IN) lists [dict get $chain_lengths $index]"
+  }
+}
 
 foreach name $eco_new_flops {
   set flop [sta::sta_to_db_inst [get_cells $name]]
@@ -213,34 +244,32 @@ foreach name $eco_new_flops {
     lappend leaves [list [distance $flop [$driver getInst]] $net]
   }
 
-  # The clock comes from the nearest leaf. The scan neighbour is taken among
-  # the flops of every leaf of the branch, leaving out synchronizer stages and
-  # the first flops of chains: of the 40 nearest, the one on the shortest
-  # chain, so that the chains stay balanced.
+  # The clock comes from the nearest leaf. The scan neighbour is the nearest
+  # flop of the same clock root on the shortest chain that has one, so that
+  # the chains stay balanced; synchronizer stages and the first flops of
+  # chains are left out.
   set leaf [lindex [lsort -integer -index 0 $leaves] 0 1]
   [$flop findITerm CLK] disconnect
   [$flop findITerm CLK] connect $leaf
-  set candidates {}
-  foreach entry $leaves {
-    foreach iterm [[lindex $entry 1] getITerms] {
-      set other [$iterm getInst]
-      if {$other eq $flop || [[$other getMaster] getName] ne "sg13g2_sdfrbpq_1" || [$other getName] in $eco_new_flops} continue
-      if {[string match *sync* [$other getName]] || [dict exists $chain_heads [$other getName]]} continue
-      lappend candidates [list [distance $flop $other] $other]
-    }
-  }
-  if {![llength $candidates]} {
-    error "eco: no scan flop on the clock branch of $name"
+  set root [clock_root $flop]
+  set order {}
+  dict for {index length} $chain_lengths {
+    lappend order [list [expr {$length + ([dict exists $grown $index] ? [dict get $grown $index] : 0)}] $index]
   }
   set neighbour ""
-  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 39] {
-    set other [lindex $candidate 1]
-    set index [chain_of $other $chain_heads]
-    set length [expr {[dict get $chain_lengths $index] + ([dict exists $grown $index] ? [dict get $grown $index] : 0)}]
-    if {$neighbour eq "" || $length < $best_length} {
-      set neighbour $other
-      set best_length $length
+  foreach entry [lsort -integer -index 0 $order] {
+    set index [lindex $entry 1]
+    foreach other [dict get $members $index] {
+      if {[$other getName] in $eco_new_flops || [string match *sync* [$other getName]]} continue
+      if {[dict exists $chain_heads [$other getName]] || [clock_root $other] ne $root} continue
+      if {$neighbour eq "" || [distance $flop $other] < [distance $flop $neighbour]} {
+        set neighbour $other
+      }
     }
+    if {$neighbour ne ""} break
+  }
+  if {$neighbour eq ""} {
+    error "eco: no scan flop of the clock root $root for $name"
   }
   [$flop findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
   set scan_in [[$neighbour findITerm SCD] getNet]
@@ -248,8 +277,8 @@ foreach name $eco_new_flops {
   [$flop findITerm SCD] connect $scan_in
   [$neighbour findITerm SCD] connect [[$flop findITerm Q] getNet]
 
-  set index [chain_of $flop $chain_heads]
   dict incr grown $index
+  dict lappend members $index $flop
   puts "eco: new flop $name on clock leaf [$leaf getName], scan chain $index ahead of [$neighbour getName]"
 }
 

@@ -187,8 +187,18 @@ flow's repair passes size and buffer. One setup pass brought the chip to
 on this edit. The
 chain choice of that version (the shortest chain among the 40 nearest flops
 of the branch) left the chains at 800, 799, 792 and five of 790 flops, since
-the register file's flops lie on chains 0 and 1: the scan chains are not
-balanced within one flop, which the floorplan target asks for.
+the register file's flops lie on chains 0 and 1, against the target of
+chains balanced within one flop. The edit now walks every chain back from
+its last flop and puts each new flop ahead of the nearest flop of the same
+clock root on the shortest chain. Made again with that version, the same
+edit left the chains at five of 793 and three of 792 flops, routed clean
+after one more antenna repair, and read -1.560 ns of setup at the slow
+corner after the edit. The scan neighbours then lie farther away, on other
+branches of the clock (a flop of the register file ahead of one of the
+interpolator, say), and the scan inputs of eight of them missed hold by up
+to 0.568 ns at the slow corner (`low_i[4]` of the filter's multiplier 3,
+0.57 ns of clock skew against a short wire). The flow's hold passes mend
+such paths with delay cells; they were not run on this edit.
 
 `eco/frozen_except.py`, which writes the frozen table of the ECO's
 sign-off from the swept cells, was seen to stop on a line it cannot parse,

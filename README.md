@@ -82,8 +82,8 @@ off. What has landed since release 1.0, on the same chip:
   passes its self-checks and routes clean, and misses setup by 2.23 ns
   before any repair, through unsized new cells, and by 0.36 ns after the
   first of the flow's fifteen ECO passes; the other passes, the GDS and the
-  ECO's sign-off have not been run on it, and its new flops leave the scan
-  chains unbalanced (800 against 790 flops).
+  ECO's sign-off have not been run on it. Its new flops now go to the
+  shortest scan chains (five of 793 and three of 792 flops).
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

@@ -325,13 +325,19 @@ def random_bits(seed):
     return uniform | (sparse << quarter) | (dense << 2 * quarter) | (sparser << 3 * quarter)
 
 
-def evaluate(function, inputs):
-    """A Liberty function over bit-parallel values."""
+@functools.lru_cache(maxsize=None)
+def compiled(function):
+    """A Liberty function as Python over a dict of pin values, made once."""
     if function.strip() in ("0", "1"):
-        return MASK if function.strip() == "1" else 0
+        return compile("MASK" if function.strip() == "1" else "0", function, "eval")
     text = function.replace("!", "~").replace("*", "&").replace("+", "|")
     text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: "inputs[%r]" % match.group(1), text)
-    return eval(text, {"inputs": inputs}) & MASK
+    return compile(text, function, "eval")
+
+
+def evaluate(function, inputs):
+    """A Liberty function over bit-parallel values."""
+    return eval(compiled(function), {"inputs": inputs, "MASK": MASK}) & MASK
 
 
 def liberty_directions(paths):
@@ -527,16 +533,12 @@ def main():
 
     # The routed netlist must read as its own synthesized netlist at every
     # sink, or the simulation cannot be trusted to judge the edits.
-    def release_mismatches(values):
-        bad = []
-        plain = Values(before, functions)
-        for (instance, pin, position), net in before.sinks():
-            side = pin if instance == "port" else final.pins[instance][pin][position or 0]
-            if values(side) != plain(net):
-                bad.append("%s/%s" % (instance, pin))
-        return bad
-
-    bad = release_mismatches(Values(final, functions))
+    routed_plain = Values(final, functions)
+    bad = []
+    for (instance, pin, position), net in before.sinks():
+        side = pin if instance == "port" else final.pins[instance][pin][position or 0]
+        if routed_plain(side) != plain_old(net):
+            bad.append("%s/%s" % (instance, pin))
     if bad:
         raise SystemExit("cone_patch: the routed netlist differs from its synthesized netlist at %d sinks, e.g. %s"
                          % (len(bad), ", ".join(bad[:5])))

@@ -23,18 +23,6 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 global_connect
 
-# Every pin of a new cell must be on a net; the timer only warns of a name it
-# cannot find.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {SCD SCE}} continue
-    if {[$iterm getNet] eq "NULL"} {
-      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
-    }
-  }
-}
-
 # Sweep
 # The old cones are walked back from the nets that lost a sink. A gate goes
 # when no output of it drives anything, and its input nets are looked at
@@ -128,24 +116,24 @@ if {[llength $pending]} {
   error "eco: [llength $pending] new cells have no placed neighbour"
 }
 
+set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 puts "eco: [llength $added] cells added"
 
 # New flops
 # Each new flop takes the leaf net of its clock branch whose driver is
-# nearest, and goes into the scan chain just ahead of the nearest flop on
-# that leaf, whose scan enable it shares. The chain it joins grows by one.
+# nearest, and goes into a scan chain just ahead of another flop, whose scan
+# enable it shares. The chain it joins grows by one.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -295,11 +283,12 @@ foreach line $chain_lines {
   }
 }
 close $chains_out
-foreach name $eco_new_flops {
-  set flop [sta::sta_to_db_inst [get_cells $name]]
-  foreach iterm [$flop getITerms] {
+# Every pin of a new cell must be on a net; the timer only warns of a name it
+# cannot find.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "eco: $name/[[$iterm getMTerm] getName] is on no net"
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
     }
   }
 }

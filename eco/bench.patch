@@ -1,26 +1,43 @@
-Release 1.1: a weak_relock run that prints the relock figure (FIGURE relock_ms). Its case generator and its place among the
-twelve runs that the bench may have are still open (run 017).
+Release 1.1 testbench: the weak_relock run, which takes the place of noise in the ECO's bench. It
+plays the weak-signal relock case that model/cases.py writes under rule F, checks the gain trace,
+the frames and counters, CARRIER_FREQ once the lock after the last carrier return holds, and the
+three relock times against the model, and prints FIGURE relock_ms, the longest of them. MAX_GAINS
+grows to hold the case's 34,087 gains.
 
 diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
---- a/tb/muriqui_crx_tb.sv	2026-12-21 23:23:54.792576477 +0000
-+++ b/tb/muriqui_crx_tb.sv	2026-12-21 23:28:03.311591268 +0000
-@@ -1688,6 +1688,103 @@
+--- a/tb/muriqui_crx_tb.sv
++++ b/tb/muriqui_crx_tb.sv
+@@ -549,7 +549,7 @@
+   // GAIN_POLL_SAMPLES, and the value must be the gain of a symbol that leaves from GAIN_EARLY
+   // samples before to GAIN_LATE after the sample noted at edge 9 of the read. agc, noted at the
+   // same edge, must be bits 15:11 of such a gain.
+-  localparam int MAX_GAINS = 1 << 14;
++  localparam int MAX_GAINS = 1 << 16;
+   localparam int GAIN_POLL_SAMPLES = 2000;
+   localparam int GAIN_EARLY = 24;
+   localparam int GAIN_LATE = 0;
+@@ -1698,6 +1698,145 @@
      gain_finish(sample_count / GAIN_POLL_SAMPLES / 2);
    endtask
  
 +  // Relock at the weakest signal
-+  // The case is the model's weak-signal stimulus (6 dB, -3 kHz, +500 ppm, three carrier gaps).
-+  // meta lines 7 to 9 hold the samples at which the carrier returns, lines 10 to 12 the starts of
-+  // the gaps and lines 13 to 15 the model's sample for the lock that lasts after each return
-+  // (ffffffff for none). A rise of stat_lock after a low of at least the drain comes from search.
-+  // A shorter low is a loss regained within the drain and counts as the same lock. The lasting
-+  // lock is the last rise from search before the next gap starts, if the receiver is not back in
-+  // search by then, and the relock time runs from the carrier's return to that rise.
++  // The case is the model's weak-signal stimulus (6 dB, -3 kHz, +500 ppm, three carrier gaps), and
++  // expect.hex holds only the frames that the model delivers. meta lines 7 to 9 hold the samples at
++  // which the carrier returns, lines 10 to 12 the starts of the gaps and lines 13 to 15 the model's
++  // sample for the lock that lasts after each return (ffffffff for none). A rise of stat_lock after
++  // a low of at least the drain comes from search. A shorter low is a loss regained within the
++  // drain and counts as the same lock. The lasting lock is the last rise from search before the
++  // next gap starts, if the receiver is not back in search by then, and the relock time runs from
++  // the carrier's return to that rise.
 +  localparam int RELOCK_RETURNS = 3;
 +  localparam int DRAIN_SAMPLES = 512 * SYMBOL_SAMPLES;
 +  // stat_lock rises 17 samples after the model's lock sample in the runs so far
 +  localparam int RELOCK_TOLERANCE = 32;
 +  localparam real SYMBOLS_PER_MS = 5000.0;
++
++  // The last lasting lock comes about 1,000 symbol times after the carrier's return and the next
++  // frame 4,000 after it, so the carrier loop has settled and the reads end before that frame.
++  localparam int CARRIER_SETTLE_SYMBOLS = 1000;
 +
 +  int lock_rises [$];
 +  int lock_fell = -DRAIN_SAMPLES;
@@ -40,6 +57,30 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +    return !stat_lock && stream_pos - lock_fell >= DRAIN_SAMPLES;
 +  endfunction
 +
++  // CARRIER_FREQ is judged only while the lock that followed the last return holds.
++  task automatic check_carrier_held(real offset_hz);
++    int rise;
++    int start;
++
++    step = "carrier after the last return";
++    if (meta_value(15) < 0) begin
++      fail("the model has no lasting lock after the last return, so CARRIER_FREQ has no place to be judged");
++      return;
++    end
++    wait_sample(meta_value(15) + CARRIER_SETTLE_SYMBOLS * SYMBOL_SAMPLES);
++    start = stream_pos;
++    rise = lock_rises.size() > 0 ? lock_rises[$] : -1;
++    if (!stat_lock || rise < meta_value(9) || lock_fell > rise) begin
++      fail($sformatf("stat_lock %0b at sample %0d, last rise from search at %0d and last fall at %0d, so the lock after the last return does not hold",
++                     stat_lock, start, rise, lock_fell));
++      return;
++    end
++    check_carrier(offset_hz);
++    if (!stat_lock || lock_fell >= start) begin
++      fail($sformatf("stat_lock fell at sample %0d, during the reads of CARRIER_FREQ from sample %0d", lock_fell, start));
++    end
++  endtask
++
 +  task automatic run_weak_relock();
 +    int ends [RELOCK_RETURNS];
 +    bit searching [RELOCK_RETURNS];
@@ -47,10 +88,12 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +    int lock;
 +    int locks;
 +    int model_lock;
++    int lasting;
 +    real time_ms;
 +    real worst_ms;
 +
 +    load_case("weak_relock");
++    load_gain_trace("weak_relock");
 +    scoreboard_restart();
 +    ready_policy = READY_HALF;
 +    watchdog_ns = (sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
@@ -58,6 +101,9 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +      watch_lock();
 +    join_none
 +    play_case();
++    fork
++      gain_poll();
++    join_none
 +
 +    for (int gap = 1; gap < RELOCK_RETURNS; gap++) begin
 +      step = $sformatf("carrier gap %0d", gap);
@@ -65,14 +111,17 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +      ends[gap - 1] = stream_pos;
 +      searching[gap - 1] = lock_searching();
 +    end
++    check_carrier_held(-3000.0);
 +    drain_case();
 +    ends[RELOCK_RETURNS - 1] = stream_pos;
 +    searching[RELOCK_RETURNS - 1] = lock_searching();
 +    check_counters(meta_value(2), meta_value(3), meta_value(4));
++    gain_finish(sample_count / GAIN_POLL_SAMPLES / 2);
 +
-+    // relock times against the model
++    // Relock times against the model
 +    step = "relock times";
 +    worst_ms = 0.0;
++    lasting = 0;
 +    for (int number = 0; number < RELOCK_RETURNS; number++) begin
 +      back = meta_value(7 + number);
 +      model_lock = meta_value(13 + number);
@@ -92,6 +141,7 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +      end else begin
 +        time_ms = real'(lock - back) / real'(SYMBOL_SAMPLES) / SYMBOLS_PER_MS;
 +        worst_ms = time_ms > worst_ms ? time_ms : worst_ms;
++        lasting++;
 +        $display("RELOCK return=%0d on=%0d lock=%0d time=%0.0f ms=%0.3f locks=%0d", number + 1, back, lock,
 +                 real'(lock - back) / real'(SYMBOL_SAMPLES), time_ms, locks);
 +      end
@@ -102,13 +152,17 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +                       lock - model_lock, model_lock));
 +      end
 +    end
-+    $display("FIGURE relock_ms %0.3f", worst_ms);
++    if (lasting == 0) begin
++      fail("no return has a lasting lock, so there is no relock time");
++    end else begin
++      $display("FIGURE relock_ms %0.3f", worst_ms);
++    end
 +  endtask
 +
    task automatic run_idle_gap();
      logic [15:0] status;
      logic [15:0] growth;
-@@ -2336,6 +2433,7 @@
+@@ -2414,6 +2553,7 @@
        "noise": run_noisy("noise", -3000.0, 1'b0);
        "offset": run_noisy("offset", 4000.0, 1'b1);
        "idle_gap": run_idle_gap();

@@ -72,22 +72,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=phases",
-      "+test=spi",
-      "+test=resets",
-      "+test=errors",
-      "+test=overflow",
-      "+test=relock",
-      "+test=noise",
-      "+test=offset",
-      "+test=idle_gap",
-      "+test=bist",
-      "+test=search"
+      "+test=workload +cases=build/eco/cases",
+      "+test=phases +cases=build/eco/cases",
+      "+test=spi +cases=build/eco/cases",
+      "+test=resets +cases=build/eco/cases",
+      "+test=errors +cases=build/eco/cases",
+      "+test=overflow +cases=build/eco/cases",
+      "+test=relock +cases=build/eco/cases",
+      "+test=weak_relock +cases=build/eco/cases",
+      "+test=offset +cases=build/eco/cases",
+      "+test=idle_gap +cases=build/eco/cases",
+      "+test=bist +cases=build/eco/cases",
+      "+test=search +cases=build/eco/cases"
     ]
   },
   "spec": "doc/specification.rst",

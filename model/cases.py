@@ -60,6 +60,7 @@ class Case:
         self.events = []
         self.search = None
         self.gain_trace = False
+        self.delivered_only = False
 
     def data(self, length):
         return self.rng.integers(0, 256, length, dtype=np.uint8).tobytes()
@@ -280,7 +281,52 @@ def search():
     return case
 
 
+# The weak-signal relock stimulus of relock_margin.py (6 dB, -3 kHz, +500 ppm, three carrier
+# gaps) on seed 209, which was among the seeds that checked rule F and not among those that chose
+# it. The case keeps only the frames that the model delivers, because at 6 dB the model loses
+# frames after a relock. Lines 7 to 9 hold the carrier returns, 10 to 12 the gap starts and 13 to
+# 15 the model's lasting lock after each return. It is written when named and, under a rule other
+# than A, with the full set, so release 1.0's set stays as it was.
+WEAK_RELOCK_SEED = 209
+
+
+def weak_relock():
+    # relock_margin imports this module, so it is imported here and not at the top
+    import relock_margin
+    case = relock_margin.weak_relock_case(WEAK_RELOCK_SEED)
+    case.gain_trace = True
+    case.events = [last for _, last in case.off] + [first for first, _ in case.off]
+    case.delivered_only = True
+    return case
+
+
+def keep_delivered(result):
+    import reacquire
+    model = result["model"]
+    delivered = list(model["frames"])
+    kept = []
+    for record in result["expected"]:
+        key = (record["channel"], record["data"])
+        if key in delivered:
+            delivered.remove(key)
+            kept.append(record)
+    if delivered:
+        raise ValueError("the model delivered %d frames that were not sent" % len(delivered))
+    result["expected"] = kept
+    meta = result["meta"]
+    meta[1] = len(kept)
+    meta[2] = model["frames_ok"]
+    meta[3] = model["crc_errors"]
+    meta[4] = model["drops"]
+    meta[6] = sum(channel_bits(r) for r in kept[:-1])
+    returns = reacquire.carrier_returns(result, model)
+    for number, entry in enumerate(returns):
+        meta[13 + number] = UNUSED if entry["lasting"] is None else entry["lasting"]
+    return [reacquire.relock_line(number + 1, entry) for number, entry in enumerate(returns)]
+
+
 CASES = [workload, phases, traffic, errors, overflow, relock, noise, offset, idle_gap, search]
+RELEASE_CASES = CASES + [weak_relock]
 
 # Re-acquisition rules of the model receiver, as receiver settings. A is the
 # chip's. F is release 1.1's: the entry from the drain stays in the bin that
@@ -421,26 +467,30 @@ def write(result, directory, banner=BANNER):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("names", nargs="*", help="cases to write (the rule's full set by default)")
     parser.add_argument("--out", default=CASE_DIR, help="folder that receives one folder a case")
     parser.add_argument("--rule", choices=sorted(RULES), default="A",
                         help="re-acquisition rule of the model receiver (A, the chip's, by default)")
     args = parser.parse_args()
-    known = {f.__name__: f for f in CASES}
+    known = {f.__name__: f for f in RELEASE_CASES}
+    default = [f.__name__ for f in (CASES if args.rule == "A" else RELEASE_CASES)]
     unknown = [n for n in args.names if n not in known]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
     for setting, value in RULES[args.rule].items():
         setattr(receiver, setting, value)
     banner = BANNER if args.rule == "A" else BANNER.replace("cases.py", "cases.py --rule " + args.rule)
-    for name in args.names or list(known):
+    for name in args.names or default:
         result = build(known[name]())
+        relocks = keep_delivered(result) if result["case"].delivered_only else []
         write(result, os.path.join(args.out, name), banner)
         stats = result["stats"]
         print("%-9s %8d samples %6d symbols %3d frames %6d bytes  noise sigma %6.1f  clipped %d  %d node windows" % (
             name, len(result["i"]), len(result["bits"]), len(result["expected"]),
             sum(len(r["data"]) for r in result["expected"]), stats["sigma"], stats["clipped"],
             len(result["model"]["growth_trace"])))
+        for line in relocks:
+            print("          " + line)
 
 
 if __name__ == "__main__":

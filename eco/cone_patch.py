@@ -10,7 +10,11 @@ Tcl script of plain netlist edits for the routed database: a gate is copied
 only where no net of the routed netlist carries the same values, so logic
 that the patch leaves alone is shared. Before the script is written, the
 routed netlist with the edits is simulated against the patched netlist, and
-any difference stops it; sign-off's equivalence check proves the result.
+any difference stops it. The cone of every changed sink is then proved
+against the patched netlist with ABC. A counterexample becomes one more
+pattern and the edits are made again, since simulation can take a routed
+net as equal to a new one (run 019: a comparator against the first-window
+limit). Sign-off's equivalence check proves the whole result.
 """
 
 import argparse
@@ -19,8 +23,11 @@ import functools
 import hashlib
 import operator
 import random
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[lh]|s?lgcp|sighold)|^sg13g2_IOPad|^RM_")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
@@ -212,6 +219,9 @@ class Netlist:
 PATTERNS = 32768
 CONSTANT = "constant 0"
 HOLD = {}
+COUNTEREXAMPLES = []   # leaf seed -> 0 or 1, one pattern each, from the proof
+NETLISTS = {}
+ROUNDS = 8
 MASK = (1 << PATTERNS) - 1
 
 
@@ -283,24 +293,36 @@ class Values:
         return [self.netlist.pins[name][pin][0] for pin in sorted(self.netlist.pins[name])
                 if DIRECTIONS[cell][pin] != "output"]
 
-    def make(self, net):
+    def leaf(self, net):
+        """("value", bits) for a constant or held net, ("seed", text) for a
+        leaf, or None for a gate's output."""
         netlist = self.netlist
         net = self.through(net)
         if net in self.overrides:
-            return self.overrides[net]
+            return ("value", self.overrides[net])
         if net.startswith("1'b"):
-            return MASK if net.endswith("1") else 0
+            return ("value", MASK if net.endswith("1") else 0)
         driver = netlist.driver.get(net)
         if driver is None:
-            return 0
+            return ("value", 0)
         if driver[0] == "port":
-            return random_bits(repr(driver))
+            return ("seed", repr(driver))
         if netlist.sequential(driver[0]):
             name, pin, position = driver
             key = self.alias.get(name, name)
             if key == CONSTANT:
-                return 0 if pin == "Q" else MASK
-            return random_bits(repr((key, pin, position)))
+                return ("value", 0 if pin == "Q" else MASK)
+            return ("seed", repr((key, pin, position)))
+        return None
+
+    def make(self, net):
+        netlist = self.netlist
+        net = self.through(net)
+        leaf = self.leaf(net)
+        if leaf is not None:
+            kind, value = leaf
+            return value if kind == "value" else random_bits(value)
+        driver = netlist.driver.get(net)
         name, pin, position = driver
         cell = netlist.cells[name]
         inputs = {p: self(netlist.pins[name][p][0]) for p in netlist.pins[name] if DIRECTIONS[cell][p] != "output"}
@@ -322,7 +344,11 @@ def random_bits(seed):
     sparse = word(4, operator.and_)
     dense = word(4, operator.or_)
     sparser = word(6, operator.and_)
-    return uniform | (sparse << quarter) | (dense << 2 * quarter) | (sparser << 3 * quarter)
+    value = uniform | (sparse << quarter) | (dense << 2 * quarter) | (sparser << 3 * quarter)
+    for index, pattern in enumerate(COUNTEREXAMPLES):
+        if seed in pattern:
+            value = value | (1 << index) if pattern[seed] else value & ~(1 << index)
+    return value
 
 
 @functools.lru_cache(maxsize=None)
@@ -387,6 +413,91 @@ def cut_bits(netlist, old_name, new_name):
     return [(old_bits[index], new_bits[index]) for index in sorted(old_bits, key=str)]
 
 
+def prove(pairs, gold, gate, work):
+    """Proves with ABC that each (gold net, gate net) pair has one function of
+    the leaves. Returns None, or a counterexample as leaf seed -> 0 or 1."""
+    lines = []
+    inputs = {}
+    tables = {}
+
+    def table(functions, cell, pin, ins):
+        key = (cell, pin)
+        if key not in tables:
+            code = compiled(functions[cell][pin])
+            rows = []
+            for number in range(1 << len(ins)):
+                bits = {name: (number >> (len(ins) - 1 - index)) & 1 for index, name in enumerate(ins)}
+                if eval(code, {"inputs": bits, "MASK": 1}) & 1:
+                    rows.append(("".join(str(bits[name]) for name in ins) + " 1").strip())
+            tables[key] = rows
+        return tables[key]
+
+    def emit(values, prefix, root, memo):
+        stack = [root]
+        while stack:
+            net = values.through(stack[-1])
+            if net in memo:
+                stack.pop()
+                continue
+            leaf = values.leaf(net)
+            if leaf is not None:
+                kind, value = leaf
+                if kind == "value":
+                    memo[net] = "one" if value else "zero"
+                else:
+                    memo[net] = inputs.setdefault(value, "leaf%d" % len(inputs))
+                stack.pop()
+                continue
+            name, pin, position = values.netlist.driver[net]
+            cell = values.netlist.cells[name]
+            ins = sorted(p for p in values.netlist.pins[name] if DIRECTIONS[cell][p] != "output")
+            pending = [values.netlist.pins[name][p][0] for p in ins
+                       if values.through(values.netlist.pins[name][p][0]) not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            signal = "%s%d" % (prefix, len(memo))
+            memo[net] = signal
+            sources = [memo[values.through(values.netlist.pins[name][p][0])] for p in ins]
+            lines.append(".names %s %s" % (" ".join(sources), signal))
+            lines.extend(table(values.functions, cell, pin, ins))
+            stack.pop()
+        return memo[values.through(root)]
+
+    gold_memo = {}
+    gate_memo = {}
+    outputs = []
+    for index, (gold_net, gate_net) in enumerate(pairs):
+        left = emit(gold, "g", gold_net, gold_memo)
+        right = emit(gate, "t", gate_net, gate_memo)
+        outputs.append("differ%d" % index)
+        lines.append(".names %s %s differ%d\n10 1\n01 1" % (left, right, index))
+    path = os.path.join(work, "miter.blif")
+    with open(path, "w") as out:
+        out.write(".model miter\n.inputs %s\n.outputs %s\n" % (" ".join(inputs.values()), " ".join(outputs)))
+        out.write(".names one\n1\n.names zero\n")
+        out.write("\n".join(lines) + "\n.end\n")
+    cex = os.path.join(work, "cex.txt")
+    try:
+        run = subprocess.run(["yosys-abc", "-c", "read_blif %s; strash; iprove; write_cex -n %s" % (path, cex)],
+                             capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise SystemExit("cone_patch: the proof did not run: %s" % error)
+    if "UNSATISFIABLE" in run.stdout:
+        return None
+    if "SATISFIABLE" not in run.stdout:
+        raise SystemExit("cone_patch: the proof gave no verdict:\n%s%s" % (run.stdout, run.stderr))
+    names = {name: seed for seed, name in inputs.items()}
+    found = {}
+    for line in open(cex):
+        match = re.match(r"^(leaf\d+)@0=([01])$", line.strip())
+        if match:
+            found[names[match.group(1)]] = int(match.group(2))
+    if not found:
+        raise SystemExit("cone_patch: the proof found a difference but wrote no counterexample (%s)" % cex)
+    return found
+
+
 def busy(value):
     """Enough ones and zeros to trust a match; rarer nets are copied."""
     ones = bin(value).count("1")
@@ -425,9 +536,10 @@ def main():
         if level not in ("0", "1"):
             raise SystemExit("cone_patch: --hold takes PORT=0 or PORT=1, not %s" % text)
         HOLD[port] = MASK if level == "1" else 0
-    before = Netlist(args.before, DIRECTIONS)
-    after = Netlist(args.after, DIRECTIONS)
-    final = Netlist(args.final, DIRECTIONS)
+    for path in (args.before, args.after, args.final):
+        if path not in NETLISTS:
+            NETLISTS[path] = Netlist(path, DIRECTIONS)
+    before, after, final = NETLISTS[args.before], NETLISTS[args.after], NETLISTS[args.final]
     report = open(args.report, "w")
 
     def say(text):
@@ -766,6 +878,26 @@ def main():
         raise SystemExit("cone_patch: with the edits the routed netlist differs from the patched netlist at %d sinks, e.g. %s"
                          % (len(bad), ", ".join(bad[:5])))
     say("edited routed netlist equal to the patched netlist at all %d sinks" % len(list(after.sinks())))
+
+    # proof of the edited cones
+    touched = {pin.split("/")[0] for pin in rewired} | set(added_flops)
+    pairs = []
+    for (instance, pin, position), net in after.sinks():
+        if instance in touched:
+            target = new_alias.get(instance, instance)
+            pairs.append((net, edited.pins[target][pin][position or 0]))
+    with tempfile.TemporaryDirectory() as work:
+        counterexample = prove(pairs, new_values, Values(edited, functions, old_alias), work)
+    if counterexample:
+        if len(COUNTEREXAMPLES) == ROUNDS:
+            raise SystemExit("cone_patch: the edited cones still differ after %d counterexamples" % ROUNDS)
+        COUNTEREXAMPLES.append(counterexample)
+        say("proof: an edited cone differs from the patched netlist; counterexample %d added to the patterns, "
+            "edits made again" % len(COUNTEREXAMPLES))
+        report.close()
+        return main()
+    say("proof: the %d sinks of the %d edited registers, clock gates and new flops equal the patched netlist, "
+        "after %d counterexamples" % (len(pairs), len(touched), len(COUNTEREXAMPLES)))
     say("%d pins rewired, %d cells to add" % (len(rewired), len(made_cells)))
     for cell, count in sorted(counter.items()):
         say("  %s %d" % (cell, count))

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/muriqui_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci test cases early check-floorplan signoff clean
+.PHONY: all ci test cases early check-floorplan signoff signoff-1.0 clean
 
 all: place
 
@@ -30,14 +30,22 @@ check-floorplan: place
 
 ci: test gate-probes place early check-floorplan
 
-# Sign-off of the chip
+# Sign-off of the chip, release 1.1: release 1.0's database, the ECO on it,
+# the ECO's sign-off and our own scripts on the ECO
 # Our own scripts run even when the command fails, and either failure
 # fails the target.
-signoff: gds
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-signoff || status=1; \
+	exit $$status
+
+# Sign-off of release 1.0, as it was released
+signoff-1.0: gds
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/signoff

@@ -43,7 +43,7 @@ $(ECO_WORK)/rtl.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch
 $(ECO_WORK)/synthesis.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch flow/config.mk
 $(ECO_WORK)/edits.sum: ECO_SUM_INPUTS = eco/cone_patch.py
 $(ECO_WORK)/apply.sum: ECO_SUM_INPUTS = eco/apply.tcl flow/route_pre.tcl
-$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl
+$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/passes.tcl flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl
 $(ECO_WORK)/finishing.sum: ECO_SUM_INPUTS = flow/finish_pre.tcl flow/grid_trim.tcl flow/decap.tcl \
                                             flow/activ_fill.py flow/metal_fill.py
 
@@ -74,7 +74,7 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SWEPT=$(abspath $(ECO_WORK))/swept.txt \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_WORK))/scan_chains.txt ECO_CHAINS_OUT=$(abspath $(ECO_WORK))/scan_chains.txt
 
-# the flow's ECO passes, as release 1.0 ran them
+# the flow's ECO passes, as release 1.0 ran them, with resized cells kept in place
 $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	input=$(ECO_APPLY); index=0; \
 	for pass in $(ECO_PASSES); do \
@@ -85,7 +85,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  rm -f $$output; \
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
 	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
 	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) \
 	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \
@@ -106,6 +106,13 @@ $(ECO_GDS): $(ECO_WORK)/finishing.sum $(ECO_ROUTE)
 	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
 	  $(ECO_RESULTS)/6_4_metal.gds
 
+# small picture of release 1.1's routed chip for runs/
+.PHONY: eco-picture
+eco-picture: runs/routed-1.1.png
+
+runs/routed-1.1.png: $(ECO_GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(ECO_RESULTS)/6_final.def $@ --size 800
+
 # frozen table of the ECO's sign-off: release 1.0's database, the swept cells excepted
 $(ECO_WORK)/frozen.toml: eco/frozen_except.py $(ECO_APPLY)
 	$(PYTHON) eco/frozen_except.py $(ECO_WORK)/swept.txt --start $(ORFS_RESULTS)/6_final.odb --out $@
@@ -117,6 +124,80 @@ $(ECO_WORK)/tb/muriqui_crx_tb.sv: tb/muriqui_crx_tb.sv eco/bench.patch
 	cp -r tb $(ECO_WORK)/tb
 	patch -d $(ECO_WORK) -p1 --no-backup-if-mismatch < eco/bench.patch
 
+# cases written by the model under release 1.1's rule, the weak-signal relock case among them
+$(ECO_WORK)/cases.sum: ECO_SUM_INPUTS = $(sort $(wildcard model/*.py))
+$(ECO_WORK)/cases.done: $(ECO_WORK)/cases.sum
+	rm -rf $(ECO_WORK)/cases
+	$(PYTHON) model/cases.py --rule F --out $(ECO_WORK)/cases
+	touch $@
+
+# ECO_SIGNOFF_FLAGS=--record renews the ECO's rows of runs/signoff.csv
 .PHONY: eco-signoff
-eco-signoff: $(ECO_GDS) $(ECO_WORK)/frozen.toml $(ECO_WORK)/tb/muriqui_crx_tb.sv
-	signoff run signoff/muriqui_crx_eco.toml --out build/signoff/eco -j 8
+eco-signoff: $(ECO_GDS) $(ECO_WORK)/frozen.toml $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
+	signoff run signoff/muriqui_crx_eco.toml --out build/signoff/eco -j 8 $(ECO_SIGNOFF_FLAGS)
+
+# Own sign-off of release 1.1: the scripts of own-signoff on the ECO's files,
+# each in its own folder under $(ECO_WORK)/scr, after the ECO's sign-off run.
+# The ECO has no floorplan of its own, so its final database is held to
+# release 1.0's floorplan, with the chains of the ECO's chain file.
+# The target builds nothing. It first compares the synthesized netlist and
+# final database with the checksums that the sign-off report recorded, since
+# a final database of an earlier edit can still lie in $(ECO_RESULTS).
+ECO_SIGNOFF    = build/signoff/eco
+ECO_SCRATCH    = $(ECO_WORK)/scr
+ECO_OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
+
+.PHONY: eco-own-signoff
+eco-own-signoff:
+	@set -o pipefail; \
+	failed=; \
+	echo "== inputs"; \
+	stale=; \
+	for file in $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.odb; do \
+	  sum=$$(sha256sum < $$file 2> /dev/null | cut -c1-64); \
+	  grep -qF "\"$$file\": \"$$sum\"" $(ECO_SIGNOFF)/report.json 2> /dev/null || stale="$$stale $$file"; \
+	done; \
+	[ $(ECO_RESULTS)/6_final.odb -nt $(ECO_WORK)/scan_chains.txt ] || stale="$$stale $(ECO_WORK)/scan_chains.txt"; \
+	[ -f $(ECO_RESULTS)/6_final.v ] && [ ! $(ECO_RESULTS)/6_final.v -ot $(ECO_RESULTS)/6_final.odb ] \
+	  || stale="$$stale $(ECO_RESULTS)/6_final.v"; \
+	if [ -n "$$stale" ]; then \
+	  echo "ECO INPUTS FAIL: not from the run that $(ECO_SIGNOFF)/report.json signed off:$$stale"; \
+	  failed=" inputs"; \
+	else \
+	  echo "ECO INPUTS PASS: netlist and final database as signed off in $(ECO_SIGNOFF)/report.json"; \
+	fi; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  work=$(ECO_SCRATCH)/$$check; \
+	  mkdir -p $$work; \
+	  case $$check in \
+	    xcheck) \
+	      XCHECK_WORK=$$work XCHECK_TB=$(ECO_WORK)/tb scripts/reset_xcheck.sh $(ECO_RESULTS)/1_2_yosys.v ;; \
+	    clock-tree) \
+	      spef=$$(find $(ECO_SIGNOFF) -name '*slow*.spef' 2> /dev/null | sort | head -1); \
+	      env CLOCK_ODB=$(ECO_RESULTS)/6_final.odb $${spef:+CLOCK_SPEF=$$spef} \
+	        openroad -no_init -no_splash -threads 2 -exit scripts/clock_tree.tcl 2>&1 | tee $$work/clock_tree.log ;; \
+	    em) \
+	      $(PYTHON) scripts/em_check.py $(ECO_SIGNOFF)/ir --odb $(ECO_RESULTS)/6_final.odb --work $$work ;; \
+	    idle-power) \
+	      $(PYTHON) scripts/idle_power.py --odb $(ECO_RESULTS)/6_final.odb --report $(ECO_SIGNOFF)/report.json \
+	        --work $$work ;; \
+	    scan-shift) \
+	      SCAN_WORK=$$work SCAN_TB=$(ECO_WORK)/tb SCAN_CHAINS=$(ECO_WORK)/scan_chains.txt \
+	        scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v ;; \
+	    bist-netlist) \
+	      BIST_WORK=$$work BIST_TB=$(ECO_WORK)/tb BIST_CASES=$(ECO_WORK)/cases \
+	        scripts/bist_netlist.sh $(ECO_RESULTS)/6_final.v ;; \
+	    gate-probes) \
+	      PROBE_WORK=$$work PROBE_RTL=$(ECO_WORK)/rtl PROBE_TB=$(ECO_WORK)/tb PROBE_CASES=$(ECO_WORK)/cases \
+	        scripts/gate_probes.sh ;; \
+	    check-floorplan) \
+	      $(PYTHON) scripts/check_floorplan.py --floorplan $(ORFS_RESULTS)/2_floorplan.odb \
+	        --placed $(ECO_RESULTS)/6_final.odb --chains $(ECO_WORK)/scan_chains.txt --placed-outline \
+	        | tee $$work/check_floorplan.log ;; \
+	    *) \
+	      echo "ECO OWN SIGNOFF: no rule for $$check"; false ;; \
+	  esac || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO OWN SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "ECO OWN SIGNOFF PASS: $(ECO_OWN_CHECKS)"

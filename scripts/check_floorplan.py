@@ -17,6 +17,8 @@ HALO = 10.0
 MACRO_SPACING = 40.0
 PIN_CHANNEL = 60.0
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+CHAINS = 8
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl[lh]\w*)$")
 
 # Prints what the checks need, one record a line. Runs in a plain openroad session.
@@ -130,6 +132,29 @@ def pin_sides(interface):
     return sides
 
 
+def read_chains(path):
+    """Chain lengths and lockup latches from a chain file of the scan stitch or the ECO."""
+    lengths = {}
+    lockups = set()
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line:
+            continue
+        if line.startswith("#"):
+            lockups.update(re.findall(r"lockup latch (\S+)", line))
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or not fields[3]:
+            fail_to_run(f"unparsed line {number} of {path}: {line}")
+        index, length = int(fields[0]), int(fields[1])
+        if index in lengths:
+            fail_to_run(f"chain {index} listed twice in {path}")
+        lengths[index] = length
+    if not lengths:
+        fail_to_run(f"no chain in {path}")
+    return lengths, lockups
+
+
 def setting(path, pattern):
     match = re.search(pattern, open(path).read(), re.M)
     return match.group(1) if match else None
@@ -162,9 +187,13 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--fastroute", default="flow/fastroute.tcl")
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--chains", help="chain file that the placed database's scan cells must match, "
+                        "with its lockup latches allowed beside the scan flops")
+    parser.add_argument("--placed-outline", action="store_true",
+                        help="hold the placed database's die to the frozen outline as well")
     args = parser.parse_args()
-    for path in (args.floorplan, args.placed, args.config, args.fastroute, args.interface):
-        if not os.path.isfile(path):
+    for path in (args.floorplan, args.placed, args.config, args.fastroute, args.interface, args.chains):
+        if path is not None and not os.path.isfile(path):
             fail_to_run(f"missing {path}")
 
     results = []
@@ -192,6 +221,13 @@ def main():
           f"({cells:.0f} um2 cells, {macros_area:.0f} um2 macros) against {100 * UTILIZATION:.0f}%")
 
     placed = dump(args.placed)
+    if args.placed_outline:
+        placed_die = placed["die"]
+        placed_side = placed_die[2] - placed_die[0]
+        check("placed outline", abs(placed_side - FROZEN_DIE) < 1e-3
+              and abs(placed_die[3] - placed_die[1] - FROZEN_DIE) < 1e-3 and placed_die[:2] == die[:2],
+              f"die {placed_side:.0f} x {placed_die[3] - placed_die[1]:.0f} um at ({placed_die[0]:g}, "
+              f"{placed_die[1]:g}) in {args.placed} against the frozen {FROZEN_DIE:.0f} um square")
     insts = placed["insts"]
     macros = [i for i in insts if i["type"] == "BLOCK"]
     cells = [i for i in insts if i["type"] == "CORE"]
@@ -292,13 +328,36 @@ def main():
           "; ".join(layer_faults) or "signals up to TopMetal1, TopMetal2 holds only VDD and VSS")
 
     # scan flops
+    # With a chain file, the lockup latches that it names are the only other
+    # sequential cells allowed.
+    lengths, lockups = read_chains(args.chains) if args.chains else ({}, set())
     flops = {}
+    latches = []
     for cell in cells:
-        if SEQUENTIAL.match(cell["master"]):
+        if cell["name"] in lockups and cell["master"] == LOCKUP_LATCH:
+            latches.append(cell["name"])
+        elif SEQUENTIAL.match(cell["master"]):
             flops[cell["master"]] = flops.get(cell["master"], 0) + 1
     others = {k: v for k, v in flops.items() if k != SCAN_FLOP}
     check("scan flops", flops.get(SCAN_FLOP, 0) > 0 and not others,
-          f"{flops.get(SCAN_FLOP, 0)} {SCAN_FLOP}" + (f", others {others}" if others else ""))
+          f"{flops.get(SCAN_FLOP, 0)} {SCAN_FLOP}" + (f", {len(latches)} lockup latches" if args.chains else "")
+          + (f", others {others}" if others else ""))
+
+    # scan chains against the chain file
+    if args.chains:
+        faults = []
+        if sorted(lengths) != list(range(CHAINS)):
+            faults.append(f"chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
+        if max(lengths.values()) - min(lengths.values()) > 1:
+            faults.append(f"lengths {min(lengths.values())} to {max(lengths.values())}, not within one flop")
+        if sum(lengths.values()) != flops.get(SCAN_FLOP, 0):
+            faults.append(f"{sum(lengths.values())} flops in the chains against {flops.get(SCAN_FLOP, 0)} placed")
+        missing = sorted(lockups - set(latches))
+        if missing:
+            faults.append(f"lockup latches missing or not {LOCKUP_LATCH}: {', '.join(missing[:4])}")
+        check("scan chains", not faults, "; ".join(faults) or
+              f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+              f"{sum(lengths.values())} in all, {len(lockups)} lockup latches ({args.chains})")
 
     width = max(len(name) for name, _, _ in results)
     for name, ok, detail in results:

@@ -13,14 +13,25 @@ fail() {
   exit 1
 }
 
-# PROBE_RTL names another folder of RTL in place of rtl/, to show the check failing.
+# PROBE_RTL names another folder of RTL in place of rtl/, to show the check
+# failing or to probe a patched copy. PROBE_TB and PROBE_CASES do the same for
+# the testbench folder and the cases, which are otherwise tb/ and the bench's
+# default, tests/cases.
 rtl=${PROBE_RTL:-rtl}
 work=${PROBE_WORK:-build/scr/probes}
+bench=${PROBE_TB:-tb}
+cases=${PROBE_CASES:-}
+plusargs=()
+[ -n "$cases" ] && plusargs=("+cases=$cases")
 period_ns=7.142
 runs="bist workload relock"
 
 command -v verilator > /dev/null || fail "cannot run, verilator not found"
 [ -d "$rtl" ] || fail "cannot run, $rtl not found"
+for file in "$bench/muriqui_crx_tb.sv" "$bench/probes/gate_probe.sv"; do
+  [ -f "$file" ] || fail "cannot run, $file not found"
+done
+[ -z "$cases" ] || [ -d "$cases" ] || fail "cannot run, $cases not found"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
   || fail "cannot run, design.json unreadable"
 sources=()
@@ -43,7 +54,7 @@ mkdir -p "$work"
 timeout 600 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || fail "cannot run, yosys could not write the cell models (log $work/cells.log)"
 timeout 1800 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
-  --top-module muriqui_crx_tb -Mdir "$work/obj" -o sim tb/muriqui_crx_tb.sv tb/probes/gate_probe.sv \
+  --top-module muriqui_crx_tb -Mdir "$work/obj" -o sim "$bench/muriqui_crx_tb.sv" "$bench/probes/gate_probe.sv" \
   "${sources[@]}" "$work/cells.v" scripts/sg13g2_slgcp_1.v "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
@@ -55,7 +66,7 @@ status=$?
 # runs side by side
 pids=()
 for run in $runs; do
-  timeout 1200 "$work/obj/sim" +test=$run +period_ns=$period_ns > "$work/$run.log" 2>&1 &
+  timeout 1200 "$work/obj/sim" +test=$run +period_ns=$period_ns "${plusargs[@]}" > "$work/$run.log" 2>&1 &
   pids+=($!)
 done
 index=0
@@ -74,6 +85,10 @@ for run in $runs; do
   log="$work/$run.log"
   probed=$(sed -n 's/^note at [0-9.]* ns: \([0-9]*\) clock gate cells probed$/\1/p' "$log")
   [ -n "$probed" ] || fail "cannot run, run $run printed no probe count (log $log)"
+  if [ -n "$cases" ]; then
+    sed -n 's/^note at [0-9.]* ns: cases from //p' "$log" | grep -qxF "$cases" \
+      || fail "cannot run, run $run did not take its cases from $cases (log $log)"
+  fi
   last=$(grep -v -e '^- ' -e '^ *$' "$log" | tail -n 1)
   if grep -q 'BENCH FAIL' "$log"; then
     grep -m 3 'BENCH FAIL' "$log"

@@ -12,10 +12,13 @@ fail() {
 # ports, an enum assignment in mbist), so the netlist is simulated instead.
 netlist=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/1_2_yosys.v}
 work=${XCHECK_WORK:-build/scr/xcheck}
+bench=${XCHECK_TB:-tb}/xcheck/reset_xcheck_tb.sv
 source scripts/netlist_sim.sh
 
+[ -f "$bench" ] || fail "cannot run, $bench not found"
+
 # compile
-compile_netlist reset_xcheck_tb tb/xcheck/reset_xcheck_tb.sv "$netlist" "$work/xcheck.vvp"
+compile_netlist reset_xcheck_tb "$bench" "$netlist" "$work/xcheck.vvp"
 
 # simulate
 simulate_netlist 1200 "$work/xcheck.vvp" "$work/sim.log"

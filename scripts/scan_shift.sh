@@ -12,9 +12,11 @@ fail() {
 design=${1:-build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.v}
 chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
 work=${SCAN_WORK:-build/scr/scan}
+bench=${SCAN_TB:-tb}/scan/scan_shift_tb.sv
 
 [ -f "$chains" ] || fail "cannot run, $chains not found"
 [ -f "$design" ] || fail "cannot run, $design not found"
+[ -f "$bench" ] || fail "cannot run, $bench not found"
 
 # chain lengths
 # One line a chain: index, length, first flop, last flop.
@@ -36,7 +38,7 @@ done
 # build
 # Verilator settles the clock tree before any flop samples, which Icarus
 # with the kit's zero-delay models does not, so bits were lost behind it.
-scripts/gate_build.sh "$work" scan_shift_tb "$design" tb/scan/scan_shift_tb.sv || fail "cannot run, no gate-level build"
+scripts/gate_build.sh "$work" scan_shift_tb "$design" "$bench" || fail "cannot run, no gate-level build"
 
 # shift
 timeout 1800 "$work/obj/sim" "${plusargs[@]}" > "$work/sim.log" 2>&1

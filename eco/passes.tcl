@@ -1,0 +1,79 @@
+# ECO pass on release 1.1's database: the flow's own pass, with every cell
+# that the pass found kept in place
+#
+# flow/eco.tcl locks the cells it left unchanged before it legalizes, so a
+# cell that its repair resized is free to move. In release 1.0 that was
+# harmless. Here the ECO's frozen placement holds every start cell to its
+# place, and in the rule-B trial (run 017) legalizing moved one resized cell
+# (place15246) by 0.48 um. So the resized cells are locked as well. Where
+# the new size no longer fits between the locked neighbours of its row, the
+# cell goes back to its size before the pass, and the next pass may try
+# another repair.
+#
+# flow/eco.tcl is frozen with release 1.0, so the step is hooked in ahead of
+# its detailed_placement, where its dict "before" (cell name to master at
+# the start of the repair) is known.
+
+rename detailed_placement flow_detailed_placement
+
+proc detailed_placement {args} {
+  global before
+  set block [ord::get_db_block]
+
+  # row extents and the cells already there, by row origin
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+
+  set kept 0
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set was [dict get $before $name]
+    if {[[$inst getMaster] getName] ne $was && ![fits $inst $rows $taken]} {
+      $inst swapMaster [[ord::get_db] findMaster $was]
+      puts "eco keep: $name back to $was, its new size overlaps a neighbour"
+      incr undone
+    } elseif {[[$inst getMaster] getName] ne $was} {
+      incr kept
+    }
+    $inst setPlacementStatus LOCKED
+  }
+  puts "eco keep: $kept resized cells fit in place, $undone went back to their size"
+
+  flow_detailed_placement {*}$args
+}
+
+# The cell lies inside a row and overlaps no other cell of the pass's start.
+proc fits {inst rows taken} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set low [$box xMin]
+  set high [$box xMax]
+  set inside 0
+  if {[dict exists $rows $y]} {
+    foreach extent [dict get $rows $y] {
+      lassign $extent row_low row_high
+      if {$low >= $row_low && $high <= $row_high} { set inside 1 }
+    }
+  }
+  if {!$inside} { return 0 }
+  if {[dict exists $taken $y]} {
+    foreach cell [dict get $taken $y] {
+      lassign $cell other_low other_high other
+      if {$other ne [$inst getName] && $other_low < $high && $other_high > $low} { return 0 }
+    }
+  }
+  return 1
+}
+
+source $::env(PROJECT_DIR)/flow/eco.tcl

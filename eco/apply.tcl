@@ -23,6 +23,22 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 global_connect
 
+# New flops take the names that the Verilog reader gives registers, with
+# their brackets escaped. Under the plain names the SPEF that each ECO pass
+# writes and reads back did not match their pins (STA-1648, run 019), so
+# their nets went unannotated and the hold pass could not repair their scan
+# neighbours.
+set escaped_flops {}
+foreach name $eco_new_flops {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {$escaped ne $name && ![[$block findInst $name] rename $escaped]} {
+    error "eco: cannot rename $name to $escaped"
+  }
+  lappend escaped_flops $escaped
+  dict set eco_clock_leaves $escaped [dict get $eco_clock_leaves $name]
+}
+set eco_new_flops $escaped_flops
+
 # Sweep
 # The old cones are walked back from the nets that lost a sink. A gate goes
 # when no output of it drives anything, and its input nets are looked at

@@ -53,11 +53,53 @@ or a time-out) prints `cannot run` in that line and fails as well.
    * - `check-floorplan`
      - `scripts/check_floorplan.py`
      - `2_floorplan.odb` and `3_place.odb`
-     - the frozen outline, the rule's utilization, keep-outs, pins and scan
-       chains, as in continuous integration
+     - the frozen outline, the rule's utilization, keep-outs, pins and the
+       scan cell of every flop, as in continuous integration; with
+       `--chains` also eight chains within one flop of each other, with as
+       many flops as the database has scan flops
 
 Every script takes another netlist or database as its argument, which is how
 we try them on earlier stages of the flow.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's database, with a patched RTL, a
+patched testbench and cases written under the new rule (`eco/eco.mk`).
+`make eco-own-signoff` runs the same eight scripts on its files, each in
+its own folder under `build/eco/scr`, after `make eco-signoff` has written
+`build/signoff/eco`. It first compares the ECO's synthesized netlist and
+final database with the checksums in that sign-off report, so that a
+database left from an earlier edit is never checked by mistake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1 input
+   * - `xcheck`
+     - the ECO's `1_2_yosys.v`, the patched testbench (`XCHECK_TB`)
+   * - `clock-tree`, `em`, `idle-power`
+     - the ECO's `6_final.odb` with the ECO sign-off's SPEF, `ir` folder
+       and `report.json`
+   * - `scan-shift`
+     - the ECO's `6_final.v` and `build/eco/scan_chains.txt` (`SCAN_CHAINS`,
+       `SCAN_TB`)
+   * - `bist-netlist`
+     - the ECO's `6_final.v`, the patched testbench and the new cases
+       (`BIST_TB`, `BIST_CASES`)
+   * - `gate-probes`
+     - the patched RTL, testbench and cases (`PROBE_RTL`, `PROBE_TB`,
+       `PROBE_CASES`)
+   * - `check-floorplan`
+     - release 1.0's `2_floorplan.odb` for the floorplan items and the
+       ECO's `6_final.odb` for the placed ones, with `--chains` and
+       `--placed-outline`, since the ECO has no floorplan of its own
+
+A folder of cases given to the bench must show in its log (`cases from
+DIR`), or the script cannot run. The idle-power run never locks, so it
+measures the patched netlist in search but never reaches the new
+re-acquisition rule, which acts only on the entry to search from the drain.
 
 Gate-level simulation
 ---------------------

@@ -318,8 +318,15 @@ the correct path: the reference model measures 2,050 to 2,110 a window at
 
 After a relock. The entry to search clears the decoder, which restarts the
 node setting at 0 and the window count, so the first window after a lock
-counts 1,024 decoded bits from the lock and is judged like every other: no
-window is passed over while the loops and the gain settle. At 6 dB, the
+counts 1,024 decoded bits from the lock. No window is passed over while the
+loops and the gain settle. In release 1.0 the first window is judged like
+every other. In release 1.1 the first window after every decoder clear is
+judged against `NODE_LIMIT` less `NODE_LIMIT` / 32 (2,728 at the default
+limit), and later windows against `NODE_LIMIT`. After a carrier gap the AGC
+has raised the gain on the noise floor, so most soft decisions saturate for a
+few hundred symbols and a wrong setting reads lower in that window than later
+on. The model read 2,762 to 2,834 for a wrong setting at 20 dB, around the
+default limit. At 6 dB, the
 weakest signal the receiver is specified for, the reference model measures
 2,045 to 2,533 in the first window that keeps its setting after a relock
 (18 relocks, carrier gaps of 1,500 symbol times), at least 283 below the
@@ -432,9 +439,16 @@ begins at once, whatever led to the entry:
   ends with the 512th symbol that the demodulator delivers after the lock
   detector dropped (once no copy is in progress), the state changes two
   cycles after that symbol, and the first burst follows without a pause: the
-  samples in flight, the timing loop and the gain are kept. The entry moves
-  the sweep to the next bin before the next symbol, which restarts the
-  carrier loop's integral and the lock average. The NCO advances by the
+  samples in flight, the timing loop and the gain are kept. In release 1.0
+  the entry moves the sweep to the next bin. In release 1.1 it stays in the
+  bin that last locked (the bin the sweep is in) if that bin is below the
+  `SWEEP` bin count and either the lock that ended closed a node window
+  (1,024 decoded bits) or the entry before this one did not stay after a
+  lock that closed none. Otherwise it moves to the next bin. A burst
+  therefore stays in the bin at most twice in a row after locks too short to
+  judge their node setting. Either way the bin's frequency is loaded before
+  the next symbol, which restarts the carrier loop's integral and the lock
+  average. The NCO advances by the
   bin's frequency from the first sample that reaches the demodulator four
   cycles or more after the state change, and the filter returns to its 14
   central taps with the first group of four samples whose last sample
@@ -467,6 +481,19 @@ timing is therefore 12.288 ms plus the lock time, about 12.3 ms, and at most
 12.698 ms when that burst locks. At the weakest signal a burst can miss a
 carrier in its bin (Muriqui-CRX verification, Relock at the weakest signal),
 and each miss adds up to another 12.288 ms.
+
+Re-acquisition in release 1.1. When the carrier returns in the bin that last
+locked and is present at the entry from the drain, the first burst searches
+that bin, and the relock comes within that burst, 32 units (0.410 ms) after
+the entry. Otherwise the first burst after a stay is spent in the old bin and
+the sweep goes on from there, so a carrier in another bin is reached 192 to
+768 units after the entry and locks by 800 units (10.240 ms), against 608
+units (7.782 ms) in release 1.0. A carrier that just missed the burst of its
+bin waits 960 units as before, so the bound over every entry stays at 12.698
+ms. In the model at the weakest signal with three carrier gaps (Muriqui-CRX
+verification, Relock at the weakest signal) the mean relock time fell from
+0.300 ms to 0.027 ms on the seeds that chose the rule and from 0.209 ms to
+0.038 ms on the seeds that checked it.
 
 Idle power, which the requirements hold to 15% of full load, is the
 standard-cell power averaged over whole search cycles, each one burst and

@@ -186,8 +186,12 @@ section SRAM model).
     make synth floorplan place
     make place-timing    # slow-corner timing of the placed chip, one report a mode
     make cts grt route eco gds   # scan, clock tree, route, ECO and the GDS with seal ring and fill
-    make signoff         # the chip from a clean checkout to GDS, the whole signoff run, then our own scripts
+    make signoff         # release 1.1 from a clean checkout: release 1.0's GDS, the ECO, its signoff run, then our own scripts on it
+    make signoff-1.0     # release 1.0's GDS, its whole signoff run, then our own scripts on it
     make own-signoff     # our own scripts alone: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
+    make eco-apply eco-route eco-gds   # release 1.1: the edit on release 1.0's 6_final.odb, the fifteen ECO passes, the GDS
+    make eco-signoff     # release 1.1's signoff run (signoff/muriqui_crx_eco.toml); ECO_SIGNOFF_FLAGS=--record renews its figures
+    make eco-own-signoff # our own scripts on release 1.1's files
     make gate-probes     # the bench on the RTL with a probe on every clock gate (own check)
     make views           # hand-off views in build/views: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, each read back
     make pinout          # doc/pinout.rst from the final database

@@ -87,7 +87,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	    [ -f $$output ] && break; \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
 	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
-	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) \
+	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) ECO_START=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \
 	  done; \
 	  input=$$output; \

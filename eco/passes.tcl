@@ -1,23 +1,32 @@
-# ECO pass on release 1.1's database: the flow's own pass, with every cell
-# that the pass found kept in place
+# ECO pass on release 1.1's database: the flow's own pass, with release
+# 1.0's cells kept in place
 #
 # flow/eco.tcl locks the cells it left unchanged before it legalizes, so a
 # cell that its repair resized is free to move. In release 1.0 that was
-# harmless. Here the ECO's frozen placement holds every start cell to its
-# place, and in the rule-B trial (run 017) legalizing moved one resized cell
-# (place15246) by 0.48 um. So the resized cells are locked as well. Where
-# the new size no longer fits between the locked neighbours of its row, the
-# cell goes back to its size before the pass, and the next pass may try
-# another repair.
+# harmless. Here the ECO's frozen placement holds every cell of release 1.0
+# to its place, and in the rule-B trial (run 017) legalizing moved one
+# resized cell (place15246) by 0.48 um. So release 1.0's resized cells are
+# locked as well. Where the new size no longer fits between the locked
+# neighbours of its row, the cell goes back to its size before the pass, and
+# the next pass may try another repair. Cells that the ECO added are left to
+# the flow, which may move them when it resizes them.
 #
 # flow/eco.tcl is frozen with release 1.0, so the step is hooked in ahead of
 # its detailed_placement, where its dict "before" (cell name to master at
 # the start of the repair) is known.
 
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START)
+set start_cells [dict create]
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  dict set start_cells [$inst getName] 1
+}
+odb::dbDatabase_destroy $start_db
+
 rename detailed_placement flow_detailed_placement
 
 proc detailed_placement {args} {
-  global before
+  global before start_cells
   set block [ord::get_db_block]
 
   # row extents and the cells already there, by row origin
@@ -26,9 +35,12 @@ proc detailed_placement {args} {
     set box [$row getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  # every cell that stays locked: release 1.0's and the unchanged
   set taken [dict create]
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {![dict exists $start_cells $name] && [[$inst getMaster] getName] ne [dict get $before $name]} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
@@ -37,7 +49,9 @@ proc detailed_placement {args} {
   set undone 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $start_cells $name] || ![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
     set was [dict get $before $name]
     if {[[$inst getMaster] getName] ne $was && ![fits $inst $rows $taken]} {
       $inst swapMaster [[ord::get_db] findMaster $was]
@@ -48,12 +62,12 @@ proc detailed_placement {args} {
     }
     $inst setPlacementStatus LOCKED
   }
-  puts "eco keep: $kept resized cells fit in place, $undone went back to their size"
+  puts "eco keep: $kept resized cells of release 1.0 fit in place, $undone went back to their size"
 
   flow_detailed_placement {*}$args
 }
 
-# The cell lies inside a row and overlaps no other cell of the pass's start.
+# The cell lies inside a row and overlaps no locked cell.
 proc fits {inst rows taken} {
   set box [$inst getBBox]
   set y [$box yMin]

@@ -50,7 +50,8 @@ What stays open:
   survivor that no check of ours catches.
 
 Release 1.1 is in progress and **not released**; nothing of it is signed
-off. What has landed since release 1.0, on the same chip:
+off, and its database is not finished. What stands since release 1.0, on
+the same chip:
 
 - Tests on the frozen RTL (document Verification, sections Runs and Not
   covered): a `search` run with the carrier late in the sweep, where the
@@ -63,27 +64,35 @@ off. What has landed since release 1.0, on the same chip:
   before, still over the 40 s the sign-off tool asks for (run 018).
 - A re-acquisition rule for the return to search from the drain, decided on
   the model (run 016: 59 to 82 frames of 96 at the weakest signal on the
-  seeds that chose it, 48 to 94 on fresh seeds) and reviewed (document
-  Design review, section Re-acquisition rule). Its RTL patch is
-  `eco/rtl.patch`, beside the frozen `rtl/`. On the patched RTL, with cases
-  written by the model under the rule (`model/cases.py --rule F`), all
-  twelve bench runs passed, through the sign-off bench step run from a
-  scratch configuration; the patch has not been through coverage, mutants
-  or gate simulation, nor through the ECO's own sign-off.
-- ECO scripts (`eco/`, run 017). A trial patch of the first proposal was
-  taken through the edit, the flow's fifteen ECO passes and the GDS steps
-  and left -2.67 ns of setup slack, because it copied the whole offset
-  arithmetic. Part of its sign-off ran: sign-off's equivalence check found
-  one register whose next state the edit had got wrong in a rare case that
-  the script's simulation missed (the script's patterns are now biased as
-  well, which shows it), and the frozen check one buffer that a timing pass
-  moved. The adopted rule's patch keeps that arithmetic and keeps its first-window
-  node limit in a register: its edit adds 265 cells (19 of them flops),
-  passes its self-checks and routes clean, and misses setup by 2.23 ns
-  before any repair, through unsized new cells, and by 0.36 ns after the
-  first of the flow's fifteen ECO passes; the other passes, the GDS and the
-  ECO's sign-off have not been run on it. Its new flops now go to the
-  shortest scan chains (five of 793 and three of 792 flops).
+  seeds that chose it, 48 to 94 on fresh seeds), reviewed (document Design
+  review, section Re-acquisition rule) and stated in the specification
+  (Receiver states and search) for release 1.1. Its RTL patch is
+  `eco/rtl.patch`, beside the frozen `rtl/`.
+- Release 1.1's bench (`eco/bench.patch`, cases from `model/cases.py
+  --rule F`): twelve runs, with `weak_relock` in place of `noise`, the same
+  signal with three carrier gaps, which prints the relock time. On the
+  patched RTL the sign-off steps lock, design, bench, coverage and mutants
+  gave 17 of 17 bench items, 99.2% of lines and 98.8% of branches, mutants
+  25 of 30 with the same survivors as release 1.0, and `bench_relock_ms`
+  0.219 against the goal of one burst, 0.410 ms (run 019). The same run on
+  release 1.0's RTL with the next-bin rule's case delivers 9 frames against
+  10 and never holds lock after the third return.
+- The ECO (`eco/`, runs 017 and 019): the edit adds 267 cells (19 flops)
+  and sweeps 13, and every edited cone is now proved against the patched
+  netlist before the edit is written. On the edited database, before any
+  timing pass, sign-off's equivalence check passes. The flow's fifteen ECO
+  passes ran with release 1.0's cells held in place (run 019, 2 h 33 min).
+  On their routed database the frozen and equivalence steps pass (no
+  released cell moved; 329 cells added, 13 removed, 745 nets rerouted), but
+  the last pass checks still read -0.422 ns of setup at the slow corner and
+  -0.047 ns of hold at the fast corner, so release 1.1 is **not signed
+  off**. The record names the causes found in the edit (one reset net for
+  all new flops, new gates on the root of buffer trees, the subtraction on
+  the SPI crossing, a scan join across clock branches). The GDS, the whole
+  ECO sign-off (`signoff/muriqui_crx_eco.toml`, with its goals) and our own
+  scripts on the ECO's final database had not finished when this was
+  written. Of our own scripts, the reset check on the ECO's synthesized
+  netlist and the clock gate probes on the patched RTL pass.
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

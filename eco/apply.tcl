@@ -36,6 +36,7 @@ foreach name $eco_new_flops {
   }
   lappend escaped_flops $escaped
   dict set eco_clock_leaves $escaped [dict get $eco_clock_leaves $name]
+  dict set eco_reset_nets $escaped [dict get $eco_reset_nets $name]
 }
 set eco_new_flops $escaped_flops
 
@@ -93,8 +94,10 @@ close $report
 
 # Placement of the new cells
 # Each new cell starts at the mean place of the placed cells it connects to
-# over nets of up to 16 pins, so that clock, reset and scan enable nets do not
-# pull it; a cell that connects only to other new cells waits for them. Every cell of
+# over nets of up to 16 pins. A flop's clock, reset and scan pins do not count:
+# the edit joins them to the first net of their kind that it finds, and in
+# run 019 the first clock leaf and reset net pulled all 19 new flops towards
+# one buffer. A cell that connects only to other new cells waits for them. Every cell of
 # the release is then locked, so that the legalizer moves only new cells.
 set added {}
 foreach inst [$block getInsts] {
@@ -111,6 +114,7 @@ for {set round 0} {$round < 50 && [llength $pending]} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+      if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
@@ -146,10 +150,6 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $added] cells added"
 
-# New flops
-# Each new flop takes the leaf net of its clock branch whose driver is
-# nearest, and goes into a scan chain just ahead of another flop, whose scan
-# enable it shares. The chain it joins grows by one.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -164,6 +164,109 @@ proc distance {inst other} {
   lassign [$other getLocation] ox oy
   return [expr {abs($x - $ox) + abs($y - $oy)}]
 }
+
+# Loads of a net, the pins that it drives.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Distance from a cell to the nearest cell on a net, other than itself.
+proc net_distance {inst net} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst} continue
+    set d [distance $inst $other]
+    if {$best eq "" || $d < $best} {
+      set best $d
+    }
+  }
+  return $best
+}
+
+# Of a list of nets, the one nearest to a cell among those with fewer than
+# limit loads, or the nearest of all when every net is full.
+proc nearest_net {inst nets limit} {
+  set open {}
+  set all {}
+  foreach net $nets {
+    set entry [list [net_distance $inst $net] $net]
+    lappend all $entry
+    if {[load_count $net] < $limit} {
+      lappend open $entry
+    }
+  }
+  if {[llength $open]} {
+    return [lindex [lsort -integer -index 0 $open] 0 1]
+  }
+  return [lindex [lsort -integer -index 0 $all] 0 1]
+}
+
+# Buffered copies
+# The edit joins a new gate that reads a routed signal to the root net of its
+# buffer tree, since it compares values through buffers. In run 019 that
+# added loads to the root of clear_demod's tree, and the design repair put
+# buf_1 fanout buffers in series ahead of paths of the NCO mixer. Each input
+# of a new gate now takes the net of the signal's buffer tree (non-inverting
+# buffers only) that lies nearest to it and has fewer than 8 loads, the
+# Liberty fanout limit.
+proc buffer_tree {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set out [[$cell findITerm X] getNet]
+        if {$out ne "NULL" && [lsearch -exact $tree $out] < 0} {
+          lappend tree $out
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set moved 0
+foreach inst $added {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set tree [buffer_tree $net]
+    if {[llength $tree] < 2} continue
+    set best [nearest_net $inst $tree 8]
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] from [$net getName] to the buffered copy [$best getName]"
+    }
+  }
+}
+puts "eco: $moved inputs of new gates moved to a nearer buffered copy"
+
+# New flops
+# Each new flop takes the leaf net of its clock branch and the routed net of
+# its reset that lie nearest to it, each with fewer than 8 loads (the Liberty
+# fanout limit, which in run 019 the 16 flops of the first-window limit broke
+# on one leaf of the register file's gated clock, with 12). It goes into a
+# scan chain just ahead of another flop, whose scan enable it shares. The
+# chain it joins grows by one.
 
 # Clock root of a flop: the cell that starts its clock branch, found through
 # clock gates, buffers and inverters, as the scan stitch finds it.
@@ -241,33 +344,45 @@ foreach name $eco_new_flops {
   set leaves {}
   foreach leaf [dict get $eco_clock_leaves $name] {
     set net [sta::sta_to_db_net [get_nets $leaf]]
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
+    if {[driver_of $net] eq "NULL"} {
       error "eco: clock leaf $leaf has no driver"
     }
-    lappend leaves [list [distance $flop [$driver getInst]] $net]
+    lappend leaves $net
   }
-
-  # The clock comes from the nearest leaf. The scan neighbour is the nearest
-  # flop of the same clock root on the shortest chain that has one, so that
-  # the chains stay balanced; synchronizer stages and the first flops of
-  # chains are left out.
-  set leaf [lindex [lsort -integer -index 0 $leaves] 0 1]
+  set resets {}
+  foreach reset [dict get $eco_reset_nets $name] {
+    lappend resets [sta::sta_to_db_net [get_nets $reset]]
+  }
+  set leaf [nearest_net $flop $leaves 8]
   [$flop findITerm CLK] disconnect
   [$flop findITerm CLK] connect $leaf
+  set reset [nearest_net $flop $resets 8]
+  [$flop findITerm RESET_B] disconnect
+  [$flop findITerm RESET_B] connect $reset
+
+  # The scan neighbour is a flop of the same clock root on the shortest chain
+  # that has one, so that the chains stay balanced: on the same clock leaf if
+  # there is one, since a join across branches needs a hold cell that the
+  # passes did not always insert (run 019, -0.047 ns at the fast corner),
+  # and else the nearest. Synchronizer stages and the first flops of chains
+  # are left out.
   set root [clock_root $flop]
   set order {}
   dict for {index length} $chain_lengths {
     lappend order [list [expr {$length + ([dict exists $grown $index] ? [dict get $grown $index] : 0)}] $index]
   }
   set neighbour ""
+  set neighbour_key ""
   foreach entry [lsort -integer -index 0 $order] {
     set index [lindex $entry 1]
     foreach other [dict get $members $index] {
       if {[$other getName] in $eco_new_flops || [string match *sync* [$other getName]]} continue
       if {[dict exists $chain_heads [$other getName]] || [clock_root $other] ne $root} continue
-      if {$neighbour eq "" || [distance $flop $other] < [distance $flop $neighbour]} {
+      set key [list [expr {[[$other findITerm CLK] getNet] eq $leaf ? 0 : 1}] [distance $flop $other]]
+      if {$neighbour eq "" || [lindex $key 0] < [lindex $neighbour_key 0]
+          || ([lindex $key 0] == [lindex $neighbour_key 0] && [lindex $key 1] < [lindex $neighbour_key 1])} {
         set neighbour $other
+        set neighbour_key $key
       }
     }
     if {$neighbour ne ""} break
@@ -283,7 +398,7 @@ foreach name $eco_new_flops {
 
   dict incr grown $index
   dict lappend members $index $flop
-  puts "eco: new flop $name on clock leaf [$leaf getName], scan chain $index ahead of [$neighbour getName]"
+  puts "eco: new flop $name on clock leaf [$leaf getName] ([load_count $leaf] loads), reset [$reset getName] ([load_count $reset] loads), scan chain $index ahead of [$neighbour getName][expr {[lindex $neighbour_key 0] ? " on another leaf" : ""}]"
 }
 
 set chains_out [open $::env(ECO_CHAINS_OUT) w]

@@ -802,6 +802,7 @@ def main():
                 if not resets:
                     raise SystemExit("cone_patch: no old register shares the reset of %s" % name)
                 connect(resets[0], name, "RESET_B")
+                edits.append("dict set eco_reset_nets {%s} [list %s]" % (name, " ".join("{%s}" % net for net in resets)))
                 clocks = siblings(name, "CLK")
                 if not clocks:
                     raise SystemExit("cone_patch: no old register shares the clock of %s" % name)

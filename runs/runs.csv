@@ -27,3 +27,4 @@ release-1.0,release-1.0,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 g
 017,017-eco-trial,release 1.0 + trial patches (rule B; rule F),eco,-3.833,-99.688,,,,not run,,2306,"functional ECO scripts on release 1.0's 6_final.odb; rule B: 261 cells added, 246 swept, -3.83 ns after the edit (copied offset arithmetic); rule F: 191 added, 13 swept, 3 new flops, -3.41 ns on the node-window limit; with that limit in a register 265 added (19 flops), -2.23 ns before repair, -0.358 ns after one setup pass; partial sign-off of the rule B trial: equiv fails at base[31], frozen on one moved buffer"
 018,018-search-and-gain-tests,MF_MULTS 5 (28e6130),bench,,,,,,,,,"twelve runs: search past the last bin, sweep order, AGC gain trace, FIFO overflow, decoder latency sweep; bench, coverage and gatesim pass; mutants 25 of 30 as before; 51.9 s of processor time quiet, against 75.6 s"
 019,019-release-1.1-eco,release 1.0 + eco/rtl.patch (rule F),eco,-0.422,-5.461,,-0.047,,not run,,2306,"release 1.1's ECO on release 1.0's 6_final.odb: 267 cells added (19 flops), 13 swept, edited cones proved (a false reuse caught), new flops renamed for the SPEF, passes holding release 1.0's cells in place; setup and hold at the last pass checks; frozen and equiv pass on the routed database (329 added, 13 removed, 745 nets); bench 17/17, coverage 99.2/98.8%, mutants 25/30 on the patched RTL, bench_relock_ms 0.219; GDS and whole sign-off not finished"
+020,020-eco-joins,release 1.0 (rebuilt) + eco/rtl.patch (rule F; limit_load),eco,,,,,,not run,,2306,"run 019's ECO sign-off as read before its machine was replaced: slack fails (setup -0.138 ns, request_data to node_limit_first[14]; hold passes), electrical fails (A_BIST_ADDR[5] slew 0.628 ns on two survivor banks; 12 loads on a config clock leaf); patch loads the first-window limit a cycle after the write; apply takes nearest clock leaf and reset under 8 loads, buffered copies, same-leaf scan neighbours: 279 cells added (20 flops), 13 swept, 7 inputs moved; passes, GDS and sign-off not run"

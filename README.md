@@ -77,22 +77,25 @@ the same chip:
   0.219 against the goal of one burst, 0.410 ms (run 019). The same run on
   release 1.0's RTL with the next-bin rule's case delivers 9 frames against
   10 and never holds lock after the third return.
-- The ECO (`eco/`, runs 017 and 019): the edit adds 267 cells (19 flops)
-  and sweeps 13, and every edited cone is now proved against the patched
-  netlist before the edit is written. On the edited database, before any
-  timing pass, sign-off's equivalence check passes. The flow's fifteen ECO
-  passes ran with release 1.0's cells held in place (run 019, 2 h 33 min).
-  On their routed database the frozen and equivalence steps pass (no
-  released cell moved; 329 cells added, 13 removed, 745 nets rerouted), but
-  the last pass checks still read -0.422 ns of setup at the slow corner and
-  -0.047 ns of hold at the fast corner, so release 1.1 is **not signed
-  off**. The record names the causes found in the edit (one reset net for
-  all new flops, new gates on the root of buffer trees, the subtraction on
-  the SPI crossing, a scan join across clock branches). The GDS, the whole
-  ECO sign-off (`signoff/muriqui_crx_eco.toml`, with its goals) and our own
-  scripts on the ECO's final database had not finished when this was
-  written. Of our own scripts, the reset check on the ECO's synthesized
-  netlist and the clock gate probes on the patched RTL pass.
+- The ECO (`eco/`, runs 017, 019 and 020): the edit adds 267 cells (19
+  flops) and sweeps 13, and every edited cone is proved against the patched
+  netlist before the edit is written. The flow's fifteen ECO passes ran
+  with release 1.0's cells held in place (run 019, 2 h 33 min), and on
+  their routed database the frozen and equivalence steps pass (no released
+  cell moved; 329 cells added, 13 removed, 745 nets rerouted). Run 019's
+  whole ECO sign-off failed two steps before its machine was replaced:
+  slack (setup -0.138 ns at the slow corner, one endpoint, from the SPI
+  request through the first-window subtraction; hold passes) and electrical
+  (a slew of 0.628 ns against 0.595 ns on `A_BIST_ADDR[5]` of two survivor
+  banks, and 12 loads on one clock leaf of the register file against the
+  fanout limit of 8). Its DRC, mutants, goals and our own scripts were not
+  read. Release 1.1 is **not signed off**. Run 020 changes the patch (the
+  first-window limit is loaded from `NODE_LIMIT` a cycle after the write,
+  one more flop) and the apply script (nearest clock leaf and reset net
+  under the fanout limit, new gates on the nearest buffered copy, scan
+  neighbours on the same leaf), and applied it to a rebuild of release
+  1.0; the passes, GDS and sign-off of that apply have not been run. The
+  slew on `A_BIST_ADDR[5]` has no fix yet: its cause was not read.
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

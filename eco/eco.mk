@@ -20,6 +20,24 @@ ECO_LIBERTY = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
               $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
+# The passes time with what sign-off reads: the platform's copy of the
+# standard-cell Liberty (0.1.3; the flow reads the kit's 0.1.4), the kit's
+# SRAM and pad Liberty, and the extraction rules of the kit's own flow
+# set-up. (The platform's copy of the 64x64 SRAM Liberty differs from the
+# kit's only in a malformed max_capacitance, which the kit's has right.)
+# Run 019's passes, on the flow's files, read setup -0.422 ns where its
+# sign-off read -0.138 ns, and left a slew of 0.628 ns on a BIST address pin
+# that only sign-off saw.
+ECO_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+ECO_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+ECO_VIEW = $(ECO_CELL_LIB)_$(1).lib $(foreach m,$(ECO_SRAMS),$(ECO_KIT)/sg13g2_sram/lib/$(m)_$(2).lib) \
+           $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_$(3).lib
+ECO_PASS_VIEWS = \
+  SLOW_LIB_FILES="$(call ECO_VIEW,slow_1p08V_125C,slow_1p08V_125C,slow_1p08V_3p0V_125C)" \
+  FAST_LIB_FILES="$(call ECO_VIEW,fast_1p32V_m40C,fast_1p32V_m55C,fast_1p32V_3p6V_m40C)" \
+  TYP_LIB_FILES="$(call ECO_VIEW,typ_1p20V_25C,typ_1p20V_25C,typ_1p2V_3p3V_25C)" \
+  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 ECO_EDITS  = $(ECO_WORK)/edits.tcl
 ECO_APPLY  = $(ECO_RESULTS)/5_3_fillcell.odb
 ECO_ROUTE  = $(ECO_RESULTS)/5_route.odb
@@ -43,7 +61,7 @@ $(ECO_WORK)/rtl.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch
 $(ECO_WORK)/synthesis.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch flow/config.mk
 $(ECO_WORK)/edits.sum: ECO_SUM_INPUTS = eco/cone_patch.py
 $(ECO_WORK)/apply.sum: ECO_SUM_INPUTS = eco/apply.tcl flow/route_pre.tcl
-$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/passes.tcl flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl
+$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/eco.mk eco/passes.tcl flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl
 $(ECO_WORK)/finishing.sum: ECO_SUM_INPUTS = flow/finish_pre.tcl flow/grid_trim.tcl flow/decap.tcl \
                                             flow/activ_fill.py flow/metal_fill.py
 
@@ -85,7 +103,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  rm -f $$output; \
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
+	    $(ECO_ORFS) $(ECO_PASS_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
 	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
 	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) ECO_START=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \

@@ -136,6 +136,49 @@ if {[llength $pending]} {
   error "eco: [llength $pending] new cells have no placed neighbour"
 }
 
+# The first places are means of the release's cells alone, so a chain of
+# new gates spreads out between its ends: in run 021 a comparator gate of
+# the node synchronizer lay 200 um from the gates around it, and the
+# first-window flop 125 um from its loads. Each new cell then moves to the
+# mean of every neighbour, new ones at their current places, each net
+# weighted by one over its other pins, over nets of up to 64 pins, twenty
+# times.
+proc neighbour_mean {inst} {
+  set sx 0.0
+  set sy 0.0
+  set sw 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > 64 || [llength $pins] < 2} continue
+    set weight [expr {1.0 / ([llength $pins] - 1)}]
+    foreach other $pins {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+      lassign [$neighbour getLocation] x y
+      set sx [expr {$sx + $weight * $x}]
+      set sy [expr {$sy + $weight * $y}]
+      set sw [expr {$sw + $weight}]
+    }
+  }
+  if {$sw == 0.0} { return {} }
+  return [list [expr {round($sx / $sw)}] [expr {round($sy / $sw)}]]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set moved 0.0
+  foreach inst $added {
+    set place [neighbour_mean $inst]
+    if {![llength $place]} continue
+    lassign [$inst getLocation] x0 y0
+    lassign $place x y
+    set moved [expr {max($moved, abs($x - $x0) + abs($y - $y0))}]
+    $inst setLocation $x $y
+  }
+  puts [format "eco: placement round %d, largest move %.1f um" $round [expr {$moved / $dbu}]]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -149,6 +192,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "eco: [llength $added] cells added"
+
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -414,6 +458,76 @@ foreach line $chain_lines {
   }
 }
 close $chains_out
+# New nets over the fanout limit
+# A new gate's output that drives more than 8 pins (the Liberty fanout
+# limit) was left to the first pass's design repair, which on the routed
+# database times new nets without wires and put sg13g2_buf_1 in series on
+# the first-window select (three, 1.5 ns, run 021). Here the loads are
+# split into groups of up to 8 by place, along the longer side of their
+# spread, each group behind a sg13g2_buf_4 at its mean place.
+set fanout_buffers 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "INPUT"} { lappend loads $other }
+    }
+    if {[llength $loads] <= 8} continue
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach load $loads x $xs y $ys {
+      lappend keyed [list [expr {$horizontal ? $x : $y}] $x $y $load]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {([llength $keyed] + 7) / 8}]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $keyed]} {incr start $size} {
+      set group [lrange $keyed $start [expr {$start + $size - 1}]]
+      set name eco_fanout_$fanout_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set group_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      set gx 0.0
+      set gy 0.0
+      foreach entry $group {
+        lassign $entry key x y load
+        $load disconnect
+        $load connect $group_net
+        set gx [expr {$gx + $x}]
+        set gy [expr {$gy + $y}]
+      }
+      set n [llength $group]
+      $buffer setLocation [expr {round($gx / $n)}] [expr {round($gy / $n)}]
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      incr fanout_buffers
+    }
+    puts "eco: [$net getName] of [$inst getName] drives [llength $loads] pins: $groups sg13g2_buf_4 in front of them"
+  }
+}
+if {$fanout_buffers} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+puts "eco: $fanout_buffers fanout buffers on new nets"
+
 # Every pin of a new cell must be on a net; the timer only warns of a name it
 # cannot find.
 foreach inst $added {
@@ -422,6 +536,15 @@ foreach inst $added {
       error "eco: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
     }
   }
+}
+
+# Timing at placement, for a trial that stops here
+if {[info exists ::env(ECO_STOP_PLACED)]} {
+  estimate_parasitics -placement
+  report_checks -path_delay max -path_group clk -group_path_count 5 -format end
+  report_checks -path_delay max -path_group clk -fields {cap slew fanout} -format full -digits 3
+  write_db $::env(ECO_STOP_PLACED)
+  exit
 }
 
 # Routing

@@ -90,4 +90,21 @@ proc fits {inst rows taken} {
   return 1
 }
 
+# Setup repair sizes cells and swaps pins, but inserts, clones and removes
+# no buffer. The repair session times a changed net by the placement
+# estimate, and a new buffer's nets have no wires yet: in run 021's first
+# pass the repair read +0.118 ns and the routed check after it -0.556 ns, at
+# the first-window limit's subtraction. On that pass's database and SPEF,
+# eight cells sized up with their wires kept gave +0.049 ns (ad hoc session,
+# slow corner, the ECO's Liberty). The design repair ahead of it still
+# buffers slew, capacitance and fanout misses.
+rename repair_timing flow_repair_timing
+
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
+  flow_repair_timing {*}$args
+}
+
 source $::env(PROJECT_DIR)/flow/eco.tcl

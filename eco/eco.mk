@@ -93,6 +93,8 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 	  ECO_CHAINS_IN=$(abspath $(FLOW_WORK))/scan_chains.txt ECO_CHAINS_OUT=$(abspath $(ECO_WORK))/scan_chains.txt
 
 # the flow's ECO passes, as release 1.0 ran them, with resized cells kept in place
+# ECO_RESUME=N keeps the databases of the passes before pass N where they
+# exist, for a change that cannot alter them; by default every pass runs.
 $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	input=$(ECO_APPLY); index=0; \
 	for pass in $(ECO_PASSES); do \
@@ -100,6 +102,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  name=$${index}_$${pass//:/_}; \
 	  IFS=: read check mode corner <<< "$$pass"; \
 	  output=$(ECO_RESULTS)/5_4_eco_$$name.odb; \
+	  if [ $$index -lt 0$(ECO_RESUME) ] && [ -f $$output ]; then input=$$output; continue; fi; \
 	  rm -f $$output; \
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \

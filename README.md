@@ -77,25 +77,25 @@ the same chip:
   0.219 against the goal of one burst, 0.410 ms (run 019). The same run on
   release 1.0's RTL with the next-bin rule's case delivers 9 frames against
   10 and never holds lock after the third return.
-- The ECO (`eco/`, runs 017, 019 and 020): the edit adds 267 cells (19
+- The ECO (`eco/`, runs 017, 019 to 021): the edit adds 279 cells (20
   flops) and sweeps 13, and every edited cone is proved against the patched
-  netlist before the edit is written. The flow's fifteen ECO passes ran
-  with release 1.0's cells held in place (run 019, 2 h 33 min), and on
-  their routed database the frozen and equivalence steps pass (no released
-  cell moved; 329 cells added, 13 removed, 745 nets rerouted). Run 019's
-  whole ECO sign-off failed two steps before its machine was replaced:
-  slack (setup -0.138 ns at the slow corner, one endpoint, from the SPI
-  request through the first-window subtraction; hold passes) and electrical
-  (a slew of 0.628 ns against 0.595 ns on `A_BIST_ADDR[5]` of two survivor
-  banks, and 12 loads on one clock leaf of the register file against the
-  fanout limit of 8). Its DRC, mutants, goals and our own scripts were not
-  read. Release 1.1 is **not signed off**. Run 020 changes the patch (the
-  first-window limit is loaded from `NODE_LIMIT` a cycle after the write,
-  one more flop) and the apply script (nearest clock leaf and reset net
-  under the fanout limit, new gates on the nearest buffered copy, scan
-  neighbours on the same leaf), and applied it to a rebuild of release
-  1.0; the passes, GDS and sign-off of that apply have not been run. The
-  slew on `A_BIST_ADDR[5]` has no fix yet: its cause was not read.
+  netlist before the edit is written. Run 021 built release 1.0 again from
+  the committed files (its layout digest is the release's), applied the
+  ECO with new cells settled among their neighbours and new nets over 8
+  loads buffered, ran the fifteen passes with sign-off's Liberty and
+  extraction rules, and ran the ECO's whole sign-off with `--record`
+  (`runs/021-eco-views-and-placement.rst`, picture `runs/routed-1.1.png`).
+  Release 1.1 is **not signed off**: slack fails (setup -0.383 ns at the
+  slow corner, 2 endpoints, in the first-window limit's subtraction, where
+  the passes sized a release 1.0 inverter up and their keep hook sized it
+  back) and electrical fails (a BIST address slew of 0.609 ns against
+  0.5952 ns behind two `buf_1` repeaters that the passes added, and nine
+  scan-enable buffers at 9 or 10 loads in `capture` after the new flops'
+  joins). Frozen (no release cell moved; 312 cells added, 13 removed, 661
+  nets rerouted), equiv, DRC, LVS, routing, IR (4.67 mV), power
+  (51.030 mW), gatesim, bench, coverage and the other layout checks pass;
+  mutants stay 25 of 30 with the release's survivors. Our own scripts on
+  the ECO: see the record.
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

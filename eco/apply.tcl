@@ -309,8 +309,8 @@ puts "eco: $moved inputs of new gates moved to a nearer buffered copy"
 # its reset that lie nearest to it, each with fewer than 8 loads (the Liberty
 # fanout limit, which in run 019 the 16 flops of the first-window limit broke
 # on one leaf of the register file's gated clock, with 12). It goes into a
-# scan chain just ahead of another flop, whose scan enable it shares. The
-# chain it joins grows by one.
+# scan chain just ahead of another flop, on the nearest net of that flop's
+# scan-enable tree with fewer than 8 loads. The chain it joins grows by one.
 
 # Clock root of a flop: the cell that starts its clock branch, found through
 # clock gates, buffers and inverters, as the scan stitch finds it.
@@ -434,7 +434,11 @@ foreach name $eco_new_flops {
   if {$neighbour eq ""} {
     error "eco: no scan flop of the clock root $root for $name"
   }
-  [$flop findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  # The scan enable is the nearest net of the neighbour's scan-enable tree
+  # with fewer than 8 loads. Run 021 took the neighbour's own, and nine
+  # buffers of that tree went to 9 or 10 loads.
+  set enable [nearest_net $flop [buffer_tree [[$neighbour findITerm SCE] getNet]] 8]
+  [$flop findITerm SCE] connect $enable
   set scan_in [[$neighbour findITerm SCD] getNet]
   [$neighbour findITerm SCD] disconnect
   [$flop findITerm SCD] connect $scan_in
@@ -442,7 +446,7 @@ foreach name $eco_new_flops {
 
   dict incr grown $index
   dict lappend members $index $flop
-  puts "eco: new flop $name on clock leaf [$leaf getName] ([load_count $leaf] loads), reset [$reset getName] ([load_count $reset] loads), scan chain $index ahead of [$neighbour getName][expr {[lindex $neighbour_key 0] ? " on another leaf" : ""}]"
+  puts "eco: new flop $name on clock leaf [$leaf getName] ([load_count $leaf] loads), reset [$reset getName] ([load_count $reset] loads), scan enable [$enable getName] ([load_count $enable] loads), scan chain $index ahead of [$neighbour getName][expr {[lindex $neighbour_key 0] ? " on another leaf" : ""}]"
 }
 
 set chains_out [open $::env(ECO_CHAINS_OUT) w]

@@ -92,12 +92,18 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SWEPT=$(abspath $(ECO_WORK))/swept.txt \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_WORK))/scan_chains.txt ECO_CHAINS_OUT=$(abspath $(ECO_WORK))/scan_chains.txt
 
-# the flow's ECO passes, as release 1.0 ran them, with resized cells kept in place
+# The flow's fifteen ECO passes, with one more slew and capacitance pass
+# after the last setup pass: in run 021 the last setup pass's design repair
+# put a sg13g2_buf_1 on a 400 um BIST address net after the last design pass,
+# and sign-off read 0.609 ns against 0.5952 ns at the SRAM pins.
+ECO_PASS_LIST = $(wordlist 1,14,$(ECO_PASSES)) design:func:slow $(wordlist 15,15,$(ECO_PASSES))
+
+# the ECO passes, as release 1.0 ran them, with resized cells kept in place
 # ECO_RESUME=N keeps the databases of the passes before pass N where they
 # exist, for a change that cannot alter them; by default every pass runs.
 $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	input=$(ECO_APPLY); index=0; \
-	for pass in $(ECO_PASSES); do \
+	for pass in $(ECO_PASS_LIST); do \
 	  index=$$((index + 1)); \
 	  name=$${index}_$${pass//:/_}; \
 	  IFS=: read check mode corner <<< "$$pass"; \

@@ -98,13 +98,34 @@ proc fits {inst rows taken} {
 # eight cells sized up with their wires kept gave +0.049 ns (ad hoc session,
 # slow corner, the ECO's Liberty). The design repair ahead of it still
 # buffers slew, capacitance and fanout misses.
+#
+# Release 1.0's cells are not touched by the setup repair. Where a resized
+# one no longer fits between its locked neighbours, the hook above sizes it
+# back after the repair has counted on it: in run 021 both setup passes
+# sized the inverter _146439_ at the head of the first-window subtraction up
+# and lost it again, and sign-off read -0.383 ns there. On that routed
+# database and its extraction, the repair with release 1.0's cells untouched
+# sized one new gate and swapped five pins for +0.006 ns (ad hoc session), so
+# the repair aims at a margin of 0.05 ns.
 rename repair_timing flow_repair_timing
 
 proc repair_timing {args} {
-  if {"-setup" in $args} {
-    lappend args -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  global start_cells
+  if {"-setup" ni $args} {
+    return [flow_repair_timing {*}$args]
   }
-  flow_repair_timing {*}$args
+  set block [ord::get_db_block]
+  set untouched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend untouched $inst
+    }
+  }
+  flow_repair_timing {*}$args -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  foreach inst $untouched {
+    $inst setDoNotTouch 0
+  }
 }
 
 # The incremental global route goes on past congestion, and the detailed

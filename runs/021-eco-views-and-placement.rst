@@ -241,3 +241,112 @@ left out:
 
 The worst path of each mode and corner is in `runs/021-worst-paths.tsv`
 (`make worst-paths SIGNOFF_FULL=build/signoff/eco`).
+
+The rows in `signoff/pending` that name the items were read back by
+`signoff run signoff/muriqui_crx_eco.toml --only electrical,slack` on the
+same database (`build/signoff/eco-pend2`): both checks open, not failed.
+
+Release 1.0 against this ECO
+----------------------------
+
+Release 1.0's figures are those of its release run (release record) and
+run 015 where the release record takes them from there; the ECO's are this
+run's sign-off and our own scripts on the ECO's database. Frames at the
+weakest signal are the model's (run 016, seeds 201 to 208, Es/N0 6 dB,
+-3 kHz, +500 ppm, three carrier gaps): release 1.0 has the next-bin rule,
+release 1.1 rule F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO of run 021
+   * - setup, slow corner
+     - +0.124 ns
+     - -0.383 ns (fails)
+   * - hold, fast corner
+     - +0.062 ns
+     - +0.007 ns
+   * - power on the workload
+     - 50.936 mW
+     - 51.030 mW
+   * - idle power
+     - 13.4% (6.385 of 47.480 mW)
+     - 13.5% (6.414 of 47.574 mW)
+   * - static drop, `VDD` / `VSS`
+     - 4.67 / 3.08 mV
+     - 4.67 / 3.08 mV
+   * - electromigration, worst ratio of the 60% share
+     - 0.624
+     - 0.625
+   * - clock insertion
+     - 3.169 ns
+     - 3.172 ns
+   * - cells after synthesis (patched RTL for the ECO)
+     - 101,543
+     - 101,169
+   * - cells added / removed by the ECO
+     - (none)
+     - 312 / 13 (661 nets rerouted)
+   * - frames of 96 at the weakest signal (model)
+     - 59
+     - 82
+
+Our own scripts on the ECO
+--------------------------
+
+`make eco-own-signoff`, run by `make signoff` after the sign-off run, from
+23:00 to 23:31 UTC, as printed but with paths cut:
+
+.. code-block:: text
+
+   ECO INPUTS PASS: netlist and final database as signed off in build/signoff/eco/report.json
+   XCHECK PASS: 0 of 26 control outputs unknown over 2424 cycles after reset (1_2_yosys.v)
+   CLOCK TREE PASS: max insertion 3.172 ns (limit 3.5) at u_core.u_regfile.stat_sync$_DFFE_PN0P_/CLK,
+     register skew 1.417 ns over 6069 registers and 20 macro pins, 1516 tree cells
+   EM PASS: worst ratio 0.625 of 60% of the LEF DC limit at 1.25 times the workload current,
+     0 of 1471171 items over (VDD, VSS)
+   IDLE POWER PASS: idle 13.5% of full load (limit 15%), 6.414 of 47.574 mW (6_final.odb)
+   SCAN SHIFT PASS: 8 of 8 chains flushed over 1602 shifts (6_final.v)
+   BIST NETLIST PASS: bench run test=bist passes, ends at 3.057 ms (6_final.v)
+   GATE PROBES PASS: bist 56 gates,workload 56 gates,relock 56 gates probed, every run passes (eco/rtl)
+   FLOORPLAN CHECK PASS
+   ECO OWN SIGNOFF PASS: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
+
+The chains are 20 flops longer than release 1.0's (1,602 shifts against
+1,598). `make signoff` exited with status 1, since the sign-off run failed.
+
+Changes for the three misses, tried through the passes
+------------------------------------------------------
+
+Three changes answer the misses of the sign-off above. They were tried on
+release 1.0's database in a scratch folder, with the commands of
+`eco/eco.mk` written out in a script (apply from 22:35, the sixteen passes
+from 22:48 UTC), beside the sign-off run and our own scripts, so the
+machine was loaded; no GDS and no sign-off were run on them.
+
+- `eco/apply.tcl`: a new flop's scan enable is the nearest net of its
+  scan neighbour's scan-enable tree with fewer than 8 loads. In the trial
+  the 20 new flops went to 11 nets of that tree, none over 8 loads.
+- `eco/eco.mk`: one more slew and capacitance pass at the slow corner after
+  the last setup pass (sixteen passes), since the second repeater on the
+  BIST address net came from the last setup pass's design repair.
+- `eco/passes.tcl`: the setup repair leaves release 1.0's cells untouched
+  (`set_dont_touch` for the repair only) and aims at +0.05 ns.
+
+In the trial the first setup pass left -0.284 ns at the routed check
+(against -0.556 ns in this run), but the later setup passes did not close:
+pass 9 judged -0.026 ns and the routed check after it read -0.258 ns at
+`node_limit_first[15]`; pass 14 began at -0.256 ns and judged -0.024 ns.
+The added slew and capacitance pass (pass 15) then read setup -0.149 ns
+and 2 slew or capacitance misses off the pads at the slow corner, and its
+repair added one buffer; which pins those were, and the last hold pass,
+were not read before this record was written. The repair's judgement
+still misses the routed result by about 0.23 ns.
+Each setup repair swapped five pins; a swapped pin's net loses its
+extracted wires and is timed by the placement estimate, and the design
+repair ahead of it added two buffers, whose nets have no wires yet. The
+next step is to keep setup repair to sizing alone (`-skip_pin_swap`) and to
+judge it again on an extraction before the pass routes, and else to give
+the subtraction a faster structure in the patch.

@@ -94,8 +94,13 @@ the same chip:
   joins). Frozen (no release cell moved; 312 cells added, 13 removed, 661
   nets rerouted), equiv, DRC, LVS, routing, IR (4.67 mV), power
   (51.030 mW), gatesim, bench, coverage and the other layout checks pass;
-  mutants stay 25 of 30 with the release's survivors. Our own scripts on
-  the ECO: see the record.
+  mutants stay 25 of 30 with the release's survivors. All eight of our own
+  scripts pass on the ECO (insertion 3.172 ns, electromigration 0.625,
+  idle power 13.5%, 8 chains flushed over 1,602 shifts). The changes that
+  follow run 021 (scan enables under the fanout limit, one more slew pass
+  after the last setup pass, setup repair with release 1.0's cells
+  untouched) were tried through the passes only: the setup miss fell to
+  -0.149 ns at the pass checks but did not close (same record).
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 

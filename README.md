@@ -84,7 +84,8 @@ the same chip:
   ECO with new cells settled among their neighbours and new nets over 8
   loads buffered, ran the fifteen passes with sign-off's Liberty and
   extraction rules, and ran the ECO's whole sign-off with `--record`
-  (`runs/021-eco-views-and-placement.rst`, picture `runs/routed-1.1.png`).
+  (run 021 on the files of commit 5b97d49,
+  `runs/021-eco-views-and-placement.rst`, picture `runs/routed-1.1.png`).
   Release 1.1 is **not signed off**: slack fails (setup -0.383 ns at the
   slow corner, 2 endpoints, in the first-window limit's subtraction, where
   the passes sized a release 1.0 inverter up and their keep hook sized it

@@ -323,7 +323,7 @@ loops and the gain settle. In release 1.0 the first window is judged like
 every other. In release 1.1 the first window after every decoder clear is
 judged against `NODE_LIMIT` less `NODE_LIMIT` / 32 (2,728 at the default
 limit), and later windows against `NODE_LIMIT`. The first-window limit
-takes a value written to `NODE_LIMIT` one clock cycle after the write. After a carrier gap the AGC
+takes a value written to `NODE_LIMIT` two clock cycles after the write. After a carrier gap the AGC
 has raised the gain on the noise floor, so most soft decisions saturate for a
 few hundred symbols and a wrong setting reads lower in that window than later
 on. The model read 2,762 to 2,834 for a wrong setting at 20 dB, around the

@@ -311,6 +311,21 @@ puts "eco: $moved inputs of new gates moved to a nearer buffered copy"
 # on one leaf of the register file's gated clock, with 12). It goes into a
 # scan chain just ahead of another flop, on the nearest net of that flop's
 # scan-enable tree with fewer than 8 loads. The chain it joins grows by one.
+#
+# The chains must stay within one flop of each other, so the new flops, most
+# of them in the register file, go to every chain in turn, and several
+# chains pass nowhere near the register file. In run 022 each new flop was
+# joined on its own, to the chains in turn: 20 joins were 100 to 1,060 um
+# long, and a release flop whose output took such a scan wire
+# (timing_loop.offset[1], 505 um) went from 0.42 to 1.02 ns clock to output,
+# which failed setup by 0.347 ns into the timing loop. So each chain's share
+# of new flops is counted first, the new flops are taken in a nearest-
+# neighbour walk over their places, and consecutive ones fill one chain's
+# share as one run: the run's first flop goes ahead of the nearest flop of
+# its clock root among the chains with a share left, each later one ahead
+# of the run's last new flop. A chain then has at most two long scan wires,
+# and each long wire gets a sg13g2_buf_4 next to its driver (see Scan join
+# repeaters below).
 
 # Clock root of a flop: the cell that starts its clock branch, found through
 # clock gates, buffers and inverters, as the scan stitch finds it.
@@ -348,6 +363,8 @@ foreach line [split [read $chains_in] \n] {
 }
 close $chains_in
 set grown [dict create]
+# chain index -> its new flops in the order joined
+set runs [dict create]
 
 # the flops of each chain, walked back from its last flop
 set members [dict create]
@@ -383,7 +400,73 @@ dict for {index last} $chain_tails {
   }
 }
 
+# each chain's share: one new flop at a time to the shortest chain
+set share [dict create]
+set totals $chain_lengths
+dict for {index length} $chain_lengths {
+  dict set share $index 0
+}
 foreach name $eco_new_flops {
+  set shortest ""
+  dict for {index length} $totals {
+    if {$shortest eq "" || $length < [dict get $totals $shortest]} {
+      set shortest $index
+    }
+  }
+  dict incr share $shortest
+  dict incr totals $shortest
+}
+
+# the new flops in a nearest-neighbour walk, from the one furthest left
+set left {}
+foreach name $eco_new_flops {
+  lappend left [list $name [sta::sta_to_db_inst [get_cells $name]]]
+}
+set walk {}
+set left [lsort -command {apply {{a b} {
+  expr {[lindex [[lindex $a 1] getLocation] 0] - [lindex [[lindex $b 1] getLocation] 0]}
+}}} $left]
+set current [lindex $left 0]
+set left [lrange $left 1 end]
+while 1 {
+  lappend walk [lindex $current 0]
+  if {![llength $left]} break
+  set best 0
+  for {set i 1} {$i < [llength $left]} {incr i} {
+    if {[distance [lindex $current 1] [lindex $left $i 1]] < [distance [lindex $current 1] [lindex $left $best 1]]} {
+      set best $i
+    }
+  }
+  set current [lindex $left $best]
+  set left [lreplace $left $best $best]
+}
+
+# The nearest flop of a chain that may take a new flop ahead of it, as
+# {flop key}, key {0 or 1 for the same clock leaf or not, distance}:
+# flops of the same clock root, on the same clock leaf if there is one,
+# since a join across branches needs a hold cell that the passes did not
+# always insert (run 019, -0.047 ns at the fast corner), and else the
+# nearest. Synchronizer stages, the first flops of chains and new flops are
+# left out.
+proc scan_neighbour {flop index root leaf} {
+  global members eco_new_flops chain_heads
+  set neighbour ""
+  set neighbour_key ""
+  foreach other [dict get $members $index] {
+    if {[$other getName] in $eco_new_flops || [string match *sync* [$other getName]]} continue
+    if {[dict exists $chain_heads [$other getName]] || [clock_root $other] ne $root} continue
+    set key [list [expr {[[$other findITerm CLK] getNet] eq $leaf ? 0 : 1}] [distance $flop $other]]
+    if {$neighbour eq "" || [lindex $key 0] < [lindex $neighbour_key 0]
+        || ([lindex $key 0] == [lindex $neighbour_key 0] && [lindex $key 1] < [lindex $neighbour_key 1])} {
+      set neighbour $other
+      set neighbour_key $key
+    }
+  }
+  return [list $neighbour $neighbour_key]
+}
+
+set chain ""
+foreach name $walk {
   set flop [sta::sta_to_db_inst [get_cells $name]]
   set leaves {}
   foreach leaf [dict get $eco_clock_leaves $name] {
@@ -404,32 +487,33 @@ foreach name $eco_new_flops {
   [$flop findITerm RESET_B] disconnect
   [$flop findITerm RESET_B] connect $reset
 
-  # The scan neighbour is a flop of the same clock root on the shortest chain
-  # that has one, so that the chains stay balanced: on the same clock leaf if
-  # there is one, since a join across branches needs a hold cell that the
-  # passes did not always insert (run 019, -0.047 ns at the fast corner),
-  # and else the nearest. Synchronizer stages and the first flops of chains
-  # are left out.
+  # The run goes on in the chain whose share is not yet filled; a new run
+  # starts in the chain with a share left whose scan neighbour is nearest.
   set root [clock_root $flop]
-  set order {}
-  dict for {index length} $chain_lengths {
-    lappend order [list [expr {$length + ([dict exists $grown $index] ? [dict get $grown $index] : 0)}] $index]
-  }
   set neighbour ""
   set neighbour_key ""
-  foreach entry [lsort -integer -index 0 $order] {
-    set index [lindex $entry 1]
-    foreach other [dict get $members $index] {
-      if {[$other getName] in $eco_new_flops || [string match *sync* [$other getName]]} continue
-      if {[dict exists $chain_heads [$other getName]] || [clock_root $other] ne $root} continue
-      set key [list [expr {[[$other findITerm CLK] getNet] eq $leaf ? 0 : 1}] [distance $flop $other]]
+  if {$chain ne "" && [dict get $share $chain] > 0} {
+    set index $chain
+    set last [lindex [dict get $runs $index] end]
+    if {[clock_root $last] eq $root} {
+      set neighbour $last
+      set neighbour_key [list [expr {[[$last findITerm CLK] getNet] eq $leaf ? 0 : 1}] [distance $flop $last]]
+    } else {
+      lassign [scan_neighbour $flop $index $root $leaf] neighbour neighbour_key
+    }
+  } else {
+    dict for {candidate left_over} $share {
+      if {$left_over == 0} continue
+      lassign [scan_neighbour $flop $candidate $root $leaf] other key
+      if {$other eq ""} continue
       if {$neighbour eq "" || [lindex $key 0] < [lindex $neighbour_key 0]
           || ([lindex $key 0] == [lindex $neighbour_key 0] && [lindex $key 1] < [lindex $neighbour_key 1])} {
         set neighbour $other
         set neighbour_key $key
+        set index $candidate
       }
     }
-    if {$neighbour ne ""} break
+    set chain $index
   }
   if {$neighbour eq ""} {
     error "eco: no scan flop of the clock root $root for $name"
@@ -445,9 +529,67 @@ foreach name $eco_new_flops {
   [$neighbour findITerm SCD] connect [[$flop findITerm Q] getNet]
 
   dict incr grown $index
+  dict incr share $index -1
   dict lappend members $index $flop
-  puts "eco: new flop $name on clock leaf [$leaf getName] ([load_count $leaf] loads), reset [$reset getName] ([load_count $reset] loads), scan enable [$enable getName] ([load_count $enable] loads), scan chain $index ahead of [$neighbour getName][expr {[lindex $neighbour_key 0] ? " on another leaf" : ""}]"
+  dict lappend runs $index $flop
+  puts [format "eco: new flop %s on clock leaf %s (%d loads), reset %s (%d loads), scan enable %s (%d loads), scan chain %d ahead of %s%s, %.1f um" \
+    $name [$leaf getName] [load_count $leaf] [$reset getName] [load_count $reset] [$enable getName] [load_count $enable] \
+    $index [$neighbour getName] [expr {[lindex $neighbour_key 0] ? " on another leaf" : ""}] [expr {[lindex $neighbour_key 1] / double($dbu)}]]
 }
+
+# Scan join repeaters
+# Each chain's run of new flops has two scan wires that may be long: from
+# the flop ahead of the run (often a release flop, whose own paths the wire
+# would slow) to the run's last new flop, and from the run's first new flop
+# to the flop after the run. Where such a wire spans over 50 um, a
+# sg13g2_buf_4 next to its driver takes it, so that the driver sees one
+# buffer input in place of the wire. The repeaters are legalized with the
+# new fanout buffers below.
+set join_limit [expr {50 * $dbu}]
+set join_buffers 0
+proc scan_repeater {block driver load name} {
+  global added
+  set net [$load getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+}
+dict for {index run} $runs {
+  # the run's entry: the scan input of its last flop, and the flop or cell driving it
+  set head [lindex $run end]
+  set entry_driver [driver_of [[$head findITerm SCD] getNet]]
+  if {$entry_driver ne "NULL" && [distance [$entry_driver getInst] $head] > $join_limit} {
+    set name eco_scan_$join_buffers
+    scan_repeater $block [$entry_driver getInst] [$head findITerm SCD] $name
+    puts [format "eco: scan chain %d, %s to %s, %.1f um: %s next to the driver" $index \
+      [[$entry_driver getInst] getName] [$head getName] [expr {[distance [$entry_driver getInst] $head] / double($dbu)}] $name]
+    incr join_buffers
+  }
+  # the run's exit: the scan input that its first flop drives
+  set tail [lindex $run 0]
+  set exit ""
+  foreach iterm [[[$tail findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $tail} { set exit $iterm }
+  }
+  if {$exit eq ""} {
+    error "eco: the first new flop [$tail getName] of chain $index drives no scan input"
+  }
+  if {[distance $tail [$exit getInst]] > $join_limit} {
+    set name eco_scan_$join_buffers
+    scan_repeater $block $tail $exit $name
+    puts [format "eco: scan chain %d, %s to %s, %.1f um: %s next to the driver" $index \
+      [$tail getName] [[$exit getInst] getName] [expr {[distance $tail [$exit getInst]] / double($dbu)}] $name]
+    incr join_buffers
+  }
+}
+puts "eco: $join_buffers scan join repeaters"
 
 set chains_out [open $::env(ECO_CHAINS_OUT) w]
 puts $chains_out "# Generated by eco/apply.tcl from $::env(ECO_CHAINS_IN) with the new flops of the ECO"
@@ -520,7 +662,7 @@ foreach inst $added {
     puts "eco: [$net getName] of [$inst getName] drives [llength $loads] pins: $groups sg13g2_buf_4 in front of them"
   }
 }
-if {$fanout_buffers} {
+if {$fanout_buffers + $join_buffers} {
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }

@@ -1,10 +1,11 @@
 Release 1.1: the re-acquisition rule of run 016 (final rule), for eco/eco.mk to apply to a copy of rtl/.
 The first-window node limit is kept by the register file beside NODE_LIMIT, so that no subtraction stands before the window compare (run 017).
 The first-window limit is loaded in the cycle after a write of NODE_LIMIT, from node_limit, so that the subtraction lies on no path from the SPI side (run 019: -0.138 ns at sign-off from request_data through the subtraction).
+The first-window limit is loaded over the two cycles after the write, the low byte and its borrow first (run 021: -0.383 ns at sign-off through the 16-bit subtraction in one cycle).
 
 diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
---- a/rtl/carrier_loop.sv	2026-12-22 15:16:46.237590272 +0000
-+++ b/rtl/carrier_loop.sv	2026-12-22 15:16:46.259260867 +0000
+--- a/rtl/carrier_loop.sv	2026-12-23 00:00:45.388068476 +0000
++++ b/rtl/carrier_loop.sv	2026-12-23 00:00:45.397235432 +0000
 @@ -17,6 +17,7 @@
    input  logic signed [11:0] symbol_q,
    input  logic [1:0]  symbol_group,
@@ -56,8 +57,8 @@ diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    end
  
 diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
---- a/rtl/crx_core.sv	2026-12-22 15:16:46.237980343 +0000
-+++ b/rtl/crx_core.sv	2026-12-22 15:16:46.259724346 +0000
+--- a/rtl/crx_core.sv	2026-12-23 00:00:45.388295071 +0000
++++ b/rtl/crx_core.sv	2026-12-23 00:00:45.397563267 +0000
 @@ -98,11 +98,13 @@
    logic [7:0]  sweep_step;
    logic [3:0]  sweep_bins;
@@ -125,8 +126,8 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
      .surv_write_enable (surv_write_enable),
      .surv_read_enable  (surv_read_enable),
 diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
---- a/rtl/decoder.sv	2026-12-22 15:16:46.238111259 +0000
-+++ b/rtl/decoder.sv	2026-12-22 15:16:46.259993110 +0000
+--- a/rtl/decoder.sv	2026-12-23 00:00:45.388348080 +0000
++++ b/rtl/decoder.sv	2026-12-23 00:00:45.397846919 +0000
 @@ -11,10 +11,12 @@
    input  logic [2:0]       soft_q,
    input  logic             node_hold,
@@ -159,8 +160,8 @@ diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
  
    viterbi_acs u_viterbi_acs (
 diff -ru a/rtl/demod.sv b/rtl/demod.sv
---- a/rtl/demod.sv	2026-12-22 15:16:46.238208060 +0000
-+++ b/rtl/demod.sv	2026-12-22 15:16:46.260202553 +0000
+--- a/rtl/demod.sv	2026-12-23 00:00:45.388392123 +0000
++++ b/rtl/demod.sv	2026-12-23 00:00:45.398037426 +0000
 @@ -19,6 +19,7 @@
    input  logic        search_mode,
    input  logic        burst_active,
@@ -178,8 +179,8 @@ diff -ru a/rtl/demod.sv b/rtl/demod.sv
      .sweep_bins   (sweep_bins),
      .freq_pending (freq_pending),
 diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
---- a/rtl/node_sync.sv	2026-12-22 15:16:46.239766432 +0000
-+++ b/rtl/node_sync.sv	2026-12-22 15:16:46.260425290 +0000
+--- a/rtl/node_sync.sv	2026-12-23 00:00:45.389010613 +0000
++++ b/rtl/node_sync.sv	2026-12-23 00:00:45.398310048 +0000
 @@ -4,7 +4,10 @@
  // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
  // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
@@ -251,8 +252,8 @@ diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ru a/rtl/regfile.sv b/rtl/regfile.sv
---- a/rtl/regfile.sv	2026-12-22 15:16:46.239863164 +0000
-+++ b/rtl/regfile.sv	2026-12-22 15:26:14.283271126 +0000
+--- a/rtl/regfile.sv	2026-12-23 00:00:45.389057721 +0000
++++ b/rtl/regfile.sv	2026-12-23 00:00:51.482690011 +0000
 @@ -39,6 +39,7 @@
    output logic [7:0]  sweep_step,
    output logic [3:0]  sweep_bins,
@@ -261,40 +262,51 @@ diff -ru a/rtl/regfile.sv b/rtl/regfile.sv
    output logic [2:0]  marker_tol,
    output logic        stat_lock,
    output logic        stat_sync,
-@@ -90,6 +91,7 @@
+@@ -90,6 +91,9 @@
    logic [15:0] status;
    logic [15:0] register_value;
    logic        config_enable;
 +  logic        limit_load;
++  logic        limit_high;
++  logic [8:0]  limit_low;
    logic        flags_enable;
    logic        count_enable;
    logic        read_enable;
-@@ -146,7 +148,9 @@
+@@ -146,7 +150,9 @@
    // still loads the reset values behind closed gates.
  
    // writable registers
 -  assign config_enable = write_request || !spi_ready;
-+  // limit_load keeps the gate open for the cycle after a write of NODE_LIMIT,
-+  // in which node_limit_first is loaded.
-+  assign config_enable = write_request || limit_load || !spi_ready;
++  // limit_load and limit_high keep the gate open for the two cycles after a
++  // write of NODE_LIMIT, in which node_limit_first is loaded.
++  assign config_enable = write_request || limit_load || limit_high || !spi_ready;
  
    clock_gate u_gate_config (
      .clk         (clk),
-@@ -197,6 +201,21 @@
+@@ -197,6 +203,30 @@
      end
    end
  
-+  // First-window node limit, a thirty-second below node_limit, loaded in the
-+  // cycle after a write of NODE_LIMIT from the register itself, so that the
-+  // subtraction lies on no path from the SPI side.
++  // First-window node limit, a thirty-second below node_limit, loaded from
++  // the register itself over the two cycles after a write of NODE_LIMIT, so
++  // that the subtraction lies on no path from the SPI side. The low byte and
++  // its borrow come first (limit_low), the high byte a cycle later: a 16-bit
++  // subtraction in one cycle missed setup by 0.383 ns at the slow corner.
 +  always_ff @(posedge clk_config or negedge rst_n) begin
 +    if (!rst_n) begin
 +      limit_load       <= 1'b0;
++      limit_high       <= 1'b0;
++      limit_low        <= 9'h1A8;
 +      node_limit_first <= 16'h0AA8;
 +    end else begin
 +      limit_load <= write_request && (request_address == ADDR_NODE_LIMIT);
++      limit_high <= limit_load;
 +      if (limit_load) begin
-+        node_limit_first <= node_limit - (node_limit >> 5);
++        limit_low <= {1'b0, node_limit[7:0]} - {1'b0, node_limit[12:5]};
++      end
++      if (limit_high) begin
++        node_limit_first <= {node_limit[15:8] - {5'd0, node_limit[15:13]} - {7'd0, limit_low[8]},
++                             limit_low[7:0]};
 +      end
 +    end
 +  end
@@ -303,8 +315,8 @@ diff -ru a/rtl/regfile.sv b/rtl/regfile.sv
    assign irq_events = {bist_done && !bist_done_seen,
                         fifo_overflow,
 diff -ru a/rtl/rx_ctrl.sv b/rtl/rx_ctrl.sv
---- a/rtl/rx_ctrl.sv	2026-12-22 15:16:46.240066836 +0000
-+++ b/rtl/rx_ctrl.sv	2026-12-22 15:16:46.260845358 +0000
+--- a/rtl/rx_ctrl.sv	2026-12-23 00:00:45.389181614 +0000
++++ b/rtl/rx_ctrl.sv	2026-12-23 00:00:45.398792092 +0000
 @@ -2,7 +2,9 @@
  // demodulator reports carrier lock, runs everything while locked, and after
  // a loss of lock keeps the decoder and framer running for 512 symbols and any

@@ -238,7 +238,8 @@ the ECO's bench.
        judged against `NODE_LIMIT` less a thirty-second of it (2,728 at the
        default). With it the nine stimulus cases deliver every frame they
        deliver today (run 016).
-     - bench runs `phases` and `relock` on the patched RTL; not yet run
+     - bench runs `phases` and `relock` on the patched RTL (`signoff run`
+       bench on the ECO configuration, runs 019, 021 and 022)
    * - E2
      - The plan gave the first window as about 500 low whatever the setting.
        Later windows with the right setting would then read above the limit
@@ -322,7 +323,7 @@ the ECO's bench.
        of -3.83 ns on the changed registers after the edit, -1.70 ns after
        the first timing repair. The ECO must rewire the loads of the old
        signal to the new one at the cut and keep the routed arithmetic.
-     - the ECO's setup passes and sign-off slack; not yet run
+     - the ECO's setup passes and sign-off slack (runs 019 to 022)
    * - E10
      - Matching nets by random simulation can take a wrong net as equal.
      - serious
@@ -351,13 +352,13 @@ the ECO's bench.
        The frozen check's exception list is written from the cells the ECO
        swept. The flow's timing passes leave the cells they resize unlocked,
        so those may move; the frozen check will show whether they did.
-     - `signoff run` frozen on the ECO configuration; not yet run
+     - `signoff run` frozen on the ECO configuration (runs 021 and 022)
    * - E13
      - Wires of nets that lose a sink are left with dangling segments.
      - minor
      - The ECO routes again every net whose pins changed, including the nets
        that lost a sink, not only the nets of new cells.
-     - `signoff run` routing and drc on the ECO; not yet run
+     - `signoff run` routing and drc on the ECO (runs 021 and 022)
    * - E14
      - A new pin between hardened partitions would change their views.
      - minor
@@ -372,8 +373,12 @@ the ECO's bench.
        register file keeps the first-window node limit beside `NODE_LIMIT`,
        so no subtraction stands before the window compare. The sweep then
        meets timing; the compare missed by 2.23 ns after the edit, through
-       unsized new cells, before any repair pass (run 017).
-     - the ECO's setup passes; not yet run on this patch
+       unsized new cells, before any repair pass (run 017). The register
+       file's own subtraction, loaded in the cycle after the write, then
+       missed by 0.383 ns at sign-off (run 021), so the first-window limit
+       is loaded over the two cycles after the write, the low byte and its
+       borrow first.
+     - `signoff run` slack on the ECO (run 022)
    * - E16
      - New registers need a clock leaf, a scan chain place and the chain
        lengths the scan checks read.
@@ -383,8 +388,13 @@ the ECO's bench.
        shortest chain, leaving out synchronizer stages and the first flops
        of chains, and writes the chain list with the new lengths. On the
        adopted patch's 19 new flops the chains came to five of 793 and
-       three of 792 flops (run 017).
-     - `make scan-shift` and `signoff run` clocks on the ECO; not yet run
+       three of 792 flops (run 017). Joined one at a time, the chains in
+       turn, the 30 flops of run 022's patch took scan wires of up to
+       1,060 um, and a release flop behind one failed setup; each chain's
+       share of new flops now forms one run in it, with a repeater at each
+       long end.
+     - `make scan-shift`, `make check-floorplan` and `signoff run` clocks on
+       the ECO (run 022)
    * - E17
      - The tests of the plan run only on the frozen RTL, where the rule is
        absent.
@@ -392,8 +402,8 @@ the ECO's bench.
      - The ECO's bench patch adds the runs of E3 to E5 and a weak-signal run
        that prints the relock figure, and the ECO's sign-off runs the whole
        bench on the patched RTL and on the ECO's netlist.
-     - `signoff run` bench and gatesim on the ECO configuration; not yet
-       written
+     - `signoff run` bench and gatesim on the ECO configuration (runs 021
+       and 022)
    * - E18
      - The specification and the interface specification still describe
        today's rule.

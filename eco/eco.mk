@@ -98,14 +98,25 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 # and sign-off read 0.609 ns against 0.5952 ns at the SRAM pins.
 ECO_PASS_LIST = $(wordlist 1,14,$(ECO_PASSES)) design:func:slow $(wordlist 15,15,$(ECO_PASSES))
 
+# Final passes, with ECO_FINAL set: every repair judged on the extracted
+# wires (eco/passes.tcl). Run 022's sign-off after the sixteen passes above
+# failed the BIST address slew (0.618 ns), setup into nco_mixer.low_a
+# (-0.323 ns, behind a buffer that the last design pass put in unwired) and
+# reset removal in shift at the fast corner (-0.039 ns, request_data[6],
+# behind a buffer of the mend); the hold pass's repair mends removal too
+# (ad hoc session on sign-off's extraction, +0.050 ns).
+ECO_FINAL_PASSES = design:func:slow setup:func:slow hold:shift:fast hold:func:fast design:func:slow
+
 # the ECO passes, as release 1.0 ran them, with resized cells kept in place
 # ECO_RESUME=N keeps the databases of the passes before pass N where they
 # exist, for a change that cannot alter them; by default every pass runs.
 $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	input=$(ECO_APPLY); index=0; \
-	for pass in $(ECO_PASS_LIST); do \
+	for pass in $(ECO_PASS_LIST) $(addprefix final:,$(ECO_FINAL_PASSES)); do \
 	  index=$$((index + 1)); \
 	  name=$${index}_$${pass//:/_}; \
+	  final=; \
+	  case $$pass in final:*) final=1; pass=$${pass#final:} ;; esac; \
 	  IFS=: read check mode corner <<< "$$pass"; \
 	  output=$(ECO_RESULTS)/5_4_eco_$$name.odb; \
 	  if [ $$index -lt 0$(ECO_RESUME) ] && [ -f $$output ]; then input=$$output; continue; fi; \
@@ -113,7 +124,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \
 	    $(ECO_ORFS) $(ECO_PASS_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
-	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner $${final:+ECO_FINAL=1} \
 	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) ECO_START=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \
 	  done; \

@@ -114,6 +114,9 @@ proc repair_timing {args} {
   if {"-setup" ni $args} {
     return [flow_repair_timing {*}$args]
   }
+  if {[info exists ::env(ECO_FINAL)]} {
+    return [size_on_spef 0.05 40]
+  }
   set block [ord::get_db_block]
   set untouched {}
   foreach inst [$block getInsts] {
@@ -126,6 +129,69 @@ proc repair_timing {args} {
   foreach inst $untouched {
     $inst setDoNotTouch 0
   }
+}
+
+# Final passes (ECO_FINAL set, eco/eco.mk)
+# Run 022's sixteen passes ended with a slow-corner design pass whose
+# repair_design put two buffers on nets that it timed without wires: the
+# routed chip then read 0.618 ns on A_BIST_ADDR[5] of u_surv2 and u_surv3
+# (limit 0.5952 ns), and a sg13g2_buf_1 with 12 loads behind clear_demod
+# cost 0.8 ns, setup -0.323 ns at sign-off into nco_mixer.low_a. In the
+# final passes every repair is judged on the extracted wires: repair_design
+# is left out, so that mend_electrical of flow/eco.tcl sizes drivers on the
+# SPEF, and setup repair sizes the ECO's own cells on the worst path with
+# the SPEF kept. With sign-off's extraction of run 022, sizing that buffer
+# to sg13g2_buf_2 read +0.106 ns (ad hoc session, slow corner, func).
+if {[info exists ::env(ECO_FINAL)]} {
+  rename repair_design flow_repair_design
+  proc repair_design {args} {
+    puts "eco final: repair_design left out, the mend judges slew and capacitance on the SPEF"
+  }
+}
+
+# Setup repair on the extracted wires: cells that the ECO added, on the
+# worst path, go one size up one at a time, and a change stays only where
+# the worst slack gains. replace_cell keeps every net's extracted
+# parasitics, so the slack read here is the routed one up to the changed
+# pin capacitances.
+proc size_on_spef {margin rounds} {
+  global start_cells
+  set kept 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set worst [sta::worst_slack -max]
+    if {$worst >= $margin} break
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set best ""
+    set best_slack $worst
+    set seen {}
+    foreach ref [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $ref pin]]
+      set name [get_full_name $cell]
+      if {$name in $seen || [dict exists $start_cells $name]} continue
+      lappend seen $name
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+      set master [[$inst getMaster] getName]
+      set bigger [next_size $master]
+      if {$bigger eq ""} continue
+      replace_cell $cell $bigger
+      set slack [sta::worst_slack -max]
+      replace_cell $cell $master
+      if {$slack > $best_slack + 0.001} {
+        set best [list $cell $master $bigger]
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco final: round %d, setup %.3f ns, no cell of the ECO on the worst path gains by a size" $round $worst]
+      break
+    }
+    lassign $best cell master bigger
+    replace_cell $cell $bigger
+    incr kept
+    puts [format "eco final: round %d, %s %s -> %s, setup %.3f -> %.3f ns" $round [get_full_name $cell] $master $bigger $worst $best_slack]
+  }
+  puts [format "eco final: %d cells sized, setup %.3f ns" $kept [sta::worst_slack -max]]
 }
 
 # The incremental global route goes on past congestion, and the detailed

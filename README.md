@@ -49,9 +49,10 @@ What stays open:
   on the inverted clock moves bytes by a strobe period and is a real
   survivor that no check of ours catches.
 
-Release 1.1 is in progress and **not released**; nothing of it is signed
-off, and its database is not finished. What stands since release 1.0, on
-the same chip:
+Release 1.1 is in progress and **not released**. Its ECO database of run
+022 passes every sign-off check but the mutants, which stay open as in
+release 1.0; no clean-checkout release run of it exists yet. What stands
+since release 1.0, on the same chip:
 
 - Tests on the frozen RTL (document Verification, sections Runs and Not
   covered): a `search` run with the carrier late in the sweep, where the
@@ -77,31 +78,30 @@ the same chip:
   0.219 against the goal of one burst, 0.410 ms (run 019). The same run on
   release 1.0's RTL with the next-bin rule's case delivers 9 frames against
   10 and never holds lock after the third return.
-- The ECO (`eco/`, runs 017, 019 to 021): the edit adds 279 cells (20
+- The ECO (`eco/`, runs 017, 019 to 022): the edit adds 310 cells (30
   flops) and sweeps 13, and every edited cone is proved against the patched
-  netlist before the edit is written. Run 021 built release 1.0 again from
-  the committed files (its layout digest is the release's), applied the
-  ECO with new cells settled among their neighbours and new nets over 8
-  loads buffered, ran the fifteen passes with sign-off's Liberty and
-  extraction rules, and ran the ECO's whole sign-off with `--record`
-  (run 021 on the files of commit 5b97d49,
-  `runs/021-eco-views-and-placement.rst`, picture `runs/routed-1.1.png`).
-  Release 1.1 is **not signed off**: slack fails (setup -0.383 ns at the
-  slow corner, 2 endpoints, in the first-window limit's subtraction, where
-  the passes sized a release 1.0 inverter up and their keep hook sized it
-  back) and electrical fails (a BIST address slew of 0.609 ns against
-  0.5952 ns behind two `buf_1` repeaters that the passes added, and nine
-  scan-enable buffers at 9 or 10 loads in `capture` after the new flops'
-  joins). Frozen (no release cell moved; 312 cells added, 13 removed, 661
-  nets rerouted), equiv, DRC, LVS, routing, IR (4.67 mV), power
-  (51.030 mW), gatesim, bench, coverage and the other layout checks pass;
-  mutants stay 25 of 30 with the release's survivors. All eight of our own
-  scripts pass on the ECO (insertion 3.172 ns, electromigration 0.625,
-  idle power 13.5%, 8 chains flushed over 1,602 shifts). The changes that
-  follow run 021 (scan enables under the fanout limit, one more slew pass
-  after the last setup pass, setup repair with release 1.0's cells
-  untouched) were tried through the passes only: the setup miss fell to
-  -0.149 ns at the pass checks but did not close (same record).
+  netlist before the edit is written. Run 022 (files of commit 4e59bbf,
+  `runs/022-two-cycle-limit-and-final-passes.rst`, picture
+  `runs/routed-1.1.png`, worst paths `runs/022-worst-paths.tsv`) loaded the
+  first-window limit over two cycles, joined each scan chain's new flops as
+  one run with repeaters at its long ends, and ended the ECO passes with
+  five passes that judge every repair on the extracted wires. The ECO's
+  whole sign-off with `--record` gave `SIGNOFF OPEN muriqui_crx_eco (not
+  signed off): 29 passed; open: mutants`, the verdict of release 1.0:
+  setup +0.071 ns, hold +0.050 ns, electrical 37 of 37, frozen (no release
+  cell moved; 369 cells added, 13 removed, 767 nets rerouted), equiv, DRC,
+  LVS, IR (4.67 mV), power (51.011 mW), gatesim 24 of 24, bench 17 of 17
+  and the goals pass; mutants stay 25 of 30 with the release's survivors
+  under their `tool:` row. All eight of our own scripts pass on the ECO
+  (insertion 3.170 ns, electromigration 0.625, idle power 13.5%, 8 chains
+  of 794 flops flushed over 1,604 shifts, BIST on the final netlist, gate
+  probes, floorplan, four-state reset).
+  Release 1.1 is **not released and not signed off**: the mutants stay
+  open as in release 1.0, and the clean-checkout `make signoff` that the
+  release asks for (release 1.0's database, the ECO, its sign-off and our
+  own scripts in one run) has not been run; run 022 used release 1.0's
+  database as rebuilt in run 021 and kept its first sixteen passes when the
+  final five were added (`ECO_RESUME=17`).
 - One power page for the hand-off (`doc/power.rst`), the mutants row restated,
   and a layout digest that leaves out the GDS write time (`make gds-digest`).
 
@@ -207,7 +207,7 @@ section SRAM model).
     make signoff         # release 1.1 from a clean checkout: release 1.0's GDS, the ECO, its signoff run, then our own scripts on it
     make signoff-1.0     # release 1.0's GDS, its whole signoff run, then our own scripts on it
     make own-signoff     # our own scripts alone: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
-    make eco-apply eco-route eco-gds   # release 1.1: the edit on release 1.0's 6_final.odb, the fifteen ECO passes, the GDS
+    make eco-apply eco-route eco-gds   # release 1.1: the edit on release 1.0's 6_final.odb, the 21 ECO passes, the GDS
     make eco-signoff     # release 1.1's signoff run (signoff/muriqui_crx_eco.toml); ECO_SIGNOFF_FLAGS=--record renews its figures
     make eco-own-signoff # our own scripts on release 1.1's files
     make gate-probes     # the bench on the RTL with a probe on every clock gate (own check)

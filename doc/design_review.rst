@@ -212,9 +212,9 @@ The rule that the first burst after the drain searches the bin that last
 locked (Muriqui-CRX verification, Relock at the weakest signal, and run 016)
 and the plan for its ECO on the routed chip of release 1.0 were reviewed
 against the requirements before any RTL change. The E cases are the faults
-found. Where the fix is marked as chosen on the model, the RTL patch and its
-bench runs are still to be made, so the covering test is the one planned for
-the ECO's bench.
+found. A fix marked as chosen on the model was chosen there first and then
+made in the RTL patch of release 1.1. The covering test names the runs of the
+patched bench that ran it, or says that it is not yet written.
 
 .. list-table::
    :header-rows: 1

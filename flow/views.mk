@@ -5,6 +5,8 @@
 #                        tool that consumes it (build/views/readback.txt)
 #   make pinout          doc/pinout.rst, the pad table, from the final database
 #   make views-selftest  the read-back must fail on a truncated LEF
+#   make views-1.1       the same views of release 1.1 in build/views-1.1
+#   make pinout-1.1      release 1.1's pad table, compared with doc/pinout.rst
 #
 # The flow's results are inputs only. No rule here builds them, so these
 # targets never start a flow stage; they fail when an input is missing.
@@ -156,3 +158,33 @@ views-selftest: $(VIEWS_DIR)/readback.txt
 pinout: scripts/pinout.py scripts/views/pinout.tcl
 	@[ -f $(FINAL_ODB) ] || { echo "pinout: missing $(FINAL_ODB); the flow has not finished"; exit 1; }
 	$(VIEWS_PYTHON) scripts/pinout.py --odb $(FINAL_ODB) --config $(VIEWS_CONFIG) --out doc/pinout.rst
+
+# Release 1.1: the same views of the ECO's final database, timed with the
+# ECO's sign-off configuration, and its pad table held to doc/pinout.rst
+VIEWS_ECO_RESULTS = build/eco/flow/results/ihp-sg13g2/muriqui_crx/base
+VIEWS_ECO_DIR     = build/views-1.1
+PINOUT_DOC       ?= doc/pinout.rst
+
+.PHONY: views-1.1 pinout-1.1
+views-1.1:
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_ECO_DIR) VIEWS_CONFIG=signoff/muriqui_crx_eco.toml \
+	  FINAL_ODB=$(VIEWS_ECO_RESULTS)/6_final.odb FINAL_GDS=$(VIEWS_ECO_RESULTS)/6_final.gds
+
+# The generated-by lines and the chain lengths differ by design (the ECO's
+# flops joined the chains); every other line must be the same.
+pinout-1.1: scripts/pinout.py scripts/views/pinout.tcl
+	@[ -f $(VIEWS_ECO_RESULTS)/6_final.odb ] || { echo "pinout-1.1: missing $(VIEWS_ECO_RESULTS)/6_final.odb"; exit 1; }
+	@[ -f $(PINOUT_DOC) ] || { echo "pinout-1.1: missing $(PINOUT_DOC)"; exit 1; }
+	@mkdir -p $(VIEWS_ECO_DIR)
+	$(VIEWS_PYTHON) scripts/pinout.py --odb $(VIEWS_ECO_RESULTS)/6_final.odb --config signoff/muriqui_crx_eco.toml \
+	  --out $(VIEWS_ECO_DIR)/pinout.rst
+	@sed -e '1,/^$$/d' -e '/^- chain [0-9]*: /d' $(PINOUT_DOC) > $(VIEWS_ECO_DIR)/pinout.doc.cmp
+	@sed -e '1,/^$$/d' -e '/^- chain [0-9]*: /d' $(VIEWS_ECO_DIR)/pinout.rst > $(VIEWS_ECO_DIR)/pinout.eco.cmp
+	@grep '^- chain [0-9]*: ' $(VIEWS_ECO_DIR)/pinout.rst
+	@if [ ! -s $(VIEWS_ECO_DIR)/pinout.eco.cmp ]; then \
+	  echo "pinout-1.1: FAIL, no pad table in $(VIEWS_ECO_DIR)/pinout.rst"; exit 1; \
+	elif diff -u $(VIEWS_ECO_DIR)/pinout.doc.cmp $(VIEWS_ECO_DIR)/pinout.eco.cmp > $(VIEWS_ECO_DIR)/pinout.diff; then \
+	  echo "pinout-1.1: PASS, the ECO's pads, ports and tables equal $(PINOUT_DOC) ($$(wc -l < $(VIEWS_ECO_DIR)/pinout.eco.cmp) lines)"; \
+	else \
+	  cat $(VIEWS_ECO_DIR)/pinout.diff; echo "pinout-1.1: FAIL, the ECO's pad table differs from $(PINOUT_DOC)"; exit 1; \
+	fi

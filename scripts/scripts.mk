@@ -1,10 +1,11 @@
 # Own sign-off scripts, for what signoff run does not measure
 
 SIGNOFF_FULL = build/signoff/full
+RAIL_TARGET  = rail-report
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report port-margins \
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report rail-report-1.1 port-margins \
   gds-digest
 
 # control outputs known after reset, synthesized netlist
@@ -65,7 +66,12 @@ rail-report:
 	$(PYTHON) scripts/em_check.py $(SIGNOFF_FULL)/ir --odb $(FINAL_ODB) --worst 10000000 > build/scr/em_all.txt \
 	  || grep -q '^EM FAIL: worst ratio' build/scr/em_all.txt
 	$(PYTHON) scripts/rail_report.py $(SIGNOFF_FULL) --odb $(FINAL_ODB) --em build/scr/em_all.txt --run $(RUN) --corners \
-	  --out runs/$(RUN)-power.rst
+	  --target $(RAIL_TARGET) --out runs/$(RUN)-power.rst
+
+# the same page for release 1.1's ECO, e.g. make rail-report-1.1 RUN=023
+rail-report-1.1:
+	$(MAKE) --no-print-directory rail-report SIGNOFF_FULL=build/signoff/eco FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
+	  RAIL_TARGET=rail-report-1.1
 
 # setup margin at the slow corner and hold margin at the fast corner of every
 # functional port, with signoff's parasitics, one timer session per corner;

@@ -5,7 +5,7 @@ RAIL_TARGET  = rail-report
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report rail-report-1.1 port-margins \
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report rail-report-1.1 clock-power port-margins \
   gds-digest
 
 # control outputs known after reset, synthesized netlist
@@ -72,6 +72,14 @@ rail-report:
 rail-report-1.1:
 	$(MAKE) --no-print-directory rail-report SIGNOFF_FULL=build/signoff/eco FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
 	  RAIL_TARGET=rail-report-1.1
+
+# workload clock power by gated branch from a sign-off folder (run 023)
+CLOCK_POWER_SIGNOFF ?= build/signoff/eco
+CLOCK_POWER_TSV     ?= build/scr/clock_power.tsv
+clock-power:
+	@mkdir -p $(dir $(CLOCK_POWER_TSV))
+	env CLOCK_POWER_SIGNOFF=$(CLOCK_POWER_SIGNOFF) CLOCK_POWER_TSV=$(CLOCK_POWER_TSV) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_power.tcl
 
 # setup margin at the slow corner and hold margin at the fast corner of every
 # functional port, with signoff's parasitics, one timer session per corner;

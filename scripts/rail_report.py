@@ -633,6 +633,8 @@ def main():
     arguments.work.mkdir(parents=True, exist_ok=True)
     arguments.figures.mkdir(parents=True, exist_ok=True)
     run = arguments.run
+    # a release run is named by its release (release-1.1), not by a number
+    label = f"the release run of {run.replace('-', ' ')}" if run.startswith("release-") else f"run {run}"
     out = []
 
     # sign-off's own figures
@@ -660,7 +662,7 @@ def main():
     core_mw = cells_mw + macro_mw
     board_mw = kinds["output pads"][1]
     pad_internal_mw = kinds["output pads"][0] + kinds["input pads"][0]
-    out.append(f"Power per rail (run {run}, typical corner, sustained window of {window_ms:.3f} ms from "
+    out.append(f"Power per rail ({label}, typical corner, sustained window of {window_ms:.3f} ms from "
                f"{start_ms:.3f} ms of the workload run)\n")
     rows = [
         ["`VDD` / `VSS`, 1.20 V", "standard cells", f"{cells_mw:.2f}", f"{cells_mw / CORE_VOLTS:.1f}",
@@ -738,10 +740,10 @@ def main():
     top = math.ceil(top * 2) / 2
     for net, (drops, sources) in scans.items():
         drop_map(arguments.figures / f"ir_{net.lower()}.png", net, drops, top, database, sources)
-    out.append(f"Static drop per rail (run {run}, sign-off ir check, typical corner, workload power)\n")
+    out.append(f"Static drop per rail ({label}, sign-off ir check, typical corner, workload power)\n")
     out.append(table(["Rail", "Worst drop, mV", "Average drop, mV", "Worst logic cell", "Worst SRAM pin, mV",
                       "At 1.25 x, mV", "Limit"], ir_rows))
-    out.append(f"Current of each core supply pad (run {run}, from the segment currents of the ir check)\n")
+    out.append(f"Current of each core supply pad ({label}, from the segment currents of the ir check)\n")
     out.append(table(["Pad", "Workload (mA)", "At 1.25 x (mA)", "Against the mean of its rail"], pad_rows))
     out.append(f"Pictures: doc/figures/ir_vdd.png and doc/figures/ir_vss.png, colour scale 0 to {top:.1f} mV "
                f"for both, {(database['die'][2] - database['die'][0]) / MAP_PIXELS:.1f} um a pixel.\n")
@@ -766,7 +768,7 @@ def main():
                     shape = f"{size} cuts"
                 em_rows.append([region, f"{layer} {kind}", f"{net} at ({x:g}, {y:g})", f"{milliamperes:g} mA, {shape}",
                                 limit, f"{100 * EM_SHARE * ratio:.1f}%", f"{ratio:.3f}"])
-    out.append(f"Electromigration by kind (run {run}, scripts/em_check.py on the ir check's currents; "
+    out.append(f"Electromigration by kind ({label}, scripts/em_check.py on the ir check's currents; "
                f"{verdict.group(3)} items, {verdict.group(2)} over)\n")
     out.append(table(["Where", "Kind", "Worst item", "Current at the workload", "Kit limit (LEF DC)",
                       "Share of the limit at 1.25 x", "Share of the 60% allowance"], em_rows))
@@ -815,7 +817,7 @@ def main():
     decay_ns = 2 * inductance / resistance * 1e9
     step_v = CORE_VOLTS * switched_pf / (switched_pf + chip_pf)
     needed_pf = switched_pf * (2 * CORE_VOLTS / THRESHOLD_VOLTS - 1)
-    out.append(f"On-chip capacitance between VDD and VSS (estimate, run {run})\n")
+    out.append(f"On-chip capacitance between VDD and VSS (estimate, {label})\n")
     out.append(table(["Item", "Value", "Source"], [
         ["decoupling cells", f"{decap_pf:.1f} pF" + (f": {', '.join(supply_cells)}" if supply_cells else ""),
          "cells of the database whose only pins are VDD and VSS, gate area from the kit's CDL"],
@@ -834,7 +836,7 @@ def main():
         ["decap cells that the fill area would hold", f"{fill_um2 / decap8_area * decap8_ff / 1e6:.2f} nF",
          f"`sg13g2_decap_8`, {decap8_ff:.1f} fF in {decap8_area:.1f} um2, over all fill"],
     ]))
-    out.append(f"Supply resonance (estimate, run {run})\n")
+    out.append(f"Supply resonance (estimate, {label})\n")
     out.append(table(["Item", "Value", "Source"], [
         ["inductance of one supply connection", f"{PAD_INDUCTANCE_NH:g} nH", "assumed: bond wire and package lead"],
         ["loop inductance, L", f"{inductance * 1e9:.2f} nH",
@@ -864,15 +866,15 @@ def main():
             rows.append([f"{corner}, {volts:.2f} V", f"{cells:.2f}", f"{groups['Macro'][0]:.2f}",
                          f"{groups['Pad'][0]:.2f}", f"{leakage:.3f}", f"{(cells + groups['Macro'][0]) / volts:.1f}",
                          f"{WORKLOAD_FACTOR * (cells + groups['Macro'][0]) / volts:.1f}"])
-        out.append(f"Workload power at each corner (run {run}, sign-off's activity and each corner's extracted "
+        out.append(f"Workload power at each corner ({label}, sign-off's activity and each corner's extracted "
                    f"parasitics; the typical row is the same run repeated, which agrees with report.json)\n")
         out.append(table(["Corner", "Standard cells (mW)", "Macros (mW)", "Pads (mW)", "Leakage of the cells (mW)",
                           "Core current (mA)", "Core current at 1.25 x (mA)"], rows))
 
     if arguments.out:
-        title = f"Supply figures of run {run}"
+        title = f"Supply figures of {label}"
         header = [f".. Generated by scripts/rail_report.py (make {arguments.target} RUN={run}) from the",
-                  f"   sign-off folder and the final database of run {run}. Do not edit: run the",
+                  f"   sign-off folder and the final database of {label}. Do not edit: run the",
                   "   target again on a new run.", "", title, "=" * len(title), ""]
         arguments.out.write_text("\n".join(header + out).rstrip("\n") + "\n")
     else:

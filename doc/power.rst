@@ -8,15 +8,18 @@ chip at its workloads, the static drop of each core rail, the current of
 each supply pad, the current density of the supply grid, the power in
 carrier search and the supply resonance estimate.
 
-Release 1.0 (commit 0c89ed5) reproduced run 015, so the figures below are
-those of run 015: the whole `signoff run` of its final database and our own
-scripts on the same database. The release run gave the same figures.
-Its sign-off's workload power, 50.936 mW, was compared with run 015's by the
-`record` check (record Release 1.0), and `scripts/rail_report.py` run on the
-release run's sign-off folder and final database wrote a page identical to
-run 015's, byte for byte, with the same drop maps. Every table names the run
-that made it. The tables of earlier runs are kept with their run records
-(Supply figures of run 011, 013 and 014).
+The figures below are release 1.1's (commit 702d12d): the ECO's `signoff
+run` in the release run of release 1.1, a clean-checkout `make signoff` on
+2026-12-23 (record Release 1.1), and our own scripts on the same database.
+Its workload power, 51.011 mW, was compared with run 022's by the `record`
+check, and `scripts/rail_report.py` wrote the release run's supply page
+(Supply figures of the release run of release 1.1,
+`runs/release-1.1-power.rst`, `make rail-report-1.1 RUN=release-1.1`) and
+the drop maps. Release 1.0's figures (commit 0c89ed5), which its release
+run reproduced from run 015, stand in the column beside, or in run 015's
+supply page (Supply figures of run 015) where a table has no such column.
+Every table names the run that made it. The tables of earlier runs are kept
+with their run records (Supply figures of run 011, 013 and 014).
 
 Workloads
 ---------
@@ -57,7 +60,8 @@ it.
 Power per rail
 --------------
 
-Workload power at the typical corner, by rail (run 015):
+Workload power at the typical corner, by rail (the release run of release
+1.1; release 1.0 from run 015):
 
 .. list-table::
    :header-rows: 1
@@ -68,30 +72,35 @@ Workload power at the typical corner, by rail (run 015):
      - Current (mA)
      - 1.25 x workload (mW)
      - Current at 1.25 x (mA)
+     - Release 1.0, workload (mW)
    * - `VDD` / `VSS`, 1.20 V
      - standard cells
-     - 47.48
+     - 47.56
      - 39.6
-     - 59.35
+     - 59.44
      - 49.5
+     - 47.48
    * -
      - SRAM macros
      - 0.80
      - 0.67
      - 1.00
      - 0.83
+     - 0.80
    * -
      - core rail in all
+     - 48.36
+     - 40.3
+     - 60.45
+     - 50.4
      - 48.28
-     - 40.2
-     - 60.35
-     - 50.3
    * - `IOVDD` / `IOVSS`, 3.3 V
      - output pads into the board's 5 pF
      - 2.00
      - 0.61
      - 2.50
      - 0.76
+     - 2.00
    * - `IOVDD` and `VDD`
      - internal power of the pad cells, split between the two rails in a way
        the power report does not show
@@ -99,23 +108,34 @@ Workload power at the typical corner, by rail (run 015):
      - at most 0.54
      - 0.80
      - at most 0.67
+     - 0.64
 
-The chip draws 50.94 mW in all (sign-off's `power_mw`, run 015 and the
-release run alike). The standard cells' 47.48 mW split as follows (run 015):
+The chip draws 51.01 mW in all (sign-off's `power_mw`, the release run of
+release 1.1; release 1.0: 50.94 mW, run 015 and its release run alike). The
+standard cells' 47.56 mW split as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Power (mW)
+     - Release 1.1 (mW)
+     - Release 1.0 (mW)
    * - clock network
+     - 15.52
      - 15.50
    * - registers
+     - 18.99
      - 18.97
    * - combinational logic
+     - 13.04
      - 13.01
    * - leakage, included in the three above
      - 0.06
+     - 0.06
+
+The clock network's 15.52 mW of release 1.1 is broken down by gated branch
+in run 023's record (Clock power of release 1.1); the same script on the
+release run's sign-off folder gave the same table.
 
 The `bp_strobe` pad alone draws 2.50 mW of the 2.65 mW of the pads, because
 the strobe toggles at 35 MHz into 5 pF at 3.3 V whatever the receiver does.
@@ -123,7 +143,8 @@ The byte port itself carries one byte in about 56 strobe periods at
 5 Msym/s.
 
 The same activity at the other corners, with each corner's extracted
-parasitics (run 015):
+parasitics (the release run of release 1.1; release 1.0's in Supply figures
+of run 015):
 
 .. list-table::
    :header-rows: 1
@@ -136,31 +157,32 @@ parasitics (run 015):
      - Core current (mA)
      - Core current at 1.25 x (mA)
    * - typical, 1.20 V, 25 C
-     - 47.45
+     - 47.53
      - 0.80
      - 2.65
      - 0.063
-     - 40.2
+     - 40.3
      - 50.3
    * - slow, 1.08 V, 125 C
-     - 38.90
+     - 38.97
      - 0.75
      - 2.16
      - 0.071
-     - 36.7
-     - 45.9
+     - 36.8
+     - 46.0
    * - fast, 1.32 V, -40 C
-     - 58.23
+     - 58.31
      - 1.56
      - 3.22
-     - 0.214
-     - 45.3
-     - 56.6
+     - 0.213
+     - 45.4
+     - 56.7
 
 The typical row is the power run repeated by the script, which agrees with
 sign-off's figure. The slow and fast rows are not sign-off figures. The fast
-corner sets the largest supply current the board must deliver: 45.3 mA on
-the core rail, 56.6 mA at 1.25 times the workload.
+corner sets the largest supply current the board must deliver: 45.4 mA on
+the core rail, 56.7 mA at 1.25 times the workload (release 1.0: 45.3 and
+56.6 mA).
 
 SRAM model
 ~~~~~~~~~~
@@ -174,7 +196,8 @@ the power analysis weighs these states by signal probabilities instead of
 the accesses that the simulation made. Counted from the simulated write and
 read cycles of each macro and the typical Liberty's energy per write
 (50.5 pJ for a 64 x 64 macro, 33.4 pJ for a 256 x 32) and per read (39.1
-and 26.0 pJ), the macros draw 0.66 mW (run 015) against the 0.80 mW of the
+and 26.0 pJ), the macros draw 0.66 mW (the release run of release 1.1, as
+in run 015) against the 0.80 mW of the
 power analysis. Either figure is under 2% of the core rail.
 
 Static drop
@@ -187,7 +210,7 @@ straps of the rail, one on each side of the strap's slit. The pads' own
 current is left out, and `IOVDD` and `IOVSS` are not analysed, since they
 feed no logic cell or macro. Static drop scales with the current, so the
 drop at 1.25 times the workload is 1.25 times the drop at the workload
-(run 015):
+(the release run of release 1.1; release 1.0 from run 015):
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +222,30 @@ drop at 1.25 times the workload is 1.25 times the drop at the workload
      - Worst SRAM supply pin (mV)
      - At 1.25 x (mV)
      - Limit
+     - Release 1.0, worst drop (mV)
    * - `VDD`
-     - 4.67 (0.389%)
+     - 4.67 (0.390%)
      - 2.06
-     - `DECAP_285_1737` at (1195.5, 1440.8)
-     - 1.93 at `u_core.u_surv3.u_macro`
-     - 5.83 (0.486%)
+     - clock leaf buffer `clkbuf_leaf_69_...` of the matched filter's gated
+       branch, at (1196.1, 1439.7)
+     - 1.94 at `u_core.u_surv3.u_macro`
+     - 5.84 (0.487%)
      - 1.6% at the workload, 2% at 1.25 x
+     - 4.67 (0.389%) at `DECAP_285_1737`, (1195.5, 1440.8)
    * - `VSS`
-     - 3.08 (0.256%)
+     - 3.08 (0.257%)
      - 1.68
-     - `DECAP_283_1764` at (1208.4, 1435.9)
+     - clock leaf buffer `clkbuf_leaf_70_...` of the same branch, at
+       (1174.4, 1436.8)
      - 1.78 at `u_core.u_vcq1.u_macro`
      - 3.85 (0.321%)
      - 1.6% at the workload, 2% at 1.25 x
+     - 3.08 (0.256%) at `DECAP_283_1764`, (1208.4, 1435.9)
 
 .. figure:: figures/ir_vdd.png
 
-   Static drop of `VDD` at the workload, run 015. Made by
+   Static drop of `VDD` at the workload, the release run of release 1.1.
+   Made by
    `scripts/rail_report.py` from sign-off's `ir/VDD.voltage.csv` and the
    final database: each pixel (7.2 um) shows the largest drop of the supply
    terminals in it, on a scale from 0 to 5.0 mV shared by both rails. North
@@ -225,17 +254,22 @@ drop at 1.25 times the workload is 1.25 times the drop at the workload
 
 .. figure:: figures/ir_vss.png
 
-   Static rise of `VSS` at the workload, run 015, made in the same way from
+   Static rise of `VSS` at the workload, the release run of release 1.1,
+   made in the same way from
    `ir/VSS.voltage.csv`, with the six `VSS` pads in black.
 
 Both rails are worst in the middle of the north half of the core, west of
 the column of queues, where the worst terminals of both belong to decap
-cells about 14 um apart. The macros drop less than the logic around them.
+cells about 14 um apart in release 1.0 and to two clock leaf buffers of
+the matched filter's gated branch, in the same place, in release 1.1: the
+worst drop is the same to 0.01 mV. The macros drop less than the logic
+around them.
 The limit leaves a margin of a factor of about four on `VDD` and six on
 `VSS`.
 
 Current of each core supply pad, from the segment currents of the ir check
-(the current leaving each pad's two feed points, run 015):
+(the current leaving each pad's two feed points, the release run of
+release 1.1; release 1.0 from run 015):
 
 .. list-table::
    :header-rows: 1
@@ -244,59 +278,72 @@ Current of each core supply pad, from the segment currents of the ir check
      - Workload (mA)
      - At 1.25 x (mA)
      - Against the mean of its rail
+     - Release 1.0, workload (mA)
    * - `u_pad_east_vdd0`
-     - 7.23
-     - 9.04
+     - 7.24
+     - 9.05
      - 1.08
+     - 7.23
    * - `u_pad_north_vdd0`
-     - 7.88
-     - 9.85
+     - 7.89
+     - 9.86
      - 1.18
+     - 7.88
    * - `u_pad_north_vdd1`
-     - 6.74
+     - 6.75
      - 8.43
      - 1.01
+     - 6.74
    * - `u_pad_south_vdd0`
-     - 5.55
-     - 6.93
+     - 5.56
+     - 6.95
      - 0.83
+     - 5.55
    * - `u_pad_south_vdd1`
-     - 4.68
-     - 5.85
+     - 4.69
+     - 5.86
      - 0.70
+     - 4.68
    * - `u_pad_west_vdd0`
-     - 8.11
-     - 10.14
+     - 8.12
+     - 10.16
      - 1.21
+     - 8.11
    * - `u_pad_east_vss0`
-     - 5.97
-     - 7.46
+     - 5.98
+     - 7.48
      - 0.89
+     - 5.97
    * - `u_pad_east_vss1`
-     - 7.77
-     - 9.72
+     - 7.78
+     - 9.73
      - 1.16
+     - 7.77
    * - `u_pad_north_vss0`
-     - 6.77
+     - 6.78
      - 8.47
      - 1.01
+     - 6.77
    * - `u_pad_south_vss0`
-     - 3.65
-     - 4.57
+     - 3.67
+     - 4.58
      - 0.55
+     - 3.65
    * - `u_pad_west_vss0`
-     - 6.53
-     - 8.16
+     - 6.54
+     - 8.18
      - 0.97
+     - 6.53
    * - `u_pad_west_vss1`
-     - 9.50
-     - 11.87
+     - 9.51
+     - 11.88
      - 1.42
+     - 9.50
 
 The most loaded pad, `u_pad_west_vss1`, carries 1.42 times the mean of its
-rail. That is inside the 1.5 times that the budgets assumed for the pad
-connections, and its 11.9 mA at 1.25 times the workload is under the 26 mA
-for which they were sized.
+rail, in both releases. That is inside the 1.5 times that the budgets
+assumed for the pad connections, and its 11.9 mA at 1.25 times the workload
+is under the 26 mA for which they were sized.
 
 Electromigration
 ----------------
@@ -308,8 +355,9 @@ at 1.25 times the workload current. For a wire the LEF value is taken per
 micron of width. For a via it is taken per cut, as the kit's process
 specification gives it (SG13G2 Process Specification, Maximum Current
 Densities: 0.4 mA a via on Via1 to Via4, 1.4 mA on TopVia1, 10 mA on
-TopVia2). On run 015 the script passed: 1,472,948 items, none over, the
-worst at 0.624 of the allowance.
+TopVia2). On the release run of release 1.1 the script passed: 1,470,582
+items, none over, the worst at 0.625 of the allowance (release 1.0, run
+015: 1,472,948 items, 0.624).
 
 The worst item of each kind, split into the core grid and the pad
 connections (everything outside the core box: the pad straps, the core ring
@@ -317,8 +365,12 @@ and the rail ends at the ring). Share of the limit is the item's current at
 1.25 times the workload against the LEF's DC limit, whose 60% is the
 specification's allowance. Via1 to Via4 had equal worst items in each part
 and are merged, and so are Metal2 to Metal5 of the pad connections, with
-the worst of them given (run 015, `em_check.py` with every item printed,
-summarized by `scripts/rail_report.py`):
+the worst of them given (the release run of release 1.1, `em_check.py` with
+every item printed, summarized by `scripts/rail_report.py`). The worst
+items are those of run 015, at the same places; their currents differ only
+in the last digit shown, in four rows (run 015: grid Metal1 37.4% and
+0.624, grid Metal5 0.0935 mA, grid TopMetal2 2.57 mA, pad connection
+Metal1 0.0788 mA):
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +387,8 @@ summarized by `scripts/rail_report.py`):
      - `VDD` at (1846.2, 775.6)
      - 0.132 mA, 0.44 um wide
      - 1 mA/um
-     - 37.4%
-     - 0.624
+     - 37.5%
+     - 0.625
    * - grid
      - Metal4 segment
      - `VSS` at (1884.7, 1624.3)
@@ -347,7 +399,7 @@ summarized by `scripts/rail_report.py`):
    * - grid
      - Metal5 segment
      - `VSS` at (1873.4, 1670.9)
-     - 0.0935 mA, 2.4 um wide
+     - 0.0936 mA, 2.4 um wide
      - 2 mA/um
      - 2.5%
      - 0.041
@@ -361,7 +413,7 @@ summarized by `scripts/rail_report.py`):
    * - grid
      - TopMetal2 segment
      - `VDD` at (1936.0, 1170.3)
-     - 2.57 mA, 5 um wide
+     - 2.58 mA, 5 um wide
      - 16 mA/um
      - 4.0%
      - 0.067
@@ -389,7 +441,7 @@ summarized by `scripts/rail_report.py`):
    * - pad connection
      - Metal1 segment
      - `VSS` at (1952.2, 1723.7)
-     - 0.0788 mA, 0.44 um wide
+     - 0.0789 mA, 0.44 um wide
      - 1 mA/um
      - 22.4%
      - 0.373
@@ -440,7 +492,7 @@ The grid is limited by a Metal1 rail beside the macro `u_fbuf0`. There the
 ir check's model routes the rail's current off the rail through two cells'
 dead-end supply pin stubs and back, and the script judges such a chain at
 the rail's width of 0.44 um (Own sign-off scripts, section
-Electromigration): 37.4% of the LEF limit at 1.25 times the workload, 0.624
+Electromigration): 37.5% of the LEF limit at 1.25 times the workload, 0.625
 of the allowance. Every other kind stays under 0.4 of it. The largest via
 current, 1.07 mA, flows through a single TopVia2 cut of `VSS` in the pad
 connections on the east side. The pad cells and bond pads themselves lie outside the
@@ -454,8 +506,10 @@ Idle power in carrier search
 The specification limits the standard-cell power in carrier search to 15%
 of that of the sustained workload, averaged over whole search cycles of
 one burst and one pause in a run with no carrier. `make idle-power`
-measured on the final netlist of run 015, at the default burst timing of
-32 units on and 160 off:
+measured on the final netlist of the release run of release 1.1 (through
+`make eco-own-signoff`, with release 1.1's re-acquisition rule), at the
+default burst timing of 32 units on and 160 off; release 1.0's standard
+cells, from run 015, in the last column:
 
 .. list-table::
    :header-rows: 1
@@ -466,41 +520,48 @@ measured on the final netlist of run 015, at the default burst timing of
      - Of which clock network (mW)
      - Macros (mW)
      - Pads (mW)
+     - Release 1.0, standard cells (mW)
    * - start of the first burst
      - 1 to 21 us
-     - 22.91
-     - 8.11
+     - 22.94
+     - 8.13
      - 0.001
      - 2.55
+     - 22.91
    * - middle of the burst
      - 204.8 to 224.8 us
-     - 22.76
-     - 8.11
+     - 22.79
+     - 8.12
      - 0.001
      - 2.54
+     - 22.76
    * - pause
      - 435.1 to 455.1 us
-     - 3.11
-     - 1.97
+     - 3.13
+     - 1.98
      - 0.001
      - 2.54
+     - 3.11
    * - search, over a search cycle of 2,457.3 us
      -
+     - 6.408
+     -
+     -
+     -
      - 6.385
-     -
-     -
-     -
    * - sustained workload (sign-off)
      -
-     - 47.480
-     - 15.50
+     - 47.556
+     - 15.52
      - 0.80
      - 2.65
+     - 47.480
 
-Search takes 6.385 mW, which is 13.4% of 47.480 mW, under the 15% limit. A
-burst costs 48% of full load: the demodulator's registers 8.11 mW, the
-clock tree cells 7.79 mW of which the trunk takes 1.52 mW, and logic and
-other registers the rest. A pause costs 6.6%. The pause of 160 units, which
+Search takes 6.408 mW, which is 13.5% of 47.556 mW, under the 15% limit
+(release 1.0: 6.385 of 47.480 mW, 13.4%). A burst costs 48% of full load:
+the demodulator's registers 8.11 mW, the clock tree cells 7.80 mW of which
+the trunk takes 1.53 mW, and logic and other registers the rest. A pause
+costs 6.6%. The pause of 160 units, which
 the specification sets, is what keeps search under the limit (the shorter
 pause of earlier runs is in the records of runs 011 and 013), and it
 lengthens the acquisition time to about 12.3 ms at worst over five bins
@@ -509,17 +570,20 @@ and the middle of the burst differ by 0.7%, so the burst has no start
 transient that matters. The first two units of the pause are not measured.
 
 In search the core rail draws about 6.4 mW (5.3 mA) on average and
-22.8 mW (19.0 mA) during a burst (run 015). The pads draw 2.54 mW in every
+22.8 mW (19.0 mA) during a burst (the release run of release 1.1, as in
+run 015). The pads draw 2.54 mW in every
 window, almost all of it the running `bp_strobe`. The macros draw only
 their leakage, since no unit accesses them in search.
 
 On-chip capacitance and supply resonance
 ----------------------------------------
 
-The rows hold 68,980 decap cells, which give most of the capacitance
-between `VDD` and `VSS`. With an assumed 5 nH for each bond wire and package
-lead, the chip and its supply connections form a resonant circuit well
-below the clock (run 015, estimate):
+The rows hold 68,570 decap cells (release 1.0: 68,980; 410 fewer after the
+ECO), which give most of the capacitance between `VDD` and
+`VSS`. With an assumed 5 nH for each bond wire and package lead, the chip
+and its supply connections form a resonant circuit well below the clock
+(the release run of release 1.1, estimate; release 1.0's in Supply figures
+of run 015, equal where the rounding below shows no change):
 
 .. list-table::
    :header-rows: 1
@@ -527,27 +591,28 @@ below the clock (run 015, estimate):
    * - Item
      - Value
    * - decap cells
-     - 3,046 pF (11,021 `sg13g2_decap_4`, 57,959 `sg13g2_decap_8`)
+     - 3,028 pF (10,972 `sg13g2_decap_4`, 57,598 `sg13g2_decap_8`)
    * - capacitance switched in each cycle
      - 240 pF
    * - on-chip capacitance that holds the rails
-     - 3,748 pF
+     - 3,741 pF
    * - loop inductance
      - 1.67 nH (six `VDD` and six `VSS` connections in parallel)
    * - series resistance
-     - 0.198 ohm
+     - 0.196 ohm
    * - resonance
      - 64 MHz (clock 140 MHz)
    * - damping factor
-     - 0.148
+     - 0.147
    * - decay time constant
-     - 16.9 ns (2.4 clock periods)
+     - 17.0 ns (2.4 clock periods)
    * - charge-sharing step, all of a cycle's charge at one instant
      - 0.07 V
 
 The method, its assumptions and what the estimate leaves out are explained
 in the Muriqui-CRX integration notes, sections On-chip capacitance and
-Supply resonance. Each row's source is given in Supply figures of run 015.
+Supply resonance. Each row's source is given in Supply figures of the
+release run of release 1.1.
 The supply noise has not been simulated.
 
 How the figures are made
@@ -556,10 +621,13 @@ How the figures are made
 The tables of the sections Power per rail, Static drop and Electromigration
 and the capacitance estimate come from `scripts/rail_report.py`, typed in
 here with coordinates rounded to 0.1 um and equal rows merged. `make
-rail-report RUN=015` writes the script's full tables to the run's supply
-page (Supply figures of run 015, `runs/015-power.rst`, which says that it
-is generated) and the drop maps to `doc/figures/`. The target runs these
-two commands:
+rail-report-1.1 RUN=release-1.1` writes the script's full tables to the
+run's supply page (Supply figures of the release run of release 1.1,
+`runs/release-1.1-power.rst`, which says that it is generated) and the drop
+maps to `doc/figures/`; `make rail-report RUN=015` does the same for
+release 1.0's sign-off folder (`runs/015-power.rst`). For release 1.0 the
+target runs these two commands (for release 1.1 with `build/signoff/eco`
+and the ECO's final database in `build/eco/flow/results`):
 
 ::
 

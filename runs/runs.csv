@@ -31,3 +31,4 @@ release-1.0,release-1.0,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 g
 021,021-eco-views-and-placement,"release 1.0 (rebuilt, digest as released) + eco/rtl.patch (rule F; limit_load)",eco,-0.383,-0.434,-0.383,0.007,,pass,,2306,"ECO sign-off with --record (commit 5b97d49): passes timed with sign-off's Liberty and rules; new cells settled among their neighbours, new nets over 8 loads buffered (first-window select path +1.47 ns at placement); 312 cells added, 13 removed, 661 nets, frozen pass; FAIL slack (-0.383 ns, subtraction into node_limit_first[15], release inverter sized back by the keep hook) and electrical (BIST address slew 0.609 ns behind two buf_1 repeaters of the passes; nine scan-enable buffers at 9-10 loads in capture); DRC, LVS, IR, power 51.030 mW, gatesim 24/24, bench 17/17, mutants 25/30 as released"
 022,022-two-cycle-limit-and-final-passes,"release 1.0 (rebuilt in run 021) + eco/rtl.patch (rule F; limit over two cycles)",eco,0.071,0.000,0.071,0.050,,pass,,2306,"ECO sign-off with --record twice: after the sixteen passes (commit 128ca91) FAIL slack (setup -0.323 ns behind an unwired fanout buffer of a design pass; removal -0.039 ns in shift) and electrical (BIST address slew 0.618 ns); after five final passes judged on the extracted wires (commit 4e59bbf) SIGNOFF OPEN, 29 passed, open: mutants (tool: row); 369 cells added (30 flops, 16 scan join repeaters), 13 removed, 767 nets; power 51.011 mW; all eight own scripts pass (idle 13.5%, 8 chains of 794)"
 023,023-clock-power,run 022 sign-off data (commit 4e59bbf),analysis,,,,,,not run,,2306,"workload clock power of release 1.1 by gated branch from run 022's sign-off folder (scripts/clock_power.tcl): clock group 15.522 mW over 1,676 cells equals sign-off's clock_power_mw; buf_16 tree cells and their nets 12.34 mW (79.5%); demodulator and filter multipliers half; register clock pins 12.106 mW outside the group"
+release-1.1,release-1.1,"release 1.0 (0c89ed5 flow inputs) + eco/rtl.patch (rule F; limit over two cycles), commit 702d12d",signoff,0.071,0.000,0.071,0.050,,pass,1431698,2306,"make signoff from a clean checkout of commit 702d12d with an empty build folder and the locked limits beside it, 3 h 53 min on 15 cores: release 1.0 rebuilt with its recorded checksums and layout digest, the ECO with run 022's final netlist, database and layout digest; SIGNOFF OPEN, 30 passed, open: mutants (tool: row), lock and record (17 of 17) pass; all eight own scripts pass; views-1.1 read back, pinout-1.1 passes"

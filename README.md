@@ -253,8 +253,8 @@ sign-off run on 8 jobs and 39 minutes for our own scripts: 6 hours
 3 minutes in all. Release 1.1's release run, on a 15-core machine at
 2.45 GHz: 92 minutes for release 1.0's GDS (detailed routing 18, its ECO
 43), 72 for the ECO's apply and 21 passes, 14 for its GDS, 32 for the
-sign-off run on 8 jobs and 23 for our own scripts: 3 hours 53 minutes. Our own scripts are described in
-`doc/signoff_scripts.rst`.
+sign-off run on 8 jobs and 23 for our own scripts: 3 hours 53 minutes.
+Our own scripts are described in `doc/signoff_scripts.rst`.
 
 ## Tools
 

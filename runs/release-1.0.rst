@@ -7,13 +7,21 @@ synthesis to the GDS with the flow on 8 threads, the whole `signoff run`
 (`build/signoff/full`, 8 jobs) and then our own scripts. Nothing was
 carried over from an earlier run. The flow's inputs in this commit are the
 bytes of run 015, and the release run reproduced run 015 wherever the two
-were compared (below).
+were compared (below). The target that the run started is now called
+`make signoff-1.0`: since release 1.1, `make signoff` builds and signs off
+release 1.1.
 
 Stage times
 -----------
 
-This machine took longer than run 015's: detailed routing 49 minutes
-against 27, the fifteen ECO passes 111 against 73.
+The machine had cores of 2.0 GHz and took longer than run 015's: detailed
+routing 49 minutes against 27, the fifteen ECO passes 111 against 73. Run
+015 took 6 minutes for the clock tree, 16 for global routing with its hold
+passes, 27 for detailed routing, 73 for the fifteen ECO passes, 26 for the
+GDS with our metal fill and 53 for the sign-off run on 10 jobs, and our own
+scripts took about 25 minutes more. This run took 3 hours 52 minutes from
+synthesis to the GDS, 92 minutes for the sign-off run on 8 jobs and 39
+minutes for our own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +155,161 @@ check's item lines left out and long lines wrapped:
 
 Insertion, electromigration, idle power, the 0 of 26 unknown outputs,
 the eight flushed chains and the 56 probed gates equal run 015's (its
-record and the README's table); register skew and the BIST end time were
+record and the targets below); register skew and the BIST end time were
 not compared with run 015. `make signoff` exited with status 0: the
 sign-off command ends with success on an open verdict, and our own scripts
 passed, so the exit status alone does not mean that the chip is signed off.
 The chip is not signed off: the mutants stay open (`signoff/pending`).
+
+Targets
+-------
+
+Release 1.0's figures are run 015's, which this run reproduced. The memory
+BIST figure is this run's, and the hand-off views were read back in run 015
+and again here (`make views`). Release 1.1 is compared with these figures
+in release record Release 1.1, section Release 1.0 against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Run, check
+   * - setup, every mode and corner, extracted
+     - >= 0
+     - +0.124 ns at the slow corner, input `bp_ready`
+     - run 015, slack
+   * - hold, every mode and corner, extracted
+     - >= 0
+     - +0.062 ns at the fast corner; ports at least +0.140 ns
+     - run 015, slack and `make port-margins`
+   * - slew and capacitance
+     - Liberty's limits
+     - met, 37 of 37 items
+     - run 015, electrical
+   * - clock-pin slew at the typical corner
+     - <= 150 ps
+     - 98.0 ps
+     - run 015, clocks
+   * - port registers of `clk` near the mean arrival
+     - within 0.5 ns
+     - 0.417 ns at the slow corner
+     - run 015, clocks
+   * - clock insertion delay
+     - <= 3.5 ns from the pad
+     - 3.169 ns
+     - run 015, `make clock-tree`
+   * - clock trunk
+     - Metal4 and above, double width and spacing
+     - met: wire below Metal4 only within a routing cell of the pins
+     - run 015, `make clock-tree`
+   * - sustained throughput (`bench_cycles_per_bit`)
+     - <= 28.00 clk cycles a bit
+     - 28.00
+     - run 015, goals
+   * - die area
+     - <= 5,317,636 um2
+     - 5,317,636 um2 (2,306 um square)
+     - run 015, goals
+   * - bench on the RTL
+     - all pass, all runs under 40 s together
+     - 16 of 16 items, eleven runs
+     - run 015, bench
+   * - gate simulation, synthesized and final netlists
+     - all pass
+     - 22 of 22
+     - run 015, gatesim
+   * - coverage
+     - 90% of lines and branches
+     - 98.7% of lines, 98.1% of branches
+     - run 015, coverage
+   * - mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 25 of 30 (open), the five survivors of `signoff/pending`
+     - run 015, mutants
+   * - equivalence, final against synthesized, and RTL
+     - proved
+     - passed
+     - run 015, equiv and rtl
+   * - clock-domain crossings
+     - every crossing listed and checked
+     - every item passes
+     - run 015, crossings
+   * - static IR drop
+     - <= 1.6% at the workload's power
+     - 0.39% (4.67 mV)
+     - run 015, ir
+   * - supply electromigration
+     - < 60% of the LEF's DC limit at 1.25 x peak
+     - 0.624 of the 60% share
+     - run 015, `make em`
+   * - workload power
+     - figure
+     - 50.94 mW (standard cells 47.48, clock 15.50)
+     - run 015, power
+   * - idle power in carrier search
+     - <= 15% of full load
+     - 13.4% (6.385 of 47.480 mW)
+     - run 015, `make idle-power`
+   * - DRC
+     - none
+     - none
+     - run 015, drc
+   * - LVS
+     - matches
+     - matches, 22 of 22, with the decap cells
+     - run 015, lvs
+   * - memory BIST on the final netlist
+     - passes
+     - passes, ends at 2.707 ms
+     - this run, `make bist-netlist`
+   * - scan
+     - 8 chains, balanced within one flop, flushed on the final netlist
+     - 791, 791 and six of 790 flops; all flushed
+     - run 015, `make scan-shift`
+   * - control outputs known after reset (Icarus, four-state)
+     - none unknown
+     - 0 of 26 unknown
+     - run 015, `make xcheck`
+   * - clock gates on the RTL (own probes)
+     - no gated clock without its clock; demodulator stopped in a pause
+     - 56 gates probed, all pass
+     - run 015, `make gate-probes`
+   * - hand-off views
+     - each read back by its tool
+     - all read back (`runs/015-views-readback.txt`)
+     - run 015 and this run, `make views`
+   * - cells against the estimate
+     - about 32,000, `MF_MULTS` 5 to 8 (`runs/mf_mults.rst`)
+     - 49,227 logic cells at `MF_MULTS` = 5
+     - run 015, size
+   * - floorplan
+     - frozen outline, rule's utilization against 52%
+     - 2,306 um, 52.0%
+     - run 015, `make check-floorplan`
+
+The worst setup and hold path of each mode and corner stand in
+`runs/015-worst-paths.tsv`, and `runs/signoff.csv` holds the main sign-off
+figures as `signoff run --record` wrote them. The routed chip of run 015 is
+drawn in `runs/routed.png`, and the placed chip of run 008 in
+`runs/placed.png`.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 2e42422 (`rtl/`, `design.json`), with
+`MF_MULTS` = 5, and so was the outline: a square die of 2,306 um, the
+die-area goal of the limits. The scan-inserted netlist has 803,200 um2 of
+standard cells (711,435 um2 before scan and 91,765 um2 for 6,322 scan
+flops) and 498,888 um2 of SRAMs, 52.0% of the core. One RTL change was made
+after the freeze, with the idle-power report of run 013 as its reason. The
+reset value of `SEARCH_OFF` went from 96 to 160 units (commit 28e6130, with
+its bench check and specification).
+
+Later rebuilds
+--------------
+
+Release 1.1's release run (release record Release 1.1) built release 1.0
+again as the base of its ECO. Its synthesized and final netlists have the
+checksums given above, and its GDS has the same layout digest.

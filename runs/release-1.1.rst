@@ -81,6 +81,12 @@ the driver script's log.
      - our own scripts on the ECO (`make eco-own-signoff`)
      - 11:50:21; `make signoff` exited with status 0, 3 hours 53 minutes in all
 
+In minutes, that is 92 for release 1.0's GDS (detailed routing 18, its ECO
+43), 72 for the ECO's apply and 21 passes, 14 for its GDS, 32 for the
+sign-off run on 8 jobs and 23 for our own scripts. Release 1.0's release
+run took 6 hours 3 minutes on cores of 2.0 GHz (release record Release
+1.0).
+
 The ECO's passes
 ----------------
 
@@ -275,6 +281,38 @@ After the run, on at most four threads, in a second clone at main's head
 - `make port-margins` on the ECO's sign-off folder and final database:
   setup 0.125 ns at `bp_ready` (slow), hold 0.140 ns at `bp_sof` (fast);
   release 1.0 (run 015): 0.124 and 0.140 ns.
+
+What changed since release 1.0
+------------------------------
+
+Release 1.1 is release 1.0's chip (commit 0c89ed5) with a functional ECO on
+its routed database. These are the changes:
+
+- The re-acquisition rule. After the drain, the first burst stays in the
+  bin that last held lock (rule F). The rule was decided on the model in
+  run 016, which gave 59 to 82 frames of 96 at the weakest signal on the
+  seeds that chose it and 48 to 94 on fresh seeds. It was reviewed
+  (Muriqui-CRX design review, section Re-acquisition rule) and is stated in
+  the Muriqui-CRX specification (section Receiver states and search). Its
+  RTL patch is `eco/rtl.patch`, beside the frozen `rtl/`.
+- The first-window limit is loaded over the two cycles after a
+  `NODE_LIMIT` write, low byte and borrow first (run 022). Loaded in one
+  cycle, it missed setup by 0.383 ns (run 021).
+- The ECO (`eco/`, runs 017 and 019 to 022). The edit adds 310 cells
+  (30 flops) and sweeps 13, and every edited cone was proved against the
+  patched netlist. The new flops joined the scan chains as one run a
+  chain (eight chains of 794). The ECO has 21 passes, and the last five
+  judge their repairs on the extracted wires. Sign-off's frozen check
+  finds release 1.0's cells unmoved, with 369 cells added, 13 removed and
+  767 nets rerouted.
+- The bench has twelve runs (`eco/bench.patch`, runs 018 and 019). New are
+  a `search` run that wraps past the last bin, the sweep at 15 and 0 bins,
+  checks of `AGC_GAIN`, `agc[4:0]` and the overflow flag, a decoder latency
+  sweep and `weak_relock` (three carrier gaps at the weakest signal).
+  `weak_relock` gives `bench_relock_ms`, whose goal is at most 0.410 ms.
+- Release 1.1 has its own hand-off views (`make views-1.1`, Muriqui-CRX
+  integration notes, section Hand-off views) and one power page
+  (Muriqui-CRX power and supply figures) at release 1.1's figures.
 
 Release 1.0 against release 1.1
 -------------------------------

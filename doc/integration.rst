@@ -3,7 +3,8 @@ Muriqui-CRX integration notes
 
 This page is for the integration of the chip into its package and onto its
 board: supplies and decoupling, clocks and resets, the host's timing at the
-byte port and the SPI slave, the test modes, and what is still open. The pad
+byte port and the SPI slave, the test modes, the hand-off views, and what
+is still open. The pad
 table, with every pad's side, slot, cell and function, is in the Muriqui-CRX
 pinout (`doc/pinout.rst`). Ports, registers and protocols are specified in
 the Muriqui-CRX interface specification (`doc/interface.rst`). Figures come
@@ -521,6 +522,97 @@ the next run starts. Lowering `bist_en` returns the datapath to search with
 the memory contents undefined. The bench's `bist` run passed on the final
 netlist of run 015 (`make bist-netlist`).
 
+Hand-off views
+--------------
+
+`make views-1.1` builds release 1.1's views from the ECO's final database
+(`build/eco/flow/results`) and its sign-off configuration into
+`build/views-1.1`, which is never committed. It reads each view back once
+with the tool that consumes it (`build/views-1.1/readback.txt`, written by
+`scripts/views/readback.py`). After release 1.1's release run it built them
+in 2 minutes 39 seconds, and that read-back is
+`runs/release-1.1-views-readback.txt`. `make pinout-1.1` holds the ECO's
+pad table to the Muriqui-CRX pinout. It passed there with 1,092 lines equal
+and eight chains of 794 flops. `make views` builds release 1.0's views into
+`build/views` in the same way. In release 1.0's release run it built them
+from a clean checkout in 6 minutes 31 seconds, and its read-back equals run
+015's (`runs/015-views-readback.txt`) line for line.
+
+The table gives the views and what their read-back showed, for release 1.1
+and for release 1.0 where it differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back by
+     - What it showed
+   * - GDS with seal ring and fill, as sign-off read it
+     - `muriqui_crx.gds`
+     - KLayout
+     - top cell `muriqui_crx`, 2306.000 x 2306.000 um, 57 layers drawn, 318
+       cells, 80 bond pad openings on TopMetal2 (both releases)
+   * - LEF abstract, bond pads as pins
+     - `muriqui_crx.lef`
+     - OpenROAD `read_lef`
+     - 64 pins, equal to the ports of the netlist with supply pins (the 60
+       signal ports and `VDD`, `VSS`, `IOVDD`, `IOVSS`), 80 pin shapes on
+       TopMetal2, 11,821 obstructions (release 1.0: 11,815), none over a pin
+   * - Liberty model, slow, typical and fast, one corner a session, from an
+       SDC without `set_driving_cell`
+     - `lib/muriqui_crx.CORNER.lib`
+     - OpenSTA `read_liberty`
+     - `clk` to `bp_data[0]` at 5 pF: 5.926, 3.574 and 2.410 ns (release
+       1.0: 5.925, 3.572 and 2.408). Two warnings each, because the timing
+       groups of `bp_strobe` (the forwarded clock) relate to `bp_strobe`
+       itself and OpenSTA drops them.
+   * - netlist without supply pins
+     - `muriqui_crx.v`
+     - OpenSTA `link_design`
+     - 60,169 instances (release 1.0: 59,799), 60 ports; the bond pad, which
+       has no Liberty view, is a black box
+   * - netlist with supply pins
+     - `muriqui_crx.pg.v`
+     - Yosys `hierarchy -check`
+     - 128,739 cells, those of the plain netlist and 68,570 decap cells
+       (release 1.0: 128,779 and 68,980); every supply pin a port of its
+       cell's LEF
+   * - SPEF, slow, typical and fast
+     - `spef/muriqui_crx.CORNER.spef`
+     - OpenSTA `read_spef`
+     - 60 drivers unannotated (pad nets without wires). Worst `func` setup
+       and hold: slow -0.110 and +0.174 ns, typical +2.709 and +0.078 ns,
+       fast +4.176 and +0.018 ns (release 1.0: slow +0.072 and +0.209,
+       typical +2.749 and +0.098, fast +4.179 and +0.029). Capacitance
+       1.12, 1.00 and 0.88 times the typical.
+   * - SDC of `func`, `bist`, `shift` and `capture`, as the views were timed
+     - `sdc/muriqui_crx.MODE.sdc`
+     - OpenSTA `read_sdc`
+     - `func` and `bist`: clocks `adc_clk`, `bp_strobe`, `clk`, `spi_sclk`,
+       and ten warnings for `set_max_delay` to the SRAMs' `A_BIST_EN`,
+       which has no timing arc in their Liberty. `shift` and `capture`:
+       clock `clk`.
+
+The read-back's slacks come from the timer reading the views as they
+stand, with the kit's cell Liberty (0.1.4). They are not sign-off figures,
+which come from the platform's copy (0.1.3). On release 1.1 the two differ
+in sign. The slow corner's `func` setup reads -0.110 ns on 0.1.4 at 9
+endpoints behind `rx_ctrl.clear_demod`, through a long fanout buffer chain
+into the NCO mixer, where sign-off reads +0.071 ns. The Liberty models of
+the views are written from 0.1.4, so a user who times the chip with them
+sees that miss. This is an open item of release 1.1 (release record
+Release 1.1, section Left open). It was left as it stands, since the
+released database is not changed after its release run.
+
+No corner's SRAM view is typical-only. The kit gives both macros Liberty at
+the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corner, each with
+its own timing and power tables. The fast view is at -55 C, colder than the
+-40 C of the cells and pads. SRAM power figures are still estimates, since
+the power analysis weighs the macros' states by signal probabilities rather
+than the simulated accesses (Muriqui-CRX power and supply figures, section
+SRAM model).
+
 Open items
 ----------
 
@@ -535,7 +627,7 @@ Every other sign-off check and every one of our own scripts passed on run
 lockup latch, and crossings passes on every item. The chip is not signed
 off. Release 1.0 is commit 0c89ed5: its `make signoff` from a clean
 checkout built run 015's chip again and gave the same figures, with the
-mutants open (README, Status).
+mutants open (release record Release 1.0).
 
 From the verification plan (`doc/verification.rst`, Not covered): the bench
 does not check the value of `agc[4:0]` or `AGC_GAIN`, `NODE_HOLD`, `SWEEP`,

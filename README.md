@@ -22,7 +22,7 @@ open as in release 1.0. Its release run, `make signoff` on a clean clone
 with an empty build folder on 2026-12-23 (3 hours 53 minutes on 15 cores),
 gave `SIGNOFF OPEN muriqui_crx_eco (not signed off): 30 passed; open:
 mutants`, with `lock` passing and `record` passing on all 17 figures
-against run 022's. Our own scripts gave `ECO OWN SIGNOFF PASS` on all
+against run 022's. Our scripts gave `ECO OWN SIGNOFF PASS` on all
 eight. Its [release record](runs/release-1.1.rst) gives the run, the
 changes since release 1.0 and a comparison with it. Release 1.0 (commit
 0c89ed5) had the same verdict in its release run of 2026-12-21, and its
@@ -32,14 +32,14 @@ changes since release 1.0 and a comparison with it. Release 1.0 (commit
 
 Every figure comes from release 1.1's release run. The Check column names
 the `signoff run` check, or in code the `make` target, that measured it.
-Our own scripts ran in the release run's `make signoff`, and
+Our scripts ran in the release run's `make signoff`, and
 `port-margins` and `views-1.1` ran on its database and sign-off folder
 after it.
 
 | Target | Limit | Check | Release 1.1, release run of 2026-12-23 |
 |---|---|---|---|
-| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer; `bp_ready` +0.125 ns |
-| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner; ports at least +0.140 ns (`bp_sof`) |
+| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns |
+| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) |
 | slew and capacitance | Liberty's limits | electrical | 37 of 37 items |
 | clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps |
 | `clk` port registers from the mean arrival | within 0.5 ns | clocks | 0.423 ns at the slow corner, met at every corner |
@@ -69,7 +69,7 @@ after it.
 | logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 |
 | floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 |
 
-The chip is one flat level, so no separate flat-timing script is needed.
+As the chip is one flat level, no separate flat-timing script is needed.
 The worst path of each mode and corner is in
 [runs/022-worst-paths.tsv](runs/022-worst-paths.tsv), which the release
 run's `make worst-paths SIGNOFF_FULL=build/signoff/eco` equals.
@@ -102,27 +102,28 @@ The test command is `make ci`, which continuous integration runs
 mutants on the RTL), `make gate-probes`, placement, `make early` and
 `make check-floorplan`.
 
-    make ci
+    make ci               # the test command
+    make test             # the RTL checks of make ci alone
     make synth floorplan place cts grt route eco gds  # release 1.0, stage by stage
     make eco-apply eco-route eco-gds  # release 1.1, the ECO on release 1.0's database
     make signoff          # release 1.1 from a clean checkout, sign-off and own scripts
     make signoff-1.0      # release 1.0's GDS, sign-off and own scripts
-    make eco-signoff      # release 1.1's signoff run; ECO_SIGNOFF_FLAGS=--record renews its record
-    make own-signoff eco-own-signoff  # own scripts on release 1.0 or 1.1
-    make views views-1.1 pinout pinout-1.1  # hand-off views, each read back, and pad table
+    make eco-signoff      # release 1.1's signoff run (ECO_SIGNOFF_FLAGS=--record renews its record)
+    make eco-own-signoff  # own scripts on release 1.1 (own-signoff on release 1.0)
+    make views-1.1        # release 1.1's hand-off views, each read back (views for release 1.0)
+    make pinout-1.1       # release 1.1's pad table against the pinout (pinout writes it)
     make place-timing port-margins worst-paths gds-digest clock-power  # reports
     make rail-report RUN=nnn; make rail-report-1.1 RUN=release-1.1
     make cases            # stimulus from the reference model
 
-Release 1.0's release run took 6 hours 3 minutes, and the release records
-give every stage's time. The hand-off views and their read-back are
-described in the integration notes, section Hand-off views.
+The release records give every stage's time. The hand-off views and their
+read-back are described in the integration notes, section Hand-off views.
 
 ## Tools
 
 | Tool | Used for |
 |---|---|
-| `signoff` (installed on the machine) | the project's sign-off; only SIGNOFF PASS is signed off |
+| `signoff` (installed on the machine) | the project's sign-off, where only SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis to ECO |
 | Verilator 5 | the bench, netlist simulations |
 | Icarus Verilog | four-state reset simulation |
@@ -135,17 +136,19 @@ alone does not mean signed off.
 
 ## Documents
 
-- [Specification](doc/specification.rst): what the chip does.
-- [Interface specification](doc/interface.rst): pins, protocols and registers.
-- [Demodulator](doc/demodulator.rst): the demodulator's units.
-- [Decoder](doc/decoder.rst): the Viterbi decoder's units.
-- [Framer](doc/framer.rst): framing, buffers, queues and byte port.
-- [Budgets](doc/budgets.rst): sizes and margins from the symbol rate.
-- [Floorplan, power grid and clocks](doc/floorplan.rst): how the layout is built.
-- [Verification](doc/verification.rst): bench, coverage and mutants.
-- [Power and supply figures](doc/power.rst): power, drop, electromigration, idle power.
-- [Integration notes](doc/integration.rst): board, host, test and hand-off views.
-- [Pinout](doc/pinout.rst): the 80 pads (`make pinout`).
-- [Own sign-off scripts](doc/signoff_scripts.rst): what our scripts check and how.
-- [Design review](doc/design_review.rst): the review table.
-- [runs/](runs/): the runs ([runs.csv](runs/runs.csv)), their records, release records and pictures.
+| Document | What it gives |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | the specification of what the chip does |
+| [doc/interface.rst](doc/interface.rst) | the interface specification, with pins, protocols and registers |
+| [doc/demodulator.rst](doc/demodulator.rst) | the demodulator's units |
+| [doc/decoder.rst](doc/decoder.rst) | the Viterbi decoder's units |
+| [doc/framer.rst](doc/framer.rst) | the framer, its buffers and queues and the byte port |
+| [doc/budgets.rst](doc/budgets.rst) | sizes and margins derived from the symbol rate |
+| [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid and clocks |
+| [doc/verification.rst](doc/verification.rst) | the bench, its coverage and mutants |
+| [doc/power.rst](doc/power.rst) | power, static drop, electromigration and idle power |
+| [doc/integration.rst](doc/integration.rst) | board, host, test and hand-off views |
+| [doc/pinout.rst](doc/pinout.rst) | the 80 pads, generated by `make pinout` |
+| [doc/signoff_scripts.rst](doc/signoff_scripts.rst) | what our own sign-off scripts check and how |
+| [doc/design_review.rst](doc/design_review.rst) | the design review table |
+| [runs/](runs/) | the table of runs ([runs.csv](runs/runs.csv)), their records, the release records and the layout pictures |

@@ -545,7 +545,7 @@ and for release 1.0 where it differs.
    :header-rows: 1
 
    * - View
-     - File
+     - File in the views folder
      - Read back by
      - What it showed
    * - GDS with seal ring and fill, as sign-off read it

@@ -20,16 +20,16 @@ ECO_LIBERTY = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
               $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
-# The passes time with what sign-off reads: the platform's copy of the
-# standard-cell Liberty (0.1.3; the flow reads the kit's 0.1.4), the kit's
-# SRAM and pad Liberty, and the extraction rules of the kit's own flow
-# set-up. (The platform's copy of the 64x64 SRAM Liberty differs from the
-# kit's only in a malformed max_capacitance, which the kit's has right.)
+# The passes time with what sign-off reads: the kit's standard-cell Liberty
+# (0.1.4, as the flow and both sign-off configurations), the kit's SRAM and
+# pad Liberty, and the extraction rules of the kit's own flow set-up. (The
+# platform's copy of the 64x64 SRAM Liberty differs from the kit's only in a
+# malformed max_capacitance, which the kit's has right.)
 # Run 019's passes, on the flow's files, read setup -0.422 ns where its
 # sign-off read -0.138 ns, and left a slew of 0.628 ns on a BIST address pin
 # that only sign-off saw.
 ECO_SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-ECO_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+ECO_CELL_LIB = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell
 ECO_VIEW = $(ECO_CELL_LIB)_$(1).lib $(foreach m,$(ECO_SRAMS),$(ECO_KIT)/sg13g2_sram/lib/$(m)_$(2).lib) \
            $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_$(3).lib
 ECO_PASS_VIEWS = \
@@ -92,31 +92,31 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SWEPT=$(abspath $(ECO_WORK))/swept.txt \
 	  ECO_CHAINS_IN=$(abspath $(FLOW_WORK))/scan_chains.txt ECO_CHAINS_OUT=$(abspath $(ECO_WORK))/scan_chains.txt
 
-# The flow's fifteen ECO passes, with one more slew and capacitance pass
-# after the last setup pass: in run 021 the last setup pass's design repair
-# put a sg13g2_buf_1 on a 400 um BIST address net after the last design pass,
-# and sign-off read 0.609 ns against 0.5952 ns at the SRAM pins.
-ECO_PASS_LIST = $(wordlist 1,14,$(ECO_PASSES)) design:func:slow $(wordlist 15,15,$(ECO_PASSES))
+# ECO passes, each judged and repaired on the extracted wires
+# (eco/passes.tcl): design passes mend slew and capacitance by sizing on the
+# SPEF, setup passes size cells on the worst path with the SPEF kept, hold
+# passes buffer as the flow does. Run 022 ran the flow's fifteen passes
+# (repair_design, and setup repair timed by placement), one more design
+# pass, and five final passes on the extracted wires that mended what the
+# sixteen had done on nets without wires: a sg13g2_buf_1 with 12 loads
+# behind clear_demod and a BIST address repeater at 0.618 ns. With every
+# pass on the extracted wires, the extra design pass and the final design
+# and setup repeats have nothing left to mend, and the setup pass between
+# the hold and design passes, which repaired nothing in run 022 or in the
+# release run of release 1.1, is merged into the one after the clock slew
+# pass.
+ECO_PASS_LIST = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
+                hold:capture:fast hold:capture:slow design:func:slow design:func:typ design:capture:slow \
+                clockslew:func:typ setup:func:slow hold:shift:fast hold:func:fast design:func:slow
 
-# Final passes, with ECO_FINAL set: every repair judged on the extracted
-# wires (eco/passes.tcl). Run 022's sign-off after the sixteen passes above
-# failed the BIST address slew (0.618 ns), setup into nco_mixer.low_a
-# (-0.323 ns, behind a buffer that the last design pass put in unwired) and
-# reset removal in shift at the fast corner (-0.039 ns, request_data[6],
-# behind a buffer of the mend); the hold pass's repair mends removal too
-# (ad hoc session on sign-off's extraction, +0.050 ns).
-ECO_FINAL_PASSES = design:func:slow setup:func:slow hold:shift:fast hold:func:fast design:func:slow
-
-# the ECO passes, as release 1.0 ran them, with resized cells kept in place
+# the ECO passes, with release 1.0's cells kept in place
 # ECO_RESUME=N keeps the databases of the passes before pass N where they
 # exist, for a change that cannot alter them; by default every pass runs.
 $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	input=$(ECO_APPLY); index=0; \
-	for pass in $(ECO_PASS_LIST) $(addprefix final:,$(ECO_FINAL_PASSES)); do \
+	for pass in $(ECO_PASS_LIST); do \
 	  index=$$((index + 1)); \
 	  name=$${index}_$${pass//:/_}; \
-	  final=; \
-	  case $$pass in final:*) final=1; pass=$${pass#final:} ;; esac; \
 	  IFS=: read check mode corner <<< "$$pass"; \
 	  output=$(ECO_RESULTS)/5_4_eco_$$name.odb; \
 	  if [ $$index -lt 0$(ECO_RESUME) ] && [ -f $$output ]; then input=$$output; continue; fi; \
@@ -124,7 +124,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \
 	    $(ECO_ORFS) $(ECO_PASS_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
-	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner $${final:+ECO_FINAL=1} \
+	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
 	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) ECO_START=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \
 	  done; \

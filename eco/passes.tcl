@@ -90,72 +90,43 @@ proc fits {inst rows taken} {
   return 1
 }
 
-# Setup repair sizes cells and swaps pins, but inserts, clones and removes
-# no buffer. The repair session times a changed net by the placement
-# estimate, and a new buffer's nets have no wires yet: in run 021's first
-# pass the repair read +0.118 ns and the routed check after it -0.556 ns, at
-# the first-window limit's subtraction. On that pass's database and SPEF,
-# eight cells sized up with their wires kept gave +0.049 ns (ad hoc session,
-# slow corner, the ECO's Liberty). The design repair ahead of it still
-# buffers slew, capacitance and fanout misses.
-#
-# Release 1.0's cells are not touched by the setup repair. Where a resized
-# one no longer fits between its locked neighbours, the hook above sizes it
-# back after the repair has counted on it: in run 021 both setup passes
-# sized the inverter _146439_ at the head of the first-window subtraction up
-# and lost it again, and sign-off read -0.383 ns there. On that routed
-# database and its extraction, the repair with release 1.0's cells untouched
-# sized one new gate and swapped five pins for +0.006 ns (ad hoc session), so
-# the repair aims at a margin of 0.05 ns.
+# Every repair is judged on the extracted wires. repair_design sizes and
+# buffers on a Steiner estimate, and a new buffer's nets have no wires yet:
+# in run 022 a design pass put a sg13g2_buf_1 with 12 loads (172 fF) behind
+# clear_demod, and sign-off read -0.323 ns into nco_mixer.low_a where the
+# pass had judged the path met. So repair_design is left out, and
+# mend_electrical of flow/eco.tcl sizes drivers, or buffers where no larger
+# size exists, on the SPEF.
+rename repair_design flow_repair_design
+
+proc repair_design {args} {
+  puts "eco: repair_design left out, the mend judges slew and capacitance on the SPEF"
+}
+
+# Setup repair sizes cells on the worst path, with every net's extracted
+# parasitics kept. The margin of 0.1 ns covers the new routes of the resized
+# cells' nets, which the kept SPEF does not see, and leaves sign-off more
+# than the +0.071 ns of release 1.1.
 rename repair_timing flow_repair_timing
 
 proc repair_timing {args} {
-  global start_cells
   if {"-setup" ni $args} {
     return [flow_repair_timing {*}$args]
   }
-  if {[info exists ::env(ECO_FINAL)]} {
-    return [size_on_spef 0.05 40]
-  }
-  set block [ord::get_db_block]
-  set untouched {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend untouched $inst
-    }
-  }
-  flow_repair_timing {*}$args -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  foreach inst $untouched {
-    $inst setDoNotTouch 0
-  }
+  return [size_on_spef 0.1 40]
 }
 
-# Final passes (ECO_FINAL set, eco/eco.mk)
-# Run 022's sixteen passes ended with a slow-corner design pass whose
-# repair_design put two buffers on nets that it timed without wires: the
-# routed chip then read 0.618 ns on A_BIST_ADDR[5] of u_surv2 and u_surv3
-# (limit 0.5952 ns), and a sg13g2_buf_1 with 12 loads behind clear_demod
-# cost 0.8 ns, setup -0.323 ns at sign-off into nco_mixer.low_a. In the
-# final passes every repair is judged on the extracted wires: repair_design
-# is left out, so that mend_electrical of flow/eco.tcl sizes drivers on the
-# SPEF, and setup repair sizes the ECO's own cells on the worst path with
-# the SPEF kept. With sign-off's extraction of run 022, sizing that buffer
-# to sg13g2_buf_2 read +0.106 ns (ad hoc session, slow corner, func).
-if {[info exists ::env(ECO_FINAL)]} {
-  rename repair_design flow_repair_design
-  proc repair_design {args} {
-    puts "eco final: repair_design left out, the mend judges slew and capacitance on the SPEF"
-  }
-}
-
-# Setup repair on the extracted wires: cells that the ECO added, on the
-# worst path, go one size up one at a time, and a change stays only where
-# the worst slack gains. replace_cell keeps every net's extracted
-# parasitics, so the slack read here is the routed one up to the changed
-# pin capacitances.
+# Cells on the worst path go one size up, one at a time, and a change stays
+# only where the worst slack gains. replace_cell keeps every net's extracted
+# parasitics, so the slack read here is the routed one up to the changed pin
+# capacitances. A cell of release 1.0 is sized only where the larger cell
+# fits at its place, since the ECO's frozen placement keeps it there. On
+# the kit's Liberty 0.1.4, release 1.1's worst path runs from clear_demod
+# through a chain of sg13g2_buf_1 cells of release 1.0 that no cell of the
+# ECO can speed up enough.
 proc size_on_spef {margin rounds} {
   global start_cells
+  set rows [row_cells]
   set kept 0
   for {set round 0} {$round < $rounds} {incr round} {
     set worst [sta::worst_slack -max]
@@ -165,33 +136,78 @@ proc size_on_spef {margin rounds} {
     set best_slack $worst
     set seen {}
     foreach ref [get_property $path points] {
-      set cell [get_cells -of_objects [get_property $ref pin]]
+      # a port gives no cell, or the whole design's
+      set cell [get_cells -quiet -of_objects [get_property $ref pin]]
+      if {[llength $cell] != 1} continue
       set name [get_full_name $cell]
-      if {$name in $seen || [dict exists $start_cells $name]} continue
+      if {$name in $seen} continue
       lappend seen $name
       set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad] || [$inst isDoNotTouch]} continue
       set master [[$inst getMaster] getName]
       set bigger [next_size $master]
       if {$bigger eq ""} continue
       replace_cell $cell $bigger
+      set fits [expr {![dict exists $start_cells $name] || [fits_in_row $inst $rows]}]
       set slack [sta::worst_slack -max]
       replace_cell $cell $master
-      if {$slack > $best_slack + 0.001} {
+      if {$fits && $slack > $best_slack + 0.001} {
         set best [list $cell $master $bigger]
         set best_slack $slack
       }
     }
     if {$best eq ""} {
-      puts [format "eco final: round %d, setup %.3f ns, no cell of the ECO on the worst path gains by a size" $round $worst]
+      puts [format "eco setup: round %d, setup %.3f ns, no cell on the worst path gains by a size" $round $worst]
       break
     }
     lassign $best cell master bigger
     replace_cell $cell $bigger
+    set inst [sta::sta_to_db_inst $cell]
+    set box [$inst getBBox]
+    dict set rows [$box yMin] [get_full_name $cell] [list [$box xMin] [$box xMax]]
     incr kept
-    puts [format "eco final: round %d, %s %s -> %s, setup %.3f -> %.3f ns" $round [get_full_name $cell] $master $bigger $worst $best_slack]
+    puts [format "eco setup: round %d, %s %s -> %s, setup %.3f -> %.3f ns" $round [get_full_name $cell] $master $bigger $worst $best_slack]
   }
-  puts [format "eco final: %d cells sized, setup %.3f ns" $kept [sta::worst_slack -max]]
+  puts [format "eco setup: %d cells sized, setup %.3f ns" $kept [sta::worst_slack -max]]
+}
+
+# Placed cells by row origin, as dicts of name -> {xMin xMax}, with the rows'
+# own extents under the name "row:N". Fillers are out by now.
+proc row_cells {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  set index 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] row:$index [list [$box xMin] [$box xMax]]
+    incr index
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} continue
+    set box [$inst getBBox]
+    dict set rows [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+# The cell, at its present size, lies inside a row of its origin and
+# overlaps no other placed cell there.
+proc fits_in_row {inst rows} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set low [$box xMin]
+  set high [$box xMax]
+  if {![dict exists $rows $y]} { return 0 }
+  set inside 0
+  dict for {name extent} [dict get $rows $y] {
+    lassign $extent other_low other_high
+    if {[string match row:* $name]} {
+      if {$low >= $other_low && $high <= $other_high} { set inside 1 }
+    } elseif {$name ne [$inst getName] && $other_low < $high && $other_high > $low} {
+      return 0
+    }
+  }
+  return $inside
 }
 
 # The incremental global route goes on past congestion, and the detailed

@@ -24,12 +24,11 @@ WINDOWS = ("start", "burst", "pause")
 SCOPE = "idle_power_window/dut"
 
 # Typical corner, SDC loads and drivers, and signoff's parasitics, as for its own power figure.
-# The standard cells' Liberty is the one that signoff reads for its full-load
-# figure, the flow platform's copy, so that both sides of the ratio use one
-# library (the kit's newer copy gave 1.8% more at full load, run 011).
+# The standard cells' Liberty is the kit's, the one that signoff reads for its
+# full-load figure, so that both sides of the ratio use one library.
 POWER_TCL = """
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib

@@ -73,7 +73,7 @@ foreach name {FLOW_HOME PDK_ROOT} {
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list \
-  $platform_lib/sg13g2_stdcell_[dict get $view stdcell].lib \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view stdcell].lib \
   $kit/sg13g2_io/lib/sg13g2_io_[dict get $view io].lib \
   $platform_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_[dict get $view sram].lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $view sram].lib]

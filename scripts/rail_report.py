@@ -538,9 +538,7 @@ def corner_power(signoff, odb, corner, kit, work):
              "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_3p0V_125C"),
              "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", "fast_1p32V_3p6V_m40C")}
     cells, sram, pads = names[corner]
-    # The standard cells are read from the flow platform's Liberty, as sign-off reads them.
-    platform = pathlib.Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/ihp-sg13g2/lib"
-    libs = [platform / f"sg13g2_stdcell_{cells}.lib", kit / f"sg13g2_io/lib/sg13g2_io_{pads}.lib"]
+    libs = [kit / f"sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib", kit / f"sg13g2_io/lib/sg13g2_io_{pads}.lib"]
     libs += [kit / f"sg13g2_sram/lib/RM_IHPSG13_1P_{size}_c2_bm_bist_{sram}.lib" for size in ("64x64", "256x32")]
     spef = signoff / "parasitics" / f"{cells}.spef"
     for path in libs + [spef, signoff / "power/ports.sdc", signoff / "activity/activity.tcl"]:

@@ -165,8 +165,8 @@ nearest gate above each clock cell, and by unit for registers and clock
 cells. It weights the windows by the default burst timing, 32 units of burst
 and 160 of pause.
 Its standard cells are timed with the Liberty that sign-off reads for its
-full-load figure, the flow platform's copy, so that both sides of the ratio
-come from one library. The demodulator's gate
+full-load figure, the kit's own (release 0.1.4), so that both sides of the
+ratio come from one library. The demodulator's gate
 closes as the pause begins, so we expect no transient there, but the first
 two units of the pause are not measured.
 

@@ -107,14 +107,24 @@ proc repair_design {args} {
 # parasitics kept. The margin of 0.1 ns covers the new routes of the resized
 # cells' nets, which the kept SPEF does not see, and leaves sign-off more
 # than the +0.071 ns of release 1.1.
+set setup_margin 0.1
 rename repair_timing flow_repair_timing
 
 proc repair_timing {args} {
   if {"-setup" ni $args} {
     return [flow_repair_timing {*}$args]
   }
-  return [size_on_spef 0.1 40]
+  return [size_on_spef $::setup_margin 40]
 }
+
+# flow/eco.tcl, frozen with release 1.0, counts a setup miss only below
+# 0 ns, so its margin is raised to the repair's as it is set.
+proc raise_setup_margin {args} {
+  if {$::env(ECO_CHECK) eq "setup" && $::margin < $::setup_margin} {
+    set ::margin $::setup_margin
+  }
+}
+trace add variable ::margin write raise_setup_margin
 
 # Cells on the worst path go one size up, one at a time, and a change stays
 # only where the worst slack gains. replace_cell keeps every net's extracted

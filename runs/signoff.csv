@@ -6,12 +6,12 @@ muriqui_crx,core_area_um2,2.50582e+06
 muriqui_crx,die_area_um2,5.31764e+06
 muriqui_crx,excepted_endpoints,1102
 muriqui_crx,exceptions,30
-muriqui_crx,hold_slack_ns,0.061775
+muriqui_crx,hold_slack_ns,0.029281
 muriqui_crx,max_delays_ns,78.426
 muriqui_crx,multicycles,12
 muriqui_crx,period_ns,7.142
-muriqui_crx,power_mw,50.9356
-muriqui_crx,setup_slack_ns,0.124293
+muriqui_crx,power_mw,51.8748
+muriqui_crx,setup_slack_ns,0.072038
 muriqui_crx,synth_cells,101543
 muriqui_crx,timed_endpoints,84450
 muriqui_crx,wire_length_um,2.67558e+06

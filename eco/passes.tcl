@@ -111,10 +111,51 @@ set setup_margin 0.1
 rename repair_timing flow_repair_timing
 
 proc repair_timing {args} {
+  if {"-hold" in $args} {
+    puts "eco: [mend_scan_hold [lindex $args [expr {[lsearch $args -hold_margin] + 1}]]] scan inputs mended"
+    return [flow_repair_timing {*}$args]
+  }
   if {"-setup" ni $args} {
     return [flow_repair_timing {*}$args]
   }
   return [size_on_spef $::setup_margin 40]
+}
+
+# Hold repair: scan inputs first, on the SPEF. In the hold passes of this
+# flow, repair_timing read the scan input of mf_decim.stage_i[28] at
+# +0.029 ns at the fast corner (margin 0.05 ns), then +0.052 ns on its own
+# parasitics estimate, and inserted nothing. Each scan input below the margin
+# gets a sg13g2_dlygate4sd1_1 next to it. A scan input has tens of ns of
+# setup slack in shift, and in the other modes its path is one wire from a
+# register, so the delay costs no setup.
+proc mend_scan_hold {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string match */SCD $name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins]} {
+    est::set_parasitics_src placement
+  }
+  set index 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set before [get_property $pin slack_min]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set made [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold_scan_$index -net_name hold_scan_${index}_net]
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    set driver [get_pins [get_full_name $made]/A]
+    est::estimate_parasitic_net [get_nets -of_objects $driver]
+    puts [format "mend: scan input %s, hold %.3f -> %.3f ns, %s" $name $before [get_property $pin slack_min] [get_full_name $made]]
+    incr index
+  }
+  return $index
 }
 
 # flow/eco.tcl, frozen with release 1.0, counts a setup miss only below
@@ -141,17 +182,23 @@ proc size_on_spef {margin rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set worst [sta::worst_slack -max]
     if {$worst >= $margin} break
+    # The path's cells are read before any is resized: a path point read
+    # after replace_cell can name a vertex that no longer exists (OpenSTA
+    # stopped on an assertion in the first run of these passes).
     set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-    set best ""
-    set best_slack $worst
-    set seen {}
+    set names {}
+    set cells {}
     foreach ref [get_property $path points] {
       # a port gives no cell, or the whole design's
       set cell [get_cells -quiet -of_objects [get_property $ref pin]]
-      if {[llength $cell] != 1} continue
-      set name [get_full_name $cell]
-      if {$name in $seen} continue
-      lappend seen $name
+      if {[llength $cell] == 1 && [get_full_name $cell] ni $names} {
+        lappend names [get_full_name $cell]
+        lappend cells $cell
+      }
+    }
+    set best ""
+    set best_slack $worst
+    foreach name $names cell $cells {
       set inst [sta::sta_to_db_inst $cell]
       if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad] || [$inst isDoNotTouch]} continue
       set master [[$inst getMaster] getName]

@@ -4,10 +4,9 @@ the frames and counters, CARRIER_FREQ once the lock after the last carrier retur
 three relock times against the model, and prints FIGURE relock_ms, the longest of them. MAX_GAINS
 grows to hold the case's 34,087 gains.
 
-diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
---- a/tb/muriqui_crx_tb.sv
-+++ b/tb/muriqui_crx_tb.sv
-@@ -549,7 +549,7 @@
+--- a/tb/muriqui_crx_tb.sv	2026-12-23 15:23:44.978291795 +0000
++++ b/tb/muriqui_crx_tb.sv	2026-12-23 15:23:44.983103652 +0000
+@@ -731,7 +731,7 @@
    // GAIN_POLL_SAMPLES, and the value must be the gain of a symbol that leaves from GAIN_EARLY
    // samples before to GAIN_LATE after the sample noted at edge 9 of the read. agc, noted at the
    // same edge, must be bits 15:11 of such a gain.
@@ -16,7 +15,7 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
    localparam int GAIN_POLL_SAMPLES = 2000;
    localparam int GAIN_EARLY = 24;
    localparam int GAIN_LATE = 0;
-@@ -1698,6 +1698,145 @@
+@@ -1885,6 +1885,145 @@
      gain_finish(sample_count / GAIN_POLL_SAMPLES / 2);
    endtask
  
@@ -162,7 +161,7 @@ diff -ru a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
    task automatic run_idle_gap();
      logic [15:0] status;
      logic [15:0] growth;
-@@ -2414,6 +2553,7 @@
+@@ -2601,6 +2740,7 @@
        "noise": run_noisy("noise", -3000.0, 1'b0);
        "offset": run_noisy("offset", 4000.0, 1'b1);
        "idle_gap": run_idle_gap();

@@ -43,6 +43,9 @@ TRAFFIC_FIRST_SAMPLE = 93
 # four symbols further, so cutting any earlier would erase part of the frame.
 CRC_GUARD = 16
 
+# Framer events of timing.hex: a rise of the frame lock and the end of a good frame's CRC
+TIMING_EVENTS = ("sync", "frame")
+
 
 class Case:
 
@@ -412,6 +415,7 @@ def build(case):
     model, gains = run_model(case, i_code[first:], q_code[first:], first)
     model["growth_trace"] = [(sample + first, growth) for sample, growth in model["growth_trace"]]
     model["growth_end"] += first
+    model["timing"] = [(kind, sample + first, interpolation, place) for kind, sample, interpolation, place in model["timing"]]
     return {
         "case": case,
         "model": model,
@@ -451,6 +455,12 @@ def write(result, directory, banner=BANNER):
         out.write("%06x%04x\n" % (result["model"]["growth_end"], len(trace)))
         for sample, growth in trace:
             out.write("%06x%04x\n" % (sample, growth))
+    timing = result["model"]["timing"]
+    with open(os.path.join(directory, "timing.hex"), "w") as out:
+        out.write(banner + "\n")
+        out.write("%010x\n" % len(timing))
+        for kind, sample, interpolation, place in timing:
+            out.write("%x%x%02x%06x\n" % (TIMING_EVENTS.index(kind), interpolation, place, sample))
     search = result["case"].search
     if search is not None:
         with open(os.path.join(directory, "search.hex"), "w") as out:

@@ -291,6 +291,7 @@ class ChipDemod(demod.Demod if demod is not None else object):
         super().reset()
         self.symbol_groups = []
         self.symbol_cycles = []
+        self.symbol_interpolations = []
         self.interpolation = 0
         self.cross_last = 0
         self.lock_terms = []
@@ -308,6 +309,7 @@ class ChipDemod(demod.Demod if demod is not None else object):
         super().symbol(y_i, y_q)
         group = self.event_group
         self.symbol_groups.append(group)
+        self.symbol_interpolations.append(self.interpolation)
         self.symbol_cycles.append(handover_cycle(4 * group + 3) + SYMBOL_LATENCY + self.interpolation)
         rail_i = y_i >> 3
         rail_q = y_q >> 3
@@ -365,6 +367,7 @@ class Backend:
         self.windows = []
         self.decoder = None
         self.sync = None
+        self.timing = []
 
     def start(self):
         if not self.plain:
@@ -383,9 +386,13 @@ class Backend:
 
     def symbol(self, pair):
         self.decoded += 1
-        for bit in self.decoder.symbol(*pair):
+        for place, bit in enumerate(self.decoder.symbol(*pair)):
+            locked = self.sync.sync_locked
             self.sync.push(bit)
+            if self.sync.sync_locked and not locked:
+                self.timing.append(("sync", place))
             while self.sync.released:
+                self.timing.append(("frame", place))
                 channel, data = self.sync.released.pop(0)
                 if self.queues.offer(channel, data):
                     self.frames_ok += 1
@@ -454,6 +461,11 @@ class Receiver:
         trace = []
         bursts = []
         entries = []
+        # Bank timing of the framer's events: the event, the last sample of the filter group of
+        # the symbol that filled the survivor bank, its interpolation (1 or 2) and the place of
+        # the event's bit in the bank before
+        timing = []
+        group_ends = []
         # filter mode of each sample group, as (first group, search) changes
         modes = [(0, True)]
         accepted = 0
@@ -493,6 +505,8 @@ class Receiver:
                 bursts.append((index, unit.sweep_index))
             if active:
                 accepted += 1
+                if accepted % 4 == 0:
+                    group_ends.append(index)
 
             # symbols of this sample, in the order they leave the demodulator
             while done < len(unit.soft):
@@ -503,6 +517,9 @@ class Receiver:
                     backend.symbol(pair)
                     if len(backend.decoder.windows) > closed:
                         trace.append((index + 1, backend.decoder.windows[-1][0]))
+                    timing += [(kind, group_ends[unit.symbol_groups[done]], unit.symbol_interpolations[done], place)
+                               for kind, place in backend.timing]
+                    backend.timing = []
                 if state == "search":
                     if locked:
                         state = "locked"
@@ -546,6 +563,7 @@ class Receiver:
         result["growth_end"] = len(samples)
         result["bursts"] = bursts
         result["entries"] = entries
+        result["timing"] = timing
         return result
 
     def run_float(self, i_code, q_code):

@@ -108,6 +108,7 @@ module muriqui_crx_tb;
   // Run control
   string test_name = "";
   string case_dir = "tests/cases";
+  string case_name = "";
   string step = "start";
   real period_ns = 7.142;
   real adc_period_ns = 24.997;
@@ -128,6 +129,9 @@ module muriqui_crx_tb;
   task automatic finish_bench();
     if (growth_used) begin
       growth_finish();
+    end
+    if (timing_used) begin
+      timing_finish();
     end
     note($sformatf("%0d clock gate cells probed", gate_probes));
     $display("run %s ends at %0.3f ms", test_name, $realtime / 1.0e6);
@@ -209,6 +213,7 @@ module muriqui_crx_tb;
     string folder;
     int length;
 
+    case_name = name;
     folder = {case_dir, "/", name};
     if (!file_present({folder, "/meta.hex"}) || !file_present({folder, "/adc.hex"}) || !file_present({folder, "/expect.hex"})) begin
       fail($sformatf("case files missing in %s", folder));
@@ -541,7 +546,184 @@ module muriqui_crx_tb;
       growth_stop = stream_pos;
     end
     growth_finish();
+    if (timing_used) begin
+      timing_finish();
+    end
   endtask
+
+  // Framer timing
+  // timing.hex gives, for every rise of the model's frame lock and every good frame, the last
+  // sample of the filter group whose symbol filled the survivor bank, that symbol's interpolation
+  // (1 or 2) and the place of the event's bit in the bank before. From the bench's own adc_clk
+  // edges and the latencies of the specification the bench predicts the clk clock_edge on which
+  // stat_sync rises and on which the frame's first byte is offered, and each must come on exactly
+  // that clock_edge. adc_clk rises 1.0 ns after a clk clock_edge, rising or falling, so each step of the FIFO's
+  // write pointer lies at least 1.0 ns before the clk clock_edge that samples it, and its
+  // synchronizer never leaves the handover cycle open. A first byte is judged only where the
+  // byte port is idle by then: every frame sent before it has left.
+  localparam int MAX_TIMING = 512;
+  localparam int HANDOVER_EDGES = 3;
+  localparam int DEMOD_CYCLES = 36;
+  localparam int PAIR_CYCLES = 10;
+  localparam int TRACEBACK_CYCLES = 259;
+  localparam int SYNC_CYCLES = 2;
+  localparam int COPY_START_CYCLES = 5;
+  localparam int QUEUE_CYCLES = 7;
+  localparam int OFFER_CYCLES = 12;
+  localparam int PORT_IDLE_CYCLES = 5;
+
+  logic [39:0] timing_mem [MAX_TIMING + 1];
+  int timing_total = 0;
+  bit timing_used = 1'b0;
+  real timing_stop_ns = 0.0;
+  real sync_rise_times [$];
+  real offer_ns = -1.0;
+  real frame_offer_ns [MAX_FRAMES];
+  real frame_end_ns [MAX_FRAMES];
+
+  task automatic load_timing(string name);
+    string path;
+    path = {case_dir, "/", name, "/timing.hex"};
+    if (!file_present(path)) begin
+      fail($sformatf("case file %s missing", path));
+      finish_bench();
+    end
+    for (int line = 0; line < MAX_TIMING + 1; line++) begin
+      timing_mem[line] = 40'hF0_0000_0000;
+    end
+    $readmemh(path, timing_mem);
+    timing_total = 0;
+    while (timing_total < MAX_TIMING && timing_mem[timing_total + 1][39:36] != 4'hF) begin
+      timing_total++;
+    end
+    if (timing_mem[0][39:36] == 4'hF || int'(timing_mem[0][15:0]) != timing_total) begin
+      fail($sformatf("%s holds %0d events, its first line says %0d", path, timing_total, timing_mem[0][15:0]));
+      finish_bench();
+    end
+  endtask
+
+  always @(posedge stat_sync) begin
+    if (timing_used && rst_n) begin
+      sync_rise_times.push_back($realtime);
+    end
+  end
+
+  always @(posedge bp_valid or posedge bp_sof) begin
+    if (bp_valid && bp_sof) begin
+      offer_ns = $realtime;
+    end
+  end
+
+  function automatic longint edge_index(real time_ns);
+    return longint'($floor(time_ns / period_ns - 0.5 + 0.25));
+  endfunction
+
+  function automatic real edge_ns(longint index);
+    return (real'(index) + 0.5) * period_ns;
+  endfunction
+
+  // Phase 1 is entered on the clock_edge after the strobe rises.
+  function automatic longint phase_one_after(longint index);
+    longint clock_edge;
+    clock_edge = index + 1;
+    while ((clock_edge - edge_index(strobe_rise_ns) - 1) % 4 != 0) begin
+      clock_edge++;
+    end
+    return clock_edge;
+  endfunction
+
+  // The FIFO hands sample n over in the cycle that opens HANDOVER_EDGES clk edges after adc_clk
+  // clock_edge n + 1, which writes it.
+  function automatic longint bit_edge(int event_index);
+    logic [39:0] line_value;
+    longint handover;
+    line_value = timing_mem[event_index + 1];
+    handover = edge_index(capture_ns(int'(line_value[23:0])) + adc_period_ns) + HANDOVER_EDGES;
+    return handover + DEMOD_CYCLES + int'(line_value[35:32]) + PAIR_CYCLES + TRACEBACK_CYCLES + int'(line_value[31:24]);
+  endfunction
+
+  // The copy reads one buffer word a cycle, none in phase 1, and the port picks the frame on the
+  // first phase-1 clock_edge after the queue shows it.
+  function automatic longint offer_edge(int event_index, int frame);
+    longint clock_edge;
+    int words;
+    clock_edge = bit_edge(event_index) + COPY_START_CYCLES;
+    words = (frame_length[frame] - 1) / 4 + 2;
+    forever begin
+      if ((clock_edge - edge_index(strobe_rise_ns) - 1) % 4 != 0) begin
+        words--;
+        if (words == 0) begin
+          break;
+        end
+      end
+      clock_edge++;
+    end
+    return phase_one_after(clock_edge + QUEUE_CYCLES - 1) + OFFER_CYCLES;
+  endfunction
+
+  function automatic void timing_finish();
+    longint predicted;
+    int rise;
+    int frame;
+    int syncs;
+    int offers;
+    int late;
+    real mismatch;
+
+    rise = 0;
+    frame = 0;
+    syncs = 0;
+    offers = 0;
+    late = 0;
+    timing_stop_ns = $realtime;
+    for (int index = 0; index < timing_total; index++) begin
+      if (timing_mem[index + 1][39:36] == 4'h0) begin
+        predicted = phase_one_after(bit_edge(index) + SYNC_CYCLES);
+        if (edge_ns(predicted) > timing_stop_ns) begin
+          break;
+        end
+        if (rise >= sync_rise_times.size()) begin
+          fail($sformatf("stat_sync does not rise at %0.1f ns, the edge of frame lock %0d of the model", edge_ns(predicted), syncs));
+        end else if (!near(sync_rise_times[rise], edge_ns(predicted))) begin
+          fail($sformatf("stat_sync rises at %0.1f ns, %0.2f cycles from %0.1f ns, the edge of frame lock %0d of the model",
+                         sync_rise_times[rise], (sync_rise_times[rise] - edge_ns(predicted)) / period_ns, edge_ns(predicted), syncs));
+        end
+        rise++;
+        syncs++;
+      end else if (frame < frame_count) begin
+        predicted = offer_edge(index, frame);
+        if (edge_ns(predicted) > timing_stop_ns) begin
+          break;
+        end
+        if (frame_wanted[frame] && (frame == 0 || frame_done[frame - 1] && frame_end_ns[frame - 1] <= edge_ns(predicted - OFFER_CYCLES - PORT_IDLE_CYCLES) + EDGE_TOLERANCE_NS)) begin
+          if (!frame_done[frame] && !in_frame_at(frame)) begin
+            fail($sformatf("frame %0d not offered at %0.1f ns, the edge its CRC gives", frame, edge_ns(predicted)));
+          end else if (!near(frame_offer_ns[frame], edge_ns(predicted))) begin
+            fail($sformatf("frame %0d offered at %0.1f ns, %0.2f cycles from %0.1f ns, the edge its CRC gives", frame,
+                           frame_offer_ns[frame], (frame_offer_ns[frame] - edge_ns(predicted)) / period_ns, edge_ns(predicted)));
+          end
+          offers++;
+        end else begin
+          late++;
+        end
+        frame++;
+      end
+    end
+    while (rise < sync_rise_times.size() && sync_rise_times[rise] < timing_stop_ns - 4.0 * period_ns) begin
+      fail($sformatf("stat_sync rises at %0.1f ns, where the model's frame lock does not", sync_rise_times[rise]));
+      rise++;
+    end
+    note($sformatf("framer timing: %0d rises of stat_sync and %0d first bytes on their edges, %0d frames behind a busy port",
+                   syncs, offers, late));
+    if (timing_total > 0 && syncs == 0) begin
+      fail("no rise of stat_sync timed");
+    end
+    timing_used = 1'b0;
+  endfunction
+
+  function automatic bit in_frame_at(int frame);
+    return in_frame && current_frame == frame;
+  endfunction
 
   // Gain trace
   // gain.hex gives the model's gain after every symbol, with the sample that plays at the ADC when
@@ -759,6 +941,7 @@ module muriqui_crx_tb;
         current_frame = channel_frames[channel][channel_next[channel]];
         check_round_robin(int'(channel), current_frame);
         frame_sof_ns[current_frame] = $realtime;
+        frame_offer_ns[current_frame] = offer_ns;
         if (check_lock_at_sof && current_frame + 1 < frame_count && !(stat_lock && stat_sync)) begin
           fail($sformatf("frame %0d starts with stat_lock %0b stat_sync %0b", current_frame, stat_lock, stat_sync));
         end
@@ -791,6 +974,7 @@ module muriqui_crx_tb;
           fail(frame_bypassed[frame]);
         end
         frame_done[frame] = 1'b1;
+        frame_end_ns[frame] = $realtime;
         channel_next[current_channel]++;
       end
       frames_delivered++;
@@ -1141,6 +1325,9 @@ module muriqui_crx_tb;
 
   // Runs that play their case from reset check the node growth trace alongside.
   task automatic play_case();
+    load_timing(case_name);
+    sync_rise_times.delete();
+    timing_used = 1'b1;
     power_up(1'b1);
     fork
       growth_poll();

@@ -305,6 +305,40 @@ A bit waits for the rest of its own bank and for the whole next bank, which is
 LIFO add 269 to 332 cycles, so at 28 cycles a symbol a bit leaves 2,124 to
 3,825 cycles (76 to 137 symbols) after its `soft_valid`.
 
+Latency
+-------
+
+Cycle D is the cycle in which `dec_valid` writes word 63 of a bank while the
+bank before it is full (`bank_full` and `primed`). The traceback then runs as
+below, and the bit at place p of the bank before leaves with `bit_valid` in
+cycle D + 259 + p. `dec_valid` comes 10 cycles after the pair's `soft_valid`
+(Timing of one bit), so a bit leaves 269 + p cycles after the `soft_valid` of
+the pair that fills the next bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - D + 1
+     - `trace_active`, read of step 0 issued
+   * - D + 1 + 2k
+     - read of step k (0 to 127), one every second cycle
+   * - D + 255
+     - read of step 127
+   * - D + 257
+     - its word selected, last LIFO push
+   * - D + 258
+     - pop count loaded with 64
+   * - D + 259 + p
+     - `bit_valid` of place p (0 to 63)
+
+A bit therefore leaves 269 to 332 cycles after the pair that completes the
+next bank. We checked these figures on a simulation of the RTL with a
+monitor inside the design (run `idle_gap`, outside the repository): 275 of
+275 tracebacks put their first bit 259 cycles after the filling write, and
+17,726 of 17,726 decision words came 10 cycles after their `soft_valid`.
+
 Clock gates
 -----------
 

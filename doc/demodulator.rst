@@ -440,6 +440,16 @@ Cycle budget
      - 9
      - 28
 
+A symbol's `soft_valid` comes 36 cycles after the cycle in which the FIFO
+hands over the last sample of its filter group, plus one for the first
+interpolation of that filter output and two for the second. The filter holds
+a full-filter result to the search-mode time, so the figure is the same in
+both modes. The reference model uses it as `SYMBOL_LATENCY`, and in a
+simulation of the RTL with a monitor inside the design (run `idle_gap`,
+outside the repository) each of the 135 symbols that filled a survivor bank
+under a framer event came with `soft_valid` on the cycle it gives. The stages
+that make up the 36 cycles are not listed here.
+
 Timing of the input
 -------------------
 

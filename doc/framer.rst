@@ -194,6 +194,26 @@ periods after the port picks it.
 `bp_active` is `bp_valid` or any `queue_nonempty` bit, and tells `rx_ctrl` to
 keep `clk_queue` running.
 
+Latency
+-------
+
+Cycle b is the cycle in which `bit_valid` carries a bit from the traceback.
+`frame_sync` registers it in cycle b + 1 and clocks its state on the next
+edge through the bit gate, so a good header's 16th bit raises `sync_locked`
+in cycle b + 2. `stat_sync` follows on the first edge after that which enters
+phase 1.
+
+For the last CRC bit of a good frame, `frame_done` is high in cycle b + 2,
+the copy request in b + 3, the queue's accept in b + 4, and the first buffer
+read is issued in b + 5. The N words of the frame (N = 2 + (L - 1) / 4,
+rounded down, for L data bytes) are read one a cycle, skipping cycles in
+phase 1. `queue_nonempty` rises 6 cycles after the last read. When the port is
+idle it picks the frame on the first edge after that which enters phase 1,
+and offers the first byte (`bp_valid` and `bp_sof`) 12 cycles, three strobe
+periods, later. A port that is still sending picks the frame once it
+returns to idle, which takes one phase-1 edge after the strobe rise that
+transfers the last byte.
+
 Clocks and clears
 -----------------
 

@@ -258,6 +258,49 @@ sample FIFO delivers a sample every 3.5 cycles on average.
      - receiver state (search, locked, drain), search bursts and the root
        clock-gate enables
 
+Latency
+~~~~~~~
+
+The chain's latency is fixed by its stages wherever the design fixes it, so
+the edge on which `stat_sync` rises and on which a frame's first byte is
+offered follows from the time of the symbols at the ADC. Each figure is given
+once, in the description of its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+     - Given in
+   * - `adc_clk` edge that writes a sample into the FIFO
+     - `smp_valid` of that sample
+     - the third `clk` edge after it
+     - this section
+   * - `smp_valid` of the last sample of a filter group
+     - `soft_valid` of a symbol interpolated from that group's output
+     - 37 for the first interpolation, 38 for the second
+     - demodulator description, Cycle budget
+   * - `soft_valid` of the pair that fills a survivor bank
+     - `bit_valid` of the bit at place p of the bank before
+     - 269 + p
+     - decoder description, Latency
+   * - `bit_valid` of a frame's 16th header bit
+     - `stat_sync`
+     - 2 to `sync_locked`, then the first phase-1 edge after it
+     - framer description, Latency
+   * - `bit_valid` of a good frame's last CRC bit
+     - first byte offered at an idle byte port
+     - see the framer description, Latency
+     - framer description, Latency
+
+The FIFO writes the sample captured at `adc_clk` edge n at edge n + 1. Its
+write pointer then passes the two synchronizer stages on the next two `clk`
+edges, and the pop register raises `smp_valid` on the third. A pointer step
+that comes within a setup window of a `clk` edge can move this by one cycle
+in silicon, so the testbench keeps its `adc_clk` edges 1.0 ns clear of every
+`clk` edge.
+
 Interpolation rule
 ~~~~~~~~~~~~~~~~~~
 
@@ -356,8 +399,9 @@ the macro, then the select of the decision bit and the new address), so a
 block of 128 steps takes 256 cycles against the 512 or more that filling a
 bank takes. Three banks are busy at any time (written, merged, decoded), and
 the fourth gives the traceback a whole block of slack. A decoded bit leaves
-the decoder 64 to 127 symbols plus about 330 cycles after its symbol arrives
-(76 to 137 symbols at 5 Msym/s). A pair may follow the previous one after 8
+the decoder 64 to 127 symbols plus 269 to 332 cycles after its symbol arrives
+(76 to 137 symbols at 5 Msym/s). The exact schedule is in the Muriqui-CRX
+decoder description, section Latency. A pair may follow the previous one after 8
 cycles at the earliest.
 
 Frame synchronization

@@ -74,6 +74,16 @@ symbol, with the sample that plays at the ADC when the symbol leaves the
 demodulator (2 / 7 of the model's cycle for it, which is right up to a constant of
 a few samples) and the gain after it. `agc[4:0]` is bits 15:11 of the gain.
 
+`timing.hex` gives the framer events of the model receiver in order: every
+rise of its frame lock (a good header after search) and every good frame (the
+end of its CRC). Line 0 holds the number of events. Each following line is
+`{event[3:0], interpolation[3:0], place[7:0], sample[23:0]}`, with event 0 for
+a frame lock and 1 for a frame, the last sample of the filter group whose
+symbol filled the survivor bank that releases the event's bit, that symbol's
+interpolation of its filter output (1 or 2), and the place of the bit in its
+bank (0 to 63). The testbench turns them into the edges of `stat_sync` and of
+each first byte (Muriqui-CRX verification, Framer timing).
+
 `search.hex` holds the settings that the `search` run writes right after the
 reset, as `{SWEEP[15:0], SEARCH_ON[7:0], SEARCH_OFF[7:0]}` on line 0, and the
 index of the bin that holds the carrier on line 1.

@@ -101,7 +101,87 @@ rename repair_design flow_repair_design
 
 proc repair_design {args} {
   puts "eco: repair_design left out, the mend judges slew and capacitance on the SPEF"
+  if {$::env(ECO_CHECK) eq "design"} {
+    puts "eco: [mend_fanout 8] nets over the fanout limit buffered"
+  }
 }
+
+# Fanout: with repair_design left out, nothing held the fanout limit of 8,
+# and sign-off found 9 drivers over it, the patch's node_limit registers
+# with up to 11 loads. OpenSTA's fanout check crashes in these sessions, so
+# loads are counted on the database. Antenna diodes do not count.
+proc fanout_misses {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [llength $loads] > $limit} {
+      lappend over [list $driver $loads]
+    }
+  }
+  return $over
+}
+
+# The loads farthest from the driver move to a sg13g2_buf_4 at their centre,
+# so that the driver keeps its nearest loads and the buffer.
+proc mend_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set over [fanout_misses $limit]
+  if {[llength $over]} {
+    est::set_parasitics_src placement
+  }
+  set index 0
+  foreach miss $over {
+    lassign $miss driver loads
+    lassign [$driver getAvgXY] found x0 y0
+    set placed {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend placed [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y \
+                        [$load getInst] [[$load getMTerm] getName]]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $placed] 0 [expr {[llength $loads] - $limit}]]
+    set names {}
+    set xs 0.0
+    set ys 0.0
+    foreach load $far {
+      lassign $load distance x y inst pin
+      lappend names [$inst getName]/$pin
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $far]
+    set made [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+                -location [list [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}]] \
+                -buffer_name fanout_mend_$index -net_name fanout_mend_${index}_net]
+    set source [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    est::estimate_parasitic_net [get_nets -of_objects $source]
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [get_full_name $made]/X]]
+    puts "mend: [get_full_name $source], [expr {[llength $loads]}] loads, [get_full_name $made] takes $count"
+    incr index
+  }
+  return $index
+}
+
+# A design pass's check counts slew and capacitance misses in flow/eco.tcl,
+# frozen with release 1.0; fanout misses are added as it sets the count.
+proc add_fanout_misses {args} {
+  if {$::env(ECO_CHECK) eq "design" && $::env(ECO_STEP) eq "check"} {
+    set fanout [llength [fanout_misses 8]]
+    puts "eco before: $fanout drivers over the fanout limit"
+    set ::misses [expr {$::misses + $fanout}]
+  }
+}
+trace add variable ::misses write add_fanout_misses
 
 # Setup repair sizes cells on the worst path, with every net's extracted
 # parasitics kept. The margin of 0.1 ns covers the new routes of the resized

@@ -595,15 +595,17 @@ and for release 1.0 where it differs.
        clock `clk`.
 
 The read-back's slacks come from the timer reading the views as they
-stand, with the kit's cell Liberty (0.1.4). They are not sign-off figures,
-which come from the platform's copy (0.1.3). On release 1.1 the two differ
-in sign. The slow corner's `func` setup reads -0.110 ns on 0.1.4 at 9
+stand, with the kit's cell Liberty (0.1.4). Release 1.1 was signed off with
+the flow platform's copy (0.1.3), and on release 1.1 the two differ in
+sign. The slow corner's `func` setup reads -0.110 ns on 0.1.4 at 9
 endpoints behind `rx_ctrl.clear_demod`, through a long fanout buffer chain
 into the NCO mixer, where sign-off reads +0.071 ns. The Liberty models of
 the views are written from 0.1.4, so a user who times the chip with them
 sees that miss. This is an open item of release 1.1 (release record
 Release 1.1, section Left open). It was left as it stands, since the
-released database is not changed after its release run.
+released database is not changed after its release run. From release 1.2
+on, the flow, the ECO passes, both sign-off configurations and the views
+read the kit's 0.1.4 alone (run 024).
 
 No corner's SRAM view is typical-only. The kit gives both macros Liberty at
 the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corner, each with

@@ -28,6 +28,28 @@ changes since release 1.0 and a comparison with it. Release 1.0 (commit
 0c89ed5) had the same verdict in its release run of 2026-12-21, and its
 [release record](runs/release-1.0.rst) holds its figures.
 
+Release 1.2 is under way and **not released**: its release run has not
+been made. What it changes has landed ([run 024](runs/024-one-cell-library.rst)):
+
+- The flow, the ECO's passes, both sign-off configurations and our scripts
+  read one cell library, the kit's Liberty 0.1.4. On it release 1.1's
+  database misses setup by 0.110 ns (`rx_ctrl.clear_demod` into the NCO
+  mixer). Release 1.0's sign-off on it, with `--record` and the bench
+  before the framer timing check, gave `SIGNOFF OPEN` on the mutants alone
+  (setup +0.072 ns, hold +0.029 ns).
+- The ECO's passes judge every repair on the extracted wires, in 16 passes
+  in place of 21.
+- The bench predicts the `clk` edge on which `stat_sync` rises and each
+  frame's first byte is offered, which catches survivor 24. Mutants reach
+  26 of 30 on both RTLs, and `signoff/pending` is empty.
+
+The ECO rebuilt on the one library from release 1.1's apply (run 024, not a
+release run) gave `SIGNOFF PASS muriqui_crx_eco: 30 passed`, with setup
++0.102 ns, hold +0.052 ns, 51.95 mW on the workload and mutants 26 of 30.
+Of our scripts on it, six had passed (inputs, xcheck, clock tree, EM at
+0.634, idle power at 13.4%, scan shift) and three had not finished when
+this was written.
+
 ## Targets
 
 Every figure comes from release 1.1's release run. The Check column names
@@ -77,23 +99,21 @@ run's `make worst-paths SIGNOFF_FULL=build/signoff/eco` equals.
 
 ## Open items
 
-- Mutants are 25 of 30 against 26, in release 1.0 and in every run of
-  release 1.1. In `signoff/pending` they are a `tool:` row, since the
-  command's proofs for four survivors end without a verdict within their
-  CPU limits. Our gate probes catch one survivor (the demodulator gate held
-  open in a pause), and three change nothing at the pins. Survivor 24 (the
-  traceback gate on the inverted clock) moves bytes by a strobe period and
-  no check of ours catches it.
-- The bench took 32.0 s of processor time in the release run's sign-off
-  and 33.1 s in run 022's, but 49.1 s when run 022 ran it beside the ECO
-  passes on a loaded machine. The figure depends on the load and has no
-  margin for a slower machine.
-- The views' read-back (`views-1.1` after the release run) uses the kit's
-  cell Liberty 0.1.4 and reads -0.110 ns of `func` setup at the slow
-  corner (9 endpoints behind `rx_ctrl.clear_demod`), where sign-off and
-  the ECO's passes read +0.071 ns with the platform's 0.1.3. The views'
-  timing models are built from 0.1.4.
-- Setup (+0.071 ns) and hold (+0.050 ns) margins are thin.
+- Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
+  proofs for them end without a verdict within their CPU limits, our gate
+  probes catch 16, and the specification fixes no behaviour at the pins
+  that tells the other three apart. Release 1.1 as released has 25 of 30.
+- The bench's processor time was 32.0 s in release 1.1's release run. With
+  the framer timing check, release 1.1's bench took 37.7 s on a loaded
+  machine (release 1.0's 30.4 s), which leaves little margin under 40 s.
+- Release 1.1's views read back -0.110 ns of `func` setup at the slow
+  corner on the kit's Liberty 0.1.4, where its sign-off read +0.071 ns on
+  the platform's 0.1.3. Release 1.1 is not changed; release 1.2 closes it.
+- Release 1.0's margins on 0.1.4 are +0.072 ns setup and +0.029 ns hold.
+  Its database is not changed.
+- In run 024's ECO build, setup (+0.102 ns) is limited by release 1.0's
+  `bp_ready` hold cells and hold (+0.052 ns) by a scan input of the
+  decoder. Both margins stay small.
 
 ## Building
 

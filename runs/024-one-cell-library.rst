@@ -446,8 +446,9 @@ Our own scripts (`make eco-own-signoff`, in the same `make signoff`, from
 18:10 UTC) on this build: inputs as signed off, `XCHECK PASS` (0 of 26
 outputs unknown), `CLOCK TREE PASS` (3.170 ns insertion), `EM PASS` (worst
 ratio 0.634 of the 60% share), `IDLE POWER PASS` (13.4%, 6.508 of
-48.496 mW) and `SCAN SHIFT PASS` (8 of 8 chains over 1,604 shifts).
-`bist-netlist`, `gate-probes` and `check-floorplan` had not finished when
+48.496 mW), `SCAN SHIFT PASS` (8 of 8 chains over 1,604 shifts) and
+`BIST NETLIST PASS` (ends at 3.057 ms). `gate-probes` was still building
+its netlist model at 19:20 UTC, and `check-floorplan` had not started, when
 this record was written.
 
 Release 1.0's gate simulation with the framer timing check, `signoff run

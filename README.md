@@ -46,8 +46,9 @@ been made. What it changes has landed ([run 024](runs/024-one-cell-library.rst))
 The ECO rebuilt on the one library from release 1.1's apply (run 024, not a
 release run) gave `SIGNOFF PASS muriqui_crx_eco: 30 passed`, with setup
 +0.102 ns, hold +0.052 ns, 51.95 mW on the workload and mutants 26 of 30.
-Of our scripts on it, six had passed (inputs, xcheck, clock tree, EM at
-0.634, idle power at 13.4%, scan shift) and three had not finished when
+Of our scripts on it, seven had passed (inputs, xcheck, clock tree, EM at
+0.634, idle power at 13.4%, scan shift, BIST on the final netlist at
+3.057 ms), and gate probes and the floorplan check had not finished when
 this was written.
 
 ## Targets

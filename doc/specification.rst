@@ -530,10 +530,12 @@ and each miss adds up to another 12.288 ms.
 Re-acquisition in release 1.1. When the carrier returns in the bin that last
 locked and is present at the entry from the drain, the first burst searches
 that bin, and the relock comes within that burst, 32 units (0.410 ms) after
-the entry. Otherwise the first burst after a stay is spent in the old bin and
-the sweep goes on from there, so a carrier in another bin is reached 192 to
-768 units after the entry and locks by 800 units (10.240 ms), against 608
-units (7.782 ms) in release 1.0. A carrier that just missed the burst of its
+the entry. At the weakest signal that burst can miss, after which the relock
+comes in a later search cycle. When the carrier is not in that bin at the
+entry, the first burst after a stay is spent in the old bin and the sweep
+goes on from there, so a carrier in another bin is reached 192 to 768 units
+after the entry and locks by 800 units (10.240 ms), against 608 units
+(7.782 ms) in release 1.0. A carrier that just missed the burst of its
 bin waits 960 units as before, so the bound over every entry stays at 12.698
 ms. In the model at the weakest signal with three carrier gaps (Muriqui-CRX
 verification, Relock at the weakest signal) the mean relock time fell from

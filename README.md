@@ -69,7 +69,7 @@ after it.
 | clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns |
 | clock trunk | Metal4 and up, double width and spacing | `clock-tree` | met on every trunk net, below Metal4 only at the pins |
 | `bench_cycles_per_bit` | <= 28.00 | goals | 28.00 |
-| `bench_relock_ms`, weakest signal | <= 0.410 ms, one burst | goals | 0.219 ms |
+| `bench_relock_ms`, the longest of the three relocks in the bench run `weak_relock` | <= 0.410 ms | goals | 0.219 ms |
 | die area | <= 5,317,636 um2 | goals | 5,317,636 um2 (2,306 um square) |
 | bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time |
 | gate simulation, synthesized and final netlists | all pass | gatesim | 24 of 24 |

@@ -67,10 +67,9 @@ with 140 / (2 x 13) = 5.38 Msym/s at five multipliers a rail and
 figure of about 1.1 Msym/s per multiplier comes from. Note that the search
 filter has no spare cycle. Four samples normally arrive within 14 or 15
 cycles, but a pointer synchronizer in the FIFO that resolves late for one
-sample and early for a later one can bring them in 13. The next run then
-starts before the 14 taps of the previous output are done, and that output
-is lost. With 13 central taps or fewer the search filter would keep up with
-such a group, as the locked filter does at five multipliers.
+sample and early for a later one can bring them in 13. A staging register
+then holds the group until the multiplier is free, so no output is lost
+(Muriqui-CRX demodulator description, Matched filter).
 
 The 7-cycle bound on the timing loop follows from the interpolation rule. One
 filter output can give two interpolations (Muriqui-CRX specification,

@@ -463,13 +463,13 @@ Test
 Scan
 ~~~~
 
-Every flip-flop is a `sg13g2_sdfrbpq_1` in one of eight chains of 791, 791
-and six times 790 flops (balanced within one flop), stitched by location.
+Every flip-flop is a `sg13g2_sdfrbpq_1` in one of eight chains of 794
+flops, stitched by location.
 Chain k runs from pad `adc_i[k]` on the west side to pad `bp_data[k]` on
 the east side, where a `sg13g2_mux2_1` (`scan_out_mux_k`) selected by
 `test_mode` puts the chain's last flop on the pad. Each chain changes clock
 branch once, at a `sg13g2_dllrq_1` lockup latch (`scan_lockup_k`).
-`build/flow/scan_chains.txt` lists the chains.
+`build/eco/scan_chains.txt` lists the chains.
 
 .. list-table::
    :header-rows: 1

@@ -210,9 +210,9 @@ rounded down, for L data bytes) are read one a cycle, skipping cycles in
 phase 1. `queue_nonempty` rises 6 cycles after the last read. When the port is
 idle it picks the frame on the first edge after that which enters phase 1,
 and offers the first byte (`bp_valid` and `bp_sof`) 12 cycles, three strobe
-periods, later. A port that is still sending picks the frame once it
-returns to idle, which takes one phase-1 edge after the strobe rise that
-transfers the last byte.
+periods, later. A port that is still sending picks the next frame on the
+second phase-1 edge after the strobe rise that transfers the last byte, and
+offers its first byte 12 cycles later, 17 cycles after that rise.
 
 Clocks and clears
 -----------------

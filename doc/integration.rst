@@ -309,7 +309,8 @@ Resets
      - `rst_n` low, asserted asynchronously, released through
        `u_core_reset` (`reset_sync`, two flip-flops on `clk`)
      - on the second rising `clk` edge after `rst_n` rises; `bp_strobe`
-       stays low until then and starts at phase 0
+       stays low until then and first rises on the third rising `clk` edge
+       after `rst_n` rises
    * - `adc_clk`: the write side of the sample FIFO
      - `rst_n` through `u_adc_reset` (two flip-flops on `adc_clk`)
      - on the second rising `adc_clk` edge after `rst_n` rises; the FIFO

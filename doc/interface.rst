@@ -120,7 +120,7 @@ Pins
      - south
      - out
      - `clk`
-     - FIFO overflow or queue drop since the flags were last cleared
+     - `IRQ_FLAGS` bit 2 or 4 set, whatever `IRQ_MASK` holds
    * - `stat_bist_done`, `stat_bist_fail`
      - south
      - out
@@ -151,9 +151,10 @@ may hold `bp_ready` low for any time; frames then wait in the queues, and a
 new frame that does not fit in its queue is dropped and counted.
 
 `bp_valid` is low during the chip reset, the soft reset and `bist_en`, and
-after any of them ends the queues are empty. A soft reset or `bist_en` lowers
-`bp_valid` on the first phase-1 edge after it reaches the byte port, within
-seven `clk` cycles.
+after any of them ends the queues are empty. `bp_valid` falls on the phase-1
+edge 5 to 8 `clk` cycles after edge 24 of the write that sets `SOFT_RST`, and
+4 to 7 cycles after `bist_en` rises at the pin, one cycle later where a
+synchronizer resolves late.
 
 SPI
 ---
@@ -173,7 +174,8 @@ register address in bits 6:0.
      - command byte
      - command byte
    * - 9 to 24
-     - data, bit 15 first; the register is written after edge 24
+     - data, bit 15 first; the register takes the value on the third `clk`
+       edge after edge 24
      - 8 dummy edges (9 to 16), then data on edges 17 to 32
    * - later edges
      - ignored
@@ -276,12 +278,12 @@ writes. Addresses not listed read 0.
      - `SEARCH_ON`
      - RW
      - 0x0020
-     - burst length in units of 64 symbol times, 1 or more
+     - bits 15:0 burst length in units of 64 symbol times, 1 or more
    * - 0x0D
      - `SEARCH_OFF`
      - RW
      - 0x00A0
-     - pause between bursts in units of 64 symbol times; 0 for none
+     - bits 15:0 pause between bursts in units of 64 symbol times; 0 for none
    * - 0x0E
      - `SWEEP`
      - RW
@@ -292,8 +294,8 @@ writes. Addresses not listed read 0.
      - `NODE_LIMIT`
      - RW
      - 0x0B00
-     - metric growth a 1,024-bit window may reach before the node setting
-       steps
+     - bits 15:0 metric growth a 1,024-bit window may reach before the node
+       setting steps
    * - 0x10
      - `MARKER_TOL`
      - RW

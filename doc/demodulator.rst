@@ -321,7 +321,8 @@ with `sweep_bins` bins (0 acts as 1) and the step `sweep_step` in units of
 2^16 of the word. With the default step of 16 a bin is 9.77 kHz wide. Each
 `sweep_next` moves to the next bin, wrapping to bin 0, clears the loop
 integral and the lock detector, and loads the new offset into the NCO at
-once. The first `sweep_next` after a clear stays at bin 0, so the first
+once. From a bin at or beyond a reduced `SWEEP` bin count, the next bin is
+bin 0. The first `sweep_next` after a clear stays at bin 0, so the first
 burst of a search starts without an offset. The offset stays in F when the
 receiver locks, and the integral keeps what it acquired.
 

@@ -363,8 +363,9 @@ After a relock. The entry to search clears the decoder, which restarts the
 node setting at 0 and the window count, so the first window after a lock
 counts 1,024 decoded bits from the lock. No window is passed over while the
 loops and the gain settle. In release 1.0 the first window is judged like
-every other. In release 1.1 the first window after every decoder clear is
-judged against `NODE_LIMIT` less `NODE_LIMIT` / 32 (2,728 at the default
+every other. In release 1.1 the first window after a clear of the decoder
+(the entry to search, the soft reset, the BIST hold or the chip reset; a node
+step is not one) is judged against `NODE_LIMIT` less `NODE_LIMIT` / 32 (2,728 at the default
 limit), and later windows against `NODE_LIMIT`. The first-window limit
 takes a value written to `NODE_LIMIT` two clock cycles after the write. After a carrier gap the AGC
 has raised the gain on the noise floor, so most soft decisions saturate for a
@@ -488,8 +489,10 @@ begins at once, whatever led to the entry:
   the entry moves the sweep to the next bin. In release 1.1 it stays in the
   bin that last locked (the bin the sweep is in) if that bin is below the
   `SWEEP` bin count and either the lock that ended closed a node window
-  (1,024 decoded bits) or the entry before this one did not stay after a
-  lock that closed none. Otherwise it moves to the next bin. A burst
+  (1,024 decoded bits, those of the drain included) or the entry before this
+  one did not stay after a lock that closed none. Otherwise it moves to the
+  next bin. From a bin at or beyond a reduced `SWEEP` bin count, the next
+  bin is bin 0. A burst
   therefore stays in the bin at most twice in a row after locks too short to
   judge their node setting. Either way the bin's frequency is loaded before
   the next symbol, which restarts the carrier loop's integral and the lock

@@ -340,12 +340,15 @@ must keep:
   which is the sequence that is verified.
 - Hold `spi_cs_n` high through the reset and for at least three `clk`
   cycles after `rst_n` rises before the first transfer.
-- Start `clk` no later than `adc_clk`. If `adc_clk` runs while `clk` is
-  stopped after the release, the FIFO fills and drops samples, and its
-  overflow toggle reaches the `clk` side once `clk` starts, which may set
-  the FIFO overflow flag (`IRQ_FLAGS` bit 4, `stat_ovf`). This follows from
-  `rtl/fe_fifo.sv`; it has not been simulated. A host that starts the
-  clocks in the other order clears `IRQ_FLAGS` after reset.
+- `clk` runs whenever `adc_clk` runs after `rst_n` rises. After any stop of
+  `clk`, the host sets and clears `CTRL.SOFT_RST` once `clk` runs again.
+  The samples stored during a stop reach the demodulator two cycles apart,
+  against the four samples in no fewer than 13 cycles that it assumes
+  (Muriqui-CRX demodulator description, Timing of the input). If `adc_clk`
+  runs while `clk` is stopped, the FIFO fills and drops samples, and its
+  overflow toggle reaches the `clk` side once `clk` starts, which sets the
+  FIFO overflow flag (`IRQ_FLAGS` bit 4, `stat_ovf`) until the host clears
+  it.
 - `rst_n` meets its sign-off budget when it reaches the pin within 12 ns
   of a `clk` edge (run 015: +1.00 ns of recovery margin at the slow corner);
   it has no hold requirement, since the synchronizers take the release.
@@ -519,9 +522,10 @@ change on the `clk` edge one cycle after a rising strobe), in `STATUS` bits
 for each macro, `u_surv0` to `u_surv3`, `u_fbuf0`, `u_fbuf1`, `u_vcq0` to
 `u_vcq3`) and as the BIST-done flag, `IRQ_FLAGS` bit 5, which drives
 `stat_irq` when `IRQ_MASK` bit 5 is set. Done and the fail flags stay until
-the next run starts. Lowering `bist_en` returns the datapath to search with
-the memory contents undefined. The bench's `bist` run passed on the final
-netlist of run 015 (`make bist-netlist`).
+the next run starts. A run stopped by lowering `bist_en` leaves done low and
+the fail flags as found up to then. Lowering `bist_en` returns the datapath
+to search with the memory contents undefined. The bench's `bist` run passed
+on the final netlist of run 015 (`make bist-netlist`).
 
 Hand-off views
 --------------

@@ -351,6 +351,10 @@ Where requests meet
        drain
    * - carrier lost right after a frame's CRC
      - the frame is decoded during the drain and delivered
+   * - SPI write of `SEARCH_ON`, `SEARCH_OFF` or `SWEEP` during a search
+     - the write applies at once; the burst or pause in progress ends at the
+       first unit end at which its length reaches or passes the new value,
+       and a new `SWEEP` takes effect at the next burst
    * - `bist_en` raised during reception
      - the datapath is held as in the soft reset, queues are emptied, and
        frames in flight are lost; functional memory access stops while the

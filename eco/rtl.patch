@@ -2,19 +2,115 @@ Release 1.1: the re-acquisition rule of run 016 (final rule), for eco/eco.mk to 
 The first-window node limit is kept by the register file beside NODE_LIMIT, so that no subtraction stands before the window compare (run 017).
 The first-window limit is loaded in the cycle after a write of NODE_LIMIT, from node_limit, so that the subtraction lies on no path from the SPI side (run 019: -0.138 ns at sign-off from request_data through the subtraction).
 The first-window limit is loaded over the two cycles after the write, the low byte and its borrow first (run 021: -0.383 ns at sign-off through the 16-bit subtraction in one cycle).
+Release 1.2: carrier lock qualified by a settled gain (agc.sv keeps a level error average) and by the lock average's level or dwell (carrier_loop.sv).
 
-diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
---- a/rtl/carrier_loop.sv	2026-12-23 00:00:45.388068476 +0000
-+++ b/rtl/carrier_loop.sv	2026-12-23 00:00:45.397235432 +0000
-@@ -17,6 +17,7 @@
+diff -ruN a/rtl/agc.sv b/rtl/agc.sv
+--- a/rtl/agc.sv	2026-12-24 04:08:23.900817590 +0000
++++ b/rtl/agc.sv	2026-12-24 04:08:33.077737571 +0000
+@@ -4,6 +4,8 @@
+ // The exponent picks 12 bits of the filter sum, and one multiplier scales I
+ // and then Q by 1 + mantissa. Once a symbol the on-time level |I| + |Q| moves
+ // the gain towards the target, and the symbol leaves as two 3-bit soft values.
++// The level error is also averaged over about 32 symbols, and the gain counts
++// as settled while that average lies within 480 of zero.
+ 
+ module agc (
+   input  logic        clk,
+@@ -25,12 +27,15 @@
+   output logic [2:0]  soft_i,
+   output logic [2:0]  soft_q,
+   output logic [4:0]  agc_code,
+-  output logic [15:0] agc_gain
++  output logic [15:0] agc_gain,
++  output logic        gain_settled
+ );
+ 
+   localparam int          SHIFT_BASE = 22;
+   localparam logic [15:0] GAIN_RESET = 16'h8800;
+   localparam int          TARGET     = 640;
++  localparam int          SETTLE_SHIFT = 5;
++  localparam logic signed [12:0] SETTLE_BOUND = 13'sd480;
+ 
+   logic clk_scale;
+   logic clk_level;
+@@ -60,6 +65,8 @@
+   logic [12:0]        level;
+   logic signed [14:0] level_error;
+   logic signed [17:0] gain_next;
++  logic signed [12:0] level_average;
++  logic signed [13:0] settle_step;
+ 
+   function automatic logic signed [11:0] saturate12(input logic signed [26:0] value);
+     if (value > 27'sd2047) begin
+@@ -196,17 +203,25 @@
+   assign level_error = 15'(TARGET) - $signed({2'b00, level});
+   assign gain_next   = $signed({2'b00, gain}) + 18'(level_error >>> 4);
+ 
++  // The average starts at the error of a silent input, so a clear or reset
++  // leaves the gain unsettled until symbols arrive. It stays within the
++  // range of the level error (-3,456 to 640), so 13 bits hold it.
++  assign settle_step  = (14'(level_error) - 14'(level_average)) >>> SETTLE_SHIFT;
++  assign gain_settled = (level_average > -SETTLE_BOUND) && (level_average < SETTLE_BOUND);
++
+   always_ff @(posedge clk_level or negedge rst_n) begin
+     if (!rst_n) begin
+       level  <= '0;
+       gain   <= GAIN_RESET;
+       soft_i <= '0;
+       soft_q <= '0;
++      level_average <= 13'(TARGET);
+     end else if (clear) begin
+       level  <= '0;
+       gain   <= GAIN_RESET;
+       soft_i <= '0;
+       soft_q <= '0;
++      level_average <= 13'(TARGET);
+     end else begin
+       if (symbol_valid) begin
+         level  <= 13'(magnitude(symbol_i)) + 13'(magnitude(symbol_q));
+@@ -215,6 +230,7 @@
+       end
+ 
+       if (level_valid) begin
++        level_average <= level_average + 13'(settle_step);
+         if (gain_next < 18'sd0) begin
+           gain <= 16'h0000;
+         end else if (gain_next > 18'sd65535) begin
+diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
+--- a/rtl/carrier_loop.sv	2026-12-24 04:08:23.900969635 +0000
++++ b/rtl/carrier_loop.sv	2026-12-24 04:08:40.664460433 +0000
+@@ -5,7 +5,9 @@
+ // the NCO frequency word. The word is tagged with the group that is due to
+ // load it, three groups after the one that produced the symbol. The lock
+ // detector averages minus the real part of (I + jQ)^4 on one time-shared
+-// multiplier and compares the average against two thresholds.
++// multiplier. The average restarts from zero while the AGC's gain is not
++// settled, and the lock rises when it reaches LOCK_HIGH or has stayed at
++// LOCK_ON or above for LOCK_DWELL symbols in a row. It falls below LOCK_OFF.
+ 
+ module carrier_loop (
+   input  logic        clk,
+@@ -17,8 +19,10 @@
    input  logic signed [11:0] symbol_q,
    input  logic [1:0]  symbol_group,
    input  logic        sweep_next,
 +  input  logic        sweep_back,
    input  logic [7:0]  sweep_step,
    input  logic [3:0]  sweep_bins,
++  input  logic        gain_settled,
    output logic [31:0] freq_pending,
-@@ -48,6 +49,8 @@
+   output logic [1:0]  freq_due,
+   output logic        freq_load,
+@@ -31,6 +35,8 @@
+   localparam int LOCK_SHIFT = 7;
+   localparam logic signed [15:0] LOCK_ON  = 16'sd800;
+   localparam logic signed [15:0] LOCK_OFF = 16'sd512;
++  localparam logic signed [15:0] LOCK_HIGH = 16'sd1200;
++  localparam logic [7:0]         LOCK_DWELL = 8'd128;
+ 
+   logic clk_loop;
+   logic clk_lock;
+@@ -48,6 +54,8 @@
    logic [3:0]  sweep_index;
    logic [3:0]  bins_used;
    logic [3:0]  index_next;
@@ -23,7 +119,16 @@ diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    logic [2:0]  multiple;
    logic [10:0] offset_size;
    logic [31:0] sweep_next_value;
-@@ -84,7 +87,7 @@
+@@ -70,6 +78,8 @@
+   logic signed [16:0] average_next;
+   logic signed [21:0] diff_raw;
+   logic signed [21:0] cross_raw;
++  logic [7:0]         lock_dwell;
++  logic [7:0]         dwell_next;
+ 
+   function automatic logic signed [10:0] saturate11(input logic signed [21:0] value);
+     if (value > 22'sd1023) begin
+@@ -84,7 +94,7 @@
    // clock gates
    clock_gate u_gate_loop (
      .clk         (clk),
@@ -32,7 +137,7 @@ diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
      .test_enable (test_enable),
      .gclk        (clk_loop)
    );
-@@ -120,6 +123,12 @@
+@@ -120,6 +130,12 @@
    assign offset_size      = multiple * sweep_step;
    assign sweep_next_value = index_next[0] ? {5'd0, offset_size, 16'd0} : -{5'd0, offset_size, 16'd0};
  
@@ -45,7 +150,7 @@ diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    // Costas detector and loop filter
    // base holds the sweep offset plus the loop integral
    assign base_next = base + (32'(phase_error) <<< KI_SHIFT);
-@@ -159,6 +168,10 @@
+@@ -159,6 +175,10 @@
          freq_pending <= base_next + (32'(phase_error) <<< KP_SHIFT);
          freq_due     <= error_group + 2'd3;
        end
@@ -56,9 +161,59 @@ diff -ru a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
      end
    end
  
-diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
---- a/rtl/crx_core.sv	2026-12-23 00:00:45.388295071 +0000
-+++ b/rtl/crx_core.sv	2026-12-23 00:00:45.397563267 +0000
+@@ -170,6 +190,8 @@
+   assign cross_raw    = product >>> 5;
+   assign level_raw    = 23'(product) - 23'(square_diff);
+   assign average_next = 17'(lock_average) + 17'((17'(level) - 17'(lock_average)) >>> LOCK_SHIFT);
++  assign dwell_next   = (lock_average < LOCK_ON) ? 8'd0 :
++                        (lock_dwell == LOCK_DWELL) ? LOCK_DWELL : lock_dwell + 8'd1;
+ 
+   always_ff @(posedge clk_lock or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -185,6 +207,7 @@
+       cross_term        <= '0;
+       level        <= '0;
+       lock_average <= '0;
++      lock_dwell   <= '0;
+       carrier_lock <= 1'b0;
+     end else if (clear) begin
+       rail_i       <= '0;
+@@ -199,9 +222,11 @@
+       cross_term        <= '0;
+       level        <= '0;
+       lock_average <= '0;
++      lock_dwell   <= '0;
+       carrier_lock <= 1'b0;
+     end else if (sweep_next) begin
+       lock_average <= '0;
++      lock_dwell   <= '0;
+       carrier_lock <= 1'b0;
+     end else begin
+       high <= operand_a * $signed(operand_b[10:6]);
+@@ -254,7 +279,9 @@
+         end
+       end
+ 
+-      if (lock_step[8]) begin
++      if (lock_step[8] && !gain_settled) begin
++        lock_average <= '0;
++      end else if (lock_step[8]) begin
+         if (average_next > 17'sd32767) begin
+           lock_average <= 16'sd32767;
+         end else if (average_next < -17'sd32768) begin
+@@ -265,7 +292,8 @@
+       end
+ 
+       if (lock_step[9]) begin
+-        if (lock_average >= LOCK_ON) begin
++        lock_dwell <= dwell_next;
++        if (lock_average >= LOCK_HIGH || dwell_next == LOCK_DWELL) begin
+           carrier_lock <= 1'b1;
+         end else if (lock_average < LOCK_OFF) begin
+           carrier_lock <= 1'b0;
+diff -ruN a/rtl/crx_core.sv b/rtl/crx_core.sv
+--- a/rtl/crx_core.sv	2026-12-24 04:08:23.901138531 +0000
++++ b/rtl/crx_core.sv	2026-12-24 04:08:23.909322439 +0000
 @@ -98,11 +98,13 @@
    logic [7:0]  sweep_step;
    logic [3:0]  sweep_bins;
@@ -125,9 +280,9 @@ diff -ru a/rtl/crx_core.sv b/rtl/crx_core.sv
      .surv_mem_enable   (surv_mem_enable),
      .surv_write_enable (surv_write_enable),
      .surv_read_enable  (surv_read_enable),
-diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
---- a/rtl/decoder.sv	2026-12-23 00:00:45.388348080 +0000
-+++ b/rtl/decoder.sv	2026-12-23 00:00:45.397846919 +0000
+diff -ruN a/rtl/decoder.sv b/rtl/decoder.sv
+--- a/rtl/decoder.sv	2026-12-24 04:08:23.901191179 +0000
++++ b/rtl/decoder.sv	2026-12-24 04:08:23.909594318 +0000
 @@ -11,10 +11,12 @@
    input  logic [2:0]       soft_q,
    input  logic             node_hold,
@@ -159,9 +314,9 @@ diff -ru a/rtl/decoder.sv b/rtl/decoder.sv
    );
  
    viterbi_acs u_viterbi_acs (
-diff -ru a/rtl/demod.sv b/rtl/demod.sv
---- a/rtl/demod.sv	2026-12-23 00:00:45.388392123 +0000
-+++ b/rtl/demod.sv	2026-12-23 00:00:45.398037426 +0000
+diff -ruN a/rtl/demod.sv b/rtl/demod.sv
+--- a/rtl/demod.sv	2026-12-24 04:08:23.901232076 +0000
++++ b/rtl/demod.sv	2026-12-24 04:08:47.251278488 +0000
 @@ -19,6 +19,7 @@
    input  logic        search_mode,
    input  logic        burst_active,
@@ -170,17 +325,38 @@ diff -ru a/rtl/demod.sv b/rtl/demod.sv
    input  logic [7:0]  sweep_step,
    input  logic [3:0]  sweep_bins,
    output logic        soft_valid,
-@@ -200,6 +201,7 @@
+@@ -71,6 +72,7 @@
+   logic [31:0] freq_pending;
+   logic [1:0]  freq_due;
+   logic        freq_load;
++  logic        gain_settled;
+ 
+   // unit clock, kept running while samples are in flight
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -148,7 +150,8 @@
+     .soft_i       (soft_i),
+     .soft_q       (soft_q),
+     .agc_code     (agc_code),
+-    .agc_gain     (agc_gain)
++    .agc_gain     (agc_gain),
++    .gain_settled (gain_settled)
+   );
+ 
+   farrow_interp u_farrow_interp (
+@@ -200,8 +203,10 @@
      .symbol_q     (symbol_q),
      .symbol_group (symbol_group),
      .sweep_next   (sweep_next),
 +    .sweep_back   (sweep_back),
      .sweep_step   (sweep_step),
      .sweep_bins   (sweep_bins),
++    .gain_settled (gain_settled),
      .freq_pending (freq_pending),
-diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
---- a/rtl/node_sync.sv	2026-12-23 00:00:45.389010613 +0000
-+++ b/rtl/node_sync.sv	2026-12-23 00:00:45.398310048 +0000
+     .freq_due     (freq_due),
+     .freq_load    (freq_load),
+diff -ruN a/rtl/node_sync.sv b/rtl/node_sync.sv
+--- a/rtl/node_sync.sv	2026-12-24 04:08:23.901864330 +0000
++++ b/rtl/node_sync.sv	2026-12-24 04:08:23.910054750 +0000
 @@ -4,7 +4,10 @@
  // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
  // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
@@ -251,9 +427,9 @@ diff -ru a/rtl/node_sync.sv b/rtl/node_sync.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-diff -ru a/rtl/regfile.sv b/rtl/regfile.sv
---- a/rtl/regfile.sv	2026-12-23 00:00:45.389057721 +0000
-+++ b/rtl/regfile.sv	2026-12-23 00:00:51.482690011 +0000
+diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
+--- a/rtl/regfile.sv	2026-12-24 04:08:23.901904855 +0000
++++ b/rtl/regfile.sv	2026-12-24 04:08:23.910248493 +0000
 @@ -39,6 +39,7 @@
    output logic [7:0]  sweep_step,
    output logic [3:0]  sweep_bins,
@@ -314,9 +490,9 @@ diff -ru a/rtl/regfile.sv b/rtl/regfile.sv
    // interrupt flags
    assign irq_events = {bist_done && !bist_done_seen,
                         fifo_overflow,
-diff -ru a/rtl/rx_ctrl.sv b/rtl/rx_ctrl.sv
---- a/rtl/rx_ctrl.sv	2026-12-23 00:00:45.389181614 +0000
-+++ b/rtl/rx_ctrl.sv	2026-12-23 00:00:45.398792092 +0000
+diff -ruN a/rtl/rx_ctrl.sv b/rtl/rx_ctrl.sv
+--- a/rtl/rx_ctrl.sv	2026-12-24 04:08:23.901995315 +0000
++++ b/rtl/rx_ctrl.sv	2026-12-24 04:08:23.910543946 +0000
 @@ -2,7 +2,9 @@
  // demodulator reports carrier lock, runs everything while locked, and after
  // a loss of lock keeps the decoder and framer running for 512 symbols and any

@@ -335,10 +335,12 @@ RELEASE_CASES = CASES + [weak_relock]
 # chip's. F is release 1.1's: the entry from the drain stays in the bin that
 # last locked, at most once in a row after locks that closed no node window,
 # and the first node window after a decoder clear is judged against
-# NODE_LIMIT less a thirty-second.
+# NODE_LIMIT less a thirty-second. G is release 1.2's: rule F with the lock
+# qualified by a settled gain and by the lock average's level or dwell.
 RULES = {
     "A": {},
     "F": {"REACQUIRE": "stay", "STAY_AFTER": 1024, "STAY_LIMIT": 1, "NODE_FIRST": "lower32"},
+    "G": {"REACQUIRE": "stay", "STAY_AFTER": 1024, "STAY_LIMIT": 1, "NODE_FIRST": "lower32", "LOCK_QUALIFIED": True},
 }
 
 

@@ -57,6 +57,16 @@ LOCK_CLIP_BITS = 13
 LOCK_ON = 800
 LOCK_OFF = 512
 
+# Qualified lock. The AGC averages its level error TARGET - (|I| + |Q|) over
+# about 2^SETTLE_SHIFT symbols, and while that average lies outside
+# SETTLE_BOUND the lock average restarts from 0. A lock then rises when the
+# lock average reaches LOCK_HIGH, or when it has stayed at or above LOCK_ON for
+# LOCK_DWELL symbols in a row.
+SETTLE_SHIFT = 5
+SETTLE_BOUND = 480
+LOCK_HIGH = 1200
+LOCK_DWELL = 128
+
 # A frequency word from the symbol of group g reaches the NCO at the end of group g + 3
 FREQ_DELAY_GROUPS = 3
 
@@ -99,11 +109,13 @@ class Demod:
     filter outputs or sample groups as in the RTL. After a run, soft holds
     the soft pairs, lock_trace carrier_lock after each symbol, and trace holds
     (I, Q, step, carrier integral, gain, lock average) for each symbol.
+    qualified selects the lock rule of release 1.2 (Qualified lock above).
     """
 
-    def __init__(self, mf_mults=6):
+    def __init__(self, mf_mults=6, qualified=False):
         # mf_mults sets only the cycle count of the filter, not its arithmetic
         self.mf_mults = mf_mults
+        self.qualified = qualified
         self.reset()
 
     def reset(self):
@@ -143,6 +155,9 @@ class Demod:
         self.carrier_integral = 0
         self.lock_average = 0
         self.carrier_lock = False
+        self.level_average = AGC_TARGET
+        self.settled = False
+        self.lock_dwell = 0
 
         # outputs
         self.soft = []
@@ -222,14 +237,28 @@ class Demod:
         diff_sq = sat((rail_i * rail_i - rail_q * rail_q) >> 6, 11)
         cross = sat((rail_i * rail_q) >> 5, 11)
         level = sat(cross * cross - diff_sq * diff_sq, LOCK_CLIP_BITS)
-        self.lock_average = sat(self.lock_average + ((level - self.lock_average) >> LOCK_SHIFT), 16)
-        if self.lock_average >= LOCK_ON:
-            self.carrier_lock = True
-        elif self.lock_average < LOCK_OFF:
-            self.carrier_lock = False
+        error_agc = AGC_TARGET - (abs(y_i) + abs(y_q))
+        if not self.qualified:
+            self.lock_average = sat(self.lock_average + ((level - self.lock_average) >> LOCK_SHIFT), 16)
+            if self.lock_average >= LOCK_ON:
+                self.carrier_lock = True
+            elif self.lock_average < LOCK_OFF:
+                self.carrier_lock = False
+        else:
+            # the average stays within the level error's range, so nothing saturates
+            self.level_average += (error_agc - self.level_average) >> SETTLE_SHIFT
+            self.settled = -SETTLE_BOUND < self.level_average < SETTLE_BOUND
+            if self.settled:
+                self.lock_average = sat(self.lock_average + ((level - self.lock_average) >> LOCK_SHIFT), 16)
+            else:
+                self.lock_average = 0
+            self.lock_dwell = min(self.lock_dwell + 1, LOCK_DWELL) if self.lock_average >= LOCK_ON else 0
+            if self.lock_average >= LOCK_HIGH or self.lock_dwell == LOCK_DWELL:
+                self.carrier_lock = True
+            elif self.lock_average < LOCK_OFF:
+                self.carrier_lock = False
 
         # AGC
-        error_agc = AGC_TARGET - (abs(y_i) + abs(y_q))
         self.gain = max(0, min(0xFFFF, self.gain + (error_agc >> AGC_SHIFT)))
 
         self.soft.append((soft_decision(y_i), soft_decision(y_q)))
@@ -276,6 +305,7 @@ class Demod:
         self.carrier_integral = 0
         self.lock_average = 0
         self.carrier_lock = False
+        self.lock_dwell = 0
         self.freq_active = self.sweep_value
         self.freq_queue = []
 

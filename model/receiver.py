@@ -276,6 +276,10 @@ STAY_AFTER = 0
 NODE_FIRST = "judge"
 NODE_FIRST_RULES = ("judge", "skip", "lower16", "lower32", "settle")
 
+# Carrier lock qualified by a settled gain and by the lock average's level or
+# dwell (demod.Demod's qualified), False for the lock average alone.
+LOCK_QUALIFIED = False
+
 
 def handover_cycle(sample):
     """Cycle in which the FIFO hands over a sample, up to a constant."""
@@ -325,7 +329,8 @@ class ChipDemod(demod.Demod if demod is not None else object):
         the RTL skip one stage of the symbol in flight, so the lock average
         restarts from the square of the cross term of the symbol before, less
         the product of the rails of the last symbol, as one step of the
-        average, and not from 0. With the rule "stay-keep" the NCO gets the
+        average, and not from 0, or from 0 with a qualified lock while the
+        gain is not settled. With the rule "stay-keep" the NCO gets the
         bin's offset plus the kept integral, which is what the carrier loop
         holds in base."""
         product, cross_before = self.lock_terms[-1]
@@ -342,6 +347,8 @@ class ChipDemod(demod.Demod if demod is not None else object):
         self.freq_queue = pending
         level = max(-4096, min(4095, cross_before * cross_before - product))
         self.lock_average = level >> demod.LOCK_SHIFT
+        if self.qualified and not self.settled:
+            self.lock_average = 0
 
     def load_sweep(self):
         self.freq_active = self.entry_frequency
@@ -424,7 +431,7 @@ class Receiver:
 
     def __init__(self, marker_tol=MARKER_TOL, node_limit=NODE_LIMIT, ready=True,
                  search_on=0x20, search_off=0xA0, sweep=0x0510, use_float=False, plain=False,
-                 reacquire=None, stay_limit=None, stay_after=None, node_first=None):
+                 reacquire=None, stay_limit=None, stay_after=None, node_first=None, lock_qualified=None):
         self.use_float = use_float or demod is None
         self.plain = plain or viterbi is None
         self.marker_tol = marker_tol
@@ -440,6 +447,7 @@ class Receiver:
         self.stay_limit = STAY_LIMIT if stay_limit is None else stay_limit
         self.stay_after = STAY_AFTER if stay_after is None else stay_after
         self.node_first = node_first or NODE_FIRST
+        self.lock_qualified = LOCK_QUALIFIED if lock_qualified is None else lock_qualified
         if self.node_first not in NODE_FIRST_RULES:
             raise ValueError("unknown first-window rule %s" % self.node_first)
         self.parts = {
@@ -451,7 +459,7 @@ class Receiver:
     def run(self, i_code, q_code):
         if self.use_float:
             return self.run_float(i_code, q_code)
-        unit = ChipDemod()
+        unit = ChipDemod(qualified=self.lock_qualified)
         backend = Backend(self.marker_tol, self.node_limit, self.ready, self.plain, self.node_first)
         samples = list(zip(np.asarray(i_code).tolist(), np.asarray(q_code).tolist()))
         on_cycles = UNIT_CYCLES * self.search_on

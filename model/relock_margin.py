@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--stay-after", type=int, default=receiver.STAY_AFTER, help="STAY_AFTER")
     parser.add_argument("--node-first", choices=receiver.NODE_FIRST_RULES, default=receiver.NODE_FIRST,
                         help="node rule for the first window after a decoder clear")
+    parser.add_argument("--qualified", action="store_true",
+                        help="carrier lock qualified by a settled gain and the lock average's level or dwell")
     parser.add_argument("--esn0", type=float, default=ESN0_DB, help="Es/N0 in dB")
     parser.add_argument("--by-setting", action="store_true", help="growth by window and by right or wrong setting")
     parser.add_argument("--jobs", type=int, default=8, help="processes, at most 8")
@@ -171,11 +173,13 @@ def main():
     print("Es/N0 %.1f dB, %+.0f Hz, %+.0f ppm, NODE_LIMIT %d, carrier gaps of %d symbol times" % (
         args.esn0, FREQ_HZ, PPM, limit, cases.CARRIER_GAP))
     settings = {"REACQUIRE": args.rule, "STAY_LIMIT": args.stay_limit, "STAY_AFTER": args.stay_after,
-                "NODE_FIRST": args.node_first}
+                "NODE_FIRST": args.node_first, "LOCK_QUALIFIED": args.qualified}
     if args.rule != receiver.REACQUIRE or args.stay_limit != receiver.STAY_LIMIT or args.stay_after != receiver.STAY_AFTER:
         print("re-acquisition rule: %s, stay limit %d, stay after %d symbols" % (args.rule, args.stay_limit, args.stay_after))
     if args.node_first != receiver.NODE_FIRST:
         print("first node window: %s" % args.node_first)
+    if args.qualified:
+        print("carrier lock qualified")
     tasks = [(seed, args.esn0, settings, args.by_setting) for seed in args.seeds]
     with ProcessPoolExecutor(max_workers=max(1, min(8, args.jobs))) as pool:
         results = list(pool.map(run_seed, tasks))

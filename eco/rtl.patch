@@ -2,11 +2,11 @@ Release 1.1: the re-acquisition rule of run 016 (final rule), for eco/eco.mk to 
 The first-window node limit is kept by the register file beside NODE_LIMIT, so that no subtraction stands before the window compare (run 017).
 The first-window limit is loaded in the cycle after a write of NODE_LIMIT, from node_limit, so that the subtraction lies on no path from the SPI side (run 019: -0.138 ns at sign-off from request_data through the subtraction).
 The first-window limit is loaded over the two cycles after the write, the low byte and its borrow first (run 021: -0.383 ns at sign-off through the 16-bit subtraction in one cycle).
-Release 1.2: carrier lock qualified by a settled gain (agc.sv keeps a level error average) and by the lock average's level or dwell (carrier_loop.sv).
+Release 1.2: carrier lock qualified by a settled gain (agc.sv keeps a level error average) and by the lock average's level or dwell count (carrier_loop.sv).
 
 diff -ruN a/rtl/agc.sv b/rtl/agc.sv
 --- a/rtl/agc.sv	2026-12-24 04:08:23.900817590 +0000
-+++ b/rtl/agc.sv	2026-12-24 04:08:33.077737571 +0000
++++ b/rtl/agc.sv	2026-12-24 04:38:31.592798700 +0000
 @@ -4,6 +4,8 @@
  // The exponent picks 12 bits of the filter sum, and one multiplier scales I
  // and then Q by 1 + mantissa. Once a symbol the on-time level |I| + |Q| moves
@@ -33,16 +33,17 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
  
    logic clk_scale;
    logic clk_level;
-@@ -60,6 +65,8 @@
+@@ -60,6 +65,9 @@
    logic [12:0]        level;
    logic signed [14:0] level_error;
    logic signed [17:0] gain_next;
 +  logic signed [12:0] level_average;
 +  logic signed [13:0] settle_step;
++  logic signed [12:0] average_next;
  
    function automatic logic signed [11:0] saturate12(input logic signed [26:0] value);
      if (value > 27'sd2047) begin
-@@ -196,17 +203,25 @@
+@@ -196,17 +204,27 @@
    assign level_error = 15'(TARGET) - $signed({2'b00, level});
    assign gain_next   = $signed({2'b00, gain}) + 18'(level_error >>> 4);
  
@@ -50,7 +51,7 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
 +  // leaves the gain unsettled until symbols arrive. It stays within the
 +  // range of the level error (-3,456 to 640), so 13 bits hold it.
 +  assign settle_step  = (14'(level_error) - 14'(level_average)) >>> SETTLE_SHIFT;
-+  assign gain_settled = (level_average > -SETTLE_BOUND) && (level_average < SETTLE_BOUND);
++  assign average_next = level_average + 13'(settle_step);
 +
    always_ff @(posedge clk_level or negedge rst_n) begin
      if (!rst_n) begin
@@ -59,38 +60,43 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
        soft_i <= '0;
        soft_q <= '0;
 +      level_average <= 13'(TARGET);
++      gain_settled  <= 1'b0;
      end else if (clear) begin
        level  <= '0;
        gain   <= GAIN_RESET;
        soft_i <= '0;
        soft_q <= '0;
 +      level_average <= 13'(TARGET);
++      gain_settled  <= 1'b0;
      end else begin
        if (symbol_valid) begin
          level  <= 13'(magnitude(symbol_i)) + 13'(magnitude(symbol_q));
-@@ -215,6 +230,7 @@
+@@ -215,6 +233,8 @@
        end
  
        if (level_valid) begin
-+        level_average <= level_average + 13'(settle_step);
++        level_average <= average_next;
++        gain_settled  <= (average_next > -SETTLE_BOUND) && (average_next < SETTLE_BOUND);
          if (gain_next < 18'sd0) begin
            gain <= 16'h0000;
          end else if (gain_next > 18'sd65535) begin
 diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
 --- a/rtl/carrier_loop.sv	2026-12-24 04:08:23.900969635 +0000
-+++ b/rtl/carrier_loop.sv	2026-12-24 04:08:40.664460433 +0000
-@@ -5,7 +5,9 @@
++++ b/rtl/carrier_loop.sv	2026-12-24 04:38:35.334956800 +0000
+@@ -5,7 +5,11 @@
  // the NCO frequency word. The word is tagged with the group that is due to
  // load it, three groups after the one that produced the symbol. The lock
  // detector averages minus the real part of (I + jQ)^4 on one time-shared
 -// multiplier and compares the average against two thresholds.
-+// multiplier. The average restarts from zero while the AGC's gain is not
-+// settled, and the lock rises when it reaches LOCK_HIGH or has stayed at
-+// LOCK_ON or above for LOCK_DWELL symbols in a row. It falls below LOCK_OFF.
++// multiplier. While the AGC's gain is not settled the average restarts from
++// zero. A dwell count rises by one for each symbol with the average at LOCK_ON
++// or above, falls by two for each symbol at LOCK_OFF or above and restarts
++// below LOCK_OFF. The lock rises when the average reaches LOCK_HIGH or the
++// count reaches LOCK_DWELL, and falls when the average drops below LOCK_OFF.
  
  module carrier_loop (
    input  logic        clk,
-@@ -17,8 +19,10 @@
+@@ -17,8 +21,10 @@
    input  logic signed [11:0] symbol_q,
    input  logic [1:0]  symbol_group,
    input  logic        sweep_next,
@@ -101,7 +107,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    output logic [31:0] freq_pending,
    output logic [1:0]  freq_due,
    output logic        freq_load,
-@@ -31,6 +35,8 @@
+@@ -31,6 +37,8 @@
    localparam int LOCK_SHIFT = 7;
    localparam logic signed [15:0] LOCK_ON  = 16'sd800;
    localparam logic signed [15:0] LOCK_OFF = 16'sd512;
@@ -110,7 +116,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
  
    logic clk_loop;
    logic clk_lock;
-@@ -48,6 +54,8 @@
+@@ -48,6 +56,8 @@
    logic [3:0]  sweep_index;
    logic [3:0]  bins_used;
    logic [3:0]  index_next;
@@ -119,7 +125,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    logic [2:0]  multiple;
    logic [10:0] offset_size;
    logic [31:0] sweep_next_value;
-@@ -70,6 +78,8 @@
+@@ -70,6 +80,8 @@
    logic signed [16:0] average_next;
    logic signed [21:0] diff_raw;
    logic signed [21:0] cross_raw;
@@ -128,7 +134,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
  
    function automatic logic signed [10:0] saturate11(input logic signed [21:0] value);
      if (value > 22'sd1023) begin
-@@ -84,7 +94,7 @@
+@@ -84,7 +96,7 @@
    // clock gates
    clock_gate u_gate_loop (
      .clk         (clk),
@@ -137,7 +143,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
      .test_enable (test_enable),
      .gclk        (clk_loop)
    );
-@@ -120,6 +130,12 @@
+@@ -120,6 +132,12 @@
    assign offset_size      = multiple * sweep_step;
    assign sweep_next_value = index_next[0] ? {5'd0, offset_size, 16'd0} : -{5'd0, offset_size, 16'd0};
  
@@ -150,7 +156,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
    // Costas detector and loop filter
    // base holds the sweep offset plus the loop integral
    assign base_next = base + (32'(phase_error) <<< KI_SHIFT);
-@@ -159,6 +175,10 @@
+@@ -159,6 +177,10 @@
          freq_pending <= base_next + (32'(phase_error) <<< KP_SHIFT);
          freq_due     <= error_group + 2'd3;
        end
@@ -161,16 +167,23 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
      end
    end
  
-@@ -170,6 +190,8 @@
+@@ -170,6 +192,15 @@
    assign cross_raw    = product >>> 5;
    assign level_raw    = 23'(product) - 23'(square_diff);
    assign average_next = 17'(lock_average) + 17'((17'(level) - 17'(lock_average)) >>> LOCK_SHIFT);
-+  assign dwell_next   = (lock_average < LOCK_ON) ? 8'd0 :
-+                        (lock_dwell == LOCK_DWELL) ? LOCK_DWELL : lock_dwell + 8'd1;
++  always_comb begin
++    if (lock_average >= LOCK_ON) begin
++      dwell_next = (lock_dwell == LOCK_DWELL) ? LOCK_DWELL : lock_dwell + 8'd1;
++    end else if (lock_average >= LOCK_OFF) begin
++      dwell_next = (lock_dwell < 8'd2) ? 8'd0 : lock_dwell - 8'd2;
++    end else begin
++      dwell_next = 8'd0;
++    end
++  end
  
    always_ff @(posedge clk_lock or negedge rst_n) begin
      if (!rst_n) begin
-@@ -185,6 +207,7 @@
+@@ -185,6 +216,7 @@
        cross_term        <= '0;
        level        <= '0;
        lock_average <= '0;
@@ -178,7 +191,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
        carrier_lock <= 1'b0;
      end else if (clear) begin
        rail_i       <= '0;
-@@ -199,9 +222,11 @@
+@@ -199,9 +231,11 @@
        cross_term        <= '0;
        level        <= '0;
        lock_average <= '0;
@@ -190,7 +203,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
        carrier_lock <= 1'b0;
      end else begin
        high <= operand_a * $signed(operand_b[10:6]);
-@@ -254,7 +279,9 @@
+@@ -254,7 +288,9 @@
          end
        end
  
@@ -201,7 +214,7 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
          if (average_next > 17'sd32767) begin
            lock_average <= 16'sd32767;
          end else if (average_next < -17'sd32768) begin
-@@ -265,7 +292,8 @@
+@@ -265,7 +301,8 @@
        end
  
        if (lock_step[9]) begin

@@ -59,13 +59,16 @@ LOCK_OFF = 512
 
 # Qualified lock. The AGC averages its level error TARGET - (|I| + |Q|) over
 # about 2^SETTLE_SHIFT symbols, and while that average lies outside
-# SETTLE_BOUND the lock average restarts from 0. A lock then rises when the
-# lock average reaches LOCK_HIGH, or when it has stayed at or above LOCK_ON for
-# LOCK_DWELL symbols in a row.
+# SETTLE_BOUND the lock average restarts from 0. A dwell count rises by one
+# for each symbol with the lock average at LOCK_ON or above, falls by
+# DWELL_LEAK for each symbol at LOCK_OFF or above and restarts below LOCK_OFF.
+# The lock rises when the average reaches LOCK_HIGH or the count reaches
+# LOCK_DWELL.
 SETTLE_SHIFT = 5
 SETTLE_BOUND = 480
 LOCK_HIGH = 1200
 LOCK_DWELL = 128
+DWELL_LEAK = 2
 
 # A frequency word from the symbol of group g reaches the NCO at the end of group g + 3
 FREQ_DELAY_GROUPS = 3
@@ -252,7 +255,12 @@ class Demod:
                 self.lock_average = sat(self.lock_average + ((level - self.lock_average) >> LOCK_SHIFT), 16)
             else:
                 self.lock_average = 0
-            self.lock_dwell = min(self.lock_dwell + 1, LOCK_DWELL) if self.lock_average >= LOCK_ON else 0
+            if self.lock_average >= LOCK_ON:
+                self.lock_dwell = min(self.lock_dwell + 1, LOCK_DWELL)
+            elif self.lock_average >= LOCK_OFF:
+                self.lock_dwell = max(self.lock_dwell - DWELL_LEAK, 0)
+            else:
+                self.lock_dwell = 0
             if self.lock_average >= LOCK_HIGH or self.lock_dwell == LOCK_DWELL:
                 self.carrier_lock = True
             elif self.lock_average < LOCK_OFF:

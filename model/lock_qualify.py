@@ -157,7 +157,9 @@ def beyond_pull_in(seed, rule):
     rng = np.random.default_rng(seed)
     hz = PULL_IN_OFFSETS[seed % len(PULL_IN_OFFSETS)]
     result, unit = run(carrier(rng, 30000, 600.0, hz, 20.0), rule, search_off=0, sweep=0x0140)
-    return {"hz": hz, "rises": rises(result, unit)}
+    word = hz / SAMPLE_RATE * 2 ** 16
+    found = rises(result, unit)
+    return {"hz": hz, "rises": found, "pulled": sum(1 for _, _, integral in found if abs(integral - word) < 3)}
 
 
 def untracked(task):
@@ -170,13 +172,22 @@ def untracked(task):
     finally:
         demod.LOCK_ON, demod.LOCK_HIGH = held
     average = np.array([values[5] for values in unit.trace])
-    longest = run_length = 0
+    longest = run_length = dwell = 0
+    fires = False
     for value in average:
         run_length = run_length + 1 if value >= held[0] else 0
         longest = max(longest, run_length)
+        if value >= held[0]:
+            dwell = min(dwell + 1, demod.LOCK_DWELL)
+        elif value >= demod.LOCK_OFF:
+            dwell = max(dwell - demod.DWELL_LEAK, 0)
+        else:
+            dwell = 0
+        fires = fires or value >= held[1] or dwell == demod.LOCK_DWELL
     word = hz / SAMPLE_RATE * 2 ** 16
     tracked = abs((unit.carrier_integral >> 16) - word) < 3
     return {"hz": hz, "esn0": esn0_db, "peak": int(average.max()), "longest": longest, "tracked": tracked,
+            "fires": fires,
             "symbols": len(average), "median": int(np.median(average))}
 
 
@@ -258,6 +269,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1000, help="first seed")
     parser.add_argument("--esn0", type=float, default=20.0, help="relock-window: Es/N0 after the gap")
     parser.add_argument("--floor", type=float, default=4.9, help="relock-window: noise in the gap, codes rms a rail")
+    parser.add_argument("--offsets", help="untracked: carrier offsets in kHz, each at both signs (36 to 292 by 8)")
+    parser.add_argument("--draws", type=int, default=1, help="untracked: draws an offset, sign and level")
     parser.add_argument("--jobs", type=int, default=3, help="processes, at most 8")
     parser.add_argument("--verbose", action="store_true", help="a line a trial")
     args = parser.parse_args()
@@ -274,26 +287,40 @@ def main():
                 for seed, r in zip(seeds, runs):
                     print("  seed %d %+.0f Hz: %s" % (seed, r.get("hz", 0.0), " ".join(
                         "%.0f/%04x/%d" % rise for rise in r["rises"]) or "no lock"))
-            print(summary_rises(args.study, runs))
+            line = summary_rises(args.study, runs)
+            if args.study == "beyond-pull-in":
+                line += "; %d of the locks with the loop integral within 1.8 kHz of the carrier" % sum(
+                    r["pulled"] for r in runs)
+            print(line)
 
         elif args.study == "untracked":
+            offsets = np.arange(36e3, 300e3, 8e3)
+            if args.offsets:
+                offsets = [1e3 * float(text) for text in args.offsets.split(",")]
             tasks = []
             for esn0_db in (20.0, 40.0):
-                for hz in np.arange(36e3, 300e3, 8e3):
+                for hz in offsets:
                     for sign in (1, -1):
-                        tasks.append((args.seed + len(tasks), float(sign * hz), esn0_db))
+                        for _ in range(args.draws):
+                            tasks.append((args.seed + len(tasks), float(sign * hz), esn0_db))
             runs = [r for r in pool.map(untracked, tasks) if not r["tracked"]]
+            if not runs:
+                print("untracked: the loop pulled in every carrier")
+                return 0
             if args.verbose:
                 for r in runs:
                     print("  %+.0f Hz %.0f dB: median %d, highest %d, longest run at %d or above %d" % (
                         r["hz"], r["esn0"], r["median"], r["peak"], demod.LOCK_ON, r["longest"]))
             peak = max(runs, key=lambda r: r["peak"])
             longest = max(runs, key=lambda r: r["longest"])
-            print("untracked: %d carriers, %d symbol times, lock average median %d to %d, highest %d (%+.0f Hz, %.0f dB), "
-                  "longest run at %d or above %d symbols (%+.0f Hz, %.0f dB)" % (
-                      len(runs), sum(r["symbols"] for r in runs), min(r["median"] for r in runs),
+            print("untracked: %d of %d carriers not pulled in, %d symbol times, lock average median %d to %d, "
+                  "highest %d (%+.0f Hz, %.0f dB), longest run at %d or above %d symbols (%+.0f Hz, %.0f dB); "
+                  "%d reach %d, %d would raise the lock" % (
+                      len(runs), len(tasks), sum(r["symbols"] for r in runs), min(r["median"] for r in runs),
                       max(r["median"] for r in runs), peak["peak"], peak["hz"], peak["esn0"], demod.LOCK_ON,
-                      longest["longest"], longest["hz"], longest["esn0"]))
+                      longest["longest"], longest["hz"], longest["esn0"],
+                      sum(1 for r in runs if r["peak"] >= demod.LOCK_HIGH), demod.LOCK_HIGH,
+                      sum(1 for r in runs if r["fires"])))
 
         elif args.study == "lock-time":
             tasks = [(seed + 100 * k, esn0_db, args.rule) for k, esn0_db in enumerate((None, 20.0, 6.9, 6.0))

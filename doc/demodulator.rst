@@ -232,6 +232,19 @@ middle means the analog gain ahead of the ADC is too low.
 A new G is taken into the gain stage after each filter output, so the value
 from a symbol applies from the second filter output after it.
 
+The AGC also averages its level error over about 32 symbols::
+
+   A = A + (((640 - |I| - |Q|) - A) >>> 5)
+
+A starts at 640, the error of a silent input, on reset and clear, and the
+gain counts as settled (`gain_settled`) while A lies between -480 and 480,
+a mean level between 160 and 1,120. A stays within the range of the level
+error, -3,456 to 640, so it needs 13 bits and no saturation. During a gap
+with a noise floor 30 dB below the returning carrier the gain climbs to about
+0xD000 to 0xF000, and at 20 dB the lock came 315 to 404 symbol times after
+the carrier returned (`python3 model/lock_qualify.py relock-window --trials
+96 --seed 2000`), most of it spent bringing the gain down.
+
 Interpolator and timing loop
 ----------------------------
 
@@ -336,10 +349,33 @@ zero for noise::
    d = sat11((i i - q q) >>> 6)
    c = sat11((i q) >>> 5)
    s = sat13(c c - d d)
-   L = sat16(L + ((s - L) >>> 7))
+   L = sat16(L + ((s - L) >>> 7))      while gain_settled
+   L = 0                               otherwise
 
-One multiplier takes the five products in turn. `carrier_lock` rises when
-L reaches 800 and falls when L drops below 512. `lock_level` is L.
+One multiplier takes the five products in turn, and `lock_level` is L. A
+dwell count D beside it takes each symbol as follows::
+
+   D = min(D + 1, 128)                 if L >= 800
+   D = max(D - 2, 0)                   if 512 <= L < 800
+   D = 0                               if L < 512
+
+`carrier_lock` rises when L reaches 1,200 or D reaches 128, and falls when
+L drops below 512. A sweep step or a clear sets L, D and the lock to zero.
+
+We hold L at zero while the AGC reports the gain unsettled (Gain and AGC),
+because a gain that has climbed on silence or on a low noise floor clips both
+rails at the gain stage. A clipped pair is a perfect 45-degree point and adds
+4,095 to the average whatever the carrier's phase or frequency. The lock
+therefore rests only on symbols taken at a settled gain, and so does every
+node window of the decoder, which starts at the lock.
+
+The level of 1,200 and the dwell are needed because the statistic of OQPSK
+does not average to zero on a carrier that the loop does not track. The
+rails then pick up each other's half-symbol transitions, and L wanders with
+medians of 275 to 591 at any carrier phase, with excursions past 800 of up
+to 70 symbols. A tracked carrier at 6 dB settles with L between about 800
+and 1,200 and may hover near 800 for some hundred symbols first, which is why
+D falls on a dip and does not restart.
 
 .. list-table::
    :header-rows: 1
@@ -347,13 +383,56 @@ L reaches 800 and falls when L drops below 512. `lock_level` is L.
    * - Input
      - L
    * - locked, no noise
-     - about 2,300
+     - about 2,300 (2,312 to 2,323)
    * - locked, Es/N0 6.9 dB
-     - about 1,300
+     - about 1,300 (1,160 to 1,373)
    * - noise only
      - at most 540 seen in 20,000 symbols
-   * - signal lost, no noise before
-     - falls below 512 within 190 symbols
+   * - carrier 44 to 292 kHz from the bin, 20 and 40 dB
+     - at most 956, longest run at 800 or above 70 symbols, in 2.1 million
+       symbols; no lock
+   * - carrier 35 to 41 kHz from the bin, 20 and 40 dB
+     - the loop pulled in 1 of 96 draws of 16,000 symbols; in 17 of the
+       other 95 it held the carrier for up to some hundred symbols before it
+       slipped, L reached up to 2,396 and the rule would raise the lock
+   * - signal lost, noise floor at 1% of full scale
+     - 0 within 50 to 57 symbols, as the gain leaves its settled range
+
+The figures come from `python3 model/lock_qualify.py` with the studies
+`lock-time` (30 draws at each level, carrier within 5 kHz of the only bin,
+from the reset with no search pause) and `untracked` (the lock held off;
+132 carriers of 16,000 symbols, and 96 more with `--offsets
+35,36,37,38,39,41 --draws 4 --seed 5000`). `lock-time` also gives the time
+from the reset to the lock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - Lock, median
+     - Lock, slowest
+   * - no noise
+     - 86 symbols
+     - 276 symbols
+   * - 20 dB
+     - 83 symbols
+     - 205 symbols
+   * - 6.9 dB
+     - 264 symbols
+     - 723 symbols
+   * - 6 dB
+     - 378 symbols
+     - 1,605 symbols
+
+The same script finds no lock in 30 draws each of noise at 155 codes rms
+after 4,000 symbol times of silence (`silent-noise`), of a carrier 90 to 120
+kHz from the only bin after that silence (`silent-carrier`), and of a
+carrier 40, 80 or 140 kHz from the only bin for 30,000 symbol times
+(`beyond-pull-in`).
+
+Releases 1.0 and 1.1 raise the lock when L reaches 800 and keep no settled
+gain. The rule above is release 1.2's (`eco/rtl.patch`), and the
+model follows it under rule G of `model/cases.py`.
 
 Soft decisions
 --------------
@@ -521,4 +600,6 @@ carries one decoded bit. The bit error rate is that of the hard decisions.
      - 0.074
 
 At 5.2 dB the loops slip and the lock detector drops now and then, so the
-receiver is not fit for use below about 6 dB.
+receiver is not fit for use below about 6 dB. The lock columns hold release
+1.0's rule, a lock at L of 800; release 1.2's lock times are given under Lock
+detector.

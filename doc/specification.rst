@@ -363,20 +363,29 @@ After a relock. The entry to search clears the decoder, which restarts the
 node setting at 0 and the window count, so the first window after a lock
 counts 1,024 decoded bits from the lock. No window is passed over while the
 loops and the gain settle. In release 1.0 the first window is judged like
-every other. In release 1.1 the first window after every decoder clear is
-judged against `NODE_LIMIT` less `NODE_LIMIT` / 32 (2,728 at the default
+every other. From release 1.1 on the first window after every decoder clear
+is judged against `NODE_LIMIT` less `NODE_LIMIT` / 32 (2,728 at the default
 limit), and later windows against `NODE_LIMIT`. The first-window limit
-takes a value written to `NODE_LIMIT` two clock cycles after the write. After a carrier gap the AGC
-has raised the gain on the noise floor, so most soft decisions saturate for a
-few hundred symbols and a wrong setting reads lower in that window than later
-on. The model read 2,762 to 2,834 for a wrong setting at 20 dB, around the
-default limit. At 6 dB, the
-weakest signal the receiver is specified for, the reference model measures
-2,045 to 2,533 in the first window that keeps its setting after a relock
-(18 relocks, carrier gaps of 1,500 symbol times), at least 283 below the
-default limit, and 2,980 to 3,366 in a window with a wrong setting, which
-steps. A lock that starts with a wrong setting therefore costs up to three
-windows (3,072 symbols) before the frames decode.
+takes a value written to `NODE_LIMIT` two clock cycles after the write.
+
+In release 1.2 the carrier lock waits for a settled gain (Muriqui-CRX
+demodulator description, Lock detector), so the first window never starts
+on clipped symbols, even after a gap whose noise floor lies far below the
+returning carrier. The reference model was run on such gaps (`python3
+model/lock_qualify.py relock-window --trials 96 --seed 2000`, with `--esn0`
+20 or 6 and `--floor` 4.9 or 1.0: a lock at 20 dB, 2,000 to 3,000 symbol
+times of the carrier 20 dB weaker at 30 dB, 1,500 of noise alone, then the
+carrier back at a new phase; 96 relocks for each of 20 and 6 dB and gap
+noise of 4.9 and 1.0 codes rms; 383 of the 384 relocked within the run).
+The first window read 3,060 or more with a wrong setting and 2,527 or less
+with the right one, so every wrong setting stepped at the end of the first
+window and no right one did. On the weak-signal relock stimulus (Muriqui-CRX
+verification, Relock at the weakest signal) the first window after a relock
+read 2,377 to 2,561 with the right setting and 3,268 to 3,377 with a wrong one
+in 15 relocks. A lock that starts with a wrong setting therefore costs up to
+three windows (3,072 symbols) before the frames decode, and in the runs above
+every one of the 1,401 frames that started 3,209 symbol times (three windows
+and the decoder's 137 symbols) or more after the lock was delivered.
 
 Decoder
 ~~~~~~~
@@ -526,6 +535,18 @@ timing is therefore 12.288 ms plus the lock time, about 12.3 ms, and at most
 12.698 ms when that burst locks. At the weakest signal a burst can miss a
 carrier in its bin (Muriqui-CRX verification, Relock at the weakest signal),
 and each miss adds up to another 12.288 ms.
+
+In release 1.2 the lock also waits for the gain to settle and for the lock
+average to reach its level or dwell (Muriqui-CRX demodulator description,
+Lock detector). From the reset a carrier up to 5 kHz from its bin locks 54 to
+276 symbol times into the burst without noise (0.055 ms) and within 1,605
+at 6 dB, in the model, well inside a burst of 2,048. A carrier that appears
+during a search on a low noise floor first waits for the gain to come down:
+at 20 dB, with the floor 30 dB below the carrier, the lock came 315 to 404
+symbol times (0.081 ms) after it appeared (`python3 model/lock_qualify.py
+relock-window`). The bound of 12.698 ms therefore still holds when that
+burst locks, and no lock is taken on noise or on clipped symbols in another
+bin, which would cost a drain and move the sweep.
 
 Re-acquisition in release 1.1. When the carrier returns in the bin that last
 locked and is present at the entry from the drain, the first burst searches

@@ -9,7 +9,7 @@ to tests/cases.
 
 A variant is a rule of REACQUIRE_RULES, optionally followed by settings, as
 in "stay,after=1024,limit=1,node=lower32" (limit: STAY_LIMIT, after:
-STAY_AFTER, node: NODE_FIRST).
+STAY_AFTER, node: NODE_FIRST, qualified: LOCK_QUALIFIED as 0 or 1).
 
 The relock time of a carrier return runs from the sample at which the carrier
 comes back to the sample at which carrier_lock rises for the lasting lock,
@@ -112,14 +112,14 @@ def delivered(built, model):
     return groups, totals, len(got)
 
 
-SETTINGS = {"limit": "STAY_LIMIT", "after": "STAY_AFTER", "node": "NODE_FIRST"}
+SETTINGS = {"limit": "STAY_LIMIT", "after": "STAY_AFTER", "node": "NODE_FIRST", "qualified": "LOCK_QUALIFIED"}
 
 
 def parse_variant(text):
     parts = text.split(",")
     if parts[0] not in receiver.REACQUIRE_RULES:
         raise ValueError("unknown rule %s" % parts[0])
-    values = {"REACQUIRE": parts[0], "STAY_LIMIT": 0, "STAY_AFTER": 0, "NODE_FIRST": "judge"}
+    values = {"REACQUIRE": parts[0], "STAY_LIMIT": 0, "STAY_AFTER": 0, "NODE_FIRST": "judge", "LOCK_QUALIFIED": False}
     for part in parts[1:]:
         key, _, value = part.partition("=")
         if key not in SETTINGS:

@@ -1,11 +1,16 @@
-Release 1.1 testbench: the weak_relock run, which takes the place of noise in the ECO's bench. It
+Release 1.1 testbench. The weak_relock run takes the place of noise in the ECO's bench. It
 plays the weak-signal relock case that model/cases.py writes under rule F, checks the gain trace,
 the frames and counters, CARRIER_FREQ once the lock after the last carrier return holds, and the
 three relock times against the model, and prints FIGURE relock_ms, the longest of them. MAX_GAINS
-grows to hold the case's 34,087 gains.
+grows to hold the case's 34,087 gains. The false_lock test checks that stat_lock never rises on
+a carrier beyond the pull-in, on noise after silence or on a carrier outside the bin after
+silence, and relock_node that a wrong node setting steps at the end of the first window after a
+relock and the frame after three windows comes out. A run may name several tests, separated by
+commas, each played from its own chip reset.
 
---- a/tb/muriqui_crx_tb.sv	2026-12-23 15:23:44.978291795 +0000
-+++ b/tb/muriqui_crx_tb.sv	2026-12-23 15:23:44.983103652 +0000
+diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
+--- a/tb/muriqui_crx_tb.sv	2026-12-24 03:53:00.522785762 +0000
++++ b/tb/muriqui_crx_tb.sv	2026-12-24 04:35:33.413581672 +0000
 @@ -731,7 +731,7 @@
    // GAIN_POLL_SAMPLES, and the value must be the gain of a symbol that leaves from GAIN_EARLY
    // samples before to GAIN_LATE after the sample noted at edge 9 of the read. agc, noted at the
@@ -161,11 +166,234 @@ grows to hold the case's 34,087 gains.
    task automatic run_idle_gap();
      logic [15:0] status;
      logic [15:0] growth;
-@@ -2601,6 +2740,7 @@
+@@ -2500,6 +2639,164 @@
+     check_counters(0, 0, 0);
+   endtask
+ 
++  // Carrier lock without a carrier to track
++  // Every rise and fall of stat_lock while a case plays is noted with the sample then playing.
++  int lock_rise_samples [$];
++  int lock_fall_samples [$];
++
++  always @(posedge stat_lock) begin
++    if (checks_armed && rst_n && stream_play && !stream_done) begin
++      lock_rise_samples.push_back(stream_pos);
++    end
++  end
++
++  always @(negedge stat_lock) begin
++    if (checks_armed && rst_n && stream_play && !stream_done) begin
++      lock_fall_samples.push_back(stream_pos);
++    end
++  end
++
++  // Search settings of the case's search.hex, written right after the reset
++  task automatic write_search_plan(string name);
++    load_search_plan(name);
++    step = "search settings";
++    spi_write(REG_SEARCH_ON, 16'(search_mem[0][15:8]));
++    spi_write(REG_SEARCH_OFF, 16'(search_mem[0][7:0]));
++    spi_write(REG_SWEEP, search_mem[0][31:16]);
++  endtask
++
++  // The case holds a carrier 80 kHz from the only bin from the reset on, then silence and noise,
++  // then silence and a carrier 100 kHz from the bin. Meta lines 7 to 10 give the starts of the
++  // first silence, the noise, the second silence and that carrier. The loop can track none of it,
++  // so stat_lock must never rise and the lock-changed flag must stay clear. Each silence must take
++  // AGC_GAIN to 0xFFFF, or the case does not clip what follows it.
++  localparam int SILENCE_READ_SYMBOLS = 20;
++  localparam int LOCK_LATENCY_SYMBOLS = 20;
++
++  function automatic string false_lock_stretch(int sample);
++    if (sample < meta_value(7)) begin
++      return $sformatf("the carrier beyond the pull-in, %0d symbol times after the reset", sample / SYMBOL_SAMPLES);
++    end else if (sample < meta_value(8)) begin
++      return "the first silence";
++    end else if (sample < meta_value(9)) begin
++      return $sformatf("the noise after silence, %0d symbol times after it began", (sample - meta_value(8)) / SYMBOL_SAMPLES);
++    end else if (sample < meta_value(10)) begin
++      return "the second silence";
++    end
++    return $sformatf("the carrier outside the bin after silence, %0d symbol times after it began",
++                     (sample - meta_value(10)) / SYMBOL_SAMPLES);
++  endfunction
++
++  task automatic run_false_lock();
++    logic [15:0] gain;
++    logic [15:0] status;
++    logic [15:0] flags;
++
++    load_case("false_lock", 1'b0);
++    scoreboard_restart();
++    ready_policy = READY_HALF;
++    watchdog_ns = $realtime + real'(sample_count + 1000 * SYMBOL_SAMPLES) * adc_period_ns;
++    play_case();
++    lock_rise_samples.delete();
++    write_search_plan("false_lock");
++
++    for (int silence = 0; silence < 2; silence++) begin
++      step = silence == 0 ? "first silence" : "second silence";
++      wait_sample(meta_value(8 + 2 * silence) - SILENCE_READ_SYMBOLS * SYMBOL_SAMPLES);
++      spi_read(REG_AGC_GAIN, gain);
++      if (gain != 16'hFFFF) begin
++        fail($sformatf("AGC_GAIN reads 0x%04h at sample %0d, near the end of the silence, 0xffff expected", gain,
++                       spi_capture_sample));
++      end
++    end
++
++    step = "end of the case";
++    wait_sample(sample_count);
++    wait_symbols(LOCK_LATENCY_SYMBOLS);
++    spi_read(REG_STATUS, status);
++    spi_read(REG_IRQ_FLAGS, flags);
++    foreach (lock_rise_samples[index]) begin
++      fail($sformatf("stat_lock rises at sample %0d, in %s", lock_rise_samples[index],
++                     false_lock_stretch(lock_rise_samples[index])));
++    end
++    if (status[0] || status[3:2] != 2'd0 || flags[3]) begin
++      fail($sformatf("STATUS 0x%04h and IRQ_FLAGS 0x%04h at the end, expected search without lock and no lock change",
++                     status, flags));
++    end
++    note($sformatf("%0d rises of stat_lock in the case", lock_rise_samples.size()));
++    check_counters(0, 0, 0);
++  endtask
++
++  // Node steps after a relock
++  // The case locks on a clean carrier, weakens it to amplitude 60 at 30 dB, takes it away for a gap
++  // with the same noise and brings it back at a phase that needs a node setting other than 0. Meta
++  // lines 7 to 9 give the starts of the weak carrier, the gap and the return. The one frame starts
++  // 3,072 + 137 symbol times after the end of the room that the case leaves for the relock. A wrong
++  // setting must step at the end of every window, the first after the relock included, so the frame
++  // must come out, and the setting read after the first window must differ from 0 when the frame
++  // decodes with another one.
++  localparam int NODE_WINDOW_SYMBOLS = 1024;
++  localparam int TRACEBACK_SYMBOLS = 137;
++  localparam int NODE_READ_SYMBOLS = 64;
++
++  task automatic run_relock_node();
++    logic [15:0] status;
++    logic [15:0] growth;
++    logic [1:0] setting_first;
++    int back;
++    int latest;
++    int lock;
++
++    load_case("relock_node");
++    scoreboard_restart();
++    ready_policy = READY_HALF;
++    watchdog_ns = $realtime + real'(sample_count + 4000 * SYMBOL_SAMPLES) * adc_period_ns;
++    play_case();
++    lock_rise_samples.delete();
++    lock_fall_samples.delete();
++    write_search_plan("relock_node");
++
++    step = "relock";
++    back = meta_value(9);
++    latest = meta_value(5) - (3 * NODE_WINDOW_SYMBOLS + TRACEBACK_SYMBOLS) * SYMBOL_SAMPLES;
++    wait_sample(latest);
++    lock = -1;
++    foreach (lock_rise_samples[index]) begin
++      if (lock_rise_samples[index] >= back) begin
++        lock = lock_rise_samples[index];
++      end
++    end
++    setting_first = 2'd0;
++    growth = 16'h0000;
++    if (lock < 0 || !stat_lock) begin
++      fail($sformatf("stat_lock %0b at sample %0d, the last moment for a lock that leaves three node windows and the traceback before the frame; last rise after the return at %0d",
++                     stat_lock, stream_pos, lock));
++    end else begin
++      note($sformatf("stat_lock rises %0d symbol times after the carrier returns", (lock - back) / SYMBOL_SAMPLES));
++      step = "first node window";
++      wait_sample(lock + (NODE_WINDOW_SYMBOLS + NODE_READ_SYMBOLS) * SYMBOL_SAMPLES);
++      spi_read(REG_NODE_GROWTH, growth);
++      spi_read(REG_STATUS, status);
++      setting_first = status[5:4];
++      note($sformatf("first window after the relock: NODE_GROWTH %0d, node setting %0d", growth, setting_first));
++    end
++
++    drain_case();
++    step = "after the frame";
++    spi_read(REG_STATUS, status);
++    if (lock >= 0 && lock_fall_samples.size() > 0 && lock_fall_samples[$] > lock) begin
++      fail($sformatf("stat_lock falls at sample %0d, after the relock at %0d and before the case ends", lock_fall_samples[$],
++                     lock));
++    end
++    if (status[5:4] == 2'd0) begin
++      fail("node setting 0 at the end, so the case needs no step after the relock");
++    end else if (lock >= 0 && setting_first == 2'd0) begin
++      fail($sformatf("node setting 0 after the first window after the relock (NODE_GROWTH %0d), setting %0d at the end",
++                     growth, status[5:4]));
++    end
++    check_counters(meta_value(2), meta_value(3), meta_value(4));
++  endtask
++
+   // Clocks, with edges placed from absolute times so adc_clk stays exactly 3.5 clk periods.
+   // The time of each rising edge is noted before the edge, for the clock gate probes.
+   real clk_rise_ns = -1.0;
+@@ -2590,7 +2887,27 @@
+       clock_adc();
+     join_none
+ 
+-    case (test_name)
++    // A run may name several tests, separated by commas, each from its own chip reset.
++    begin
++      string name;
++      int first;
++      first = 0;
++      for (int place = 0; place <= test_name.len(); place++) begin
++        if (place == test_name.len() || test_name.getc(place) == ",") begin
++          name = test_name.substr(first, place - 1);
++          if (first > 0) begin
++            next_test();
++          end
++          run_test(name);
++          first = place + 1;
++        end
++      end
++    end
++    finish_bench();
++  end
++
++  task automatic run_test(string name);
++    case (name)
+       "workload": run_workload();
+       "phases": run_phases();
+       "spi": run_spi();
+@@ -2601,11 +2918,33 @@
        "noise": run_noisy("noise", -3000.0, 1'b0);
        "offset": run_noisy("offset", 4000.0, 1'b1);
        "idle_gap": run_idle_gap();
 +      "weak_relock": run_weak_relock();
        "bist": run_bist();
        "search": run_search();
-       default: fail($sformatf("unknown run %s", test_name));
+-      default: fail($sformatf("unknown run %s", test_name));
++      "false_lock": run_false_lock();
++      "relock_node": run_relock_node();
++      default: fail($sformatf("unknown run %s", name));
+     endcase
+-    finish_bench();
+-  end
++  endtask
++
++  // Between two tests of a run the traces of the first are judged and its case stops. The polls
++  // that follow a case leave at their next wake, once the case has stopped, so the next test waits
++  // out the longest poll interval before its reset.
++  task automatic next_test();
++    step = "between tests";
++    if (growth_used) begin
++      growth_finish();
++    end
++    if (timing_used) begin
++      timing_finish();
++    end
++    growth_active = 1'b0;
++    stream_stop();
++    check_lock_at_sof = 1'b0;
++    #(real'(GAIN_POLL_SAMPLES + GROWTH_POLL_SAMPLES) * adc_period_ns);
++    while (spi_ticket_served != spi_ticket_next) begin
++      @(spi_ticket_served);
++    end
++  endtask
+ 
+ endmodule

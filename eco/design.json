@@ -82,12 +82,12 @@
       "+test=resets +cases=build/eco/cases",
       "+test=errors +cases=build/eco/cases",
       "+test=overflow +cases=build/eco/cases",
-      "+test=relock +cases=build/eco/cases",
+      "+test=relock,relock_node +cases=build/eco/cases",
       "+test=weak_relock +cases=build/eco/cases",
       "+test=offset +cases=build/eco/cases",
       "+test=idle_gap +cases=build/eco/cases",
       "+test=bist +cases=build/eco/cases",
-      "+test=search +cases=build/eco/cases"
+      "+test=search,false_lock +cases=build/eco/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,6 +64,9 @@ class Case:
         self.search = None
         self.gain_trace = False
         self.delivered_only = False
+        self.amplitude = None
+        self.freq_steps = []
+        self.spans = []
 
     def data(self, length):
         return self.rng.integers(0, 256, length, dtype=np.uint8).tobytes()
@@ -76,6 +79,11 @@ class Case:
 
     def carrier_off(self, first, last):
         self.off.append((first, last))
+
+    # Symbols at their own level and white noise, in place of the case's channel: silence with
+    # both at 0, noise alone with no amplitude.
+    def span(self, first, last, amplitude, sigma):
+        self.spans.append((first, last, amplitude, sigma))
 
 
 # Case definitions
@@ -303,6 +311,80 @@ def weak_relock():
     return case
 
 
+# Carrier lock only while the loop tracks the carrier. Both cases are played with the search
+# settings of their search.hex, written right after the reset. Each stretch is as short as still
+# shows a false lock in release 1.1 for these seeds. 800 symbol times of silence take the gain
+# from its reset value to 0xFFFF, and 1,000 from the level of the carrier.
+FALSE_LOCK_SEED = 312
+FALSE_LOCK_SWEEP = 0x0140
+PULL_IN_HZ = 80000.0
+CLIPPED_HZ = 100000.0
+PULL_IN_SYMBOLS = 250
+SILENCE_AFTER_CARRIER = 1000
+SILENCE = 800
+NOISE_SIGMA = 155.0
+NOISE_SYMBOLS = 150
+CLIPPED_SYMBOLS = 150
+
+
+def false_lock():
+    case = Case("false_lock", FALSE_LOCK_SEED, 20.0, PULL_IN_HZ, 0.0)
+    case.amplitude = 600.0
+    case.search = {"on": 0x20, "off": 0, "sweep": FALSE_LOCK_SWEEP, "bin": 0}
+
+    # carrier beyond the pull-in from the reset on, then noise and a carrier outside the bin,
+    # each after a silent ADC
+    case.fill(PULL_IN_SYMBOLS)
+    first = case.stream.length
+    case.fill(SILENCE_AFTER_CARRIER)
+    case.span(first, case.stream.length, 0.0, 0.0)
+    noise = case.stream.length
+    case.fill(NOISE_SYMBOLS)
+    case.span(noise, case.stream.length, 0.0, NOISE_SIGMA)
+    second = case.stream.length
+    case.fill(SILENCE)
+    case.span(second, case.stream.length, 0.0, 0.0)
+    clipped = case.stream.length
+    case.freq_steps.append((clipped, CLIPPED_HZ))
+    case.fill(CLIPPED_SYMBOLS)
+    case.events += [first, noise, second, clipped]
+    return case
+
+
+# A relock after a weak carrier and a gap with little noise, at a carrier phase that needs node
+# setting 3, so that the setting must step at the end of each of the three windows after the
+# lock. The frame follows the carrier's return after room for the lock, three windows and the
+# decoder's 137 symbols.
+RELOCK_NODE_SEED = 402
+RELOCK_NODE_PHASES = (40.0, 60.0)
+LOCK_ROOM = 300
+WEAK_AMPLITUDE = 60.0
+WEAK_SIGMA = 4.9
+WEAK_SYMBOLS = 2000
+RELOCK_ROOM = 400
+NODE_WINDOWS_SYMBOLS = 3 * 1024 + 137
+
+
+def relock_node():
+    case = Case("relock_node", RELOCK_NODE_SEED, 20.0, 1000.0, RELOCK_NODE_PHASES[0])
+    case.amplitude = 600.0
+    case.search = {"on": 0x20, "off": 8, "sweep": 0x0510, "bin": 0}
+    case.fill(LOCK_ROOM)
+    weak = case.stream.length
+    case.fill(WEAK_SYMBOLS)
+    case.span(weak, case.stream.length, WEAK_AMPLITUDE, WEAK_SIGMA)
+    gap = case.stream.length
+    case.fill(CARRIER_GAP)
+    case.span(gap, case.stream.length, 0.0, WEAK_SIGMA)
+    back = case.stream.length
+    case.phase_steps.append((back, RELOCK_NODE_PHASES[1]))
+    case.fill(RELOCK_ROOM + NODE_WINDOWS_SYMBOLS)
+    case.frame(0, 65)
+    case.fill(SHORT_TAIL)
+    case.events += [weak, gap, back]
+    return case
+
+
 def keep_delivered(result):
     import reacquire
     model = result["model"]
@@ -329,7 +411,7 @@ def keep_delivered(result):
 
 
 CASES = [workload, phases, traffic, errors, overflow, relock, noise, offset, idle_gap, search]
-RELEASE_CASES = CASES + [weak_relock]
+RELEASE_CASES = CASES + [weak_relock, false_lock, relock_node]
 
 # Re-acquisition rules of the model receiver, as receiver settings. A is the
 # chip's. F is release 1.1's: the entry from the drain stays in the bin that
@@ -373,7 +455,8 @@ def run_model(case, i_code, q_code, first):
 
 
 def carrier_on(case, record):
-    for first, last in case.off:
+    gone = case.off + [(first, last) for first, last, amplitude, _ in case.spans if amplitude == 0]
+    for first, last in gone:
         if first < record["end"] and last > record["start"]:
             return False
     return True
@@ -396,7 +479,15 @@ def build(case):
 
     off = [(sample(first), sample(last)) for first, last in case.off]
     steps = [(sample(symbol), degrees) for symbol, degrees in case.phase_steps]
-    i_code, q_code, stats = channel.apply(baseband, case.esn0_db, case.freq_hz, case.phase_deg, case.ppm, off, steps, case.seed)
+    levels = {}
+    if case.amplitude is not None or case.freq_steps or case.spans:
+        levels = {
+            "amplitude": case.amplitude,
+            "freq_steps": [(sample(symbol), hz) for symbol, hz in case.freq_steps],
+            "spans": [(sample(first), sample(last), amplitude, sigma) for first, last, amplitude, sigma in case.spans],
+        }
+    i_code, q_code, stats = channel.apply(baseband, case.esn0_db, case.freq_hz, case.phase_deg, case.ppm, off, steps,
+                                          case.seed, **levels)
 
     expected = [r for r in case.stream.frames if r["kind"] == "good" and carrier_on(case, r)]
     rejected = [r for r in case.stream.frames if r["kind"] != "good" and carrier_on(case, r)]

@@ -312,9 +312,9 @@ def weak_relock():
 
 
 # Carrier lock only while the loop tracks the carrier. Both cases are played with the search
-# settings of their search.hex, written right after the reset. Each stretch is as short as still
-# shows a false lock in release 1.1 for these seeds. 800 symbol times of silence take the gain
-# from its reset value to 0xFFFF, and 1,000 from the level of the carrier.
+# settings of their search.hex, written right after the reset. Each stretch of false_lock is as
+# short as still shows a false lock in release 1.1 for this seed. 800 symbol times of silence take
+# the gain from its reset value to 0xFFFF, and 1,000 from the level of the carrier.
 FALSE_LOCK_SEED = 312
 FALSE_LOCK_SWEEP = 0x0140
 PULL_IN_HZ = 80000.0

@@ -4,7 +4,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ECO_INPUT)
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $::env(PROJECT_DIR)/constraints/eco/func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 

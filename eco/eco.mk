@@ -38,6 +38,15 @@ ECO_PASS_VIEWS = \
   TYP_LIB_FILES="$(call ECO_VIEW,typ_1p20V_25C,typ_1p20V_25C,typ_1p2V_3p3V_25C)" \
   RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# Release 1.2 reads its own mode files in constraints/eco. They differ from
+# release 1.0's only in the SPI inputs, which are timed from the falling edge
+# of spi_sclk as a mode-0 host drives them, and they source release 1.0's
+# clock, board and tester files. flow/eco.tcl reads constraints/ECO_MODE.sdc,
+# so each pass names its mode eco/MODE, and the pass's routing report lands
+# in the folder ECO_MODE_REPORTS.
+ECO_SDC = $(wildcard constraints/eco/*.sdc) $(addprefix constraints/,clocks.sdc board.sdc scan.sdc tester.sdc shift.sdc capture.sdc)
+ECO_MODE_REPORTS = $(ECO_FLOW)/reports/ihp-sg13g2/muriqui_crx/base/5_4_eco_eco
+
 ECO_EDITS  = $(ECO_WORK)/edits.tcl
 ECO_APPLY  = $(ECO_RESULTS)/5_3_fillcell.odb
 ECO_ROUTE  = $(ECO_RESULTS)/5_route.odb
@@ -60,8 +69,9 @@ $(ECO_WORK)/%.sum: FORCE
 $(ECO_WORK)/rtl.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch
 $(ECO_WORK)/synthesis.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch flow/config.mk
 $(ECO_WORK)/edits.sum: ECO_SUM_INPUTS = eco/cone_patch.py
-$(ECO_WORK)/apply.sum: ECO_SUM_INPUTS = eco/apply.tcl flow/route_pre.tcl
-$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/eco.mk eco/passes.tcl flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl
+$(ECO_WORK)/apply.sum: ECO_SUM_INPUTS = eco/apply.tcl flow/route_pre.tcl $(ECO_SDC)
+$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/eco.mk eco/passes.tcl flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl \
+                                         $(ECO_SDC)
 $(ECO_WORK)/finishing.sum: ECO_SUM_INPUTS = flow/finish_pre.tcl flow/grid_trim.tcl flow/decap.tcl \
                                             flow/activ_fill.py flow/metal_fill.py
 
@@ -113,6 +123,7 @@ ECO_PASS_LIST = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hol
 # ECO_RESUME=N keeps the databases of the passes before pass N where they
 # exist, for a change that cannot alter them; by default every pass runs.
 $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
+	mkdir -p $(ECO_MODE_REPORTS)
 	input=$(ECO_APPLY); index=0; \
 	for pass in $(ECO_PASS_LIST); do \
 	  index=$$((index + 1)); \
@@ -124,7 +135,7 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  for step in check repair; do \
 	    [ -f $$output ] && break; \
 	    $(ECO_ORFS) $(ECO_PASS_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
-	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=$$mode ECO_CORNER=$$corner \
+	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=eco/$$mode ECO_CORNER=$$corner \
 	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) ECO_START=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \
 	  done; \

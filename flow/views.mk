@@ -23,6 +23,7 @@ FINAL_ODB     ?= build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.odb
 FINAL_GDS     ?= build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.gds
 VIEWS_THREADS ?= 4
 VIEWS_PYTHON  ?= python3
+VIEWS_SDC_INPUTS ?= constraints/*.sdc
 
 VIEWS_KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_TECH_LEF  = $(VIEWS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -69,7 +70,7 @@ $(VIEWS_SUM): VIEWS_FORCE
 	@for file in $(FINAL_ODB) $(FINAL_GDS); do \
 	  [ -f $$file ] || { echo "views: missing $$file; the flow has not finished"; exit 1; }; \
 	done
-	@sha256sum $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_CONFIG) constraints/*.sdc > $@.new
+	@sha256sum $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_CONFIG) $(VIEWS_SDC_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: inputs changed"; fi
 
 # the GDS with seal ring and fill, a copy of the file that sign-off reads
@@ -168,7 +169,8 @@ PINOUT_DOC       ?= doc/pinout.rst
 .PHONY: views-1.1 pinout-1.1
 views-1.1:
 	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_ECO_DIR) VIEWS_CONFIG=signoff/muriqui_crx_eco.toml \
-	  FINAL_ODB=$(VIEWS_ECO_RESULTS)/6_final.odb FINAL_GDS=$(VIEWS_ECO_RESULTS)/6_final.gds
+	  FINAL_ODB=$(VIEWS_ECO_RESULTS)/6_final.odb FINAL_GDS=$(VIEWS_ECO_RESULTS)/6_final.gds \
+	  VIEWS_SDC_INPUTS="constraints/*.sdc constraints/eco/*.sdc"
 
 # The generated-by lines and the chain lengths differ by design (the ECO's
 # flops joined the chains); every other line must be the same.

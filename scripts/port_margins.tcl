@@ -8,7 +8,7 @@
 # Other inputs, with their defaults relative to the repository root:
 #   MARGINS_ODB          build/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.odb
 #   MARGINS_PARASITICS   build/signoff/full/parasitics (one <corner>.spef each)
-#   MARGINS_SDC          constraints/func.sdc
+#   MARGINS_SDC          constraints/func.sdc (release 1.2: constraints/eco/func.sdc)
 #   MARGINS_TSV          build/margins/port_margins_<corner>.tsv
 #
 # The ports come from the constraints as the timer holds them (write_sdc):
@@ -92,10 +92,18 @@ if {[catch {read_db $odb} message]} {
 
 # constraints
 # The mode file sources its parts by paths from the repository root, the
-# folder above the one that holds it.
+# folder above constraints/ (a release's own mode files lie one level
+# deeper, in constraints/eco).
 set here [pwd]
 set sdc [file normalize $sdc]
-cd [file dirname [file dirname $sdc]]
+set root [file dirname $sdc]
+while {[file tail $root] ne "constraints" && [file dirname $root] ne $root} {
+  set root [file dirname $root]
+}
+if {[file tail $root] ne "constraints"} {
+  fail "cannot run, $sdc does not lie under a constraints folder"
+}
+cd [file dirname $root]
 set status [catch {read_sdc $sdc} message]
 cd $here
 if {$status} {

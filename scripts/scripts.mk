@@ -5,7 +5,7 @@ RAIL_TARGET  = rail-report
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report rail-report-1.1 clock-power port-margins \
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report rail-report-1.1 clock-power port-margins port-margins-eco \
   gds-digest
 
 # control outputs known after reset, synthesized netlist
@@ -84,14 +84,21 @@ clock-power:
 # setup margin at the slow corner and hold margin at the fast corner of every
 # functional port, with signoff's parasitics, one timer session per corner;
 # both corners run before the target fails on either (doc/integration.rst)
+MARGINS_MODE_SDC ?= constraints/func.sdc
+MARGINS_DIR      ?= build/margins
 port-margins:
 	@status=0; \
 	for corner in slow fast; do \
 	  env MARGINS_CORNER=$$corner MARGINS_ODB=$(FINAL_ODB) MARGINS_PARASITICS=$(SIGNOFF_FULL)/parasitics \
-	    MARGINS_TSV=build/margins/port_margins_$$corner.tsv \
+	    MARGINS_SDC=$(MARGINS_MODE_SDC) MARGINS_TSV=$(MARGINS_DIR)/port_margins_$$corner.tsv \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/port_margins.tcl || status=1; \
 	done; \
 	exit $$status
+
+# the same on the ECO's final database, with its own constraints
+port-margins-eco:
+	$(MAKE) --no-print-directory port-margins SIGNOFF_FULL=build/signoff/eco FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
+	  MARGINS_MODE_SDC=constraints/eco/func.sdc MARGINS_DIR=build/margins-eco
 
 # layout checksum of the final GDS without its write time; with
 # AGAINST=other.gds both files are also compared by XOR of every layer

@@ -1,8 +1,10 @@
 # Release 1.1: the functional ECO on release 1.0's routed database
 # (eco/eco.mk). Beside the files and the design, it differs from
-# muriqui_crx.toml only in the frozen table that make writes from the ECO's
-# swept cells. The hand-off view scripts read muriqui_crx.toml's tables
-# directly, so the common part is repeated here rather than included.
+# muriqui_crx.toml in the frozen table that make writes from the ECO's
+# swept cells and in the mode files of constraints/eco, which time the SPI
+# inputs from the falling edge of spi_sclk. The hand-off view scripts read
+# muriqui_crx.toml's tables directly, so the common part is repeated here
+# rather than included.
 include = ["signoff/muriqui_crx.limits.toml", "build/eco/frozen.toml"]
 design = "eco/design.json"
 
@@ -17,19 +19,19 @@ gds = "build/eco/flow/results/ihp-sg13g2/muriqui_crx/base/6_final.gds"
 # modes, the main one first
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/eco/func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/eco/bist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/eco/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/eco/capture.sdc"]
 
 # corners: the kit's standard-cell Liberty (release 0.1.4, the flow's and the
 # ECO passes' library; without lib, sign-off would read the flow platform's

@@ -92,6 +92,43 @@ set report [open $::env(ECO_SWEPT) w]
 puts $report [join $swept \n]
 close $report
 
+# SPI frame clear ahead of the delay cells
+# The fall of spi_cs_n releases the clear of the SPI logic, which is timed as
+# recovery at the next rising edge of spi_sclk, as little as 5 ns later.
+# Release 1.0's port hold passes put three delay cells at the pad of
+# spi_cs_n for the hold of its clk synchronizer in the test modes. On
+# release 1.0's routed database they take 2.49 ns at the slow corner, and
+# the recovery is met by 0.005 ns. The test modes do not time spi_cs_n into
+# the clear (constraints/eco/tester.sdc), so every load but the synchronizer
+# moves to the pad's own net, ahead of the cells, which gave +2.3 ns there.
+set cs_pad_net [[[$block findInst u_pad_spi_cs_n] findITerm p2c] getNet]
+set cs_core_net $cs_pad_net
+while 1 {
+  set next ""
+  foreach iterm [$cs_core_net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$next eq ""} break
+  set cs_core_net $next
+}
+if {$cs_core_net eq $cs_pad_net} {
+  error "eco: no delay cell behind the pad of spi_cs_n"
+}
+set clear_loads {}
+foreach iterm [$cs_core_net getITerms] {
+  if {![$iterm isInputSignal] || [string match *u_cs_sync* [[$iterm getInst] getName]]} continue
+  $iterm disconnect
+  $iterm connect $cs_pad_net
+  lappend clear_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+if {![llength $clear_loads]} {
+  error "eco: nothing but the synchronizer behind the delay cells of spi_cs_n"
+}
+puts "eco: [join $clear_loads {, }] moved from [$cs_core_net getName] to the pad's net [$cs_pad_net getName]"
+set clear_nets [list [$cs_pad_net getName] [$cs_core_net getName]]
+
 # Placement of the new cells
 # Each new cell starts at the mean place of the placed cells it connects to
 # over nets of up to 16 pins. A flop's clock, reset and scan pins do not count:
@@ -706,7 +743,7 @@ foreach inst $added {
     }
   }
 }
-foreach name $eco_cut_nets {
+foreach name [concat $eco_cut_nets $clear_nets] {
   set net [get_nets -quiet $name]
   if {$net ne ""} {
     set net [sta::sta_to_db_net $net]

@@ -38,13 +38,14 @@ ECO_PASS_VIEWS = \
   TYP_LIB_FILES="$(call ECO_VIEW,typ_1p20V_25C,typ_1p20V_25C,typ_1p2V_3p3V_25C)" \
   RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Release 1.2 reads its own mode files in constraints/eco. They differ from
-# release 1.0's only in the SPI inputs, which are timed from the falling edge
-# of spi_sclk as a mode-0 host drives them, and they source release 1.0's
-# clock, board and tester files. flow/eco.tcl reads constraints/ECO_MODE.sdc,
-# so each pass names its mode eco/MODE, and the pass's routing report lands
-# in the folder ECO_MODE_REPORTS.
-ECO_SDC = $(wildcard constraints/eco/*.sdc) $(addprefix constraints/,clocks.sdc board.sdc scan.sdc tester.sdc shift.sdc capture.sdc)
+# Release 1.2 reads its own mode files in constraints/eco, which source
+# release 1.0's clock, board, scan and tester files. They time the SPI inputs
+# from the falling edge of spi_sclk, as a mode-0 host drives them, and in the
+# test modes no longer time spi_cs_n into the SPI frame clear, which
+# test_mode masks. flow/eco.tcl reads constraints/ECO_MODE.sdc, so each pass
+# names its mode eco/MODE, and the pass's routing report lands in the folder
+# ECO_MODE_REPORTS.
+ECO_SDC = $(wildcard constraints/eco/*.sdc) $(addprefix constraints/,clocks.sdc board.sdc scan.sdc tester.sdc)
 ECO_MODE_REPORTS = $(ECO_FLOW)/reports/ihp-sg13g2/muriqui_crx/base/5_4_eco_eco
 
 ECO_EDITS  = $(ECO_WORK)/edits.tcl

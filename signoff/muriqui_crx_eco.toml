@@ -2,7 +2,8 @@
 # (eco/eco.mk). Beside the files and the design, it differs from
 # muriqui_crx.toml in the frozen table that make writes from the ECO's
 # swept cells and in the mode files of constraints/eco, which time the SPI
-# inputs from the falling edge of spi_sclk. The hand-off view scripts read
+# inputs from the falling edge of spi_sclk and leave spi_cs_n out of the SPI
+# frame clear in the test modes. The hand-off view scripts read
 # muriqui_crx.toml's tables directly, so the common part is repeated here
 # rather than included.
 include = ["signoff/muriqui_crx.limits.toml", "build/eco/frozen.toml"]

@@ -1,3 +1,12 @@
-# Mode shift of release 1.2, as in release 1.0 (no functional port budget)
+# Mode shift of release 1.2: eight scan chains at 20 MHz
 
-source constraints/shift.sdc
+source constraints/scan.sdc
+
+# mode pins
+# Static pins that select the mode.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports bist_en]
+
+source constraints/board.sdc
+source constraints/eco/tester.sdc

@@ -469,6 +469,16 @@ budgets. Each exception has its reason written above it. In short:
   for the 4 mA pads of `stat_*` and `agc`, which edge in 5.4 ns), since the
   pad Liberty's own limits (2.1 pF, 1.2 ns) lie below any board load.
 
+Release 1.2 reads mode files of its own in `constraints/eco`, since
+release 1.0's stay as they were released. They source `clocks.sdc`,
+`board.sdc`, `scan.sdc` and `tester.sdc` and differ in two places. Their
+`ports.sdc` times `spi_mosi` and `spi_cs_n` 0 to 45 ns after the falling
+edge of `spi_sclk`, as a mode-0 host drives them. Their `tester.sdc` takes
+the paths from `spi_cs_n` into the SPI frame clear out of `shift` and
+`capture`, where `test_mode` masks `spi_cs_n` at the clear. The ECO passes
+name their modes `eco/func` and so on, so that `flow/eco.tcl` reads these
+files.
+
 Scan
 ----
 

@@ -410,38 +410,44 @@ byte only at a rising strobe where both `bp_valid` and `bp_ready` are high.
 SPI
 ~~~
 
-Mode 0 at up to 10 MHz: the host drives `spi_mosi` while `spi_sclk` is low,
-and the chip samples it on the rising edge and launches each bit of
-`spi_miso` on the rising edge before the one at which the host samples it.
+Mode 0 at up to 10 MHz. The host changes `spi_mosi` and `spi_cs_n` while
+`spi_sclk` is low, at most 45 ns after the falling edge, and the chip
+samples `spi_mosi` on the next rising edge. The chip launches each bit of
+`spi_miso` on the rising edge before the one at which the host samples it
+(interface specification, SPI). Release 1.2's constraints time exactly this
+(`constraints/eco/ports.sdc`). Releases 1.0 and 1.1 were timed from the
+rising edge. On them a host that uses the whole window has about the same
+setup on `spi_mosi`, and `spi_cs_n` must keep the 50 ns before the first
+rising edge that the specification asks. The margins are those of release
+1.2's constraints on release 1.0's routed database, on which its ECO is
+built, with the ECO's edit of the `spi_cs_n` clear made in memory. They were
+timed in OpenSTA, one corner a session, with the kit's Liberty 0.1.4 and
+wires extracted by the kit's OpenRCX rules and scaled as sign-off scales
+them. `make port-margins-eco` times the ECO's own database.
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - Budget for the host (against `spi_sclk` at the pin)
-     - Run 015 margin
+     - Margin
    * - `spi_mosi` (input)
-     - valid from 0 to 45 ns after a rising edge, sampled at the next
-       rising edge
-     - setup +51.3 ns, hold +0.61 ns; the chip itself needs `spi_mosi`
-       from about 3 ns before the rising edge to the edge
+     - changes 0 to 45 ns after a falling edge, sampled at the next rising
+       edge
+     - setup +1.29 ns (slow corner), hold +50.59 ns (fast corner)
    * - `spi_cs_n` (input)
-     - 0 to 45 ns after a rising edge; falls at least 50 ns before the
-       first rising edge and stays high at least 40 ns between transfers
-       (interface specification)
-     - into the `clk` synchronizer, against its maximum delay, +3.03 ns;
-       removal of the SPI logic +0.98 ns
+     - changes 0 to 45 ns after a falling edge; falls at least 50 ns before
+       the first rising edge and stays high at least 40 ns between transfers
+     - recovery of the SPI logic +2.32 ns, removal +50.24 ns;
+       into the `clk` synchronizer, against its maximum delay, +2.66 ns
    * - `spi_miso` (output, 16 mA pad)
      - the host needs it at most 45 ns before its sampling edge and for
        0 ns after it
-     - setup +48.5 ns, hold +1.87 ns: the bit changes about 1.9 to 6.5 ns
-       after the launching rising edge
+     - setup +48.44 ns, hold +1.86 ns
 
-A mode-0 host that changes `spi_mosi` on the falling edge at 10 MHz gives
-the chip 50 ns of setup and 50 ns of hold. The budgets page of the design
-takes the stricter reading, a host that changes the bit up to 45 ns after
-the falling edge, which leaves 3.6 to 6.9 ns of setup (Muriqui-CRX budgets,
-Interface margins).
+Setup on `spi_mosi` is far below the 50 ns half period, because the test
+modes need three delay cells between its pad and the shift register
+(Muriqui-CRX budgets, Interface margins).
 
 Other ports
 ~~~~~~~~~~~

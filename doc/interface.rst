@@ -158,10 +158,12 @@ seven `clk` cycles.
 SPI
 ---
 
-The slave uses mode 0: the host drives `spi_mosi` while `spi_sclk` is low and
-the chip samples it on the rising edge. Each transfer starts with a falling
-`spi_cs_n`. The first byte holds the read flag in bit 7 (1 for a read) and the
-register address in bits 6:0.
+The slave uses mode 0. The host changes `spi_mosi` and `spi_cs_n` only while
+`spi_sclk` is low, and while the clock runs at most 45 ns after its falling
+edge. The chip samples `spi_mosi` on the rising edge, and so does the host
+with `spi_miso`. Each transfer starts with a falling `spi_cs_n`. The first
+byte holds the read flag in bit 7 (1 for a read) and the register address in
+bits 6:0.
 
 .. list-table::
    :header-rows: 1

@@ -101,6 +101,7 @@ close $report
 # the recovery is met by 0.005 ns. The test modes do not time spi_cs_n into
 # the clear (constraints/eco/tester.sdc), so every load but the synchronizer
 # moves to the pad's own net, ahead of the cells, which gave +2.3 ns there.
+# Antenna diodes stay where they are.
 set cs_pad_net [[[$block findInst u_pad_spi_cs_n] findITerm p2c] getNet]
 set cs_core_net $cs_pad_net
 while 1 {
@@ -118,7 +119,8 @@ if {$cs_core_net eq $cs_pad_net} {
 }
 set clear_loads {}
 foreach iterm [$cs_core_net getITerms] {
-  if {![$iterm isInputSignal] || [string match *u_cs_sync* [[$iterm getInst] getName]]} continue
+  if {![$iterm isInputSignal] || [string match *u_cs_sync* [[$iterm getInst] getName]]
+      || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
   $iterm disconnect
   $iterm connect $cs_pad_net
   lappend clear_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]

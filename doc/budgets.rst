@@ -240,12 +240,11 @@ would leave 0.3 ns at L = 0 and fail by 3.4 ns at L = 3.5 ns, which is why
 it is launched on the rising edge one bit ahead.
 
 On the routed chip the SPI inputs come out below the estimate, because the
-test modes need delay cells between their pads and the registers. The
-tester drives every input from 0 ns after `clk`, while the SPI flops take
-`clk` behind their clock mux. Release 1.2's constraints on release 1.0's
-routed database, with the ECO's edit of the clear, give these margins
-(kit Liberty 0.1.4, extracted wires, setup at the slow corner and hold at
-the fast one):
+test modes need delay cells between their pads and the registers. The tester
+drives every input from 0 ns after `clk`, while the SPI flops take `clk`
+behind their clock mux. Release 1.2's constraints on release 1.0's final
+database, with the ECO's edit of the clear, give these margins (kit Liberty
+0.1.4, extracted wires, setup at the slow corner and hold at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -257,22 +256,21 @@ the fast one):
    * - `spi_mosi`
      - setup / hold
      - 3.6 to 6.9 / more than 45
-     - +1.29 / +50.59
+     - +1.28 / +50.60
    * - `spi_cs_n`
      - recovery / removal of the SPI logic
      - 3.6 to 6.9 / more than 45
-     - +2.32 / +50.24
+     - +2.31 / +50.24
    * - `spi_miso`
      - setup / hold
      - 46.6 to 50.3 / 1.4 to 3.2
      - +48.44 / +1.86
 
-`spi_mosi` keeps its three delay cells (2.79 ns at the slow corner),
-since without the two that the flow's hold repair put in, `shift` and
-`capture` miss hold by 0.21 ns at the fast corner. The three cells
-of `spi_cs_n` are needed only by its `clk` synchronizer, and the ECO drives
-the clear from the pad's net, ahead of them. Behind them the recovery would
-keep +0.005 ns.
+`spi_mosi` keeps its three delay cells (2.81 ns at the slow corner), since
+without the two that the flow's hold repair put in, `shift` and `capture`
+miss hold by 0.20 ns at the fast corner. The three cells of `spi_cs_n` are
+needed only by its `clk` synchronizer, and the ECO drives the clear from the
+pad's net, ahead of them. Behind them the recovery would keep +0.005 ns.
 
 The status and AGC outputs need their four-cycle multicycle path. As
 single-cycle paths they would fail by 11.6 to 15.2 ns. The same holds for

@@ -419,7 +419,7 @@ samples `spi_mosi` on the next rising edge. The chip launches each bit of
 rising edge. On them a host that uses the whole window has about the same
 setup on `spi_mosi`, and `spi_cs_n` must keep the 50 ns before the first
 rising edge that the specification asks. The margins are those of release
-1.2's constraints on release 1.0's routed database, on which its ECO is
+1.2's constraints on release 1.0's final database, on which its ECO is
 built, with the ECO's edit of the `spi_cs_n` clear made in memory. They were
 timed in OpenSTA, one corner a session, with the kit's Liberty 0.1.4 and
 wires extracted by the kit's OpenRCX rules and scaled as sign-off scales
@@ -434,11 +434,11 @@ them. `make port-margins-eco` times the ECO's own database.
    * - `spi_mosi` (input)
      - changes 0 to 45 ns after a falling edge, sampled at the next rising
        edge
-     - setup +1.29 ns (slow corner), hold +50.59 ns (fast corner)
+     - setup +1.28 ns (slow corner), hold +50.60 ns (fast corner)
    * - `spi_cs_n` (input)
      - changes 0 to 45 ns after a falling edge; falls at least 50 ns before
        the first rising edge and stays high at least 40 ns between transfers
-     - recovery of the SPI logic +2.32 ns, removal +50.24 ns;
+     - recovery of the SPI logic +2.31 ns, removal +50.24 ns;
        into the `clk` synchronizer, against its maximum delay, +2.66 ns
    * - `spi_miso` (output, 16 mA pad)
      - the host needs it at most 45 ns before its sampling edge and for

@@ -97,7 +97,7 @@ close $report
 # recovery at the next rising edge of spi_sclk, as little as 5 ns later.
 # Release 1.0's port hold passes put three delay cells at the pad of
 # spi_cs_n for the hold of its clk synchronizer in the test modes. On
-# release 1.0's routed database they take 2.49 ns at the slow corner, and
+# release 1.0's final database they take 2.49 ns at the slow corner, and
 # the recovery is met by 0.005 ns. The test modes do not time spi_cs_n into
 # the clear (constraints/eco/tester.sdc), so every load but the synchronizer
 # moves to the pad's own net, ahead of the cells, which gave +2.3 ns there.

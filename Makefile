@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/muriqui_crx.toml
 PYTHON ?= python3
 
-.PHONY: all ci test cases early check-floorplan signoff signoff-1.0 clean
+.PHONY: all ci test test-eco cases early check-floorplan signoff signoff-1.0 clean
 
 all: place
 
@@ -15,6 +15,10 @@ cases:
 # lock, design rules, the bench, its coverage and mutants on the RTL
 test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j 8
+
+# the same checks on the shipped chip: the patched RTL, bench and cases
+test-eco: eco-rtl $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
+	signoff run signoff/muriqui_crx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-eco -j 8
 
 include flow/flow.mk
 include scripts/scripts.mk
@@ -28,7 +32,7 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py
 
-ci: test gate-probes place early check-floorplan
+ci: test test-eco gate-probes place early check-floorplan
 
 # Sign-off of the chip, release 1.1: release 1.0's database, the ECO on it,
 # the ECO's sign-off and our own scripts on the ECO

@@ -1,12 +1,12 @@
-Release 1.1 testbench. The weak_relock run takes the place of noise in the ECO's bench. It
-plays the weak-signal relock case that model/cases.py writes under rule F, checks the gain trace,
-the frames and counters, CARRIER_FREQ once the lock after the last carrier return holds, and the
-three relock times against the model, and prints FIGURE relock_ms, the longest of them. MAX_GAINS
-grows to hold the case's 34,087 gains. The false_lock test checks that stat_lock never rises on
-a carrier beyond the pull-in, on noise after silence or on a carrier outside the bin after
-silence, and relock_node that a wrong node setting steps at the end of the first window after a
-relock and the frame after three windows comes out. A run may name several tests, separated by
-commas, each played from its own chip reset.
+Release 1.1 and 1.2 testbench. The weak_relock run takes the place of noise in the ECO's bench.
+It plays the weak-signal relock case that model/cases.py writes under the shipped chip's rule (G),
+checks the gain trace, the frames and counters, CARRIER_FREQ once the lock after the last carrier
+return holds, and the three relock times against the model, and prints FIGURE relock_ms, the
+longest of them. MAX_GAINS grows to hold the case's 34,087 gains. The false_lock test checks that
+stat_lock never rises on a carrier beyond the pull-in, on noise after silence or on a carrier
+outside the bin after silence, and relock_node that a wrong node setting steps at the end of the
+first window after a relock and the frame after three windows comes out. A run may name several
+tests, separated by commas, each played from its own chip reset.
 
 diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 --- a/tb/muriqui_crx_tb.sv	2026-12-24 03:53:00.522785762 +0000

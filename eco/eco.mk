@@ -1,4 +1,4 @@
-# Release 1.1: functional ECO on release 1.0's routed database
+# Releases 1.1 and 1.2: functional ECO on release 1.0's routed database
 #
 # The frozen rtl/ builds release 1.0 as before. eco/rtl.patch is applied to a
 # copy in build/eco/rtl, which is synthesized with the same settings; the
@@ -104,18 +104,12 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 	  ECO_CHAINS_IN=$(abspath $(FLOW_WORK))/scan_chains.txt ECO_CHAINS_OUT=$(abspath $(ECO_WORK))/scan_chains.txt
 
 # ECO passes, each judged and repaired on the extracted wires
-# (eco/passes.tcl): design passes mend slew and capacitance by sizing on the
-# SPEF, setup passes size cells on the worst path with the SPEF kept, hold
-# passes buffer as the flow does. Run 022 ran the flow's fifteen passes
-# (repair_design, and setup repair timed by placement), one more design
-# pass, and five final passes on the extracted wires that mended what the
-# sixteen had done on nets without wires: a sg13g2_buf_1 with 12 loads
-# behind clear_demod and a BIST address repeater at 0.618 ns. With every
-# pass on the extracted wires, the extra design pass and the final design
-# and setup repeats have nothing left to mend, and the setup pass between
-# the hold and design passes, which repaired nothing in run 022 or in the
-# release run of release 1.1, is merged into the one after the clock slew
-# pass.
+# (eco/passes.tcl). Setup passes size cells on the worst path down to a
+# margin of 0.1 ns. Hold passes buffer as the flow does and put delay cells
+# at scan inputs that stay below the margin. Design passes mend slew and
+# capacitance by sizing, and move the farthest loads of a driver over the
+# fanout limit of 8 to a new buffer. The flow's repair_design is left out,
+# since it times nets that have no wires yet.
 ECO_PASS_LIST = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
                 hold:capture:fast hold:capture:slow design:func:slow design:func:typ design:capture:slow \
                 clockslew:func:typ setup:func:slow hold:shift:fast hold:func:fast design:func:slow
@@ -164,8 +158,15 @@ runs/routed-1.1.png: $(ECO_GDS) flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(ECO_RESULTS)/6_final.def $@ --size 800
 
 # frozen table of the ECO's sign-off: release 1.0's database, the swept cells excepted
+# The table is committed, so that the RTL checks of the shipped chip's
+# configuration run without a layout. Sign-off fails while the committed
+# table differs from the one that the apply gives.
 $(ECO_WORK)/frozen.toml: eco/frozen_except.py $(ECO_APPLY)
 	$(PYTHON) eco/frozen_except.py $(ECO_WORK)/swept.txt --start $(ORFS_RESULTS)/6_final.odb --out $@
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_WORK)/frozen.toml
+	@cmp -s $< eco/frozen.toml || { echo "eco/frozen.toml differs from $<: copy it and commit"; diff eco/frozen.toml $< | head -20; exit 1; }
 
 # the patched bench beside the patched RTL
 $(ECO_WORK)/tb/muriqui_crx_tb.sv: tb/muriqui_crx_tb.sv eco/bench.patch
@@ -174,16 +175,17 @@ $(ECO_WORK)/tb/muriqui_crx_tb.sv: tb/muriqui_crx_tb.sv eco/bench.patch
 	cp -r tb $(ECO_WORK)/tb
 	patch -d $(ECO_WORK) -p1 --no-backup-if-mismatch < eco/bench.patch
 
-# cases written by the model under release 1.1's rule, the weak-signal relock case among them
-$(ECO_WORK)/cases.sum: ECO_SUM_INPUTS = $(sort $(wildcard model/*.py))
+# cases written by the model under the shipped chip's rule (G: release 1.1's
+# re-acquisition and the qualified lock), the weak-signal relock case among them
+$(ECO_WORK)/cases.sum: ECO_SUM_INPUTS = $(sort $(wildcard model/*.py)) eco/eco.mk
 $(ECO_WORK)/cases.done: $(ECO_WORK)/cases.sum
 	rm -rf $(ECO_WORK)/cases
-	$(PYTHON) model/cases.py --rule F --out $(ECO_WORK)/cases
+	$(PYTHON) model/cases.py --rule G --out $(ECO_WORK)/cases
 	touch $@
 
 # ECO_SIGNOFF_FLAGS=--record renews the ECO's rows of runs/signoff.csv
 .PHONY: eco-signoff
-eco-signoff: $(ECO_GDS) $(ECO_WORK)/frozen.toml $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
+eco-signoff: $(ECO_GDS) eco-frozen $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
 	signoff run signoff/muriqui_crx_eco.toml --out build/signoff/eco -j 8 $(ECO_SIGNOFF_FLAGS)
 
 # Own sign-off of release 1.1: the scripts of own-signoff on the ECO's files,
@@ -195,7 +197,7 @@ eco-signoff: $(ECO_GDS) $(ECO_WORK)/frozen.toml $(ECO_WORK)/tb/muriqui_crx_tb.sv
 # a final database of an earlier edit can still lie in $(ECO_RESULTS).
 ECO_SIGNOFF    = build/signoff/eco
 ECO_SCRATCH    = $(ECO_WORK)/scr
-ECO_OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
+ECO_OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan spi-clear
 
 .PHONY: eco-own-signoff
 eco-own-signoff:
@@ -241,6 +243,8 @@ eco-own-signoff:
 	    gate-probes) \
 	      PROBE_WORK=$$work PROBE_RTL=$(ECO_WORK)/rtl PROBE_TB=$(ECO_WORK)/tb PROBE_CASES=$(ECO_WORK)/cases \
 	        scripts/gate_probes.sh ;; \
+	    spi-clear) \
+	      scripts/spi_clear_proof.sh $(ECO_WORK)/rtl | tee $$work/spi_clear.log ;; \
 	    check-floorplan) \
 	      $(PYTHON) scripts/check_floorplan.py --floorplan $(ORFS_RESULTS)/2_floorplan.odb \
 	        --placed $(ECO_RESULTS)/6_final.odb --chains $(ECO_WORK)/scan_chains.txt --placed-outline \

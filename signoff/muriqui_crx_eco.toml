@@ -1,12 +1,12 @@
-# Release 1.1: the functional ECO on release 1.0's routed database
+# Release 1.2: the functional ECO on release 1.0's routed database
 # (eco/eco.mk). Beside the files and the design, it differs from
-# muriqui_crx.toml in the frozen table that make writes from the ECO's
-# swept cells and in the mode files of constraints/eco, which time the SPI
-# inputs from the falling edge of spi_sclk and leave spi_cs_n out of the SPI
-# frame clear in the test modes. The hand-off view scripts read
+# muriqui_crx.toml in the frozen table that eco/frozen_except.py writes from
+# the ECO's swept cells and in the mode files of constraints/eco, which time
+# the SPI inputs from the falling edge of spi_sclk and leave spi_cs_n out of
+# the SPI frame clear in the test modes. The hand-off view scripts read
 # muriqui_crx.toml's tables directly, so the common part is repeated here
 # rather than included.
-include = ["signoff/muriqui_crx.limits.toml", "build/eco/frozen.toml"]
+include = ["signoff/muriqui_crx.limits.toml", "eco/frozen.toml"]
 design = "eco/design.json"
 
 # The flat chip with ten SRAMs takes several times a block's run.
@@ -148,19 +148,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "One sg13g2_dllrq_1 a chain, where the chain changes clock branch, holds the shifted bit for half a cycle so that shift has no hold race between the branches."
 
-# The ECO's own targets. The edit adds 310 cells and sweeps 13 (build/eco/edits.txt);
-# the passes may add half as many again for the new cones' timing, scan joins and hold.
+# The ECO's own targets. The apply adds 701 cells of the new cones, 14 scan
+# join repeaters and 19 fanout buffers, sweeps 86 cells and routes 1,169 nets
+# again (build/eco/edits.txt and the apply's log); the passes may add half as
+# many cells again for the new cones' timing and hold, and route some
+# hundreds of nets more.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 1100
 
 [[goal]]
 figure = "cells_removed"
-max = 20
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 2000
 
 # The worst of the three relocks in the bench run weak_relock, within the
 # one burst at the default timing that the specification allows a relock in

@@ -205,13 +205,20 @@ Electromigration
 
 `em_check.py` reads the segment currents that sign-off's IR check writes
 (`ir/NET.current.csv`, in amperes) and matches every row to a wire or via of
-the supply nets in the database. Wire limits are taken per micron of width.
-For a cut layer the LEF value is read per cut, as the kit's process
-specification gives it (SG13G2 Process Specification, Maximum Current
-Densities: 0.4 mA a via on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on
-TopVia2). Read per square micron of cut area instead, the 0.4 mA of Via1
-would allow 0.014 mA a cut. The per-area figure is printed beside the
-verdict. A current row that matches no shape stops the check.
+the supply nets in the database. The LEF's `DCCURRENTDENSITY AVERAGE` is
+taken as the LEF format defines it: mA per micron of width on a routing
+layer, and mA per square micron of cut area on a cut layer. The cut area
+of each via is the sum of its cuts as the database holds them, so a
+five-cut Via1 array of 0.19 um cuts (0.1805 um2) is allowed 0.0722 mA, or
+0.0433 mA at 60%, which leaves 0.0347 mA of workload current at 1.25 times
+the workload. A via's current is taken as shared evenly by its cuts. A
+current row that matches no shape stops the check.
+
+The check was seen to fail on a current list that holds only the rail
+stack of the release 1.1 supply page, 0.102 mA through five cuts on each
+of Via1 to Via4 at (1696.6, 774.9) of `VDD`, read against release 1.0's
+placed database (2.943 of the share, 4 of 5 items over), and to pass on
+the same list at 0.0345 mA (0.995).
 
 A wire segment is judged at the width of the narrowest shape that holds one
 of its ends, unless one shape holds both. One exception: between two nodes
@@ -238,10 +245,6 @@ connections to the rail seem not to be written to the list. A segment's
 listed current can therefore be below the current in the metal there, for
 example 1.3 uA listed on a rail piece beside the chain above, which carries
 about 0.13 mA. The check judges the listed currents as they are.
-
-On run 011 the worst item was a Metal1 rail segment of 0.26 um width near a
-core supply pad, 0.117 mA, at 0.935 of the 60% share. Every via stayed
-under 0.24 of it.
 
 Layout checksum
 ---------------

@@ -22,7 +22,7 @@ DETOUR_STEPS = 4
 # the note on an item judged at the rail across a pin-node detour
 DETOUR_NOTE = "rail cut across a pin-node detour"
 
-# Every box of each supply net, with the cut count and cut area of each via
+# Every box of each supply net, with the cut count and total cut area of each via
 SHAPES_TCL = r"""
 read_db $::env(EM_ODB)
 set block [ord::get_db_block]
@@ -68,7 +68,7 @@ foreach name $::env(EM_NETS) {
                 if {[$layer getType] eq "CUT"} {
                     incr cuts
                     set cut_layer [$layer getName]
-                    set cut_area [expr {[um [$shape getDX]] * [um [$shape getDY]]}]
+                    set cut_area [expr {$cut_area + [um [$shape getDX]] * [um [$shape getDY]]}]
                     continue
                 }
                 lappend layers [$layer getName]
@@ -320,11 +320,9 @@ def main():
     nets = [path.name[:-len(".current.csv")] for path in files]
 
     # LEF limits
-    # For a routing layer the LEF gives mA per um of width. For a cut layer the
-    # kit's value is the one its process specification gives per via (Via1 to
-    # Via4 0.4 mA, TopVia1 1.4 mA, TopVia2 10 mA, section Maximum Current
-    # Densities), so it is read per cut. The per-area reading is printed
-    # beside it.
+    # DCCURRENTDENSITY is mA per um of width on a routing layer and mA per um2
+    # of cut area on a cut layer (LEF reference, LAYER cut). Each via's cut
+    # area comes from its definition in the database.
     limits = read_limits(arguments.lef)
     if not limits:
         fail(f"cannot run, no DCCURRENTDENSITY in {arguments.lef}")
@@ -337,7 +335,6 @@ def main():
 
     # currents
     items = []
-    per_area_worst = 0.0
     unmatched = []
     for path, net in zip(files, nets):
         wire_bins = {key: index(boxes, PIN_REACH_UM) for key, boxes in wires.items() if key[0] == net}
@@ -407,12 +404,13 @@ def main():
             if cut_layer not in limits or cuts == 0:
                 unmatched.append(f"{net} via at ({box[0]:g}, {box[1]:g}) on {cut_layer or 'no cut layer'}")
                 continue
-            per_cut_ma = amperes * 1e3 / cuts
-            density = limits[cut_layer][1]
-            items.append((per_cut_ma * WORKLOAD_FACTOR / (LIMIT_SHARE * density),
+            if cut_area <= 0:
+                unmatched.append(f"{net} via at ({box[0]:g}, {box[1]:g}) without cut area")
+                continue
+            limit_ma = limits[cut_layer][1] * cut_area
+            items.append((amperes * 1e3 * WORKLOAD_FACTOR / (LIMIT_SHARE * limit_ma),
                           f"{net} {cut_layer} via at ({(box[0] + box[2]) / 2:g}, {(box[1] + box[3]) / 2:g}) "
-                          f"{amperes * 1e3:.3g} mA over {cuts} cuts"))
-            per_area_worst = max(per_area_worst, per_cut_ma * WORKLOAD_FACTOR / (LIMIT_SHARE * density * cut_area))
+                          f"{amperes * 1e3:.3g} mA over {cuts} cuts of {cut_area:.4g} um2"))
 
     if unmatched:
         fail(f"cannot run, {len(unmatched)} current rows match no shape of the database, first {', '.join(unmatched[:3])}")
@@ -424,7 +422,6 @@ def main():
     for ratio, text in items[:arguments.worst]:
         print(f"{ratio:7.3f}  {text}")
     over = sum(1 for ratio, _ in items if ratio > 1.0)
-    print(f"note: cut limits read per cut; read per um2 of cut area, the worst via ratio would be {per_area_worst:.3f}")
     worst = items[0][0]
     summary = (f"worst ratio {worst:.3f} of {LIMIT_SHARE:.0%} of the LEF DC limit at {WORKLOAD_FACTOR} times "
                f"the workload current, {over} of {len(items)} items over ({', '.join(nets)})")

@@ -572,7 +572,7 @@ def em_summary(path, lef, core):
     if not verdict:
         cannot(f"no verdict line of em_check in {path}")
     pattern = re.compile(r"^\s*([0-9.]+)\s+(VDD|VSS) (\S+) (segment|via) (?:at )?\(([-0-9.e]+), ([-0-9.e]+)\)"
-                         r"(?:-\([-0-9.e]+, [-0-9.e]+\))? ([0-9.e+-]+) mA (?:in ([0-9.e+-]+) um|over (\d+) cuts)"
+                         r"(?:-\([-0-9.e]+, [-0-9.e]+\))? ([0-9.e+-]+) mA (?:in ([0-9.e+-]+) um|over (\d+ cuts of [0-9.e+-]+) um2)"
                          rf"(?: \({re.escape(em_check.DETOUR_NOTE)}\))?$")
     worst = {}
     rows = 0
@@ -762,8 +762,8 @@ def main():
                     limit = f"{limits[layer][1]:g} mA/um"
                     shape = f"{size} um wide"
                 else:
-                    limit = f"{limits[layer][1]:g} mA a cut"
-                    shape = f"{size} cuts"
+                    limit = f"{limits[layer][1]:g} mA/um2"
+                    shape = f"{size} um2"
                 em_rows.append([region, f"{layer} {kind}", f"{net} at ({x:g}, {y:g})", f"{milliamperes:g} mA, {shape}",
                                 limit, f"{100 * EM_SHARE * ratio:.1f}%", f"{ratio:.3f}"])
     out.append(f"Electromigration by kind ({label}, scripts/em_check.py on the ir check's currents; "

@@ -302,14 +302,16 @@ Electromigration
 
 The limit is 60% of the DC current limit in the technology LEF at 1.25 times
 the peak current, which is 60% / 1.25 = 48% of the LEF limit at the measured
-workload. The LEF gives these values:
+workload. The LEF gives these values, in mA per micron of width for a
+metal and in mA per square micron of cut area for a via layer, as the LEF
+format defines `DCCURRENTDENSITY` for routing and cut layers:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - DCCURRENTDENSITY AVERAGE
-     - Per cut, read as mA/um2 of cut area
+     - One cut
      - 60% of that
    * - TopMetal2
      - 16 mA/um
@@ -328,26 +330,22 @@ workload. The LEF gives these values:
      -
      - 0.6 mA/um
    * - TopVia2 (0.9 um cut)
-     - 10
+     - 10 mA/um2
      - 8.1 mA
      - 4.86 mA
    * - TopVia1 (0.42 um cut)
-     - 1.4
+     - 1.4 mA/um2
      - 0.247 mA
      - 0.148 mA
    * - Via1 to Via4 (0.19 um cut)
-     - 0.4
+     - 0.4 mA/um2
      - 0.0144 mA
      - 0.0087 mA
 
-LEF syntax reads a cut-layer value as current per square micron of cut
-area, but the kit's process specification gives the same numbers per via
-(SG13G2 Process Specification, Maximum Current Densities: 0.4 mA a via on
-Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on TopVia2). The LEF's values are
-therefore read per cut, which allows 28 times (Via1 to Via4), 5.7 times
-(TopVia1) and 1.2 times (TopVia2) the per-area figures in the table. On the
-routed chip of run 011 the worst item came to 0.935 of the 60% share, a
-Metal1 rail segment near a core supply pad, and the worst via to 0.24 of it.
+A Via1 to Via4 cut may therefore carry 0.0087 mA at 1.25 times peak, or
+0.0069 mA at the measured workload. The measured currents against these
+limits are given in the power page (Muriqui-CRX power and supply figures,
+section Electromigration).
 
 For an estimated peak of 60 to 100 mW at 1.2 V the core draws 50 to 83 mA,
 or 62.5 to 104 mA at 1.25 times peak. Shared evenly, each of the six VDD
@@ -380,7 +378,7 @@ and thousands of Via4 cuts. It reaches the rails through the mesh, spread
 over many strap crossings. With
 410 rows in the core, one row draws 0.25 mA at 1.25 times peak. With straps
 every 100 um (an estimate), each rail-to-strap via stack carries 0.016 mA,
-so every via layer of a stack needs at least two cuts under the area reading.
+so every via layer of a stack needs at least two cuts.
 The 0.44 um Metal1 rail itself carries at most 0.008 mA against 0.26 mA.
 
 Idle power in search

@@ -250,10 +250,11 @@ Together this is about 11 mV, under the 19.2 mV limit, at the top of the
 estimated power. These figures are estimates until the workload's power and
 sign-off's IR analysis exist.
 
-Electromigration binds at the pads, as the budgets page shows: a pad's
-26 mA at 1.25 times peak needs 2.9 um of TopMetal1 or 6 TopVia2 cuts at 60%
-of the LEF limit, and the 60 um straps and 10 um rings have several times
-that. The straps' own current density has not been analysed yet.
+At the pads, a pad's 26 mA at 1.25 times peak needs 2.9 um of TopMetal1 or
+6 TopVia2 cuts at 60% of the LEF limit, and the 60 um straps and 10 um
+rings have several times that. Electromigration binds instead at the
+rail-to-strap stacks, whose five cuts a layer the busiest rails overload
+(Muriqui-CRX power and supply figures, section Electromigration).
 
 Clocks
 ------

@@ -351,19 +351,52 @@ Electromigration
 `scripts/em_check.py` (`make em`) matches every segment and via current of
 the ir check to a wire or via of the supply nets in the database and holds
 it to 60% of the DC limit of the technology LEF (`DCCURRENTDENSITY AVERAGE`)
-at 1.25 times the workload current. For a wire the LEF value is taken per
-micron of width. For a via it is taken per cut, as the kit's process
-specification gives it (SG13G2 Process Specification, Maximum Current
-Densities: 0.4 mA a via on Via1 to Via4, 1.4 mA on TopVia1, 10 mA on
-TopVia2). On the release run of release 1.1 the script passed: 1,470,582
-items, none over, the worst at 0.625 of the allowance (release 1.0, run
-015: 1,472,948 items, 0.624).
+at 1.25 times the workload current. The LEF format gives that value in mA
+per micron of width for a routing layer and in mA per square micron of cut
+area for a cut layer, and the script reads it so, with each via's cut area
+taken from the database. A 0.19 um cut of Via1 to Via4 may then carry
+0.0087 mA at 1.25 times the workload, and the five cuts that a rail-to-strap
+stack has on each of these layers 0.0347 mA of workload current.
+
+Read that way, the grid of both releases misses the allowance at its
+rail-to-strap stacks, where a 0.44 um Metal1 rail crosses a 2.2 um TopMetal1
+strap and the strap's width holds only one row of five cuts a layer. The
+ir check on the rebuild of release 1.0's final database of 2026-12-24 (its
+final netlist as released, MD5 b283e97e...), followed by `em_check.py`,
+gave:
+
+::
+
+   2.984  VDD Via4 via at (1696.6, 774.9) 0.103 mA over 5 cuts of 0.1805 um2
+   ...
+   EM FAIL: worst ratio 2.984 of 60% of the LEF DC limit at 1.25 times the workload current, 780 of 1472948 items over (VDD, VSS)
+
+The 780 items are Via1 to Via4 of 195 such stacks, 111 of `VDD` and 84 of
+`VSS`, from 1.00 to 2.98 of the allowance. The worst lie on the rails just
+above the buffer macros (`u_fbuf0`, y = 771 to 775 um), whose read-data
+registers fill the channel there. No segment, TopVia1, TopVia2 or pad
+connection is over. Release 1.1 keeps release 1.0's grid, and the currents
+of its release run give the same worst stack (0.102 mA, 2.943, table
+below).
+
+The stacks cannot be widened under the strap, and a second row of cuts does
+not fit on the rail. In place, without moving a signal wire or a cell,
+`eco/stack_cuts.tcl` lengthens each stack's arrays along its rail and puts
+further arrays beside it where Metal2 to Metal4 are free, joined to the
+strap's Metal5 by a bar along the rail, up to 15 cuts a layer. On a copy of
+the same database it gave 6,554 of the 6,632 stacks 15 cuts a layer (4,842
+with arrays beside the strap), and the ir check and `em_check.py` on that
+copy gave 48 of 1,564,750 items over, the worst 2.511 on a single Via4 cut
+beside a strap (0.0174 mA at (1237.5, 1515.8)). The step is therefore not
+part of the ECO's GDS stage, and the allowance is not met.
 
 The worst item of each kind, split into the core grid and the pad
 connections (everything outside the core box: the pad straps, the core ring
 and the rail ends at the ring). Share of the limit is the item's current at
 1.25 times the workload against the LEF's DC limit, whose 60% is the
-specification's allowance. Via1 to Via4 had equal worst items in each part
+specification's allowance. A via's limit is that of its whole cut area,
+and the via rows below are the release run's currents read so. Via1 to
+Via4 had equal worst items in each part
 and are merged, and so are Metal2 to Metal5 of the pad connections, with
 the worst of them given (the release run of release 1.1, `em_check.py` with
 every item printed, summarized by `scripts/rail_report.py`). The worst
@@ -420,24 +453,24 @@ Metal1 0.0788 mA):
    * - grid
      - Via1 to Via4 (one stack)
      - `VDD` at (1696.6, 774.9)
-     - 0.102 mA, 5 cuts
-     - 0.4 mA a cut
-     - 6.4%
-     - 0.106
+     - 0.102 mA, 5 cuts of 0.1805 um2
+     - 0.4 mA/um2
+     - 176.6%
+     - 2.943
    * - grid
      - TopVia1
      - `VDD` at (1696.6, 774.9)
-     - 0.102 mA, 2 cuts
-     - 1.4 mA a cut
-     - 4.6%
-     - 0.076
+     - 0.102 mA, 2 cuts of 0.3528 um2
+     - 1.4 mA/um2
+     - 25.8%
+     - 0.430
    * - grid
      - TopVia2
      - `VDD` at (411.4, 1170.3)
-     - 0.569 mA, 2 cuts
-     - 10 mA a cut
-     - 3.5%
-     - 0.059
+     - 0.569 mA, 2 cuts of 1.62 um2
+     - 10 mA/um2
+     - 4.4%
+     - 0.073
    * - pad connection
      - Metal1 segment
      - `VSS` at (1952.2, 1723.7)
@@ -469,31 +502,32 @@ Metal1 0.0788 mA):
    * - pad connection
      - Via1 to Via4 (one stack)
      - `VSS` at (1956.9, 1723.7)
-     - 0.126 mA, 24 cuts
-     - 0.4 mA a cut
-     - 1.6%
-     - 0.027
+     - 0.126 mA, 24 cuts of 0.8664 um2
+     - 0.4 mA/um2
+     - 45.4%
+     - 0.757
    * - pad connection
      - TopVia1
      - `VSS` at (1956.9, 1723.7)
-     - 0.126 mA, 11 cuts
-     - 1.4 mA a cut
-     - 1.0%
-     - 0.017
+     - 0.126 mA, 11 cuts of 1.9404 um2
+     - 1.4 mA/um2
+     - 5.8%
+     - 0.097
    * - pad connection
      - TopVia2
      - `VSS` at (1956.8, 1710.1)
-     - 1.07 mA, 1 cut
-     - 10 mA a cut
-     - 13.4%
-     - 0.223
+     - 1.07 mA, 1 cut of 0.81 um2
+     - 10 mA/um2
+     - 16.5%
+     - 0.275
 
-The grid is limited by a Metal1 rail beside the macro `u_fbuf0`. There the
-ir check's model routes the rail's current off the rail through two cells'
-dead-end supply pin stubs and back, and the script judges such a chain at
-the rail's width of 0.44 um (Own sign-off scripts, section
-Electromigration): 37.5% of the LEF limit at 1.25 times the workload, 0.625
-of the allowance. Every other kind stays under 0.4 of it. The largest via
+Apart from the rail-to-strap stacks, the worst item is a Metal1 rail beside
+the macro `u_fbuf0`. There the ir check's model routes the rail's current
+off the rail through two cells' dead-end supply pin stubs and back, and the
+script judges such a chain at the rail's width of 0.44 um (Own sign-off
+scripts, section Electromigration): 37.5% of the LEF limit at 1.25 times
+the workload, 0.625 of the allowance. The pad connections' Via1 to Via4
+arrays come to 0.757 and every other kind stays under 0.5. The largest via
 current, 1.07 mA, flows through a single TopVia2 cut of `VSS` in the pad
 connections on the east side. The pad cells and bond pads themselves lie outside the
 analysis, which feeds each rail at the pad straps, so their current rating

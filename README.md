@@ -41,15 +41,16 @@ been made. What it changes has landed ([run 024](runs/024-one-cell-library.rst))
   in place of 21.
 - The bench predicts the `clk` edge on which `stat_sync` rises and each
   frame's first byte is offered, which catches survivor 24. Mutants reach
-  26 of 30 on both RTLs, and `signoff/pending` is empty.
+  26 of 30 on both RTLs, and `signoff/pending` holds only the
+  electromigration row.
 
 The ECO rebuilt on the one library from release 1.1's apply (run 024, not a
 release run) gave `SIGNOFF PASS muriqui_crx_eco: 30 passed`, with setup
 +0.102 ns, hold +0.052 ns, 51.95 mW on the workload and mutants 26 of 30.
 Of our scripts on it, seven had passed (inputs, xcheck, clock tree, EM at
-0.634, idle power at 13.4%, scan shift, BIST on the final netlist at
-3.057 ms), and gate probes and the floorplan check had not finished when
-this was written.
+0.634 with via limits then read per cut, idle power at 13.4%, scan shift,
+BIST on the final netlist at 3.057 ms), and gate probes and the floorplan
+check had not finished when this was written.
 
 ## Targets
 
@@ -79,7 +80,7 @@ after it.
 | release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted |
 | clock-domain crossings | all listed and checked | crossings | every item passes |
 | static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) |
-| electromigration at 1.25 x peak | < 60% of the LEF's DC limit | `em` | 0.625 of the 60% share |
+| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 |
 | workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) |
 | idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) |
 | DRC | none | drc | none |
@@ -99,6 +100,11 @@ run's `make worst-paths SIGNOFF_FULL=build/signoff/eco` equals.
 [runs/signoff.csv](runs/signoff.csv) holds each sign-off's main figures.
 
 ## Open items
+
+- Electromigration misses its limit at the rail-to-strap stacks of both
+  releases: five cuts a layer carry up to 0.103 mA against 0.0347 mA
+  (power page, Electromigration). The grid needs more cuts at each
+  crossing, which an in-place step has not yet achieved.
 
 - Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
   proofs for them end without a verdict within their CPU limits, our gate

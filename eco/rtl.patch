@@ -3,23 +3,22 @@ The first-window node limit is kept by the register file beside NODE_LIMIT, so t
 The first-window limit is loaded in the cycle after a write of NODE_LIMIT, from node_limit, so that the subtraction lies on no path from the SPI side (run 019: -0.138 ns at sign-off from request_data through the subtraction).
 The first-window limit is loaded over the two cycles after the write, the low byte and its borrow first (run 021: -0.383 ns at sign-off through the 16-bit subtraction in one cycle).
 Release 1.2: carrier lock qualified by a settled gain (agc.sv keeps a level error average) and by the lock average's level or dwell count (carrier_loop.sv).
-The level average and its compare take the two cycles after the gain update (run 025: -1.03 ns at the first ECO pass with both in the cycle of the update).
+The level average takes three cycles after the gain update, one adder each (run 025: -1.03 ns at the first ECO pass with the average and its compare in the cycle of the update, and -0.78 ns with them in two cycles).
 
-diff -ruN a/rtl/agc.sv b/rtl/agc.sv
+diff -ruN a/rtl/agc.sv c/rtl/agc.sv
 --- a/rtl/agc.sv	2026-12-24 06:14:38.412275894 +0000
-+++ b/rtl/agc.sv	2026-12-24 06:14:38.583042442 +0000
-@@ -4,6 +4,10 @@
++++ c/rtl/agc.sv	2026-12-24 06:37:05.344542713 +0000
+@@ -4,6 +4,9 @@
  // The exponent picks 12 bits of the filter sum, and one multiplier scales I
  // and then Q by 1 + mantissa. Once a symbol the on-time level |I| + |Q| moves
  // the gain towards the target, and the symbol leaves as two 3-bit soft values.
 +// The level error is also averaged over about 32 symbols, and the gain counts
-+// as settled while that average lies within 480 of zero. The average and its
-+// compare take the two cycles after the gain update, well before the lock
-+// detector reads the flag.
++// as settled while that average lies within 480 of zero. The average takes
++// three cycles, one adder each, well before the lock detector reads the flag.
  
  module agc (
    input  logic        clk,
-@@ -25,12 +29,15 @@
+@@ -25,12 +28,15 @@
    output logic [2:0]  soft_i,
    output logic [2:0]  soft_q,
    output logic [4:0]  agc_code,
@@ -36,7 +35,7 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
  
    logic clk_scale;
    logic clk_level;
-@@ -39,6 +46,8 @@
+@@ -39,6 +45,8 @@
    logic stage2;
    logic stage3;
    logic level_valid;
@@ -45,11 +44,12 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
  
    logic [15:0] gain;
    logic [15:2] gain_used;
-@@ -60,6 +69,9 @@
+@@ -60,6 +68,10 @@
    logic [12:0]        level;
    logic signed [14:0] level_error;
    logic signed [17:0] gain_next;
 +  logic signed [12:0] level_average;
++  logic signed [13:0] settle_base;
 +  logic signed [13:0] settle_step;
 +  logic signed [12:0] average_step;
  
@@ -91,14 +91,16 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
        soft_valid   <= symbol_valid;
      end
    end
-@@ -196,17 +214,28 @@
+@@ -196,17 +214,32 @@
    assign level_error = 15'(TARGET) - $signed({2'b00, level});
    assign gain_next   = $signed({2'b00, gain}) + 18'(level_error >>> 4);
  
 +  // The average starts at the error of a silent input, so a clear or reset
 +  // leaves the gain unsettled until symbols arrive. It stays within the
 +  // range of the level error (-3,456 to 640), so 13 bits hold it.
-+  assign settle_step  = (14'(level_error) - 14'(level_average)) >>> SETTLE_SHIFT;
++  // settle_base holds TARGET less the average, so that the step of the next
++  // symbol takes one subtraction from the level.
++  assign settle_step = (settle_base - $signed({1'b0, level})) >>> SETTLE_SHIFT;
 +
    always_ff @(posedge clk_level or negedge rst_n) begin
      if (!rst_n) begin
@@ -107,6 +109,7 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
        soft_i <= '0;
        soft_q <= '0;
 +      level_average <= 13'(TARGET);
++      settle_base   <= '0;
 +      average_step  <= '0;
 +      gain_settled  <= 1'b0;
      end else if (clear) begin
@@ -115,12 +118,13 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
        soft_i <= '0;
        soft_q <= '0;
 +      level_average <= 13'(TARGET);
++      settle_base   <= '0;
 +      average_step  <= '0;
 +      gain_settled  <= 1'b0;
      end else begin
        if (symbol_valid) begin
          level  <= 13'(magnitude(symbol_i)) + 13'(magnitude(symbol_q));
-@@ -215,6 +244,7 @@
+@@ -215,6 +248,7 @@
        end
  
        if (level_valid) begin
@@ -128,7 +132,7 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
          if (gain_next < 18'sd0) begin
            gain <= 16'h0000;
          end else if (gain_next > 18'sd65535) begin
-@@ -223,6 +253,14 @@
+@@ -223,6 +257,15 @@
            gain <= gain_next[15:0];
          end
        end
@@ -138,14 +142,15 @@ diff -ruN a/rtl/agc.sv b/rtl/agc.sv
 +      end
 +
 +      if (settle_valid) begin
++        settle_base  <= 14'(TARGET) - 14'(level_average);
 +        gain_settled <= (level_average > -SETTLE_BOUND) && (level_average < SETTLE_BOUND);
 +      end
      end
    end
  
-diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
+diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
 --- a/rtl/carrier_loop.sv	2026-12-24 06:14:38.412493070 +0000
-+++ b/rtl/carrier_loop.sv	2026-12-24 06:14:38.423939806 +0000
++++ c/rtl/carrier_loop.sv	2026-12-24 06:37:05.179336683 +0000
 @@ -5,7 +5,11 @@
  // the NCO frequency word. The word is tagged with the group that is due to
  // load it, three groups after the one that produced the symbol. The lock
@@ -287,9 +292,9 @@ diff -ruN a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
            carrier_lock <= 1'b1;
          end else if (lock_average < LOCK_OFF) begin
            carrier_lock <= 1'b0;
-diff -ruN a/rtl/crx_core.sv b/rtl/crx_core.sv
+diff -ruN a/rtl/crx_core.sv c/rtl/crx_core.sv
 --- a/rtl/crx_core.sv	2026-12-24 06:14:38.412895754 +0000
-+++ b/rtl/crx_core.sv	2026-12-24 06:14:38.424271306 +0000
++++ c/rtl/crx_core.sv	2026-12-24 06:37:05.179708930 +0000
 @@ -98,11 +98,13 @@
    logic [7:0]  sweep_step;
    logic [3:0]  sweep_bins;
@@ -356,9 +361,9 @@ diff -ruN a/rtl/crx_core.sv b/rtl/crx_core.sv
      .surv_mem_enable   (surv_mem_enable),
      .surv_write_enable (surv_write_enable),
      .surv_read_enable  (surv_read_enable),
-diff -ruN a/rtl/decoder.sv b/rtl/decoder.sv
+diff -ruN a/rtl/decoder.sv c/rtl/decoder.sv
 --- a/rtl/decoder.sv	2026-12-24 06:14:38.412969902 +0000
-+++ b/rtl/decoder.sv	2026-12-24 06:14:38.424562892 +0000
++++ c/rtl/decoder.sv	2026-12-24 06:37:05.180087829 +0000
 @@ -11,10 +11,12 @@
    input  logic [2:0]       soft_q,
    input  logic             node_hold,
@@ -390,9 +395,9 @@ diff -ruN a/rtl/decoder.sv b/rtl/decoder.sv
    );
  
    viterbi_acs u_viterbi_acs (
-diff -ruN a/rtl/demod.sv b/rtl/demod.sv
+diff -ruN a/rtl/demod.sv c/rtl/demod.sv
 --- a/rtl/demod.sv	2026-12-24 06:14:38.413088454 +0000
-+++ b/rtl/demod.sv	2026-12-24 06:14:38.424784747 +0000
++++ c/rtl/demod.sv	2026-12-24 06:37:05.180213434 +0000
 @@ -19,6 +19,7 @@
    input  logic        search_mode,
    input  logic        burst_active,
@@ -430,9 +435,9 @@ diff -ruN a/rtl/demod.sv b/rtl/demod.sv
      .freq_pending (freq_pending),
      .freq_due     (freq_due),
      .freq_load    (freq_load),
-diff -ruN a/rtl/node_sync.sv b/rtl/node_sync.sv
+diff -ruN a/rtl/node_sync.sv c/rtl/node_sync.sv
 --- a/rtl/node_sync.sv	2026-12-24 06:14:38.414189545 +0000
-+++ b/rtl/node_sync.sv	2026-12-24 06:14:38.425027943 +0000
++++ c/rtl/node_sync.sv	2026-12-24 06:37:05.180278486 +0000
 @@ -4,7 +4,10 @@
  // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
  // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
@@ -503,9 +508,9 @@ diff -ruN a/rtl/node_sync.sv b/rtl/node_sync.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
+diff -ruN a/rtl/regfile.sv c/rtl/regfile.sv
 --- a/rtl/regfile.sv	2026-12-24 06:14:38.414300814 +0000
-+++ b/rtl/regfile.sv	2026-12-24 06:14:38.425235611 +0000
++++ c/rtl/regfile.sv	2026-12-24 06:37:05.181532283 +0000
 @@ -39,6 +39,7 @@
    output logic [7:0]  sweep_step,
    output logic [3:0]  sweep_bins,
@@ -566,9 +571,9 @@ diff -ruN a/rtl/regfile.sv b/rtl/regfile.sv
    // interrupt flags
    assign irq_events = {bist_done && !bist_done_seen,
                         fifo_overflow,
-diff -ruN a/rtl/rx_ctrl.sv b/rtl/rx_ctrl.sv
+diff -ruN a/rtl/rx_ctrl.sv c/rtl/rx_ctrl.sv
 --- a/rtl/rx_ctrl.sv	2026-12-24 06:14:38.414417682 +0000
-+++ b/rtl/rx_ctrl.sv	2026-12-24 06:14:38.425531906 +0000
++++ c/rtl/rx_ctrl.sv	2026-12-24 06:37:05.181603105 +0000
 @@ -2,7 +2,9 @@
  // demodulator reports carrier lock, runs everything while locked, and after
  // a loss of lock keeps the decoder and framer running for 512 symbols and any

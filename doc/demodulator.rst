@@ -238,7 +238,10 @@ The AGC also averages its level error over about 32 symbols::
 
 A starts at 640, the error of a silent input, on reset and clear, and the
 gain counts as settled (`gain_settled`) while A lies between -480 and 480,
-a mean level between 160 and 1,120. A stays within the range of the level
+a mean level between 160 and 1,120. The step, the sum and the compare take
+one cycle each after the gain update, and the lock detector reads the flag
+eight cycles after the symbol, so the flag always holds that symbol's
+outcome. A stays within the range of the level
 error, -3,456 to 640, so it needs 13 bits and no saturation. During a gap
 with a noise floor 30 dB below the returning carrier the gain climbs to about
 0xD000 to 0xF000, and at 20 dB the lock came 315 to 404 symbol times after

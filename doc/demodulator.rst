@@ -238,8 +238,9 @@ The AGC also averages its level error over about 32 symbols::
 
 A starts at 640, the error of a silent input, on reset and clear, and the
 gain counts as settled (`gain_settled`) while A lies between -480 and 480,
-a mean level between 160 and 1,120. The step, the sum and the compare take
-one cycle each after the gain update, and the lock detector reads the flag
+a mean level between 160 and 1,120. The step is registered with the gain
+update, the sum and the compare take one cycle each after it, and the lock
+detector reads the flag
 eight cycles after the symbol, so the flag always holds that symbol's
 outcome. A stays within the range of the level
 error, -3,456 to 640, so it needs 13 bits and no saturation. During a gap

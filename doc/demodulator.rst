@@ -237,14 +237,13 @@ The AGC also averages its level error over about 32 symbols::
    A = A + (((640 - |I| - |Q|) - A) >>> 5)
 
 A starts at 640, the error of a silent input, on reset and clear, and the
-gain counts as settled (`gain_settled`) while A lies between -480 and 480,
-a mean level between 160 and 1,120. The step is registered with the gain
+gain counts as settled (`gain_settled`) while A lies between -480 and 480, a
+mean level between 160 and 1,120. The step is registered with the gain
 update, the sum and the compare take one cycle each after it, and the lock
-detector reads the flag
-eight cycles after the symbol, so the flag always holds that symbol's
-outcome. A stays within the range of the level
-error, -3,456 to 640, so it needs 13 bits and no saturation. During a gap
-with a noise floor 30 dB below the returning carrier the gain climbs to about
+detector reads the flag eight cycles after the symbol, so the flag always
+holds that symbol's outcome. A stays within the range of the level error,
+-3,456 to 640, so it needs 13 bits and no saturation. During a gap with a
+noise floor 30 dB below the returning carrier the gain climbs to about
 0xD000 to 0xF000, and at 20 dB the lock came 315 to 404 symbol times after
 the carrier returned (`python3 model/lock_qualify.py relock-window --trials
 96 --seed 2000`), most of it spent bringing the gain down.

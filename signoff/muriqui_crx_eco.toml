@@ -148,8 +148,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "One sg13g2_dllrq_1 a chain, where the chain changes clock branch, holds the shifted bit for half a cycle so that shift has no hold race between the branches."
 
-# The ECO's own targets. The apply adds 738 cells of the new cones, 15 scan
-# join repeaters and 17 fanout buffers, sweeps 84 cells and routes 1,219 nets
+# The ECO's own targets. The apply adds 821 cells of the new cones, 15 scan
+# join repeaters and 19 fanout buffers, sweeps 85 cells and routes 1,315 nets
 # again (build/eco/edits.txt and the apply's log); the passes may add half as
 # many cells again for the new cones' timing and hold, and route some
 # hundreds of nets more.

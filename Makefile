@@ -16,14 +16,14 @@ cases:
 test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test -j 8
 
-# the same checks on the shipped chip: the patched RTL, bench and cases
-test-eco: eco-rtl $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
-	signoff run signoff/muriqui_crx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-eco -j 8
-
 include flow/flow.mk
 include scripts/scripts.mk
 include flow/views.mk
 include eco/eco.mk
+
+# the same checks on the shipped chip: the patched RTL, bench and cases
+test-eco: eco-rtl $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
+	signoff run signoff/muriqui_crx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/test-eco -j 8
 
 # constraints and taps on the placed database
 early: place

@@ -150,17 +150,19 @@ proc mend_fanout {limit} {
                         [$load getInst] [[$load getMTerm] getName]]
     }
     set far [lrange [lsort -real -decreasing -index 0 $placed] 0 [expr {[llength $loads] - $limit}]]
-    set names {}
+    # Each pin is found by its own name: a list of names that hold escaped
+    # brackets, as the new registers' do, finds none.
+    set pins {}
     set xs 0.0
     set ys 0.0
     foreach load $far {
       lassign $load distance x y inst pin
-      lappend names [$inst getName]/$pin
+      lappend pins [get_pins [$inst getName]/$pin]
       set xs [expr {$xs + $x}]
       set ys [expr {$ys + $y}]
     }
     set count [llength $far]
-    set made [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+    set made [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
                 -location [list [expr {$xs / $count / $dbu}] [expr {$ys / $count / $dbu}]] \
                 -buffer_name fanout_mend_$index -net_name fanout_mend_${index}_net]
     set source [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]

@@ -33,3 +33,4 @@ release-1.0,release-1.0,MF_MULTS 5 (28e6130),signoff,0.124,0.000,0.124,0.062,0 g
 023,023-clock-power,run 022 sign-off data (commit 4e59bbf),analysis,,,,,,not run,,2306,"workload clock power of release 1.1 by gated branch from run 022's sign-off folder (scripts/clock_power.tcl): clock group 15.522 mW over 1,676 cells equals sign-off's clock_power_mw; buf_16 tree cells and their nets 12.34 mW (79.5%); demodulator and filter multipliers half; register clock pins 12.106 mW outside the group"
 release-1.1,release-1.1,"release 1.0 (0c89ed5 flow inputs) + eco/rtl.patch (rule F; limit over two cycles), commit 702d12d",signoff,0.071,0.000,0.071,0.050,,pass,1431698,2306,"make signoff from a clean checkout of commit 702d12d with an empty build folder and the locked limits beside it, 3 h 53 min on 15 cores: release 1.0 rebuilt with its recorded checksums and layout digest, the ECO with run 022's final netlist, database and layout digest; SIGNOFF OPEN, 30 passed, open: mutants (tool: row), lock and record (17 of 17) pass; all eight own scripts pass; views-1.1 read back, pinout-1.1 passes"
 024,024-one-cell-library,"release 1.0 (rebuilt) + eco/rtl.patch (rule F; limit over two cycles), commit 9b1d6f4",eco,0.102,0.000,0.102,0.052,,pass,,2306,"one cell library (the kit's Liberty 0.1.4) in the flow, the ECO passes, both sign-off configurations and own scripts; release 1.1 on 0.1.4: setup -0.110 ns (clear_demod into nco_mixer), hold +0.018 ns; release 1.0's sign-off on 0.1.4 with --record: SIGNOFF OPEN on mutants, setup +0.072 ns, hold +0.029 ns; ECO passes judged on the extracted wires, 16 in place of 21 (setup sizing to +0.1 ns, scan input delay cells, fanout mend); framer timing check in the bench, mutants 26 of 30 on both RTLs; ECO sign-off with --record SIGNOFF PASS, 30 passed; 365 cells added, 13 removed, 3 resized, 760 nets; power 51.952 mW; not a release run"
+025,025-release-1.2-eco,"release 1.0 (rebuilt) + eco/rtl.patch (rule G; qualified lock, three-cycle settled flag), commits 97a955c to fdf88aa",eco,,,,,,not read,,2306,"release 1.2 ECO, not a release run: qualified carrier lock (settled gain, 1,200 or 128-symbol dwell), SPI inputs from the falling edge (constraints/eco) with the frame clear moved ahead of spi_cs_n delay cells, EM read per um2 of cut area (miss: 195 stacks, 2.984), CI runs test-eco; apply 855 cells added, 85 swept, 1,315 nets; sign-off by 09:10 UTC: slack 84 of 84, electrical 33 of 37 (place14787/X 307.2 fF at the slow corner), lvs 22 of 22, the rest still running; mutants 27 of 30 on the RTL"

@@ -29,28 +29,31 @@ changes since release 1.0 and a comparison with it. Release 1.0 (commit
 [release record](runs/release-1.0.rst) holds its figures.
 
 Release 1.2 is under way and **not released**: its release run has not
-been made. What it changes has landed ([run 024](runs/024-one-cell-library.rst)):
+been made. It is release 1.1 with these changes:
 
-- The flow, the ECO's passes, both sign-off configurations and our scripts
-  read one cell library, the kit's Liberty 0.1.4. On it release 1.1's
-  database misses setup by 0.110 ns (`rx_ctrl.clear_demod` into the NCO
-  mixer). Release 1.0's sign-off on it, with `--record` and the bench
-  before the framer timing check, gave `SIGNOFF OPEN` on the mutants alone
-  (setup +0.072 ns, hold +0.029 ns).
-- The ECO's passes judge every repair on the extracted wires, in 16 passes
-  in place of 21.
-- The bench predicts the `clk` edge on which `stat_sync` rises and each
-  frame's first byte is offered, which catches survivor 24. Mutants reach
-  26 of 30 on both RTLs, and `signoff/pending` holds only the
-  electromigration row.
+- One cell library, the kit's Liberty 0.1.4, in the flow, the ECO passes,
+  both sign-off configurations and our scripts, and ECO passes judged on
+  the extracted wires ([run 024](runs/024-one-cell-library.rst)).
+- Carrier lock only at a settled gain and on a lock average that reaches
+  1,200 or stays at 800 or above for 128 symbols, so no lock on noise, on
+  clipped symbols or beyond the loop's pull-in, and the first node window
+  after a relock steps a wrong setting. The bench's `false_lock` and
+  `relock_node` runs test both, and fail on release 1.1.
+- The SPI inputs are timed 0 to 45 ns after the falling edge of
+  `spi_sclk` (`constraints/eco`), and the ECO moves the SPI frame clear
+  ahead of the delay cells of `spi_cs_n`.
+- Electromigration reads the cut layers' limits per square micron of cut
+  area, as the LEF defines them, and the grid misses it (`signoff/pending`).
+- `make ci` runs lock, design, bench, coverage and mutants on the shipped
+  configuration too (`make test-eco`).
 
-The ECO rebuilt on the one library from release 1.1's apply (run 024, not a
-release run) gave `SIGNOFF PASS muriqui_crx_eco: 30 passed`, with setup
-+0.102 ns, hold +0.052 ns, 51.95 mW on the workload and mutants 26 of 30.
-Of our scripts on it, seven had passed (inputs, xcheck, clock tree, EM at
-0.634 with via limits then read per cut, idle power at 13.4%, scan shift,
-BIST on the final netlist at 3.057 ms), and gate probes and the floorplan
-check had not finished when this was written.
+Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
+The ECO of release 1.2 ([run 025](runs/025-release-1.2-eco.rst), not a
+release run) passed 22 sign-off checks, slack 84 of 84 and LVS among them,
+and failed electrical on one pin 7.2 fF over its capacitance limit
+(`place14787/X`, a release 1.0 buffer that could not grow in place). Its
+verdict and our remaining scripts had not been read when this was written.
+The targets below are release 1.1's.
 
 ## Targets
 
@@ -118,15 +121,22 @@ run's `make worst-paths SIGNOFF_FULL=build/signoff/eco` equals.
   the platform's 0.1.3. Release 1.1 is not changed; release 1.2 closes it.
 - Release 1.0's margins on 0.1.4 are +0.072 ns setup and +0.029 ns hold.
   Its database is not changed.
-- In run 024's ECO build, setup (+0.102 ns) is limited by release 1.0's
-  `bp_ready` hold cells and hold (+0.052 ns) by a scan input of the
-  decoder. Both margins stay small.
+- Run 025's ECO misses one capacitance limit (`place14787/X`, 307.2 fF
+  against 300 fF at the slow corner), which needs a design pass that
+  buffers where a release 1.0 cell cannot grow in place.
+- A carrier 35 to 41 kHz from its bin, at the edge of the loop's pull-in,
+  can still raise the lock while the loop holds it (demodulator
+  description, Lock detector), and relocks at 6 dB after a gap take longer
+  than in release 1.1.
+- The bench's processor time, 41 to 54 s for release 1.2 on a shared
+  machine, is over the tool's 40 s guide.
 
 ## Building
 
 The test command is `make ci`, which continuous integration runs
 (`.ci/run`). It runs `make test` (lock, design rules, bench, coverage and
-mutants on the RTL), `make gate-probes`, placement, `make early` and
+mutants on the RTL), `make test-eco` (the same on the shipped chip's
+patched RTL, bench and cases), `make gate-probes`, placement, `make early` and
 `make check-floorplan`.
 
     make ci               # the test command

@@ -131,10 +131,11 @@ The capacitance miss is the same in all four modes. `place14787` is a
 design pass saw it (0.31 against 0.30 pF on its own extraction) and sized
 it to `sg13g2_buf_2`, but the rule that keeps release 1.0's cells in place
 put it back, because the larger cell overlaps a neighbour. The mend needs a
-buffer where the size does not fit, as the fanout mend does. This build is
-therefore not signed off, and the verdict of the run, with gatesim,
-mutants, power, ir and drc still running, was not read before this record
-was written.
+buffer where the size does not fit, as the fanout mend does. The run ended with
+`SIGNOFF FAIL muriqui_crx_eco (not signed off): 29 passed; failed:
+electrical`. Among the passes are gatesim (24 of 24), mutants, power, ir,
+drc and goals. Its renewed rows of `runs/signoff.csv` were not kept, so the
+recorded figures stay run 024's.
 
 Our own scripts: `spi-clear` passed (`SPI CLEAR PROOF PASS`) and `xcheck`
 passed on the ECO's synthesized netlist (0 of 26 control outputs unknown

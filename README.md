@@ -52,7 +52,9 @@ The ECO of release 1.2 ([run 025](runs/025-release-1.2-eco.rst), not a
 release run) passed 22 sign-off checks, slack 84 of 84 and LVS among them,
 and failed electrical on one pin 7.2 fF over its capacitance limit
 (`place14787/X`, a release 1.0 buffer that could not grow in place). Its
-verdict and our remaining scripts had not been read when this was written.
+sign-off gave `SIGNOFF FAIL muriqui_crx_eco (not signed off): 29 passed;
+failed: electrical`, with gate simulation 24 of 24, DRC and IR passing.
+Our scripts on it had not finished when this was written.
 The targets below are release 1.1's.
 
 ## Targets

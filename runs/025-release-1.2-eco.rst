@@ -141,8 +141,12 @@ Our own scripts: `spi-clear` passed (`SPI CLEAR PROOF PASS`) and `xcheck`
 passed on the ECO's synthesized netlist (0 of 26 control outputs unknown
 over 2,424 cycles), both run by hand beside the passes with the commands of
 `make eco-own-signoff`. `gate-probes`, run the same way, was stopped while
-compiling its model and gave no result. The other checks of
-`make eco-own-signoff` wait for the sign-off run. `em` fails by design of
+compiling its model and gave no result. In `make eco-own-signoff` after the sign-off, inputs and `xcheck` passed,
+`em` failed as listed (2.992, 776 items over), and `clock-tree` failed:
+insertion 3.180 ns is within 3.5 ns, but one trunk net is below Metal4 or
+below double width and spacing. The fanout mend's buffers on three clock
+leaves under the AGC's level gate are the likely cause, which was not
+traced. The rest were still running at this record. `em` fails by design of
 the grid, as `signoff/pending` lists.
 
 Before and after, release 1.1's pre-release build (run 024) against this

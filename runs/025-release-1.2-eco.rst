@@ -12,7 +12,7 @@ micron of cut area, as the LEF defines them. CI runs the RTL checks on the
 shipped configuration as well (`make test-eco`).
 
 All runs here are on one machine with 15 cores, commits 97a955c to
-ffff9e3, with the build folder empty at the start. Release 1.0 was
+fdf88aa, with the build folder empty at the start. Release 1.0 was
 rebuilt first (`make gds`, 03:44 to 05:41 UTC, beside other work): its
 synthesized netlist (MD5 b21a62a6...), final netlist (b283e97e...) and
 layout digest (67cffc129c456478c626767401e63d22) equal release 1.0's

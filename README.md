@@ -48,8 +48,8 @@ been made. It is release 1.1 with these changes:
   configuration too (`make test-eco`).
 
 Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
-The ECO of release 1.2 ([run 025](runs/025-release-1.2-eco.rst), not a
-release run) passed 22 sign-off checks, slack 84 of 84 and LVS among them,
+The ECO of release 1.2 ([run 025](runs/025-release-1.2-eco.rst), commit
+fdf88aa, not a release run) passed 29 sign-off checks, slack 84 of 84 and LVS among them,
 and failed electrical on one pin 7.2 fF over its capacitance limit
 (`place14787/X`, a release 1.0 buffer that could not grow in place). Its
 sign-off gave `SIGNOFF FAIL muriqui_crx_eco (not signed off): 29 passed;

@@ -34,8 +34,8 @@ check-floorplan: place
 
 ci: test test-eco gate-probes place early check-floorplan
 
-# Sign-off of the chip, release 1.1: release 1.0's database, the ECO on it,
-# the ECO's sign-off and our own scripts on the ECO
+# Sign-off of the shipped chip (releases 1.1 and 1.2): release 1.0's
+# database, the ECO on it, the ECO's sign-off and our own scripts on the ECO
 # Our own scripts run even when the command fails, and either failure
 # fails the target.
 signoff:

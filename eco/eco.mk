@@ -150,11 +150,12 @@ $(ECO_GDS): $(ECO_WORK)/finishing.sum $(ECO_ROUTE)
 	$(KLAYOUT_RUN) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
 	  $(ECO_RESULTS)/6_4_metal.gds
 
-# small picture of release 1.1's routed chip for runs/
+# small picture of the shipped chip's routed layout for runs/ (release 1.2;
+# runs/routed-1.1.png was drawn by this rule at release 1.1)
 .PHONY: eco-picture
-eco-picture: runs/routed-1.1.png
+eco-picture: runs/routed-1.2.png
 
-runs/routed-1.1.png: $(ECO_GDS) flow/picture.py
+runs/routed-1.2.png: $(ECO_GDS) flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(ECO_RESULTS)/6_final.def $@ --size 800
 
 # frozen table of the ECO's sign-off: release 1.0's database, the swept cells excepted
@@ -188,7 +189,7 @@ $(ECO_WORK)/cases.done: $(ECO_WORK)/cases.sum
 eco-signoff: $(ECO_GDS) eco-frozen $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/cases.done
 	signoff run signoff/muriqui_crx_eco.toml --out build/signoff/eco -j 8 $(ECO_SIGNOFF_FLAGS)
 
-# Own sign-off of release 1.1: the scripts of own-signoff on the ECO's files,
+# Own sign-off of the shipped chip (releases 1.1 and 1.2): the scripts of own-signoff on the ECO's files,
 # each in its own folder under $(ECO_WORK)/scr, after the ECO's sign-off run.
 # The ECO has no floorplan of its own, so its final database is held to
 # release 1.0's floorplan, with the chains of the ECO's chain file.

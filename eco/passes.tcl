@@ -362,4 +362,211 @@ proc global_route {args} {
   flow_global_route {*}$args
 }
 
+# A release 1.0 cell that cannot grow in place is buffered instead.
+# In run 025 the design passes sized place14787 (sg13g2_buf_1, 307 fF
+# against 300 fF at the slow corner) to sg13g2_buf_2 three times, and each
+# time the frozen placement put it back, since the larger cell overlaps a
+# neighbour; sign-off then failed on that pin. mend_electrical of
+# flow/eco.tcl, frozen with release 1.0, buffers a driver's loads where
+# next_size gives no larger cell. So, while it mends, next_size gives none
+# for a release 1.0 cell whose larger size does not fit at its place. The
+# flow defines next_size as it is sourced, so the wrapper is put in place
+# when the flow first writes its dict "before", after its procedures are
+# defined and before any repair.
+proc wrap_next_size {args} {
+  trace remove variable ::before write wrap_next_size
+  rename next_size flow_next_size
+  proc next_size {cell} {
+    set bigger [flow_next_size $cell]
+    if {$bigger eq "" || [info level] < 2 || [lindex [info level -1] 0] ne "mend_electrical"} {
+      return $bigger
+    }
+    upvar 1 dinst inst driver_cell sta_cell
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      return $bigger
+    }
+    replace_cell $sta_cell $bigger
+    set fits [fits_in_row $inst [row_cells]]
+    replace_cell $sta_cell $cell
+    if {$fits} {
+      return $bigger
+    }
+    puts "eco keep: $name stays $cell, $bigger overlaps a neighbour, so the mend buffers its loads"
+    return ""
+  }
+}
+trace add variable ::before write wrap_next_size
+
+# The clock trunk runs on Metal4 and Metal5 and leaves them only to reach
+# its pins, within one routing cell (7.2 um) of a pin, as the trunk rule of
+# scripts/clock_tree.tcl reads it. flow/eco.tcl routes the trunk nets again
+# in every pass. In run 025 the last pass routed u_pad_clk_chain0_net with
+# a 4.3 um Metal3 jog 14 um from its nearest pin, where signal wires held
+# the Metal4 track and the Metal5 track of the turn. After each detailed
+# route, the wires of a trunk net with such a jog are taken up, with those
+# of every signal net that runs on Metal3 to Metal5 near the jog, and routed
+# again on their guides; the window grows each round.
+rename detailed_route flow_detailed_route
+
+proc detailed_route {args} {
+  flow_detailed_route {*}$args
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach window {5 10 20} {
+    set jogs [trunk_jogs]
+    if {![llength $jogs]} {
+      puts "eco trunk: every trunk net on Metal4 and Metal5 away from its pins"
+      return
+    }
+    set nets [dict create]
+    set boxes {}
+    foreach jog $jogs {
+      lassign $jog net length layer x0 y0 x1 y1
+      puts [format "eco trunk: %s has %.1f um on %s off its pins at (%.1f, %.1f)-(%.1f, %.1f) um" \
+        [$net getName] [expr {double($length) / $dbu}] $layer [expr {double($x0) / $dbu}] \
+        [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+      dict set nets [$net getName] $net
+      set reach [expr {$window * $dbu}]
+      lappend boxes [list [expr {min($x0, $x1) - $reach}] [expr {min($y0, $y1) - $reach}] \
+                          [expr {max($x0, $x1) + $reach}] [expr {max($y0, $y1) + $reach}]]
+    }
+    foreach net [nets_through $boxes] {
+      dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco trunk: [dict size $nets] nets within $window um of the jogs routed again"
+    flow_detailed_route {*}$args
+  }
+  set jogs [trunk_jogs]
+  if {[llength $jogs]} {
+    puts "eco trunk: [llength $jogs] jogs left below Metal4 away from the pins"
+  } else {
+    puts "eco trunk: every trunk net on Metal4 and Metal5 away from its pins"
+  }
+}
+
+# Segments below Metal4 of the trunk nets, from the clk pad to the root
+# clock gates (clock_trunk_nets of flow/route_pre.tcl), that run farther than
+# 7.2 um from every pin of the net, as lists {net off_length layer x0 y0 x1 y1}.
+proc trunk_jogs {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set metal4 [[$tech findLayer Metal4] getRoutingLevel]
+  set reach [expr {round(7.2 * [$block getDbUnitsPerMicron])}]
+  set jogs {}
+  foreach net [clock_trunk_nets [[[$block findInst u_pad_clk] findITerm p2c] getNet]] {
+    if {[$net getWire] eq "NULL"} continue
+    set boxes [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach segment [wire_segments $net] {
+      lassign $segment layer x0 y0 x1 y1
+      if {[[$tech findLayer $layer] getRoutingLevel] >= $metal4} continue
+      set off [off_pins $boxes [list $x0 $y0] [list $x1 $y1] $reach]
+      if {$off > 0} {
+        lappend jogs [list $net $off $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $jogs
+}
+
+# The wire's straight segments, as lists {layer x0 y0 x1 y1}.
+proc wire_segments {net} {
+  set segments {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+    }
+    if {($opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA)
+        && [llength $previous] == 3 && [$decoder getLayer] ne "NULL"} {
+      lset previous 2 [[$decoder getLayer] getName]
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+    set layer [$decoder getLayer]
+    set point [lrange [$decoder getPoint] 0 1]
+    if {$layer ne "NULL" && [llength $previous] == 3 && [lindex $previous 2] eq [$layer getName]
+        && $point ne [lrange $previous 0 1]} {
+      lappend segments [list [$layer getName] {*}[lrange $previous 0 1] {*}$point]
+    }
+    if {$layer ne "NULL"} {
+      set previous [list {*}$point [$layer getName]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $segments
+}
+
+# Length of the straight segment from start to end that lies farther than
+# reach (along x and along y) from every pin box.
+proc off_pins {boxes start end reach} {
+  lassign $start ax ay
+  lassign $end bx by
+  set along [expr {$ax == $bx ? 1 : 0}]
+  set low [expr {min([lindex $start $along], [lindex $end $along])}]
+  set high [expr {max([lindex $start $along], [lindex $end $along])}]
+  set across [lindex $start [expr {1 - $along}]]
+  set stretches {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box_low [expr {($along ? $y0 : $x0) - $reach}]
+    set box_high [expr {($along ? $y1 : $x1) + $reach}]
+    set side_low [expr {($along ? $x0 : $y0) - $reach}]
+    set side_high [expr {($along ? $x1 : $y1) + $reach}]
+    if {$across < $side_low || $across > $side_high} continue
+    set from [expr {max($low, $box_low)}]
+    set to [expr {min($high, $box_high)}]
+    if {$from < $to} {
+      lappend stretches [list $from $to]
+    }
+  }
+  set covered 0
+  set reached $low
+  foreach stretch [lsort -integer -index 0 $stretches] {
+    lassign $stretch from to
+    set from [expr {max($from, $reached)}]
+    if {$to > $from} {
+      incr covered [expr {$to - $from}]
+      set reached $to
+    }
+  }
+  return [expr {$high - $low - $covered}]
+}
+
+# Signal nets with a Metal3, Metal4 or Metal5 segment that crosses one of
+# the boxes {x0 y0 x1 y1}.
+proc nets_through {boxes} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach segment [wire_segments $net] {
+      lassign $segment layer x0 y0 x1 y1
+      if {$layer ni {Metal3 Metal4 Metal5}} continue
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($x0, $x1) >= $bx0 && min($x0, $x1) <= $bx1 && max($y0, $y1) >= $by0 && min($y0, $y1) <= $by1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 source $::env(PROJECT_DIR)/flow/eco.tcl

@@ -7,6 +7,7 @@
 #   make views-selftest  the read-back must fail on a truncated LEF
 #   make views-1.1       the same views of release 1.1 in build/views-1.1
 #   make pinout-1.1      release 1.1's pad table, compared with doc/pinout.rst
+#   make views-1.2, pinout-1.2  the same for release 1.2 in build/views-1.2
 #
 # The flow's results are inputs only. No rule here builds them, so these
 # targets never start a flow stage; they fail when an input is missing.
@@ -163,7 +164,8 @@ pinout: scripts/pinout.py scripts/views/pinout.tcl
 # Release 1.1: the same views of the ECO's final database, timed with the
 # ECO's sign-off configuration, and its pad table held to doc/pinout.rst
 VIEWS_ECO_RESULTS = build/eco/flow/results/ihp-sg13g2/muriqui_crx/base
-VIEWS_ECO_DIR     = build/views-1.1
+VIEWS_RELEASE    ?= 1.1
+VIEWS_ECO_DIR     = build/views-$(VIEWS_RELEASE)
 PINOUT_DOC       ?= doc/pinout.rst
 
 .PHONY: views-1.1 pinout-1.1
@@ -175,8 +177,8 @@ views-1.1:
 # The generated-by lines and the chain lengths differ by design (the ECO's
 # flops joined the chains); every other line must be the same.
 pinout-1.1: scripts/pinout.py scripts/views/pinout.tcl
-	@[ -f $(VIEWS_ECO_RESULTS)/6_final.odb ] || { echo "pinout-1.1: missing $(VIEWS_ECO_RESULTS)/6_final.odb"; exit 1; }
-	@[ -f $(PINOUT_DOC) ] || { echo "pinout-1.1: missing $(PINOUT_DOC)"; exit 1; }
+	@[ -f $(VIEWS_ECO_RESULTS)/6_final.odb ] || { echo "pinout-$(VIEWS_RELEASE): missing $(VIEWS_ECO_RESULTS)/6_final.odb"; exit 1; }
+	@[ -f $(PINOUT_DOC) ] || { echo "pinout-$(VIEWS_RELEASE): missing $(PINOUT_DOC)"; exit 1; }
 	@mkdir -p $(VIEWS_ECO_DIR)
 	$(VIEWS_PYTHON) scripts/pinout.py --odb $(VIEWS_ECO_RESULTS)/6_final.odb --config signoff/muriqui_crx_eco.toml \
 	  --out $(VIEWS_ECO_DIR)/pinout.rst
@@ -184,9 +186,17 @@ pinout-1.1: scripts/pinout.py scripts/views/pinout.tcl
 	@sed -e '1,/^$$/d' -e '/^- chain [0-9]*: /d' $(VIEWS_ECO_DIR)/pinout.rst > $(VIEWS_ECO_DIR)/pinout.eco.cmp
 	@grep '^- chain [0-9]*: ' $(VIEWS_ECO_DIR)/pinout.rst
 	@if [ ! -s $(VIEWS_ECO_DIR)/pinout.eco.cmp ]; then \
-	  echo "pinout-1.1: FAIL, no pad table in $(VIEWS_ECO_DIR)/pinout.rst"; exit 1; \
+	  echo "pinout-$(VIEWS_RELEASE): FAIL, no pad table in $(VIEWS_ECO_DIR)/pinout.rst"; exit 1; \
 	elif diff -u $(VIEWS_ECO_DIR)/pinout.doc.cmp $(VIEWS_ECO_DIR)/pinout.eco.cmp > $(VIEWS_ECO_DIR)/pinout.diff; then \
-	  echo "pinout-1.1: PASS, the ECO's pads, ports and tables equal $(PINOUT_DOC) ($$(wc -l < $(VIEWS_ECO_DIR)/pinout.eco.cmp) lines)"; \
+	  echo "pinout-$(VIEWS_RELEASE): PASS, the ECO's pads, ports and tables equal $(PINOUT_DOC) ($$(wc -l < $(VIEWS_ECO_DIR)/pinout.eco.cmp) lines)"; \
 	else \
-	  cat $(VIEWS_ECO_DIR)/pinout.diff; echo "pinout-1.1: FAIL, the ECO's pad table differs from $(PINOUT_DOC)"; exit 1; \
+	  cat $(VIEWS_ECO_DIR)/pinout.diff; echo "pinout-$(VIEWS_RELEASE): FAIL, the ECO's pad table differs from $(PINOUT_DOC)"; exit 1; \
 	fi
+
+# Release 1.2 is built by the same ECO targets, on release 1.0's database.
+.PHONY: views-1.2 pinout-1.2
+views-1.2:
+	$(MAKE) --no-print-directory views-1.1 VIEWS_RELEASE=1.2
+
+pinout-1.2:
+	$(MAKE) --no-print-directory pinout-1.1 VIEWS_RELEASE=1.2

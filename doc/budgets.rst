@@ -241,9 +241,10 @@ it is launched on the rising edge one bit ahead.
 On the routed chip the SPI inputs come out below the estimate, because the
 test modes need delay cells between their pads and the registers. The tester
 drives every input from 0 ns after `clk`, while the SPI flops take `clk`
-behind their clock mux. Release 1.2's constraints on release 1.0's final
-database, with the ECO's edit of the clear, give these margins (kit Liberty
-0.1.4, extracted wires, setup at the slow corner and hold at the fast one):
+behind their clock mux. Release 1.2's constraints on the ECO's final
+database of run 026 give these margins (`make port-margins-eco`: kit Liberty
+0.1.4, sign-off's extracted wires, setup at the slow corner and hold at the
+fast one):
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +256,11 @@ database, with the ECO's edit of the clear, give these margins (kit Liberty
    * - `spi_mosi`
      - setup / hold
      - 3.6 to 6.9 / more than 45
-     - +1.28 / +50.60
+     - +1.26 / +50.60
    * - `spi_cs_n`
      - recovery / removal of the SPI logic
      - 3.6 to 6.9 / more than 45
-     - +2.31 / +50.24
+     - +2.37 / +50.13
    * - `spi_miso`
      - setup / hold
      - 46.6 to 50.3 / 1.4 to 3.2

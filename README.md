@@ -8,11 +8,12 @@ one of four virtual channels through an 8-bit byte port with a forwarded
 35 MHz strobe. An SPI slave gives access to configuration and status. The
 chip is one flat core with ten SRAM macros inside 80 pads, at 140 MHz.
 
-![Routed chip](runs/routed-1.1.png)
+![Routed chip](runs/routed-1.2.png)
 
-Release 1.1's routed chip, drawn from run 022's GDS (whose layout digest
-the release run's equals), with the survivor banks in the south-west and
-the buffers and queues along the east edge.
+Release 1.2's routed chip, drawn from run 026's final database (`make
+eco-picture`), with the survivor banks in the south-west and the buffers
+and queues along the east edge. Release 1.1's is
+[runs/routed-1.1.png](runs/routed-1.1.png).
 
 ## Status
 
@@ -28,8 +29,8 @@ changes since release 1.0 and a comparison with it. Release 1.0 (commit
 0c89ed5) had the same verdict in its release run of 2026-12-21, and its
 [release record](runs/release-1.0.rst) holds its figures.
 
-Release 1.2 is under way and **not released**: its release run has not
-been made. It is release 1.1 with these changes:
+Release 1.2 is under way and **not released**: its release run from a
+clean checkout has not been made. It is release 1.1 with these changes:
 
 - One cell library, the kit's Liberty 0.1.4, in the flow, the ECO passes,
   both sign-off configurations and our scripts, and ECO passes judged on
@@ -46,70 +47,92 @@ been made. It is release 1.1 with these changes:
   area, as the LEF defines them, and the grid misses it (`signoff/pending`).
 - `make ci` runs lock, design, bench, coverage and mutants on the shipped
   configuration too (`make test-eco`).
+- The ECO passes buffer the loads of a release 1.0 cell whose larger size
+  does not fit at its place, and route a clock trunk net again, with the
+  signal nets beside it, where it leaves Metal4 away from its pins
+  ([run 026](runs/026-release-1.2-closure.rst)).
 
 Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
-The ECO of release 1.2 ([run 025](runs/025-release-1.2-eco.rst), commit
-fdf88aa, not a release run) passed 29 sign-off checks, slack 84 of 84 and LVS among them,
-and failed electrical on one pin 7.2 fF over its capacitance limit
-(`place14787/X`, a release 1.0 buffer that could not grow in place). Its
-sign-off gave `SIGNOFF FAIL muriqui_crx_eco (not signed off): 29 passed;
-failed: electrical`, with gate simulation 24 of 24, DRC and IR passing.
-Our scripts on it had not finished when this was written.
-The targets below are release 1.1's.
+The ECO of release 1.2 was built on this machine in
+[run 026](runs/026-release-1.2-closure.rst) (commit 85d28c3, on release
+1.0's database rebuilt with its recorded checksums; not a release run).
+Its sign-off gave `SIGNOFF PASS muriqui_crx_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. Our scripts gave `ECO OWN SIGNOFF FAIL: em gate-probes`: `em` misses by
+the grid as listed, and `gate-probes` could not run, since its model of the
+patched RTL did not compile within the script's 30-minute limit, twice.
+The other eight passed. Release 1.2's layout is signed off by the command,
+but not by every script of ours, and it misses the electromigration limit.
+[Run 025](runs/025-release-1.2-eco.rst) had missed one capacitance limit
+and the clock trunk rule, which run 026's passes mend.
 
 ## Targets
 
-Every figure comes from release 1.1's release run. The Check column names
-the `signoff run` check, or in code the `make` target, that measured it.
-Our scripts ran in the release run's `make signoff`, and
-`port-margins` and `views-1.1` ran on its database and sign-off folder
-after it.
+The release 1.1 figures come from release 1.1's release run, and the
+release 1.2 figures from run 026, its ECO built on this machine (sign-off
+in `build/signoff/eco-final`, our scripts in its `make signoff`, and
+`port-margins-eco` and `views-1.2` on its database and first sign-off
+folder). The Check column names the `signoff run` check, or in code the
+`make` target, that measured it. In release 1.1's release run our scripts
+ran in its `make signoff`, and `port-margins` and `views-1.1` ran on its
+database and sign-off folder after it.
 
-| Target | Limit | Check | Release 1.1, release run of 2026-12-23 |
-|---|---|---|---|
-| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns |
-| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) |
-| slew and capacitance | Liberty's limits | electrical | 37 of 37 items |
-| clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps |
-| `clk` port registers from the mean arrival | within 0.5 ns | clocks | 0.423 ns at the slow corner, met at every corner |
-| clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns |
-| clock trunk | Metal4 and up, double width and spacing | `clock-tree` | met on every trunk net, below Metal4 only at the pins |
-| `bench_cycles_per_bit` | <= 28.00 | goals | 28.00 |
-| `bench_relock_ms`, the longest of the three relocks in the bench run `weak_relock` | <= 0.410 ms | goals | 0.219 ms |
-| die area | <= 5,317,636 um2 | goals | 5,317,636 um2 (2,306 um square) |
-| bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time |
-| gate simulation, synthesized and final netlists | all pass | gatesim | 24 of 24 |
-| coverage, lines and branches | 90% | coverage | 99.2% and 98.8% |
-| mutants | 26 of 30, 14 of 20 in control logic | mutants | 25 of 30 (open) |
-| equivalence with the synthesized netlist and RTL | proved | equiv, rtl | passed, against the patched RTL |
-| release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted |
-| clock-domain crossings | all listed and checked | crossings | every item passes |
-| static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) |
-| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 |
-| workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) |
-| idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) |
-| DRC | none | drc | none |
-| LVS | matches | lvs | 22 of 22 |
-| memory BIST, final netlist | passes | `bist-netlist` | ends at 3.057 ms |
-| scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts |
-| control outputs after reset, four-state | none unknown | `xcheck` | 0 of 26 unknown |
-| clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass |
-| hand-off views | each read back | `views-1.1` | all read back ([read-back](runs/release-1.1-views-readback.txt)) |
-| logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 |
-| floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 |
+| Target | Limit | Check | Release 1.1, release run of 2026-12-23 | Release 1.2, run 026 (not a release run) |
+|---|---|---|---|---|
+| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns | +0.081 ns at the slow corner, `agc.settle_base` into `agc.average_step`; ports at least +0.112 ns (`bp_ready`) |
+| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) | +0.051 ns at the fast corner; ports at least +0.108 ns (`bp_sof`) |
+| slew and capacitance | Liberty's limits | electrical | 37 of 37 items | 37 of 37 items |
+| clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps | 99.2 ps |
+| `clk` port registers from the mean arrival | within 0.5 ns | clocks | 0.423 ns at the slow corner, met at every corner | met at every corner (clocks, 32 of 32 items) |
+| clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns | 3.182 ns |
+| clock trunk | Metal4 and up, double width and spacing | `clock-tree` | met on every trunk net, below Metal4 only at the pins | met on every trunk net, below Metal4 only at the pins |
+| `bench_cycles_per_bit` | <= 28.00 | goals | 28.00 | 28.00 |
+| `bench_relock_ms`, the longest of the three relocks in the bench run `weak_relock` | <= 0.410 ms | goals | 0.219 ms | 0.128 ms |
+| die area | <= 5,317,636 um2 | goals | 5,317,636 um2 (2,306 um square) | 5,317,636 um2 |
+| bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time | 17 of 17 items, twelve runs, 33.3 s processor time |
+| gate simulation, synthesized and final netlists | all pass | gatesim | 24 of 24 | 24 of 24 |
+| coverage, lines and branches | 90% | coverage | 99.2% and 98.8% | 99.3% and 99.0% |
+| mutants | 26 of 30, 14 of 20 in control logic | mutants | 25 of 30 (open) | 27 of 30, 19 of 20 in control logic |
+| equivalence with the synthesized netlist and RTL | proved | equiv, rtl | passed, against the patched RTL | passed, against the patched RTL |
+| release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted | 896 cells added, 85 removed, 3 resized, 0 moved, 1,989 nets rerouted |
+| clock-domain crossings | all listed and checked | crossings | every item passes | every item passes |
+| static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) | 0.40% (4.76 mV) |
+| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 | missed: 2.995 of the 60% share, 788 items over at the same stacks |
+| workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) | 52.11 mW (clock 15.81) |
+| idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) | 13.4% (6.541 of 48.650 mW) |
+| DRC | none | drc | none | none |
+| LVS | matches | lvs | 22 of 22 | 22 of 22 |
+| memory BIST, final netlist | passes | `bist-netlist` | ends at 3.057 ms | ends at 3.057 ms |
+| scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts | eight of 799 to 800 flops, flushed over 1,616 shifts |
+| control outputs after reset, four-state | none unknown | `xcheck` | 0 of 26 unknown | 0 of 26 unknown |
+| clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass | could not run: the model did not compile within 30 minutes (`signoff/pending`) |
+| hand-off views | each read back | `views-1.1`, `views-1.2` | all read back ([read-back](runs/release-1.1-views-readback.txt)) | all read back ([read-back](runs/026-views-readback.txt)) |
+| logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 | 49,804 |
+| floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 | 2,306 um, 52.0%, 8 chains of 799 to 800 |
 
 As the chip is one flat level, no separate flat-timing script is needed.
 The worst path of each mode and corner is in
-[runs/022-worst-paths.tsv](runs/022-worst-paths.tsv), which the release
-run's `make worst-paths SIGNOFF_FULL=build/signoff/eco` equals.
+[runs/022-worst-paths.tsv](runs/022-worst-paths.tsv) for release 1.1,
+which the release run's `make worst-paths SIGNOFF_FULL=build/signoff/eco`
+equals, and in [runs/026-worst-paths.tsv](runs/026-worst-paths.tsv) for
+release 1.2.
 [runs/signoff.csv](runs/signoff.csv) holds each sign-off's main figures.
 
 ## Open items
 
-- Electromigration misses its limit at the rail-to-strap stacks of both
-  releases: five cuts a layer carry up to 0.103 mA against 0.0347 mA
-  (power page, Electromigration). The grid needs more cuts at each
-  crossing, which an in-place step has not yet achieved.
+- Electromigration misses its limit at the rail-to-strap stacks of all
+  three releases: five cuts a layer carry up to 0.103 mA against 0.0347 mA
+  (power page, Electromigration; release 1.2 in run 026: 2.995 of the 60%
+  share). The grid needs more cuts at each crossing, which an in-place step
+  has not yet achieved. `signoff/pending` lists it. The in-place trial
+  `eco/stack_cuts.tcl` stays in the tree, outside the build and CI; it was
+  run at commit 4b2b389, on a copy of release 1.0's database, and left 48
+  items over (power page, Electromigration).
+- `gate-probes` gave no result on release 1.2: its model of the patched
+  RTL took over the script's 30-minute build limit in run 026, once beside
+  a CI run and once alone (`signoff/pending`). The build needs splitting or
+  a longer limit, and release 1.2's clock gates a probe run.
+- Release 1.2 has no release run from a clean checkout yet. Run 026 was
+  built in a folder that kept release 1.0's database and the ECO's apply
+  of run 025, whose inputs did not change.
 
 - Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
   proofs for them end without a verdict within their CPU limits, our gate
@@ -123,15 +146,15 @@ run's `make worst-paths SIGNOFF_FULL=build/signoff/eco` equals.
   the platform's 0.1.3. Release 1.1 is not changed; release 1.2 closes it.
 - Release 1.0's margins on 0.1.4 are +0.072 ns setup and +0.029 ns hold.
   Its database is not changed.
-- Run 025's ECO misses one capacitance limit (`place14787/X`, 307.2 fF
-  against 300 fF at the slow corner), which needs a design pass that
-  buffers where a release 1.0 cell cannot grow in place.
+- Run 026's ECO rerouted 1,989 nets against the goal of at most 2,000, so
+  a further ECO on this database has little room under that goal.
 - A carrier 35 to 41 kHz from its bin, at the edge of the loop's pull-in,
   can still raise the lock while the loop holds it (demodulator
   description, Lock detector), and relocks at 6 dB after a gap take longer
   than in release 1.1.
-- The bench's processor time, 41 to 54 s for release 1.2 on a shared
-  machine, is over the tool's 40 s guide.
+- The bench's processor time for release 1.2 was 33.3 s in run 026's
+  sign-off, and 41 to 54 s on a shared machine in run 025, over the tool's
+  40 s guide.
 
 ## Building
 
@@ -144,13 +167,14 @@ patched RTL, bench and cases), `make gate-probes`, placement, `make early` and
     make ci               # the test command
     make test             # the RTL checks of make ci alone
     make synth floorplan place cts grt route eco gds  # release 1.0, stage by stage
-    make eco-apply eco-route eco-gds  # release 1.1, the ECO on release 1.0's database
-    make signoff          # release 1.1 from a clean checkout, sign-off and own scripts
+    make eco-apply eco-route eco-gds  # release 1.2, the ECO on release 1.0's database
+    make signoff          # release 1.2 from a clean checkout, sign-off and own scripts
     make signoff-1.0      # release 1.0's GDS, sign-off and own scripts
-    make eco-signoff      # release 1.1's signoff run (ECO_SIGNOFF_FLAGS=--record renews its record)
-    make eco-own-signoff  # own scripts on release 1.1 (own-signoff on release 1.0)
+    make eco-signoff      # release 1.2's signoff run (ECO_SIGNOFF_FLAGS=--record renews its record)
+    make eco-own-signoff  # own scripts on release 1.2 (own-signoff on release 1.0)
     make views-1.1        # release 1.1's hand-off views, each read back (views for release 1.0)
     make pinout-1.1       # release 1.1's pad table against the pinout (pinout writes it)
+    make views-1.2 pinout-1.2  # the same for release 1.2, the ECO's present build
     make place-timing port-margins worst-paths gds-digest clock-power  # reports
     make rail-report RUN=nnn; make rail-report-1.1 RUN=release-1.1
     make cases            # stimulus from the reference model

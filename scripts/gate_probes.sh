@@ -53,7 +53,8 @@ rm -rf "$work"
 mkdir -p "$work"
 timeout 600 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
   > "$work/cells.log" 2>&1 || fail "cannot run, yosys could not write the cell models (log $work/cells.log)"
-timeout 1800 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
+build_start=$SECONDS
+timeout 600 verilator --cc --exe --main --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
   --top-module muriqui_crx_tb -Mdir "$work/obj" -o sim "$bench/muriqui_crx_tb.sv" "$bench/probes/gate_probe.sv" \
   "${sources[@]}" "$work/cells.v" scripts/sg13g2_slgcp_1.v "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
@@ -61,7 +62,27 @@ timeout 1800 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -W
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "cannot run, verilator timed out (log $work/build.log)"
-[ $status -eq 0 ] && [ -x "$work/obj/sim" ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
+[ $status -eq 0 ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
+
+# Verilator inlines every task of the bench into the coroutine of the initial block that calls
+# it, so the main sequence becomes one C++ function of about 300,000 lines on the patched RTL.
+# GCC at verilator's -Os ran past 30 minutes on it, so a file that holds a function of more than
+# 50,000 lines is compiled at -O0, and the RTL keeps -Os. Such a file skips the precompiled
+# header, which GCC rejects at another optimization level, and includes the header itself.
+large_files=$(awk 'FNR == 1 { start = 0 } /^[A-Za-z].*\) *\{$/ { start = FNR }
+                   /^}$/ && start && FNR - start > 50000 { print FILENAME; nextfile }' "$work"/obj/*.cpp)
+overrides=()
+for file in $large_files; do
+  object=$(basename "$file" .cpp).o
+  overrides+=("--eval=$object: OPT_FAST = -O0" "--eval=$object: VK_PCH_I_FAST =")
+done
+echo "compiled at -O0: ${large_files:-none}" >> "$work/build.log"
+timeout $((1800 - (SECONDS - build_start))) make -C "$work/obj" -f Vmuriqui_crx_tb.mk -j 4 "${overrides[@]}" sim \
+  >> "$work/build.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "cannot run, model build timed out (log $work/build.log)"
+[ $status -eq 0 ] && [ -x "$work/obj/sim" ] || fail "cannot run, model build exited with $status (log $work/build.log)"
+echo "build took $((SECONDS - build_start)) s" >> "$work/build.log"
 
 # runs side by side
 pids=()

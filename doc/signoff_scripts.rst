@@ -128,6 +128,41 @@ at all the C++ build is far too slow for the script's time budget. The
 error depends on how Verilator splits the model, so a later netlist can
 bring it back, and the script then stops with `cannot run`.
 
+The clock gate probes build the RTL with the testbench, and there the
+testbench is the slow part to compile. Verilator inlines every task into the
+initial block that calls it, so the main sequence becomes a single C++
+coroutine, of about 226,000 lines with release 1.0's testbench and 299,000
+with the patched one. At Verilator's default `-Os`, GCC builds release
+1.0's whole model in 21 minutes but needs 42 minutes for the patched
+testbench's long file alone, well past the script's 30-minute build limit.
+`scripts/gate_probes.sh` therefore compiles a generated file that holds a
+function of more than 50,000 lines at `-O0`, and the rest of the model at
+`-Os`. The runs take at most 1.6 s longer.
+
+.. list-table:: Probe model builds of 24 December 2026 (gate-probes, Verilator 5.046, GCC 12.4)
+   :header-rows: 1
+
+   * - RTL and testbench
+     - Build at `-Os`
+     - Build with the long file at `-O0`
+     - Runs at `-Os` (bist, workload, relock)
+     - Runs with the long file at `-O0`
+   * - release 1.0
+     - 1,270 s on 2 threads
+     - 48 s on 3 cores
+     - 2.0, 7.1, 2.7 s
+     - 2.7, 8.7, 2.5 s
+   * - patched (releases 1.1 and 1.2)
+     - 2,552 s for the long file alone
+     - 82 s on 3 cores
+     - 2.9, 9.9, 2.8 s
+     - 2.9, 11.0, 2.9 s
+
+The `-O0` builds are the script's own, limited to three cores. The `-Os`
+builds were made by hand from the same generated files. Every model was then
+run by hand with the script's arguments, its three runs side by side as in
+the script, to time them.
+
 Idle power
 ----------
 

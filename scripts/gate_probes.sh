@@ -65,9 +65,9 @@ status=$?
 [ $status -eq 0 ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
 
 # Verilator inlines every task of the bench into the coroutine of the initial block that calls
-# it, so the main sequence becomes one C++ function of about 300,000 lines on the patched RTL.
-# GCC at verilator's -Os ran past 30 minutes on it, so a file that holds a function of more than
-# 50,000 lines is compiled at -O0, and the RTL keeps -Os. Such a file skips the precompiled
+# it, so the main sequence becomes one C++ function of about 300,000 lines with the patched
+# bench. GCC at verilator's -Os took 42 minutes on it, so a file that holds a function of more
+# than 50,000 lines is compiled at -O0, and the RTL keeps -Os. Such a file skips the precompiled
 # header, which GCC rejects at another optimization level, and includes the header itself.
 large_files=$(awk 'FNR == 1 { start = 0 } /^[A-Za-z].*\) *\{$/ { start = FNR }
                    /^}$/ && start && FNR - start > 50000 { print FILENAME; nextfile }' "$work"/obj/*.cpp)

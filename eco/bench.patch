@@ -5,12 +5,13 @@ return holds, and the three relock times against the model, and prints FIGURE re
 longest of them. MAX_GAINS grows to hold the case's 34,087 gains. The false_lock test checks that
 stat_lock never rises on a carrier beyond the pull-in, on noise after silence or on a carrier
 outside the bin after silence, and relock_node that a wrong node setting steps at the end of the
-first window after a relock and the frame after three windows comes out. A run may name several
+first window after a relock and the frame after three windows comes out. The untracked_carrier
+test checks that stat_lock never rises on a clean carrier 80 kHz from the only bin. A run may name several
 tests, separated by commas, each played from its own chip reset.
 
 diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
---- a/tb/muriqui_crx_tb.sv	2026-12-24 03:53:00.522785762 +0000
-+++ b/tb/muriqui_crx_tb.sv	2026-12-24 04:35:33.413581672 +0000
+--- a/tb/muriqui_crx_tb.sv	2026-12-24 20:53:21.915041358 +0000
++++ b/tb/muriqui_crx_tb.sv	2026-12-24 20:53:26.309121075 +0000
 @@ -731,7 +731,7 @@
    // GAIN_POLL_SAMPLES, and the value must be the gain of a symbol that leaves from GAIN_EARLY
    // samples before to GAIN_LATE after the sample noted at edge 9 of the read. agc, noted at the
@@ -166,7 +167,7 @@ diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
    task automatic run_idle_gap();
      logic [15:0] status;
      logic [15:0] growth;
-@@ -2500,6 +2639,164 @@
+@@ -2500,6 +2639,196 @@
      check_counters(0, 0, 0);
    endtask
  
@@ -258,6 +259,38 @@ diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 +    check_counters(0, 0, 0);
 +  endtask
 +
++  // The case holds a clean carrier 80 kHz from the only bin from the reset on, in bursts of 2,048
++  // symbols back to back. The loop does not pull it in, so stat_lock must never rise and the
++  // lock-changed flag must stay clear.
++  task automatic run_untracked_carrier();
++    logic [15:0] status;
++    logic [15:0] flags;
++
++    load_case("untracked_carrier", 1'b0);
++    scoreboard_restart();
++    ready_policy = READY_HALF;
++    watchdog_ns = $realtime + real'(sample_count + 1000 * SYMBOL_SAMPLES) * adc_period_ns;
++    play_case();
++    lock_rise_samples.delete();
++    write_search_plan("untracked_carrier");
++
++    step = "end of the case";
++    wait_sample(sample_count);
++    wait_symbols(LOCK_LATENCY_SYMBOLS);
++    spi_read(REG_STATUS, status);
++    spi_read(REG_IRQ_FLAGS, flags);
++    foreach (lock_rise_samples[index]) begin
++      fail($sformatf("stat_lock rises at sample %0d, %0d symbol times after the reset", lock_rise_samples[index],
++                     lock_rise_samples[index] / SYMBOL_SAMPLES));
++    end
++    if (status[0] || status[3:2] != 2'd0 || flags[3]) begin
++      fail($sformatf("STATUS 0x%04h and IRQ_FLAGS 0x%04h at the end, expected search without lock and no lock change",
++                     status, flags));
++    end
++    note($sformatf("%0d rises of stat_lock in the case", lock_rise_samples.size()));
++    check_counters(0, 0, 0);
++  endtask
++
 +  // Node steps after a relock
 +  // The case locks on a clean carrier, weakens it to amplitude 60 at 30 dB, takes it away for a gap
 +  // with the same noise and brings it back at a phase that needs a node setting other than 0. Meta
@@ -331,7 +364,7 @@ diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
    // Clocks, with edges placed from absolute times so adc_clk stays exactly 3.5 clk periods.
    // The time of each rising edge is noted before the edge, for the clock gate probes.
    real clk_rise_ns = -1.0;
-@@ -2590,7 +2887,27 @@
+@@ -2590,7 +2919,27 @@
        clock_adc();
      join_none
  
@@ -360,7 +393,7 @@ diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
        "workload": run_workload();
        "phases": run_phases();
        "spi": run_spi();
-@@ -2601,11 +2918,33 @@
+@@ -2601,11 +2950,34 @@
        "noise": run_noisy("noise", -3000.0, 1'b0);
        "offset": run_noisy("offset", 4000.0, 1'b1);
        "idle_gap": run_idle_gap();
@@ -370,6 +403,7 @@ diff -ruN a/tb/muriqui_crx_tb.sv b/tb/muriqui_crx_tb.sv
 -      default: fail($sformatf("unknown run %s", test_name));
 +      "false_lock": run_false_lock();
 +      "relock_node": run_relock_node();
++      "untracked_carrier": run_untracked_carrier();
 +      default: fail($sformatf("unknown run %s", name));
      endcase
 -    finish_bench();

@@ -87,7 +87,7 @@
       "+test=offset +cases=build/eco/cases",
       "+test=idle_gap +cases=build/eco/cases",
       "+test=bist +cases=build/eco/cases",
-      "+test=search,false_lock +cases=build/eco/cases"
+      "+test=search,false_lock,untracked_carrier +cases=build/eco/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,10 +4,11 @@ The first-window limit is loaded in the cycle after a write of NODE_LIMIT, from 
 The first-window limit is loaded over the two cycles after the write, the low byte and its borrow first (run 021: -0.383 ns at sign-off through the 16-bit subtraction in one cycle).
 Release 1.2: carrier lock qualified by a settled gain (agc.sv keeps a level error average) and by the lock average's level or dwell count (carrier_loop.sv).
 The level average takes three cycles after the gain update, one adder each (run 025: -1.03 ns at the first ECO pass with the average and its compare in the cycle of the update, and -0.78 ns with them in two cycles).
+Release 1.2: carrier lock also needs the lock average to exceed the same statistic on the mid-symbol pair (timing_loop.sv gives its mid samples to carrier_loop.sv), which an OQPSK carrier that the loop does not track gives as well.
 
 diff -ruN a/rtl/agc.sv c/rtl/agc.sv
---- a/rtl/agc.sv	2026-12-24 06:14:38.412275894 +0000
-+++ c/rtl/agc.sv	2026-12-24 06:37:05.344542713 +0000
+--- a/rtl/agc.sv	2026-12-24 22:19:11.776277132 +0000
++++ c/rtl/agc.sv	2026-12-24 22:19:11.788227841 +0000
 @@ -4,6 +4,9 @@
  // The exponent picks 12 bits of the filter sum, and one multiplier scales I
  // and then Q by 1 + mantissa. Once a symbol the on-time level |I| + |Q| moves
@@ -149,9 +150,9 @@ diff -ruN a/rtl/agc.sv c/rtl/agc.sv
    end
  
 diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
---- a/rtl/carrier_loop.sv	2026-12-24 06:14:38.412493070 +0000
-+++ c/rtl/carrier_loop.sv	2026-12-24 06:37:05.179336683 +0000
-@@ -5,7 +5,11 @@
+--- a/rtl/carrier_loop.sv	2026-12-24 22:19:11.776679004 +0000
++++ c/rtl/carrier_loop.sv	2026-12-24 22:19:11.788304775 +0000
+@@ -5,7 +5,20 @@
  // the NCO frequency word. The word is tagged with the group that is due to
  // load it, three groups after the one that produced the symbol. The lock
  // detector averages minus the real part of (I + jQ)^4 on one time-shared
@@ -161,11 +162,24 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
 +// or above, falls by two for each symbol at LOCK_OFF or above and restarts
 +// below LOCK_OFF. The lock rises when the average reaches LOCK_HIGH or the
 +// count reaches LOCK_DWELL, and falls when the average drops below LOCK_OFF.
++//
++// On an OQPSK carrier that the loop does not track, the statistic of the
++// aligned pair keeps a positive mean of about a quarter of its locked value,
++// and the same statistic of the mid-symbol pair has that mean too. Their
++// difference averages to zero unless the carrier phase stands still, so the
++// lock also needs the aligned average to exceed the mid-symbol one by
++// TRACK_ON to rise, and falls once the margin drops below TRACK_OFF. The
++// mid-symbol term runs on the multiplier after the aligned one, with its own
++// cross term register, and enters its average one symbol late.
  
  module carrier_loop (
    input  logic        clk,
-@@ -17,8 +21,10 @@
+@@ -15,10 +28,14 @@
+   input  logic        symbol_valid,
+   input  logic signed [11:0] symbol_i,
    input  logic signed [11:0] symbol_q,
++  input  logic signed [11:0] mid_i,
++  input  logic signed [11:0] mid_q,
    input  logic [1:0]  symbol_group,
    input  logic        sweep_next,
 +  input  logic        sweep_back,
@@ -175,16 +189,18 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    output logic [31:0] freq_pending,
    output logic [1:0]  freq_due,
    output logic        freq_load,
-@@ -31,6 +37,8 @@
+@@ -31,6 +48,10 @@
    localparam int LOCK_SHIFT = 7;
    localparam logic signed [15:0] LOCK_ON  = 16'sd800;
    localparam logic signed [15:0] LOCK_OFF = 16'sd512;
 +  localparam logic signed [15:0] LOCK_HIGH = 16'sd1200;
 +  localparam logic [7:0]         LOCK_DWELL = 8'd128;
++  localparam logic signed [16:0] TRACK_ON  = 17'sd640;
++  localparam logic signed [16:0] TRACK_OFF = 17'sd0;
  
    logic clk_loop;
    logic clk_lock;
-@@ -48,6 +56,8 @@
+@@ -48,13 +69,17 @@
    logic [3:0]  sweep_index;
    logic [3:0]  bins_used;
    logic [3:0]  index_next;
@@ -193,16 +209,38 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    logic [2:0]  multiple;
    logic [10:0] offset_size;
    logic [31:0] sweep_next_value;
-@@ -70,6 +80,8 @@
+ 
+-  logic [9:1]         lock_step;
++  logic [14:1]        lock_step;
+   logic signed [8:0]  rail_i;
+   logic signed [8:0]  rail_q;
++  logic signed [8:0]  rail_mid_i;
++  logic signed [8:0]  rail_mid_q;
+   logic signed [10:0] operand_a;
+   logic signed [10:0] operand_b;
+   logic signed [16:0] high;
+@@ -64,12 +89,20 @@
+   logic signed [21:0] square_diff;
+   logic signed [10:0] diff_sq;
+   logic signed [10:0] cross_term;
++  logic signed [10:0] cross_mid;
+   logic signed [12:0] level;
+   logic signed [15:0] lock_average;
+   logic signed [22:0] level_raw;
    logic signed [16:0] average_next;
    logic signed [21:0] diff_raw;
    logic signed [21:0] cross_raw;
 +  logic [7:0]         lock_dwell;
 +  logic [7:0]         dwell_next;
++  logic signed [15:0] mid_average;
++  logic signed [16:0] mid_next;
++  logic signed [16:0] track_margin;
++  logic               mid_live;
++  logic               lock_rise;
  
    function automatic logic signed [10:0] saturate11(input logic signed [21:0] value);
      if (value > 22'sd1023) begin
-@@ -84,7 +96,7 @@
+@@ -84,7 +117,7 @@
    // clock gates
    clock_gate u_gate_loop (
      .clk         (clk),
@@ -211,7 +249,16 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
      .test_enable (test_enable),
      .gclk        (clk_loop)
    );
-@@ -120,6 +132,12 @@
+@@ -109,7 +142,7 @@
+     end else begin
+       loop_1    <= symbol_valid;
+       freq_load <= sweep_next;
+-      lock_step <= {lock_step[8:1], symbol_valid};
++      lock_step <= {lock_step[13:1], symbol_valid};
+     end
+   end
+ 
+@@ -120,6 +153,12 @@
    assign offset_size      = multiple * sweep_step;
    assign sweep_next_value = index_next[0] ? {5'd0, offset_size, 16'd0} : -{5'd0, offset_size, 16'd0};
  
@@ -224,7 +271,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    // Costas detector and loop filter
    // base holds the sweep offset plus the loop integral
    assign base_next = base + (32'(phase_error) <<< KI_SHIFT);
-@@ -159,6 +177,10 @@
+@@ -159,6 +198,10 @@
          freq_pending <= base_next + (32'(phase_error) <<< KP_SHIFT);
          freq_due     <= error_group + 2'd3;
        end
@@ -235,10 +282,13 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
      end
    end
  
-@@ -170,6 +192,15 @@
+@@ -170,6 +213,18 @@
    assign cross_raw    = product >>> 5;
    assign level_raw    = 23'(product) - 23'(square_diff);
    assign average_next = 17'(lock_average) + 17'((17'(level) - 17'(lock_average)) >>> LOCK_SHIFT);
++  assign mid_next     = 17'(mid_average) + 17'((17'(level) - 17'(mid_average)) >>> LOCK_SHIFT);
++  assign track_margin = 17'(lock_average) - 17'(mid_average);
++  assign lock_rise    = (lock_average >= LOCK_HIGH || dwell_next == LOCK_DWELL) && track_margin >= TRACK_ON;
 +  always_comb begin
 +    if (lock_average >= LOCK_ON) begin
 +      dwell_next = (lock_dwell == LOCK_DWELL) ? LOCK_DWELL : lock_dwell + 8'd1;
@@ -251,50 +301,141 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
  
    always_ff @(posedge clk_lock or negedge rst_n) begin
      if (!rst_n) begin
-@@ -185,6 +216,7 @@
+@@ -185,6 +240,12 @@
        cross_term        <= '0;
        level        <= '0;
        lock_average <= '0;
 +      lock_dwell   <= '0;
++      rail_mid_i   <= '0;
++      rail_mid_q   <= '0;
++      cross_mid    <= '0;
++      mid_average  <= '0;
++      mid_live     <= 1'b0;
        carrier_lock <= 1'b0;
      end else if (clear) begin
        rail_i       <= '0;
-@@ -199,9 +231,11 @@
+@@ -199,19 +260,31 @@
        cross_term        <= '0;
        level        <= '0;
        lock_average <= '0;
 +      lock_dwell   <= '0;
++      rail_mid_i   <= '0;
++      rail_mid_q   <= '0;
++      cross_mid    <= '0;
++      mid_average  <= '0;
++      mid_live     <= 1'b0;
        carrier_lock <= 1'b0;
      end else if (sweep_next) begin
        lock_average <= '0;
 +      lock_dwell   <= '0;
++      mid_average  <= '0;
++      mid_live     <= 1'b0;
        carrier_lock <= 1'b0;
      end else begin
        high <= operand_a * $signed(operand_b[10:6]);
-@@ -254,7 +288,9 @@
+       low  <= operand_a * $signed({1'b0, operand_b[5:0]});
+ 
+       if (symbol_valid) begin
+-        rail_i    <= symbol_i[11:3];
+-        rail_q    <= symbol_q[11:3];
+-        operand_a <= 11'($signed(symbol_i[11:3]));
+-        operand_b <= 11'($signed(symbol_i[11:3]));
++        rail_i     <= symbol_i[11:3];
++        rail_q     <= symbol_q[11:3];
++        rail_mid_i <= mid_i[11:3];
++        rail_mid_q <= mid_q[11:3];
++        mid_live   <= 1'b1;
++        operand_a  <= 11'($signed(symbol_i[11:3]));
++        operand_b  <= 11'($signed(symbol_i[11:3]));
+       end
+ 
+       if (lock_step[1]) begin
+@@ -242,9 +315,11 @@
+ 
+       if (lock_step[6]) begin
+         square_diff <= product;
++        operand_a   <= 11'(rail_mid_i);
++        operand_b   <= 11'(rail_mid_i);
+       end
+ 
+-      if (lock_step[7]) begin
++      if (lock_step[7] || lock_step[13]) begin
+         if (level_raw > 23'sd4095) begin
+           level <= 13'sd4095;
+         end else if (level_raw < -23'sd4096) begin
+@@ -254,7 +329,42 @@
          end
        end
  
--      if (lock_step[8]) begin
++      // mid-symbol pair, the same sequence six steps later
++      if (lock_step[7]) begin
++        operand_a <= 11'(rail_mid_q);
++        operand_b <= 11'(rail_mid_q);
++      end
++
+       if (lock_step[8]) begin
++        square_i  <= product;
++        operand_a <= 11'(rail_mid_i);
++        operand_b <= 11'(rail_mid_q);
++      end
++
++      if (lock_step[9]) begin
++        diff_sq <= saturate11(diff_raw);
++      end
++
++      if (lock_step[10]) begin
++        cross_mid <= saturate11(cross_raw);
++        operand_a <= diff_sq;
++        operand_b <= diff_sq;
++      end
++
++      if (lock_step[11]) begin
++        operand_a <= cross_mid;
++        operand_b <= cross_mid;
++      end
++
++      if (lock_step[12]) begin
++        square_diff <= product;
++      end
++
 +      if (lock_step[8] && !gain_settled) begin
 +        lock_average <= '0;
++        mid_average  <= '0;
++        mid_live     <= 1'b0;
 +      end else if (lock_step[8]) begin
          if (average_next > 17'sd32767) begin
            lock_average <= 16'sd32767;
          end else if (average_next < -17'sd32768) begin
-@@ -265,7 +301,8 @@
+@@ -265,12 +375,23 @@
        end
  
        if (lock_step[9]) begin
 -        if (lock_average >= LOCK_ON) begin
+-          carrier_lock <= 1'b1;
+-        end else if (lock_average < LOCK_OFF) begin
 +        lock_dwell <= dwell_next;
-+        if (lock_average >= LOCK_HIGH || dwell_next == LOCK_DWELL) begin
-           carrier_lock <= 1'b1;
-         end else if (lock_average < LOCK_OFF) begin
++        if (!carrier_lock) begin
++          carrier_lock <= lock_rise;
++        end else if (lock_average < LOCK_OFF || track_margin < TRACK_OFF) begin
            carrier_lock <= 1'b0;
+         end
+       end
++
++      if (lock_step[14] && mid_live) begin
++        if (mid_next > 17'sd32767) begin
++          mid_average <= 16'sd32767;
++        end else if (mid_next < -17'sd32768) begin
++          mid_average <= -16'sd32768;
++        end else begin
++          mid_average <= mid_next[15:0];
++        end
++      end
+     end
+   end
+ 
 diff -ruN a/rtl/crx_core.sv c/rtl/crx_core.sv
---- a/rtl/crx_core.sv	2026-12-24 06:14:38.412895754 +0000
-+++ c/rtl/crx_core.sv	2026-12-24 06:37:05.179708930 +0000
+--- a/rtl/crx_core.sv	2026-12-24 22:19:11.777032365 +0000
++++ c/rtl/crx_core.sv	2026-12-24 22:19:11.784795977 +0000
 @@ -98,11 +98,13 @@
    logic [7:0]  sweep_step;
    logic [3:0]  sweep_bins;
@@ -362,8 +503,8 @@ diff -ruN a/rtl/crx_core.sv c/rtl/crx_core.sv
      .surv_write_enable (surv_write_enable),
      .surv_read_enable  (surv_read_enable),
 diff -ruN a/rtl/decoder.sv c/rtl/decoder.sv
---- a/rtl/decoder.sv	2026-12-24 06:14:38.412969902 +0000
-+++ c/rtl/decoder.sv	2026-12-24 06:37:05.180087829 +0000
+--- a/rtl/decoder.sv	2026-12-24 22:19:11.777103128 +0000
++++ c/rtl/decoder.sv	2026-12-24 22:19:11.785230961 +0000
 @@ -11,10 +11,12 @@
    input  logic [2:0]       soft_q,
    input  logic             node_hold,
@@ -396,8 +537,8 @@ diff -ruN a/rtl/decoder.sv c/rtl/decoder.sv
  
    viterbi_acs u_viterbi_acs (
 diff -ruN a/rtl/demod.sv c/rtl/demod.sv
---- a/rtl/demod.sv	2026-12-24 06:14:38.413088454 +0000
-+++ c/rtl/demod.sv	2026-12-24 06:37:05.180213434 +0000
+--- a/rtl/demod.sv	2026-12-24 22:19:11.777252658 +0000
++++ c/rtl/demod.sv	2026-12-24 22:19:11.785353971 +0000
 @@ -19,6 +19,7 @@
    input  logic        search_mode,
    input  logic        burst_active,
@@ -406,7 +547,15 @@ diff -ruN a/rtl/demod.sv c/rtl/demod.sv
    input  logic [7:0]  sweep_step,
    input  logic [3:0]  sweep_bins,
    output logic        soft_valid,
-@@ -71,6 +72,7 @@
+@@ -65,12 +66,15 @@
+ 
+   logic               symbol_valid;
+   logic signed [11:0] symbol_i;
++  logic signed [11:0] mid_i;
++  logic signed [11:0] mid_q;
+   logic signed [11:0] symbol_q;
+   logic [1:0]         symbol_group;
+ 
    logic [31:0] freq_pending;
    logic [1:0]  freq_due;
    logic        freq_load;
@@ -414,7 +563,7 @@ diff -ruN a/rtl/demod.sv c/rtl/demod.sv
  
    // unit clock, kept running while samples are in flight
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -148,7 +150,8 @@
+@@ -148,7 +152,8 @@
      .soft_i       (soft_i),
      .soft_q       (soft_q),
      .agc_code     (agc_code),
@@ -424,8 +573,21 @@ diff -ruN a/rtl/demod.sv c/rtl/demod.sv
    );
  
    farrow_interp u_farrow_interp (
-@@ -200,8 +203,10 @@
+@@ -187,6 +192,8 @@
+     .symbol_valid (symbol_valid),
+     .symbol_i     (symbol_i),
      .symbol_q     (symbol_q),
++    .mid_i        (mid_i),
++    .mid_q        (mid_q),
+     .symbol_group (symbol_group)
+   );
+ 
+@@ -198,10 +205,14 @@
+     .symbol_valid (symbol_valid),
+     .symbol_i     (symbol_i),
+     .symbol_q     (symbol_q),
++    .mid_i        (mid_i),
++    .mid_q        (mid_q),
      .symbol_group (symbol_group),
      .sweep_next   (sweep_next),
 +    .sweep_back   (sweep_back),
@@ -436,8 +598,8 @@ diff -ruN a/rtl/demod.sv c/rtl/demod.sv
      .freq_due     (freq_due),
      .freq_load    (freq_load),
 diff -ruN a/rtl/node_sync.sv c/rtl/node_sync.sv
---- a/rtl/node_sync.sv	2026-12-24 06:14:38.414189545 +0000
-+++ c/rtl/node_sync.sv	2026-12-24 06:37:05.180278486 +0000
+--- a/rtl/node_sync.sv	2026-12-24 22:19:11.779405307 +0000
++++ c/rtl/node_sync.sv	2026-12-24 22:19:11.785421949 +0000
 @@ -4,7 +4,10 @@
  // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
  // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
@@ -509,8 +671,8 @@ diff -ruN a/rtl/node_sync.sv c/rtl/node_sync.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/regfile.sv c/rtl/regfile.sv
---- a/rtl/regfile.sv	2026-12-24 06:14:38.414300814 +0000
-+++ c/rtl/regfile.sv	2026-12-24 06:37:05.181532283 +0000
+--- a/rtl/regfile.sv	2026-12-24 22:19:11.779582809 +0000
++++ c/rtl/regfile.sv	2026-12-24 22:19:11.786812041 +0000
 @@ -39,6 +39,7 @@
    output logic [7:0]  sweep_step,
    output logic [3:0]  sweep_bins,
@@ -572,8 +734,8 @@ diff -ruN a/rtl/regfile.sv c/rtl/regfile.sv
    assign irq_events = {bist_done && !bist_done_seen,
                         fifo_overflow,
 diff -ruN a/rtl/rx_ctrl.sv c/rtl/rx_ctrl.sv
---- a/rtl/rx_ctrl.sv	2026-12-24 06:14:38.414417682 +0000
-+++ c/rtl/rx_ctrl.sv	2026-12-24 06:37:05.181603105 +0000
+--- a/rtl/rx_ctrl.sv	2026-12-24 22:19:11.779932684 +0000
++++ c/rtl/rx_ctrl.sv	2026-12-24 22:19:11.786875049 +0000
 @@ -2,7 +2,9 @@
  // demodulator reports carrier lock, runs everything while locked, and after
  // a loss of lock keeps the decoder and framer running for 512 symbols and any
@@ -649,3 +811,24 @@ diff -ruN a/rtl/rx_ctrl.sv c/rtl/rx_ctrl.sv
    // The drain counter is clocked only in the drain and on the loss of lock
    // that starts it, since it idles through search and a steady lock. Its gate
    // also opens with search_start, which is set during the chip reset, so that
+diff -ruN a/rtl/timing_loop.sv c/rtl/timing_loop.sv
+--- a/rtl/timing_loop.sv	2026-12-24 22:19:11.780783747 +0000
++++ c/rtl/timing_loop.sv	2026-12-24 22:19:11.787465384 +0000
+@@ -24,6 +24,8 @@
+   output logic        symbol_valid,
+   output logic signed [11:0] symbol_i,
+   output logic signed [11:0] symbol_q,
++  output logic signed [11:0] mid_i,
++  output logic signed [11:0] mid_q,
+   output logic [1:0]  symbol_group
+ );
+ 
+@@ -50,8 +52,6 @@
+   logic        second_inside;
+ 
+   logic               on_time;
+-  logic signed [11:0] mid_i;
+-  logic signed [11:0] mid_q;
+   logic signed [11:0] last_i;
+   logic signed [11:0] last_q;
+   logic signed [11:0] diff_i;

@@ -351,6 +351,22 @@ def false_lock():
     return case
 
 
+# A clean carrier 80 kHz from the only bin from the reset on, in bursts of 2,048 symbols back to
+# back, which the loop does not pull in. On this seed the lock average of the aligned pair alone
+# passes the level and dwell rule 1,555 symbol times after the reset.
+UNTRACKED_SEED = 1022
+UNTRACKED_PHASE = 14.0
+UNTRACKED_SYMBOLS = 3000
+
+
+def untracked_carrier():
+    case = Case("untracked_carrier", UNTRACKED_SEED, 20.0, PULL_IN_HZ, UNTRACKED_PHASE)
+    case.amplitude = 600.0
+    case.search = {"on": 0x20, "off": 0, "sweep": FALSE_LOCK_SWEEP, "bin": 0}
+    case.fill(UNTRACKED_SYMBOLS)
+    return case
+
+
 # A relock after a weak carrier and a gap with little noise, at a carrier phase that needs node
 # setting 3, so that the setting must step at the end of each of the three windows after the
 # lock. The frame follows the carrier's return after room for the lock, three windows and the
@@ -411,7 +427,7 @@ def keep_delivered(result):
 
 
 CASES = [workload, phases, traffic, errors, overflow, relock, noise, offset, idle_gap, search]
-RELEASE_CASES = CASES + [weak_relock, false_lock, relock_node]
+RELEASE_CASES = CASES + [weak_relock, false_lock, relock_node, untracked_carrier]
 
 # Re-acquisition rules of the model receiver, as receiver settings. A is the
 # chip's. F is release 1.1's: the entry from the drain stays in the bin that

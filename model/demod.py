@@ -63,12 +63,16 @@ LOCK_OFF = 512
 # for each symbol with the lock average at LOCK_ON or above, falls by
 # DWELL_LEAK for each symbol at LOCK_OFF or above and restarts below LOCK_OFF.
 # The lock rises when the average reaches LOCK_HIGH or the count reaches
-# LOCK_DWELL.
+# LOCK_DWELL, and the lock average exceeds the mid average (the same statistic
+# on the mid-symbol pair, one symbol late) by TRACK_ON. It falls when the lock
+# average drops below LOCK_OFF or that margin below TRACK_OFF.
 SETTLE_SHIFT = 5
 SETTLE_BOUND = 480
 LOCK_HIGH = 1200
 LOCK_DWELL = 128
 DWELL_LEAK = 2
+TRACK_ON = 640
+TRACK_OFF = 0
 
 # A frequency word from the symbol of group g reaches the NCO at the end of group g + 3
 FREQ_DELAY_GROUPS = 3
@@ -89,6 +93,15 @@ def sine(address):
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def lock_statistic(sample_i, sample_q):
+    """Minus the real part of (I + jQ)^4 on the rails' top nine bits."""
+    rail_i = sample_i >> 3
+    rail_q = sample_q >> 3
+    diff_sq = sat((rail_i * rail_i - rail_q * rail_q) >> 6, 11)
+    cross = sat((rail_i * rail_q) >> 5, 11)
+    return sat(cross * cross - diff_sq * diff_sq, LOCK_CLIP_BITS)
 
 
 def sweep_offset(index, step):
@@ -161,10 +174,12 @@ class Demod:
         self.level_average = AGC_TARGET
         self.settled = False
         self.lock_dwell = 0
+        self.mid_average = 0
 
         # outputs
         self.soft = []
         self.lock_trace = []
+        self.mid_trace = []
         self.trace = []
 
     # NCO and mixer
@@ -240,6 +255,7 @@ class Demod:
         diff_sq = sat((rail_i * rail_i - rail_q * rail_q) >> 6, 11)
         cross = sat((rail_i * rail_q) >> 5, 11)
         level = sat(cross * cross - diff_sq * diff_sq, LOCK_CLIP_BITS)
+        mid_level = lock_statistic(self.mid_i, self.mid_q)
         error_agc = AGC_TARGET - (abs(y_i) + abs(y_q))
         if not self.qualified:
             self.lock_average = sat(self.lock_average + ((level - self.lock_average) >> LOCK_SHIFT), 16)
@@ -247,6 +263,9 @@ class Demod:
                 self.carrier_lock = True
             elif self.lock_average < LOCK_OFF:
                 self.carrier_lock = False
+            # kept for the studies only, as the qualified rule would read it
+            self.mid_trace.append(self.mid_average)
+            self.mid_average = sat(self.mid_average + ((mid_level - self.mid_average) >> LOCK_SHIFT), 16)
         else:
             # the average stays within the level error's range, so nothing saturates
             self.level_average += (error_agc - self.level_average) >> SETTLE_SHIFT
@@ -255,16 +274,22 @@ class Demod:
                 self.lock_average = sat(self.lock_average + ((level - self.lock_average) >> LOCK_SHIFT), 16)
             else:
                 self.lock_average = 0
+                self.mid_average = 0
             if self.lock_average >= LOCK_ON:
                 self.lock_dwell = min(self.lock_dwell + 1, LOCK_DWELL)
             elif self.lock_average >= LOCK_OFF:
                 self.lock_dwell = max(self.lock_dwell - DWELL_LEAK, 0)
             else:
                 self.lock_dwell = 0
-            if self.lock_average >= LOCK_HIGH or self.lock_dwell == LOCK_DWELL:
-                self.carrier_lock = True
-            elif self.lock_average < LOCK_OFF:
+            margin = self.lock_average - self.mid_average
+            self.mid_trace.append(self.mid_average)
+            if not self.carrier_lock:
+                self.carrier_lock = (self.lock_average >= LOCK_HIGH or self.lock_dwell == LOCK_DWELL) \
+                    and margin >= TRACK_ON
+            elif self.lock_average < LOCK_OFF or margin < TRACK_OFF:
                 self.carrier_lock = False
+            if self.settled:
+                self.mid_average = sat(self.mid_average + ((mid_level - self.mid_average) >> LOCK_SHIFT), 16)
 
         # AGC
         self.gain = max(0, min(0xFFFF, self.gain + (error_agc >> AGC_SHIFT)))
@@ -314,6 +339,7 @@ class Demod:
         self.lock_average = 0
         self.carrier_lock = False
         self.lock_dwell = 0
+        self.mid_average = 0
         self.freq_active = self.sweep_value
         self.freq_queue = []
 

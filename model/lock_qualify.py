@@ -12,7 +12,9 @@ default) on stimuli built here, and prints one summary line a study:
                   or 140 kHz from the only bin, 30,000 symbol times
   untracked       the lock average in search with the lock held off, on
                   carriers 36 to 292 kHz from the only bin at 20 and 40 dB:
-                  its highest value and longest run at 800 or above
+                  its highest value and longest run at 800 or above, and
+                  its margin over the mid average where the level or dwell
+                  rule holds
   lock-time       a carrier within 5 kHz of the only bin from reset, at
                   20, 6.9 and 6 dB and without noise: the first lock, the
                   lock average from 1,500 symbols on, and the fall of the
@@ -174,7 +176,8 @@ def untracked(task):
     average = np.array([values[5] for values in unit.trace])
     longest = run_length = dwell = 0
     fires = False
-    for value in average:
+    margin_at_rule = None
+    for value, mid in zip(average, unit.mid_trace):
         run_length = run_length + 1 if value >= held[0] else 0
         longest = max(longest, run_length)
         if value >= held[0]:
@@ -183,11 +186,13 @@ def untracked(task):
             dwell = max(dwell - demod.DWELL_LEAK, 0)
         else:
             dwell = 0
-        fires = fires or value >= held[1] or dwell == demod.LOCK_DWELL
+        if value >= held[1] or dwell == demod.LOCK_DWELL:
+            margin_at_rule = max(margin_at_rule or -(1 << 20), value - mid)
+            fires = fires or value - mid >= demod.TRACK_ON
     word = hz / SAMPLE_RATE * 2 ** 16
     tracked = abs((unit.carrier_integral >> 16) - word) < 3
     return {"hz": hz, "esn0": esn0_db, "peak": int(average.max()), "longest": longest, "tracked": tracked,
-            "fires": fires,
+            "fires": fires, "margin": margin_at_rule,
             "symbols": len(average), "median": int(np.median(average))}
 
 
@@ -321,6 +326,10 @@ def main():
                       longest["longest"], longest["hz"], longest["esn0"],
                       sum(1 for r in runs if r["peak"] >= demod.LOCK_HIGH), demod.LOCK_HIGH,
                       sum(1 for r in runs if r["fires"])))
+            ruled = [r for r in runs if r["margin"] is not None]
+            if ruled:
+                print("  %d meet the level or dwell rule, the margin over the mid average there at most %d "
+                      "(TRACK_ON %d)" % (len(ruled), max(r["margin"] for r in ruled), demod.TRACK_ON))
 
         elif args.study == "lock-time":
             tasks = [(seed + 100 * k, esn0_db, args.rule) for k, esn0_db in enumerate((None, 20.0, 6.9, 6.0))

@@ -144,15 +144,21 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
+# A cell whose every net has more than 16 pins takes the mean over its wide
+# nets in a last round.
 set pending $added
-for {set round 0} {$round < 50 && [llength $pending]} {incr round} {
+set widest 16
+for {set round 0} {$round < 51 && [llength $pending]} {incr round} {
+  if {$round == 50} {
+    set widest 100000
+  }
   set left {}
   foreach inst $pending {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $widest} continue
       if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
@@ -173,6 +179,9 @@ for {set round 0} {$round < 50 && [llength $pending]} {incr round} {
 }
 if {[llength $pending]} {
   error "eco: [llength $pending] new cells have no placed neighbour"
+}
+if {$widest > 16} {
+  puts "eco: a new cell placed by its nets of more than 16 pins"
 }
 
 # The first places are means of the release's cells alone, so a chain of

@@ -177,7 +177,7 @@ bits 6:0.
      - command byte
    * - 9 to 24
      - data, bit 15 first; the register takes the value on the third `clk`
-       edge after edge 24
+       edge after edge 24, the fourth where the synchronizer resolves late
      - 8 dummy edges (9 to 16), then data on edges 17 to 32
    * - later edges
      - ignored
@@ -267,8 +267,8 @@ writes. Addresses not listed read 0.
      - `LOCK_LEVEL`
      - RO
      - 0x0000
-     - lock detector average, two's complement; lock is declared at 800
-       and lost below 512
+     - lock detector average, two's complement; the lock rule is under
+       Lock detector in the demodulator description
    * - 0x0B
      - `NODE_GROWTH`
      - RO

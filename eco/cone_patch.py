@@ -586,8 +586,15 @@ def main():
         return None
 
     def constant(name, netlist):
-        """A flop with a reset to 0 whose next state is 0 while it holds 0."""
-        return Values(netlist, functions, {name: CONSTANT})(netlist.pins[name]["D"][0]) == 0
+        """A flop with a reset to 0 whose next state is 0 while it holds 0.
+        Simulation alone took the sign bit of an average for constant, since
+        few random states lead it out of 0, so ABC proves it."""
+        values = Values(netlist, functions, {name: CONSTANT})
+        pins = netlist.pins[name]
+        if values(pins["D"][0]) != 0:
+            return False
+        with tempfile.TemporaryDirectory() as work:
+            return prove([(pins["D"][0], pins["Q"][0])], values, values, work) is None
 
     plain_old = Values(before, functions)
     plain_new = Values(after, functions)

@@ -363,29 +363,41 @@ dwell count D beside it takes each symbol as follows::
    D = max(D - 2, 0)                   if 512 <= L < 800
    D = 0                               if L < 512
 
-`carrier_lock` rises when L reaches 1,200 or D reaches 128, and falls when
-L drops below 512. A sweep step or a clear sets L, D and the lock to zero.
+The multiplier then takes the same statistic on the mid-symbol pair, the I
+and Q values that the timing loop interpolated half a symbol before the
+on-time pair, and averages it as M, one symbol behind L::
 
-We hold L at zero while the AGC reports the gain unsettled (Gain and AGC),
-because a gain that has climbed on silence or on a low noise floor clips both
-rails at the gain stage. A clipped pair is a perfect 45-degree point and adds
-4,095 to the average whatever the carrier's phase or frequency. The lock
-therefore rests only on symbols taken at a settled gain, and so does every
-node window of the decoder, which starts at the lock.
+   M = sat16(M + ((s_mid - M) >>> 7))  while gain_settled
+   M = 0                               otherwise
 
-The level of 1,200 and the dwell are needed because the statistic of OQPSK
-does not average to zero on a carrier that the loop does not track. The
-rails then pick up each other's half-symbol transitions, and L wanders with
-medians of 275 to 591 at any carrier phase, with excursions past 800 of up
-to 70 symbols. A tracked carrier at 6 dB settles with L between about 800
-and 1,200 and may hover near 800 for some hundred symbols first, which is why
-D falls on a dip and does not restart.
+`carrier_lock` rises when L reaches 1,200 or D reaches 128, provided that L
+exceeds M by at least 640. It falls when L drops below 512 or no longer
+exceeds M. A sweep step or a clear sets L, M, D and the lock to zero.
+
+We hold L and M at zero while the AGC reports the gain unsettled (Gain and
+AGC), because a gain that has climbed on silence or on a low noise floor
+clips both rails at the gain stage. A clipped pair is a perfect 45-degree
+point and adds 4,095 to the average whatever the carrier's phase or
+frequency. The lock therefore rests only on symbols taken at a settled gain,
+and so does every node window of the decoder, which starts at the lock.
+
+The statistic of OQPSK does not average to zero on a carrier that the loop
+does not track. The rails then pick up each other's half-symbol
+transitions, and L wanders with medians of 275 to 591 at any carrier phase,
+with excursions past 800 of up to 70 symbols and, rarely, long enough to
+meet the level or dwell rule. Turning the carrier by 90 degrees moves the
+on-time pair to the mid-symbol instants and back, so on a turning carrier M
+has the same mean as L and L - M averages to zero. On a tracked carrier the
+mid-symbol pair falls on the transitions and M stays small, so L - M is
+close to L. A tracked carrier at 6 dB settles with L between about 800 and
+1,200 and may hover near 800 for some hundred symbols first, which is why D
+falls on a dip and does not restart.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - L
+     - L and the lock
    * - locked, no noise
      - about 2,300 (2,312 to 2,323)
    * - locked, Es/N0 6.9 dB
@@ -398,15 +410,24 @@ D falls on a dip and does not restart.
    * - carrier 35 to 41 kHz from the bin, 20 and 40 dB
      - the loop pulled in 1 of 96 draws of 16,000 symbols; in 17 of the
        other 95 it held the carrier for up to some hundred symbols before it
-       slipped, L reached up to 2,396 and the rule would raise the lock
+       slipped, L reached up to 2,396 and L - M up to 2,501, so the lock
+       can rise while the loop holds the carrier
+   * - carrier 36 to 38 kHz from the bin, 20 dB, lock in use
+     - 27 locks in 120 draws of 30,000 symbols, each with the loop's
+       integral within 3.1 kHz of the carrier at the rise
+   * - carrier 40, 80 or 140 kHz from the bin, 20 dB, lock in use
+     - 10 locks in 1,200 draws of 30,000 symbols, all at 40 kHz with the
+       loop's integral within 1.8 kHz of the carrier; without M the same
+       draws gave 2 more, at 80 and 140 kHz with the loop near bin 0
    * - signal lost, noise floor at 1% of full scale
      - 0 within 50 to 57 symbols, as the gain leaves its settled range
 
 The figures come from `python3 model/lock_qualify.py` with the studies
 `lock-time` (30 draws at each level, carrier within 5 kHz of the only bin,
-from the reset with no search pause) and `untracked` (the lock held off;
+from the reset with no search pause), `untracked` (the lock held off;
 132 carriers of 16,000 symbols, and 96 more with `--offsets
-35,36,37,38,39,41 --draws 4 --seed 5000`). `lock-time` also gives the time
+35,36,37,38,39,41 --draws 4 --seed 5000`) and `beyond-pull-in` (`--trials
+1200`, and `--offsets 36,37,38 --trials 120 --seed 7000`). `lock-time` also gives the time
 from the reset to the lock:
 
 .. list-table::
@@ -429,13 +450,11 @@ from the reset to the lock:
      - 1,605 symbols
 
 The same script finds no lock in 30 draws each of noise at 155 codes rms
-after 4,000 symbol times of silence (`silent-noise`), of a carrier 90 to 120
-kHz from the only bin after that silence (`silent-carrier`), and of a
-carrier 40, 80 or 140 kHz from the only bin for 30,000 symbol times
-(`beyond-pull-in`).
+after 4,000 symbol times of silence (`silent-noise`) and of a carrier 90 to
+120 kHz from the only bin after that silence (`silent-carrier`).
 
 Releases 1.0 and 1.1 raise the lock when L reaches 800 and keep no settled
-gain. The rule above is release 1.2's (`eco/rtl.patch`), and the
+gain and no M. The rule above is release 1.2's (`eco/rtl.patch`), and the
 model follows it under rule G of `model/cases.py`.
 
 Soft decisions

@@ -540,17 +540,19 @@ timing is therefore 12.288 ms plus the lock time, about 12.3 ms, and at most
 carrier in its bin (Muriqui-CRX verification, Relock at the weakest signal),
 and each miss adds up to another 12.288 ms.
 
-In release 1.2 the lock also waits for the gain to settle and for the lock
-average to reach its level or dwell (Muriqui-CRX demodulator description,
-Lock detector). From the reset a carrier up to 5 kHz from its bin locks 54 to
+In release 1.2 the lock also waits for the gain to settle, for the lock
+average to reach its level or dwell and for it to exceed the mid-symbol
+average, so that it is taken only while the loop tracks the carrier
+(Muriqui-CRX demodulator description, Lock detector). From the reset a carrier up to 5 kHz from its bin locks 54 to
 276 symbol times into the burst without noise (0.055 ms) and within 1,605
 at 6 dB, in the model, well inside a burst of 2,048. A carrier that appears
 during a search on a low noise floor first waits for the gain to come down:
 at 20 dB, with the floor 30 dB below the carrier, the lock came 315 to 404
 symbol times (0.081 ms) after it appeared (`python3 model/lock_qualify.py
 relock-window`). The bound of 12.698 ms therefore still holds when that
-burst locks, and no lock is taken on noise or on clipped symbols in another
-bin, which would cost a drain and move the sweep.
+burst locks, and no lock is taken on noise, on clipped symbols in another
+bin or on a carrier that the loop does not pull in, which would cost a
+drain and move the sweep.
 
 Re-acquisition in release 1.1. When the carrier returns in the bin that last
 locked and is present at the entry from the drain, the first burst searches

@@ -155,9 +155,9 @@ def silent_carrier(seed, rule):
 PULL_IN_OFFSETS = (40e3, 80e3, 140e3, -40e3, -80e3, -140e3)
 
 
-def beyond_pull_in(seed, rule):
+def beyond_pull_in(seed, rule, offsets=PULL_IN_OFFSETS):
     rng = np.random.default_rng(seed)
-    hz = PULL_IN_OFFSETS[seed % len(PULL_IN_OFFSETS)]
+    hz = offsets[seed % len(offsets)]
     result, unit = run(carrier(rng, 30000, 600.0, hz, 20.0), rule, search_off=0, sweep=0x0140)
     word = hz / SAMPLE_RATE * 2 ** 16
     found = rises(result, unit)
@@ -274,7 +274,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1000, help="first seed")
     parser.add_argument("--esn0", type=float, default=20.0, help="relock-window: Es/N0 after the gap")
     parser.add_argument("--floor", type=float, default=4.9, help="relock-window: noise in the gap, codes rms a rail")
-    parser.add_argument("--offsets", help="untracked: carrier offsets in kHz, each at both signs (36 to 292 by 8)")
+    parser.add_argument("--offsets", help="untracked and beyond-pull-in: carrier offsets in kHz, each at both signs "
+                                          "(36 to 292 by 8, and 40, 80, 140)")
     parser.add_argument("--draws", type=int, default=1, help="untracked: draws an offset, sign and level")
     parser.add_argument("--jobs", type=int, default=3, help="processes, at most 8")
     parser.add_argument("--verbose", action="store_true", help="a line a trial")
@@ -287,7 +288,12 @@ def main():
         if args.study in ("silent-noise", "silent-carrier", "beyond-pull-in"):
             study = {"silent-noise": silent_noise, "silent-carrier": silent_carrier,
                      "beyond-pull-in": beyond_pull_in}[args.study]
-            runs = list(pool.map(study, seeds, [args.rule] * len(seeds)))
+            if args.study == "beyond-pull-in" and args.offsets:
+                offsets = [1e3 * float(text) for text in args.offsets.split(",")]
+                offsets = tuple(offsets + [-hz for hz in offsets])
+                runs = list(pool.map(study, seeds, [args.rule] * len(seeds), [offsets] * len(seeds)))
+            else:
+                runs = list(pool.map(study, seeds, [args.rule] * len(seeds)))
             if args.verbose:
                 for seed, r in zip(seeds, runs):
                     print("  seed %d %+.0f Hz: %s" % (seed, r.get("hz", 0.0), " ".join(

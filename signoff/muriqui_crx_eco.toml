@@ -148,22 +148,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "One sg13g2_dllrq_1 a chain, where the chain changes clock branch, holds the shifted bit for half a cycle so that shift has no hold race between the branches."
 
-# The ECO's own targets. The apply adds 821 cells of the new cones, 15 scan
-# join repeaters and 19 fanout buffers, sweeps 85 cells and routes 1,315 nets
-# again (build/eco/edits.txt and the apply's log); the passes may add half as
-# many cells again for the new cones' timing and hold, and route some
-# hundreds of nets more.
+# The ECO's own targets. The apply adds 1,747 cells of the new cones, 16 scan
+# join repeaters and 78 fanout buffers, sweeps 393 cells and routes 2,602
+# nets again (build/eco/edits.txt and the apply's log). The mid-symbol lock
+# average shares the lock detector's multiplier, so its operand and step
+# logic is made anew. The passes may add a third as many cells again for the
+# new cones' timing and hold, and route about half as many nets more.
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 2500
 
 [[goal]]
 figure = "cells_removed"
-max = 100
+max = 450
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 4000
 
 # The worst of the three relocks in the bench run weak_relock, within the
 # one burst at the default timing that the specification allows a relock in

@@ -11,7 +11,8 @@ chip is one flat core with ten SRAM macros inside 80 pads, at 140 MHz.
 ![Routed chip](runs/routed-1.2.png)
 
 Release 1.2's routed chip, drawn from run 026's final database (`make
-eco-picture`), with the survivor banks in the south-west and the buffers
+eco-picture`, the patch of commit 578dba0, before the lock's tracking
+margin), with the survivor banks in the south-west and the buffers
 and queues along the east edge. Release 1.1's is
 [runs/routed-1.1.png](runs/routed-1.1.png).
 
@@ -35,11 +36,14 @@ clean checkout has not been made. It is release 1.1 with these changes:
 - One cell library, the kit's Liberty 0.1.4, in the flow, the ECO passes,
   both sign-off configurations and our scripts, and ECO passes judged on
   the extracted wires ([run 024](runs/024-one-cell-library.rst)).
-- Carrier lock only at a settled gain and on a lock average that reaches
-  1,200 or stays at 800 or above for 128 symbols, so no lock on noise, on
-  clipped symbols or beyond the loop's pull-in, and the first node window
-  after a relock steps a wrong setting. The bench's `false_lock` and
-  `relock_node` runs test both, and fail on release 1.1.
+- Carrier lock only at a settled gain, on a lock average that reaches
+  1,200 or stays at 800 or above for 128 symbols, and while that average
+  exceeds the same statistic on the mid-symbol pair, which it does only
+  while the loop tracks the carrier ([run 027](runs/027-lock-tracking-margin.rst)).
+  So no lock on noise, on clipped symbols or on a carrier that the loop
+  does not pull in, and the first node window after a relock steps a wrong
+  setting. The bench's `false_lock`, `untracked_carrier` and `relock_node`
+  runs test this, and fail on the RTL before the change.
 - The SPI inputs are timed 0 to 45 ns after the falling edge of
   `spi_sclk` (`constraints/eco`), and the ECO moves the SPI frame clear
   ahead of the delay cells of `spi_cs_n`.
@@ -53,21 +57,29 @@ clean checkout has not been made. It is release 1.1 with these changes:
   ([run 026](runs/026-release-1.2-closure.rst)).
 
 Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
-The ECO of release 1.2 was built on this machine in
-[run 026](runs/026-release-1.2-closure.rst) (commit 85d28c3, on release
-1.0's database rebuilt with its recorded checksums; not a release run).
-Its sign-off gave `SIGNOFF PASS muriqui_crx_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. Our scripts gave `ECO OWN SIGNOFF FAIL: em gate-probes`: `em` misses by
-the grid as listed, and `gate-probes` could not run, since its model of the
-patched RTL did not compile within the script's 30-minute limit, twice.
-The other eight passed. Release 1.2's layout is signed off by the command,
-but not by every script of ours, and it misses the electromigration limit.
-[Run 025](runs/025-release-1.2-eco.rst) had missed one capacitance limit
-and the clock trunk rule, which run 026's passes mend.
+Release 1.2's patch without the lock's tracking margin (commit 578dba0)
+was built on this machine in [run 026](runs/026-release-1.2-closure.rst)
+(commit 85d28c3, on release 1.0's database rebuilt with its recorded
+checksums; not a release run). Its sign-off gave `SIGNOFF PASS
+muriqui_crx_eco: 30 passed; not applicable: rebuilt, levels, faults,
+record`, and our scripts passed except `em`, which misses by the grid as
+listed. `gate-probes` could not build its model then; with the model
+build split it now passes on that patch and on the current one (56 gates
+in each run).
+
+The current patch, with the tracking margin, has **no closed layout**. Its
+ECO ([run 027](runs/027-lock-tracking-margin.rst)) was stopped in the
+first pass at -27.6 ns of setup (-12.3 ns after sizing), on new lock
+detector gates whose routed nets take long detours (0.4 to 0.6 pF on nets
+whose pins lie within about 130 um). Sign-off and our layout scripts have
+not run on it. On its RTL, bench, gate probes, `spi-clear` and `xcheck`
+pass.
 
 ## Targets
 
 The release 1.1 figures come from release 1.1's release run, and the
-release 1.2 figures from run 026, its ECO built on this machine (sign-off
+release 1.2 figures from run 026, the ECO of its patch before the lock's
+tracking margin built on this machine (sign-off
 in `build/signoff/eco-final`, our scripts in its `make signoff`, and
 `port-margins-eco` and `views-1.2` on its database and first sign-off
 folder). The Check column names the `signoff run` check, or in code the
@@ -103,7 +115,7 @@ database and sign-off folder after it.
 | memory BIST, final netlist | passes | `bist-netlist` | ends at 3.057 ms | ends at 3.057 ms |
 | scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts | eight of 799 to 800 flops, flushed over 1,616 shifts |
 | control outputs after reset, four-state | none unknown | `xcheck` | 0 of 26 unknown | 0 of 26 unknown |
-| clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass | could not run: the model did not compile within 30 minutes (`signoff/pending`) |
+| clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass | 56 gates on the patched RTL, all pass (after run 026, with the split model build; also on the current patch) |
 | hand-off views | each read back | `views-1.1`, `views-1.2` | all read back ([read-back](runs/release-1.1-views-readback.txt)) | all read back ([read-back](runs/026-views-readback.txt)) |
 | logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 | 49,804 |
 | floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 | 2,306 um, 52.0%, 8 chains of 799 to 800 |
@@ -126,10 +138,12 @@ release 1.2.
   `eco/stack_cuts.tcl` stays in the tree, outside the build and CI; it was
   run at commit 4b2b389, on a copy of release 1.0's database, and left 48
   items over (power page, Electromigration).
-- `gate-probes` gave no result on release 1.2: its model of the patched
-  RTL took over the script's 30-minute build limit in run 026, once beside
-  a CI run and once alone (`signoff/pending`). The build needs splitting or
-  a longer limit, and release 1.2's clock gates a probe run.
+- The ECO of the current patch does not close: its first pass reads
+  -27.6 ns of setup on new lock detector gates whose routed nets take long
+  detours ([run 027](runs/027-lock-tracking-margin.rst)). Where the router
+  sends them, and why, is to be read from the apply's database and a
+  congestion map before the next run. Until then sign-off and our layout
+  scripts have no result for the RTL that the repository builds.
 - Release 1.2 has no release run from a clean checkout yet. Run 026 was
   built in a folder that kept release 1.0's database and the ECO's apply
   of run 025, whose inputs did not change.
@@ -146,12 +160,16 @@ release 1.2.
   the platform's 0.1.3. Release 1.1 is not changed; release 1.2 closes it.
 - Release 1.0's margins on 0.1.4 are +0.072 ns setup and +0.029 ns hold.
   Its database is not changed.
-- Run 026's ECO rerouted 1,989 nets against the goal of at most 2,000, so
-  a further ECO on this database has little room under that goal.
+- The ECO goals for cells added and removed and nets rerouted were raised
+  to 2,500, 450 and 4,000 from the apply of run 027 (1,841 added, 393
+  swept, 2,602 nets), since the tracking margin makes the lock detector's
+  operand and step logic anew. No pass has tested them.
 - A carrier 35 to 41 kHz from its bin, at the edge of the loop's pull-in,
-  can still raise the lock while the loop holds it (demodulator
-  description, Lock detector), and relocks at 6 dB after a gap take longer
-  than in release 1.1.
+  can raise the lock while the loop holds it (demodulator description,
+  Lock detector). On the model every such lock came with the loop's
+  integral within 3.1 kHz of the carrier, but how soon the lock falls
+  after a slip there was not measured. Relocks at 6 dB after a gap take
+  longer than in release 1.1.
 - The bench's processor time for release 1.2 was 33.3 s in run 026's
   sign-off, and 41 to 54 s on a shared machine in run 025, over the tool's
   40 s guide.

@@ -119,13 +119,15 @@ against +0.089 ns after pass 1 in run 026. The worst path runs from
                                  -27.57   slack (VIOLATED)
 
 The pins of `eco_177`'s net lie within 86 by 91 um, yet its extracted
-capacitance is 0.620 pF over some 350 resistor and capacitor elements, so
-the routed wire takes a long detour. The pass sized 26 cells and reached
+capacitance is 0.620 pF. Its routed wire in the apply's database spans x
+379 to 1,977 um and y 459 to 781 um, on Metal1 to Metal5, and the net of
+`eco_175` spans x 1,212 to 1,983 um, so the router sent these nets across
+much of the die. The pass sized 26 cells and reached
 -12.259 ns, after which no size on the worst path gained. Sizing cannot
-close such a path, so the passes were stopped. Where the router sends
-these nets, and why (congestion left by the locked cells around the
-carrier loop is the first suspect), was not read, and no global-route
-congestion map of the apply was drawn.
+close such a path, so the passes were stopped. Why the router sends
+these nets so far (congestion left by the locked cells around the carrier
+loop is the first suspect) was not read, and no global-route congestion
+map of the apply was drawn.
 
 Not done
 --------

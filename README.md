@@ -140,9 +140,9 @@ release 1.2.
   items over (power page, Electromigration).
 - The ECO of the current patch does not close: its first pass reads
   -27.6 ns of setup on new lock detector gates whose routed nets take long
-  detours ([run 027](runs/027-lock-tracking-margin.rst)). Where the router
-  sends them, and why, is to be read from the apply's database and a
-  congestion map before the next run. Until then sign-off and our layout
+  detours across much of the die ([run 027](runs/027-lock-tracking-margin.rst)).
+  Why the router sends them there is to be read from the apply's database
+  and a congestion map before the next run. Until then sign-off and our layout
   scripts have no result for the RTL that the repository builds.
 - Release 1.2 has no release run from a clean checkout yet. Run 026 was
   built in a folder that kept release 1.0's database and the ECO's apply

@@ -129,6 +129,27 @@ these nets so far (congestion left by the locked cells around the carrier
 loop is the first suspect) was not read, and no global-route congestion
 map of the apply was drawn.
 
+Timing at placement
+-------------------
+
+The apply was run again to its placement alone (`ECO_STOP_PLACED`, the
+same edits, in a scratch folder), where it reports timing on placement
+estimates at the slow corner:
+
+.. code-block:: text
+
+   u_core.u_demod.u_carrier_loop.mid_average[14]$_DFFE_PN0P_/D   9.57   12.68   -3.12 (VIOLATED)
+   u_core.u_demod.u_carrier_loop.mid_average[15]$_DFFE_PN0P_/D   9.57   12.65   -3.09 (VIOLATED)
+   u_core.u_demod.u_carrier_loop.carrier_lock$_DFFE_PN0P_/D      9.51   11.71   -2.20 (VIOLATED)
+
+So the new logic misses by about 3 ns before any wire detour. The update
+of M (a 17-bit difference, shift, sum and saturation) takes some 30 gates
+in one cycle, and the decision now holds the 17-bit margin and its compares
+beside the level and dwell terms. Both have spare steps in the 28 cycles
+of a symbol: the update of M can take two steps, and the margin can be
+compared after M's update and registered for the next symbol's decision,
+one symbol later, which the model can follow. Neither is made yet.
+
 Not done
 --------
 

@@ -142,7 +142,10 @@ release 1.2.
   -27.6 ns of setup on new lock detector gates whose routed nets take long
   detours across much of the die ([run 027](runs/027-lock-tracking-margin.rst)).
   Why the router sends them there is to be read from the apply's database
-  and a congestion map before the next run. Until then sign-off and our layout
+  and a congestion map before the next run. At placement the new logic
+  already misses by 3.1 ns (the mid-symbol average's update and the
+  margin's compare in one cycle each), so the RTL needs those spread over
+  spare steps of the lock sequence first. Until then sign-off and our layout
   scripts have no result for the RTL that the repository builds.
 - Release 1.2 has no release run from a clean checkout yet. Run 026 was
   built in a folder that kept release 1.0's database and the ECO's apply

@@ -249,12 +249,8 @@ class Demod:
         freq = to_signed(self.sweep_value + self.carrier_integral + (phase_error << CARRIER_KP_SHIFT), 32)
         self.freq_queue.append((self.event_group + FREQ_DELAY_GROUPS, freq))
 
-        # lock detector, minus the real part of (I + jQ)^4
-        rail_i = y_i >> 3
-        rail_q = y_q >> 3
-        diff_sq = sat((rail_i * rail_i - rail_q * rail_q) >> 6, 11)
-        cross = sat((rail_i * rail_q) >> 5, 11)
-        level = sat(cross * cross - diff_sq * diff_sq, LOCK_CLIP_BITS)
+        # lock detector on the on-time and mid-symbol pairs
+        level = lock_statistic(y_i, y_q)
         mid_level = lock_statistic(self.mid_i, self.mid_q)
         error_agc = AGC_TARGET - (abs(y_i) + abs(y_q))
         if not self.qualified:

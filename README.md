@@ -141,6 +141,7 @@ release 1.2.
 - The ECO of the current patch does not close: its first pass reads
   -27.6 ns of setup on new lock detector gates whose routed nets take long
   detours across much of the die ([run 027](runs/027-lock-tracking-margin.rst)).
+  `signoff/pending` lists it (`eco-layout`).
   Why the router sends them there is to be read from the apply's database
   and a congestion map before the next run. At placement the new logic
   already misses by 3.1 ns (the mid-symbol average's update and the

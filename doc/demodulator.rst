@@ -365,14 +365,27 @@ dwell count D beside it takes each symbol as follows::
 
 The multiplier then takes the same statistic on the mid-symbol pair, the I
 and Q values that the timing loop interpolated half a symbol before the
-on-time pair, and averages it as M, one symbol behind L::
+on-time pair, and averages it as M after the lock decision. The margin of
+the two updated averages is then compared, and the next symbol's decision
+reads it as two flags::
 
-   M = sat16(M + ((s_mid - M) >>> 7))  while gain_settled
+   M = M + ((s_mid - M) >>> 7)         while gain_settled
    M = 0                               otherwise
+   R = (L - M >= 640), F = (L - M < 0) after the update of M
 
-`carrier_lock` rises when L reaches 1,200 or D reaches 128, provided that L
-exceeds M by at least 640. It falls when L drops below 512 or no longer
-exceeds M. A sweep step or a clear sets L, M, D and the lock to zero.
+`carrier_lock` rises when L reaches 1,200 or D reaches 128, and R is set.
+It falls when L drops below 512 or F is set. So the margin that a decision
+reads is that of the symbol before. A sweep step or a clear sets L, M, D,
+R, F and the lock to zero.
+
+Both averages stay within the range of s, -4,096 to 4,095, since each update
+moves an average towards s and never past it, so M needs 13 bits and no
+saturation. The steps of the lock sequence after the decision each add at
+most seven bits: (s_mid - M) >>> 7 is the difference of the bits above the
+seventh less the borrow of the low seven bits; M's low seven bits and their
+carry come one step before its high six; the margin's borrow of the low
+seven bits comes one step before its high part, and the flags compare only
+that high part, since L - M >= 640 exactly when (L - M) >>> 7 >= 5.
 
 We hold L and M at zero while the AGC reports the gain unsettled (Gain and
 AGC), because a gain that has climbed on silence or on a low noise floor
@@ -410,7 +423,7 @@ falls on a dip and does not restart.
    * - carrier 35 to 41 kHz from the bin, 20 and 40 dB
      - the loop pulled in 1 of 96 draws of 16,000 symbols; in 17 of the
        other 95 it held the carrier for up to some hundred symbols before it
-       slipped, L reached up to 2,396 and L - M up to 2,501, so the lock
+       slipped, L reached up to 2,396 and L - M up to 2,502, so the lock
        can rise while the loop holds the carrier
    * - carrier 36 to 38 kHz from the bin, 20 dB, lock in use
      - 27 locks in 120 draws of 30,000 symbols, each with the loop's

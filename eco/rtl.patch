@@ -5,10 +5,11 @@ The first-window limit is loaded over the two cycles after the write, the low by
 Release 1.2: carrier lock qualified by a settled gain (agc.sv keeps a level error average) and by the lock average's level or dwell count (carrier_loop.sv).
 The level average takes three cycles after the gain update, one adder each (run 025: -1.03 ns at the first ECO pass with the average and its compare in the cycle of the update, and -0.78 ns with them in two cycles).
 Release 1.2: carrier lock also needs the lock average to exceed the same statistic on the mid-symbol pair (timing_loop.sv gives its mid samples to carrier_loop.sv), which an OQPSK carrier that the loop does not track gives as well.
+Release 1.2: the mid-symbol average is updated over three steps after the decision and kept in 13 bits, and the margin of both averages is compared over two more and kept as two flags for the next decision; no step adds more than seven bits (run 028: -4.99 ns at mid_average on placement estimates with the update in two steps, run 027: -3.12 ns with it in one, and -2.20 ns at carrier_lock with the margin in the decision cycle).
 
 diff -ruN a/rtl/agc.sv c/rtl/agc.sv
---- a/rtl/agc.sv	2026-12-24 22:19:11.776277132 +0000
-+++ c/rtl/agc.sv	2026-12-24 22:19:11.788227841 +0000
+--- a/rtl/agc.sv	2026-12-25 00:17:30.465037912 +0000
++++ c/rtl/agc.sv	2026-12-25 00:36:31.553967178 +0000
 @@ -4,6 +4,9 @@
  // The exponent picks 12 bits of the filter sum, and one multiplier scales I
  // and then Q by 1 + mantissa. Once a symbol the on-time level |I| + |Q| moves
@@ -150,9 +151,9 @@ diff -ruN a/rtl/agc.sv c/rtl/agc.sv
    end
  
 diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
---- a/rtl/carrier_loop.sv	2026-12-24 22:19:11.776679004 +0000
-+++ c/rtl/carrier_loop.sv	2026-12-24 22:19:11.788304775 +0000
-@@ -5,7 +5,20 @@
+--- a/rtl/carrier_loop.sv	2026-12-25 00:17:30.465197902 +0000
++++ c/rtl/carrier_loop.sv	2026-12-25 00:36:31.552225328 +0000
+@@ -5,7 +5,30 @@
  // the NCO frequency word. The word is tagged with the group that is due to
  // load it, three groups after the one that produced the symbol. The lock
  // detector averages minus the real part of (I + jQ)^4 on one time-shared
@@ -170,11 +171,21 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
 +// lock also needs the aligned average to exceed the mid-symbol one by
 +// TRACK_ON to rise, and falls once the margin drops below TRACK_OFF. The
 +// mid-symbol term runs on the multiplier after the aligned one, with its own
-+// cross term register, and enters its average one symbol late.
++// cross term register. Its average is updated over three steps after the
++// decision, and the margin of both updated averages is compared over the
++// next two, so that the decision of the next symbol reads it as two flags.
++//
++// Both averages stay within the range of the level, -4096 to 4095: each
++// update moves an average towards a level in that range and never past it,
++// and a clear sets it to zero. The mid-symbol average is therefore kept in
++// 13 bits without saturation, and the margin takes the low 13 bits of the
++// lock average. Each step adds at most seven bits: the low seven bits of a
++// sum or difference and their carry first, the high six bits with the carry
++// next.
  
  module carrier_loop (
    input  logic        clk,
-@@ -15,10 +28,14 @@
+@@ -15,10 +38,14 @@
    input  logic        symbol_valid,
    input  logic signed [11:0] symbol_i,
    input  logic signed [11:0] symbol_q,
@@ -189,18 +200,20 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    output logic [31:0] freq_pending,
    output logic [1:0]  freq_due,
    output logic        freq_load,
-@@ -31,6 +48,10 @@
+@@ -31,6 +58,12 @@
    localparam int LOCK_SHIFT = 7;
    localparam logic signed [15:0] LOCK_ON  = 16'sd800;
    localparam logic signed [15:0] LOCK_OFF = 16'sd512;
 +  localparam logic signed [15:0] LOCK_HIGH = 16'sd1200;
 +  localparam logic [7:0]         LOCK_DWELL = 8'd128;
-+  localparam logic signed [16:0] TRACK_ON  = 17'sd640;
-+  localparam logic signed [16:0] TRACK_OFF = 17'sd0;
++  // TRACK_ON = 640 and TRACK_OFF = 0, in units of 128: the margin m meets
++  // m >= 640 exactly when floor(m / 128) >= 5, and m < 0 when floor(m / 128) < 0
++  localparam logic signed [6:0] TRACK_ON_HIGH  = 7'sd5;
++  localparam logic signed [6:0] TRACK_OFF_HIGH = 7'sd0;
  
    logic clk_loop;
    logic clk_lock;
-@@ -48,13 +69,17 @@
+@@ -48,13 +81,17 @@
    logic [3:0]  sweep_index;
    logic [3:0]  bins_used;
    logic [3:0]  index_next;
@@ -211,7 +224,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    logic [31:0] sweep_next_value;
  
 -  logic [9:1]         lock_step;
-+  logic [14:1]        lock_step;
++  logic [18:1]        lock_step;
    logic signed [8:0]  rail_i;
    logic signed [8:0]  rail_q;
 +  logic signed [8:0]  rail_mid_i;
@@ -219,7 +232,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    logic signed [10:0] operand_a;
    logic signed [10:0] operand_b;
    logic signed [16:0] high;
-@@ -64,12 +89,20 @@
+@@ -64,12 +101,24 @@
    logic signed [21:0] square_diff;
    logic signed [10:0] diff_sq;
    logic signed [10:0] cross_term;
@@ -232,15 +245,19 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    logic signed [21:0] cross_raw;
 +  logic [7:0]         lock_dwell;
 +  logic [7:0]         dwell_next;
-+  logic signed [15:0] mid_average;
-+  logic signed [16:0] mid_next;
-+  logic signed [16:0] track_margin;
++  logic signed [12:0] mid_average;
++  logic signed [6:0]  mid_delta;
++  logic               mid_carry;
++  logic               margin_borrow;
++  logic signed [6:0]  margin_high;
++  logic               track_rise;
++  logic               track_fall;
 +  logic               mid_live;
 +  logic               lock_rise;
  
    function automatic logic signed [10:0] saturate11(input logic signed [21:0] value);
      if (value > 22'sd1023) begin
-@@ -84,7 +117,7 @@
+@@ -84,7 +133,7 @@
    // clock gates
    clock_gate u_gate_loop (
      .clk         (clk),
@@ -249,16 +266,16 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
      .test_enable (test_enable),
      .gclk        (clk_loop)
    );
-@@ -109,7 +142,7 @@
+@@ -109,7 +158,7 @@
      end else begin
        loop_1    <= symbol_valid;
        freq_load <= sweep_next;
 -      lock_step <= {lock_step[8:1], symbol_valid};
-+      lock_step <= {lock_step[13:1], symbol_valid};
++      lock_step <= {lock_step[17:1], symbol_valid};
      end
    end
  
-@@ -120,6 +153,12 @@
+@@ -120,6 +169,12 @@
    assign offset_size      = multiple * sweep_step;
    assign sweep_next_value = index_next[0] ? {5'd0, offset_size, 16'd0} : -{5'd0, offset_size, 16'd0};
  
@@ -271,7 +288,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
    // Costas detector and loop filter
    // base holds the sweep offset plus the loop integral
    assign base_next = base + (32'(phase_error) <<< KI_SHIFT);
-@@ -159,6 +198,10 @@
+@@ -159,6 +214,10 @@
          freq_pending <= base_next + (32'(phase_error) <<< KP_SHIFT);
          freq_due     <= error_group + 2'd3;
        end
@@ -282,13 +299,12 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
      end
    end
  
-@@ -170,6 +213,18 @@
+@@ -170,6 +229,17 @@
    assign cross_raw    = product >>> 5;
    assign level_raw    = 23'(product) - 23'(square_diff);
    assign average_next = 17'(lock_average) + 17'((17'(level) - 17'(lock_average)) >>> LOCK_SHIFT);
-+  assign mid_next     = 17'(mid_average) + 17'((17'(level) - 17'(mid_average)) >>> LOCK_SHIFT);
-+  assign track_margin = 17'(lock_average) - 17'(mid_average);
-+  assign lock_rise    = (lock_average >= LOCK_HIGH || dwell_next == LOCK_DWELL) && track_margin >= TRACK_ON;
++  assign margin_high  = 7'($signed(lock_average[12:7])) - 7'($signed(mid_average[12:7])) - 7'(margin_borrow);
++  assign lock_rise    = (lock_average >= LOCK_HIGH || dwell_next == LOCK_DWELL) && track_rise;
 +  always_comb begin
 +    if (lock_average >= LOCK_ON) begin
 +      dwell_next = (lock_dwell == LOCK_DWELL) ? LOCK_DWELL : lock_dwell + 8'd1;
@@ -301,7 +317,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
  
    always_ff @(posedge clk_lock or negedge rst_n) begin
      if (!rst_n) begin
-@@ -185,6 +240,12 @@
+@@ -185,6 +255,17 @@
        cross_term        <= '0;
        level        <= '0;
        lock_average <= '0;
@@ -310,11 +326,16 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
 +      rail_mid_q   <= '0;
 +      cross_mid    <= '0;
 +      mid_average  <= '0;
++      mid_delta    <= '0;
++      mid_carry    <= 1'b0;
++      margin_borrow <= 1'b0;
++      track_rise   <= 1'b0;
++      track_fall   <= 1'b0;
 +      mid_live     <= 1'b0;
        carrier_lock <= 1'b0;
      end else if (clear) begin
        rail_i       <= '0;
-@@ -199,19 +260,31 @@
+@@ -199,19 +280,41 @@
        cross_term        <= '0;
        level        <= '0;
        lock_average <= '0;
@@ -323,12 +344,22 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
 +      rail_mid_q   <= '0;
 +      cross_mid    <= '0;
 +      mid_average  <= '0;
++      mid_delta    <= '0;
++      mid_carry    <= 1'b0;
++      margin_borrow <= 1'b0;
++      track_rise   <= 1'b0;
++      track_fall   <= 1'b0;
 +      mid_live     <= 1'b0;
        carrier_lock <= 1'b0;
      end else if (sweep_next) begin
        lock_average <= '0;
 +      lock_dwell   <= '0;
 +      mid_average  <= '0;
++      mid_delta    <= '0;
++      mid_carry    <= 1'b0;
++      margin_borrow <= 1'b0;
++      track_rise   <= 1'b0;
++      track_fall   <= 1'b0;
 +      mid_live     <= 1'b0;
        carrier_lock <= 1'b0;
      end else begin
@@ -350,7 +381,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
        end
  
        if (lock_step[1]) begin
-@@ -242,9 +315,11 @@
+@@ -242,9 +345,11 @@
  
        if (lock_step[6]) begin
          square_diff <= product;
@@ -363,7 +394,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
          if (level_raw > 23'sd4095) begin
            level <= 13'sd4095;
          end else if (level_raw < -23'sd4096) begin
-@@ -254,7 +329,42 @@
+@@ -254,7 +359,42 @@
          end
        end
  
@@ -406,7 +437,7 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
          if (average_next > 17'sd32767) begin
            lock_average <= 16'sd32767;
          end else if (average_next < -17'sd32768) begin
-@@ -265,12 +375,23 @@
+@@ -265,12 +405,38 @@
        end
  
        if (lock_step[9]) begin
@@ -416,26 +447,41 @@ diff -ruN a/rtl/carrier_loop.sv c/rtl/carrier_loop.sv
 +        lock_dwell <= dwell_next;
 +        if (!carrier_lock) begin
 +          carrier_lock <= lock_rise;
-+        end else if (lock_average < LOCK_OFF || track_margin < TRACK_OFF) begin
++        end else if (lock_average < LOCK_OFF || track_fall) begin
            carrier_lock <= 1'b0;
          end
        end
 +
++      // The mid-symbol average, then the margin's flags for the next
++      // decision. (level - M) >>> 7 is the difference of the high parts less
++      // the borrow of the low seven bits, -64 to 63.
 +      if (lock_step[14] && mid_live) begin
-+        if (mid_next > 17'sd32767) begin
-+          mid_average <= 16'sd32767;
-+        end else if (mid_next < -17'sd32768) begin
-+          mid_average <= -16'sd32768;
-+        end else begin
-+          mid_average <= mid_next[15:0];
-+        end
++        mid_delta <= 7'($signed(level[12:7])) - 7'($signed(mid_average[12:7]))
++                     - 7'(level[6:0] < mid_average[6:0]);
++      end
++
++      if (lock_step[15] && mid_live) begin
++        {mid_carry, mid_average[6:0]} <= 8'(mid_average[6:0]) + 8'(mid_delta[6:0]);
++      end
++
++      if (lock_step[16] && mid_live) begin
++        mid_average[12:7] <= mid_average[12:7] + {6{mid_delta[6]}} + 6'(mid_carry);
++      end
++
++      if (lock_step[17]) begin
++        margin_borrow <= lock_average[6:0] < mid_average[6:0];
++      end
++
++      if (lock_step[18]) begin
++        track_rise <= margin_high >= TRACK_ON_HIGH;
++        track_fall <= margin_high < TRACK_OFF_HIGH;
 +      end
      end
    end
  
 diff -ruN a/rtl/crx_core.sv c/rtl/crx_core.sv
---- a/rtl/crx_core.sv	2026-12-24 22:19:11.777032365 +0000
-+++ c/rtl/crx_core.sv	2026-12-24 22:19:11.784795977 +0000
+--- a/rtl/crx_core.sv	2026-12-25 00:17:30.465449473 +0000
++++ c/rtl/crx_core.sv	2026-12-25 00:36:31.552357084 +0000
 @@ -98,11 +98,13 @@
    logic [7:0]  sweep_step;
    logic [3:0]  sweep_bins;
@@ -503,8 +549,8 @@ diff -ruN a/rtl/crx_core.sv c/rtl/crx_core.sv
      .surv_write_enable (surv_write_enable),
      .surv_read_enable  (surv_read_enable),
 diff -ruN a/rtl/decoder.sv c/rtl/decoder.sv
---- a/rtl/decoder.sv	2026-12-24 22:19:11.777103128 +0000
-+++ c/rtl/decoder.sv	2026-12-24 22:19:11.785230961 +0000
+--- a/rtl/decoder.sv	2026-12-25 00:17:30.465513813 +0000
++++ c/rtl/decoder.sv	2026-12-25 00:36:31.552554684 +0000
 @@ -11,10 +11,12 @@
    input  logic [2:0]       soft_q,
    input  logic             node_hold,
@@ -537,8 +583,8 @@ diff -ruN a/rtl/decoder.sv c/rtl/decoder.sv
  
    viterbi_acs u_viterbi_acs (
 diff -ruN a/rtl/demod.sv c/rtl/demod.sv
---- a/rtl/demod.sv	2026-12-24 22:19:11.777252658 +0000
-+++ c/rtl/demod.sv	2026-12-24 22:19:11.785353971 +0000
+--- a/rtl/demod.sv	2026-12-25 00:17:30.465565320 +0000
++++ c/rtl/demod.sv	2026-12-25 00:36:31.552600340 +0000
 @@ -19,6 +19,7 @@
    input  logic        search_mode,
    input  logic        burst_active,
@@ -598,8 +644,8 @@ diff -ruN a/rtl/demod.sv c/rtl/demod.sv
      .freq_due     (freq_due),
      .freq_load    (freq_load),
 diff -ruN a/rtl/node_sync.sv c/rtl/node_sync.sv
---- a/rtl/node_sync.sv	2026-12-24 22:19:11.779405307 +0000
-+++ c/rtl/node_sync.sv	2026-12-24 22:19:11.785421949 +0000
+--- a/rtl/node_sync.sv	2026-12-25 00:17:30.466304533 +0000
++++ c/rtl/node_sync.sv	2026-12-25 00:36:31.552655293 +0000
 @@ -4,7 +4,10 @@
  // one decision onto (Q(k), I(k+1)) with or without inverting I. The signed
  // growth of state 0's path metric is summed over windows of 1,024 decoded bits,
@@ -671,8 +717,8 @@ diff -ruN a/rtl/node_sync.sv c/rtl/node_sync.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/regfile.sv c/rtl/regfile.sv
---- a/rtl/regfile.sv	2026-12-24 22:19:11.779582809 +0000
-+++ c/rtl/regfile.sv	2026-12-24 22:19:11.786812041 +0000
+--- a/rtl/regfile.sv	2026-12-25 00:17:30.466358654 +0000
++++ c/rtl/regfile.sv	2026-12-25 00:36:31.553330657 +0000
 @@ -39,6 +39,7 @@
    output logic [7:0]  sweep_step,
    output logic [3:0]  sweep_bins,
@@ -734,8 +780,8 @@ diff -ruN a/rtl/regfile.sv c/rtl/regfile.sv
    assign irq_events = {bist_done && !bist_done_seen,
                         fifo_overflow,
 diff -ruN a/rtl/rx_ctrl.sv c/rtl/rx_ctrl.sv
---- a/rtl/rx_ctrl.sv	2026-12-24 22:19:11.779932684 +0000
-+++ c/rtl/rx_ctrl.sv	2026-12-24 22:19:11.786875049 +0000
+--- a/rtl/rx_ctrl.sv	2026-12-25 00:17:30.466471065 +0000
++++ c/rtl/rx_ctrl.sv	2026-12-25 00:36:31.553384658 +0000
 @@ -2,7 +2,9 @@
  // demodulator reports carrier lock, runs everything while locked, and after
  // a loss of lock keeps the decoder and framer running for 512 symbols and any
@@ -812,8 +858,8 @@ diff -ruN a/rtl/rx_ctrl.sv c/rtl/rx_ctrl.sv
    // that starts it, since it idles through search and a steady lock. Its gate
    // also opens with search_start, which is set during the chip reset, so that
 diff -ruN a/rtl/timing_loop.sv c/rtl/timing_loop.sv
---- a/rtl/timing_loop.sv	2026-12-24 22:19:11.780783747 +0000
-+++ c/rtl/timing_loop.sv	2026-12-24 22:19:11.787465384 +0000
+--- a/rtl/timing_loop.sv	2026-12-25 00:17:30.466739307 +0000
++++ c/rtl/timing_loop.sv	2026-12-25 00:36:31.553489684 +0000
 @@ -24,6 +24,8 @@
    output logic        symbol_valid,
    output logic signed [11:0] symbol_i,

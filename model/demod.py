@@ -64,8 +64,10 @@ LOCK_OFF = 512
 # DWELL_LEAK for each symbol at LOCK_OFF or above and restarts below LOCK_OFF.
 # The lock rises when the average reaches LOCK_HIGH or the count reaches
 # LOCK_DWELL, and the lock average exceeds the mid average (the same statistic
-# on the mid-symbol pair, one symbol late) by TRACK_ON. It falls when the lock
-# average drops below LOCK_OFF or that margin below TRACK_OFF.
+# on the mid-symbol pair) by TRACK_ON. It falls when the lock average drops
+# below LOCK_OFF or that margin below TRACK_OFF. The mid average is updated
+# after the decision, and the margin of both updated averages is compared then
+# and kept as two flags for the next symbol's decision.
 SETTLE_SHIFT = 5
 SETTLE_BOUND = 480
 LOCK_HIGH = 1200
@@ -175,6 +177,8 @@ class Demod:
         self.settled = False
         self.lock_dwell = 0
         self.mid_average = 0
+        self.track_rise = False
+        self.track_fall = False
 
         # outputs
         self.soft = []
@@ -277,15 +281,17 @@ class Demod:
                 self.lock_dwell = max(self.lock_dwell - DWELL_LEAK, 0)
             else:
                 self.lock_dwell = 0
-            margin = self.lock_average - self.mid_average
             self.mid_trace.append(self.mid_average)
             if not self.carrier_lock:
                 self.carrier_lock = (self.lock_average >= LOCK_HIGH or self.lock_dwell == LOCK_DWELL) \
-                    and margin >= TRACK_ON
-            elif self.lock_average < LOCK_OFF or margin < TRACK_OFF:
+                    and self.track_rise
+            elif self.lock_average < LOCK_OFF or self.track_fall:
                 self.carrier_lock = False
             if self.settled:
                 self.mid_average = sat(self.mid_average + ((mid_level - self.mid_average) >> LOCK_SHIFT), 16)
+            margin = self.lock_average - self.mid_average
+            self.track_rise = margin >= TRACK_ON
+            self.track_fall = margin < TRACK_OFF
 
         # AGC
         self.gain = max(0, min(0xFFFF, self.gain + (error_agc >> AGC_SHIFT)))
@@ -336,6 +342,8 @@ class Demod:
         self.carrier_lock = False
         self.lock_dwell = 0
         self.mid_average = 0
+        self.track_rise = False
+        self.track_fall = False
         self.freq_active = self.sweep_value
         self.freq_queue = []
 

@@ -177,7 +177,11 @@ def untracked(task):
     longest = run_length = dwell = 0
     fires = False
     margin_at_rule = None
-    for value, mid in zip(average, unit.mid_trace):
+    # mid_trace holds the mid average before each symbol's update, that is
+    # after the previous symbol's; the rule reads the margin of the previous
+    # symbol's two averages
+    for value, previous, mid in zip(average, np.concatenate([[0], average[:-1]]), unit.mid_trace):
+        margin = int(previous) - int(mid)
         run_length = run_length + 1 if value >= held[0] else 0
         longest = max(longest, run_length)
         if value >= held[0]:
@@ -187,8 +191,8 @@ def untracked(task):
         else:
             dwell = 0
         if value >= held[1] or dwell == demod.LOCK_DWELL:
-            margin_at_rule = max(margin_at_rule or -(1 << 20), value - mid)
-            fires = fires or value - mid >= demod.TRACK_ON
+            margin_at_rule = max(margin_at_rule or -(1 << 20), margin)
+            fires = fires or margin >= demod.TRACK_ON
     word = hz / SAMPLE_RATE * 2 ** 16
     tracked = abs((unit.carrier_integral >> 16) - word) < 3
     return {"hz": hz, "esn0": esn0_db, "peak": int(average.max()), "longest": longest, "tracked": tracked,

@@ -17,6 +17,16 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(PROJECT_DIR)/flow/route_pre.tcl
+# The incremental router takes the wires of the nets that it does not route
+# as blockages, and the flow's reservation above comes on top of them. In the
+# channel between the SRAM columns that left no vertical room for the new
+# cones: in run 027 the guides of eco_net_19118727 ran to x 1,908 um round an
+# SRAM for pins within 90 um of x 1,280 to 1,368 um. With these lower
+# reservations a trial route of the same placement kept them within 1,397 um
+# and the new nets' length fell from 221,169 to 201,873 um.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 global_route -start_incremental
 
 # netlist edits from eco/cone_patch.py
@@ -233,6 +243,23 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# The global placer then spreads the new cells from those places, with every
+# cell of the release fixed, so that they gather where the bins have room
+# instead of filling single gaps. Legalized straight from the means, the new
+# gates of run 028 lay scattered over 200 by 160 um of the channel between
+# the SRAM columns, and the lock detector's decision path of 21 gates had
+# nets of 100 to 190 um between neighbours.
+global_placement -skip_initial_place -skip_io -density 0.65
+# A site of room on each side of every new cell. Legalized side by side, the
+# cones of run 028 filled the gaps of the channel between the SRAM columns so
+# densely that the router found no vertical track across it: 61 new nets ran
+# more than 100 um outside their pins' box, round an SRAM.
+# (set_placement_padding -instances goes through the timer's names, which
+# the new flops' escaped brackets do not match, so the legalizer's own call
+# takes the database's cells.)
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
@@ -659,7 +686,15 @@ close $chains_out
 # the first-window select (three, 1.5 ns, run 021). Here the loads are
 # split into groups of up to 8 by place, along the longer side of their
 # spread, each group behind a sg13g2_buf_4 at its mean place.
+#
+# A net of release 1.0 that the new logic loads past the limit is treated
+# the same way, with its new loads only, so that release 1.0's pins keep
+# their nets. In run 028 two gates of release 1.0's clear tree, a
+# sg13g2_nor2_1 and the sg13g2_inv_1 after it, took 13 and 19 loads, most
+# of them new, and the lock detector's paths through them read -1.2 ns on
+# placement estimates after the new gates were sized.
 set fanout_buffers 0
+set split {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} continue
@@ -669,7 +704,34 @@ foreach inst $added {
     foreach other [$net getITerms] {
       if {[$other getIoType] eq "INPUT"} { lappend loads $other }
     }
-    if {[llength $loads] <= 8} continue
+    if {[llength $loads] > 8} {
+      lappend split [list $net $loads [$inst getName] [llength $loads]]
+    }
+  }
+}
+set seen [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $before [[$driver getInst] getName]]} continue
+    set all 0
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other getIoType] ne "INPUT"} continue
+      incr all
+      if {![dict exists $before [[$other getInst] getName]]} { lappend loads $other }
+    }
+    if {$all > 8 && [llength $loads] > 1} {
+      lappend split [list $net $loads [[$driver getInst] getName] $all]
+    }
+  }
+}
+foreach entry $split {
+    lassign $entry net loads driver_name all
     set xs {}
     set ys {}
     foreach load $loads {
@@ -694,8 +756,8 @@ foreach inst $added {
       [$buffer findITerm X] connect $group_net
       set gx 0.0
       set gy 0.0
-      foreach entry $group {
-        lassign $entry key x y load
+      foreach item $group {
+        lassign $item key x y load
         $load disconnect
         $load connect $group_net
         set gx [expr {$gx + $x}]
@@ -707,8 +769,7 @@ foreach inst $added {
       lappend added $buffer
       incr fanout_buffers
     }
-    puts "eco: [$net getName] of [$inst getName] drives [llength $loads] pins: $groups sg13g2_buf_4 in front of them"
-  }
+    puts "eco: [$net getName] of $driver_name drives $all pins: $groups sg13g2_buf_4 in front of [llength $loads] of them"
 }
 if {$fanout_buffers + $join_buffers} {
   foreach inst $locked {
@@ -720,7 +781,54 @@ if {$fanout_buffers + $join_buffers} {
   }
   check_placement -verbose
 }
-puts "eco: $fanout_buffers fanout buffers on new nets"
+puts "eco: $fanout_buffers fanout buffers on new loads"
+
+# Timing repair of the new logic at placement
+# The new gates keep the sizes that synthesis gave them, and the passes on
+# the routed database size one cell a round. In run 028 the first pass read
+# -4.93 ns of setup (total -158 ns) into the lock detector, through new gates
+# of sg13g2_*_1 and a sg13g2_inv_1 of release 1.0's clear tree that drove 19
+# pins (split above since). The resizer sizes new gates and swaps their pins
+# for setup on placement estimates here, with every cell of release 1.0
+# marked dont-touch so that none is sized, moved or removed, and the
+# legalizer then moves only the resized new cells.
+# Antenna diodes stay free: a buffer on a net takes some of its diodes to
+# its own side of the net (ODB-0370 on a dont-touch diode otherwise).
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    lappend frozen_cells $inst
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+puts [format "eco: setup before the repair at placement %.3f ns" [sta::worst_slack -max]]
+# The repair sizes and swaps pins only. Buffer removal would take the scan
+# join and fanout buffers placed above. In trials, rebuffering strung 46
+# sg13g2_buf_1 in series behind clear_demod's inverter into the new logic
+# (6 ns, level[12] at -1.34 ns after the repair), and gate cloning stopped
+# on a load of release 1.0 that it may not disconnect (ODB-0370).
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap" -verbose
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+set count [llength $added]
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set repair_cells [expr {[llength $added] - $count}]
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts [format "eco: %d cells from the repair at placement, setup %.3f ns" $repair_cells [sta::worst_slack -max]]
 
 # Every pin of a new cell must be on a net; the timer only warns of a name it
 # cannot find.
@@ -732,11 +840,12 @@ foreach inst $added {
   }
 }
 
-# Timing at placement, for a trial that stops here
+# Timing at placement, in the log, and a stop there for a trial
+estimate_parasitics -placement
+puts "eco: timing at placement (placement estimates, slow corner)"
+report_checks -path_delay max -path_group clk -group_path_count 5 -format end
+report_checks -path_delay max -path_group clk -fields {cap slew fanout} -format full -digits 3
 if {[info exists ::env(ECO_STOP_PLACED)]} {
-  estimate_parasitics -placement
-  report_checks -path_delay max -path_group clk -group_path_count 5 -format end
-  report_checks -path_delay max -path_group clk -fields {cap slew fanout} -format full -digits 3
   write_db $::env(ECO_STOP_PLACED)
   exit
 }

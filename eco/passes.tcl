@@ -355,7 +355,15 @@ proc fits_in_row {inst rows} {
 # stopped there (GRT-0116) where release 1.0's passes had room.
 rename global_route flow_global_route
 
+# The reservations of flow/route_pre.tcl are lowered for the incremental
+# route, for the reason given in eco/apply.tcl: the wires that stay are
+# blockages already.
 proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    set_global_routing_layer_adjustment Metal2 0.4
+    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+  }
   if {"-end_incremental" in $args} {
     lappend args -allow_congestion
   }

@@ -261,6 +261,7 @@ proc size_on_spef {margin rounds} {
   global start_cells
   set rows [row_cells]
   set kept 0
+  set buffered 0
   for {set round 0} {$round < $rounds} {incr round} {
     set worst [sta::worst_slack -max]
     if {$worst >= $margin} break
@@ -296,6 +297,11 @@ proc size_on_spef {margin rounds} {
       }
     }
     if {$best eq ""} {
+      if {$buffered < 3 && [buffer_slow_stage $buffered]} {
+        incr buffered
+        puts [format "eco setup: round %d, setup %.3f -> %.3f ns" $round $worst [sta::worst_slack -max]]
+        continue
+      }
       puts [format "eco setup: round %d, setup %.3f ns, no cell on the worst path gains by a size" $round $worst]
       break
     }
@@ -307,7 +313,59 @@ proc size_on_spef {margin rounds} {
     incr kept
     puts [format "eco setup: round %d, %s %s -> %s, setup %.3f -> %.3f ns" $round [get_full_name $cell] $master $bigger $worst $best_slack]
   }
-  puts [format "eco setup: %d cells sized, setup %.3f ns" $kept [sta::worst_slack -max]]
+  puts [format "eco setup: %d cells sized, %d stages buffered, setup %.3f ns" $kept $buffered [sta::worst_slack -max]]
+}
+
+# Where no size gains, the slowest stage of the worst path, a driver's
+# output more than 0.5 ns after its input, gets a sg13g2_buf_8 next to the
+# driver for all its loads, if the driver has no larger size. In run 028 the
+# first pass stopped at -0.737 ns on a sg13g2_nand4_1 of the new lock logic
+# (the kit has no larger nand4) that drove 0.140 pF of wire to the lock
+# detector's clock gate, 2.0 ns. The new nets are estimated until the next
+# extraction, as the fanout mend does.
+proc buffer_slow_stage {index} {
+  # The path is found again: the sizes tried above leave the old path's
+  # points naming timing arcs that no longer exist.
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set previous ""
+  set slowest ""
+  set slowest_delay 0.5
+  foreach ref [get_property $path points] {
+    set pin [get_property $ref pin]
+    set arrival [get_property $ref arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set delay [expr {$arrival - $previous}]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$delay > $slowest_delay && [llength $cell] == 1} {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad] && [next_size [[$inst getMaster] getName]] eq ""} {
+          set slowest $pin
+          set slowest_delay $delay
+        }
+      }
+    }
+    set previous $arrival
+  }
+  if {$slowest eq ""} {
+    return 0
+  }
+  set net [get_nets -of_objects $slowest]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $slowest] getAvgXY] found x y
+  est::set_parasitics_src placement
+  set made [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+              -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+              -buffer_name setup_stage_$index -net_name setup_stage_${index}_net]
+  est::estimate_parasitic_net [get_nets -of_objects $slowest]
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins [get_full_name $made]/X]]
+  puts [format "mend: %s, %.3f ns to its output, %d loads behind %s" [get_full_name $slowest] $slowest_delay \
+          [llength $loads] [get_full_name $made]]
+  return 1
 }
 
 # Placed cells by row origin, as dicts of name -> {xMin xMax}, with the rows'

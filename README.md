@@ -10,10 +10,10 @@ chip is one flat core with ten SRAM macros inside 80 pads, at 140 MHz.
 
 ![Routed chip](runs/routed-1.2.png)
 
-Release 1.2's routed chip, drawn from run 026's final database (`make
-eco-picture`, the patch of commit 578dba0, before the lock's tracking
-margin), with the survivor banks in the south-west and the buffers
-and queues along the east edge. Release 1.1's is
+Release 1.2's routed chip, drawn from run 028's final database (`make
+eco-picture`, the current patch, with the lock's tracking margin), with
+the survivor banks in the south-west and the buffers and queues along the
+east edge. Release 1.1's is
 [runs/routed-1.1.png](runs/routed-1.1.png).
 
 ## Status
@@ -39,7 +39,9 @@ clean checkout has not been made. It is release 1.1 with these changes:
 - Carrier lock only at a settled gain, on a lock average that reaches
   1,200 or stays at 800 or above for 128 symbols, and while that average
   exceeds the same statistic on the mid-symbol pair, which it does only
-  while the loop tracks the carrier ([run 027](runs/027-lock-tracking-margin.rst)).
+  while the loop tracks the carrier ([run 027](runs/027-lock-tracking-margin.rst)),
+  with that margin compared over spare steps of the lock sequence
+  ([run 028](runs/028-lock-timing-eco.rst)).
   So no lock on noise, on clipped symbols or on a carrier that the loop
   does not pull in, and the first node window after a relock steps a wrong
   setting. The bench's `false_lock`, `untracked_carrier` and `relock_node`
@@ -55,102 +57,92 @@ clean checkout has not been made. It is release 1.1 with these changes:
   does not fit at its place, and route a clock trunk net again, with the
   signal nets beside it, where it leaves Metal4 away from its pins
   ([run 026](runs/026-release-1.2-closure.rst)).
+- The ECO apply spreads the new cells with the global placer, splits new
+  loads of release 1.0 nets past the fanout limit, sizes the new logic on
+  placement estimates and routes with lower reservations, and the passes
+  buffer a slow stage whose driver has no larger size
+  ([run 028](runs/028-lock-timing-eco.rst)).
 
 Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
-Release 1.2's patch without the lock's tracking margin (commit 578dba0)
-was built on this machine in [run 026](runs/026-release-1.2-closure.rst)
-(commit 85d28c3, on release 1.0's database rebuilt with its recorded
-checksums; not a release run). Its sign-off gave `SIGNOFF PASS
-muriqui_crx_eco: 30 passed; not applicable: rebuilt, levels, faults,
-record`, and our scripts passed except `em`, which misses by the grid as
-listed. `gate-probes` could not build its model then; with the model
-build split it now passes on that patch and on the current one (56 gates
-in each run).
-
-The current patch, with the tracking margin, has **no closed layout**. Its
-ECO ([run 027](runs/027-lock-tracking-margin.rst)) was stopped in the
-first pass at -27.6 ns of setup (-12.3 ns after sizing), on new lock
-detector gates whose routed nets take long detours (0.4 to 0.6 pF on nets
-whose pins lie within about 130 um). Sign-off and our layout scripts have
-not run on it. On its RTL, bench, gate probes, `spi-clear` and `xcheck`
-pass.
+The current patch, with the tracking margin, was laid out on this machine
+in [run 028](runs/028-lock-timing-eco.rst) (commits 2163f29 to 98f7297, an
+ECO on release 1.0's database rebuilt in run 025 with its recorded
+checksums; not a release run). Its sign-off (`make eco-signoff
+ECO_SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS muriqui_crx_eco: 30 passed;
+not applicable: rebuilt, levels, faults, record`, with the gate simulation
+of the new bench test `untracked_carrier` among its 24 items. Our scripts
+passed on it except `em`, which misses by the grid as listed; their
+figures are in the Targets table below. Release 1.2's patch without the
+tracking margin (commit 578dba0) was built in [run 026](runs/026-release-1.2-closure.rst)
+and passed sign-off too; its layout is superseded.
 
 ## Targets
 
 The release 1.1 figures come from release 1.1's release run, and the
-release 1.2 figures from run 026, the ECO of its patch before the lock's
-tracking margin built on this machine (sign-off
-in `build/signoff/eco-final`, our scripts in its `make signoff`, and
-`port-margins-eco` and `views-1.2` on its database and first sign-off
+release 1.2 figures from run 028, the ECO of the current patch built on
+this machine (sign-off in `build/signoff/eco`, our scripts in four
+`make eco-own-signoff` runs with `ECO_OWN_CHECKS` set, the first started
+before sign-off had written its report, so that only its `inputs` line
+failed (run 028's record gives the parts); `port-margins-eco` and `views-1.2` on its database and sign-off
 folder). The Check column names the `signoff run` check, or in code the
 `make` target, that measured it. In release 1.1's release run our scripts
 ran in its `make signoff`, and `port-margins` and `views-1.1` ran on its
 database and sign-off folder after it.
 
-| Target | Limit | Check | Release 1.1, release run of 2026-12-23 | Release 1.2, run 026 (not a release run) |
+| Target | Limit | Check | Release 1.1, release run of 2026-12-23 | Release 1.2, run 028 (not a release run) |
 |---|---|---|---|---|
-| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns | +0.081 ns at the slow corner, `agc.settle_base` into `agc.average_step`; ports at least +0.112 ns (`bp_ready`) |
-| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) | +0.051 ns at the fast corner; ports at least +0.108 ns (`bp_sof`) |
+| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns | +0.097 ns at the slow corner, from the port `bp_ready` into `byte_port.ready_sample`; ports at least +0.097 ns (`bp_ready`) |
+| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) | +0.051 ns at the fast corner; ports at least +0.099 ns (`bp_sof`) |
 | slew and capacitance | Liberty's limits | electrical | 37 of 37 items | 37 of 37 items |
-| clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps | 99.2 ps |
+| clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps | 132.4 ps |
 | `clk` port registers from the mean arrival | within 0.5 ns | clocks | 0.423 ns at the slow corner, met at every corner | met at every corner (clocks, 32 of 32 items) |
-| clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns | 3.182 ns |
+| clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns | 3.196 ns |
 | clock trunk | Metal4 and up, double width and spacing | `clock-tree` | met on every trunk net, below Metal4 only at the pins | met on every trunk net, below Metal4 only at the pins |
 | `bench_cycles_per_bit` | <= 28.00 | goals | 28.00 | 28.00 |
-| `bench_relock_ms`, the longest of the three relocks in the bench run `weak_relock` | <= 0.410 ms | goals | 0.219 ms | 0.128 ms |
+| `bench_relock_ms`, the longest of the three relocks in the bench run `weak_relock` | <= 0.410 ms | goals | 0.219 ms | 0.125 ms |
 | die area | <= 5,317,636 um2 | goals | 5,317,636 um2 (2,306 um square) | 5,317,636 um2 |
-| bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time | 17 of 17 items, twelve runs, 33.3 s processor time |
-| gate simulation, synthesized and final netlists | all pass | gatesim | 24 of 24 | 24 of 24 |
-| coverage, lines and branches | 90% | coverage | 99.2% and 98.8% | 99.3% and 99.0% |
+| bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time | 17 of 17 items, twelve runs, 35.6 s processor time |
+| gate simulation, synthesized and final netlists | all pass | gatesim | 24 of 24 | 24 of 24, `untracked_carrier` among them |
+| coverage, lines and branches | 90% | coverage | 99.2% and 98.8% | 99.4% and 99.0% |
 | mutants | 26 of 30, 14 of 20 in control logic | mutants | 25 of 30 (open) | 27 of 30, 19 of 20 in control logic |
 | equivalence with the synthesized netlist and RTL | proved | equiv, rtl | passed, against the patched RTL | passed, against the patched RTL |
-| release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted | 896 cells added, 85 removed, 3 resized, 0 moved, 1,989 nets rerouted |
+| release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted | 1,913 cells added, 401 removed, 9 resized, 0 moved, 3,819 nets rerouted |
 | clock-domain crossings | all listed and checked | crossings | every item passes | every item passes |
-| static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) | 0.40% (4.76 mV) |
-| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 | missed: 2.995 of the 60% share, 788 items over at the same stacks |
-| workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) | 52.11 mW (clock 15.81) |
-| idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) | 13.4% (6.541 of 48.650 mW) |
+| static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) | 0.40% (4.79 mV) |
+| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 | missed: 2.998 of the 60% share, 792 of 1,459,051 items over at the same stacks |
+| workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) | 53.57 mW (clock 16.41) |
+| idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) | 13.5% (6.787 of 50.116 mW) |
 | DRC | none | drc | none | none |
 | LVS | matches | lvs | 22 of 22 | 22 of 22 |
 | memory BIST, final netlist | passes | `bist-netlist` | ends at 3.057 ms | ends at 3.057 ms |
-| scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts | eight of 799 to 800 flops, flushed over 1,616 shifts |
+| scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts | eight of 807 to 808 flops, flushed over 1,632 shifts |
 | control outputs after reset, four-state | none unknown | `xcheck` | 0 of 26 unknown | 0 of 26 unknown |
-| clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass | 56 gates on the patched RTL, all pass (after run 026, with the split model build; also on the current patch) |
-| hand-off views | each read back | `views-1.1`, `views-1.2` | all read back ([read-back](runs/release-1.1-views-readback.txt)) | all read back ([read-back](runs/026-views-readback.txt)) |
-| logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 | 49,804 |
-| floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 | 2,306 um, 52.0%, 8 chains of 799 to 800 |
+| clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass | 56 gates on the patched RTL, all pass |
+| hand-off views | each read back | `views-1.1`, `views-1.2` | all read back ([read-back](runs/release-1.1-views-readback.txt)) | all read back ([read-back](runs/028-views-readback.txt)) |
+| logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 | 50,196 |
+| floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 | 2,306 um, 52.0%, 8 chains of 807 to 808 |
 
 As the chip is one flat level, no separate flat-timing script is needed.
 The worst path of each mode and corner is in
 [runs/022-worst-paths.tsv](runs/022-worst-paths.tsv) for release 1.1,
 which the release run's `make worst-paths SIGNOFF_FULL=build/signoff/eco`
-equals, and in [runs/026-worst-paths.tsv](runs/026-worst-paths.tsv) for
-release 1.2.
+equals, and in [runs/028-worst-paths.tsv](runs/028-worst-paths.tsv) for
+release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's sign-off).
 [runs/signoff.csv](runs/signoff.csv) holds each sign-off's main figures.
 
 ## Open items
 
 - Electromigration misses its limit at the rail-to-strap stacks of all
   three releases: five cuts a layer carry up to 0.103 mA against 0.0347 mA
-  (power page, Electromigration; release 1.2 in run 026: 2.995 of the 60%
-  share). The grid needs more cuts at each crossing, which an in-place step
+  (power page, Electromigration; release 1.2 in run 028: 2.998 of the 60%
+  share, 792 items over). The grid needs more cuts at each crossing, which an in-place step
   has not yet achieved. `signoff/pending` lists it. The in-place trial
   `eco/stack_cuts.tcl` stays in the tree, outside the build and CI; it was
   run at commit 4b2b389, on a copy of release 1.0's database, and left 48
   items over (power page, Electromigration).
-- The ECO of the current patch does not close: its first pass reads
-  -27.6 ns of setup on new lock detector gates whose routed nets take long
-  detours across much of the die ([run 027](runs/027-lock-tracking-margin.rst)).
-  `signoff/pending` lists it (`eco-layout`).
-  Why the router sends them there is to be read from the apply's database
-  and a congestion map before the next run. At placement the new logic
-  already misses by 3.1 ns (the mid-symbol average's update and the
-  margin's compare in one cycle each), so the RTL needs those spread over
-  spare steps of the lock sequence first. Until then sign-off and our layout
-  scripts have no result for the RTL that the repository builds.
-- Release 1.2 has no release run from a clean checkout yet. Run 026 was
-  built in a folder that kept release 1.0's database and the ECO's apply
-  of run 025, whose inputs did not change.
+- Release 1.2 has no release run from a clean checkout yet. Run 028 was
+  built in a folder that kept release 1.0's database of run 025, whose
+  inputs did not change.
 
 - Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
   proofs for them end without a verdict within their CPU limits, our gate
@@ -164,10 +156,13 @@ release 1.2.
   the platform's 0.1.3. Release 1.1 is not changed; release 1.2 closes it.
 - Release 1.0's margins on 0.1.4 are +0.072 ns setup and +0.029 ns hold.
   Its database is not changed.
-- The ECO goals for cells added and removed and nets rerouted were raised
-  to 2,500, 450 and 4,000 from the apply of run 027 (1,841 added, 393
-  swept, 2,602 nets), since the tracking margin makes the lock detector's
-  operand and step logic anew. No pass has tested them.
+- The ECO goals for cells added and removed and nets rerouted are 2,500,
+  450 and 4,000, raised for the tracking margin, which makes the lock
+  detector's operand and step logic anew; run 028 used 1,913, 401 and
+  3,819.
+- Run 028's clock-pin slew at the typical corner is 132.4 ps, under the
+  150 ps limit but above run 026's 99.2 ps; the pin that sets it was not
+  read.
 - A carrier 35 to 41 kHz from its bin, at the edge of the loop's pull-in,
   can raise the lock while the loop holds it (demodulator description,
   Lock detector). On the model every such lock came with the loop's

@@ -322,8 +322,13 @@ positive::
    F = sweep offset + integral + 4096 e
 
 The detector slope is about 400 per radian, which gives Kp = 0.019,
-Ki = 3.0e-4 per symbol, a damping of 0.56 and BnT = 0.009. On a clean signal
-the loops lock within about 200 symbols for any offset up to 5 kHz.
+Ki = 3.0e-4 per symbol, a damping of 0.56 and BnT = 0.009. For any offset up
+to 5 kHz, without noise and at 20 dB, the lock comes in a median of about 65
+symbols under the lock rule of releases 1.0 and 1.1 and about 80 under
+release 1.2's. The loops have a slow tail that is the same under every lock
+rule, and the slowest of 1,000 model draws at 20 dB locked after 470 and 495
+symbols, well within the first burst of 2,048. The section Lock detector
+gives the spread.
 
 The NCO must see a new word at a fixed sample, or the model and the RTL would
 drift apart by a sample now and then. Every word therefore carries a tag, the
@@ -402,8 +407,8 @@ meet the level or dwell rule. Turning the carrier by 90 degrees moves the
 on-time pair to the mid-symbol instants and back, so on a turning carrier M
 has the same mean as L and L - M averages to zero. On a tracked carrier the
 mid-symbol pair falls on the transitions and M stays small, so L - M is
-close to L. A tracked carrier at 6 dB settles with L between about 800 and
-1,200 and may hover near 800 for some hundred symbols first, which is why D
+close to L. A tracked carrier at 6 dB settles with L between about 900 and
+1,250 and may hover near 800 for some hundred symbols first, which is why D
 falls on a dip and does not restart.
 
 .. list-table::
@@ -412,9 +417,9 @@ falls on a dip and does not restart.
    * - Input
      - L and the lock
    * - locked, no noise
-     - about 2,300 (2,312 to 2,323)
+     - about 2,300 (2,310 to 2,324)
    * - locked, Es/N0 6.9 dB
-     - about 1,300 (1,160 to 1,373)
+     - about 1,300 (1,167 to 1,440)
    * - noise only
      - at most 540 seen in 20,000 symbols
    * - carrier 44 to 292 kHz from the bin, 20 and 40 dB
@@ -433,34 +438,53 @@ falls on a dip and does not restart.
        loop's integral within 1.8 kHz of the carrier; without M the same
        draws gave 2 more, at 80 and 140 kHz with the loop near bin 0
    * - signal lost, noise floor at 1% of full scale
-     - 0 within 50 to 57 symbols, as the gain leaves its settled range
+     - 0 within 39 to 57 symbols, as the gain leaves its settled range
 
 The figures come from `python3 model/lock_qualify.py` with the studies
-`lock-time` (30 draws at each level, carrier within 5 kHz of the only bin,
-from the reset with no search pause), `untracked` (the lock held off;
+`lock-time` (`--trials 1000`: 1,000 draws at each level, a carrier within
+5 kHz of the only bin for 4,500 symbol times from the reset, with no search
+pause), `untracked` (the lock held off;
 132 carriers of 16,000 symbols, and 96 more with `--offsets
 35,36,37,38,39,41 --draws 4 --seed 5000`) and `beyond-pull-in` (`--trials
 1200`, and `--offsets 36,37,38 --trials 120 --seed 7000`). `lock-time` also gives the time
-from the reset to the lock:
+from the reset to the lock, in symbols of 1,000 draws at each level. A lock
+after 2,048 symbols means that the first burst missed the carrier and the
+second burst, in the same bin, locked:
 
 .. list-table::
    :header-rows: 1
 
    * - Es/N0
-     - Lock, median
-     - Lock, slowest
+     - Median
+     - 99th percentile
+     - Slowest
+     - After the first burst
    * - no noise
-     - 86 symbols
-     - 276 symbols
+     - 80
+     - 269
+     - 394
+     - none
    * - 20 dB
-     - 83 symbols
-     - 205 symbols
+     - 85
+     - 282
+     - 495
+     - none
    * - 6.9 dB
-     - 264 symbols
-     - 723 symbols
+     - 278
+     - 962
+     - 2,295
+     - 1 draw
    * - 6 dB
-     - 378 symbols
-     - 1,605 symbols
+     - 396
+     - 2,386
+     - 2,826
+     - 11 draws (2,385 to 2,826)
+
+Under the lock rule of releases 1.0 and 1.1 (`--rule A` and `--rule F` give
+the same times) the same draws lock sooner, in medians of 63, 66, 154 and
+190 symbols, but the slowest draws are the same ones (375, 470, 2,162 and
+2,554 symbols), and at 6 dB 9 of them miss the first burst. The tail therefore comes from the acquisition of the carrier and
+timing loops and not from the lock rule.
 
 The same script finds no lock in 30 draws each of noise at 155 codes rms
 after 4,000 symbol times of silence (`silent-noise`) and of a carrier 90 to

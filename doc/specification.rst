@@ -530,9 +530,11 @@ the sweep order (k = 0 to 4) is reached k x 192 units after the entry, 9.830 ms
 after it for the last one. A carrier that appears during search just too
 late to lock in the burst of its bin waits for that bin's next burst, which
 starts at most 12.288 ms later. It must then lock within that burst, which
-bounds the lock time at 0.410 ms. The loops lock within about 200 symbol times
-(0.04 ms) for any offset up to 5 kHz (Muriqui-CRX demodulator description,
-Carrier loop), and in the model run of the nine stimulus cases (`python3
+bounds the lock time at 0.410 ms. For any offset up to 5 kHz the loops lock
+in a median of about 65 symbol times (0.013 ms) under the lock rule of
+releases 1.0 and 1.1 and about 80 (0.016 ms) under release 1.2's, and within
+the burst at 20 dB and above (Muriqui-CRX demodulator description, Carrier
+loop), and in the model run of the nine stimulus cases (`python3
 model/receiver.py`) the lock came 375 to 1,399 samples (0.009 to 0.035 ms)
 after the first burst began. The worst-case acquisition time at the default
 timing is therefore 12.288 ms plus the lock time, about 12.3 ms, and at most
@@ -543,9 +545,14 @@ and each miss adds up to another 12.288 ms.
 In release 1.2 the lock also waits for the gain to settle, for the lock
 average to reach its level or dwell and for it to exceed the mid-symbol
 average, so that it is taken only while the loop tracks the carrier
-(Muriqui-CRX demodulator description, Lock detector). From the reset a carrier up to 5 kHz from its bin locks 54 to
-276 symbol times into the burst without noise (0.055 ms) and within 1,605
-at 6 dB, in the model, well inside a burst of 2,048. A carrier that appears
+(Muriqui-CRX demodulator description, Lock detector). From the reset a
+carrier up to 5 kHz from its bin locks in a median of about 80 symbol times
+into the burst, and within the first burst of 2,048 without noise and at
+20 dB: in 1,000 model draws at each level the slowest locks came at 394 and
+495 symbol times (`python3 model/lock_qualify.py lock-time --trials 1000`).
+At 6 dB the median is about 400 symbol times and the first burst can miss
+(11 of those 1,000 draws), after which the lock comes in a later burst of
+the carrier's bin, as above. A carrier that appears
 during a search on a low noise floor first waits for the gain to come down:
 at 20 dB, with the floor 30 dB below the carrier, the lock came 315 to 404
 symbol times (0.081 ms) after it appeared (`python3 model/lock_qualify.py

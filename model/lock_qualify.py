@@ -15,10 +15,13 @@ default) on stimuli built here, and prints one summary line a study:
                   its highest value and longest run at 800 or above, and
                   its margin over the mid average where the level or dwell
                   rule holds
-  lock-time       a carrier within 5 kHz of the only bin from reset, at
-                  20, 6.9 and 6 dB and without noise: the first lock, the
-                  lock average from 1,500 symbols on, and the fall of the
-                  lock after the carrier goes off
+  lock-time       a carrier within 5 kHz of the only bin from reset for
+                  4,500 symbol times (two bursts of 2,048 with no pause),
+                  at 20, 6.9 and 6 dB and without noise: the first lock
+                  (median, 99th percentile, slowest, and the locks that
+                  come after the first burst), the lock average from 1,500
+                  symbols on, and the fall of the lock after the carrier
+                  goes off
   relock-window   a lock at 20 dB, 2,000 to 3,000 symbol times of the
                   carrier at amplitude 60 with 4.9 codes rms of noise, 1,500
                   with the noise alone (SEARCH_OFF 8), then the carrier back
@@ -49,6 +52,8 @@ SAMPLE_RATE = 40.0e6
 SPS = transmit.SAMPLES_PER_SYMBOL
 PULSE_PEAK = transmit.rrc_taps()[len(transmit.rrc_taps()) // 2]
 SILENT = 4000
+LOCK_TONE = 4500       # lock-time: symbol times of carrier, past the second burst
+FIRST_BURST = 0x20 * 64  # symbol times of the first burst at the default SEARCH_ON
 FRAME_BYTES = 65
 
 
@@ -204,14 +209,14 @@ def lock_time(task):
     seed, esn0_db, rule = task
     rng = np.random.default_rng(seed)
     hz = float(rng.uniform(-5e3, 5e3))
-    tone = carrier(rng, 3000, 600.0, hz, esn0_db)
+    tone = carrier(rng, LOCK_TONE, 600.0, hz, esn0_db)
     floor = 0.01 * 2048 * (rng.standard_normal(1000 * SPS) + 1j * rng.standard_normal(1000 * SPS))
     result, unit = run(np.concatenate([tone, floor]), rule, search_off=0, sweep=0x0140)
     found = rises(result, unit)
-    falls = [index for index, state in result["states"] if state == "drain" and index >= 3000 * SPS]
-    average = [values[5] for values in unit.trace[1500:symbol_at(unit, 3000 * SPS)]]
-    return {"hz": hz, "esn0": esn0_db, "lock": found[0][0] if found else None,
-            "level": int(np.median(average)), "fall": (falls[0] - 3000 * SPS) / SPS if falls else None}
+    falls = [index for index, state in result["states"] if state == "drain" and index >= LOCK_TONE * SPS]
+    average = [values[5] for values in unit.trace[1500:symbol_at(unit, LOCK_TONE * SPS)]]
+    return {"seed": seed, "hz": hz, "esn0": esn0_db, "lock": found[0][0] if found else None,
+            "level": int(np.median(average)), "fall": (falls[0] - LOCK_TONE * SPS) / SPS if falls else None}
 
 
 def relock_window(task):
@@ -342,8 +347,9 @@ def main():
                       "(TRACK_ON %d)" % (len(ruled), max(r["margin"] for r in ruled), demod.TRACK_ON))
 
         elif args.study == "lock-time":
-            tasks = [(seed + 100 * k, esn0_db, args.rule) for k, esn0_db in enumerate((None, 20.0, 6.9, 6.0))
-                     for seed in seeds]
+            # each level draws its own seeds: seed + k x max(100, trials) for level k
+            tasks = [(seed + max(100, args.trials) * k, esn0_db, args.rule)
+                     for k, esn0_db in enumerate((None, 20.0, 6.9, 6.0)) for seed in seeds]
             runs = list(pool.map(lock_time, tasks))
             for esn0_db in (None, 20.0, 6.9, 6.0):
                 group = [r for r in runs if r["esn0"] == esn0_db]
@@ -353,8 +359,15 @@ def main():
                 name = "no noise" if esn0_db is None else "%.1f dB" % esn0_db
                 line = "lock-time %s: %d of %d locked" % (name, len(locks), len(group))
                 if locks:
-                    line += ", first lock %.0f to %.0f symbol times (median %.0f), lock average %d to %d" % (
-                        locks[0], locks[-1], locks[len(locks) // 2], levels[0], levels[-1])
+                    late = [lock for lock in locks if lock >= FIRST_BURST]
+                    slowest = max((r for r in group if r["lock"] is not None), key=lambda r: r["lock"])
+                    line += (", first lock %.0f to %.0f symbol times (median %.0f, 99th percentile %.0f, slowest "
+                             "seed %d at %+.0f Hz), %d after the first burst of %d"
+                             % (locks[0], locks[-1], np.median(locks), np.percentile(locks, 99), slowest["seed"],
+                                slowest["hz"], len(late), FIRST_BURST))
+                    if late:
+                        line += " (%.0f to %.0f)" % (late[0], late[-1])
+                    line += ", lock average %d to %d" % (levels[0], levels[-1])
                 if falls:
                     line += ", lock falls %.0f to %.0f symbol times after the carrier" % (falls[0], falls[-1])
                 print(line)

@@ -37,3 +37,4 @@ release-1.1,release-1.1,"release 1.0 (0c89ed5 flow inputs) + eco/rtl.patch (rule
 026,026-release-1.2-closure,"release 1.0 (rebuilt in run 025) + eco/rtl.patch (rule G; qualified lock, three-cycle settled flag), commit 85d28c3",eco,0.081,0.000,0.081,0.051,,pass,,2306,"release 1.2 ECO closed, not a release run: the passes buffer the loads of a release 1.0 cell whose larger size does not fit (run 025's place14787) and route a trunk net again with its neighbours where it leaves Metal4 away from its pins (pass 3: two jogs, 71 and 65 nets); sign-off SIGNOFF PASS muriqui_crx_eco, 30 passed (electrical 37 of 37, slack 84 of 84, gatesim 24 of 24, lvs 22 of 22) after the stale capacitance rows were removed; 896 cells added, 85 removed, 3 resized, 1,989 nets; power 52.106 mW; own scripts: em fails as pending (2.995), gate-probes timed out compiling, twice, inputs and the other seven pass"
 027,027-lock-tracking-margin,"release 1.0 (rebuilt in run 025) + eco/rtl.patch (rule G; qualified lock with the mid-symbol tracking margin), commits 8006c85 to 0027990",eco,-27.626,-1672.972,,-0.425,,not run,,2306,"first ECO of the lock tracking margin, stopped in pass 1: setup -27.6 ns (func, slow) on new lock detector gates whose routed nets take long detours (0.4 to 0.6 pF), -12.3 ns after sizing; apply 1,841 cells added, 393 swept, 2,602 nets; sign-off not run"
 028,028-lock-timing-eco,"release 1.0 (rebuilt in run 025) + eco/rtl.patch (rule G; lock tracking margin, mid-symbol average and margin over spare lock steps), commits 2163f29 to 98f7297",eco,0.097,0.000,0.097,0.051,,pass,,2306,"release 1.2 ECO of the current patch, not a release run: apply with global placement, fanout split and sizing of the new logic; SIGNOFF PASS muriqui_crx_eco, 30 passed"
+029,029-lock-time-tail,model only,model,,,,,,,,,"lock time from the reset, 1,000 model draws a level (lock_qualify.py lock-time --trials 1000): rule G medians 80/85/278/396, slowest 394/495/2295/2826 symbol times, 1 and 11 first-burst misses at 6.9 and 6 dB; rules A and F the same slowest draws; documents only"

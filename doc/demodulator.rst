@@ -447,9 +447,9 @@ pause), `untracked` (the lock held off;
 132 carriers of 16,000 symbols, and 96 more with `--offsets
 35,36,37,38,39,41 --draws 4 --seed 5000`) and `beyond-pull-in` (`--trials
 1200`, and `--offsets 36,37,38 --trials 120 --seed 7000`). `lock-time` also gives the time
-from the reset to the lock, in symbols of 1,000 draws at each level. A lock
-after 2,048 symbols means that the first burst missed the carrier and the
-second burst, in the same bin, locked:
+from the reset to the lock, in symbols, over its 1,000 draws at each level.
+A lock after 2,048 symbols means that the first burst missed the carrier and
+the second burst, in the same bin, locked:
 
 .. list-table::
    :header-rows: 1

@@ -53,7 +53,7 @@ SPS = transmit.SAMPLES_PER_SYMBOL
 PULSE_PEAK = transmit.rrc_taps()[len(transmit.rrc_taps()) // 2]
 SILENT = 4000
 LOCK_TONE = 4500       # lock-time: symbol times of carrier, past the second burst
-FIRST_BURST = 0x20 * 64  # symbol times of the first burst at the default SEARCH_ON
+FIRST_BURST = 0x20 * cases.UNIT_SYMBOLS  # symbol times of the first burst at the default SEARCH_ON
 FRAME_BYTES = 65
 
 

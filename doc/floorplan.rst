@@ -51,7 +51,7 @@ netlist of run 005:
      - 2,492,990
 
 That is a core of 1,578.9 um square. Between the pads and the core we keep
-40 um for the core ring (two 10 um rings, 3 um apart, 6 um from the core) and
+40 um for the core ring (two 10 um rings, 5 um apart, 6 um from the core) and
 its connections to the pads, so the rule asks for a die of
 1,578.9 + 2 x (140 + 180 + 40) = 2,298.9 um. This is larger than the pad
 ring, so utilization sets the die, and the pads spread out to a pitch of
@@ -185,7 +185,9 @@ Power grid
 ----------
 
 The core ring runs on TopMetal1 (vertical sides) and TopMetal2 (horizontal
-sides), 10 um wide, 3 um apart and 6 um from the core, with VDD outside. It
+sides), 10 um wide, 5 um apart and 6 um from the core, with VDD outside.
+The 5 um is the kit's recommended space on TopMetal2 beside a line wider
+than 5 um over a run of more than 50 um (TM2.bR). It
 joins only the twelve core supply pads, so that every amp enters where the
 bond wires are. pdngen's own pad connection finds no supply pin on the pad
 edge that faces the core (the pins lie 2 to 40 um inside it), so
@@ -194,9 +196,10 @@ edge that faces the core (the pins lie 2 to 40 um inside it), so
 strap must cross the VDD ring, so it takes the top metal that the ring does
 not use on that side, with TopVia2 arrays where it changes layer. Before the
 final database is written, `flow/grid_trim.tcl` splits each strap into two
-halves with a 4 um slit, because the kit wants a slit in metal wider than
-30 um, and cuts back the core stripes that pdngen ran over a strap of the
-other supply (run 011). Inside the core the grid is a mesh:
+halves with a 5 um slit, because the kit wants a slit in metal wider than
+30 um and, on TopMetal2, 5 um beside a line wider than 5 um over a run of
+more than 50 um (TM2.bR), and cuts back the core stripes that pdngen ran
+over a strap of the other supply (run 011). Inside the core the grid is a mesh:
 
 .. list-table::
    :header-rows: 1

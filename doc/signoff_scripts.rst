@@ -2,7 +2,8 @@ Own sign-off scripts
 ====================
 
 `signoff run` does not trace scan chains, simulate four-state resets, judge
-current density or measure the receiver in carrier search. We check these
+current density, measure the receiver in carrier search or find the kit's
+recommended TopMetal2 space beside wide lines. We check these
 with scripts of our own, which `make signoff` runs after the sign-off run
 (`make own-signoff`). Every script ends with one line that starts with its
 name and PASS or FAIL, and exits non-zero on a failure. A script that cannot
@@ -57,6 +58,11 @@ or a time-out) prints `cannot run` in that line and fails as well.
        scan cell of every flop, as in continuous integration; with
        `--chains` also eight chains within one flop of each other, with as
        many flops as the database has scan flops
+   * - `tm2-space`
+     - `scripts/tm2_space.py`
+     - `6_final.gds`
+     - no TopMetal2 space or notch under 5 um beside a line wider than 5 um
+       over a run of more than 50 um (the kit's TM2.bR)
 
 Every script takes another netlist or database as its argument, which is how
 we try them on earlier stages of the flow.
@@ -66,7 +72,7 @@ Release 1.1
 
 Release 1.1 is an ECO on release 1.0's database, with a patched RTL, a
 patched testbench and cases written under the new rule (`eco/eco.mk`).
-`make eco-own-signoff` runs the same eight scripts on its files, each in
+`make eco-own-signoff` runs the same scripts on its files, each in
 its own folder under `build/eco/scr`, after `make eco-signoff` has written
 `build/signoff/eco`. It first compares the ECO's synthesized netlist and
 final database with the checksums in that sign-off report, so that a
@@ -95,6 +101,9 @@ database left from an earlier edit is never checked by mistake.
      - release 1.0's `2_floorplan.odb` for the floorplan items and the
        ECO's `6_final.odb` for the placed ones, with `--chains` and
        `--placed-outline`, since the ECO has no floorplan of its own
+   * - `tm2-space`
+     - the ECO's `6_final.gds`, with the gaps found written to
+       `build/eco/scr/tm2-space/tm2_space.lyrdb`
 
 A folder of cases given to the bench must show in its log (`cases from
 DIR`), or the script cannot run. The idle-power run never locks, so it
@@ -280,6 +289,41 @@ connections to the rail seem not to be written to the list. A segment's
 listed current can therefore be below the current in the metal there, for
 example 1.3 uA listed on a rail piece beside the chain above, which carries
 about 0.13 mA. The check judges the listed currents as they are.
+
+TopMetal2 space
+---------------
+
+The kit recommends 5 um between TopMetal2 lines where at least one of them
+is wider than 5 um and they run side by side for more than 50 um (TM2.bR,
+not checked inside inductor regions, of which the chip has none).
+`scripts/tm2_space.py`, run with `$PYTHON_EXE`, reads the drawn TopMetal2
+(134/0) of the whole flattened GDS, pad cells and fill included. It takes
+the wide parts as the kit's deck does, the drawing shrunk and grown again
+by 2.5 um, finds every space or notch under 5 um whose edges project onto
+each other for more than 50 um, and fails on each whose gap touches a wide
+part, with its width and centre. Notches count too, so a slit in a strap
+joined at one end is held to the rule as a gap between two lines is.
+
+The kit's deck finds these gaps by a separation between the drawing and
+its wide parts. Run by the kit's `run_drc.py` (table `topmetal2`) with the
+KLayout 0.30.8 program on this machine, it reported no TM2.bR marker on a
+test layout of two 10 um lines 3 um apart over 200 um, where this script
+fails. Run 028's sign-off passed its drc check on a layout that broke this
+rule.
+
+On a test layout of seven cases the script failed on the four that break
+the rule (10 um lines 3 um apart over 200 um, 28 um slit halves 4 um apart
+over 60 um, a 4 um line 3 um beside a 10 um line over 100 um, and a U
+notch 4 um wide and 60 um deep) and passed the three that do not (5.0 um
+lines 3 um apart, a 40 um run, 10 um lines 5 um apart). On the top-metal
+grid of the floorplan as it stood before the ring was spaced and the slits
+widened (rings 3 um apart, 4 um slits; the TopMetal2 special wires after
+`flow/grid_trim.tcl`, without the pad cells) it failed with 12 gaps: the
+south and north rings, 3 um over 1,626 um, and the slits of the ten pad
+straps on TopMetal2 (six VDD, four VSS), 4 um over 52 to 60 um. With the rings 5 um apart and
+5 um slits it passed on the same view. A missing or unreadable file, or
+one without exactly one top cell or without TopMetal2, fails with `cannot
+run`.
 
 Layout checksum
 ---------------

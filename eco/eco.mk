@@ -198,7 +198,8 @@ eco-signoff: $(ECO_GDS) eco-frozen $(ECO_WORK)/tb/muriqui_crx_tb.sv $(ECO_WORK)/
 # a final database of an earlier edit can still lie in $(ECO_RESULTS).
 ECO_SIGNOFF    = build/signoff/eco
 ECO_SCRATCH    = $(ECO_WORK)/scr
-ECO_OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan spi-clear
+ECO_OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan spi-clear \
+                 tm2-space
 
 .PHONY: eco-own-signoff
 eco-own-signoff:
@@ -250,6 +251,9 @@ eco-own-signoff:
 	      $(PYTHON) scripts/check_floorplan.py --floorplan $(ORFS_RESULTS)/2_floorplan.odb \
 	        --placed $(ECO_RESULTS)/6_final.odb --chains $(ECO_WORK)/scan_chains.txt --placed-outline \
 	        | tee $$work/check_floorplan.log ;; \
+	    tm2-space) \
+	      $(PYTHON_EXE) scripts/tm2_space.py $(ECO_GDS) --markers $$work/tm2_space.lyrdb \
+	        | tee $$work/tm2_space.log ;; \
 	    *) \
 	      echo "ECO OWN SIGNOFF: no rule for $$check"; false ;; \
 	  esac || failed="$$failed $$check"; \

@@ -108,11 +108,14 @@ puts "grid_trim: $trimmed stripes cut"
 
 # Straps with a slit
 # The pad straps are 54 to 60 um wide, and the kit wants a slit in any
-# metal wider than 30 um (Slt.c). Each strap becomes two halves with a 4 um
-# gap along its length, and the vias in the gap are removed. A strap on the
-# west or east side is shorter than it is wide, so its direction comes from
-# the die edge it starts at.
-set gap [expr {4 * $units}]
+# metal wider than 30 um (Slt.c). Each strap becomes two halves with a 5 um
+# gap along its length, and the vias in the gap are removed. The halves are
+# 24.5 to 27.5 um wide and run more than 50 um side by side, so on TopMetal2
+# their gap is the kit's recommended space beside a line wider than 5 um
+# over such a run (TM2.bR, 5 um); the kit's minimum slit width is 2.8 um
+# (Slt.a). A strap on the west or east side is shorter than it is wide, so
+# its direction comes from the die edge it starts at.
+set gap [expr {5 * $units}]
 set slit_width [expr {30 * $units}]
 set die [$block getDieArea]
 set slits 0

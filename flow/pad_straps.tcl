@@ -13,9 +13,10 @@ set via [$tech findVia TopVia2EWNS]
 set core [$block getCoreArea]
 set to_dbu ord::microns_to_dbu
 
-# ring edges from the core edge outwards: VSS 6 to 16 um, VDD 19 to 29 um
-set ring_near [dict create VSS 6.0 VDD 19.0]
-set ring_far [dict create VSS 16.0 VDD 29.0]
+# ring edges from the core edge outwards (flow/pdn.tcl): VSS 6 to 16 um,
+# VDD 21 to 31 um
+set ring_near [dict create VSS 6.0 VDD 21.0]
+set ring_far [dict create VSS 16.0 VDD 31.0]
 
 # pins, as distances from the pad's outer edge
 set pin_start [dict create VDD 141.5 VSS 160.0]

@@ -16,8 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Ring and mesh on the two top metals. VDD is the outer ring. The straps to
 # the twelve core supply pads are drawn after pdngen (flow/pad_straps.tcl).
+# The two rings are 5 um apart: on TopMetal2 the kit wants 5 um beside a
+# line wider than 5 um over a run of more than 50 um (TM2.bR).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 6.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -1,7 +1,7 @@
 # Feed points for sign-off's drop analysis, printed as [power] lines
 # Two points on each core supply pad's strap (flow/pad_straps.tcl), one at
 # the middle of each half that flow/grid_trim.tcl leaves either side of the
-# strap's 4 um slit.
+# strap's 5 um slit.
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

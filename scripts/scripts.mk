@@ -5,8 +5,8 @@ RAIL_TARGET  = rail-report
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes own-signoff worst-paths rail-report rail-report-1.1 clock-power port-margins port-margins-eco \
-  gds-digest
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes tm2-space own-signoff worst-paths rail-report rail-report-1.1 \
+  clock-power port-margins port-margins-eco gds-digest
 
 # control outputs known after reset, synthesized netlist
 xcheck: synth
@@ -40,9 +40,14 @@ bist-netlist:
 gate-probes:
 	scripts/gate_probes.sh
 
+# TopMetal2 space beside a line wider than 5 um over a run of more than
+# 50 um (the kit's recommended TM2.bR) on the final GDS
+tm2-space:
+	$(PYTHON_EXE) scripts/tm2_space.py $(FINAL_GDS)
+
 # All run, one after another, and every verdict is printed before the
 # target fails on any of them.
-OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan
+OWN_CHECKS = xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes check-floorplan tm2-space
 
 own-signoff:
 	@failed=; \

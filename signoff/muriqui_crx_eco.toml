@@ -139,7 +139,7 @@ reason = "The flow swaps every flop for sg13g2_sdfrbpq_1 and stitches the chains
 # generated again when the die changes.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 311.25, 1180.00], ["TopMetal2", 311.25, 1210.00], ["TopMetal2", 1679.00, 312.69], ["TopMetal2", 1709.00, 312.69], ["TopMetal2", 597.00, 312.69], ["TopMetal2", 627.00, 312.69], ["TopMetal2", 1679.00, 1993.21], ["TopMetal2", 1709.00, 1993.21], ["TopMetal2", 597.00, 1993.21], ["TopMetal2", 627.00, 1993.21], ["TopMetal2", 1994.71, 1180.00], ["TopMetal2", 1994.71, 1210.00]]
+sources.VDD = [["TopMetal2", 310.25, 1180.00], ["TopMetal2", 310.25, 1210.00], ["TopMetal2", 1679.00, 311.69], ["TopMetal2", 1709.00, 311.69], ["TopMetal2", 597.00, 311.69], ["TopMetal2", 627.00, 311.69], ["TopMetal2", 1679.00, 1994.21], ["TopMetal2", 1709.00, 1994.21], ["TopMetal2", 597.00, 1994.21], ["TopMetal2", 627.00, 1994.21], ["TopMetal2", 1995.71, 1180.00], ["TopMetal2", 1995.71, 1210.00]]
 sources.VSS = [["TopMetal2", 327.00, 1679.00], ["TopMetal2", 327.00, 1709.00], ["TopMetal2", 327.00, 597.00], ["TopMetal2", 327.00, 627.00], ["TopMetal1", 1180.00, 328.44], ["TopMetal1", 1210.00, 328.44], ["TopMetal1", 1180.00, 1977.46], ["TopMetal1", 1210.00, 1977.46], ["TopMetal2", 1978.96, 1679.00], ["TopMetal2", 1978.96, 1709.00], ["TopMetal2", 1978.96, 597.00], ["TopMetal2", 1978.96, 627.00]]
 
 # scan lockup latches

@@ -308,22 +308,19 @@ The kit's deck finds these gaps by a separation between the drawing and
 its wide parts. Run by the kit's `run_drc.py` (table `topmetal2`) with the
 KLayout 0.30.8 program on this machine, it reported no TM2.bR marker on a
 test layout of two 10 um lines 3 um apart over 200 um, where this script
-fails. Run 028's sign-off passed its drc check on a layout that broke this
-rule.
+fails. Sign-off's drc check does not show a miss of this rule either (run
+030 record).
 
-On a test layout of seven cases the script failed on the four that break
-the rule (10 um lines 3 um apart over 200 um, 28 um slit halves 4 um apart
-over 60 um, a 4 um line 3 um beside a 10 um line over 100 um, and a U
-notch 4 um wide and 60 um deep) and passed the three that do not (5.0 um
-lines 3 um apart, a 40 um run, 10 um lines 5 um apart). On the top-metal
-grid of the floorplan as it stood before the ring was spaced and the slits
-widened (rings 3 um apart, 4 um slits; the TopMetal2 special wires after
-`flow/grid_trim.tcl`, without the pad cells) it failed with 12 gaps: the
-south and north rings, 3 um over 1,626 um, and the slits of the ten pad
-straps on TopMetal2 (six VDD, four VSS), 4 um over 52 to 60 um. With the rings 5 um apart and
-5 um slits it passed on the same view. A missing or unreadable file, or
-one without exactly one top cell or without TopMetal2, fails with `cannot
-run`.
+`make tm2-space-test` (`scripts/tm2_space_test.py`) writes seven test
+layouts and runs the script on each. It passes when the script fails on the
+four that break the rule (10 um lines 3 um apart over 200 um, 28 um slit
+halves 4 um apart over 60 um, a 4 um line 3 um beside a 10 um line over
+100 um, and a notch 4 um wide and 60 um deep) and passes the three that do
+not (5.0 um lines 3 um apart, 10 um lines 3 um apart over 40 um, 10 um
+lines 5 um apart); it did so in run 030, and it failed with four cases
+judged wrongly on a copy of the script set to 3 um. Run 030 gives the
+script's results on the chip. A missing or unreadable file, or one without exactly
+one top cell or without TopMetal2, fails with `cannot run`.
 
 Layout checksum
 ---------------

@@ -5,7 +5,7 @@ RAIL_TARGET  = rail-report
 FINAL_ODB    = $(ORFS_RESULTS)/6_final.odb
 FINAL_V      = $(ORFS_RESULTS)/6_final.v
 
-.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes tm2-space own-signoff worst-paths rail-report rail-report-1.1 \
+.PHONY: xcheck clock-tree em idle-power scan-shift bist-netlist gate-probes tm2-space tm2-space-test own-signoff worst-paths rail-report rail-report-1.1 \
   clock-power port-margins port-margins-eco gds-digest
 
 # control outputs known after reset, synthesized netlist
@@ -44,6 +44,10 @@ gate-probes:
 # 50 um (the kit's recommended TM2.bR) on the final GDS
 tm2-space:
 	$(PYTHON_EXE) scripts/tm2_space.py $(FINAL_GDS)
+
+# the same script on seven test layouts, four of which break the rule
+tm2-space-test:
+	$(PYTHON_EXE) scripts/tm2_space_test.py
 
 # All run, one after another, and every verdict is printed before the
 # target fails on any of them.

@@ -11,7 +11,8 @@ chip is one flat core with ten SRAM macros inside 80 pads, at 140 MHz.
 ![Routed chip](runs/routed-1.2.png)
 
 Release 1.2's routed chip, drawn from run 028's final database (`make
-eco-picture`, the current patch, with the lock's tracking margin), with
+eco-picture`, the current patch, with the lock's tracking margin, on the
+top-metal grid before run 030), with
 the survivor banks in the south-west and the buffers and queues along the
 east edge. Release 1.1's is
 [runs/routed-1.1.png](runs/routed-1.1.png).
@@ -62,6 +63,15 @@ clean checkout has not been made. It is release 1.1 with these changes:
   placement estimates and routes with lower reservations, and the passes
   buffer a slow stage whose driver has no larger size
   ([run 028](runs/028-lock-timing-eco.rst)).
+- The core rings are 5 um apart and each pad strap's slit is 5 um wide, so
+  that no TopMetal2 gap under 5 um lies beside a line wider than 5 um over
+  a run of more than 50 um, the kit's recommended TM2.bR
+  ([run 030](runs/030-topmetal2-space.rst)). `make tm2-space` checks it on
+  the final GDS, as sign-off's drc check does not show it. The flow builds
+  release 1.0's netlist on this grid too, so its database, which the ECO
+  starts from, is no longer release 1.0's as released. Release 1.2 has no
+  signed-off layout on this grid yet; run 028's layout, whose figures
+  follow, has the old grid.
 
 Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
 The current patch, with the tracking margin, was laid out on this machine
@@ -80,7 +90,7 @@ and passed sign-off too; its layout is superseded.
 
 The release 1.1 figures come from release 1.1's release run, and the
 release 1.2 figures from run 028, the ECO of the current patch built on
-this machine (sign-off in `build/signoff/eco`, our scripts in four
+this machine on the top-metal grid before run 030 (sign-off in `build/signoff/eco`, our scripts in four
 `make eco-own-signoff` runs with `ECO_OWN_CHECKS` set, the first started
 before sign-off had written its report, so that only its `inputs` line
 failed (run 028's record gives the parts); `port-margins-eco` and `views-1.2` on its database and sign-off
@@ -113,6 +123,7 @@ database and sign-off folder after it.
 | workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) | 53.57 mW (clock 16.41) |
 | idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) | 13.5% (6.787 of 50.116 mW) |
 | DRC | none | drc | none | none |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR) | >= 5 um | `tm2-space` | missed: rings 3 um apart, pad strap slits 4 um wide (the grid checked in run 030, not in the release run) | missed: the same grid as release 1.1; the present grid passes on release 1.0's netlist, 0 gaps (run 030) |
 | LVS | matches | lvs | 22 of 22 | 22 of 22 |
 | memory BIST, final netlist | passes | `bist-netlist` | ends at 3.057 ms | ends at 3.057 ms |
 | scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts | eight of 807 to 808 flops, flushed over 1,632 shifts |
@@ -140,9 +151,30 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   `eco/stack_cuts.tcl` stays in the tree, outside the build and CI; it was
   run at commit 4b2b389, on a copy of release 1.0's database, and left 48
   items over (power page, Electromigration).
-- Release 1.2 has no release run from a clean checkout yet. Run 028 was
-  built in a folder that kept release 1.0's database of run 025, whose
-  inputs did not change.
+- Release 1.2 has no release run from a clean checkout yet, and no
+  signed-off layout on the present top-metal grid. Run 030 built release
+  1.0's netlist on it and signed it off (`SIGNOFF PASS muriqui_crx: 30
+  passed`, DRC and LVS among them), and the ECO of the current patch on
+  that database to its final GDS, which `tm2-space` passes; the ECO's
+  sign-off did not end within the run.
+- Setup of release 1.2 on the present grid (slack, `muriqui_crx_eco`) is
+  missed: -0.390 ns at the slow corner in the func mode after the ECO's
+  last pass (run 030). The hold passes' delay cells left -0.260 ns, and the
+  setup pass then buffered the output of a hold delay cell three times and
+  kept the worse slack; `eco/passes.tcl` is not changed.
+- Releases 1.0 and 1.1 as released, and run 028's layout of release 1.2,
+  break the kit's recommended TopMetal2 space
+  (`muriqui_crx_eco:drc:rule/TM2.bR`, and `muriqui_crx:drc:rule/TM2.bR`
+  for release 1.0): their core rings are 3 um apart over 1,626 um on the
+  north and south sides, and the slits of their pad straps on TopMetal2 are
+  4 um wide over 52 to 60 um, 12 gaps in all (run 030, on that grid's
+  TopMetal2). Sign-off's drc check passed them. Their layouts are not
+  changed; the present grid has 5 um ([run 030](runs/030-topmetal2-space.rst)).
+- The ECO goal `cells_removed` (at most 450, goals) is missed on the present
+  grid: the apply on release 1.0's database rebuilt on it sweeps 470 cells
+  (run 030; run 028 swept 401 on the old grid's database). Why 69 more
+  cells are left without loads was not traced. Sign-off has not yet read
+  the figure on a finished layout.
 
 - Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
   proofs for them end without a verdict within their CPU limits, our gate
@@ -186,7 +218,7 @@ patched RTL, bench and cases), `make gate-probes`, placement, `make early` and
     make synth floorplan place cts grt route eco gds  # release 1.0, stage by stage
     make eco-apply eco-route eco-gds  # release 1.2, the ECO on release 1.0's database
     make signoff          # release 1.2 from a clean checkout, sign-off and own scripts
-    make signoff-1.0      # release 1.0's GDS, sign-off and own scripts
+    make signoff-1.0      # release 1.0's netlist on the present grid: GDS, sign-off and own scripts
     make eco-signoff      # release 1.2's signoff run (ECO_SIGNOFF_FLAGS=--record renews its record)
     make eco-own-signoff  # own scripts on release 1.2 (own-signoff on release 1.0)
     make views-1.1        # release 1.1's hand-off views, each read back (views for release 1.0)

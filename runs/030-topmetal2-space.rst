@@ -137,10 +137,18 @@ check (3 of 3 items) and lvs (22 of 22) among them.
      - 49,227
 
 Release 1.2 (the ECO): `make eco-signoff` started at 05:26 on the ECO's
-final GDS. When this record was written its first checks had passed
-(lock, design, structure, size, equiv, placement and frozen, 6 of 6 items
-with the 470 swept cells excepted in `eco/frozen.toml`); the rest, the drc,
-slack and goals checks among them, had not ended. The run was not
+final GDS. When this record was written, 20 minutes later, it had passed
+lock, design, structure, size, equiv, placement, frozen (6 of 6 items, the
+470 swept cells excepted in `eco/frozen.toml`), crossings, antenna, bench
+(17 of 17), grid, parasitics, electrical (37 of 37) and corners, and failed
+slack, 82 of 84 items:
+
+- `setup/func/slow_1p08V_125C` and `setup/bist/slow_1p08V_125C`:
+  -0.390 ns from the port `bp_ready` to `byte_port.ready_sample`, 1 of
+  14,094 endpoints. This is the input whose hold delay cells the passes
+  added and whose delay cell pass 13 buffered.
+
+The drc, lvs and goals checks among the rest had not ended. The run was not
 recorded (`ECO_SIGNOFF_FLAGS` empty), since the passes had already left
 setup at -0.390 ns.
 
@@ -156,7 +164,9 @@ Our scripts
   `tm2-space` passed on the ECO's GDS (155 polygons, 112 wide parts, no
   gap), `check-floorplan` passed (8 chains of 807 to 808 flops) and
   `xcheck` passed (0 of 26 control outputs unknown over 2,424 cycles).
-  @OWN_REST@
+  `scan-shift` passed (8 of 8 chains flushed over 1,632 shifts);
+  `bist-netlist` and `spi-clear` had not ended when this record was
+  written.
 - `clock-tree`, `em`, `idle-power`, `gate-probes`, `port-margins-eco`,
   `worst-paths`, the layout picture and the hand-off views were not run on
   this layout.
@@ -164,18 +174,20 @@ Our scripts
 Misses
 ------
 
-- Setup of release 1.2 on the present grid: -0.390 ns (func, slow) after
-  the ECO's last pass, against 0 (slack). Pass 13's buffering of a hold
-  delay cell's output made it worse and was kept.
+- Setup of release 1.2 on the present grid: -0.390 ns (func and bist,
+  slow), against 0 (`muriqui_crx_eco:slack:setup/func/slow_1p08V_125C`).
+  Pass 13's buffering of a hold delay cell's output made it worse and was
+  kept.
 - ECO goal `cells_removed`, at most 450: the apply swept 470 cells. The
   goals check had not read it when this record was written.
 
 Not done
 --------
 
-- The ECO's sign-off did not end within the run, so release 1.2 on the
-  present grid has no sign-off verdict; our scripts that read sign-off's
-  output were not run on it.
+- The ECO's sign-off had not ended when this record was written, so
+  release 1.2 on the present grid has no sign-off verdict beyond the slack
+  failure above; our scripts that read sign-off's output were not run on
+  it.
 - `eco/passes.tcl` was not changed: a setup round that makes the worst
   slack worse is kept, and a slow stage driven by a delay cell is buffered.
 - Why the apply swept 470 cells in place of 401 was not traced.

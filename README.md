@@ -156,11 +156,13 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   1.0's netlist on it and signed it off (`SIGNOFF PASS muriqui_crx: 30
   passed`, DRC and LVS among them), and the ECO of the current patch on
   that database to its final GDS, which `tm2-space` passes; the ECO's
-  sign-off did not end within the run.
-- Setup of release 1.2 on the present grid (slack, `muriqui_crx_eco`) is
-  missed: -0.390 ns at the slow corner in the func mode after the ECO's
-  last pass (run 030). The hold passes' delay cells left -0.260 ns, and the
-  setup pass then buffered the output of a hold delay cell three times and
+  sign-off had failed slack and not ended when the run was written up.
+- Setup of release 1.2 on the present grid is missed
+  (`muriqui_crx_eco:slack:setup/func/slow_1p08V_125C` and
+  `muriqui_crx_eco:slack:setup/bist/slow_1p08V_125C`): -0.390 ns from the
+  port `bp_ready` to `byte_port.ready_sample`, one endpoint, in run 030's
+  sign-off. The hold passes' delay cells on that input left -0.260 ns, and
+  the setup pass then buffered the output of one of them three times and
   kept the worse slack; `eco/passes.tcl` is not changed.
 - Releases 1.0 and 1.1 as released, and run 028's layout of release 1.2,
   break the kit's recommended TopMetal2 space

@@ -148,7 +148,14 @@ slack, 82 of 84 items:
   14,094 endpoints. This is the input whose hold delay cells the passes
   added and whose delay cell pass 13 buffered.
 
-The drc, lvs and goals checks among the rest had not ended. The run was not
+The drc, lvs and goals checks among the rest had not ended, and the run
+was then stopped so that the work could land within the session.
+
+`signoff run signoff/muriqui_crx_eco.toml --only frozen,goals` on the same
+database (its own `--out`) gave frozen 6 of 6 and the ECO goals
+`cells_added` 1,914 (at most 2,500, passes), `cells_removed` 470 (at most
+450, fails) and `nets_rerouted` 4,146 (at most 4,000, fails); the goals on
+bench and die figures could not be judged in that partial run. The run was not
 recorded (`ECO_SIGNOFF_FLAGS` empty), since the passes had already left
 setup at -0.390 ns.
 
@@ -165,8 +172,8 @@ Our scripts
   gap), `check-floorplan` passed (8 chains of 807 to 808 flops) and
   `xcheck` passed (0 of 26 control outputs unknown over 2,424 cycles).
   `scan-shift` passed (8 of 8 chains flushed over 1,632 shifts);
-  `bist-netlist` and `spi-clear` had not ended when this record was
-  written.
+  `bist-netlist` and `spi-clear` had not ended, and were stopped with the
+  sign-off.
 - `clock-tree`, `em`, `idle-power`, `gate-probes`, `port-margins-eco`,
   `worst-paths`, the layout picture and the hand-off views were not run on
   this layout.
@@ -178,15 +185,15 @@ Misses
   slow), against 0 (`muriqui_crx_eco:slack:setup/func/slow_1p08V_125C`).
   Pass 13's buffering of a hold delay cell's output made it worse and was
   kept.
-- ECO goal `cells_removed`, at most 450: the apply swept 470 cells. The
-  goals check had not read it when this record was written.
+- ECO goals `cells_removed`, at most 450: 470, and `nets_rerouted`, at
+  most 4,000: 4,146.
+- These four items are listed in `signoff/pending` with their figures.
 
 Not done
 --------
 
-- The ECO's sign-off had not ended when this record was written, so
-  release 1.2 on the present grid has no sign-off verdict beyond the slack
-  failure above; our scripts that read sign-off's output were not run on
+- The ECO's sign-off was stopped before it ended, so release 1.2 on the
+  present grid has no sign-off verdict beyond the slack failure above; our scripts that read sign-off's output were not run on
   it.
 - `eco/passes.tcl` was not changed: a setup round that makes the worst
   slack worse is kept, and a slow stage driven by a delay cell is buffered.

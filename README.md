@@ -156,7 +156,8 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   1.0's netlist on it and signed it off (`SIGNOFF PASS muriqui_crx: 30
   passed`, DRC and LVS among them), and the ECO of the current patch on
   that database to its final GDS, which `tm2-space` passes; the ECO's
-  sign-off had failed slack and not ended when the run was written up.
+  sign-off had failed slack and was stopped unfinished (drc, lvs and the
+  later checks not ended) when the run was written up.
 - Setup of release 1.2 on the present grid is missed
   (`muriqui_crx_eco:slack:setup/func/slow_1p08V_125C` and
   `muriqui_crx_eco:slack:setup/bist/slow_1p08V_125C`): -0.390 ns from the
@@ -172,11 +173,14 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   4 um wide over 52 to 60 um, 12 gaps in all (run 030, on that grid's
   TopMetal2). Sign-off's drc check passed them. Their layouts are not
   changed; the present grid has 5 um ([run 030](runs/030-topmetal2-space.rst)).
-- The ECO goal `cells_removed` (at most 450, goals) is missed on the present
-  grid: the apply on release 1.0's database rebuilt on it sweeps 470 cells
-  (run 030; run 028 swept 401 on the old grid's database). Why 69 more
-  cells are left without loads was not traced. Sign-off has not yet read
-  the figure on a finished layout.
+- The ECO goals `cells_removed` (at most 450) and `nets_rerouted` (at most
+  4,000) are missed on the present grid: 470 and 4,146 in run 030's
+  `signoff run --only frozen,goals` on the ECO's final database (run 028:
+  401 and 3,819 on the old grid's). The apply on release 1.0's database
+  rebuilt on this grid sweeps 470 cells; why 69 more cells are left without
+  loads was not traced. `cells_added` passes (1,914 of 2,500).
+- `signoff/pending` lists the setup and goal misses above with their
+  figures; the TopMetal2 items stay here, not there.
 
 - Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
   proofs for them end without a verdict within their CPU limits, our gate

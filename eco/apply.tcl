@@ -51,53 +51,118 @@ foreach name $eco_new_flops {
 set eco_new_flops $escaped_flops
 
 # Sweep
-# The old cones are walked back from the nets that lost a sink. A gate goes
-# when no output of it drives anything, and its input nets are looked at
-# next. Registers, clock gates, macros and pads are never swept.
-set swept {}
+# The old cones are walked back from the nets that lost a sink. A gate is
+# dead when no output of it drives anything live, and its input nets are
+# looked at next. Registers, clock gates, macros and pads are never dead.
+# An antenna diode is no load: a net that drives only diodes is dead, and
+# its diodes go with it, so that the cells swept do not depend on where the
+# flow put its diodes.
+# A dead gate whose inputs all come from live nets stays where it is, with
+# its outputs left open; only the gates behind it, whose inputs would float,
+# are removed. Removed, such a gate would leave a dangling wire on each live
+# net that it reads, with that net's metal over less gate area than before.
+proc sweep_driver {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction==output"]
+}
+proc sweep_live_loads {net dead} {
+  set live 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_antenna* [get_property $cell ref_name]] || [dict exists $dead [get_full_name $cell]]} continue
+    incr live
+  }
+  return [expr {$live + [llength [get_ports -quiet -of_objects $net]]}]
+}
+set dead [dict create]
+set dead_nets [dict create]
 set work $eco_cut_nets
 while {[llength $work]} {
   set name [lindex $work 0]
   set work [lrange $work 1 end]
   set net [get_nets -quiet $name]
-  if {$net eq ""} continue
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] || [llength [get_ports -quiet -of_objects $net]]} continue
+  if {$net eq "" || [sweep_live_loads $net $dead]} continue
+  set driver [sweep_driver $net]
   if {$driver eq ""} {
-    delete_net $net
+    dict set dead_nets [get_full_name $net] 1
     continue
   }
   set cell [get_cells -of_objects $driver]
-  if {[regexp {^sg13g2_(s?df|dl[lh]|s?lgcp|sighold|IOPad)|^RM_} [get_property $cell ref_name]]} {
+  if {[dict exists $dead [get_full_name $cell]] || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp|sighold|IOPad)|^RM_} [get_property $cell ref_name]]} {
     continue
   }
   set busy 0
   foreach output [get_pins -of_objects $cell -filter "direction==output"] {
     set other [get_nets -quiet -of_objects $output]
-    if {$other ne "" && [llength [get_pins -quiet -of_objects $other -filter "direction==input"]]} {
+    if {$other ne "" && [sweep_live_loads $other $dead]} {
       set busy 1
     }
   }
   if {$busy} continue
-  set inputs {}
+  dict set dead [get_full_name $cell] $cell
   foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
     set input [get_nets -quiet -of_objects $pin]
     if {$input ne ""} {
-      lappend inputs [get_full_name $input]
+      lappend work [get_full_name $input]
     }
   }
-  lappend swept "[get_full_name $cell] [get_property $cell ref_name]"
+}
+# dead gates that read only live nets, and the nets that dead gates drive
+set open {}
+dict for {name cell} $dead {
+  set front 1
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    set input [get_nets -quiet -of_objects $pin]
+    if {$input eq ""} continue
+    set driver [sweep_driver $input]
+    if {$driver ne "" && [dict exists $dead [get_full_name [get_cells -of_objects $driver]]]} {
+      set front 0
+    }
+  }
+  if {$front} {
+    lappend open $name
+  }
   foreach output [get_pins -of_objects $cell -filter "direction==output"] {
     set other [get_nets -quiet -of_objects $output]
     if {$other ne ""} {
-      disconnect_pin $other $output
-      delete_net $other
+      dict set dead_nets [get_full_name $other] 1
     }
   }
-  delete_instance $cell
-  lappend work {*}$inputs
 }
-puts "eco: [llength $swept] cells swept"
+set swept {}
+# the diodes on dead nets
+dict for {name flag} $dead_nets {
+  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_antenna* [get_property $cell ref_name]]} {
+      lappend swept "[get_full_name $cell] [get_property $cell ref_name]"
+      delete_instance $cell
+    }
+  }
+}
+dict for {name cell} $dead {
+  if {$name in $open} {
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      set other [get_nets -quiet -of_objects $output]
+      if {$other ne ""} {
+        disconnect_pin $other $output
+      }
+    }
+  } else {
+    lappend swept "$name [get_property $cell ref_name]"
+    delete_instance $cell
+  }
+}
+dict for {name flag} $dead_nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    if {[llength [get_pins -quiet -of_objects $net]] || [llength [get_ports -quiet -of_objects $net]]} {
+      error "eco: dead net $name still has pins"
+    }
+    delete_net $net
+  }
+}
+puts "eco: [dict size $dead] dead cells, [llength $open] of them left in place with their outputs open, [llength $swept] cells swept"
+puts "eco: left in place: [join $open {, }]"
 set report [open $::env(ECO_SWEPT) w]
 puts $report [join $swept \n]
 close $report

@@ -71,8 +71,8 @@ $(ECO_WORK)/rtl.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch
 $(ECO_WORK)/synthesis.sum: ECO_SUM_INPUTS = $(FLOW_RTL) eco/rtl.patch flow/config.mk
 $(ECO_WORK)/edits.sum: ECO_SUM_INPUTS = eco/cone_patch.py
 $(ECO_WORK)/apply.sum: ECO_SUM_INPUTS = eco/apply.tcl flow/route_pre.tcl $(ECO_SDC)
-$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/eco.mk eco/passes.tcl flow/eco.tcl flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl \
-                                         $(ECO_SDC)
+$(ECO_WORK)/passes.sum: ECO_SUM_INPUTS = eco/eco.mk eco/passes.tcl eco/budget.tcl eco/budget_object.tcl flow/eco.tcl \
+                                         flow/port_clock.tcl flow/port_hold.tcl flow/route_pre.tcl $(ECO_SDC)
 $(ECO_WORK)/finishing.sum: ECO_SUM_INPUTS = flow/finish_pre.tcl flow/grid_trim.tcl flow/decap.tcl \
                                             flow/activ_fill.py flow/metal_fill.py
 
@@ -105,11 +105,16 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 
 # ECO passes, each judged and repaired on the extracted wires
 # (eco/passes.tcl). Setup passes size cells on the worst path down to a
-# margin of 0.1 ns. Hold passes buffer as the flow does and put delay cells
-# at scan inputs that stay below the margin. Design passes mend slew and
+# margin of 0.1 ns, and keep a size or a buffer only where the worst slack
+# gains. Hold passes buffer as the flow does and put delay cells at scan
+# inputs that stay below the margin; ahead of each hold repair,
+# eco/budget.tcl lists the endpoints and input ports with less than
+# ECO_SETUP_ROOM of func setup at the slow corner, and the repair leaves
+# those whose hold is met. Design passes mend slew and
 # capacitance by sizing, and move the farthest loads of a driver over the
 # fanout limit of 8 to a new buffer. The flow's repair_design is left out,
 # since it times nets that have no wires yet.
+ECO_SETUP_ROOM = 0.5
 ECO_PASS_LIST = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
                 hold:capture:fast hold:capture:slow design:func:slow design:func:typ design:capture:slow \
                 clockslew:func:typ setup:func:slow hold:shift:fast hold:func:fast design:func:slow
@@ -126,13 +131,17 @@ $(ECO_ROUTE): $(ECO_WORK)/passes.sum $(ECO_APPLY)
 	  IFS=: read check mode corner <<< "$$pass"; \
 	  output=$(ECO_RESULTS)/5_4_eco_$$name.odb; \
 	  if [ $$index -lt 0$(ECO_RESUME) ] && [ -f $$output ]; then input=$$output; continue; fi; \
-	  rm -f $$output; \
-	  for step in check repair; do \
+	  rm -f $$output $(ECO_RESULTS)/5_4_eco_$$name.budget; \
+	  for step in check budget repair; do \
 	    [ -f $$output ] && break; \
-	    $(ECO_ORFS) $(ECO_PASS_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/passes.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
+	    [ $$step = budget ] && [ $$check != hold ] && continue; \
+	    script=passes; [ $$step = budget ] && script=budget; \
+	    $(ECO_ORFS) $(ECO_PASS_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/$$script.tcl RUN_LOG_NAME_STEM=5_4_eco_$${name}_$$step \
 	      ECO_STEP=$$step ECO_CHECK=$$check ECO_MODE=eco/$$mode ECO_CORNER=$$corner \
 	      ECO_INPUT=$(abspath $$input) ECO_OUTPUT=$(abspath $$output) ECO_START=$(abspath $(ORFS_RESULTS))/6_final.odb \
-	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef || exit 1; \
+	      ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.spef ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) \
+	      ECO_BUDGET=$(abspath $(ECO_RESULTS))/5_4_eco_$$name.budget \
+	      ECO_BUDGET_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco_$${name}_budget.spef || exit 1; \
 	  done; \
 	  input=$$output; \
 	done; \

@@ -195,12 +195,72 @@ rename repair_timing flow_repair_timing
 proc repair_timing {args} {
   if {"-hold" in $args} {
     puts "eco: [mend_scan_hold [lindex $args [expr {[lsearch $args -hold_margin] + 1}]]] scan inputs mended"
+    puts "eco: [spare_setup $::setup_room] endpoints with hold met and under $::setup_room ns of setup left unmended"
     return [flow_repair_timing {*}$args]
   }
   if {"-setup" ni $args} {
     return [flow_repair_timing {*}$args]
   }
   return [size_on_spef $::setup_margin 40]
+}
+
+# A hold mend must not take the setup that its path needs. A pass loads one
+# corner, so a hold pass at the fast corner cannot see setup at the slow one.
+# eco/budget.tcl reads the func mode's setup at the slow corner on the
+# pass's input database, on its extracted wires, and lists every endpoint
+# and input port with less than setup_room. Here, such an endpoint or port
+# whose hold is met but below the pass's margin is taken out of the repair,
+# for this session only: a delay cell of the repair takes about 0.3 ns at the
+# slow corner (0.32 ns ahead of byte_port.ready_sample in run 030), which a
+# path with less setup than setup_room cannot carry. One whose hold is
+# missed is repaired and named in the log, since its hold would be missed
+# otherwise; the setup passes after the hold passes and sign-off judge it.
+set setup_room $::env(ECO_SETUP_ROOM)
+set budget_spared {}
+
+source $::env(PROJECT_DIR)/eco/budget_object.tcl
+
+proc spare_setup {room} {
+  set file $::env(ECO_BUDGET)
+  if {![file exists $file]} {
+    error "eco hold: no setup budget $file"
+  }
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  if {[lindex $lines 0] ne "# eco budget: func slow setup, room $room ns"} {
+    error "eco hold: $file is not a budget for a room of $room ns: [lindex $lines 0]"
+  }
+  # Slacks are read first: each exception makes the timer update again.
+  set spare {}
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco hold: unparsed budget line: $line"
+    }
+    lassign $line name setup
+    set object [budget_object $name]
+    set hold [get_property $object slack_min]
+    if {![string is double -strict $hold] || $hold >= $::env(HOLD_SLACK_MARGIN)} {
+      continue
+    }
+    if {$hold >= 0.0} {
+      lappend spare [list $name $object]
+      puts [format "eco hold: %s hold %.3f ns kept, setup %.3f ns at the slow corner leaves no room" $name $hold $setup]
+    } else {
+      puts [format "eco hold: %s hold %.3f ns mended although setup has %.3f ns at the slow corner" $name $hold $setup]
+    }
+  }
+  foreach item $spare {
+    lassign $item name object
+    # an input port starts its paths, the rest end them
+    if {[get_ports -quiet $name] ne "" && [get_property $object direction] eq "input"} {
+      set_false_path -hold -from $object
+    } else {
+      set_false_path -hold -to $object
+    }
+    lappend ::budget_spared $name
+  }
+  return [llength $spare]
 }
 
 # Hold repair: scan inputs first, on the SPEF. In the hold passes of this
@@ -297,12 +357,20 @@ proc size_on_spef {margin rounds} {
       }
     }
     if {$best eq ""} {
-      if {$buffered < 3 && [buffer_slow_stage $buffered]} {
-        incr buffered
-        puts [format "eco setup: round %d, setup %.3f -> %.3f ns" $round $worst [sta::worst_slack -max]]
-        continue
+      # A buffered stage stays only where the worst slack gains, as a size does.
+      set made [expr {$buffered < 3 ? [buffer_slow_stage $buffered] : ""}]
+      if {$made ne ""} {
+        set slack [sta::worst_slack -max]
+        if {$slack > $worst + 0.001} {
+          incr buffered
+          puts [format "eco setup: round %d, %s kept, setup %.3f -> %.3f ns" $round $made $worst $slack]
+          continue
+        }
+        unbuffer $made
+        puts [format "eco setup: round %d, %s taken out again, setup %.3f -> %.3f ns with it, %.3f ns without" \
+                $round $made $worst $slack [sta::worst_slack -max]]
       }
-      puts [format "eco setup: round %d, setup %.3f ns, no cell on the worst path gains by a size" $round $worst]
+      puts [format "eco setup: round %d, setup %.3f ns, no cell on the worst path gains by a size or a buffer" $round $worst]
       break
     }
     lassign $best cell master bigger
@@ -318,7 +386,11 @@ proc size_on_spef {margin rounds} {
 
 # Where no size gains, the slowest stage of the worst path, a driver's
 # output more than 0.5 ns after its input, gets a sg13g2_buf_8 next to the
-# driver for all its loads, if the driver has no larger size. In run 028 the
+# driver for all its loads, if the driver has no larger size and is no delay
+# cell. A delay cell's delay is its purpose, and a buffer after it only adds
+# a stage: in run 030 the last setup pass buffered the output of the hold
+# cell hold18575 three times, each round worse (-0.026 to -0.395 ns), and
+# kept all three. The buffer's name is returned, or "" for none. In run 028 the
 # first pass stopped at -0.737 ns on a sg13g2_nand4_1 of the new lock logic
 # (the kit has no larger nand4) that drove 0.140 pF of wire to the lock
 # detector's clock gate, 2.0 ns. The new nets are estimated until the next
@@ -340,7 +412,9 @@ proc buffer_slow_stage {index} {
       set cell [get_cells -quiet -of_objects $pin]
       if {$delay > $slowest_delay && [llength $cell] == 1} {
         set inst [sta::sta_to_db_inst $cell]
-        if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad] && [next_size [[$inst getMaster] getName]] eq ""} {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad] && ![string match sg13g2_dlygate* $master]
+            && [next_size $master] eq ""} {
           set slowest $pin
           set slowest_delay $delay
         }
@@ -349,12 +423,12 @@ proc buffer_slow_stage {index} {
     set previous $arrival
   }
   if {$slowest eq ""} {
-    return 0
+    return ""
   }
   set net [get_nets -of_objects $slowest]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {![llength $loads]} {
-    return 0
+    return ""
   }
   lassign [[sta::sta_to_db_pin $slowest] getAvgXY] found x y
   est::set_parasitics_src placement
@@ -365,7 +439,27 @@ proc buffer_slow_stage {index} {
   est::estimate_parasitic_net [get_nets -of_objects [get_pins [get_full_name $made]/X]]
   puts [format "mend: %s, %.3f ns to its output, %d loads behind %s" [get_full_name $slowest] $slowest_delay \
           [llength $loads] [get_full_name $made]]
-  return 1
+  return [get_full_name $made]
+}
+
+# A buffer of buffer_slow_stage taken out again: its loads go back to its
+# input's net, which is estimated, as it was while the buffer stood.
+proc unbuffer {name} {
+  set cell [get_cells $name]
+  set input [get_pins $name/A]
+  set output [get_pins $name/X]
+  set source [get_nets -of_objects $input]
+  set net [get_nets -of_objects $output]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  disconnect_pin $source $input
+  disconnect_pin $net $output
+  foreach load $loads {
+    disconnect_pin $net $load
+    connect_pin $source $load
+  }
+  delete_instance $cell
+  delete_net $net
+  est::estimate_parasitic_net $source
 }
 
 # Placed cells by row origin, as dicts of name -> {xMin xMax}, with the rows'

@@ -106,7 +106,7 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 # ECO passes, each judged and repaired on the extracted wires
 # (eco/passes.tcl). Setup passes size cells on the worst path down to a
 # margin of 0.1 ns, and keep a size or a buffer only where the worst slack
-# gains. Hold passes buffer as the flow does and put delay cells at scan
+# does not fall and the worst path's endpoint gains. Hold passes buffer as the flow does and put delay cells at scan
 # inputs that stay below the margin; ahead of each hold repair,
 # eco/budget.tcl lists the endpoints and input ports with less than
 # ECO_SETUP_ROOM of func setup at the slow corner, and the repair leaves

@@ -201,7 +201,7 @@ proc repair_timing {args} {
   if {"-setup" ni $args} {
     return [flow_repair_timing {*}$args]
   }
-  return [size_on_spef $::setup_margin 40]
+  return [size_on_spef $::setup_margin 60]
 }
 
 # A hold mend must not take the setup that its path needs. A pass loads one
@@ -310,7 +310,8 @@ proc raise_setup_margin {args} {
 trace add variable ::margin write raise_setup_margin
 
 # Cells on the worst path go one size up, one at a time, and a change stays
-# only where the worst slack gains. replace_cell keeps every net's extracted
+# only where the worst slack does not fall and the worst path's endpoint
+# gains. replace_cell keeps every net's extracted
 # parasitics, so the slack read here is the routed one up to the changed pin
 # capacitances. A cell of release 1.0 is sized only where the larger cell
 # fits at its place, since the ECO's frozen placement keeps it there. On
@@ -339,7 +340,13 @@ proc size_on_spef {margin rounds} {
         lappend cells $cell
       }
     }
+    # Several paths can share the worst slack, so a change is judged by the
+    # worst path's endpoint as well: it stays only where the worst slack
+    # does not fall and that endpoint gains.
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set own $worst
     set best ""
+    set best_own $own
     set best_slack $worst
     foreach name $names cell $cells {
       set inst [sta::sta_to_db_inst $cell]
@@ -350,25 +357,29 @@ proc size_on_spef {margin rounds} {
       replace_cell $cell $bigger
       set fits [expr {![dict exists $start_cells $name] || [fits_in_row $inst $rows]}]
       set slack [sta::worst_slack -max]
+      set gain [get_property [budget_object $endpoint] slack_max]
       replace_cell $cell $master
-      if {$fits && $slack > $best_slack + 0.001} {
+      if {$fits && $slack >= $worst && $gain > $best_own + 0.001} {
         set best [list $cell $master $bigger]
+        set best_own $gain
         set best_slack $slack
       }
     }
     if {$best eq ""} {
-      # A buffered stage stays only where the worst slack gains, as a size does.
+      # A buffered stage stays on the same terms as a size.
       set made [expr {$buffered < 3 ? [buffer_slow_stage $buffered] : ""}]
       if {$made ne ""} {
         set slack [sta::worst_slack -max]
-        if {$slack > $worst + 0.001} {
+        set gain [get_property [budget_object $endpoint] slack_max]
+        if {$slack >= $worst && $gain > $own + 0.001} {
           incr buffered
-          puts [format "eco setup: round %d, %s kept, setup %.3f -> %.3f ns" $round $made $worst $slack]
+          puts [format "eco setup: round %d, %s kept, setup %.3f -> %.3f ns, %s %.3f -> %.3f ns" \
+                  $round $made $worst $slack $endpoint $own $gain]
           continue
         }
         unbuffer $made
-        puts [format "eco setup: round %d, %s taken out again, setup %.3f -> %.3f ns with it, %.3f ns without" \
-                $round $made $worst $slack [sta::worst_slack -max]]
+        puts [format "eco setup: round %d, %s taken out again: with it setup %.3f -> %.3f ns, %s %.3f -> %.3f ns; without it setup %.3f ns" \
+                $round $made $worst $slack $endpoint $own $gain [sta::worst_slack -max]]
       }
       puts [format "eco setup: round %d, setup %.3f ns, no cell on the worst path gains by a size or a buffer" $round $worst]
       break
@@ -379,7 +390,8 @@ proc size_on_spef {margin rounds} {
     set box [$inst getBBox]
     dict set rows [$box yMin] [get_full_name $cell] [list [$box xMin] [$box xMax]]
     incr kept
-    puts [format "eco setup: round %d, %s %s -> %s, setup %.3f -> %.3f ns" $round [get_full_name $cell] $master $bigger $worst $best_slack]
+    puts [format "eco setup: round %d, %s %s -> %s, setup %.3f -> %.3f ns, %s %.3f -> %.3f ns" $round [get_full_name $cell] \
+            $master $bigger $worst $best_slack $endpoint $own $best_own]
   }
   puts [format "eco setup: %d cells sized, %d stages buffered, setup %.3f ns" $kept $buffered [sta::worst_slack -max]]
 }

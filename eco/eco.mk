@@ -106,18 +106,21 @@ $(ECO_APPLY): $(ECO_WORK)/apply.sum $(ECO_EDITS)
 # ECO passes, each judged and repaired on the extracted wires
 # (eco/passes.tcl). Setup passes size cells on the worst path down to a
 # margin of 0.1 ns, and keep a size or a buffer only where the worst slack
-# does not fall and the worst path's endpoint gains. Hold passes buffer as the flow does and put delay cells at scan
-# inputs that stay below the margin; ahead of each hold repair,
-# eco/budget.tcl lists the endpoints and input ports with less than
-# ECO_SETUP_ROOM of func setup at the slow corner, and the repair leaves
-# those whose hold is met. Design passes mend slew and
-# capacitance by sizing, and move the farthest loads of a driver over the
-# fanout limit of 8 to a new buffer. The flow's repair_design is left out,
-# since it times nets that have no wires yet.
+# does not fall and the worst path's endpoint gains. Hold passes buffer as
+# the flow does and put delay cells at scan inputs that stay below the
+# margin; ahead of each hold repair, eco/budget.tcl lists the endpoints and
+# input ports with less than ECO_SETUP_ROOM of func setup at the slow
+# corner, and the repair leaves those whose hold is met. Design passes mend
+# slew and capacitance by sizing, and move the farthest loads of a driver
+# over the fanout limit of 8 to a new buffer. The flow's repair_design is
+# left out, since it times nets that have no wires yet. The last passes
+# check hold at the fast corner in each mode on the routed wires of the
+# passes before them: a hold buffer that a pass judged on its estimate can
+# miss once routed.
 ECO_SETUP_ROOM = 0.5
 ECO_PASS_LIST = setup:func:slow skew:func:slow hold:func:slow hold:func:fast hold:shift:fast hold:shift:slow \
                 hold:capture:fast hold:capture:slow design:func:slow design:func:typ design:capture:slow \
-                clockslew:func:typ setup:func:slow hold:shift:fast hold:func:fast design:func:slow
+                clockslew:func:typ setup:func:slow hold:shift:fast hold:func:fast design:func:slow hold:capture:fast
 
 # the ECO passes, with release 1.0's cells kept in place
 # ECO_RESUME=N keeps the databases of the passes before pass N where they

@@ -119,7 +119,10 @@ unknown output. The other simulations are built by Verilator through
 functions as in sign-off's own gate simulation, the kit's models for pads and
 SRAMs, and `scripts/sg13g2_slgcp_1.v` for the clock gate, whose Liberty view
 has no function. When a database is given, the netlist is written from a copy
-of it without fill, decap and bond pad cells.
+of it without fill, decap and bond pad cells. The model is verilated first,
+and a C++ file that holds a function of more than 50,000 lines (the bench's
+main sequence) is compiled at `-O0`, the rest at `-Os`, as for the gate
+probes below; the build has an hour.
 
 Verilator settles the clock tree before any flop samples. With the kit's
 zero-delay cell models in Icarus, a flop's new output can reach a flop whose

@@ -80,12 +80,22 @@ timeout 600 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $kit/sg
 # only every 200,000 statements. At 2,000 the error stays, and with no split
 # at all the C++ build takes far too long. Large functions take gcc minutes
 # each at -Os, so the traced model is compiled without optimization.
+# Verilator inlines every task of a bench into the coroutine of the initial
+# block that calls it; the main bench's sequence becomes one C++ function of
+# about 300,000 lines, on which gcc at -Os ran past the hour that this build
+# allows (bist-netlist of run 031, beside sign-off). So the model is
+# verilated first, and a file that holds a function of more than 50,000
+# lines is compiled at -O0, as scripts/gate_probes.sh does; the netlist's
+# files keep -Os. Such a file skips the precompiled header, which gcc
+# rejects at another optimization level.
 options=()
+make_options=()
 if [ "${TRACE:-}" = saif ]; then
-  options=(--trace-saif --trace-underscore -fno-gate --output-split-cfuncs 200000
-           -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0")
+  options=(--trace-saif --trace-underscore -fno-gate --output-split-cfuncs 200000)
+  make_options=("OPT_FAST=-O0" "OPT_SLOW=-O0")
 fi
-timeout 3600 verilator --binary --timing "${options[@]}" -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+build_start=$SECONDS
+timeout 3600 verilator --cc --exe --main --timing "${options[@]}" -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
   -DFUNCTIONAL -j 2 --top-module "$top" -Mdir "$work/obj" -o sim \
   "$@" "$netlist" "$work/cells.v" scripts/sg13g2_slgcp_1.v \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
@@ -95,5 +105,19 @@ timeout 3600 verilator --binary --timing "${options[@]}" -Wno-fatal -Wno-lint -W
   > "$work/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "cannot run, verilator timed out (log $work/build.log)"
-[ $status -eq 0 ] && [ -x "$work/obj/sim" ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
+[ $status -eq 0 ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
+large_files=$(awk 'FNR == 1 { start = 0 } /^[A-Za-z].*\) *\{$/ { start = FNR }
+                   /^}$/ && start && FNR - start > 50000 { print FILENAME; nextfile }' "$work"/obj/*.cpp)
+for file in $large_files; do
+  object=$(basename "$file" .cpp).o
+  make_options+=("--eval=$object: OPT_FAST = -O0" "--eval=$object: VK_PCH_I_FAST =")
+done
+echo "compiled at -O0: ${large_files:-none}" >> "$work/build.log"
+left=$((3600 - (SECONDS - build_start)))
+[ $left -gt 0 ] || fail "cannot run, verilator took the whole hour (log $work/build.log)"
+timeout $left make -C "$work/obj" -f "V$top.mk" -j 4 "${make_options[@]}" sim >> "$work/build.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "cannot run, model build timed out (log $work/build.log)"
+[ $status -eq 0 ] && [ -x "$work/obj/sim" ] || fail "cannot run, model build exited with $status (log $work/build.log)"
+echo "build took $((SECONDS - build_start)) s" >> "$work/build.log"
 echo "GATE BUILD DONE: $top on $design in $work/obj/sim"

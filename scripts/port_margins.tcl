@@ -118,7 +118,9 @@ if {[catch {read_spef $spef} message]} {
   fail "cannot read $spef: $message"
 }
 # Every driver must be annotated, but for the bond nets between a port and
-# its pad cell, which have no routed wire and so no entry in the SPEF.
+# its pad cell, which have no routed wire and so no entry in the SPEF, and
+# outputs on no net at all (the dead gates that release 1.2's ECO leaves in
+# place with their outputs open), which drive nothing.
 if {[catch {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -152,6 +154,7 @@ if {[dict get $counts partial] > 0} {
 }
 set block [ord::get_db_block]
 set bond 0
+set open 0
 set bare {}
 foreach name [dict get $listed unannotated] {
   if {[$block findBTerm $name] ne "NULL"} {
@@ -163,12 +166,16 @@ foreach name [dict get $listed unannotated] {
     incr bond
     continue
   }
+  if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    incr open
+    continue
+  }
   lappend bare $name
 }
 if {[llength $bare]} {
   fail "$spef leaves [llength $bare] drivers unannotated, first [lindex $bare 0]"
 }
-puts "parasitics: $spef, $bond port and pad bond nets without wires"
+puts "parasitics: $spef, $bond port and pad bond nets without wires, $open outputs on no net"
 
 # constraints as the timer holds them
 # write_sdc gives one command per port and delay side. Its output is read

@@ -242,7 +242,7 @@ On the routed chip the SPI inputs come out below the estimate, because the
 test modes need delay cells between their pads and the registers. The tester
 drives every input from 0 ns after `clk`, while the SPI flops take `clk`
 behind their clock mux. Release 1.2's constraints on the ECO's final
-database of run 028 give these margins (`make port-margins-eco`: kit Liberty
+database of run 031 give these margins (`make port-margins-eco`: kit Liberty
 0.1.4, sign-off's extracted wires, setup at the slow corner and hold at the
 fast one):
 
@@ -256,15 +256,15 @@ fast one):
    * - `spi_mosi`
      - setup / hold
      - 3.6 to 6.9 / more than 45
-     - +1.21 / +50.60
+     - +1.33 / +50.57
    * - `spi_cs_n`
      - recovery / removal of the SPI logic
      - 3.6 to 6.9 / more than 45
-     - +2.29 / +50.13
+     - +2.37 / +50.10
    * - `spi_miso`
      - setup / hold
      - 46.6 to 50.3 / 1.4 to 3.2
-     - +48.41 / +1.86
+     - +48.37 / +1.88
 
 `spi_mosi` keeps its three delay cells (2.81 ns at the slow corner), since
 without the two that the flow's hold repair put in, `shift` and `capture`

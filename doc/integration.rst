@@ -423,7 +423,7 @@ samples `spi_mosi` on the next rising edge. The chip launches each bit of
 rising edge. On them a host that uses the whole window has about the same
 setup on `spi_mosi`, and `spi_cs_n` must keep the 50 ns before the first
 rising edge that the specification asks. The margins are those of release
-1.2's constraints on the ECO's final database of run 028, timed by `make
+1.2's constraints on the ECO's final database of run 031, timed by `make
 port-margins-eco` in OpenSTA, one corner a session, with the kit's Liberty
 0.1.4 and the wires that sign-off extracted and scaled. The margin into the
 `clk` synchronizer was timed on release 1.0's final database with the ECO's
@@ -439,17 +439,17 @@ ECO's.
    * - `spi_mosi` (input)
      - changes 0 to 45 ns after a falling edge, sampled at the next rising
        edge
-     - setup +1.21 ns (slow corner), hold +50.60 ns (fast corner)
+     - setup +1.33 ns (slow corner), hold +50.57 ns (fast corner)
    * - `spi_cs_n` (input)
      - changes 0 to 45 ns after a falling edge; falls at least 50 ns before
        the first rising edge and stays high at least 40 ns between transfers
-     - recovery of the SPI logic +2.29 ns, removal +50.13 ns;
+     - recovery of the SPI logic +2.37 ns, removal +50.10 ns;
        into the `clk` synchronizer, against its maximum delay, +2.66 ns
        (release 1.0's database)
    * - `spi_miso` (output, 16 mA pad)
      - the host needs it at most 45 ns before its sampling edge and for
        0 ns after it
-     - setup +48.41 ns, hold +1.86 ns
+     - setup +48.37 ns, hold +1.88 ns
 
 Setup on `spi_mosi` is far below the 50 ns half period, because the test
 modes need three delay cells between its pad and the shift register
@@ -477,7 +477,7 @@ Scan
 
 Every flip-flop is a `sg13g2_sdfrbpq_1` in one of eight chains of 794
 flops in release 1.1, stitched by location. In release 1.2 the ECO's new
-flops join them, and the chains hold 807 or 808 flops (run 028, `make
+flops join them, and the chains hold 807 or 808 flops (run 031, `make
 pinout-1.2`).
 Chain k runs from pad `adc_i[k]` on the west side to pad `bp_data[k]` on
 the east side, where a `sg13g2_mux2_1` (`scan_out_mux_k`) selected by
@@ -510,7 +510,7 @@ not used. Every tester input is timed from 0 to 20 ns after the rising
 `clk` edge and every output is expected from 0 to 20 ns before it. All
 eight chains were flushed on the final netlist of run 011 (`make
 scan-shift`, 1,598 shifts), again on that of run 015, and on release 1.2's
-of run 028 (`scan-shift` of `make eco-own-signoff`, 1,632 shifts). Hold of `scan_en`
+of run 031 (`scan-shift` of `make eco-own-signoff`, 1,632 shifts). Hold of `scan_en`
 in `capture` is met at both corners since run 012 (run 015: every mode and
 corner met in sign-off's slack check). No test pattern set has been
 generated or simulated.
@@ -550,8 +550,8 @@ in 2 minutes 39 seconds, and that read-back is
 `runs/release-1.1-views-readback.txt`. `make pinout-1.1` holds the ECO's
 pad table to the Muriqui-CRX pinout. It passed there with 1,092 lines equal
 and eight chains of 794 flops. `make views-1.2` and `make pinout-1.2` do the
-same for release 1.2 into `build/views-1.2`; on run 028 every view read back
-(`runs/028-views-readback.txt`) and the pad table passed with 1,092 lines
+same for release 1.2 into `build/views-1.2`; on run 031 every view read back
+(`runs/031-views-readback.txt`) and the pad table passed with 1,092 lines
 equal. `make views` builds release 1.0's views into
 `build/views` in the same way. In release 1.0's release run it built them
 from a clean checkout in 6 minutes 31 seconds, and its read-back equals run

@@ -39,3 +39,4 @@ release-1.1,release-1.1,"release 1.0 (0c89ed5 flow inputs) + eco/rtl.patch (rule
 028,028-lock-timing-eco,"release 1.0 (rebuilt in run 025) + eco/rtl.patch (rule G; lock tracking margin, mid-symbol average and margin over spare lock steps), commits 2163f29 to 98f7297",eco,0.097,0.000,0.097,0.051,,pass,,2306,"release 1.2 ECO of the current patch, not a release run: apply with global placement, fanout split and sizing of the new logic; SIGNOFF PASS muriqui_crx_eco, 30 passed"
 029,029-lock-time-tail,model only,model,,,,,,,,,"lock time from the reset, 1,000 model draws a level (lock_qualify.py lock-time --trials 1000): rule G medians 80/85/278/396, slowest 394/495/2295/2826 symbol times, 1 and 11 first-burst misses at 6.9 and 6 dB; rules A and F the same slowest draws; documents only"
 030,030-topmetal2-space,"release 1.0 rebuilt on the 5 um top-metal grid + eco/rtl.patch (current patch), commit 95ecebc",eco,-0.390,-0.390,-0.390,0.051,,not ended,,2306,"core rings 5 um apart and pad strap slits 5 um wide (TM2.bR); tm2-space passes on both final GDS files; release 1.0 netlist on the new grid SIGNOFF PASS muriqui_crx, 30 passed (setup +0.042 ns, hold +0.031 ns); ECO goals cells_removed 470 (at most 450) and nets_rerouted 4,146 (at most 4,000) missed; ECO passes end at setup -0.390 ns after pass 13 buffered a hold delay cell; ECO sign-off failed slack (-0.390 ns, bp_ready to byte_port.ready_sample) and was stopped before drc and lvs ended"
+031,031-release-1.2-present-grid,"release 1.0 rebuilt on the 5 um top-metal grid (run 030) + eco/rtl.patch (current patch), commits d7222cc to 45aa258",eco,0.036,0.000,0.036,0.029,,pass,,2306,"release 1.2 on the present grid, not a release run: setup rounds keep no change that lowers the worst slack and buffer no delay cell, hold repair leaves endpoints with under 0.5 ns of func setup at the slow corner, sweep leaves 85 dead gates with open outputs (385 removed), capture-mode hold pass at the end; SIGNOFF PASS muriqui_crx_eco, 30 passed; 1,921 cells added, 385 removed, 3,830 nets rerouted; tm2-space passes; em missed (3.044)"

@@ -10,12 +10,10 @@ chip is one flat core with ten SRAM macros inside 80 pads, at 140 MHz.
 
 ![Routed chip](runs/routed-1.2.png)
 
-Release 1.2's routed chip, drawn from run 028's final database (`make
-eco-picture`, the current patch, with the lock's tracking margin, on the
-top-metal grid before run 030), with
-the survivor banks in the south-west and the buffers and queues along the
-east edge. Release 1.1's is
-[runs/routed-1.1.png](runs/routed-1.1.png).
+Release 1.2's routed chip, drawn from run 031's final database (`make
+eco-picture`, the current patch on the present top-metal grid), with the
+survivor banks in the south-west and the buffers and queues along the east
+edge. Release 1.1's is [runs/routed-1.1.png](runs/routed-1.1.png).
 
 ## Status
 
@@ -69,67 +67,78 @@ clean checkout has not been made. It is release 1.1 with these changes:
   ([run 030](runs/030-topmetal2-space.rst)). `make tm2-space` checks it on
   the final GDS, as sign-off's drc check does not show it. The flow builds
   release 1.0's netlist on this grid too, so its database, which the ECO
-  starts from, is no longer release 1.0's as released. Release 1.2 has no
-  signed-off layout on this grid yet; run 028's layout, whose figures
-  follow, has the old grid.
+  starts from, is no longer release 1.0's as released.
+- The ECO's setup rounds keep a size or a buffer only where the worst
+  slack does not fall and the worst path's endpoint gains, and buffer no
+  delay cell; each hold repair leaves out an endpoint or input port whose
+  hold is met and whose func setup at the slow corner is under 0.5 ns
+  (`eco/budget.tcl`); a last pass checks capture-mode hold at the fast
+  corner. The apply's sweep counts no antenna diode as a load and leaves a
+  dead gate that reads only live nets in place with its output open
+  ([run 031](runs/031-release-1.2-present-grid.rst)).
 
 Release 1.1's patch is the state of `eco/rtl.patch` at commit 702d12d.
-The current patch, with the tracking margin, was laid out on this machine
-in [run 028](runs/028-lock-timing-eco.rst) (commits 2163f29 to 98f7297, an
-ECO on release 1.0's database rebuilt in run 025 with its recorded
-checksums; not a release run). Its sign-off (`make eco-signoff
-ECO_SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS muriqui_crx_eco: 30 passed;
-not applicable: rebuilt, levels, faults, record`, with the gate simulation
-of the new bench test `untracked_carrier` among its 24 items. Our scripts
-passed on it except `em`, which misses by the grid as listed; their
-figures are in the Targets table below. Release 1.2's patch without the
-tracking margin (commit 578dba0) was built in [run 026](runs/026-release-1.2-closure.rst)
-and passed sign-off too; its layout is superseded.
+The current patch, with the tracking margin, was laid out on the present
+grid in [run 031](runs/031-release-1.2-present-grid.rst) (commits d7222cc
+to 45aa258, an ECO on release 1.0's database rebuilt on that grid in run
+030; not a release run). Its sign-off (`make eco-signoff
+ECO_SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS muriqui_crx_eco: 30
+passed; not applicable: rebuilt, levels, faults, record`, with drc, lvs,
+the gate simulation of the new bench test `untracked_carrier` and the ECO
+goals among them. Our scripts passed on it except `em`, which misses by the
+grid as listed; their figures are in the Targets table below. The same
+patch on the old grid (run 028) and release 1.2's patch without the
+tracking margin (run 026, commit 578dba0) passed sign-off too; those
+layouts are superseded.
 
 ## Targets
 
 The release 1.1 figures come from release 1.1's release run, and the
-release 1.2 figures from run 028, the ECO of the current patch built on
-this machine on the top-metal grid before run 030 (sign-off in `build/signoff/eco`, our scripts in four
-`make eco-own-signoff` runs with `ECO_OWN_CHECKS` set, the first started
-before sign-off had written its report, so that only its `inputs` line
-failed (run 028's record gives the parts); `port-margins-eco` and `views-1.2` on its database and sign-off
-folder). The Check column names the `signoff run` check, or in code the
-`make` target, that measured it. In release 1.1's release run our scripts
-ran in its `make signoff`, and `port-margins` and `views-1.1` ran on its
-database and sign-off folder after it.
+release 1.2 figures from run 031, the ECO of the current patch on the
+present top-metal grid, built on this machine (sign-off in
+`build/signoff/eco`; our scripts in three `make eco-own-signoff` runs with
+`ECO_OWN_CHECKS` set: the first beside sign-off, so that its `inputs` line
+failed and its `bist-netlist` build ran out of its hour; then
+`clock-tree`, `em` and `idle-power`, and then `bist-netlist` and
+`scan-shift` once the gate build compiled the bench's largest function at
+-O0, both with `inputs` passing (run 031's record gives the parts);
+`port-margins-eco`, `worst-paths` and `views-1.2` on its database and
+sign-off folder). The Check column names the `signoff run` check, or in
+code the `make` target, that measured it. In release 1.1's release run our
+scripts ran in its `make signoff`, and `port-margins` and `views-1.1` ran
+on its database and sign-off folder after it.
 
-| Target | Limit | Check | Release 1.1, release run of 2026-12-23 | Release 1.2, run 028 (not a release run) |
+| Target | Limit | Check | Release 1.1, release run of 2026-12-23 | Release 1.2, run 031 (not a release run) |
 |---|---|---|---|---|
-| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns | +0.097 ns at the slow corner, from the port `bp_ready` into `byte_port.ready_sample`; ports at least +0.097 ns (`bp_ready`) |
-| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) | +0.051 ns at the fast corner; ports at least +0.099 ns (`bp_sof`) |
+| setup, all modes and corners | >= 0 | slack, `port-margins` | +0.071 ns at the slow corner, `rx_ctrl.clear_demod` into the NCO mixer, `bp_ready` +0.125 ns | +0.036 ns at the slow corner (func and bist), `timing_loop.offset[0]` into `timing_loop.offset[13]`; ports at least +0.386 ns (`bp_ready`) |
+| hold, all modes and corners | >= 0 | slack, `port-margins` | +0.050 ns at the fast corner, ports at least +0.140 ns (`bp_sof`) | +0.029 ns at the fast corner (shift and capture), from the port `bp_ready` into `byte_port.ready_sample`; func +0.052 ns; ports at least +0.060 ns in the func mode (`bp_data[5]`) |
 | slew and capacitance | Liberty's limits | electrical | 37 of 37 items | 37 of 37 items |
-| clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps | 132.4 ps |
+| clock-pin slew, typical corner | <= 150 ps | clocks | 98.0 ps | 109.8 ps |
 | `clk` port registers from the mean arrival | within 0.5 ns | clocks | 0.423 ns at the slow corner, met at every corner | met at every corner (clocks, 32 of 32 items) |
-| clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns | 3.196 ns |
+| clock insertion delay from the pad | <= 3.5 ns | `clock-tree` | 3.170 ns | 3.185 ns |
 | clock trunk | Metal4 and up, double width and spacing | `clock-tree` | met on every trunk net, below Metal4 only at the pins | met on every trunk net, below Metal4 only at the pins |
 | `bench_cycles_per_bit` | <= 28.00 | goals | 28.00 | 28.00 |
 | `bench_relock_ms`, the longest of the three relocks in the bench run `weak_relock` | <= 0.410 ms | goals | 0.219 ms | 0.125 ms |
 | die area | <= 5,317,636 um2 | goals | 5,317,636 um2 (2,306 um square) | 5,317,636 um2 |
-| bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time | 17 of 17 items, twelve runs, 35.6 s processor time |
+| bench on the RTL | all pass, all runs under 40 s | bench | 17 of 17 items, twelve runs, 32.0 s processor time | 17 of 17 items, twelve runs, 57.7 s processor time, with our scripts running beside it |
 | gate simulation, synthesized and final netlists | all pass | gatesim | 24 of 24 | 24 of 24, `untracked_carrier` among them |
 | coverage, lines and branches | 90% | coverage | 99.2% and 98.8% | 99.4% and 99.0% |
 | mutants | 26 of 30, 14 of 20 in control logic | mutants | 25 of 30 (open) | 27 of 30, 19 of 20 in control logic |
 | equivalence with the synthesized netlist and RTL | proved | equiv, rtl | passed, against the patched RTL | passed, against the patched RTL |
-| release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted | 1,913 cells added, 401 removed, 9 resized, 0 moved, 3,819 nets rerouted |
+| release 1.0 frozen under the ECO | ports, pins, outline and placement kept | frozen, goals | 369 cells added, 13 removed, 0 moved, 767 nets rerouted | 1,921 cells added, 385 removed, 5 resized, 0 moved, 3,830 nets rerouted (goals: at most 2,500, 450 and 4,000) |
 | clock-domain crossings | all listed and checked | crossings | every item passes | every item passes |
-| static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) | 0.40% (4.79 mV) |
-| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 | missed: 2.998 of the 60% share, 792 of 1,459,051 items over at the same stacks |
-| workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) | 53.57 mW (clock 16.41) |
-| idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) | 13.5% (6.787 of 50.116 mW) |
+| static IR drop at workload power | <= 1.6% | ir | 0.39% (4.67 mV) | 0.40% (4.81 mV) |
+| electromigration at 1.25 x peak | < 60% of the LEF's DC limit, cuts per um2 of cut area | `em` | missed: 2.943 of the 60% share, 0.102 mA through the five cuts of Via1 to Via4 of a rail-to-strap stack; on release 1.0's rebuilt database 195 stacks over, worst 2.984 | missed: 3.044 of the 60% share, 816 of 1,459,195 items over at the same stacks, 0.105 mA at the worst |
+| workload power | reported | power | 51.01 mW (standard cells 47.56, clock 15.52) | 53.62 mW (clock 16.43) |
+| idle power in carrier search | <= 15% of full load | `idle-power` | 13.5% (6.408 of 47.556 mW) | 13.6% (6.797 of 50.159 mW) |
 | DRC | none | drc | none | none |
-| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR) | >= 5 um | `tm2-space` | missed: rings 3 um apart, pad strap slits 4 um wide (the grid checked in run 030, not in the release run) | missed: the same grid as release 1.1; the present grid passes on release 1.0's netlist, 0 gaps (run 030) |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR) | >= 5 um | `tm2-space` | missed: rings 3 um apart, pad strap slits 4 um wide (the grid checked in run 030, not in the release run) | met: 0 gaps (155 merged TopMetal2 polygons, 112 wide parts) |
 | LVS | matches | lvs | 22 of 22 | 22 of 22 |
 | memory BIST, final netlist | passes | `bist-netlist` | ends at 3.057 ms | ends at 3.057 ms |
 | scan | 8 chains within one flop, flushed | `scan-shift` | eight of 794 flops, flushed over 1,604 shifts | eight of 807 to 808 flops, flushed over 1,632 shifts |
 | control outputs after reset, four-state | none unknown | `xcheck` | 0 of 26 unknown | 0 of 26 unknown |
 | clock gates | no gated clock without its clock, demodulator stopped in a pause | `gate-probes` | 56 gates on the patched RTL, all pass | 56 gates on the patched RTL, all pass |
-| hand-off views | each read back | `views-1.1`, `views-1.2` | all read back ([read-back](runs/release-1.1-views-readback.txt)) | all read back ([read-back](runs/028-views-readback.txt)) |
+| hand-off views | each read back | `views-1.1`, `views-1.2` | all read back ([read-back](runs/release-1.1-views-readback.txt)) | all read back ([read-back](runs/031-views-readback.txt)) |
 | logic cells | about 32,000 ([estimate](runs/mf_mults.rst)) | size | 49,076 | 50,196 |
 | floorplan | frozen outline, utilization against 52% | `check-floorplan` | 2,306 um, 52.0%, 8 chains of 794 | 2,306 um, 52.0%, 8 chains of 807 to 808 |
 
@@ -137,34 +146,25 @@ As the chip is one flat level, no separate flat-timing script is needed.
 The worst path of each mode and corner is in
 [runs/022-worst-paths.tsv](runs/022-worst-paths.tsv) for release 1.1,
 which the release run's `make worst-paths SIGNOFF_FULL=build/signoff/eco`
-equals, and in [runs/028-worst-paths.tsv](runs/028-worst-paths.tsv) for
-release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's sign-off).
+equals, and in [runs/031-worst-paths.tsv](runs/031-worst-paths.tsv) for
+release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 031's sign-off).
 [runs/signoff.csv](runs/signoff.csv) holds each sign-off's main figures.
 
 ## Open items
 
 - Electromigration misses its limit at the rail-to-strap stacks of all
-  three releases: five cuts a layer carry up to 0.103 mA against 0.0347 mA
-  (power page, Electromigration; release 1.2 in run 028: 2.998 of the 60%
-  share, 792 items over). The grid needs more cuts at each crossing, which an in-place step
-  has not yet achieved. `signoff/pending` lists it. The in-place trial
-  `eco/stack_cuts.tcl` stays in the tree, outside the build and CI; it was
-  run at commit 4b2b389, on a copy of release 1.0's database, and left 48
-  items over (power page, Electromigration).
-- Release 1.2 has no release run from a clean checkout yet, and no
-  signed-off layout on the present top-metal grid. Run 030 built release
-  1.0's netlist on it and signed it off (`SIGNOFF PASS muriqui_crx: 30
-  passed`, DRC and LVS among them), and the ECO of the current patch on
-  that database to its final GDS, which `tm2-space` passes; the ECO's
-  sign-off had failed slack and was stopped unfinished (drc, lvs and the
-  later checks not ended) when the run was written up.
-- Setup of release 1.2 on the present grid is missed
-  (`muriqui_crx_eco:slack:setup/func/slow_1p08V_125C` and
-  `muriqui_crx_eco:slack:setup/bist/slow_1p08V_125C`): -0.390 ns from the
-  port `bp_ready` to `byte_port.ready_sample`, one endpoint, in run 030's
-  sign-off. The hold passes' delay cells on that input left -0.260 ns, and
-  the setup pass then buffered the output of one of them three times and
-  kept the worse slack; `eco/passes.tcl` is not changed.
+  three releases: five cuts a layer carry up to 0.105 mA against 0.0347 mA
+  (power page, Electromigration; release 1.2 in run 031: 3.044 of the 60%
+  share, 816 items over). The grid needs more cuts at each crossing, which
+  an in-place step has not yet achieved. `signoff/pending` lists it. The
+  in-place trial `eco/stack_cuts.tcl` stays in the tree, outside the build
+  and CI; it was run at commit 4b2b389, on a copy of release 1.0's
+  database, and left 48 items over (power page, Electromigration).
+- Release 1.2 has no release run from a clean checkout yet. Run 031 laid
+  it out on run 030's rebuild of release 1.0 on the present grid, kept in
+  the build folder; the rebuild from an empty folder and the sign-off take
+  over six hours on this machine (run 030: flow 2 h 30, ECO 2 h 50,
+  sign-off 70 minutes).
 - Releases 1.0 and 1.1 as released, and run 028's layout of release 1.2,
   break the kit's recommended TopMetal2 space
   (`muriqui_crx_eco:drc:rule/TM2.bR`, and `muriqui_crx:drc:rule/TM2.bR`
@@ -172,15 +172,16 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   north and south sides, and the slits of their pad straps on TopMetal2 are
   4 um wide over 52 to 60 um, 12 gaps in all (run 030, on that grid's
   TopMetal2). Sign-off's drc check passed them. Their layouts are not
-  changed; the present grid has 5 um ([run 030](runs/030-topmetal2-space.rst)).
-- The ECO goals `cells_removed` (at most 450) and `nets_rerouted` (at most
-  4,000) are missed on the present grid: 470 and 4,146 in run 030's
-  `signoff run --only frozen,goals` on the ECO's final database (run 028:
-  401 and 3,819 on the old grid's). The apply on release 1.0's database
-  rebuilt on this grid sweeps 470 cells; why 69 more cells are left without
-  loads was not traced. `cells_added` passes (1,914 of 2,500).
-- `signoff/pending` lists the setup and goal misses above with their
-  figures; the TopMetal2 items stay here, not there.
+  changed; the present grid has 5 um ([run 030](runs/030-topmetal2-space.rst)),
+  and run 031's layout of release 1.2 passes `tm2-space`.
+- Hold of release 1.2 is +0.029 ns at the fast corner in the shift and
+  capture modes, from the port `bp_ready` into `byte_port.ready_sample`,
+  whose func setup at the slow corner has +0.38 ns; the ECO's hold passes
+  leave it below their 0.05 ns margin so as not to take that setup (run
+  031).
+- Run 031's apply leaves 85 dead gates of release 1.0 in place with their
+  outputs open. Their inputs still switch with the live nets they read;
+  their share of the workload power was not measured.
 
 - Survivors 6, 15, 16 and 17 are not caught by the bench. The tool's
   proofs for them end without a verdict within their CPU limits, our gate
@@ -196,11 +197,8 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   Its database is not changed.
 - The ECO goals for cells added and removed and nets rerouted are 2,500,
   450 and 4,000, raised for the tracking margin, which makes the lock
-  detector's operand and step logic anew; run 028 used 1,913, 401 and
-  3,819.
-- Run 028's clock-pin slew at the typical corner is 132.4 ps, under the
-  150 ps limit but above run 026's 99.2 ps; the pin that sets it was not
-  read.
+  detector's operand and step logic anew; run 031 used 1,921, 385 and
+  3,830.
 - A carrier 35 to 41 kHz from its bin, at the edge of the loop's pull-in,
   can raise the lock while the loop holds it (demodulator description,
   Lock detector). On the model every such lock came with the loop's
@@ -208,8 +206,13 @@ release 1.2 (`make worst-paths SIGNOFF_FULL=build/signoff/eco` after run 028's s
   after a slip there was not measured. Relocks at 6 dB after a gap take
   longer than in release 1.1.
 - The bench's processor time for release 1.2 was 33.3 s in run 026's
-  sign-off, and 41 to 54 s on a shared machine in run 025, over the tool's
-  40 s guide.
+  sign-off, 41 to 54 s on a shared machine in run 025, and 57.7 s in run
+  031's sign-off with our scripts running beside it, over the tool's 40 s
+  guide.
+- Only the ECO's setup rounds are held to a worst slack that does not
+  fall. Its design pass keeps the fanout buffers that it needs whatever
+  they cost: in run 031 they took the func setup at the slow corner from
+  +0.068 to +0.013 ns, which the last setup pass brought to +0.046 ns.
 
 ## Building
 

@@ -2,6 +2,7 @@
 # Verilator build of a bench on a gate-level netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/large_functions.sh
 
 fail() {
   echo "GATE BUILD FAIL: $*"
@@ -80,14 +81,9 @@ timeout 600 yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $kit/sg
 # only every 200,000 statements. At 2,000 the error stays, and with no split
 # at all the C++ build takes far too long. Large functions take gcc minutes
 # each at -Os, so the traced model is compiled without optimization.
-# Verilator inlines every task of a bench into the coroutine of the initial
-# block that calls it; the main bench's sequence becomes one C++ function of
-# about 300,000 lines, on which gcc at -Os ran past the hour that this build
-# allows (bist-netlist of run 031, beside sign-off). So the model is
-# verilated first, and a file that holds a function of more than 50,000
-# lines is compiled at -O0, as scripts/gate_probes.sh does; the netlist's
-# files keep -Os. Such a file skips the precompiled header, which gcc
-# rejects at another optimization level.
+# The file that holds the bench's main sequence is compiled at -O0, the
+# netlist's files at -Os (scripts/large_functions.sh); the model is
+# verilated first for that.
 options=()
 make_options=()
 if [ "${TRACE:-}" = saif ]; then
@@ -106,13 +102,9 @@ timeout 3600 verilator --cc --exe --main --timing "${options[@]}" -Wno-fatal -Wn
 status=$?
 [ $status -eq 124 ] && fail "cannot run, verilator timed out (log $work/build.log)"
 [ $status -eq 0 ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
-large_files=$(awk 'FNR == 1 { start = 0 } /^[A-Za-z].*\) *\{$/ { start = FNR }
-                   /^}$/ && start && FNR - start > 50000 { print FILENAME; nextfile }' "$work"/obj/*.cpp)
-for file in $large_files; do
-  object=$(basename "$file" .cpp).o
-  make_options+=("--eval=$object: OPT_FAST = -O0" "--eval=$object: VK_PCH_I_FAST =")
-done
-echo "compiled at -O0: ${large_files:-none}" >> "$work/build.log"
+large_overrides=()
+large_function_overrides "$work/obj" "$work/build.log"
+make_options+=("${large_overrides[@]}")
 left=$((3600 - (SECONDS - build_start)))
 [ $left -gt 0 ] || fail "cannot run, verilator took the whole hour (log $work/build.log)"
 timeout $left make -C "$work/obj" -f "V$top.mk" -j 4 "${make_options[@]}" sim >> "$work/build.log" 2>&1

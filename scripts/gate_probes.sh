@@ -7,6 +7,7 @@
 # pass and report every gate of the RTL probed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/large_functions.sh
 
 fail() {
   echo "GATE PROBES FAIL: $*"
@@ -64,20 +65,10 @@ status=$?
 [ $status -eq 124 ] && fail "cannot run, verilator timed out (log $work/build.log)"
 [ $status -eq 0 ] || fail "cannot run, verilator exited with $status (log $work/build.log)"
 
-# Verilator inlines every task of the bench into the coroutine of the initial block that calls
-# it, so the main sequence becomes one C++ function of about 300,000 lines with the patched
-# bench. GCC at verilator's -Os took 42 minutes on it, so a file that holds a function of more
-# than 50,000 lines is compiled at -O0, and the RTL keeps -Os. Such a file skips the precompiled
-# header, which GCC rejects at another optimization level, and includes the header itself.
-large_files=$(awk 'FNR == 1 { start = 0 } /^[A-Za-z].*\) *\{$/ { start = FNR }
-                   /^}$/ && start && FNR - start > 50000 { print FILENAME; nextfile }' "$work"/obj/*.cpp)
-overrides=()
-for file in $large_files; do
-  object=$(basename "$file" .cpp).o
-  overrides+=("--eval=$object: OPT_FAST = -O0" "--eval=$object: VK_PCH_I_FAST =")
-done
-echo "compiled at -O0: ${large_files:-none}" >> "$work/build.log"
-timeout $((1800 - (SECONDS - build_start))) make -C "$work/obj" -f Vmuriqui_crx_tb.mk -j 4 "${overrides[@]}" sim \
+# the file that holds the bench's main sequence at -O0 (scripts/large_functions.sh)
+large_overrides=()
+large_function_overrides "$work/obj" "$work/build.log"
+timeout $((1800 - (SECONDS - build_start))) make -C "$work/obj" -f Vmuriqui_crx_tb.mk -j 4 "${large_overrides[@]}" sim \
   >> "$work/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "cannot run, model build timed out (log $work/build.log)"
